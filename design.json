@@ -1,0 +1,55 @@
+{
+  "top": "kratie_ni",
+  "files": [
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/sram_64x64_2p.v",
+    "rtl/sram_128x64_2p.v",
+    "rtl/age_matrix.v",
+    "rtl/admission.v",
+    "rtl/starve_buffer.v",
+    "rtl/retry_bank.v",
+    "rtl/rsp_buffer.v",
+    "rtl/ring_stop.v",
+    "rtl/req_port.v",
+    "rtl/rsp_port.v",
+    "rtl/inject_port.v",
+    "rtl/csr.v",
+    "rtl/kratie_ni.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "aclk", "period_ns": 2.222, "target_ns": 2.222}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "bench": {
+    "top": "kratie_ni_tb",
+    "files": ["tb/kratie_ni_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=oldest",
+      "+test=starve",
+      "+test=fullring",
+      "+test=clk_reset",
+      "+test=aclk_reset",
+      "+test=backpressure",
+      "+test=csr",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=model_cex"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/kratie_ni_model.sv",
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kratie_ni.sdc"]},
+  "goal": {"figure": "bench_rsp_beats_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
