@@ -1,0 +1,618 @@
+-- sizes
+const
+  TRK_SLOTS: 2;
+  RESERVE: 1;
+  REQUESTS: 6;
+  STAMPS: 4;
+  RING_SLOTS: 1;
+  RETRY_DEPTH: 1;
+  AS_ENTRIES: 2;
+  PARK_WAIT: 2;
+  STARVE_BOUND: 1;
+
+-- while a park register is full, only the oldest anti-starvation entry is granted
+  PARK_DRAIN_FIRST: true;
+
+-- deliberately wrong rules, all false in the checked model
+  BAD_SOURCE_ORDER: false;
+  BAD_FIRST_COME_AS: false;
+  BAD_NO_PARK: false;
+
+-- candidate sources, numbered in the tie order
+  SRC_AS: 0;
+  SRC_RETRY_CW: 1;
+  SRC_RETRY_CCW: 2;
+  SRC_ARRIVAL_CW: 3;
+  SRC_ARRIVAL_CCW: 4;
+
+type
+  Req: scalarset(REQUESTS);
+  Stamp: 0..STAMPS-1;
+  Ring: enum {CW, CCW};
+  Source: 0..4;
+  Status: enum {IDLE, ON_RING, RETRY, STARVE, PARKED, PORT, SLICE, HOLDING, ANSWERED};
+  Slot: record valid: boolean; id: Req; end;
+  Bank: record count: 0..RETRY_DEPTH; entry: array[0..RETRY_DEPTH-1] of Req; end;
+  Holding: record valid: boolean; id: Req; wait: 0..PARK_WAIT; end;
+  Candidates: array[Source] of Slot;
+  Flags: array[Source] of boolean;
+
+-- every response leaves on one ring, whose mirror behaves the same
+const
+  REPLY: CW;
+
+var
+  status: array[Req] of Status;
+  stamp: array[Req] of Stamp;
+  deflected: array[Req] of boolean;
+  freed: array[Req] of boolean;
+  missed: array[Req] of 0..STARVE_BOUND+1;
+  ring: array[Ring] of array[0..RING_SLOTS-1] of Slot;
+  retry: array[Ring] of Bank;
+  starve: array[0..AS_ENTRIES-1] of Slot;
+  oldest_deflected: Slot;
+  held: boolean;
+  park: array[Ring] of Slot;
+  holding: array[Ring] of Holding;
+  port: array[Source] of Slot;
+  used: 0..TRK_SLOTS;
+
+-- age order
+function older(a: Stamp; b: Stamp): boolean;
+begin
+  return (b + STAMPS - a) % STAMPS >= 1 & (b + STAMPS - a) % STAMPS < STAMPS / 2;
+end;
+
+function live(r: Req): boolean;
+begin
+  return status[r] = ON_RING | status[r] = RETRY | status[r] = STARVE | status[r] = PARKED;
+end;
+
+function granted_status(s: Status): boolean;
+begin
+  return s = PORT | s = SLICE | s = HOLDING | s = ANSWERED;
+end;
+
+function oldest_live(r: Req): boolean;
+begin
+  return forall q: Req do !(live(q) & q != r & older(stamp[q], stamp[r])) end;
+end;
+
+-- pending set and candidates
+function starve_count(): 0..AS_ENTRIES;
+var n: 0..AS_ENTRIES;
+begin
+  n := 0;
+  for i := 0 to AS_ENTRIES-1 do
+    if starve[i].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function starve_oldest(): 0..AS_ENTRIES;
+var best: 0..AS_ENTRIES;
+begin
+  -- entries are kept in insertion order, so the first of equal stamps is the older
+  best := AS_ENTRIES;
+  for i := 0 to AS_ENTRIES-1 do
+    if starve[i].valid then
+      if best = AS_ENTRIES then
+        best := i;
+      elsif older(stamp[starve[i].id], stamp[starve[best].id]) then
+        best := i;
+      end;
+    end;
+  end;
+  return best;
+end;
+
+function older_than_pending(r: Req): boolean;
+begin
+  for i := 0 to AS_ENTRIES-1 do
+    if starve[i].valid & !older(stamp[r], stamp[starve[i].id]) then return false; end;
+  end;
+  for d: Ring do
+    if retry[d].count > 0 & !older(stamp[r], stamp[retry[d].entry[0]]) then return false; end;
+  end;
+  return true;
+end;
+
+function arrival_source(d: Ring): Source;
+begin
+  if d = CW then return SRC_ARRIVAL_CW; else return SRC_ARRIVAL_CCW; end;
+end;
+
+function retry_source(d: Ring): Source;
+begin
+  if d = CW then return SRC_RETRY_CW; else return SRC_RETRY_CCW; end;
+end;
+
+function is_arrival(s: Source): boolean;
+begin
+  return s = SRC_ARRIVAL_CW | s = SRC_ARRIVAL_CCW;
+end;
+
+function before(c: Candidates; a: Source; b: Source): boolean;
+begin
+  return older(stamp[c[a].id], stamp[c[b].id]) |
+         (stamp[c[a].id] = stamp[c[b].id] & a < b);
+end;
+
+function eligible(c: Candidates; s: Source; free: 0..TRK_SLOTS): boolean;
+begin
+  if !c[s].valid | port[s].valid | free = 0 then return false; end;
+  if PARK_DRAIN_FIRST & s != SRC_AS & (park[CW].valid | park[CCW].valid) then return false; end;
+  if !is_arrival(s) then return true; end;
+  return free > RESERVE | older_than_pending(c[s].id);
+end;
+
+-- bookkeeping on a deflection
+procedure note_deflection(r: Req);
+begin
+  deflected[r] := true;
+  if freed[r] & oldest_live(r) & missed[r] <= STARVE_BOUND then
+    missed[r] := missed[r] + 1;
+  end;
+  freed[r] := false;
+  if !BAD_FIRST_COME_AS then
+    if !oldest_deflected.valid then
+      oldest_deflected.valid := true;
+      oldest_deflected.id := r;
+    elsif older(stamp[r], stamp[oldest_deflected.id]) then
+      oldest_deflected.id := r;
+    end;
+  end;
+end;
+
+procedure leave_ring(r: Req);
+begin
+  deflected[r] := false;
+  freed[r] := false;
+  missed[r] := 0;
+end;
+
+procedure clear_record(r: Req);
+begin
+  leave_ring(r);
+  if oldest_deflected.valid then
+    if oldest_deflected.id = r then
+      oldest_deflected.valid := false;
+      undefine oldest_deflected.id;
+      held := false;
+    end;
+  end;
+end;
+
+procedure starve_write(r: Req);
+var placed: boolean;
+begin
+  placed := false;
+  for i := 0 to AS_ENTRIES-1 do
+    if !placed & !starve[i].valid then
+      starve[i].valid := true;
+      starve[i].id := r;
+      placed := true;
+    end;
+  end;
+  assert placed "anti-starvation write without a free entry";
+  status[r] := STARVE;
+  clear_record(r);
+end;
+
+procedure retry_write(d: Ring; r: Req);
+begin
+  assert retry[d].count < RETRY_DEPTH "retry write into a full bank";
+  retry[d].entry[retry[d].count] := r;
+  retry[d].count := retry[d].count + 1;
+  status[r] := RETRY;
+  clear_record(r);
+end;
+
+procedure expect(r: Req; s: Status);
+begin
+  if status[r] != s then error "request in an unexpected state"; end;
+end;
+
+startstate
+begin
+  for r: Req do
+    status[r] := IDLE;
+    undefine stamp[r];
+    deflected[r] := false;
+    freed[r] := false;
+    missed[r] := 0;
+  end;
+  for d: Ring do
+    for k := 0 to RING_SLOTS-1 do
+      ring[d][k].valid := false;
+      undefine ring[d][k].id;
+    end;
+    retry[d].count := 0;
+    undefine retry[d].entry;
+    park[d].valid := false;
+    undefine park[d].id;
+    holding[d].valid := false;
+    undefine holding[d].id;
+    holding[d].wait := 0;
+  end;
+  for i := 0 to AS_ENTRIES-1 do
+    starve[i].valid := false;
+    undefine starve[i].id;
+  end;
+  oldest_deflected.valid := false;
+  undefine oldest_deflected.id;
+  held := false;
+  for s: Source do
+    port[s].valid := false;
+    undefine port[s].id;
+  end;
+  used := 0;
+end;
+
+-- senders
+-- a new stamp must leave every live stamp within one half-space arc
+ruleset r: Req; d: Ring; k: 0..RING_SLOTS-1; s: Stamp do
+  rule "issue"
+    status[r] = IDLE & !ring[d][k].valid &
+    exists b: Stamp do
+      (s + STAMPS - b) % STAMPS < STAMPS / 2 &
+      forall q: Req do !live(q) | (stamp[q] + STAMPS - b) % STAMPS < STAMPS / 2 end
+    end
+  ==>
+  begin
+    status[r] := ON_RING;
+    stamp[r] := s;
+    deflected[r] := false;
+    freed[r] := false;
+    missed[r] := 0;
+    ring[d][k].valid := true;
+    ring[d][k].id := r;
+  end;
+end;
+
+-- slice
+rule "slice takes request"
+  exists s: Source do port[s].valid end
+==>
+var pick: Source; found: boolean;
+begin
+  found := false;
+  for s: Source do
+    if port[s].valid then
+      if !found then
+        pick := s;
+        found := true;
+      elsif older(stamp[port[s].id], stamp[port[pick].id]) then
+        pick := s;
+      end;
+    end;
+  end;
+  expect(port[pick].id, PORT);
+  status[port[pick].id] := SLICE;
+  undefine stamp[port[pick].id];
+  port[pick].valid := false;
+  undefine port[pick].id;
+end;
+
+ruleset r: Req do
+  rule "slice offers response"
+    status[r] = SLICE & !holding[REPLY].valid
+  ==>
+  begin
+    holding[REPLY].valid := true;
+    holding[REPLY].id := r;
+    holding[REPLY].wait := 0;
+    status[r] := HOLDING;
+  end;
+end;
+
+ruleset r: Req do
+  rule "slice releases tracker"
+    status[r] = ANSWERED
+  ==>
+  begin
+    if used = 0 then error "tracker release with nothing in use"; end;
+    used := used - 1;
+    status[r] := IDLE;
+  end;
+end;
+
+-- one cycle of both ring stops and the admission unit
+rule "cycle"
+  true
+==>
+var
+  cand: Candidates;
+  grant: Flags;
+  visited: Flags;
+  free: 0..TRK_SLOTS;
+  pick: Source;
+  found: boolean;
+  expected_free: 0..TRK_SLOTS;
+  oldest_entry: 0..AS_ENTRIES;
+  wants: array[Ring] of boolean;
+  overflow_only: array[Ring] of boolean;
+  sunk: array[Ring] of boolean;
+  first: Ring;
+  second: Ring;
+  as_written: boolean;
+  as_free: 0..AS_ENTRIES;
+  may_enter: boolean;
+  out: array[Ring] of Slot;
+  r: Req;
+begin
+  -- candidates
+  for s: Source do
+    cand[s].valid := false;
+    undefine cand[s].id;
+    grant[s] := false;
+    visited[s] := false;
+  end;
+  oldest_entry := starve_oldest();
+  if oldest_entry < AS_ENTRIES then
+    cand[SRC_AS] := starve[oldest_entry];
+    expect(cand[SRC_AS].id, STARVE);
+  end;
+  for d: Ring do
+    if retry[d].count > 0 then
+      cand[retry_source(d)].valid := true;
+      cand[retry_source(d)].id := retry[d].entry[0];
+      expect(retry[d].entry[0], RETRY);
+    end;
+    if ring[d][0].valid then
+      cand[arrival_source(d)] := ring[d][0];
+      expect(ring[d][0].id, ON_RING);
+    end;
+  end;
+
+  -- grants, oldest first, each lowering F for the later ones
+  free := TRK_SLOTS - used;
+  for n := 1 to 5 do
+    found := false;
+    for s: Source do
+      if cand[s].valid & !visited[s] then
+        if !found then
+          pick := s;
+          found := true;
+        elsif !BAD_SOURCE_ORDER & before(cand, s, pick) then
+          pick := s;
+        end;
+      end;
+    end;
+    if found then
+      visited[pick] := true;
+      if eligible(cand, pick, free) then
+        grant[pick] := true;
+        free := free - 1;
+      end;
+    end;
+  end;
+
+  -- order check against the rule, candidate by candidate
+  for s: Source do
+    if cand[s].valid then
+      expected_free := TRK_SLOTS - used;
+      for g: Source do
+        if grant[g] & g != s & before(cand, g, s) then
+          expected_free := expected_free - 1;
+        end;
+      end;
+      if grant[s] != eligible(cand, s, expected_free) then
+        error "grant differs from the oldest-first rule";
+      end;
+    end;
+  end;
+
+  -- refused arrivals: anti-starvation buffer, retry bank, park or deflection
+  for d: Ring do
+    sunk[d] := false;
+    wants[d] := false;
+    overflow_only[d] := false;
+    if cand[arrival_source(d)].valid & !grant[arrival_source(d)] then
+      r := cand[arrival_source(d)].id;
+      wants[d] := deflected[r] | older_than_pending(r) | retry[d].count = RETRY_DEPTH;
+      overflow_only[d] := !deflected[r] & !older_than_pending(r);
+    end;
+  end;
+
+  -- apply grants
+  for s: Source do
+    if grant[s] then
+      r := cand[s].id;
+      used := used + 1;
+      port[s].valid := true;
+      port[s].id := r;
+      status[r] := PORT;
+      clear_record(r);
+    end;
+  end;
+  if grant[SRC_AS] then
+    starve[oldest_entry].valid := false;
+    undefine starve[oldest_entry].id;
+    for i := 0 to AS_ENTRIES-1 do
+      if i >= oldest_entry & i + 1 < AS_ENTRIES then starve[i] := starve[i+1]; end;
+    end;
+    starve[AS_ENTRIES-1].valid := false;
+    undefine starve[AS_ENTRIES-1].id;
+    for q: Req do
+      if status[q] = ON_RING & deflected[q] then freed[q] := true; end;
+    end;
+  end;
+  for d: Ring do
+    if grant[retry_source(d)] then
+      for i := 0 to RETRY_DEPTH-1 do
+        if i + 1 < RETRY_DEPTH then retry[d].entry[i] := retry[d].entry[i+1]; end;
+      end;
+      retry[d].count := retry[d].count - 1;
+      undefine retry[d].entry[retry[d].count];
+    end;
+    if grant[arrival_source(d)] then
+      sunk[d] := true;
+    end;
+  end;
+
+  -- the single write port: park first, then the older arrival that wants it
+  as_written := false;
+  as_free := AS_ENTRIES - starve_count();
+  if park[CW].valid & park[CCW].valid then
+    if older(stamp[park[CCW].id], stamp[park[CW].id]) then first := CCW; else first := CW; end;
+  elsif park[CCW].valid then
+    first := CCW;
+  else
+    first := CW;
+  end;
+  if park[first].valid & as_free > 0 then
+    expect(park[first].id, PARKED);
+    starve_write(park[first].id);
+    park[first].valid := false;
+    undefine park[first].id;
+    as_written := true;
+    as_free := as_free - 1;
+    held := false;
+  end;
+
+  -- an entry freed in this cycle is held at once, ahead of the arrivals
+  if !BAD_FIRST_COME_AS & oldest_deflected.valid & as_free > 0 then
+    held := true;
+  end;
+
+  first := CW;
+  second := CCW;
+  if cand[SRC_ARRIVAL_CCW].valid & cand[SRC_ARRIVAL_CW].valid then
+    if older(stamp[cand[SRC_ARRIVAL_CCW].id], stamp[cand[SRC_ARRIVAL_CW].id]) then
+      first := CCW;
+      second := CW;
+    end;
+  end;
+  for pass := 0 to 1 do
+    alias d: (pass = 0 ? first : second) do
+      if wants[d] & !as_written & !sunk[d] then
+        r := cand[arrival_source(d)].id;
+        if BAD_FIRST_COME_AS then
+          may_enter := as_free > 0;
+        elsif oldest_deflected.valid & held then
+          if oldest_deflected.id = r then
+            may_enter := as_free > 0;
+          else
+            may_enter := !overflow_only[d] & as_free > 1;
+          end;
+        else
+          may_enter := as_free > 0;
+        end;
+        if may_enter then
+          starve_write(r);
+          as_written := true;
+          as_free := as_free - 1;
+          sunk[d] := true;
+        end;
+      end;
+    end;
+  end;
+
+  for d: Ring do
+    if cand[arrival_source(d)].valid & !sunk[d] then
+      r := cand[arrival_source(d)].id;
+      if retry[d].count < RETRY_DEPTH then
+        retry_write(d, r);
+        sunk[d] := true;
+      elsif !BAD_NO_PARK & holding[d].valid & holding[d].wait = PARK_WAIT & !park[d].valid then
+        park[d].valid := true;
+        park[d].id := r;
+        status[r] := PARKED;
+        clear_record(r);
+        sunk[d] := true;
+      else
+        note_deflection(r);
+      end;
+    end;
+  end;
+
+  -- hold the next free entry for the oldest deflected request
+  if oldest_deflected.valid & !held & AS_ENTRIES - starve_count() > 0 then
+    held := true;
+  end;
+
+  -- output slots: a passed flit, else the waiting injection
+  for d: Ring do
+    out[d].valid := false;
+    undefine out[d].id;
+    if ring[d][0].valid & !sunk[d] then
+      out[d] := ring[d][0];
+    elsif holding[d].valid then
+      -- the injected response leaves the ring before the slot comes round again
+      expect(holding[d].id, HOLDING);
+      status[holding[d].id] := ANSWERED;
+      holding[d].valid := false;
+      undefine holding[d].id;
+      holding[d].wait := 0;
+    end;
+    if holding[d].valid & holding[d].wait < PARK_WAIT then
+      holding[d].wait := holding[d].wait + 1;
+    end;
+  end;
+
+  -- ring circuit
+  for d: Ring do
+    for k := 0 to RING_SLOTS-1 do
+      if k + 1 < RING_SLOTS then ring[d][k] := ring[d][k+1]; end;
+    end;
+    ring[d][RING_SLOTS-1] := out[d];
+  end;
+end;
+
+-- ownership
+function granted_count(): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for r: Req do
+    if granted_status(status[r]) then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "used counts the granted requests"
+  used = granted_count();
+
+invariant "used within TRK_SLOTS"
+  used <= TRK_SLOTS;
+
+-- data: every request in flight is held in exactly one place
+function copies(r: Req): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for d: Ring do
+    for k := 0 to RING_SLOTS-1 do
+      if ring[d][k].valid then if ring[d][k].id = r then n := n + 1; end; end;
+    end;
+    for i := 0 to RETRY_DEPTH-1 do
+      if i < retry[d].count then if retry[d].entry[i] = r then n := n + 1; end; end;
+    end;
+    if park[d].valid then if park[d].id = r then n := n + 1; end; end;
+    if holding[d].valid then if holding[d].id = r then n := n + 1; end; end;
+  end;
+  for i := 0 to AS_ENTRIES-1 do
+    if starve[i].valid then if starve[i].id = r then n := n + 1; end; end;
+  end;
+  for s: Source do
+    if port[s].valid then if port[s].id = r then n := n + 1; end; end;
+  end;
+  return n;
+end;
+
+invariant "no loss and no duplication"
+  forall r: Req do
+    copies(r) = (status[r] = IDLE | status[r] = SLICE | status[r] = ANSWERED ? 0 : 1)
+  end;
+
+-- starvation
+invariant "a held entry is free"
+  held -> (oldest_deflected.valid & starve_count() < AS_ENTRIES);
+
+invariant "the oldest request is not deflected again after an entry freed"
+  forall r: Req do missed[r] <= STARVE_BOUND end;
+
+-- deadlock, including a ring full of deflected requests
+liveness "every request can drain"
+  forall r: Req do status[r] = IDLE end;

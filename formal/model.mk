@@ -1,0 +1,65 @@
+MODEL_DIR := build/formal
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 600
+MODEL_CFLAGS := -O2 -mcx16 -pthread
+
+# variant, source model, constant overrides
+MODEL_RUNS := \
+  messages:messages: \
+  pipeline:pipeline: \
+  pipeline_base:pipeline:ECO_T=0 \
+  messages_park:messages:REQUESTS=7,STAMPS=3
+
+# variant, source model, constant overrides, expected error
+MODEL_CEX := \
+  dr1_source_order:messages:BAD_SOURCE_ORDER=true:grant.differs.from.the.oldest-first.rule \
+  dr3_first_come:messages:BAD_FIRST_COME_AS=true:not.deflected.again.after.an.entry.freed \
+  dr4_no_park:messages:BAD_NO_PARK=true:deadlock \
+  dr2_stale_oldest:pipeline:BAD_STALE_OLDEST=true:grant.differs.from.the.oldest-first.rule \
+  dr6_no_mask:pipeline:BAD_NO_MASK=true:grant.differs.from.the.oldest-first.rule \
+  write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
+  park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:deadlock
+
+model_field = $(word $(2),$(subst :, ,$(subst ::,: :,$(1))))
+model_sets = -e '' $(foreach s,$(subst $(model_comma), ,$(1)),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/')
+model_comma := ,
+
+.PHONY: model model-cex model-serial model-cex-serial
+
+# one verifier at a time, because each one already runs four threads
+model:
+	$(MAKE) --no-print-directory -j1 -f formal/model.mk model-serial
+
+model-cex:
+	$(MAKE) --no-print-directory -j1 -f formal/model.mk model-cex-serial
+
+model-serial: model-cex-serial $(foreach r,$(MODEL_RUNS),$(MODEL_DIR)/$(call model_field,$(r),1).pass)
+
+model-cex-serial: $(foreach r,$(MODEL_CEX),$(MODEL_DIR)/cex_$(call model_field,$(r),1).found)
+
+$(MODEL_DIR):
+	mkdir -p $@
+
+# generated model and verifier for each variant
+define model_build
+$(MODEL_DIR)/$(1): formal/$(2).m formal/model.mk | $(MODEL_DIR)
+	sed $(call model_sets,$(3)) formal/$(2).m > $$@.m
+	@for s in $(subst $(model_comma), ,$(3)); do grep -q "^  $$$${s%%=*}: $$$${s#*=};" $$@.m || { echo "constant $$$$s not set"; exit 1; }; done
+	rumur --threads $(MODEL_THREADS) --output $$@.c $$@.m
+	cc $(MODEL_CFLAGS) -o $$@ $$@.c
+endef
+
+$(foreach r,$(MODEL_RUNS),$(eval $(call model_build,$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3))))
+$(foreach r,$(MODEL_CEX),$(eval $(call model_build,cex_$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3))))
+
+# a run passes only when the verifier itself reports no error
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
+	timeout $(MODEL_TIMEOUT) $< > $<.log 2>&1 || { tail -n 40 $<.log; exit 1; }
+	grep -q "No error found" $<.log
+	touch $@
+
+# a deliberately wrong rule passes only when its own error is found
+$(MODEL_DIR)/cex_%.found: $(MODEL_DIR)/cex_%
+	! timeout $(MODEL_TIMEOUT) $< > $<.log 2>&1
+	grep -q "$(subst .,[ ],$(call model_field,$(filter $*:%,$(MODEL_CEX)),4))" $<.log
+	touch $@
