@@ -1,9 +1,10 @@
 Kratie-NI interface
 ===================
 
-Kratie-NI is verified at its pins. This manual gives every port and register, the cycle timing seen at the
-ports, and the outcome wherever two requests can meet on one resource. The block's internal structure is in
-the specification.
+Kratie-NI sits between one tile's stops on two counter-rotating rings and the tile's L2 home slice. It is
+seen from outside through two ring inputs and two ring outputs, three valid/ready slice ports, a tracker
+release input and an AXI4-Lite control port. All outputs come from registers, and a testbench can check
+the block at these pins alone. The units behind the ports are described in *Kratie-NI specification*.
 
 Words and fields
 ----------------
@@ -44,8 +45,8 @@ is the 288-bit payload with a 32-bit sideband, which is header bits 47:16. Sideb
 therefore the beat's age stamp, bits 27:16 its transaction id, bits 29:28 its beat index and bit 30 its
 last-beat flag.
 
-Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep
-every pending stamp within 32768 ticks of the others.
+Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
+pending stamps within one arc of fewer than 32768 ticks.
 
 Ports
 -----
@@ -175,7 +176,8 @@ are synchronous to ``clk`` except the AXI4-Lite port, which is synchronous to ``
      - 12, 12
      - in, out
      - south
-     - scan chain inputs and outputs; ``scan_out`` is 0 in the RTL and is connected when the chains are stitched
+     - scan chain inputs and outputs (``scan_out`` is 0 in the RTL and is connected when the chains are
+       stitched)
 
 Registers
 ---------
@@ -285,3 +287,314 @@ nothing.
 The counters at 0x020 to 0x03C are 32 bits, wrap at 2^32 and are cleared only by ``rst_n``. ``STATUS``,
 ``ERROR`` and the levels are also cleared by ``rst_n``. Registers marked ``aclk`` are cleared by
 ``aresetn`` alone.
+
+Cycles
+------
+
+``aclk`` is ``clk`` divided by two, and every rising edge of ``aclk`` is also a rising edge of ``clk``. Cycle
+*n* of a clock is the period that ends at a rising edge. An input is in cycle *n* when it is sampled at the
+edge that ends cycle *n*, and an output is in cycle *n* when it is driven during that period. Ports on
+``clk`` count ``clk`` cycles and the AXI4-Lite port counts ``aclk`` cycles.
+
+The latencies below are counted from cycle 0, in which the flit or word is at the input pins.
+
+.. list-table:: Latencies at the ports
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycle
+     - condition
+   * - flit for another tile on ``ring_cw_in_*``
+     - the same flit on ``ring_cw_out_*``
+     - 3
+     - none
+   * - request for this tile on a ring input, granted on arrival
+     - the request word on ``slc_req_*``
+     - 3
+     - the request port's output register is empty in cycle 2 or its word is taken in cycle 2, and no word
+       that goes ahead of it waits in the request port
+   * - response beat for this tile on a ring input
+     - the beat on ``slc_rsp_*``
+     - 4
+     - its response buffer and the response port's output register and skid entry are empty
+   * - flit taken on ``slc_inj_*``
+     - the flit on the ring output of its direction
+     - 2
+     - its holding register is empty or sends its flit in cycle 0, and no passed flit leaves on that ring in
+       cycle 2
+   * - ``slc_trk_release`` high
+     - the freed slot counted in ``F``
+     - 2
+     - ``used`` is not 0 at the start of cycle 1
+
+The counterclockwise ring has the same timing from ``ring_ccw_in_*`` to ``ring_ccw_out_*``. The limit for the
+request path is four cycles, so the design has one cycle of margin there. With ``slc_rsp_ready`` held high
+the response port delivers one beat per cycle while either response buffer holds a beat, whether the beats
+come from one ring or from both.
+
+Ring ports
+----------
+
+The ring has no backpressure. The block samples ``ring_*_in_valid`` and ``ring_*_in_flit`` at each rising
+edge of ``clk`` and takes a flit in each cycle in which valid is high, back to back if need be. The flit
+bits are ignored while valid is low. ``ring_*_out_valid`` is high in each cycle in which a flit leaves, and
+the flit bits are undefined while it is low.
+
+Each arriving flit is sunk, passed on or dropped in its cycle 1.
+
+.. list-table:: Arriving flits
+   :header-rows: 1
+
+   * - flit
+     - outcome
+   * - destination other than ``tile_id``
+     - passed on unchanged, and leaves in cycle 3
+   * - for this tile, class 2 or 3
+     - dropped and counted in ``DROP_CW`` or ``DROP_CCW``
+   * - for this tile, response beat, its ring's response buffer holds fewer than 64 beats at the start of
+       cycle 1
+     - sunk into that response buffer
+   * - for this tile, response beat, its buffer holds 64 beats
+     - passed on with bit 14 set
+   * - for this tile, request
+     - granted into the request port, or stored in its ring's retry bank, the anti-starvation buffer or its
+       ring's park register, or passed on with bit 14 set, as *Kratie-NI specification*, section Admission,
+       decides
+
+A flit for this tile that is passed on always leaves in cycle 3 with bit 14 set, whatever bit 14 was on
+arrival, and ``DEFLECT_CW`` or ``DEFLECT_CCW`` counts it. All other bits are unchanged. A passed flit always
+takes the output slot of its cycle 3. A slot that no passed flit takes is free and can carry an injected flit.
+
+Slice request port
+------------------
+
+``slc_req_valid`` and ``slc_req_data`` come from one output register. Once ``slc_req_valid`` is high it
+stays high, with the word unchanged, until a cycle in which ``slc_req_ready`` is also high, and the word is
+transferred at the end of that cycle. ``slc_req_ready`` may change in any cycle and may depend on
+``slc_req_valid``. The output register is loaded in each cycle in which it is empty or its word is
+transferred, so words can follow back to back.
+
+Every word is a granted request and holds one tracker slot from its grant on. Granted words wait in five
+queues of two words, one for each source: the anti-starvation buffer, the clockwise retry bank, the
+counterclockwise retry bank, clockwise arrivals and counterclockwise arrivals. Each load takes the oldest of
+the queue heads, and equal stamps go in that source order. The order at the port is therefore oldest first
+among the words waiting at each load, and a younger word can leave before an older one that is granted
+later.
+The header in the word is the header with which the request last arrived, bit 14 included.
+
+Slice response port
+-------------------
+
+``slc_rsp_valid``, ``slc_rsp_data`` and ``slc_rsp_side`` come from an output register backed by one skid
+entry, and follow the same valid/ready rule as the request port. In each cycle in which the skid entry is
+empty, the port takes one beat from the heads of the two response buffers into its output register, or into
+the skid entry when the output register keeps its beat. It takes the head with the older stamp
+(``slc_rsp_side[15:0]``). Equal stamps go by the lower beat index and then clockwise first, which keeps the
+beats of one line in order. Beats of one ring leave in the order in which they were sunk.
+
+A beat that finds its buffer full is deflected and comes back after one circuit of the ring, so it can reach
+the slice after younger beats of its own line. The slice places beats by transaction id and beat index.
+``RSP_BEATS`` counts the beats transferred at this port.
+
+Injection port
+--------------
+
+``slc_inj_ready`` is a register ANDed with the inverse of the synchronized ``clk`` reset, so it does not
+depend on ``slc_inj_valid`` in the same cycle. A flit is taken at the end of a cycle in which
+``slc_inj_valid`` and ``slc_inj_ready`` are both high, and the slice holds valid and flit unchanged until
+then. The block sends the flit as it was taken. The slice fills in all header fields and sends bit 14 as 0.
+
+The ring is chosen from ``d = (destination - tile_id) mod 64``. Distances 0 to 32 go clockwise and 33 to 63
+go counterclockwise. Each ring has one holding register. A flit taken in a cycle in which its holding
+register is empty, or sends its flit, enters that register at once. Otherwise it waits in one skid register
+that both directions share, and ``slc_inj_ready`` is low from the next cycle until the skid register has
+passed its flit on to the holding register. The port holds at most three flits.
+
+A held flit leaves in the first free slot of its ring, because passed flits always go first. A flit that
+enters its holding register at the end of cycle 0 leaves in cycle 2 if no passed flit leaves on that ring
+in cycle 2, and otherwise in the first later cycle in which none does.
+
+A flit that has waited 32 cycles in its holding register starts the park path. From the next cycle on, the
+first request for this tile that arrives on that ring and would be passed on is taken into the ring's park
+register instead, and the held flit leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count parked requests,
+and ``STATUS`` bits 25 and 26 show a full park register. A parked request enters the anti-starvation buffer
+ahead of all other requests.
+
+Tracker slots
+-------------
+
+``TRK_SLOTS`` is the number of slice trackers that the block may hold. ``used`` counts slots granted and
+not yet released, and the free count is ``F = max(TRK_SLOTS - used, 0)``. The slice raises
+``slc_trk_release`` for one cycle per slot that it frees, in any cycle and back to back if need be.
+
+A grant in cycle *t* is counted in ``used`` from cycle *t* + 1. ``slc_trk_release`` is registered, so a
+release in cycle *t* is applied in cycle *t* + 1, counted in ``used`` from cycle *t* + 2, and the slot it
+frees is first granted in cycle *t* + 2. Admission in cycle *t* uses ``used`` as it stands at the start of
+cycle *t* and ``TRK_SLOTS`` and ``RESERVE`` as they stood in cycle *t* - 1. A release applied in a cycle that
+begins with ``used`` at 0 is ignored and sets ``ERROR`` bit 0, even when the same cycle grants a slot, and
+the error counts as an event of that cycle. ``used`` therefore never goes below 0, and it stays below 64
+because a grant needs ``F`` of at least 1.
+
+While a park register is full, the only grants go to the oldest anti-starvation entry, and arrivals and
+retry heads are not granted.
+
+The grant rules (oldest first, the reserve, tie orders and room in the request port) are given in
+*Kratie-NI specification*, section Admission.
+
+AXI4-Lite port
+--------------
+
+The port is an AXI4-Lite slave on ``aclk`` with one write and one read in progress at most. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are registers ANDed with the inverse of the synchronized ``aclk``
+reset, and all three are high in the first cycle after reset. The valid, ready, data and response signals
+follow the AXI4-Lite rules. In particular a valid, once high, stays high with its payload unchanged until
+its handshake.
+
+The write address and write data channels are taken independently, at an edge where each one's valid and
+ready are both high, in either order or in the same cycle. ``s_axi_awready`` goes low after an address is
+taken and ``s_axi_wready`` after data is taken. The register is written at the edge at which the later of
+the two is taken, or at the common edge when both come together. ``s_axi_bvalid`` is high from the next
+cycle with ``s_axi_bresp`` OKAY (0) or SLVERR (2). ``s_axi_awready`` and ``s_axi_wready`` are high again in
+the cycle after the write response is taken.
+
+``s_axi_arready`` is high while no read response waits. A read samples its register at the edge at which
+its address is taken, and ``s_axi_rvalid``, ``s_axi_rdata`` and ``s_axi_rresp`` are valid from the next
+cycle. ``s_axi_arready`` is high again in the cycle after the read response is taken. A read of an unmapped
+address returns ``s_axi_rdata`` 0 with SLVERR. With ``s_axi_bready`` and ``s_axi_rready`` held high the port
+completes a write every two ``aclk`` cycles and, independently, a read every two ``aclk`` cycles.
+
+The registers on ``clk`` are read over a synchronous path. A counter read returns the events of all
+``clk`` cycles before the ``aclk`` cycle in which its address was taken. Events in that ``aclk`` cycle show
+in the next read, because events are registered once before they are counted. ``ERROR`` follows the same
+rule. ``STATUS`` and the level registers return the values held in the ``clk`` cycle that ends at the
+sampling edge.
+
+A write to ``ADMIT`` is used by admission from the second ``clk`` cycle after the edge that writes it. A write
+of 1 to ``ERROR`` bit 0 that completes at edge *E* clears the bit at the ``clk`` edge one ``clk`` period after
+*E*. A release error in the ``clk`` cycle that ends at *E*, or in any later cycle, leaves the bit set, and
+earlier errors are cleared.
+
+Resets at the ports
+-------------------
+
+``rst_n`` and ``aresetn`` are asynchronous and active low. A domain enters reset as soon as its reset input
+falls, and it leaves reset at the second rising edge of its clock after the input rises. The first cycle
+after reset is the cycle that begins at that edge. The clocks must run while a reset is asserted.
+
+The ready outputs of a domain are low from the moment its reset input falls until the reset ends, so no
+port accepts a transfer in the cycle in which the reset input falls or while the reset lasts. The valid
+outputs of the domain are cleared at its first rising edge in reset. A word or beat whose handshake
+completes at that edge counts as transferred. In the first cycle after reset all ports of the domain
+works normally, and a flit, word or access in that cycle is taken.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n``
+     - Every buffer, queue, retry bank, anti-starvation entry, holding, skid and park register is emptied,
+       ``used`` returns to 0, and ``STATUS``, ``ERROR``, the levels and the counters are cleared. The flits
+       in the ring stops are dropped, except those already on ``ring_*_out_*`` in the cycle in which
+       ``rst_n`` falls, and so are the flits that arrive from that cycle until the reset ends.
+       ``slc_trk_release`` is ignored while the reset lasts. ``ADMIT`` keeps its value, and the AXI4-Lite
+       port goes on serving reads and writes, with the ``clk`` registers at their reset values.
+   * - ``aresetn``
+     - ``ADMIT`` returns to its reset value and admission uses that value from the second ``clk`` cycle
+       after the first ``aclk`` edge in reset. An AXI4-Lite transfer in progress ends without a response,
+       whether its address, its data or its response was outstanding. The ring stops, buffers, slice ports,
+       ``STATUS``, ``ERROR`` and the counters go on undisturbed.
+
+``tile_id`` must be stable before ``rst_n`` rises and stay stable.
+
+Where requests meet
+-------------------
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - requests for this tile arrive on both rings in one cycle
+     - Both take part in the same admission decision, oldest first, with the clockwise one first on equal
+       stamps. Each grant lowers ``F`` for the later ones. Of two refused requests that both want the
+       anti-starvation buffer, the older enters it and the other goes to its own retry bank if that has
+       room, or else is passed on with bit 14 set.
+   * - equal stamps
+     - Grants go in the order anti-starvation buffer, clockwise retry head, counterclockwise retry head,
+       clockwise arrival, counterclockwise arrival. The request port loads in the same order. Response
+       beats go by beat index and then clockwise first.
+   * - response beats arrive on both rings in one cycle
+     - Each is sunk into its own ring's buffer, or deflected if that buffer is full.
+   * - a release applied in the cycle of a grant
+     - Both count, and ``used`` changes by the number of grants minus one from the next cycle. The released
+       slot is first granted in the next cycle, two cycles after ``slc_trk_release`` was high.
+   * - a release with nothing in use
+     - Ignored, and ``ERROR`` bit 0 is set.
+   * - ``TRK_SLOTS`` lowered below ``used``
+     - ``F`` is 0 and nothing is granted until releases bring ``used`` below ``TRK_SLOTS``. Slots already
+       granted are kept. No error is raised.
+   * - a write to ``ADMIT`` while requests are admitted
+     - Grants made before the new value is used stand. The new ``TRK_SLOTS`` and ``RESERVE`` apply from the
+       second ``clk`` cycle after the edge that writes ``ADMIT``.
+   * - an AXI4-Lite write and read of one register in the same cycle
+     - The read returns the value from before the write, because it samples at the edge that writes. A read
+       whose address is taken in any later cycle returns the new value.
+   * - write address and write data in the same cycle
+     - Both are taken at that edge, the register is written at it, and ``s_axi_bvalid`` rises in the next
+       cycle.
+   * - a counter event in the ``aclk`` cycle in which the counter is read
+     - Not in the value read. It is counted and shows in the next read.
+   * - a W1C write to ``ERROR`` and a release error close together
+     - An error in the ``clk`` cycle that ends at the write's edge or later leaves the bit set. Earlier
+       errors are cleared.
+   * - a flit of class 2 or 3 for this tile
+     - Dropped and counted. A flit of class 2 or 3 for another tile is passed on unchanged.
+   * - a response beat that finds its buffer full
+     - Passed on with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``. It is sunk when it comes
+       back and its buffer has room.
+   * - an injected flit and a passing flit want the same output slot
+     - The passing flit leaves and the injected flit waits in its holding register.
+   * - an injection while both holding registers wait
+     - The flit is taken into the skid register and ``slc_inj_ready`` is low from the next cycle. The slice
+       holds its next flit until the skid register empties. A flit for the other ring waits behind it too.
+   * - an injected flit for this tile's own ``tile_id``
+     - Sent clockwise. It travels once round the clockwise ring and is then handled as an arriving flit on
+       ``ring_cw_in_*``.
+   * - a request that would be passed on while its ring's park register is full
+     - Passed on with bit 14 set.
+   * - a request for this tile while either park register is full
+     - Not granted on arrival, whatever ``F``, and placed as a refused request. Only the oldest
+       anti-starvation entry is granted until the parked request has entered the buffer.
+   * - ``rst_n`` alone during traffic
+     - As in the table above. The chip must stop ring traffic through the tile first, and the slice's
+       trackers must be reset with the same ``rst_n``.
+   * - ``aresetn`` alone during an AXI4-Lite transfer
+     - The transfer ends without a response, and the AXI4-Lite master must be reset with it or give up that
+       transfer. Core traffic goes on with the reset value of ``ADMIT``.
+   * - an access in the first cycle after a reset ends
+     - Taken and served normally.
+
+Retry pacing revision
+---------------------
+
+The retry pacing revision adds one field and changes no port.
+
+.. list-table:: Register changes in the retry pacing revision
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset
+     - change
+   * - 0x004
+     - ``ADMIT``
+     - 0x0000_2210
+     - bits 13:12 become ``RETRY_THRESHOLD`` (RW, ``aclk``, reset 2), the free slots a retry bank needs
+       before its head is granted unless the head is the oldest pending transaction. Values 0 and 1 give
+       the base rule of one free slot.
+
+Software can tell the revisions apart by reading ``ADMIT`` after reset, since bits 13:12 read 0 in the base
+stepping and 2 in the retry pacing revision. The rule itself is in *Kratie-NI specification*, section Retry
+pacing.

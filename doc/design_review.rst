@@ -1,0 +1,145 @@
+Kratie-NI design review
+=======================
+
+Before design work began, the plan was checked against the requirements by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. Every finding was shown with a failing case, and the plan was
+fixed as stated. A later change to the architecture is checked the same way.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix in the plan
+     - covered by
+   * - DR-1
+     - serious
+     - Grants went in source order. With ``F`` = 1 after each release, the oldest anti-starvation entry
+       (stamp 400) took the slot ahead of an older retry head (stamp 100), and as the buffer kept refilling
+       the head waited without bound.
+     - Slots are granted oldest first across pending transactions and arrivals. An arrival older than every
+       pending transaction needs only ``F`` >= 1.
+     - ``+test=oldest`` (one slot released every four cycles, mixed stamps), message model (grant order),
+       ``+test=model_cex``
+   * - DR-2
+     - serious
+     - The registered oldest pending value still named entries granted in the cycle and missed requests
+       refused in it, so an arrival (stamp 80) used the reserve ahead of a refused older request (stamp 50).
+       With nothing pending the rule was undefined.
+     - The oldest is registered from the state the cycle leaves behind. A request refused into an empty
+       retry bank goes straight into its head flops. With nothing pending each arrival counts as older.
+     - pipeline model, ``+test=oldest`` (two arrivals with one free slot, then a release),
+       ``+test=model_cex``
+   * - DR-3
+     - serious
+     - The anti-starvation buffer admitted first come. With the retry banks and the buffer full, a deflected
+       oldest request returned every 192 cycles on the parity where ``F`` = 0, found the buffer refilled by
+       younger retry overflow, and starved until its stamp compared as young.
+     - The oldest deflected request is recorded and the next free entry is held for it. Retry overflow enters
+       only while no entry is held. Of two requests for the buffer the older enters.
+     - message model (bounded deflections of the oldest request), ``+test=starve``, ``+test=model_cex``
+   * - DR-4
+     - serious
+     - A ring full of deflected requests for the tile left no free slot, so the slice could not inject the
+       responses that release its trackers. ``F`` stayed 0 and all cores stopped.
+     - A holding register that has waited 32 cycles makes its stop park the next request for the tile that
+       would be passed on, and inject into that slot. A parked request has first claim on the next free
+       anti-starvation entry.
+     - message model (deadlock freedom with the full ring), ``+test=fullring``, ``+test=model_cex``
+       (including a full park register)
+   * - DR-5
+     - serious
+     - A ``clk`` reset alone in mid-traffic dropped passing flits of other tiles, and returned ``used`` to 0
+       while the slice still held 16 trackers. Sixteen extra grants followed and later releases drove
+       ``used`` negative.
+     - The specification states which flits ``rst_n`` alone drops, and the chip stops ring traffic through
+       the tile first. ``used`` stays at 0 and a release with nothing in use sets an error bit. The slice's
+       trackers share ``rst_n``.
+     - ``+test=clk_reset``
+   * - DR-6
+     - serious
+     - With retry pacing and ``F`` = 1, the registered oldest source still named a bank in the cycle after it
+       started a read, so that bank read its next head ahead of an older head in the other bank.
+     - A bank that has just started a read is masked in the registered oldest value until its new head is
+       in its flops.
+     - pipeline model, ``+test=model_cex``, ``+test=oldest`` of the retry pacing revision (threshold 2,
+       ``F`` = 1, stamps interleaved across both banks)
+   * - DR-7
+     - serious
+     - The retry grant lowers ``F`` for the arrivals after it, so the pacing threshold sits ahead of arrival
+       admission, the write enables, the middle-register select and ``used``, where only the retry read
+       enable had a timing reserve.
+     - The thermometer flags of ``F`` are registered, so the threshold selects among them. The base design
+       keeps 150 ps of set-up slack at SS on each cycle-1 endpoint that the retry grant reaches.
+     - routed timing report of those endpoints, with their slack against 150 ps, in each run record, sign-off
+       of the retry pacing revision
+   * - DR-8
+     - serious
+     - Channels of 13 um and the strips beside the macros left row segments under 14 um, which get no well
+       taps from the flow, so placement failed the 30 um tap rule.
+     - Channels of 16 um, backs of the inner columns abutted, and every row segment beside a macro at least
+       14 um long or tapped by a step of the project's own.
+     - continuous integration floorplan check, ``signoff run --early`` on the placed design (tap rule),
+       sign-off placement check
+   * - DR-9
+     - serious
+     - The area was sized from 25,000 to 32,000 cells. The planned flops alone take 2,700 um2, and 48,000
+       cells need a core near 20,900 um2, so a core of 151 by 101 um would start near 77%.
+     - The first outline is sized from 48,000 cells, a core near 175 by 117 um, and is derived again from the
+       first synthesis.
+     - first synthesis cell and area report, utilization script, sign-off size check
+   * - DR-10
+     - minor
+     - Sparse M5 straps can miss a macro, whose supply pins are M4 stripes, and one 0.12 um strap per macro
+       drops 7 to 21 mV against a limit of 21 mV.
+     - Each macro gets M5 strap pairs at 2 um pitch or less, with M6 straps at 6 um or less over the macro
+       rows. Channels and strips get straps of their own.
+     - sign-off grid, macros and ir checks
+   * - DR-11
+     - minor
+     - A response buffer with two prefetched beats and a registered read enable delivers two beats in three
+       cycles from one buffer alone.
+     - Three prefetched beats per buffer.
+     - ``+test=workload`` (``FIGURE rsp_beats_per_kcycle`` from one ring and from both), sign-off goal of
+       1000
+   * - DR-12
+     - minor
+     - Equal stamps had no computable order between the buffers or between the anti-starvation buffer and
+       the retry heads, and the last beat of a line could go first.
+     - Fixed tie orders. Requests go anti-starvation buffer, clockwise head, counterclockwise head,
+       clockwise arrival, counterclockwise arrival. Beats go by beat index, then clockwise first.
+     - ``+test=oldest`` (equal stamps on both rings), message model
+   * - DR-13
+     - minor
+     - A ready output still high at the edge where the synchronized reset takes effect lets a transfer be
+       accepted and then cleared.
+     - Each ready output is its register ANDed with the inverse of the synchronized reset.
+     - ``+test=clk_reset`` and ``+test=aclk_reset`` (valid held high across the reset edge)
+   * - DR-14
+     - minor
+     - Event counters on ``aclk`` miss ``clk``-rate pulses.
+     - The counters run on ``clk`` and are read over the synchronous path.
+     - ``+test=csr`` (drops on both rings in one cycle and in consecutive cycles)
+   * - DR-15
+     - minor
+     - Two deflected requests arrive in one cycle. The anti-starvation buffer took one, and the other was
+       deflected again although its retry bank was empty.
+     - The buffer takes the older, and the other goes to its retry bank if that has room.
+     - ``+test=starve`` (simultaneous deflected arrivals), message model
+   * - DR-16
+     - serious
+     - Found by the message model after the plan was fixed. With a park register full, the release that
+       follows the injected response went to an older retry head, so no anti-starvation entry freed for the
+       parked request. The next response waited 32 cycles, could not park, and with the buffer and retry
+       bank full and ``F`` at 0 nothing moved.
+     - While a park register is full, slots go only to the oldest anti-starvation entry (the park drain
+       rule, the one exception to oldest-first order).
+     - message model ``messages_park`` (and ``park_full`` without the rule), ``+test=model_cex``
+       (``cex_park_full_deadlock``)
+
+The park drain rule and the injection port's skid register were added after the review above. The park drain
+rule was checked only by the protocol models, and the skid register only by the testbench. Neither has had a
+separate review.

@@ -1,0 +1,970 @@
+Kratie-NI specification
+=======================
+
+Kratie-NI is the ring network interface of one L2 home slice. The chip has 64 tiles on two counter-rotating
+rings, and each tile has one Kratie-NI between its two ring stops and its slice. The block sinks the flits
+addressed to its tile, passes the others on, injects the slice's own flits, and hands requests and response
+beats to the slice oldest first. Ordering by age keeps each core from starving while the buffers stay
+bounded.
+
+The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 48,000 standard cells and
+16 two-port register-file macros, and it is signed off flat as the level ``kratie_ni`` with the top module
+``kratie_ni``. A hierarchy was not chosen, because the one-cycle admission decision couples both ring stops,
+the admission unit and the anti-starvation buffer, and any partition edge would cut that path.
+
+The slice receives one response beat per cycle, sustained, which is one 64-byte line every two cycles
+(28.8 GB/s). The ring cannot wait, so two latencies are fixed. A flit is sunk or passed, with admission
+checked against the reserve, in the cycle after its ring stop registers it, and it leaves three cycles after
+it arrives. A sunk request reaches an idle slice port within four cycles. The ports, the registers and all
+outcome seen at the pins are specified in *Kratie-NI interface*, which this document does not repeat.
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+     - contents
+   * - ring stop
+     - ``ring_stop``
+     - ``u_stop_cw``, ``u_stop_ccw``
+     - input register with the header decoded on the way in, sink or pass, middle register, output register
+       that takes a passed flit or else a held injected flit
+   * - admission
+     - ``admission``
+     - ``u_admit``
+     - ``used``, the thermometer flags of ``F``, the reserve rule, grants, the registered oldest pending
+       transaction
+   * - anti-starvation buffer
+     - ``starve_buffer``, ``age_matrix``
+     - ``u_starve``
+     - escalated requests in two macros, stamps in flops, ordered by an ``AS_ENTRIES`` by ``AS_ENTRIES`` age
+       matrix, the record of the oldest deflected request and the held entry
+   * - retry bank
+     - ``retry_bank``
+     - ``u_retry_cw``, ``u_retry_ccw``
+     - FIFO of 128 refused requests in two macros, with its head in flops
+   * - response buffer
+     - ``rsp_buffer``
+     - ``u_rspbuf_cw``, ``u_rspbuf_ccw``
+     - FIFO of 64 beats in five macros, with a write register and three prefetched beats in flops
+   * - request port
+     - ``req_port``
+     - ``u_req``
+     - five queues of two words, oldest-first pick, registered ``slc_req_*``
+   * - response port
+     - ``rsp_port``
+     - ``u_rsp``
+     - picks the older buffer head, registered ``slc_rsp_*`` with one skid entry
+   * - injection port
+     - ``inject_port``
+     - ``u_inject``
+     - ``slc_inj_*``, direction by shortest path, one skid register, one holding register and one park
+       register per ring
+   * - control registers
+     - ``csr``
+     - ``u_csr``
+     - AXI4-Lite slave, ``ADMIT`` on ``aclk``, status, ``ERROR`` and counters on ``clk``
+   * - wrappers
+     - ``sram_64x64_2p``, ``sram_128x64_2p``, ``clock_gate``, ``reset_sync``
+     -
+     - kit macros, ICG cells and the two-flop reset synchronizers
+
+The clockwise buffers sit in the west half of the block, where the clockwise ring enters, and the
+counterclockwise ones mirror them in the east half. The admission unit, the age matrix and the request port
+sit in the centre, between the two ring stops.
+
+Flits and words
+---------------
+
+The flit, the request word and the response beat with its sideband are defined in *Kratie-NI interface*,
+section Words and fields. The 32 check bits of the payload are stored and forwarded and never checked.
+
+Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
+pending stamps within one arc of fewer than 32768 ticks, and the block relies on that without checking it.
+Pairwise distances below 32768 alone are not enough, since they allow three stamps each older than the next
+in a circle. Equal
+stamps are ordered by fixed tie orders, given where each choice is made below. A request stamp orders
+admission and the request port. A response stamp orders the response port, and all beats of a line
+carry the stamp of their line.
+
+Header bit 14 (deflected) is set by a ring stop on each flit for its tile that it passes on. Such a flit
+travels once round the ring, one circuit of 64 stops at three cycles each (192 cycles), and arrives again.
+No stop clears the bit, and a request that arrives with it set is escalated when it is refused.
+
+Pipeline
+--------
+
+Cycles are counted from the flit's arrival at the input pins (cycle 0). The clockwise stop is described, and
+the counterclockwise stop is its mirror.
+
+.. list-table:: Ring stop and sink paths
+   :header-rows: 1
+
+   * - cycle
+     - ring stop
+     - request path
+     - response path
+   * - 0
+     - flit on ``ring_cw_in_*``, captured in the input register in the west strip, with the destination
+       compared with ``tile_id`` and the class decoded on the way in
+     -
+     -
+   * - 1
+     - admission decision with ``u_admit``, steering. A passed flit goes to the middle register.
+     - a granted request is written into its request queue at the end of the cycle
+     - a sunk beat goes to the response write register
+   * - 2
+     - the middle register, or else the held injected flit, goes to the output register in the east strip
+     - the request port loads its output register with the oldest queue head
+     - the beat is written to its macro row at the end of the cycle, or goes straight to an empty prefetch
+       slot
+   * - 3
+     - the flit leaves on ``ring_cw_out_*``
+     - the word is on ``slc_req_*``
+     - the beat is a buffer head, and the response port takes it into its output register
+   * - 4
+     -
+     -
+     - the beat is on ``slc_rsp_*``
+
+A passed flit therefore leaves three cycles after it arrives. A request granted on arrival is on
+``slc_req_*`` in cycle 3, one cycle inside the limit of four. A refused request is written at the end of
+cycle 1 into a write register, a retry head or a park register, and a write register reaches its macro row
+at the end of cycle 2. A macro row is not read at the edge that writes it. Where a FIFO would read the row
+being written, the word is taken from the write register instead.
+
+Sink, pass and deflect
+----------------------
+
+The decision in cycle 1 uses only the input register and state registered at the end of cycle 0. A flit
+for another tile is passed on unchanged. For this tile, a flit of class 2 or 3 is dropped and counted, a
+response beat is sunk into its ring's response buffer unless the buffer held 64 beats at the start of the
+cycle, and a request goes through admission. A flit for this tile that is not sunk or dropped is passed on
+with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``.
+
+A request that admission refuses is placed by these rules, in this order:
+
+#. It wants the anti-starvation buffer when it arrived with bit 14 set, when it is strictly older than every
+   pending transaction, or when its ring's retry bank was full at the start of the cycle. It enters the
+   buffer when the buffer's write port and a free entry are available to it (section Escalation and the
+   held entry).
+#. Otherwise, or when the buffer does not take it, it enters its ring's retry bank if the bank has room
+   after the cycle's grants, whatever its bit 14.
+#. Otherwise, when its ring's holding register holds a flit that has waited 32 cycles and the ring's park
+   register is empty, it enters the park register (section Injection and the park path).
+#. Otherwise it is passed on with bit 14 set. When it is older than the recorded oldest deflected request,
+   or none is recorded, it becomes the recorded one.
+
+Admission
+---------
+
+Admission counts tracker slots. ``used`` is the number of slots granted and not yet released, and the free
+count is ``F = max(TRK_SLOTS - used, 0)``, so software can change ``TRK_SLOTS`` at any time. A grant adds one
+to ``used``. ``slc_trk_release`` is registered at the port, and each release is applied in the next cycle's
+decision, where it subtracts one. A release applied in a cycle that begins with ``used`` at 0 is ignored and
+sets ``ERROR`` bit 0, even when the same cycle grants a slot.
+
+The comparisons with ``F`` use thermometer flags of ``F`` and of ``F - RESERVE``, registered at the end of
+each cycle from the ``used`` that the cycle leaves behind and the ``TRK_SLOTS`` and ``RESERVE`` of that
+cycle, so the flags in a cycle give ``F`` exactly. A grant in cycle *t* therefore shows in the flags in
+cycle *t* + 1, a release two cycles after ``slc_trk_release`` was high, and a new ``ADMIT`` value in the
+second ``clk`` cycle after the edge that writes it.
+
+Pending transactions are the valid anti-starvation entries and the retry heads in their flops. The stamp
+and source of the oldest pending transaction are registered each cycle from the state that the cycle leaves
+behind. Entries granted in the cycle are left out, and requests refused into a retry head or the
+anti-starvation buffer in the cycle are counted. A retry bank that has just started a read is not pending
+until its new head is in its flops, so an arrival in that cycle is compared without the row being read,
+which may hold an older stamp. An arrival is older than every pending transaction only when it is strictly
+older than each of them, and when nothing is pending, each arrival counts as older.
+
+Each cycle up to five candidates compete, one from each source: the oldest anti-starvation entry, the two
+retry heads and the two arriving requests for this tile. They are ranked oldest first, and equal stamps
+rank in the order anti-starvation buffer, clockwise retry head, counterclockwise retry head, clockwise
+arrival, counterclockwise arrival. Walking down the ranking with ``f`` starting at ``F``:
+
+- a pending candidate is granted when ``f >= 1``,
+- an arriving request is granted when ``f > RESERVE``, or when ``f >= 1`` and it is older than the
+  registered oldest pending transaction,
+- each grant also needs room in the request queue of its source, and lowers ``f`` by one for the candidates
+  after it.
+
+While a park register is full, slots are granted only to the oldest anti-starvation entry. This is the one
+exception to oldest-first order. It frees an entry for the parked request, which would otherwise wait while
+the released slots went to retry heads or arrivals, and the ring could lock up again (section Protocol
+models, finding 1).
+
+The walk is a chain of five stages, each selecting among the registered flags by the number of grants above
+it, and it is the longest path of cycle 1. A granted anti-starvation entry starts a macro read in the cycle
+of its grant, and its word reaches its request queue one cycle later. A granted retry head goes from its
+flops to its queue at once, and the bank starts the read of its next head.
+
+Retry banks
+-----------
+
+Each ring has a retry bank, a FIFO of 128 refused requests in two ``fakeregfile_128x64`` macros that hold the
+low and high 64 bits of the request word. The head is kept in flops, so its stamp is ready for the ranking.
+A request refused into an empty bank, counting a head granted in the same cycle as gone, is written straight
+into the head flops and is pending from the next cycle. Other requests go through the bank's write register
+into the macros at the end of cycle 2. A bank is full when its head, rows and write register together hold
+128 requests, and ``RETRY_LEVEL`` counts the same requests.
+
+A head granted in cycle *t* starts the read of the next row in the same cycle, so the read enable comes
+straight from the grant. The new head is loaded into the flops at the end of cycle *t* + 1 and competes
+again from cycle *t* + 2. One bank therefore grants at most one request every two cycles, and the two banks
+together one per cycle. When the next request is still in the write register, its row being written at the
+end of cycle *t*, the head is taken from the write register instead of the macro.
+
+The registered oldest value at the end of cycle *t* + 1 already includes the new head. Its input therefore
+compares the returning macro data (218 ps typical, 240 ps with the derate) against the other sources within
+the cycle, which makes it one of the paths of the retry macros' channel to watch.
+
+Anti-starvation buffer and age matrix
+-------------------------------------
+
+The anti-starvation buffer keeps escalated requests in two ``fakeregfile_64x64`` macros, which hold the low
+and high halves of the request word in ``AS_ENTRIES`` rows. ``AS_ENTRIES`` is 32 by default and is set after
+the first synthesis, within 24 to 48, to bring the block nearest its planned cell count. The stamps and
+sources of the entries stay in flops.
+
+The age matrix holds ``older[i][j]`` for each pair of entries. A new entry compares its stamp with each
+stored stamp when it is written, and an equal stamp counts the earlier entry as older. The oldest entry is
+the valid one whose row is set for all other valid entries. The buffer takes one new entry per cycle,
+because its macros have one write port, and grants at most its oldest entry per cycle. ``STATUS`` bits 21:16
+count the valid entries.
+
+An entry is pending from the cycle after it is written into the buffer's write register, while its row is
+written at the end of that cycle. When it is granted in that cycle, its word is taken from the write register
+instead of the macro. An entry granted in a cycle can be written again in the same cycle, because the new
+row is written a cycle after the old one is read.
+
+Escalation and the held entry
+-----------------------------
+
+The buffer's write port serves, in each cycle, the first of these that can use it:
+
+#. A parked request, the older of the two when both park registers are full (clockwise on equal stamps). It
+   takes any free entry, the held one included.
+#. The older of the refused arrivals that want the buffer and that the buffer may accept (clockwise on equal
+   stamps). While an entry is held, a younger deflected request can therefore enter ahead of an older one
+   that is only retry overflow.
+
+The stamp and source of the oldest deflected request are recorded, and an older deflected request replaces
+the record. While a request is recorded, one free entry is held for it as soon as one is free, including an
+entry that is already free when the record is made and an entry that the cycle's grant frees. An entry freed
+by a grant is held before the cycle's arrivals are placed, so retry overflow arriving in the same cycle
+cannot take it. ``STATUS`` bit 24 shows the held entry. While an entry is held, the recorded request may
+take any free entry, a request that arrived deflected or is older than every pending transaction may take a
+free entry only if a second one is free, and a request that wants the buffer only because its retry bank is
+full may not enter. The record ends, and with it the hold, when the recorded request is granted or enters
+the buffer, a retry bank or a park register. A parked request that takes the held entry ends only the hold,
+and another free entry is held as soon as there is one.
+
+The recorded request comes back within one circuit of 192 cycles and finds its entry. Without the hold, a
+deflected oldest request that returned on a cycle with ``F`` at 0 found the buffer refilled by younger
+retry overflow, and after 2^15 ticks its stamp compared as young.
+
+Injection and the park path
+---------------------------
+
+The slice's flits enter through ``slc_inj_*``. The ring is chosen by shortest path from
+``d = (destination - tile_id) mod 64``, clockwise for ``d`` from 0 to 32 and counterclockwise from 33 to 63.
+A flit for the tile's own ``tile_id`` therefore goes once round the clockwise ring and is handled as an
+arriving flit when it comes back. Each ring has one holding register, placed beside its output register. A
+flit taken while its holding register is busy waits in one skid register that both directions share, and
+``slc_inj_ready`` is that register's empty flag, ANDed with the inverse of the synchronized reset. A held
+flit goes to the output register in any cycle in which the middle register is empty.
+
+A ring filled with deflected requests for this tile leaves no free slot for the slice's own flits, and the
+slice cannot then send the responses that release its trackers. ``F`` stays at 0 and all cores stop. To
+avoid this deadlock, a holding register whose flit has waited 32 cycles makes its stop take the next request
+for this tile that would be passed on into the ring's park register, if that is empty, and the held flit
+leaves in that slot. The park register holds one request word. A parked request has first claim on the next
+free anti-starvation entry, and while a park register is full only the oldest anti-starvation entry is
+granted, so that an entry frees for it. The slice must take response beats without waiting for its own
+injections, since the park path frees slots for requests only.
+
+Response buffers and the response port
+--------------------------------------
+
+Each ring has a response buffer, a FIFO of 64 beats in five ``fakeregfile_64x64`` macros. A beat is 320 bits,
+the 288-bit payload and its 32-bit sideband, across the five macros. A sunk beat goes to the write register
+at the end of cycle 1 and to its row at the end of cycle 2. A beat that finds no unread row, no read in
+flight and a free prefetch slot also goes straight from the write register to that slot, and its row is
+marked read. The macro's write pins thus stay registered, and no row is read at the edge that writes it.
+
+The macros' read enable is registered, so a beat reaches the prefetch flops two cycles after its read is
+issued. Three prefetched beats cover that delay and let one buffer alone deliver a beat every cycle. With two
+a buffer delivered only two beats in three cycles. The beat count covers the write register, the read
+pipeline and the prefetch slots, so a buffer holds at most 64 beats, and a beat in cycle 1 is deflected when
+the count at the start of the cycle is 64.
+
+The response port takes one beat per cycle from the two buffer heads while its skid entry is empty. It takes
+the head with the older stamp, and equal stamps go by the lower beat index and then clockwise first, which
+keeps the beats of one line in order. The output register and the skid entry drive ``slc_rsp_*``, and the
+skid entry lets the take depend on registered state only.
+
+Request port
+------------
+
+The request port has five queues of two words, one for each source: the anti-starvation buffer, the two
+retry banks and the two arrival streams. A queue has room when it holds fewer than two words, counted from
+its flops without the pop of the same cycle. The anti-starvation queue also keeps room for a read that lands
+one cycle after its grant. The output register loads in each cycle in which it is empty or its word is
+taken, and it takes the oldest queue head, equal stamps in source order. When the slice stalls, the queues
+fill, grants stop for lack of room and refused requests go to the retry banks.
+
+Control registers
+-----------------
+
+The registers are listed in *Kratie-NI interface*, section Registers, with their timing in section
+AXI4-Lite port. The AXI4-Lite slave and ``ADMIT`` run on ``aclk``. ``STATUS``, ``ERROR``, the levels and the
+event counters run on ``clk`` and are read over synchronous paths, because counters on ``aclk`` would miss
+``clk``-rate events. Each event is registered where it enters the control registers and counted one cycle
+later, and ``GRANTS`` adds up to five grants per cycle.
+
+The ``ERROR`` clear is registered on ``aclk`` and lasts one ``aclk`` cycle, which is two ``clk`` cycles.
+Only its first ``clk`` cycle clears the bit, and an error registered in that ``clk`` cycle wins over the
+clear. ``ADMIT`` is read directly by the admission unit, whose registered flags give the one-cycle delay
+stated above.
+
+Protocol models
+---------------
+
+The ordering and retry rules are the main job of the block, so they were model-checked in Murphi, with
+Rumur, before the admission, retry and anti-starvation RTL was written. ``make model`` runs both models
+outside continuous integration. The message model covers the protocol with one atomic decision per cycle:
+requests are issued with stamps, sunk, refused, parked or deflected, granted, taken by the slice, answered
+through the holding register and released, and then issued again with new stamps. The slice's port,
+responses and releases fire between cycles in any order, so every speed of the slice is covered. The
+pipeline model covers the cycle-1 decision cycle by cycle, with the registered oldest value, the registered
+flags and release, the retry heads, rows and write registers, the anti-starvation entries and the read that
+returns a cycle later. In both models a request that a state does not expect is an error.
+
+.. list-table:: Properties checked in every state
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - ``used`` equals the granted requests not yet released and stays within ``TRK_SLOTS``, and a release
+       with nothing in use is an error
+   * - data
+     - each request in flight is held in exactly one place, and the slice takes only the request that its
+       queue holds
+   * - order
+     - each candidate is granted exactly when the rules of section Admission grant it, recomputed apart from
+       the grant logic, and in the pipeline model the registered oldest value equals the oldest pending
+       transaction of the tables
+   * - starvation
+     - the oldest live request is deflected at most once after an anti-starvation entry has freed since its
+       previous deflection
+   * - deadlock
+     - from every reachable state, a state with all requests idle can be reached
+   * - macro rows
+     - in the pipeline model, no row is read in the cycle in which it is written
+
+.. list-table:: Model sizes
+   :header-rows: 1
+
+   * - constant
+     - message model
+     - pipeline model
+     - design
+   * - ``TRK_SLOTS``, ``RESERVE``
+     - 2, 1
+     - 2, 1
+     - 16, 2 at reset
+   * - requests
+     - 6, and 7 in the full-park run
+     - 4
+     - unbounded
+   * - stamps
+     - 4
+     - 4
+     - 65536
+   * - retry bank depth
+     - 1
+     - 2
+     - 128
+   * - ``AS_ENTRIES``
+     - 2
+     - 2
+     - 32
+   * - request queue per source
+     - 1
+     - 1
+     - 2
+   * - ring
+     - one slot per ring
+     - a deflected request returns at any later cycle
+     - 192-cycle circuit
+   * - park wait
+     - 2 cycles
+     -
+     - 32 cycles
+
+The message model leaves out the read latency of the tables and the registered values, which the pipeline
+model has, response beats for this tile, flits for other tiles, resets, and responses on the
+counterclockwise ring, which mirror the clockwise ones. The pipeline model leaves out the park, holding and
+skid registers and injection, which the message model has, the middle and output registers, the request
+port's output register and the response path. Neither model changes ``TRK_SLOTS`` or ``RESERVE`` during a
+run, which the testbench run ``+test=random +seed=2`` covers. Larger sizes run past five minutes.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - run
+     - result
+     - states
+     - time
+   * - message model, 6 requests
+     - pass
+     - 349,641
+     - 77 s
+   * - pipeline model, retry pacing (``T`` = 2)
+     - pass
+     - 106,581
+     - 7 s
+   * - pipeline model, base rule
+     - pass
+     - 107,065
+     - 8 s
+   * - message model, 7 requests, 3 stamp values, without the park drain rule
+     - deadlock (finding 1)
+     - 16,174
+     - 2 s
+   * - message model, 7 requests, 3 stamp values, with the park drain rule
+     - pass
+     - 23,928
+     - 15 s
+
+With 4 stamp values the 7-request run with the park drain rule passes in 426 s, over the five-minute limit, so
+``make model`` runs it with 3 stamp values. That size still deadlocks without the rule, and it leaves out orders
+that need four distinct ages among seven requests. Each rule of DR-1, DR-2, DR-3, DR-4 and DR-6 was
+also undone on its own, and each time the models found the expected error. Those counterexamples, and the
+ones of the findings below, are kept in ``tests/cases/`` and replayed by ``+test=model_cex``.
+
+.. list-table:: Findings
+   :header-rows: 1
+
+   * - finding
+     - failing case
+     - settled by
+   * - 1
+     - With a park register full, the release that follows the injected response went to a retry head or an
+       arrival, so no anti-starvation entry freed for the parked request. The next response's holding
+       register waited again, the full park register could take nothing, and with the buffer and retry bank
+       full and ``F`` at 0 nothing could move.
+     - the park drain rule of section Admission
+   * - 2
+     - An anti-starvation entry is pending in the cycle in which its row is written, and a retry bank whose
+       next request is still in the write register must read its next head at the same time, so a grant
+       read a row at the edge that writes it. A stall would leave the oldest transaction ineligible for a
+       cycle.
+     - taking the word from the write register (sections Retry banks and Anti-starvation buffer)
+   * - 3
+     - An entry freed by a grant was held only from the end of the cycle, so retry overflow arriving in the
+       same cycle took it, and the oldest deflected request was deflected again.
+     - holding an entry freed by the cycle's grant before the arrivals are placed (section Escalation and
+       the held entry)
+
+Apart from these, the models had to decide points that were open, and this specification states them where
+they apply: the stamp arc, one grant per source, insertion order for equal stamps in the
+buffer, strict age for an arrival, when a retry bank is full and where an overflow goes, which refused
+arrival the buffer takes, how the record and the hold move, the registered release, room for the buffer's
+read in flight, the masked retry bank, and the grant walk's ``f`` for the retry pacing threshold.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - port
+     - mode ``func``
+     - mode ``shift``
+     - sinks
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - 10 ns
+     - all core logic, the 16 macros and the ``clk`` reset synchronizer
+   * - ``aclk``
+     - ``aclk``
+     - 2.222 ns, divided from ``clk`` outside the block, rising edges aligned
+     - 10 ns
+     - the AXI4-Lite slave, ``ADMIT`` and the ``aclk`` reset synchronizer
+
+Both clocks enter as ports, so the AXI4-Lite port is timed against its own clock at the block edge. The two
+clocks are related, and paths between them are timed as synchronous paths, the tightest of which get one
+``clk`` period. No synchronizer is needed between them. The set-up target holds at SS, 0.63 V and 100 C with
+5% on-chip variation, with 33 ps of set-up and 8 ps of hold uncertainty, and hold also closes at FF.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asynchronous and active low
+and enters a two-flop ``reset_sync`` in its own domain. The synchronizer asserts its output at once and
+releases it at the second rising edge after the input rises, and that output is a synchronous reset of the
+domain's control flops. Data flops are not reset. Each ready output is its register ANDed with the inverse
+of the synchronized reset, so no port accepts a transfer at the edge where a reset takes effect or while the
+logic behind it is in reset.
+
+A reset of ``clk`` alone empties all buffers, queues and registers of the data path, drops the flits held in
+the ring stops and those that arrive while it lasts, and returns ``used`` to 0. ``ADMIT`` keeps its value.
+Passing flits of other tiles are dropped with the rest, so the chip must stop ring traffic through the tile
+before asserting ``rst_n`` alone. The slice's trackers share ``rst_n``, since a ``used`` of 0 beside 16
+trackers still held by the slice would allow 16 grants too many.
+
+A reset of ``aclk`` alone returns ``ADMIT`` to its reset value and ends any AXI4-Lite transfer in progress
+without a response. The core goes on with the reset values. The event counters, ``STATUS`` and ``ERROR`` run
+on ``clk`` and keep their values. The strap ``tile_id`` is static from power-up. *Kratie-NI interface*,
+section Resets at the ports, gives the cycle-by-cycle behaviour.
+
+Modes and scan
+--------------
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1, holds both resets inactive, and
+shifts 12 chains at 100 MHz on both clocks. Every flop except the four reset synchronizer flops is a scan
+flop. Chains 0 to 10 share the ``clk`` flops evenly, about 850 each. Chain 11 holds the ``aclk`` flops, so
+its scan ports are timed on ``aclk``. A chain holds flops of one clock, or changes clock once through a
+lockup latch. Clock gates take ``scan_en`` on their test enable, so all flops shift.
+
+Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after a first
+global placement. ``scan_out`` is driven as 0 in the RTL and is connected by the stitching. Capture is not a
+signed-off mode.
+
+Memories
+--------
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - buffer
+     - macro
+     - size (um)
+     - count
+     - word
+     - rows used
+   * - response, each ring
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 5 + 5
+     - one 320-bit beat across five macros
+     - 64
+   * - retry, each ring
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2 + 2
+     - one 128-bit request across two macros
+     - 128
+   * - anti-starvation
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 2
+     - one 128-bit request across two macros
+     - ``AS_ENTRIES``
+
+The macros are two-port register files with separate read and write clocks, both driven from ``clk``. Their
+signal pins are on M4 along one long edge, and M1 to M4 are blocked over them. The kit gives a typical
+Liberty view only (218 ps read, 50 ps set-up and hold), so each timing arc of a macro carries a 10% derate
+at all corners, and figures that rest on the macros are estimates. The kit's behavioural model has
+other ports, so the project has a model of its own, which returns X for a row that is read at the edge that
+writes it. The write mask is tied high inside the wrapper.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height near 3:2, at 56% starting utilization, which counts the
+synthesized cells with their scan flops and the macros against the core. The outline is derived from the
+first synthesis by this rule, on the site and row grid (0.054 um sites, 0.27 um rows), with 0.54 um (two
+rows) from the core to the die edge for the pins. Until then it is sized from the planned cell count.
+
+.. list-table:: Planned area
+   :header-rows: 1
+
+   * - item
+     - count
+     - area each (um2)
+     - area (um2)
+   * - scan flops (``SDFHx1``)
+     - 9,500
+     - 0.36
+     - 3,420
+   * - other cells
+     - 38,500
+     - about 0.10
+     - 3,850
+   * - ``fakeregfile_64x64``
+     - 12
+     - 234.1
+     - 2,809
+   * - ``fakeregfile_128x64``
+     - 4
+     - 280.9
+     - 1,124
+   * - total
+     -
+     -
+     - 11,203
+
+At 56% the planned cells and macros need a core of 20,005 um2, 173.2 by 115.5 um at 3:2, and the first
+outline is a core near 175 by 117 um. The units named here hold about 9,500 flops, and the first synthesis
+gives the real count. ``AS_ENTRIES`` is then set to come nearest 48,000 cells, and if the count stays off,
+the planned size is corrected here rather than padded, and the outline is derived again. The sizes below
+are derived for a core of width *W*, and the figures given are those of the first outline, a core of 175.01
+by 117.18 um (3,241 sites by 434 rows).
+
+The 16 macros stand in two rows of eight columns in the southern two thirds of the core. From west to east
+the core holds a strip, four pairs of columns and a strip. The columns of each pair face each other across a
+channel, with their pin edges toward it, and the backs of neighbouring pairs abut. Macro origins lie on a
+2.16 um grid in height, where the macros' M4 pins, at multiples of 0.096 um from the origin, land on the M4
+tracks and the macro edges on row boundaries.
+
+.. list-table:: Macros, west to east
+   :header-rows: 1
+
+   * - column
+     - orientation, pins face
+     - south row
+     - north row
+   * - 1
+     - MY, channel 1
+     - clockwise response 0
+     - clockwise response 3
+   * - 2
+     - R0, channel 1
+     - clockwise response 1
+     - clockwise response 4
+   * - 3
+     - MY, channel 2
+     - clockwise response 2
+     - clockwise retry 0
+   * - 4
+     - R0, channel 2
+     - anti-starvation 0
+     - clockwise retry 1
+   * - 5
+     - MY, channel 3
+     - anti-starvation 1
+     - counterclockwise retry 1
+   * - 6
+     - R0, channel 3
+     - counterclockwise response 2
+     - counterclockwise retry 0
+   * - 7
+     - MY, channel 4
+     - counterclockwise response 1
+     - counterclockwise response 4
+   * - 8
+     - R0, channel 4
+     - counterclockwise response 0
+     - counterclockwise response 3
+
+Each ring's buffers are thus in the half where the ring enters. The anti-starvation pair takes the two centre
+columns, and the retry banks sit in the north row beside the middle channels, nearest the admission logic.
+
+The width follows from the columns. Every row segment beside a macro must be at least 14 um long, because
+shorter ones get no well taps from the flow. Rows stop 0.5 um short of each macro's sides, so a channel of
+16.0 um leaves row segments of 15.0 um, and a tap step of the project adds a tap to any row piece
+that the flow leaves without one. Eight columns of 8.36 um and four channels span 66.88 + 64.0 = 130.88 um,
+which leaves ``(W - 130.88) / 2`` for each strip, 22.07 um at the first outline. The arrangement holds for
+any core at least 130.88 + 2 x 14.5 = 159.88 um wide, below which the strips' rows fall under 14 um.
+
+The channel width is also checked against the tracks that it must carry. A macro has 142 routed signal pins
+(64 read data, 64 write data, two 6-bit addresses and two enables), and the four macros beside a channel
+bring 568 signals into it. A 16.0 um channel has 444 M3, 333 M5 and 250 M7 tracks, 1,027 vertical tracks in
+all, of which these signals take 55%. At 13 um they would take 68%. The gap between the macro rows joins the
+channels and gives the south row's signals a second way out on the horizontal layers.
+
+The height follows from the rows. The south row of 64x64 macros starts 8.1 um (30 rows) above the core's
+south edge and ends at 36.1 um. A gap of 6.56 um follows, and the north row, whose 128x64 retry macros are
+the tallest at 33.6 um, ends at 76.26 um, 65% of a 117.18 um core and inside the southern two thirds. That
+leaves 40.9 um along the north. Rows stop two rows (0.54 um) above and below each macro.
+
+.. list-table:: Regions of the core
+   :header-rows: 1
+
+   * - region
+     - size (um), first outline
+     - contents
+   * - west strip
+     - 22.07 wide, beside the macros
+     - clockwise input register, counterclockwise output register and the counterclockwise holding register
+   * - east strip
+     - 22.07 wide, beside the macros
+     - the mirror pair and the clockwise holding register
+   * - channels 1 to 4
+     - 16.0 wide
+     - each macro's write register, the flops that take its read data, and their hold buffers
+   * - gap between the rows
+     - 6.56 high
+     - read and write wiring of the south row, spill from the channels
+   * - south band
+     - 8.1 high
+     - control registers at the centre below the anti-starvation columns, near the AXI4-Lite pins, reset
+       synchronizers and the clock roots
+   * - north band
+     - 40.9 high
+     - admission unit and age matrix at the centre, the remaining ring stop logic, prefetch slots, the slice
+       ports' registers and queues along the north edge
+
+The ring buses cross the block in the north band on M4 and M6, and over the macros on M6. Signals stay on
+M1 to M7, and M8 and M9 carry power only. Placement aims at a density of 62% outside the macros.
+
+Pins
+----
+
+Every pin lies on the edge given in *Kratie-NI interface*, section Ports. The ring pins use M4 on the west and
+east edges, and the slice, AXI4-Lite, clock, reset, strap and scan pins use M5 on the north and south edges.
+Pins of a group are spread evenly over the tracks of their stretch of edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports and stretch
+     - pins
+     - pitch (um)
+   * - west
+     - ``ring_cw_in_*`` and ``ring_ccw_out_*``, bit by bit alternately, over the whole edge but 2 um at each
+       end, header and valid bits at the north end
+     - 706
+     - 0.162
+   * - east
+     - ``ring_ccw_in_*`` and ``ring_cw_out_*`` at the heights of the matching west pins, so that a ring bit
+       leaves one tile at the height where it enters the next
+     - 706
+     - 0.162
+   * - north
+     - ``slc_req_*`` and ``slc_trk_release`` from 2 um to 37 um west of the middle
+     - 131
+     - 0.37
+   * - north
+     - ``slc_rsp_*`` within 36 um of the middle, above the converging read buses of both halves
+     - 322
+     - 0.22
+   * - north
+     - ``slc_inj_*`` from 37 um east of the middle to 2 um short of the corner
+     - 354
+     - 0.14
+   * - south
+     - ``clk`` and ``aclk`` at the middle, the AXI4-Lite write channels west and the read channels east of
+       them, ``aresetn`` and ``scan_en`` beyond the read channels, ``tile_id`` and ``rst_n`` further west,
+       and six scan inputs and outputs near each end
+     - 141
+     - 0.54 or more
+
+The pitches follow from the edge lengths of the first outline (a die of 176.09 by 118.26 um). A ring pin
+takes one M4 track in 3.4, and the densest north group one M5 track in 2.9. Each ring pin meets its
+register in the strip beside it within a few microns.
+
+Every port is registered inside the block, and no path runs from an input port to an output port. The
+budgets outside the block are counted from the mean clock arrival at the registers, and the set-up
+uncertainty is taken from what remains.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock period (ps)
+     - outside, in and out (ps)
+     - uncertainty (ps)
+     - inside the block (ps)
+     - load on outputs
+   * - ``ring_*``
+     - 1,111
+     - 600
+     - 33
+     - 478
+     - 8 fF
+   * - ``slc_*``
+     - 1,111
+     - 390
+     - 33
+     - 688
+     - 4 fF
+   * - ``s_axi_*``
+     - 2,222
+     - 890
+     - 33
+     - 1,299
+     - 4 fF
+
+All inputs are driven by ``BUFx2_ASAP7_75t_R``. The port registers sit within a few microns of their pins,
+so each of these paths is a buffer and a short wire, and the budgets leave room for the 30 ps by which a port
+register may differ from the mean arrival. The scan ports are timed with 40% of the 10 ns shift period
+outside the block on each side.
+
+Power grid
+----------
+
+.. list-table:: Supply grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+   * - M1, M2
+     - horizontal
+     - rails on all rows
+   * - M5
+     - vertical
+     - pairs 0.12 um wide at 5.4 um over the whole block, and pairs at 2.0 um over each macro
+   * - M6
+     - horizontal
+     - pairs 0.288 um wide at 5.4 um over the whole block
+   * - M8, M9
+     - horizontal, vertical
+     - pairs 1.6 um wide at 10.8 um over the whole block, the M9 straps being the block's supply pins
+
+The macros' supply pins are horizontal M4 stripes under their blockage, alternating VDD and VSS 0.768 um
+apart. Each macro therefore gets its own M5 pairs at 2.0 um, four across its 8.36 um width, tied to each
+stripe that they cross, and the M6 straps above tie them to the grid at less than the 6 um asked over the
+macro rows. The 5.4 um pitch of the block's M5 straps puts pairs in each channel and strip. M7
+carries signals only, so M6 reaches M9 through via stacks.
+
+Static drop stays within 3% of the supply on each rail, 21 mV at 0.7 V, with 1.5 mW for each 64x64 macro and
+2.5 mW for each 128x64 macro. The macros alone draw 28 mW, 40 mA at 0.7 V. A 128x64 macro draws 3.6 mA,
+under 0.9 mA on each of its four strap pairs. In a hierarchy the limit is shared between the levels, since
+their drops add. Kratie-NI is one level, so the whole 3% belongs to it and is measured from its M9 straps,
+and the chip's drop to those straps is the chip's share.
+
+Clock structure
+---------------
+
+Each clock has one tree, from its pin at the south centre. The ``clk`` tree reaches all ``clk`` flops, the
+clock gates and the 32 clock pins of the macros, which hang on the register tree so that a macro and the
+registers it talks to share their clock. The ``aclk`` tree is small and reaches the AXI4-Lite slave and
+``ADMIT`` in the south band. Because paths between the clocks are synchronous, the ``aclk`` insertion delay
+is matched to the ``clk`` insertion delay at the control registers.
+
+Port registers stay within 30 ps of their clock's mean arrival. The ring registers are at the far west and
+east, the slice registers along the north, and the AXI4-Lite registers near the root, so the tree is
+balanced to its most distant leaves rather than built short. Clock gates sit on wide data registers with a
+common enable, such as the holding, skid, park, prefetch and write registers, and they take ``scan_en`` on
+their test enable.
+
+Cell flavours
+-------------
+
+Synthesis and repair choose among RVT, LVT and SLVT cells. SLVT cells are at most 28% of the cells of the
+final netlist, a share that a script of the project counts.
+
+Retry pacing
+------------
+
+After netlist freeze, one functional ECO is made on the routed database. It is delivered as a second
+revision, the retry pacing revision, and the base stepping ships without it.
+
+A retry-bank read may then start only when ``f >= T``, or when ``f >= 1`` and the bank's head is the oldest
+pending transaction, where ``f`` is the free count at the bank's place in the grant walk and the oldest
+pending transaction is the one that the registered oldest value names. ``T`` is the field
+``RETRY_THRESHOLD`` in ``ADMIT`` bits 13:12, which resets to 2. Values below 2 restore the base rule
+``f >= 1``. The rest of admission is unchanged.
+
+The base design already registers the source that holds the oldest pending transaction and the thermometer
+flags of ``F``, so ``T`` only selects among existing flags. A retry bank that has just started a read is
+masked in the registered oldest source, so the bank cannot read its next head on the strength of a head it
+has already given up. The two new flops are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and
+stitched into chain 11, and ``ADMIT`` has spare bits for them.
+
+The retry grant lowers ``f`` for the arrivals after it, so the new term sits ahead of each cycle-1 endpoint
+that the retry grant reaches, not only the retry read enable. The base design keeps 150 ps of set-up slack at
+SS on each of these endpoints:
+
+- the retry banks' read enables,
+- the arrival grants and the request queues' write enables,
+- the retry and anti-starvation write enables,
+- the middle registers' valid and select,
+- ``used`` and the thermometer flags.
+
+Free space is left for the change beside that logic and beside the control registers. Cells at the top of
+the two middle channels, in the band above the retry macros and within 12 um of the control registers'
+centre are held to half density, so the ECO's gates, and spare gates placed there, fit without moving their
+neighbours.
+
+The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most
+300. It is proved equivalent to the changed RTL and signed off to the same targets. The RTL and testbench
+changes are a patch in ``eco/``, which ``make`` applies to a copy, so the frozen design still rebuilds from
+its own RTL and scripts.
+
+Verification and sign-off
+-------------------------
+
+This specification and the testbench's reference model come before the RTL. The self-checking top-level
+testbench is written from this specification and *Kratie-NI interface*. Its runs are named by their
+arguments.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``+test=smoke``
+     - the three-cycle pass, a request on an idle slice port in cycle 3, injection, a transfer on each port
+   * - ``+test=workload``
+     - sustained response beats on both rings and on one ring alone, printing ``FIGURE rsp_beats_per_kcycle``
+       from a window after fill, and the activity for power
+   * - ``+test=oldest``
+     - oldest-first grants with one slot released every four cycles and mixed stamps in the anti-starvation
+       buffer and the retry banks, two arrivals with one free slot and then a release, equal stamps on both
+       rings
+   * - ``+test=starve``
+     - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
+       simultaneous deflected arrivals
+   * - ``+test=fullring``
+     - a ring full of requests for this tile and a waiting injection, which leaves through the park path
+   * - ``+test=clk_reset``
+     - ``rst_n`` alone in mid-traffic, exactly the specified drops, no grant beyond ``TRK_SLOTS`` after the
+       reset, valid held across the reset edge, an access in the first cycle after the reset
+   * - ``+test=aclk_reset``
+     - ``aresetn`` alone with an AXI4-Lite transfer in progress, core traffic going on, an access in the first
+       ``aclk`` cycle after the reset
+   * - ``+test=backpressure``
+     - random ready on both slice output ports, injection bursts, stalls on every slice port
+   * - ``+test=csr``
+     - all registers, W1C, strobes, SLVERR and the counters, with drops on both rings in one cycle and in
+       consecutive cycles
+   * - ``+test=random +seed=1``
+     - random mixed traffic against the reference model
+   * - ``+test=random +seed=2``
+     - the same with another seed, and ``TRK_SLOTS`` and ``RESERVE`` changed during the run
+   * - ``+test=model_cex``
+     - the protocol models' counterexamples, replayed from ``tests/cases/``
+
+Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
+and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in
+``signoff/kratie_ni.limits.toml``, and the revision's configuration adds a ``[frozen]`` table for what the
+ECO may not touch. The command checks the testbench on the RTL and the netlists, coverage, mutants,
+equivalence, clock-domain crossings, timing in both modes at the slow and fast corners with extracted
+parasitics, port budgets and port-register skew, slew, capacitance and fanout, placement, routing, antennas,
+the grid, static drop, DRC and LVS. The throughput goal is ``bench_rsp_beats_per_kcycle`` of at least 1000.
+
+Continuous integration runs ``signoff run signoff/kratie_ni.toml --only lock,design,bench``, with mutants and,
+from RTL freeze, coverage. It runs the flow through global placement, which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. It then proves the
+netlist of that flow equal to the RTL and runs ``signoff run --early`` on the placed design. ``make signoff``
+rebuilds both revisions from a clean checkout to GDS and runs the command and the project's own scripts. The
+design is signed off when one such run gives SIGNOFF PASS for both configurations and those scripts pass.
+Until then, each miss stands in ``signoff/pending`` with its figure.
+
+The project's own scripts cover what the command does not measure:
+
+- utilization of the placed design against 56%,
+- port-register skew and clock insertion,
+- the SLVT share against 28%,
+- a shift simulation through each scan chain,
+- a short four-state simulation in which no control output is unknown after reset,
+- the ECO's added and moved cells against 150 and 300,
+- in continuous integration, the placed design and the flow's settings against this floorplan and the scan
+  plan (utilization, halos, pin edges, macro orientation, chains and routing layers).
+
+The block is one level, so the command's timing is already flat and no separate flat timing run is needed.
+Figures that rest on the macros' typical view are marked as estimates wherever they are reported.
