@@ -12,8 +12,15 @@ BUILD := build
 
 all: place
 
-check-lock:
-	signoff run signoff/kratie_ni.toml --only lock,design,bench --out $(BUILD)/signoff/function
-
 clean:
 	rm -rf $(BUILD)/*
+
+# continuous integration
+check-function:
+	signoff run signoff/kratie_ni.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+check-early: $(BUILD)/flow/place/kratie_ni.def
+	signoff run signoff/kratie_ni.toml --early $< --out $(BUILD)/signoff/early
+
+ci:
+	scripts/ci.sh

@@ -19,17 +19,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "aclk", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64"],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "bench": {
     "top": "kratie_ni_tb",
-    "files": ["tb/kratie_ni_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/kratie_ni_model.sv",
+      "tb/kratie_ni_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
@@ -49,7 +77,18 @@
   "spec": "doc/specification.rst",
   "model": "tb/kratie_ni_model.sv",
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kratie_ni.sdc"]},
-  "goal": {"figure": "bench_rsp_beats_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kratie_ni.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rsp_beats_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,48 @@
+export DESIGN_NAME = kratie_ni
+export DESIGN_NICKNAME = kratie_ni
+export PLATFORM = asap7
+
+KRATIE_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export KRATIE_FLOW = $(KRATIE_HOME)/flow
+export KRATIE_SDC = $(KRATIE_HOME)/constraints/kratie_ni.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+export SDC_FILE = $(KRATIE_SDC)
+export VERILOG_FILES = $(KRATIE_HOME)/rtl/kratie_ni.v
+
+# floorplan
+# the core holds the synthesized cells with their scan twins and the 16 macros (9,872 um2 at the first synthesis)
+# at 56%, in a 3:2 rectangle of 3,013 sites by 403 rows, with 0.54 um (two rows) to the die edge for the pins.
+export DIE_AREA = 0 0 163.782 109.89
+export CORE_AREA = 0.54 0.54 163.242 109.35
+export FOOTPRINT_TCL = $(KRATIE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(KRATIE_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(KRATIE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(KRATIE_FLOW)/keepouts.tcl
+export TAPCELL_TCL = $(KRATIE_FLOW)/tapcell.tcl
+export PDN_TCL = $(KRATIE_FLOW)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(KRATIE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(KRATIE_FLOW)/release_room.tcl
+export POST_DETAIL_PLACE_TCL = $(KRATIE_FLOW)/place_repair.tcl
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1
+
+# reports
+export RETRY_GRANT_ENDPOINTS = $(KRATIE_HOME)/build/flow/synth/retry_grant_endpoints.txt

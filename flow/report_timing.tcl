@@ -1,0 +1,71 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(STAGE_DB).odb $::env(STAGE_SDC)
+estimate_parasitics -placement
+set out $::env(REPORT_DIR)
+
+# the first level of an instance path, or "port".
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[regexp {^([^./]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    return port
+}
+
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $out/timing_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/timing_hold.txt
+with_output_to_variable summary {
+    report_worst_slack -max -digits 1
+    report_wns -digits 1
+    report_tns -digits 1
+    report_wns -min -digits 1
+    report_tns -min -digits 1
+}
+set file [open $out/timing_summary.txt w]
+puts $file $summary
+
+# worst paths by the units they start and end in
+set pairs [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
+    set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    lassign [expr {[dict exists $pairs $key] ? [dict get $pairs $key] : {0 1e9}}] count worst
+    dict set pairs $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts $file "\nthe 1000 worst endpoints of each clock, by the units where their worst paths start and end"
+puts $file [format "%-36s %8s %10s" "start -> end" endpoints "worst ps"]
+foreach entry [lsort -real -index {1 1} [lmap {key value} $pairs {list $key $value}]] {
+    lassign $entry key value
+    puts $file [format "%-36s %8d %10.1f" $key {*}$value]
+}
+
+# retry grant endpoints
+# the retry grants are decided in cycle 1 and lower the free count for the arrivals after them, so every register
+# that they reach must keep 150 ps. synthesis lists them from the text.
+set endpoints {}
+set listed [open $::env(RETRY_GRANT_ENDPOINTS)]
+foreach name [split [string trim [read $listed]] "\n"] {
+    lappend endpoints {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+close $listed
+set reached [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -to $endpoints -group_path_count 20000 \
+                  -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set name [regsub -all {\[\d+\]} [get_full_name [$end instance]] {[*]}]
+    set slack [get_property $path slack]
+    lassign [expr {[dict exists $reached $name] ? [dict get $reached $name] : {0 1e9 {}}}] count worst start
+    if {$slack < $worst} {
+        set start [get_full_name [get_property $path startpoint]]
+    }
+    dict set reached $name [list [incr count] [expr {min($worst, $slack)}] $start]
+}
+puts $file "\n[llength $endpoints] endpoints of the retry grants, against 150 ps at the slow corner"
+puts $file [format "%-56s %5s %9s  %s" register bits "slack ps" "worst path from"]
+foreach entry [lsort -real -index {1 1} [lmap {key value} $reached {list $key $value}]] {
+    lassign $entry key value
+    lassign $value count slack start
+    puts $file [format "%-56s %5d %9.1f  %s%s" $key $count $slack $start [expr {$slack < 150 ? "  (below 150)" : ""}]]
+}
+close $file
