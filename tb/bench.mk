@@ -1,0 +1,38 @@
+BENCH_DIR := $(BUILD)/bench
+BENCH_BIN := $(BENCH_DIR)/obj/Vkratie_ni_tb
+BENCH_TOP := tb/kratie_ni_tb.sv
+BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
+BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
+BENCH_RUNS := smoke workload oldest starve fullring clk_reset aclk_reset backpressure csr random:1 random:2 model_cex
+BENCH_PERIOD ?= 1.111
+
+.PHONY: bench bench-build bench-files
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_DESIGN)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module kratie_ni_tb -Itb -Mdir $(BENCH_DIR)/obj \
+	  $(BENCH_TOP) $(BENCH_DESIGN) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# file list for any simulator that takes -f
+bench-files:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' +incdir+tb $(BENCH_TOP) $(BENCH_DESIGN) > $(BENCH_DIR)/files.f
+
+# every run of the list, one log each; the target fails when a run does not end in BENCH PASS
+bench: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args="+test=$${run%%:*}"; \
+	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr ':' '_').log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  seconds=$$(awk -v begin=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - begin }'); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf '%-14s %6.2f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
+	  grep '^FIGURE' $$log | sed 's/^/               /'; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1;; esac; \
+	done; \
+	test $$failed = 0

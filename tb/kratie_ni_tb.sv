@@ -1,0 +1,2614 @@
+`timescale 1ns / 1ps
+
+`include "kratie_ni_model.sv"
+
+module kratie_ni_tb;
+
+  import kratie_ni_model_pkg::*;
+
+  localparam logic [5:0] TILE = 6'd5;
+  localparam int RETURN_DELAY = CIRCUIT - PASS_LATENCY;
+  localparam int RSP_AVAILABLE = 9;
+  localparam int INJECT_LATENCY = 4;
+  localparam int OLDEST_DEFLECT_BOUND = 2;
+  localparam int CONFIG_SETTLE = 16;
+
+  // ports
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic [5:0] tile_id = TILE;
+
+  logic in_valid [2];
+  flit_t in_flit [2];
+  wire ring_cw_out_valid;
+  wire [351:0] ring_cw_out_flit;
+  wire ring_ccw_out_valid;
+  wire [351:0] ring_ccw_out_flit;
+
+  wire slc_req_valid;
+  logic slc_req_ready = 1'b0;
+  wire [127:0] slc_req_data;
+  wire slc_rsp_valid;
+  logic slc_rsp_ready = 1'b0;
+  wire [287:0] slc_rsp_data;
+  wire [31:0] slc_rsp_side;
+  logic slc_inj_valid = 1'b0;
+  wire slc_inj_ready;
+  flit_t slc_inj_flit = '0;
+  logic slc_trk_release = 1'b0;
+
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire [11:0] scan_out;
+
+  kratie_ni dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .tile_id(tile_id),
+    .ring_cw_in_valid(in_valid[0]),
+    .ring_cw_in_flit(in_flit[0]),
+    .ring_cw_out_valid(ring_cw_out_valid),
+    .ring_cw_out_flit(ring_cw_out_flit),
+    .ring_ccw_in_valid(in_valid[1]),
+    .ring_ccw_in_flit(in_flit[1]),
+    .ring_ccw_out_valid(ring_ccw_out_valid),
+    .ring_ccw_out_flit(ring_ccw_out_flit),
+    .slc_req_valid(slc_req_valid),
+    .slc_req_ready(slc_req_ready),
+    .slc_req_data(slc_req_data),
+    .slc_rsp_valid(slc_rsp_valid),
+    .slc_rsp_ready(slc_rsp_ready),
+    .slc_rsp_data(slc_rsp_data),
+    .slc_rsp_side(slc_rsp_side),
+    .slc_inj_valid(slc_inj_valid),
+    .slc_inj_ready(slc_inj_ready),
+    .slc_inj_flit(slc_inj_flit),
+    .slc_trk_release(slc_trk_release),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // state of the bench
+
+  string test_name;
+  int seed;
+  real period_ns;
+  longint watchdog_edges;
+  bit failed;
+  longint edge_no;
+  bit started;
+
+  // resets as seen at each rising edge, newest first
+  bit rstn_at [3];
+  bit clk_reset_prev;
+  longint clk_reset_end;
+
+  // configuration the core works with
+  int cfg_trk;
+  int cfg_reserve;
+  int trk_history [512];
+
+  // traffic knobs
+  int density [2];
+  int weight_request;
+  int weight_response;
+  int weight_other;
+  int weight_reserved;
+  int age_spread;
+  int deflected_share;
+  int stamp_base;
+  int req_ready_permille;
+  int rsp_ready_permille;
+  int inject_permille;
+  int inject_burst;
+  int inject_request_share;
+  bit generator_on;
+
+  typedef enum int {RELEASE_HOLD, RELEASE_DELAY, RELEASE_EVERY} release_mode_t;
+  release_mode_t release_mode;
+  int release_delay_low;
+  int release_delay_high;
+  int release_every;
+  longint release_due [$];
+  longint last_release_edge;
+  bit force_release;
+
+  // response lines under way, one per ring
+  bit line_active [2];
+  logic [11:0] line_txn [2];
+  logic [15:0] line_stamp [2];
+  int line_beat [2];
+
+
+  // scripted stimulus of a replayed case, by edge
+  typedef struct {
+    longint edge_at;
+    flit_t flit;
+  } timed_flit_t;
+  timed_flit_t scripted [2][$];
+  timed_flit_t scripted_inject [$];
+  longint ready_edges [$];
+  bit ready_levels [$];
+  longint release_edges [$];
+  bit case_mode;
+  bit case_ready;
+  longint first_seen [logic [31:0]];
+  longint departed [logic [31:0]];
+  int release_after_delay [logic [31:0]];
+
+  // flits on their way round the ring
+  bit return_valid [2][1024];
+  flit_t return_flit [2][1024];
+  int return_delay;
+  int returns_pending;
+
+  // what each output slot must carry, by arrival edge
+  typedef enum int {SLOT_EMPTY, SLOT_PASS, SLOT_HERE, SLOT_DROPPED} slot_kind_t;
+  slot_kind_t pipe_kind [2][8];
+  flit_t pipe_flit [2][8];
+
+  // requests for this tile
+  typedef enum int {REQ_ON_RING, REQ_IN_DUT, REQ_DELIVERED, REQ_LOST} req_state_t;
+  typedef struct {
+    flit_t flit;
+    int ring;
+    longint first_edge;
+    longint arrive_edge;
+    longint deliver_edge;
+    int deflections;
+    req_state_t state;
+  } request_t;
+  request_t requests [logic [31:0]];
+  logic [31:0] delivered_order [$];
+  int in_dut_total;
+  int in_dut_ring [2];
+  longint last_request_delivery;
+  int held;
+  bit released_history [32];
+  int idle_checks;
+  int max_deflections;
+
+  // response beats
+  typedef struct {
+    logic [287:0] data;
+    logic [31:0] side;
+    longint sink_edge;
+    logic [31:0] tag;
+  } beat_t;
+  beat_t rsp_fifo [2][$];
+  int rsp_sunk [2];
+  int rsp_delivered [2];
+  int rsp_delivered_history [2][32];
+  longint rsp_deliver_edges [2];
+  int rsp_beats_total;
+  logic [31:0] rsp_order [$];
+
+  // injections
+  typedef struct {
+    flit_t flit;
+    longint accept_edge;
+  } injection_t;
+  flit_t inject_source [$];
+  injection_t inject_expect [2][$];
+  longint inject_since [2];
+  int inject_sent [2];
+  int inject_last_wait [2];
+  int park_possible [2];
+
+  // counters as the block must report them
+  int drop_count [2];
+  int deflect_count [2];
+  int grant_count;
+
+  // the slice ports at the previous edge
+  bit req_stalled;
+  logic [127:0] req_stalled_data;
+  bit rsp_stalled;
+  logic [319:0] rsp_stalled_data;
+
+  admission_model admission;
+
+  // the cycle model and what it needs from outside the clk domain
+  block_model model;
+  logic [31:0] admit_now;
+  logic [31:0] admit_next;
+  logic [11:0] r_address;
+  events_t event_total;
+  events_t event_history [16];
+  longint error_cycles [$];
+  longint error_clear_edge;
+  int model_checks;
+  bit last_valid [2];
+  flit_t last_flit [2];
+  bit last_req_ready;
+  bit last_inj_valid;
+  flit_t last_inj_flit;
+  bit last_release;
+  logic [31:0] last_admit;
+  bit last_reset;
+  bit last_rsp_taken;
+  int port_ring [64];
+  bit rsp_was_valid;
+  int sunk_by_arrival [2][64];
+  bit level_pending;
+  longint level_edge;
+
+  // AXI4-Lite as the monitor sees it at each aclk edge
+  bit aresetn_at [3];
+  bit axi_reset_prev;
+  bit observed_aw;
+  logic [11:0] observed_aw_address;
+  bit observed_w;
+  logic [31:0] observed_w_data;
+  logic [3:0] observed_w_strobe;
+  bit b_pending;
+  logic [1:0] b_expected;
+  bit r_pending;
+  logic [31:0] r_expected;
+  logic [1:0] r_expected_resp;
+  int axi_reads_checked;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (test %s, edge %0d)", reason, test_name, edge_no);
+    end
+    $finish;
+  endfunction
+
+  function automatic int wrap(longint value, int size);
+    longint rest;
+    rest = value % size;
+    if (rest < 0) rest += size;
+    return int'(rest);
+  endfunction
+
+  stimulus gen;
+  pair_queue directed;
+  flit_t first_flit;
+  flit_t second_flit;
+
+  function automatic logic [31:0] random32();
+    return gen.next32();
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return gen.range(low, high);
+  endfunction
+
+  function automatic bit chance(int per_mille);
+    return gen.chance(per_mille);
+  endfunction
+
+  task automatic init_state();
+    failed = 1'b0;
+    started = 1'b0;
+    edge_no = 0;
+    watchdog_edges = 0;
+    for (int r = 0; r < 2; r++) begin
+      in_valid[r] = 1'b0;
+      in_flit[r] = '0;
+      for (int i = 0; i < 1024; i++) return_valid[r][i] = 1'b0;
+      for (int i = 0; i < 8; i++) pipe_kind[r][i] = SLOT_DROPPED;
+      density[r] = 0;
+      line_active[r] = 1'b0;
+      in_dut_ring[r] = 0;
+      rsp_sunk[r] = 0;
+      rsp_delivered[r] = 0;
+      for (int i = 0; i < 32; i++) rsp_delivered_history[r][i] = 0;
+      rsp_deliver_edges[r] = -1000;
+      inject_since[r] = 0;
+      inject_sent[r] = 0;
+      inject_last_wait[r] = 0;
+      park_possible[r] = 0;
+      drop_count[r] = 0;
+      deflect_count[r] = 0;
+    end
+    for (int i = 0; i < 3; i++) rstn_at[i] = 1'b0;
+    clk_reset_prev = 1'b1;
+    clk_reset_end = 0;
+    cfg_trk = 16;
+    cfg_reserve = 2;
+    for (int i = 0; i < 512; i++) trk_history[i] = 16;
+    weight_request = 0;
+    weight_response = 0;
+    weight_other = 0;
+    weight_reserved = 0;
+    age_spread = 0;
+    deflected_share = 0;
+    stamp_base = 0;
+    req_ready_permille = 1000;
+    rsp_ready_permille = 1000;
+    inject_permille = 0;
+    inject_burst = 1;
+    inject_request_share = 0;
+    generator_on = 1'b0;
+    release_mode = RELEASE_DELAY;
+    release_delay_low = 4;
+    release_delay_high = 20;
+    release_every = 4;
+    last_release_edge = 0;
+    force_release = 1'b0;
+    returns_pending = 0;
+    return_delay = RETURN_DELAY;
+    case_mode = 1'b0;
+    case_ready = 1'b1;
+    in_dut_total = 0;
+    last_request_delivery = -1000;
+    held = 0;
+    for (int i = 0; i < 32; i++) released_history[i] = 1'b0;
+    idle_checks = 0;
+    max_deflections = 0;
+    rsp_beats_total = 0;
+    grant_count = 0;
+    req_stalled = 1'b0;
+    rsp_stalled = 1'b0;
+    admission = new();
+    model = new(TILE, AS_ENTRIES);
+    admit_now = ADMIT_RESET;
+    admit_next = ADMIT_RESET;
+    event_total = '{default: 0};
+    for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
+    error_clear_edge = 0;
+    model_checks = 0;
+    last_reset = 1'b1;
+    rsp_was_valid = 1'b0;
+    level_pending = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      port_ring[i] = -1;
+      sunk_by_arrival[0][i] = 0;
+      sunk_by_arrival[1][i] = 0;
+    end
+    for (int i = 0; i < 3; i++) aresetn_at[i] = 1'b0;
+    axi_reset_prev = 1'b1;
+    observed_aw = 1'b0;
+    observed_w = 1'b0;
+    b_pending = 1'b0;
+    r_pending = 1'b0;
+    axi_reads_checked = 0;
+    gen = new(TILE);
+    directed = new();
+  endtask
+
+  // clocks, aclk rising with every other rising edge of clk
+  initial begin
+    real half_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    half_ns = period_ns / 2.0;
+    forever begin
+      #(half_ns);
+      aclk = 1'b1;
+      clk = 1'b1;
+      #(half_ns);
+      clk = 1'b0;
+      #(half_ns);
+      aclk = 1'b0;
+      clk = 1'b1;
+      #(half_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // flit makers
+
+  function automatic logic [15:0] stamp_now();
+    return 16'(stamp_base + int'(edge_no));
+  endfunction
+
+  function automatic logic [5:0] other_tile();
+    return gen.other_tile();
+  endfunction
+
+  function automatic flit_t request_flit(logic [15:0] stamp, bit deflected);
+    return gen.request(stamp, deflected);
+  endfunction
+
+  function automatic flit_t response_flit(logic [15:0] stamp, logic [11:0] txn, int beat);
+    return gen.response(stamp, txn, beat);
+  endfunction
+
+  function automatic flit_t reserved_flit(logic [5:0] dest);
+    return gen.reserved(dest, stamp_now());
+  endfunction
+
+  function automatic flit_t passing_flit();
+    return gen.passing(stamp_now());
+  endfunction
+
+  function automatic flit_t injection_flit(logic [5:0] dest, bit request);
+    return gen.injection(dest, request, stamp_now());
+  endfunction
+
+  function automatic logic [5:0] injection_dest();
+    return gen.injection_dest();
+  endfunction
+
+  function automatic flit_t generated_flit(int r);
+    int total;
+    int pick;
+    logic [15:0] stamp;
+    flit_t f;
+    total = weight_request + weight_response + weight_other + weight_reserved;
+    if (total == 0) return passing_flit();
+    pick = random_range(0, total - 1);
+    stamp = stamp_now() - 16'(random_range(0, age_spread));
+    if (pick < weight_request) return request_flit(stamp, chance(deflected_share));
+    pick -= weight_request;
+    if (pick < weight_response) begin
+      if (!line_active[r]) begin
+        line_active[r] = 1'b1;
+        line_txn[r] = 12'(random32());
+        line_stamp[r] = stamp;
+        line_beat[r] = 0;
+      end
+      f = response_flit(line_stamp[r], line_txn[r], line_beat[r]);
+      line_beat[r]++;
+      if (line_beat[r] == 4) line_active[r] = 1'b0;
+      return f;
+    end
+    pick -= weight_response;
+    if (pick < weight_other) return passing_flit();
+    return reserved_flit(TILE);
+  endfunction
+
+  // drivers, at the falling edge before each rising edge
+
+  task automatic drive_inputs();
+    int slot;
+    slot = wrap(edge_no, 1024);
+    for (int r = 0; r < 2; r++) begin
+      in_valid[r] = 1'b0;
+      if (return_valid[r][slot]) begin
+        in_valid[r] = 1'b1;
+        in_flit[r] = return_flit[r][slot];
+        return_valid[r][slot] = 1'b0;
+        returns_pending--;
+      end
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      if (!in_valid[r] && scripted[r].size() > 0 && scripted[r][0].edge_at <= edge_no) begin
+        in_valid[r] = 1'b1;
+        in_flit[r] = scripted[r][0].flit;
+        void'(scripted[r].pop_front());
+      end
+    end
+
+    if (directed.items.size() > 0) begin
+      if ((!directed.items[0].valid[0] || !in_valid[0]) && (!directed.items[0].valid[1] || !in_valid[1])) begin
+        pair_t pair;
+        pair = directed.items[0];
+        void'(directed.items.pop_front());
+        for (int r = 0; r < 2; r++) begin
+          if (pair.valid[r]) begin
+            in_valid[r] = 1'b1;
+            in_flit[r] = pair.flit[r];
+          end
+        end
+      end
+    end else if (generator_on) begin
+      for (int r = 0; r < 2; r++) begin
+        if (!in_valid[r] && chance(density[r])) begin
+          in_valid[r] = 1'b1;
+          in_flit[r] = generated_flit(r);
+        end
+      end
+    end
+
+    // slice side
+    slc_req_ready = chance(req_ready_permille);
+    slc_rsp_ready = chance(rsp_ready_permille);
+    if (case_mode) begin
+      while (ready_edges.size() > 0 && ready_edges[0] <= edge_no) begin
+        case_ready = ready_levels[0];
+        void'(ready_edges.pop_front());
+        void'(ready_levels.pop_front());
+      end
+      slc_req_ready = case_ready;
+      slc_rsp_ready = 1'b1;
+      while (scripted_inject.size() > 0 && scripted_inject[0].edge_at <= edge_no) begin
+        inject_source.push_back(scripted_inject[0].flit);
+        void'(scripted_inject.pop_front());
+      end
+    end
+
+    if (inject_source.size() == 0 && generator_on && chance(inject_permille)) begin
+      int count;
+      count = random_range(1, inject_burst);
+      for (int i = 0; i < count; i++) begin
+        logic [5:0] dest;
+        bit request;
+        dest = injection_dest();
+        request = chance(inject_request_share);
+        inject_source.push_back(injection_flit(dest, request));
+      end
+    end
+    slc_inj_valid = inject_source.size() > 0;
+    if (inject_source.size() > 0) slc_inj_flit = inject_source[0];
+
+    slc_trk_release = 1'b0;
+    if (case_mode) begin
+      release_edges.sort();
+      if (release_edges.size() > 0 && release_edges[0] <= edge_no) begin
+        slc_trk_release = 1'b1;
+        void'(release_edges.pop_front());
+      end
+    end else if (force_release) begin
+      slc_trk_release = 1'b1;
+      force_release = 1'b0;
+    end else if (held > 0 && rst_n) begin
+      case (release_mode)
+        RELEASE_DELAY: begin
+          if (release_due.size() > 0 && release_due[0] <= edge_no) begin
+            void'(release_due.pop_front());
+            slc_trk_release = 1'b1;
+          end
+        end
+        RELEASE_EVERY: begin
+          if (edge_no - last_release_edge >= release_every) begin
+            slc_trk_release = 1'b1;
+            last_release_edge = edge_no;
+          end
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // monitor of one rising edge, from the values that edge samples
+
+  task automatic flush_clk_domain();
+    foreach (requests[tag]) begin
+      if (requests[tag].state == REQ_IN_DUT) requests[tag].state = REQ_LOST;
+    end
+    in_dut_total = 0;
+    for (int r = 0; r < 2; r++) begin
+      in_dut_ring[r] = 0;
+      rsp_fifo[r].delete();
+      rsp_sunk[r] = 0;
+      rsp_delivered[r] = 0;
+      for (int i = 0; i < 32; i++) rsp_delivered_history[r][i] = 0;
+      inject_expect[r].delete();
+      drop_count[r] = 0;
+      deflect_count[r] = 0;
+      park_possible[r] = 0;
+      for (int i = 1; i <= 2; i++) pipe_kind[r][wrap(edge_no - i, 8)] = SLOT_DROPPED;
+      line_active[r] = 1'b0;
+    end
+    held = 0;
+    release_due.delete();
+    grant_count = 0;
+    rsp_beats_total = 0;
+    req_stalled = 1'b0;
+    rsp_stalled = 1'b0;
+    admission.clear();
+  endtask
+
+  function automatic string describe(flit_t f);
+    return $sformatf("tag %0h dest %0d source %0d class %0d deflected %0d stamp %04h", tag_of(f), dest_of(f), f[11:6],
+                     class_of(f), f[14], stamp_of(f));
+  endfunction
+
+  // beats in a response buffer at the start of the decision cycle of the flit leaving at this edge, counted as the
+  // beats sunk before it less those delivered and the one on the response port. A beat in the skid entry is not
+  // seen, so the true count may be one less.
+  function automatic int response_count(int r);
+    longint decision;
+    decision = edge_no - PASS_LATENCY + 1;
+    return rsp_sunk[r] - rsp_delivered_history[r][wrap(decision, 32)] - (port_ring[wrap(decision, 64)] == r);
+  endfunction
+
+  // returns the tag of a request for this tile that the stop sank, else 0
+  task automatic check_ring_output(int r, bit out_valid, flit_t out_flit, output logic [31:0] sunk_tag);
+    int index;
+    slot_kind_t kind;
+    flit_t expected;
+    flit_t deflected;
+    bit free;
+    sunk_tag = '0;
+    index = wrap(edge_no - PASS_LATENCY, 8);
+    kind = pipe_kind[r][index];
+    expected = pipe_flit[r][index];
+    deflected = expected;
+    deflected[14] = 1'b1;
+    free = 1'b1;
+
+    if (kind == SLOT_PASS) begin
+      if (out_valid !== 1'b1 || out_flit !== expected)
+        fail($sformatf("ring %0d: passing flit (%s) is not on the output 3 cycles after it arrived", r,
+                       describe(expected)));
+      free = 1'b0;
+    end else if (kind == SLOT_HERE) begin
+      if (out_valid && out_flit === expected && !expected[14])
+        fail($sformatf("ring %0d: flit for this tile passed on without the deflected bit (%s)", r,
+                       describe(expected)));
+      if (class_of(expected) >= 2) begin
+        if (out_valid && out_flit === deflected)
+          fail($sformatf("ring %0d: reserved-class flit for this tile passed on (%s)", r, describe(expected)));
+        drop_count[r]++;
+      end else if (out_valid && out_flit === deflected) begin
+        free = 1'b0;
+        deflect_count[r]++;
+        if (class_of(expected) == CLASS_RSP) begin
+          if (response_count(r) < RSP_DEPTH)
+            fail($sformatf("ring %0d: response beat deflected with at most %0d beats in its buffer (%s)", r,
+                           response_count(r), describe(expected)));
+        end else begin
+          logic [31:0] tag;
+          tag = tag_of(expected);
+          if (in_dut_ring[r] < RETRY_DEPTH)
+            fail($sformatf("ring %0d: request deflected with %0d requests of this ring in the block (%s)", r,
+                           in_dut_ring[r], describe(expected)));
+          requests[tag].deflections++;
+          if (requests[tag].deflections > max_deflections) max_deflections = requests[tag].deflections;
+        end
+        return_valid[r][wrap(edge_no + return_delay, 1024)] = 1'b1;
+        return_flit[r][wrap(edge_no + return_delay, 1024)] = deflected;
+        returns_pending++;
+      end else if (class_of(expected) == CLASS_REQ) begin
+        logic [31:0] tag;
+        tag = tag_of(expected);
+        requests[tag].flit = expected;
+        requests[tag].ring = r;
+        requests[tag].arrive_edge = edge_no - PASS_LATENCY;
+        requests[tag].state = REQ_IN_DUT;
+        in_dut_total++;
+        in_dut_ring[r]++;
+        sunk_tag = tag;
+      end else begin
+        beat_t beat;
+        if (response_count(r) - 1 >= RSP_DEPTH)
+          fail($sformatf("ring %0d: response beat sunk with at least %0d beats in its buffer (%s)", r,
+                         response_count(r) - 1, describe(expected)));
+        beat.data = response_data(expected);
+        beat.side = response_side(expected);
+        beat.sink_edge = edge_no - PASS_LATENCY;
+        beat.tag = tag_of(expected);
+        rsp_fifo[r].push_back(beat);
+        rsp_sunk[r]++;
+      end
+    end
+
+    sunk_by_arrival[r][wrap(edge_no - PASS_LATENCY, 64)] = rsp_sunk[r];
+    if (!free) return;
+    if (out_valid) begin
+      if (inject_expect[r].size() == 0 || out_flit !== inject_expect[r][0].flit)
+        fail($sformatf("ring %0d: unexpected flit on the output (%s)", r, describe(out_flit)));
+      void'(inject_expect[r].pop_front());
+      inject_last_wait[r] = int'(edge_no - inject_since[r]);
+      departed[tag_of(out_flit)] = edge_no;
+      if (release_after_delay.exists(tag_of(out_flit)))
+        release_edges.push_back(edge_no + release_after_delay[tag_of(out_flit)]);
+      if (inject_last_wait[r] >= PARK_WAIT - 2) park_possible[r]++;
+      inject_sent[r]++;
+      inject_since[r] = edge_no;
+      if (inject_expect[r].size() > 0 && inject_expect[r][0].accept_edge > inject_since[r])
+        inject_since[r] = inject_expect[r][0].accept_edge;
+    end else if (inject_expect[r].size() > 0 && edge_no >= inject_since[r] + INJECT_LATENCY) begin
+      fail($sformatf("ring %0d: free output slot left empty while an injected flit waits since edge %0d", r,
+                     inject_since[r]));
+    end
+  endtask
+
+  task automatic record_ring_input(int r);
+    int index;
+    logic [31:0] tag;
+    index = wrap(edge_no, 8);
+    if (!in_valid[r]) begin
+      pipe_kind[r][index] = SLOT_EMPTY;
+      return;
+    end
+    pipe_flit[r][index] = in_flit[r];
+    if (dest_of(in_flit[r]) != TILE) begin
+      pipe_kind[r][index] = SLOT_PASS;
+      return;
+    end
+    pipe_kind[r][index] = SLOT_HERE;
+    if (class_of(in_flit[r]) != CLASS_REQ) return;
+    tag = tag_of(in_flit[r]);
+    if (!requests.exists(tag)) begin
+      request_t record;
+      record.flit = in_flit[r];
+      record.ring = r;
+      record.first_edge = edge_no;
+      record.arrive_edge = edge_no;
+      record.deliver_edge = -1;
+      record.deflections = 0;
+      record.state = REQ_ON_RING;
+      requests[tag] = record;
+    end else if (requests[tag].state != REQ_ON_RING) begin
+      fail($sformatf("ring %0d: request arrives while the block holds it (%s)", r, describe(in_flit[r])));
+    end
+  endtask
+
+  function automatic int trk_recent_min();
+    int value;
+    value = 64;
+    for (int i = 0; i < CONFIG_SETTLE; i++) begin
+      if (trk_history[wrap(edge_no - i, 512)] < value) value = trk_history[wrap(edge_no - i, 512)];
+    end
+    return value;
+  endfunction
+
+  function automatic int trk_recent_max();
+    int value;
+    value = 0;
+    for (int i = 0; i < 512; i++) if (trk_history[i] > value) value = trk_history[i];
+    return value;
+  endfunction
+
+  // a request sunk into an empty block with a free slot is on slc_req_* three cycles after it arrived
+  task automatic check_idle_latency(logic [31:0] sunk [2]);
+    longint arrival;
+    int count;
+    int free_bound;
+    int recent_releases;
+    logic [31:0] first;
+    count = (sunk[0] != 0) + (sunk[1] != 0);
+    if (count == 0) return;
+    arrival = edge_no - PASS_LATENCY;
+    if (in_dut_total != count) return;
+    if (last_request_delivery > arrival) return;
+    if (arrival <= clk_reset_end) return;
+    recent_releases = 0;
+    for (int i = 0; i <= PASS_LATENCY + 4; i++) recent_releases += released_history[wrap(edge_no - i, 32)];
+    free_bound = trk_recent_min() - held - recent_releases;
+    if (free_bound < 1) return;
+
+    first = sunk[0] != 0 ? sunk[0] : sunk[1];
+    if (count == 2 && older(stamp_of(requests[sunk[1]].flit), stamp_of(requests[sunk[0]].flit))) first = sunk[1];
+    idle_checks++;
+    if (slc_req_valid !== 1'b1 || slc_req_data !== request_word(requests[first].flit))
+      fail($sformatf("request %0h sunk at edge %0d into an empty block is not on slc_req three cycles later", first,
+                     arrival));
+  endtask
+
+  task automatic check_request_port();
+    logic [31:0] tag;
+    if (slc_req_valid === 1'b1 && !first_seen.exists(slc_req_data[95:64])) first_seen[slc_req_data[95:64]] = edge_no;
+    if (req_stalled && (slc_req_valid !== 1'b1 || slc_req_data !== req_stalled_data))
+      fail("slc_req: valid dropped or data changed before the slice took the word");
+    req_stalled = slc_req_valid && !slc_req_ready;
+    req_stalled_data = slc_req_data;
+    if (!(slc_req_valid && slc_req_ready)) return;
+
+    tag = slc_req_data[95:64];
+    if (!requests.exists(tag) || requests[tag].state != REQ_IN_DUT)
+      fail($sformatf("slc_req: word with tag %0h is no request that the block holds", tag));
+    if (slc_req_data !== request_word(requests[tag].flit))
+      fail($sformatf("slc_req: word of request %0h corrupted", tag));
+    requests[tag].state = REQ_DELIVERED;
+    requests[tag].deliver_edge = edge_no;
+    in_dut_total--;
+    in_dut_ring[requests[tag].ring]--;
+    delivered_order.push_back(tag);
+    grant_count++;
+    last_request_delivery = edge_no;
+    held++;
+    if (release_mode == RELEASE_DELAY)
+      release_due.push_back(edge_no + random_range(release_delay_low, release_delay_high));
+    if (held > trk_recent_max())
+      fail($sformatf("slice holds %0d trackers, more than TRK_SLOTS %0d", held, trk_recent_max()));
+  endtask
+
+  task automatic check_response_port();
+    logic [319:0] beat;
+    int from;
+    int other;
+    port_ring[wrap(edge_no, 64)] = -1;
+    if (slc_rsp_valid === 1'b1) begin
+      for (int r = 0; r < 2; r++)
+        if (rsp_fifo[r].size() > 0 && {rsp_fifo[r][0].side, rsp_fifo[r][0].data} === {slc_rsp_side, slc_rsp_data})
+          port_ring[wrap(edge_no, 64)] = r;
+    end else begin
+      for (int r = 0; r < 2; r++)
+        if (rsp_fifo[r].size() > 0 && rsp_fifo[r][0].sink_edge <= edge_no - 7 &&
+            rsp_fifo[r][0].sink_edge > clk_reset_end)
+          fail($sformatf("slc_rsp: idle while beat %0h, sunk at edge %0d, waits in its buffer", rsp_fifo[r][0].tag,
+                         rsp_fifo[r][0].sink_edge));
+    end
+    if (!rsp_was_valid && rsp_fifo[0].size() + rsp_fifo[1].size() == 1) begin
+      beat_t only;
+      only = rsp_fifo[0].size() > 0 ? rsp_fifo[0][0] : rsp_fifo[1][0];
+      if (only.sink_edge == edge_no - 4 && only.sink_edge > clk_reset_end &&
+          (slc_rsp_valid !== 1'b1 || {slc_rsp_side, slc_rsp_data} !== {only.side, only.data}))
+        fail($sformatf("slc_rsp: beat %0h, sunk at edge %0d into empty buffers, is not on the port four cycles later",
+                       only.tag, only.sink_edge));
+    end
+    rsp_was_valid = slc_rsp_valid;
+    if (rsp_stalled && (slc_rsp_valid !== 1'b1 || {slc_rsp_side, slc_rsp_data} !== rsp_stalled_data))
+      fail("slc_rsp: valid dropped or beat changed before the slice took it");
+    rsp_stalled = slc_rsp_valid && !slc_rsp_ready;
+    rsp_stalled_data = {slc_rsp_side, slc_rsp_data};
+    if (!(slc_rsp_valid && slc_rsp_ready)) return;
+
+    beat = {slc_rsp_side, slc_rsp_data};
+    from = -1;
+    for (int r = 0; r < 2; r++) begin
+      if (from < 0 && rsp_fifo[r].size() > 0 && {rsp_fifo[r][0].side, rsp_fifo[r][0].data} === beat) from = r;
+    end
+    if (from < 0) begin
+      string where;
+      where = "no sunk beat";
+      for (int r = 0; r < 2; r++) begin
+        for (int i = 0; i < rsp_fifo[r].size(); i++) begin
+          if ({rsp_fifo[r][i].side, rsp_fifo[r][i].data} === beat)
+            where = $sformatf("entry %0d of ring %0d, not its head", i, r);
+        end
+      end
+      fail($sformatf("slc_rsp: beat with tag %0h out of order or corrupt (it matches %s)", slc_rsp_data[31:0],
+                     where));
+    end
+
+    other = 1 - from;
+    if (rsp_fifo[other].size() > 0) begin
+      beat_t mine;
+      beat_t theirs;
+      mine = rsp_fifo[from][0];
+      theirs = rsp_fifo[other][0];
+      if (response_first(theirs.side, other == 0, mine.side, from == 0) &&
+          theirs.sink_edge + RSP_AVAILABLE < rsp_deliver_edges[1])
+        fail($sformatf("slc_rsp: beat %0h (stamp %04h beat %0d) went ahead of beat %0h (stamp %04h beat %0d)",
+                       mine.tag, mine.side[15:0], mine.side[29:28], theirs.tag, theirs.side[15:0],
+                       theirs.side[29:28]));
+    end
+    rsp_order.push_back(rsp_fifo[from][0].tag);
+    void'(rsp_fifo[from].pop_front());
+    rsp_delivered[from]++;
+    rsp_beats_total++;
+    rsp_deliver_edges[1] = rsp_deliver_edges[0];
+    rsp_deliver_edges[0] = edge_no;
+  endtask
+
+  // cycle model and AXI4-Lite observer
+
+  function automatic int event_sum(events_t e, logic [11:0] address);
+    case (address)
+      REG_DROP_CW: return e.drop[0];
+      REG_DROP_CCW: return e.drop[1];
+      REG_DEFLECT_CW: return e.deflect[0];
+      REG_DEFLECT_CCW: return e.deflect[1];
+      REG_PARK_CW: return e.park[0];
+      REG_PARK_CCW: return e.park[1];
+      REG_GRANTS: return e.grants;
+      REG_RSP_BEATS: return e.rsp_beats;
+      default: return 0;
+    endcase
+  endfunction
+
+  // the value a read returns when its address is taken at this edge
+  function automatic logic [31:0] register_expected(logic [11:0] address);
+    logic [11:0] word;
+    status_t state;
+    events_t counted;
+    word = {address[11:2], 2'b00};
+    state = model.status();
+    counted = event_history[wrap(edge_no - 2, 16)];
+    case (word)
+      REG_ID: return id_value(TILE);
+      REG_ADMIT: return admit_now;
+      REG_STATUS: return status_value(state.used, state.free_slots, state.as_valid, state.held, state.park_full[0],
+                                      state.park_full[1]);
+      REG_ERROR: begin
+        foreach (error_cycles[i]) if (error_cycles[i] >= error_clear_edge && error_cycles[i] <= edge_no - 2) return 1;
+        return 0;
+      end
+      REG_RETRY_LEVEL: return {8'd0, 8'(state.retry_level[1]), 8'd0, 8'(state.retry_level[0])};
+      default: return event_sum(counted, word);
+    endcase
+  endfunction
+
+  function automatic bit aclk_domain_in_reset();
+    aresetn_at[2] = aresetn_at[1];
+    aresetn_at[1] = aresetn_at[0];
+    aresetn_at[0] = aresetn;
+    return !aresetn_at[0] || !aresetn_at[1] || !aresetn_at[2];
+  endfunction
+
+  task automatic observe_axi(bit clk_in_reset, bit in_reset);
+    bit aw_taken;
+    bit w_taken;
+    if (!started) begin
+      axi_reset_prev = in_reset;
+      return;
+    end
+    if (in_reset) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI: a ready is high at an aclk edge where the aclk domain is in reset");
+      if (axi_reset_prev && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+        fail("AXI: a response is still offered while the aclk domain is in reset");
+      if (!axi_reset_prev) admit_next = ADMIT_RESET;
+      observed_aw = 1'b0;
+      observed_w = 1'b0;
+      b_pending = 1'b0;
+      r_pending = 1'b0;
+      level_pending = 1'b0;
+      axi_reset_prev = 1'b1;
+      return;
+    end
+    axi_reset_prev = 1'b0;
+
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      fail("AXI: unknown value on a valid or ready output");
+    if (s_axi_awready !== !(observed_aw || b_pending) || s_axi_wready !== !(observed_w || b_pending))
+      fail($sformatf("AXI: awready %0b and wready %0b, expected %0b and %0b", s_axi_awready, s_axi_wready,
+                     !(observed_aw || b_pending), !(observed_w || b_pending)));
+    if (s_axi_arready !== !r_pending) fail($sformatf("AXI: arready %0b, expected %0b", s_axi_arready, !r_pending));
+    if (s_axi_bvalid !== b_pending) fail($sformatf("AXI: bvalid %0b, expected %0b", s_axi_bvalid, b_pending));
+    if (s_axi_rvalid !== r_pending) fail($sformatf("AXI: rvalid %0b, expected %0b", s_axi_rvalid, r_pending));
+
+    // responses
+    if (b_pending && s_axi_bresp !== b_expected)
+      fail($sformatf("AXI: bresp %0d, expected %0d", s_axi_bresp, b_expected));
+    if (r_pending && level_pending) begin
+      for (int r = 0; r < 2; r++) begin
+        int count;
+        int level;
+        count = sunk_by_arrival[r][wrap(level_edge - 2, 64)] - rsp_delivered_history[r][wrap(level_edge, 32)] -
+                (port_ring[wrap(level_edge, 64)] == r);
+        level = int'(s_axi_rdata[16*r +: 7]);
+        if (level != count && level != count - 1)
+          fail($sformatf("AXI: RSP_LEVEL reads %08h, ring %0d holds %0d or %0d beats", s_axi_rdata, r, count - 1, count));
+      end
+      r_expected = s_axi_rdata & 32'h007F_007F;
+    end
+    if (r_pending && (s_axi_rdata !== r_expected || s_axi_rresp !== r_expected_resp))
+      fail($sformatf("AXI: read of %03h returns %08h response %0d, expected %08h response %0d", r_address,
+                     s_axi_rdata, s_axi_rresp, r_expected, r_expected_resp));
+    if (b_pending && s_axi_bready) b_pending = 1'b0;
+    if (r_pending && s_axi_rready) begin
+      r_pending = 1'b0;
+      level_pending = 1'b0;
+      axi_reads_checked++;
+    end
+
+    // a read samples its register at the edge that takes its address, before a write at that edge
+    if (s_axi_arvalid && s_axi_arready) begin
+      r_pending = 1'b1;
+      r_address = s_axi_araddr;
+      if (register_mapped(s_axi_araddr)) begin
+        r_expected = register_expected(s_axi_araddr);
+        r_expected_resp = RESP_OKAY;
+        level_pending = {s_axi_araddr[11:2], 2'b00} == REG_RSP_LEVEL;
+        level_edge = edge_no;
+      end else begin
+        r_expected = 32'd0;
+        r_expected_resp = RESP_SLVERR;
+      end
+      if (clk_in_reset && {s_axi_araddr[11:2], 2'b00} != REG_ADMIT && {s_axi_araddr[11:2], 2'b00} != REG_ID)
+        fail("bench: register read while the clk domain is in reset");
+    end
+
+    aw_taken = s_axi_awvalid && s_axi_awready;
+    w_taken = s_axi_wvalid && s_axi_wready;
+    if (aw_taken) begin
+      observed_aw = 1'b1;
+      observed_aw_address = s_axi_awaddr;
+    end
+    if (w_taken) begin
+      observed_w = 1'b1;
+      observed_w_data = s_axi_wdata;
+      observed_w_strobe = s_axi_wstrb;
+    end
+    if (observed_aw && observed_w) begin
+      logic [11:0] word;
+      word = {observed_aw_address[11:2], 2'b00};
+      b_pending = 1'b1;
+      b_expected = register_mapped(observed_aw_address) ? RESP_OKAY : RESP_SLVERR;
+      if (word == REG_ADMIT) admit_next = admit_write(admit_now, observed_w_data, observed_w_strobe);
+      if (word == REG_ERROR && observed_w_strobe[0] && observed_w_data[0]) error_clear_edge = edge_no;
+      observed_aw = 1'b0;
+      observed_w = 1'b0;
+    end
+  endtask
+
+  task automatic check_model_outputs(bit out_valid [2], flit_t out_flit [2], bit reset_now);
+    for (int r = 0; r < 2; r++) begin
+      if (out_valid[r] !== model.out_valid[r] || (out_valid[r] && out_flit[r] !== model.out_flit[r]))
+        fail($sformatf("model: ring %0d output %s, the model has %s", r,
+                       out_valid[r] ? describe(out_flit[r]) : "empty",
+                       model.out_valid[r] ? describe(model.out_flit[r]) : "empty"));
+    end
+    if (slc_req_valid !== model.req_valid || (slc_req_valid && slc_req_data !== request_word(model.req_flit)))
+      fail($sformatf("model: slc_req %s, the model has %s",
+                     slc_req_valid ? $sformatf("tag %0h stamp %04h", slc_req_data[95:64], slc_req_data[31:16]) : "empty",
+                     model.req_valid ? $sformatf("tag %0h stamp %04h", tag_of(model.req_flit), stamp_of(model.req_flit))
+                                     : "empty"));
+    if (slc_inj_ready !== (model.inject_ready() && !reset_now))
+      fail($sformatf("model: slc_inj_ready %0b, the model has %0b", slc_inj_ready, model.inject_ready() && !reset_now));
+    model_checks++;
+  endtask
+
+  // the model takes the cycle before this edge, with that cycle's inputs and this edge's ring outputs
+  task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
+    events_t happened;
+    if (last_reset) begin
+      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]));
+      event_total = '{default: 0};
+      for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
+      error_cycles.delete();
+      return;
+    end
+    model.cycle = edge_no - 1;
+    model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
+               int'(last_admit[5:0]), int'(last_admit[11:8]), out_valid, out_flit);
+    happened = model.events;
+    for (int r = 0; r < 2; r++) begin
+      event_total.drop[r] += happened.drop[r];
+      event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
+      event_total.park[r] += happened.park[r];
+      event_history[wrap(edge_no - 2, 16)].deflect[r] += model.late_deflect[r];
+    end
+    event_total.grants += happened.grants;
+    event_total.rsp_beats += last_rsp_taken;
+    if (happened.error) error_cycles.push_back(edge_no - 1);
+    event_history[wrap(edge_no - 1, 16)] = event_total;
+  endtask
+
+  task automatic monitor_edge();
+    bit axi_edge;
+    bit axi_reset;
+    bit reset_now;
+    bit reset_first;
+    bit out_valid [2];
+    flit_t out_flit [2];
+    logic [31:0] sunk [2];
+
+    rstn_at[2] = rstn_at[1];
+    rstn_at[1] = rstn_at[0];
+    rstn_at[0] = rst_n;
+    reset_now = !rstn_at[0] || !rstn_at[1] || !rstn_at[2];
+    reset_first = reset_now && !clk_reset_prev;
+    clk_reset_prev = reset_now;
+    axi_edge = aclk === 1'b0;
+    if (axi_edge) axi_reset = aclk_domain_in_reset();
+    if (axi_edge && !started) observe_axi(reset_now, axi_reset);
+    cfg_trk = int'(admit_now[5:0]);
+    cfg_reserve = int'(admit_now[11:8]);
+    trk_history[wrap(edge_no, 512)] = cfg_trk;
+    released_history[wrap(edge_no, 32)] = 1'b0;
+    for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
+
+    out_valid[0] = ring_cw_out_valid;
+    out_flit[0] = ring_cw_out_flit;
+    out_valid[1] = ring_ccw_out_valid;
+    out_flit[1] = ring_ccw_out_flit;
+
+    // nothing is judged before the first reset has ended
+    if (!started) begin
+      for (int r = 0; r < 2; r++) pipe_kind[r][wrap(edge_no, 8)] = SLOT_DROPPED;
+      if (reset_now && !rstn_at[2] && edge_no > 2 && slc_inj_ready !== 1'b0)
+        fail("slc_inj_ready high during the first reset");
+      if (!reset_now) begin
+        started = 1'b1;
+        clk_reset_end = edge_no - 1;
+      end else begin
+        last_reset = 1'b1;
+        last_admit = admit_now;
+        admit_now = admit_next;
+        return;
+      end
+    end
+
+    if (reset_now && !reset_first) begin
+      if (ring_cw_out_valid !== 1'b0 || ring_ccw_out_valid !== 1'b0)
+        fail("ring output valid while the clk domain is in reset");
+      if (slc_req_valid !== 1'b0 || slc_rsp_valid !== 1'b0)
+        fail("slice port valid while the clk domain is in reset");
+    end
+    if (reset_now && slc_inj_ready !== 1'b0) fail("slc_inj_ready high at an edge where the clk domain is in reset");
+    if (!reset_now && $isunknown({ring_cw_out_valid, ring_ccw_out_valid, slc_req_valid, slc_rsp_valid, slc_inj_ready}))
+      fail("unknown value on a valid or ready output");
+
+    // outputs
+    if (!reset_now || reset_first) begin
+      for (int r = 0; r < 2; r++) check_ring_output(r, out_valid[r], out_flit[r], sunk[r]);
+      check_idle_latency(sunk);
+      check_request_port();
+      check_response_port();
+    end
+    step_model(out_valid, out_flit);
+    if (!reset_now || reset_first) check_model_outputs(out_valid, out_flit, reset_now);
+    if (axi_edge) observe_axi(reset_now, axi_reset);
+
+    // inputs
+    for (int r = 0; r < 2; r++) begin
+      if (reset_now) begin
+        pipe_kind[r][wrap(edge_no, 8)] = SLOT_DROPPED;
+        if (in_valid[r] && class_of(in_flit[r]) == CLASS_REQ && dest_of(in_flit[r]) == TILE &&
+            requests.exists(tag_of(in_flit[r])))
+          requests[tag_of(in_flit[r])].state = REQ_LOST;
+      end else begin
+        record_ring_input(r);
+      end
+    end
+
+    if (!reset_now) begin
+      if (slc_inj_valid && slc_inj_ready) begin
+        injection_t accepted;
+        int r;
+        accepted.flit = slc_inj_flit;
+        accepted.accept_edge = edge_no;
+        r = inject_clockwise(TILE, dest_of(slc_inj_flit)) ? 0 : 1;
+        if (inject_expect[r].size() == 0) inject_since[r] = edge_no;
+        inject_expect[r].push_back(accepted);
+        void'(inject_source.pop_front());
+      end
+      if (slc_trk_release) begin
+        released_history[wrap(edge_no, 32)] = 1'b1;
+        if (held > 0) held--;
+      end
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      last_valid[r] = in_valid[r];
+      last_flit[r] = in_flit[r];
+    end
+    last_req_ready = slc_req_ready;
+    last_inj_valid = slc_inj_valid;
+    last_inj_flit = slc_inj_flit;
+    last_release = slc_trk_release;
+    last_admit = admit_now;
+    last_reset = reset_now;
+    last_rsp_taken = slc_rsp_valid && slc_rsp_ready && !reset_now;
+    if (reset_first) flush_clk_domain();
+    if (reset_now) clk_reset_end = edge_no;
+    admit_now = admit_next;
+  endtask
+
+  // a four-state simulator sees the initial value of clk as a falling edge at time 0, which is not a cycle
+  always @(negedge clk) begin
+    if ($realtime > 0.0) begin
+      edge_no++;
+      drive_inputs();
+      monitor_edge();
+      if (watchdog_edges > 0 && edge_no > watchdog_edges) fail("watchdog: the run did not finish in time");
+    end
+  end
+
+  // waiting, directed flits and draining
+
+  // the runs act at rising edges, so that the drivers and the monitor at the falling edges never race with them
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_directed();
+    while (directed.items.size() > 0) @(posedge clk);
+  endtask
+
+  function automatic void send_pair(flit_t cw, bit cw_valid, flit_t ccw, bit ccw_valid);
+    directed.push(cw, cw_valid, ccw, ccw_valid);
+  endfunction
+
+  function automatic void send_idle(int count);
+    directed.idle(count);
+  endfunction
+
+  function automatic void send_one(int r, flit_t f);
+    directed.one(r, f);
+  endfunction
+
+  function automatic bit block_empty();
+    return in_dut_total == 0 && scripted[0].size() == 0 && scripted[1].size() == 0 && scripted_inject.size() == 0 && rsp_fifo[0].size() == 0 && rsp_fifo[1].size() == 0 && inject_expect[0].size() == 0 &&
+           inject_expect[1].size() == 0 && inject_source.size() == 0 && returns_pending == 0 && directed.items.size() == 0;
+  endfunction
+
+  // stop the traffic, take everything and release every tracker
+  task automatic drain(int limit);
+    int waited;
+    generator_on = 1'b0;
+    req_ready_permille = 1000;
+    rsp_ready_permille = 1000;
+    release_mode = RELEASE_DELAY;
+    release_delay_low = 1;
+    release_delay_high = 1;
+    release_due.delete();
+    for (int i = 0; i < held; i++) release_due.push_back(edge_no + 1);
+    waited = 0;
+    while (!(block_empty() && held == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        status_t state;
+        state = model.status();
+        fail($sformatf("drain: block not empty after %0d cycles (requests %0d, beats %0d and %0d, injections %0d, %0d and %0d, returning %0d, trackers held %0d; model used %0d, buffer %0d, retry %0d and %0d, park %0b%0b)",
+                       limit, in_dut_total, rsp_fifo[0].size(), rsp_fifo[1].size(), inject_source.size(),
+                       inject_expect[0].size(), inject_expect[1].size(), returns_pending, held, state.used,
+                       state.as_valid, state.retry_level[0], state.retry_level[1], state.park_full[0],
+                       state.park_full[1]));
+      end
+    end
+    wait_edges(8);
+  endtask
+
+  // AXI4-Lite master on aclk
+
+  // inputs change at the clk falling edge just after an aclk rising edge, and outputs are sampled there. The
+  // monitor looks at the port at the other falling edge, where neither side changes.
+  task automatic aclk_point();
+    @(negedge clk);
+    while (aclk !== 1'b1) @(negedge clk);
+  endtask
+
+  // one engine runs every access, so that the access code exists once
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int aw_delay;
+    int w_delay;
+    int response_delay;
+  } axi_access_t;
+  axi_access_t axi_access;
+  bit axi_pending = 1'b0;
+  logic [31:0] axi_result;
+  logic [1:0] axi_response;
+
+  task automatic axi_engine_write();
+    bit aw_done;
+    bit w_done;
+    bit b_seen;
+    int cycles;
+    logic [1:0] b_first;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_seen = 1'b0;
+    cycles = 0;
+    b_first = '0;
+    forever begin
+      aclk_point();
+      s_axi_awvalid = !aw_done && cycles >= axi_access.aw_delay;
+      s_axi_awaddr = axi_access.address;
+      s_axi_wvalid = !w_done && cycles >= axi_access.w_delay;
+      s_axi_wdata = axi_access.data;
+      s_axi_wstrb = axi_access.strobe;
+      s_axi_bready = aw_done && w_done && cycles >= axi_access.response_delay;
+      if (!(aw_done && w_done) && s_axi_bvalid !== 1'b0) fail("AXI: bvalid before address and data were taken");
+      if (b_seen && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_first))
+        fail("AXI: bvalid dropped or bresp changed before bready");
+      if (s_axi_bvalid === 1'b1 && !b_seen) begin
+        b_seen = 1'b1;
+        b_first = s_axi_bresp;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        axi_response = s_axi_bresp;
+        aclk_point();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b0;
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_done = 1'b1;
+      cycles++;
+      if (cycles > 64 + axi_access.aw_delay + axi_access.w_delay + axi_access.response_delay)
+        fail($sformatf("AXI: write to %03h did not complete", axi_access.address));
+    end
+  endtask
+
+  task automatic axi_engine_read();
+    bit ar_done;
+    bit r_seen;
+    int cycles;
+    logic [33:0] r_first;
+    ar_done = 1'b0;
+    r_seen = 1'b0;
+    cycles = 0;
+    r_first = '0;
+    forever begin
+      aclk_point();
+      s_axi_arvalid = !ar_done;
+      s_axi_araddr = axi_access.address;
+      s_axi_rready = ar_done && cycles >= axi_access.response_delay;
+      if (!ar_done && s_axi_rvalid !== 1'b0) fail("AXI: rvalid before the read address was taken");
+      if (r_seen && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_first))
+        fail("AXI: rvalid dropped or read data changed before rready");
+      if (s_axi_rvalid === 1'b1 && !r_seen) begin
+        r_seen = 1'b1;
+        r_first = {s_axi_rresp, s_axi_rdata};
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        axi_result = s_axi_rdata;
+        axi_response = s_axi_rresp;
+        aclk_point();
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b0;
+        return;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) ar_done = 1'b1;
+      cycles++;
+      if (cycles > 64 + axi_access.response_delay) fail($sformatf("AXI: read of %03h did not complete", axi_access.address));
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (axi_pending);
+      if (axi_access.write) axi_engine_write();
+      else axi_engine_read();
+      axi_pending = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, input int aw_delay = 0, input int w_delay = 0,
+                           input int b_delay = 0);
+    axi_access.write = 1'b1;
+    axi_access.address = address;
+    axi_access.data = data;
+    axi_access.strobe = strobe;
+    axi_access.aw_delay = aw_delay;
+    axi_access.w_delay = w_delay;
+    axi_access.response_delay = b_delay;
+    axi_pending = 1'b1;
+    wait (!axi_pending);
+    @(posedge clk);
+    resp = axi_response;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          input int r_delay = 0);
+    axi_access.write = 1'b0;
+    axi_access.address = address;
+    axi_access.data = '0;
+    axi_access.strobe = '0;
+    axi_access.aw_delay = 0;
+    axi_access.w_delay = 0;
+    axi_access.response_delay = r_delay;
+    axi_pending = 1'b1;
+    wait (!axi_pending);
+    @(posedge clk);
+    data = axi_result;
+    resp = axi_response;
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("read of register %03h returned response %0d", address, resp));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
+  endtask
+
+  task automatic set_admit(int trk, int reserve);
+    write_register(REG_ADMIT, {20'd0, 4'(reserve), 2'd0, 6'(trk)});
+    admission.trk_slots = trk;
+    admission.reserve = reserve;
+    wait_edges(CONFIG_SETTLE);
+  endtask
+
+  function automatic logic [31:0] admit_value();
+    return {20'd0, 4'(cfg_reserve), 2'd0, 6'(cfg_trk)};
+  endfunction
+
+  // every register against the model with the block empty, a park count below 0 being only bounded
+  task automatic check_quiet_registers(string what, int parks_cw = -1, int parks_ccw = -1);
+    logic [11:0] address [12];
+    logic [31:0] expected [12];
+    logic [31:0] value;
+    address = '{REG_STATUS, REG_ERROR, REG_RETRY_LEVEL, REG_RSP_LEVEL, REG_DROP_CW, REG_DROP_CCW, REG_DEFLECT_CW,
+                REG_DEFLECT_CCW, REG_GRANTS, REG_RSP_BEATS, REG_ADMIT, REG_ID};
+    expected = '{32'd0, 32'd0, 32'd0, 32'd0, drop_count[0], drop_count[1], deflect_count[0], deflect_count[1],
+                 grant_count, rsp_beats_total, 32'd0, 32'd0};
+    expected[0] = status_value(0, cfg_trk, 0, 1'b0, 1'b0, 1'b0);
+    expected[10] = admit_value();
+    expected[11] = id_value(TILE);
+    for (int i = 0; i < 12; i++) read_expect(address[i], expected[i], what);
+    for (int r = 0; r < 2; r++) begin
+      int parks;
+      parks = r == 0 ? parks_cw : parks_ccw;
+      read_register(r == 0 ? REG_PARK_CW : REG_PARK_CCW, value);
+      if (parks >= 0 ? value != parks : value > park_possible[r])
+        fail($sformatf("%s: park counter of ring %0d reads %0d, expected %0d or at most %0d", what, r, value, parks,
+                       park_possible[r]));
+    end
+  endtask
+
+  // helpers of the runs
+
+  task automatic reset_both();
+    if (edge_no > 0) begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    wait_edges(6);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    wait_edges(8);
+  endtask
+
+  task automatic quiet_traffic();
+    generator_on = 1'b0;
+    density[0] = 0;
+    density[1] = 0;
+    inject_permille = 0;
+  endtask
+
+  task automatic mixed_traffic(int load, int requests_weight, int responses_weight, int others_weight,
+                               int reserved_weight);
+    density[0] = load;
+    density[1] = load;
+    weight_request = requests_weight;
+    weight_response = responses_weight;
+    weight_other = others_weight;
+    weight_reserved = reserved_weight;
+    generator_on = 1'b1;
+  endtask
+
+  task automatic inject(logic [5:0] dest, bit request = 1'b0);
+    inject_source.push_back(injection_flit(dest, request));
+  endtask
+
+  // requests that the slice keeps, so that F is known
+  task automatic take_trackers(int count);
+    int start;
+    start = held;
+    for (int i = 0; i < count; i++) begin
+      send_one(i % 2, request_flit(stamp_now(), 1'b0));
+      send_idle(6);
+    end
+    wait_directed();
+    wait_edges(12);
+    if (held != start + count) fail($sformatf("%0d trackers taken, expected %0d", held - start, count));
+  endtask
+
+  // one directed cycle, also fed to the admission model
+  fate_t fates [logic [31:0]];
+
+  task automatic send_modelled(bit cw_valid, flit_t cw, bit ccw_valid, flit_t ccw);
+    bit valid [2];
+    entry_t arrival [2];
+    fate_t fate [2];
+    entry_t granted [$];
+    flit_t f [2];
+    valid[0] = cw_valid;
+    valid[1] = ccw_valid;
+    f[0] = cw;
+    f[1] = ccw;
+    for (int r = 0; r < 2; r++) begin
+      arrival[r].stamp = stamp_of(f[r]);
+      arrival[r].tag = tag_of(f[r]);
+      arrival[r].deflected = f[r][14];
+      arrival[r].ring = r;
+      arrival[r].order = 0;
+    end
+    admission.step(valid, arrival, fate, granted);
+    if (granted.size() != 0) fail("admission model granted a pending request while loading");
+    for (int r = 0; r < 2; r++) if (valid[r]) fates[tag_of(f[r])] = fate[r];
+    send_pair(cw, cw_valid, ccw, ccw_valid);
+    send_idle(2);
+  endtask
+
+  task automatic check_fates(string what);
+    foreach (fates[tag]) begin
+      if (!requests.exists(tag)) fail($sformatf("%s: request %0h never arrived", what, tag));
+      if (fates[tag] == FATE_DEFLECT ? requests[tag].deflections == 0 : requests[tag].deflections != 0)
+        fail($sformatf("%s: request %0h deflected %0d times, the model says %s", what, tag,
+                       requests[tag].deflections, fates[tag].name()));
+      if (fates[tag] == FATE_GRANT && requests[tag].state != REQ_DELIVERED)
+        fail($sformatf("%s: request %0h should have been granted on arrival", what, tag));
+      if ((fates[tag] == FATE_STARVE || fates[tag] == FATE_RETRY) && requests[tag].state != REQ_IN_DUT)
+        fail($sformatf("%s: request %0h should wait in the block (state %s)", what, tag, requests[tag].state.name()));
+    end
+  endtask
+
+  // expected order of the pending requests when slots free one at a time
+  task automatic model_grant_order(output logic [31:0] order [$]);
+    entry_t next;
+    order.delete();
+    forever begin
+      admission.used = admission.trk_slots - 1;
+      if (!admission.next_grant(next)) break;
+      order.push_back(next.tag);
+    end
+  endtask
+
+  // one release every spacing cycles, each of which must grant the oldest eligible request
+  task automatic release_in_order(string what, logic [31:0] order [$], int spacing);
+    int first;
+    int waited;
+    first = delivered_order.size();
+    release_mode = RELEASE_HOLD;
+    foreach (order[i]) begin
+      force_release = 1'b1;
+      wait_edges(spacing);
+    end
+    waited = 0;
+    while (delivered_order.size() < first + order.size()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%s: %0d of %0d pending requests granted", what, delivered_order.size() - first,
+                       order.size()));
+    end
+    wait_edges(20);
+    if (delivered_order.size() != first + order.size())
+      fail($sformatf("%s: more requests granted than slots were released", what));
+    foreach (order[i]) begin
+      if (delivered_order[first + i] != order[i])
+        fail($sformatf("%s: grant %0d went to request %0h (stamp %04h), the oldest eligible is %0h (stamp %04h)", what,
+                       i, delivered_order[first + i], stamp_of(requests[delivered_order[first + i]].flit), order[i],
+                       stamp_of(requests[order[i]].flit)));
+    end
+  endtask
+
+  task automatic expect_response_order(string what, logic [31:0] order [$]);
+    int first;
+    int waited;
+    first = rsp_order.size();
+    waited = 0;
+    while (rsp_order.size() < first + order.size()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 400) fail($sformatf("%s: response beats not delivered", what));
+    end
+    foreach (order[i]) begin
+      if (rsp_order[first + i] != order[i])
+        fail($sformatf("%s: response beat %0d is %0h, expected %0h", what, i, rsp_order[first + i], order[i]));
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic run_smoke();
+    logic [15:0] stamp;
+    watchdog_edges = 6000;
+    reset_both();
+    read_expect(REG_ID, id_value(TILE), "smoke, after reset");
+    read_expect(REG_ADMIT, ADMIT_RESET, "smoke, after reset");
+    read_expect(REG_STATUS, status_value(0, 16, 0, 1'b0, 1'b0, 1'b0), "smoke, after reset");
+    release_delay_low = 6;
+    release_delay_high = 12;
+
+    // flits for other tiles on both rings
+    repeat (24) begin
+      first_flit = passing_flit();
+      second_flit = passing_flit();
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    send_idle(4);
+
+    // requests into an empty block, one ring at a time and both together
+    send_one(0, request_flit(stamp_now(), 1'b0));
+    send_idle(8);
+    send_one(1, request_flit(stamp_now(), 1'b0));
+    send_idle(8);
+    begin
+      first_flit = request_flit(stamp_now() - 16'd5, 1'b0);
+      second_flit = request_flit(stamp_now(), 1'b0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    send_idle(8);
+    begin
+      first_flit = request_flit(stamp_now(), 1'b0);
+      second_flit = request_flit(stamp_now() - 16'd5, 1'b0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    send_idle(8);
+    stamp = stamp_now();
+    begin
+      first_flit = request_flit(stamp, 1'b0);
+      second_flit = request_flit(stamp, 1'b0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    send_idle(8);
+    wait_directed();
+    wait_edges(30);
+    if (idle_checks < 5) fail($sformatf("smoke: %0d requests into an empty block checked, expected 5", idle_checks));
+
+    // one line on each ring and reserved-class flits on both
+    stamp = stamp_now();
+    for (int b = 0; b < 4; b++) send_one(0, response_flit(stamp, 12'h011, b));
+    for (int b = 0; b < 4; b++) send_one(1, response_flit(stamp + 16'd1, 12'h022, b));
+    begin
+      first_flit = reserved_flit(TILE);
+      second_flit = reserved_flit(TILE);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    begin
+      first_flit = reserved_flit(other_tile());
+      second_flit = reserved_flit(other_tile());
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    wait_directed();
+    wait_edges(40);
+    if (rsp_beats_total != 8) fail($sformatf("smoke: %0d response beats delivered, expected 8", rsp_beats_total));
+
+    // the slice injects on both rings, the 32-hop tie going clockwise
+    inject(TILE + 6'd1);
+    inject(TILE - 6'd1);
+    inject(TILE + 6'd32);
+    inject(TILE + 6'd33);
+    wait_edges(40);
+    if (inject_sent[0] != 2 || inject_sent[1] != 2)
+      fail($sformatf("smoke: %0d and %0d injected flits left, expected 2 on each ring", inject_sent[0],
+                     inject_sent[1]));
+
+    drain(2000);
+    check_quiet_registers("smoke", 0, 0);
+    set_admit(12, 3);
+    read_expect(REG_ADMIT, admit_value(), "smoke");
+    set_admit(16, 2);
+    finish_run();
+  endtask
+
+  task automatic run_workload();
+    int start;
+    int both;
+    int clockwise;
+    watchdog_edges = 20000;
+    reset_both();
+    release_delay_low = 8;
+    release_delay_high = 24;
+    age_spread = 200;
+    inject_permille = 150;
+    inject_burst = 2;
+    inject_request_share = 200;
+    mixed_traffic(1000, 6, 80, 10, 4);
+
+    // both rings, measured once the response buffers are full
+    wait_edges(400);
+    start = rsp_beats_total;
+    wait_edges(4000);
+    both = (rsp_beats_total - start) * 1000 / 4000;
+    $display("FIGURE rsp_beats_per_kcycle %0d", both);
+    drain(4000);
+
+    // the clockwise ring alone, measured while its buffer streams from the macros
+    inject_permille = 0;
+    mixed_traffic(0, 0, 100, 0, 0);
+    density[0] = 1000;
+    rsp_ready_permille = 0;
+    wait_edges(120);
+    rsp_ready_permille = 1000;
+    wait_edges(50);
+    start = rsp_beats_total;
+    wait_edges(2000);
+    clockwise = (rsp_beats_total - start) * 1000 / 2000;
+    $display("FIGURE rsp_beats_per_kcycle_cw %0d", clockwise);
+    drain(2000);
+
+    check_quiet_registers("workload");
+    if (both < 1000) fail($sformatf("workload: %0d beats per 1000 cycles from both rings, required 1000", both));
+    if (clockwise < 1000)
+      fail($sformatf("workload: %0d beats per 1000 cycles from the clockwise ring alone, required 1000", clockwise));
+    finish_run();
+  endtask
+
+  task automatic run_oldest();
+    logic [31:0] order [$];
+    logic [15:0] base;
+    flit_t none;
+    none = '0;
+    watchdog_edges = 9000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(4, 2);
+    take_trackers(4);
+
+    // DR-1, anti-starvation entries and retry heads with mixed stamps, across the stamp wrap
+    fates.delete();
+    admission.clear();
+    admission.used = 4;
+    base = 16'hFF80;
+    send_modelled(1'b1, request_flit(base + 16'd100, 1'b0), 1'b0, none);
+    send_modelled(1'b1, request_flit(base + 16'd300, 1'b0), 1'b0, none);
+    send_modelled(1'b0, none, 1'b1, request_flit(base + 16'd200, 1'b0));
+    send_modelled(1'b1, request_flit(base + 16'd50, 1'b0), 1'b0, none);
+    send_modelled(1'b1, request_flit(base + 16'd120, 1'b0), 1'b0, none);
+    send_modelled(1'b0, none, 1'b1, request_flit(base + 16'd400, 1'b1));
+    begin
+      first_flit = request_flit(base + 16'd250, 1'b0);
+      second_flit = request_flit(base + 16'd30, 1'b0);
+      send_modelled(1'b1, first_flit, 1'b1, second_flit);
+    end
+    begin
+      first_flit = request_flit(base + 16'd500, 1'b1);
+      second_flit = request_flit(base + 16'd450, 1'b1);
+      send_modelled(1'b1, first_flit, 1'b1, second_flit);
+    end
+    send_modelled(1'b0, none, 1'b1, request_flit(base + 16'd210, 1'b0));
+    wait_directed();
+    wait_edges(20);
+    check_fates("oldest, loading");
+    read_expect(REG_STATUS, status_value(4, 0, admission.starve.size(), 1'b0, 1'b0, 1'b0), "oldest, loaded");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(admission.retry[1].size()), 8'd0, 8'(admission.retry[0].size())},
+                "oldest, loaded");
+    model_grant_order(order);
+    release_in_order("oldest, mixed stamps", order, 4);
+
+    // DR-12, equal stamps in the buffer and both retry heads
+    fates.delete();
+    admission.clear();
+    admission.used = 4;
+    base = 16'h1234;
+    send_modelled(1'b1, request_flit(base, 1'b0), 1'b0, none);
+    send_modelled(1'b1, request_flit(base, 1'b0), 1'b0, none);
+    send_modelled(1'b0, none, 1'b1, request_flit(base, 1'b0));
+    send_modelled(1'b0, none, 1'b1, request_flit(base, 1'b1));
+    wait_directed();
+    wait_edges(20);
+    check_fates("oldest, equal stamps");
+    model_grant_order(order);
+    release_in_order("oldest, equal stamps", order, 4);
+
+    // DR-2, two arrivals in one cycle with one free slot, then a release
+    fates.delete();
+    admission.clear();
+    admission.used = 4;
+    set_admit(5, 2);
+    base = 16'h2000;
+    begin
+      first_flit = request_flit(base + 16'd20, 1'b0);
+      second_flit = request_flit(base + 16'd10, 1'b0);
+      send_modelled(1'b1, first_flit, 1'b1, second_flit);
+    end
+    wait_directed();
+    wait_edges(20);
+    check_fates("oldest, two arrivals and one slot");
+    model_grant_order(order);
+    release_in_order("oldest, two arrivals and one slot", order, 4);
+
+    // equal stamps arriving on both rings with one free slot, clockwise first
+    fates.delete();
+    admission.clear();
+    admission.used = 5;
+    set_admit(6, 2);
+    base = 16'h3000;
+    begin
+      first_flit = request_flit(base, 1'b0);
+      second_flit = request_flit(base, 1'b0);
+      send_modelled(1'b1, first_flit, 1'b1, second_flit);
+    end
+    wait_directed();
+    wait_edges(20);
+    check_fates("oldest, equal arrivals and one slot");
+    model_grant_order(order);
+    release_in_order("oldest, equal arrivals and one slot", order, 4);
+
+    // DR-12 for responses, equal stamps going by beat index and then clockwise first
+    rsp_ready_permille = 0;
+    base = 16'h4000;
+    order.delete();
+    for (int b = 0; b < 4; b++) begin
+      flit_t cw;
+      flit_t ccw;
+      cw = response_flit(base, 12'h0A1, b);
+      ccw = response_flit(base, 12'h0B2, b);
+      order.push_back(tag_of(cw));
+      order.push_back(tag_of(ccw));
+      send_pair(cw, 1'b1, ccw, 1'b1);
+    end
+    wait_directed();
+    wait_edges(20);
+    rsp_ready_permille = 1000;
+    expect_response_order("oldest, equal response stamps", order);
+
+    rsp_ready_permille = 0;
+    order.delete();
+    begin
+      logic [31:0] later [$];
+      for (int b = 0; b < 4; b++) begin
+        flit_t cw;
+        flit_t ccw;
+        cw = response_flit(base + 16'd10, 12'h0A3, b);
+        ccw = response_flit(base + 16'd5, 12'h0B4, b);
+        later.push_back(tag_of(cw));
+        order.push_back(tag_of(ccw));
+        send_pair(cw, 1'b1, ccw, 1'b1);
+      end
+      order = {order, later};
+    end
+    wait_directed();
+    wait_edges(20);
+    rsp_ready_permille = 1000;
+    expect_response_order("oldest, older counterclockwise line", order);
+
+    rsp_ready_permille = 0;
+    order.delete();
+    begin
+      flit_t cw [2];
+      flit_t ccw [2];
+      for (int b = 0; b < 2; b++) begin
+        cw[b] = response_flit(base + 16'd20, 12'h0A5, b + 2);
+        ccw[b] = response_flit(base + 16'd20, 12'h0B6, b);
+        send_pair(cw[b], 1'b1, ccw[b], 1'b1);
+      end
+      order = {tag_of(ccw[0]), tag_of(ccw[1]), tag_of(cw[0]), tag_of(cw[1])};
+    end
+    wait_directed();
+    wait_edges(20);
+    rsp_ready_permille = 1000;
+    expect_response_order("oldest, lower beat index first", order);
+
+    drain(2000);
+    check_quiet_registers("oldest", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_starve();
+    logic [31:0] order [$];
+    logic [31:0] status;
+    flit_t none;
+    flit_t oldest;
+    logic [31:0] oldest_tag;
+    none = '0;
+    watchdog_edges = 14000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+
+    // DR-15, two deflected requests in one cycle with the older going to the buffer and the other to its retry bank
+    fates.delete();
+    admission.clear();
+    admission.used = 2;
+    begin
+      first_flit = request_flit(stamp_now() - 16'd100, 1'b1);
+      second_flit = request_flit(stamp_now() - 16'd200, 1'b1);
+      send_modelled(1'b1, first_flit, 1'b1, second_flit);
+    end
+    wait_directed();
+    wait_edges(20);
+    check_fates("starve, two deflected arrivals");
+    read_expect(REG_STATUS, status_value(2, 0, 1, 1'b0, 1'b0, 1'b0), "starve, two deflected arrivals");
+    read_expect(REG_RETRY_LEVEL, 32'h0000_0001, "starve, two deflected arrivals");
+    model_grant_order(order);
+    release_in_order("starve, two deflected arrivals", order, 4);
+
+    // DR-3, the buffer filled with escalated requests and both retry banks full, with no slot free
+    for (int i = 0; i < AS_ENTRIES; i++) send_one(1, request_flit(stamp_now() - 16'd2000, 1'b1));
+    for (int i = 0; i < RETRY_DEPTH; i++) begin
+      first_flit = request_flit(stamp_now() - 16'd1000, 1'b0);
+      second_flit = request_flit(stamp_now() - 16'd1000, 1'b0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    wait_directed();
+    wait_edges(10);
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, "starve, banks full");
+
+    // the oldest request of all finds nothing free, is deflected and recorded, and must find its held entry
+    oldest = request_flit(stamp_now() - 16'd9000, 1'b0);
+    oldest_tag = tag_of(oldest);
+    send_one(0, oldest);
+    wait_directed();
+    wait_edges(10);
+
+    // saturated requests for this tile with a slow release
+    set_admit(4, 2);
+    release_mode = RELEASE_EVERY;
+    release_every = 16;
+    age_spread = 3000;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    wait_edges(700);
+    read_register(REG_STATUS, status);
+    if (status[5:0] > 4 || status[21:16] > AS_ENTRIES_MAX)
+      fail($sformatf("starve: STATUS %08h out of range while saturated", status));
+    wait_edges(800);
+    $display("starve: the oldest request deflected %0d times, any request at most %0d times",
+             requests[oldest_tag].deflections, max_deflections);
+    if (requests[oldest_tag].deflections == 0)
+      fail("starve: the oldest request was not deflected, so the held entry was not exercised");
+    if (requests[oldest_tag].deflections > OLDEST_DEFLECT_BOUND)
+      fail($sformatf("starve: the oldest request was deflected %0d times, bound %0d",
+                     requests[oldest_tag].deflections, OLDEST_DEFLECT_BOUND));
+
+    generator_on = 1'b0;
+    set_admit(16, 2);
+    drain(6000);
+    if (requests[oldest_tag].state != REQ_DELIVERED) fail("starve: the oldest request was never delivered");
+    check_quiet_registers("starve");
+    finish_run();
+  endtask
+
+  task automatic run_fullring();
+    logic [31:0] status;
+    int waited;
+    watchdog_edges = 16000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+
+    // every slot of both rings carries a request for this tile
+    age_spread = 100;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    wait_edges(500);
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, "fullring, banks full");
+    read_register(REG_STATUS, status);
+    if (status[5:0] != 2 || status[13:8] != 0 || int'(status[21:16]) + int'(status[24]) != AS_ENTRIES)
+      fail($sformatf("fullring: STATUS %08h, expected 2 used, none free and %0d buffer entries taken or held", status,
+                     AS_ENTRIES));
+
+    // the slice answers on both rings until each ring has used its park path. An answer can also leave in the slot
+    // of the recorded request when that comes back for its held entry.
+    for (int round = 0; round < 6; round++) begin
+      if (event_total.park[0] == 0) inject(TILE + 6'd3);
+      if (event_total.park[1] == 0) inject(TILE - 6'd3);
+      waited = 0;
+      while (inject_source.size() > 0 || inject_expect[0].size() > 0 || inject_expect[1].size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 400) fail("fullring: an injected flit did not leave the full ring");
+      end
+      wait_edges(4);
+      $display("fullring: injected flits left after %0d and %0d cycles, parks %0d and %0d", inject_last_wait[0],
+               inject_last_wait[1], event_total.park[0], event_total.park[1]);
+      if (event_total.park[0] > 0 && event_total.park[1] > 0) break;
+    end
+    if (event_total.park[0] == 0 || event_total.park[1] == 0) fail("fullring: the park path was not taken on both rings");
+    read_register(REG_PARK_CW, status);
+    read_register(REG_PARK_CCW, status);
+    read_register(REG_STATUS, status);
+
+    // another answer, then releases, after which the parked requests take the next free buffer entries
+    inject(TILE + 6'd4);
+    wait_edges(100);
+    release_mode = RELEASE_EVERY;
+    release_every = 8;
+    waited = 0;
+    while (inject_expect[0].size() > 0 || inject_source.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 3000) fail("fullring: the last injected flit never left");
+    end
+
+    generator_on = 1'b0;
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("fullring");
+    finish_run();
+  endtask
+
+  task automatic run_clk_reset();
+    flit_t pair [2];
+    longint first_edge;
+    watchdog_edges = 9000;
+    reset_both();
+    set_admit(6, 2);
+    release_delay_low = 4;
+    release_delay_high = 30;
+    req_ready_permille = 800;
+    rsp_ready_permille = 700;
+    age_spread = 300;
+    inject_permille = 100;
+    inject_burst = 3;
+    mixed_traffic(700, 30, 30, 30, 10);
+    wait_edges(400);
+
+    for (int round = 0; round < 2; round++) begin
+      // injection valid held across the edge where the reset takes effect
+      repeat (3) inject(injection_dest());
+      density[0] = 1000;
+      density[1] = 1000;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      if (round == 0) read_expect(REG_ADMIT, admit_value(), "clk_reset, during the reset");
+      else wait_edges(1);
+      repeat (3) inject(injection_dest());
+
+      // a request on each ring at the first edge after the reset ends
+      pair[0] = request_flit(stamp_now(), 1'b0);
+      pair[1] = request_flit(stamp_now(), 1'b0);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      send_idle(2);
+      send_pair(pair[0], 1'b1, pair[1], 1'b1);
+      wait_edges(30);
+      first_edge = clk_reset_end + 1;
+      for (int r = 0; r < 2; r++) begin
+        if (!requests.exists(tag_of(pair[r])) || requests[tag_of(pair[r])].arrive_edge != first_edge)
+          fail("clk_reset: the requests did not arrive at the first edge after the reset");
+        if (requests[tag_of(pair[r])].state != REQ_DELIVERED)
+          fail("clk_reset: a request arriving at the first edge after the reset was not delivered");
+      end
+      if (inject_source.size() != 0) fail("clk_reset: injection held across the reset was not taken afterwards");
+      density[0] = 700;
+      density[1] = 700;
+      read_expect(REG_ADMIT, admit_value(), "clk_reset, control registers keep their values");
+      wait_edges(400);
+    end
+
+    drain(4000);
+    check_quiet_registers("clk_reset");
+    finish_run();
+  endtask
+
+  task automatic run_aclk_reset();
+    bit arst_at [3];
+    bit in_reset;
+    bit aw_taken;
+    bit w_taken;
+    int accepted;
+    int first_free;
+    bit data_seen;
+    int edges;
+    watchdog_edges = 8000;
+    reset_both();
+    set_admit(10, 3);
+    release_delay_low = 4;
+    release_delay_high = 30;
+    age_spread = 300;
+    inject_permille = 60;
+    inject_burst = 2;
+    mixed_traffic(600, 30, 30, 30, 10);
+    wait_edges(300);
+
+    // a write whose response is still outstanding when the reset comes
+    aclk_point();
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_ADMIT;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h0000_0107;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    edges = 0;
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      aclk_point();
+      if (aw_taken) s_axi_awvalid = 1'b0;
+      if (w_taken) s_axi_wvalid = 1'b0;
+      edges++;
+      if (edges > 20) fail("aclk_reset: write not taken");
+    end
+    edges = 0;
+    while (s_axi_bvalid !== 1'b1) begin
+      aclk_point();
+      edges++;
+      if (edges > 20) fail("aclk_reset: no write response");
+    end
+
+    // reset alone in mid-traffic, with a read address held valid across its edge
+    @(posedge aclk);
+    #(period_ns * 0.2);
+    aresetn = 1'b0;
+    for (int i = 0; i < 3; i++) arst_at[i] = 1'b1;
+    accepted = -1;
+    first_free = -1;
+    data_seen = 1'b0;
+    for (int cycle = 0; cycle < 14; cycle++) begin
+      aclk_point();
+      arst_at[2] = arst_at[1];
+      arst_at[1] = arst_at[0];
+      arst_at[0] = aresetn;
+      in_reset = !arst_at[0] || !arst_at[1] || !arst_at[2];
+      if (!in_reset && first_free < 0) first_free = cycle;
+      s_axi_arvalid = accepted < 0;
+      s_axi_araddr = REG_ADMIT;
+      s_axi_rready = 1'b1;
+      if (in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+        fail("aclk_reset: an AXI ready is high at an edge where the aclk domain is in reset");
+      if (cycle >= 1 && in_reset && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+        fail("aclk_reset: the transfer in progress did not end with the reset");
+      if (accepted >= 0 && !data_seen && s_axi_rvalid === 1'b1) begin
+        if (s_axi_rdata !== ADMIT_RESET || s_axi_rresp !== RESP_OKAY)
+          fail($sformatf("aclk_reset: ADMIT reads %08h after the reset, expected %08h", s_axi_rdata, ADMIT_RESET));
+        data_seen = 1'b1;
+      end
+      if (!in_reset && accepted < 0 && s_axi_arready === 1'b1) accepted = cycle;
+      @(posedge aclk);
+      #(period_ns * 0.2);
+      if (cycle == 4) aresetn = 1'b1;
+    end
+    aclk_point();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (accepted != first_free)
+      fail($sformatf("aclk_reset: a read held valid across the reset was taken at aclk cycle %0d, the first cycle after the reset is %0d",
+                     accepted, first_free));
+    if (!data_seen) fail("aclk_reset: no read data after the reset");
+
+    // a write straight after, and the counters untouched by the reset
+    set_admit(9, 2);
+    read_expect(REG_ADMIT, admit_value(), "aclk_reset, write after the reset");
+    wait_edges(300);
+    drain(4000);
+    check_quiet_registers("aclk_reset");
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    int levels [5];
+    watchdog_edges = 12000;
+    reset_both();
+    release_delay_low = 2;
+    release_delay_high = 40;
+    age_spread = 500;
+    inject_permille = 40;
+    inject_burst = 16;
+    inject_request_share = 300;
+    mixed_traffic(800, 30, 50, 15, 5);
+    levels = '{0, 200, 500, 800, 1000};
+    for (int phase = 0; phase < 12; phase++) begin
+      int pick;
+      pick = random_range(0, 4);
+      req_ready_permille = levels[pick];
+      pick = random_range(0, 4);
+      rsp_ready_permille = levels[pick];
+      if (phase == 3) begin
+        req_ready_permille = 0;
+        rsp_ready_permille = 0;
+      end
+      wait_edges(400);
+    end
+    drain(6000);
+    check_quiet_registers("backpressure");
+    finish_run();
+  endtask
+
+  task automatic run_csr();
+    logic [11:0] unmapped [7];
+    logic [31:0] data;
+    logic [31:0] admit;
+    logic [1:0] resp;
+    flit_t none;
+    none = '0;
+    watchdog_edges = 9000;
+    reset_both();
+
+    // reset values
+    read_expect(REG_ID, id_value(TILE), "csr, reset");
+    read_expect(REG_ADMIT, ADMIT_RESET, "csr, reset");
+    read_expect(REG_STATUS, 32'h0000_1000, "csr, reset");
+    read_expect(REG_ERROR, 32'd0, "csr, reset");
+    read_expect(REG_RETRY_LEVEL, 32'd0, "csr, reset");
+    read_expect(REG_RSP_LEVEL, 32'd0, "csr, reset");
+    for (logic [11:0] a = REG_DROP_CW; a <= REG_RSP_BEATS; a += 12'd4) read_expect(a, 32'd0, "csr, reset");
+
+    // read-only registers take writes with OKAY and keep their values
+    for (logic [11:0] a = REG_ID; a <= REG_RSP_BEATS; a += 12'd4) begin
+      if (a == REG_ADMIT || a == REG_ERROR || !register_mapped(a)) continue;
+      write_register(a, 32'hFFFF_FFFF);
+    end
+    read_expect(REG_ID, id_value(TILE), "csr, write to ID");
+    read_expect(REG_STATUS, 32'h0000_1000, "csr, write to STATUS");
+    read_expect(REG_RETRY_LEVEL, 32'd0, "csr, write to RETRY_LEVEL");
+    for (logic [11:0] a = REG_DROP_CW; a <= REG_RSP_BEATS; a += 12'd4) read_expect(a, 32'd0, "csr, write to a counter");
+
+    // fields and byte strobes of ADMIT
+    admit = ADMIT_RESET;
+    write_register(REG_ADMIT, 32'hFFFF_FFFF);
+    admit = admit_write(admit, 32'hFFFF_FFFF, 4'hF);
+    read_expect(REG_ADMIT, admit, "csr, ADMIT all ones");
+    write_register(REG_ADMIT, 32'h0000_0000, 4'b0001);
+    admit = admit_write(admit, 32'h0000_0000, 4'b0001);
+    read_expect(REG_ADMIT, admit, "csr, ADMIT byte 0");
+    write_register(REG_ADMIT, 32'h1234_5A05, 4'b0010);
+    admit = admit_write(admit, 32'h1234_5A05, 4'b0010);
+    read_expect(REG_ADMIT, admit, "csr, ADMIT byte 1");
+    write_register(REG_ADMIT, 32'hFFFF_FF00, 4'b1100);
+    admit = admit_write(admit, 32'hFFFF_FF00, 4'b1100);
+    read_expect(REG_ADMIT, admit, "csr, ADMIT bytes 2 and 3");
+    write_register(REG_ADMIT, 32'h0000_0000, 4'b0000);
+    read_expect(REG_ADMIT, admit, "csr, ADMIT without strobes");
+
+    // address bits 1:0 are ignored
+    axi_write(REG_ADMIT + 12'd2, 32'h0000_0311, 4'hF, resp);
+    if (resp !== RESP_OKAY) fail("csr: write with address bits 1:0 set refused");
+    admit = admit_write(admit, 32'h0000_0311, 4'hF);
+    for (int low = 0; low < 4; low++) read_expect(REG_ADMIT + 12'(low), admit, "csr, address bits 1:0");
+
+    // addresses outside the map answer SLVERR and change nothing
+    unmapped = '{12'h018, 12'h01C, 12'h040, 12'h044, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("csr: read of unmapped %03h answered %0d", unmapped[i], resp));
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("csr: write to unmapped %03h answered %0d", unmapped[i], resp));
+    end
+    read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
+
+    // address and data in either order, responses held back
+    axi_write(REG_ADMIT, 32'h0000_0208, 4'hF, resp, 3, 0, 2);
+    admit = admit_write(admit, 32'h0000_0208, 4'hF);
+    axi_read(REG_ADMIT, data, resp, 3);
+    if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
+    axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
+    admit = admit_write(admit, 32'h0000_0210, 4'hF);
+    axi_read(REG_ADMIT, data, resp, 5);
+    if (data !== admit || resp !== RESP_OKAY) fail("csr: write with data after address read back wrong");
+    wait_edges(CONFIG_SETTLE);
+
+    // a release with no slot in use, and ERROR cleared by writing one
+    force_release = 1'b1;
+    wait_edges(12);
+    read_expect(REG_ERROR, 32'd1, "csr, release with nothing in use");
+    read_expect(REG_STATUS, status_value(0, cfg_trk, 0, 1'b0, 1'b0, 1'b0), "csr, used stays at zero");
+    write_register(REG_ERROR, 32'd0);
+    read_expect(REG_ERROR, 32'd1, "csr, ERROR after writing zero");
+    write_register(REG_ERROR, 32'd1, 4'b0000);
+    read_expect(REG_ERROR, 32'd1, "csr, ERROR after a write without strobes");
+    write_register(REG_ERROR, 32'hFFFF_FFFF);
+    read_expect(REG_ERROR, 32'd0, "csr, ERROR cleared");
+
+    // levels with beats held back and requests refused
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    rsp_ready_permille = 0;
+    for (int b = 0; b < 5; b++) send_one(0, response_flit(stamp_now(), 12'h0C1, b % 4));
+    for (int b = 0; b < 3; b++) send_one(1, response_flit(stamp_now(), 12'h0C2, b));
+    send_one(0, request_flit(stamp_now() - 16'd50, 1'b0));
+    send_idle(2);
+    send_one(0, request_flit(stamp_now(), 1'b0));
+    send_idle(2);
+    send_one(0, request_flit(stamp_now(), 1'b0));
+    send_idle(2);
+    send_one(1, request_flit(stamp_now(), 1'b0));
+    wait_directed();
+    wait_edges(20);
+    read_expect(REG_RETRY_LEVEL, 32'h0001_0002, "csr, retry levels");
+    read_expect(REG_STATUS, status_value(2, 0, 1, 1'b0, 1'b0, 1'b0), "csr, one buffer entry");
+    read_register(REG_RSP_LEVEL, data);
+    if (data[6:0] < 3 || data[6:0] > 5 || data[22:16] < 1 || data[22:16] > 3 || data[15:7] != 0 || data[31:23] != 0)
+      fail($sformatf("csr: RSP_LEVEL %08h, expected 3 to 5 clockwise and 1 to 3 counterclockwise beats", data));
+
+    // DR-14, drops on both rings in one cycle and in consecutive cycles
+    begin
+      first_flit = reserved_flit(TILE);
+      second_flit = reserved_flit(TILE);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    begin
+      first_flit = reserved_flit(TILE);
+      second_flit = reserved_flit(TILE);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    send_pair(reserved_flit(TILE), 1'b1, none, 1'b0);
+    send_idle(1);
+    send_one(1, reserved_flit(TILE));
+    wait_directed();
+    wait_edges(10);
+    read_expect(REG_DROP_CW, 32'd3, "csr, drops");
+    read_expect(REG_DROP_CCW, 32'd3, "csr, drops");
+
+    // deflections while the clockwise response buffer overflows and the slice takes nothing
+    for (int b = 0; b < 80; b++) send_one(0, response_flit(stamp_now(), 12'h0C3, b % 4));
+    wait_directed();
+    wait_edges(10);
+    if (deflect_count[0] == 0) fail("csr: no response beat was deflected");
+    read_expect(REG_DEFLECT_CW, deflect_count[0], "csr, deflections");
+    read_expect(REG_DEFLECT_CCW, 32'd0, "csr, deflections");
+    read_register(REG_RSP_LEVEL, data);
+    if (data[6:0] < RSP_DEPTH - 2 || data[6:0] > RSP_DEPTH + 3)
+      fail($sformatf("csr: RSP_LEVEL %08h with the clockwise buffer full", data));
+
+    rsp_ready_permille = 1000;
+    drain(3000);
+    check_quiet_registers("csr", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_random();
+    int phases;
+    logic [31:0] status;
+    watchdog_edges = 24000;
+    reset_both();
+    phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
+      age_spread = random_range(0, 2000);
+      deflected_share = random_range(0, 150);
+      req_ready_permille = random_range(300, 1000);
+      rsp_ready_permille = random_range(300, 1000);
+      inject_permille = random_range(0, 200);
+      inject_burst = random_range(1, 8);
+      inject_request_share = random_range(0, 500);
+      release_delay_low = random_range(1, 10);
+      release_delay_high = release_delay_low + random_range(0, 60);
+      density[0] = random_range(200, 1000);
+      density[1] = random_range(200, 1000);
+      weight_request = random_range(0, 40);
+      weight_response = random_range(0, 40);
+      weight_other = random_range(0, 40);
+      weight_reserved = random_range(0, 10) + 1;
+      generator_on = 1'b1;
+      if (seed == 2) begin
+        int trk;
+        trk = random_range(1, 20);
+        set_admit(trk, random_range(0, 6));
+      end
+      wait_edges(1500);
+      read_register(REG_STATUS, status);
+      if (int'(status[5:0]) > trk_recent_max() || int'(status[21:16]) > AS_ENTRIES_MAX)
+        fail($sformatf("random: STATUS %08h out of range", status));
+
+      // counters and levels in mid-traffic, each against the cycle it samples
+      for (logic [11:0] a = REG_RETRY_LEVEL; a <= REG_RSP_BEATS; a += 12'd4)
+        if (register_mapped(a)) read_register(a, status);
+    end
+    set_admit(16, 2);
+    drain(8000);
+    check_quiet_registers("random");
+    finish_run();
+  endtask
+
+  // counterexamples of the protocol models, replayed at the pins
+  typedef struct {
+    int cycle;
+    string keyword;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+  } case_line_t;
+
+  task automatic read_case(string path, output case_line_t lines [$], output bit found);
+    int file;
+    case_line_t line;
+    lines.delete();
+    file = $fopen(path, "r");
+    found = file != 0;
+    if (!found) return;
+    while (!$feof(file)) begin
+      int fields;
+      fields = $fscanf(file, "%d %s %d %d %d %d %d", line.cycle, line.keyword, line.a, line.b, line.c, line.d, line.e);
+      if (fields == 7) lines.push_back(line);
+      else if (fields > 0) fail($sformatf("model_cex: %s has a line with %0d fields", path, fields));
+      else if (fields < 0) break;
+      else void'($fgetc(file));
+    end
+    $fclose(file);
+  endtask
+
+  logic [31:0] txn_tags [logic [11:0]];
+  logic [31:0] response_tags [logic [11:0]];
+  string failed_cases;
+
+  function automatic logic [31:0] response_tag(logic [11:0] txn);
+    if (!response_tags.exists(txn)) response_tags[txn] = gen.new_tag();
+    return response_tags[txn];
+  endfunction
+
+  function automatic logic [31:0] case_tag(logic [11:0] txn);
+    logic [31:0] tag;
+    if (txn_tags.exists(txn)) return txn_tags[txn];
+    tag = gen.new_tag();
+    txn_tags[txn] = tag;
+    return tag;
+  endfunction
+
+  // one case, its stimulus scheduled by edge and every expectation checked after its end
+  task automatic run_case(string name, case_line_t lines [$]);
+    longint base;
+    longint end_edge;
+    string problem;
+    quiet_traffic();
+    case_mode = 1'b1;
+    release_mode = RELEASE_HOLD;
+    case_ready = 1'b1;
+    txn_tags.delete();
+    response_tags.delete();
+    release_after_delay.delete();
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 1024; i++) return_valid[r][i] = 1'b0;
+      scripted[r].delete();
+    end
+    returns_pending = 0;
+    scripted_inject.delete();
+    inject_source.delete();
+    ready_edges.delete();
+    ready_levels.delete();
+    release_edges.delete();
+    return_delay = RETURN_DELAY;
+    reset_both();
+    foreach (lines[i]) begin
+      if (lines[i].keyword == "admit") set_admit(lines[i].a, lines[i].b);
+      if (lines[i].keyword == "circuit") begin
+        if (lines[i].a < 1 || lines[i].a > 1000) fail($sformatf("model_cex: %s has circuit %0d", name, lines[i].a));
+        return_delay = lines[i].a;
+      end
+    end
+    wait_edges(2);
+
+    // cycle 0 is the next edge but one, so that everything below is queued before the drivers look
+    base = edge_no + 2;
+    end_edge = base;
+    foreach (lines[i]) begin
+      case_line_t line;
+      longint at;
+      line = lines[i];
+      at = base + line.cycle;
+      case (line.keyword)
+        "admit", "circuit": ;
+        "ready": begin
+          ready_edges.push_back(at);
+          ready_levels.push_back(line.a != 0);
+        end
+        "flit": begin
+          timed_flit_t item;
+          item.edge_at = at;
+          item.flit = gen.request(16'(line.b), line.d != 0);
+          item.flit[43:32] = 12'(line.c);
+          item.flit[95:64] = case_tag(12'(line.c));
+          scripted[line.a].push_back(item);
+        end
+        "burst": begin
+          int count;
+          count = line.d == -1 ? AS_ENTRIES : line.d == -2 ? RETRY_DEPTH : line.d;
+          for (int k = 0; k < count; k++) begin
+            timed_flit_t item;
+            item.edge_at = at + k;
+            item.flit = gen.request(16'(line.b), line.e != 0);
+            item.flit[43:32] = 12'(line.c + k);
+            item.flit[95:64] = case_tag(12'(line.c + k));
+            scripted[line.a].push_back(item);
+          end
+        end
+        "release": for (int k = 0; k < line.a; k++) release_edges.push_back(at + k);
+        "inject": begin
+          timed_flit_t item;
+          item.edge_at = at;
+          item.flit = gen.injection(line.a == 0 ? TILE + 6'd1 : TILE - 6'd1, 1'b0, 16'(line.cycle));
+          item.flit[43:32] = 12'(line.b);
+          item.flit[95:64] = response_tag(12'(line.b));
+          scripted_inject.push_back(item);
+        end
+        "release_after": release_after_delay[response_tag(12'(line.a))] = line.b;
+        "end": end_edge = at;
+        default: if (line.keyword.substr(0, 6) != "expect_")
+          fail($sformatf("model_cex: %s has an unknown keyword %s", name, line.keyword));
+      endcase
+    end
+    while (edge_no < end_edge) @(posedge clk);
+
+    problem = "";
+    foreach (lines[i]) begin
+      case_line_t line;
+      logic [31:0] first;
+      logic [31:0] second;
+      line = lines[i];
+      first = case_tag(12'(line.a));
+      second = case_tag(12'(line.b));
+      case (line.keyword)
+        "expect_order":
+          if (!requests.exists(first) || !requests.exists(second) || requests[first].state != REQ_DELIVERED ||
+              (requests[second].state == REQ_DELIVERED && requests[second].deliver_edge < requests[first].deliver_edge))
+            problem = $sformatf("txn %0d is not on slc_req before txn %0d", line.a, line.b);
+        "expect_delivered":
+          if (!requests.exists(first) || requests[first].state != REQ_DELIVERED ||
+              requests[first].deliver_edge > base + line.cycle)
+            problem = $sformatf("txn %0d not delivered by cycle %0d", line.a, line.cycle);
+        "expect_latency":
+          if (!requests.exists(first) || !first_seen.exists(first) ||
+              first_seen[first] - requests[first].first_edge > line.b)
+            problem = $sformatf("txn %0d not on slc_req within %0d cycles of its arrival", line.a, line.b);
+        "expect_deflect_max":
+          if (!requests.exists(first) || requests[first].deflections > line.b)
+            problem = $sformatf("txn %0d deflected %0d times, at most %0d expected", line.a,
+                                requests.exists(first) ? requests[first].deflections : -1, line.b);
+        "expect_injected":
+          if (!departed.exists(response_tag(12'(line.a))) || departed[response_tag(12'(line.a))] > base + line.cycle)
+            problem = $sformatf("response txn %0d did not leave by cycle %0d", line.a, line.cycle);
+        default: ;
+      endcase
+      if (problem != "") break;
+    end
+    if (problem != "") begin
+      $display("model_cex: %s fails: %s", name, problem);
+      failed_cases = {failed_cases, " ", name};
+    end else begin
+      $display("model_cex: %s passes", name);
+    end
+    case_mode = 1'b0;
+  endtask
+
+  task automatic run_model_cex();
+    string names [8];
+    string directory;
+    case_line_t lines [$];
+    bit found;
+    int replayed;
+    string missing;
+    watchdog_edges = 60000;
+    if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+    names = '{"cex_dr1_source_order", "cex_dr2_stale_oldest", "cex_dr3_first_come", "cex_dr4_no_park",
+              "cex_dr6_no_mask", "cex_write_bypass", "cex_hold_same_cycle", "cex_park_full_deadlock"};
+    replayed = 0;
+    missing = "";
+    failed_cases = "";
+    foreach (names[i]) begin
+      read_case({directory, "/", names[i], ".txt"}, lines, found);
+      if (!found) begin
+        missing = {missing, " ", names[i]};
+        continue;
+      end
+      if (lines.size() == 0) fail($sformatf("model_cex: %s is empty", names[i]));
+      run_case(names[i], lines);
+      replayed++;
+    end
+    if (replayed == 0) fail("model_cex: no cases in tests/cases");
+    if (missing != "") fail($sformatf("model_cex: cases missing:%s", missing));
+    if (failed_cases != "") fail($sformatf("model_cex: expectations not met in%s", failed_cases));
+    finish_run();
+  endtask
+
+  initial begin
+    init_state();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    gen.seed(test_name, seed);
+    stamp_base = random_range(0, 65535);
+    #1;
+    case (test_name)
+      "smoke": run_smoke();
+      "workload": run_workload();
+      "oldest": run_oldest();
+      "starve": run_starve();
+      "fullring": run_fullring();
+      "clk_reset": run_clk_reset();
+      "aclk_reset": run_aclk_reset();
+      "backpressure": run_backpressure();
+      "csr": run_csr();
+      "random": run_random();
+      "model_cex": run_model_cex();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
