@@ -7,7 +7,7 @@ package kratie_ni_model_pkg;
   localparam int REQ_LATENCY = 3;
   localparam int RETRY_DEPTH = 128;
   localparam int RSP_DEPTH = 64;
-  localparam int AS_ENTRIES = 32;
+  localparam int AS_ENTRIES = 48;
   localparam int AS_ENTRIES_MAX = 48;
   localparam int PARK_WAIT = 32;
   localparam int RELEASE_LATENCY = 2;

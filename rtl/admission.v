@@ -1,0 +1,486 @@
+module admission (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire [5:0]  cfg_trk_slots,
+  input  wire [3:0]  cfg_reserve,
+  input  wire        slc_trk_release,
+  input  wire        cw_request,
+  input  wire        cw_deflected,
+  input  wire [15:0] cw_stamp,
+  input  wire        ccw_request,
+  input  wire        ccw_deflected,
+  input  wire [15:0] ccw_stamp,
+  input  wire        as_oldest_valid,
+  input  wire [15:0] as_oldest_stamp,
+  input  wire        as_second_valid,
+  input  wire [15:0] as_second_stamp,
+  input  wire        as_third_valid,
+  input  wire        as_third_in_write,
+  input  wire [15:0] as_third_stamp,
+  input  wire [15:0] as_write_stamp,
+  input  wire        as_free_one,
+  input  wire        as_free_two,
+  input  wire        as_record_valid,
+  input  wire        as_record_cw,
+  input  wire        as_record_ccw,
+  input  wire        retry_cw_head_valid,
+  input  wire [15:0] retry_cw_head_stamp,
+  input  wire        retry_cw_full,
+  input  wire        retry_cw_empty,
+  input  wire        retry_cw_alone,
+  input  wire        retry_cw_reading,
+  input  wire [15:0] retry_cw_read_stamp,
+  input  wire        retry_cw_bypass,
+  input  wire [15:0] retry_cw_write_stamp,
+  input  wire        retry_ccw_head_valid,
+  input  wire [15:0] retry_ccw_head_stamp,
+  input  wire        retry_ccw_full,
+  input  wire        retry_ccw_empty,
+  input  wire        retry_ccw_alone,
+  input  wire        retry_ccw_reading,
+  input  wire [15:0] retry_ccw_read_stamp,
+  input  wire        retry_ccw_bypass,
+  input  wire [15:0] retry_ccw_write_stamp,
+  input  wire        park_cw_valid,
+  input  wire [15:0] park_cw_stamp,
+  input  wire        park_ccw_valid,
+  input  wire [15:0] park_ccw_stamp,
+  input  wire        hold_cw_starved,
+  input  wire        hold_ccw_starved,
+  input  wire        room_as,
+  input  wire        room_retry_cw,
+  input  wire        room_retry_ccw,
+  input  wire        room_cw,
+  input  wire        room_ccw,
+  output wire        grant_as,
+  output wire        grant_retry_cw,
+  output wire        grant_retry_ccw,
+  output wire        grant_cw,
+  output wire        grant_ccw,
+  output wire        retry_cw_write,
+  output wire        retry_ccw_write,
+  output wire        as_write,
+  output wire [3:0]  as_write_select,
+  output wire [2:0]  as_oldest_next,
+  output wire [3:0]  as_second_next,
+  output wire        park_cw_push,
+  output wire        park_ccw_push,
+  output wire        park_cw_pop,
+  output wire        park_ccw_pop,
+  output wire        cw_sunk,
+  output wire        ccw_sunk,
+  output wire [5:0]  used,
+  output wire [5:0]  free,
+  output wire [2:0]  grants,
+  output wire        release_error
+);
+
+  // stamp a is older than stamp b, (b - a) mod 2^16 in [1, 2^15)
+  // the borrow into bit 15 comes from a compare tree over groups of four bits, to keep the compare shallow
+  function older;
+    input [15:0] a;
+    input [15:0] b;
+    reg   [15:0] a_low;
+    reg   [15:0] b_low;
+    reg   [3:0]  greater;
+    reg   [3:0]  equal;
+    reg          borrow;
+    integer      g;
+    begin
+      a_low = {1'b0, a[14:0]};
+      b_low = {1'b0, b[14:0]};
+      for (g = 0; g < 4; g = g + 1) begin
+        greater[g] = (a_low[4*g +: 4] > b_low[4*g +: 4]);
+        equal[g] = (a_low[4*g +: 4] == b_low[4*g +: 4]);
+      end
+      borrow = greater[3] | (equal[3] & greater[2]) | (&equal[3:2] & greater[1]) | (&equal[3:1] & greater[0]);
+      older = ~(a[15] ^ b[15] ^ borrow) & ~(&equal & (a[15] == b[15]));
+    end
+  endfunction
+
+  // thermometer count of three bits: at least one, two, three
+  function [2:0] count_of;
+    input [2:0] bits;
+    begin
+      count_of[0] = |bits;
+      count_of[1] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[1] & bits[2]);
+      count_of[2] = &bits;
+    end
+  endfunction
+
+  // thermometer flag at 1 + count, the flags being monotone
+  function flag_at;
+    input [4:1] flags;
+    input [2:0] count;
+    begin
+      flag_at = flags[1] & (~count[0] | flags[2]) & (~count[1] | flags[3]) & (~count[2] | flags[4]);
+    end
+  endfunction
+
+  // one-hot count of five bits
+  function [5:0] count_of_five;
+    input [4:0] bits;
+    reg   [2:0] total;
+    begin
+      total = {2'd0, bits[0]} + {2'd0, bits[1]} + {2'd0, bits[2]} + {2'd0, bits[3]} + {2'd0, bits[4]};
+      count_of_five = 6'd1 << total;
+    end
+  endfunction
+
+  // stamp order, both ways from one compare tree: bit 0 when a is older, bit 1 when b is older
+  function [1:0] order;
+    input [15:0] a;
+    input [15:0] b;
+    reg   [15:0] a_low;
+    reg   [15:0] b_low;
+    reg   [3:0]  greater;
+    reg   [3:0]  equal;
+    reg          borrow;
+    reg          top;
+    integer      g;
+    begin
+      a_low = {1'b0, a[14:0]};
+      b_low = {1'b0, b[14:0]};
+      for (g = 0; g < 4; g = g + 1) begin
+        greater[g] = (a_low[4*g +: 4] > b_low[4*g +: 4]);
+        equal[g] = (a_low[4*g +: 4] == b_low[4*g +: 4]);
+      end
+      borrow = greater[3] | (equal[3] & greater[2]) | (&equal[3:2] & greater[1]) | (&equal[3:1] & greater[0]);
+      top = a[15] ^ b[15] ^ borrow;
+      order[0] = ~top & ~(&equal & (a[15] == b[15]));
+      order[1] = top & ~(&equal);
+    end
+  endfunction
+
+  reg        release_q;
+  reg [5:0]  used_count;
+  reg [5:1]  free_ge;
+  reg [5:1]  spare_ge;
+  reg [2:0]  oldest_source;
+  reg        as_before_cw;
+  reg        as_before_ccw;
+  reg        cw_before_ccw;
+  reg        park_ccw_older;
+
+  // stamps of everything that can be pending after this cycle
+  // as side: oldest entry, next oldest, cw arrival, ccw arrival, parked request
+  // cw side: retry head, row being read, write register, cw arrival, and the mirror on the ccw side
+  wire        park_ccw_first;
+  wire [15:0] park_stamp;
+  wire [15:0] as_side [0:4];
+  wire [15:0] cw_side [0:3];
+  wire [15:0] ccw_side [0:3];
+  wire [3:0]  cw_older_as [0:4];
+  wire [3:0]  as_older_cw [0:4];
+  wire [3:0]  ccw_older_as [0:4];
+  wire [3:0]  as_older_ccw [0:4];
+  wire [3:0]  ccw_older_cw [0:3];
+  wire        park_over_oldest;
+  wire        park_over_second;
+
+  assign park_ccw_first = park_ccw_valid & (~park_cw_valid | park_ccw_older);
+  assign park_stamp = park_ccw_first ? park_ccw_stamp : park_cw_stamp;
+
+  assign as_side[0] = as_oldest_stamp;
+  assign as_side[1] = as_second_stamp;
+  assign as_side[2] = cw_stamp;
+  assign as_side[3] = ccw_stamp;
+  assign as_side[4] = park_stamp;
+  assign cw_side[0] = retry_cw_head_stamp;
+  assign cw_side[1] = retry_cw_read_stamp;
+  assign cw_side[2] = retry_cw_write_stamp;
+  assign cw_side[3] = cw_stamp;
+  assign ccw_side[0] = retry_ccw_head_stamp;
+  assign ccw_side[1] = retry_ccw_read_stamp;
+  assign ccw_side[2] = retry_ccw_write_stamp;
+  assign ccw_side[3] = ccw_stamp;
+
+  genvar i;
+  genvar j;
+
+  generate
+    for (i = 0; i < 5; i = i + 1) begin : g_as_side
+      for (j = 0; j < 4; j = j + 1) begin : g_retry_side
+        wire [1:0] cw_pair = order(as_side[i], cw_side[j]);
+        wire [1:0] ccw_pair = order(as_side[i], ccw_side[j]);
+        assign as_older_cw[i][j] = cw_pair[0];
+        assign cw_older_as[i][j] = cw_pair[1];
+        assign as_older_ccw[i][j] = ccw_pair[0];
+        assign ccw_older_as[i][j] = ccw_pair[1];
+      end
+    end
+    for (i = 0; i < 4; i = i + 1) begin : g_cw_side
+      for (j = 0; j < 4; j = j + 1) begin : g_ccw_side
+        assign ccw_older_cw[i][j] = older(ccw_side[j], cw_side[i]);
+      end
+    end
+  endgenerate
+
+  assign park_over_oldest = older(park_stamp, as_oldest_stamp);
+  assign park_over_second = older(park_stamp, as_second_stamp);
+
+  // arrivals against the pending transactions
+  wire cw_over_as = cw_older_as[0][3];
+  wire cw_over_retry_cw = as_older_cw[2][0];
+  wire cw_over_retry_ccw = as_older_ccw[2][0];
+  wire ccw_over_as = ccw_older_as[0][3];
+  wire ccw_over_retry_cw = as_older_cw[3][0];
+  wire ccw_over_retry_ccw = as_older_ccw[3][0];
+  wire cw_before_ccw_arrival = ~ccw_older_cw[3][3];
+
+  wire oldest_valid = |oldest_source;
+  wire cw_oldest = ~oldest_valid | (oldest_source[0] & cw_over_as) | (oldest_source[1] & cw_over_retry_cw) | (oldest_source[2] & cw_over_retry_ccw);
+  wire ccw_oldest = ~oldest_valid | (oldest_source[0] & ccw_over_as) | (oldest_source[1] & ccw_over_retry_cw) | (oldest_source[2] & ccw_over_retry_ccw);
+
+  // eligible candidates, before the slot count
+  // while a park register is full only the oldest anti-starvation entry may take a slot, so that an entry
+  // frees for the parked request. without this the full ring deadlocks once the park register is full.
+  wire park_full = park_cw_valid | park_ccw_valid;
+  wire eligible_as = as_oldest_valid & room_as;
+  wire eligible_retry_cw = retry_cw_head_valid & room_retry_cw & ~park_full;
+  wire eligible_retry_ccw = retry_ccw_head_valid & room_retry_ccw & ~park_full;
+  wire eligible_cw = cw_request & room_cw & ~park_full;
+  wire eligible_ccw = ccw_request & room_ccw & ~park_full;
+
+  // grant walk, arrivals
+  // a pending candidate ahead of an arrival is granted whenever it is eligible and any slot is left for the
+  // arrival, so the arrival counts the eligible pending candidates ahead of it instead of their grants
+  wire [2:0] cw_pending_ahead = count_of({eligible_as & ~cw_over_as, eligible_retry_cw & ~cw_over_retry_cw, eligible_retry_ccw & ~cw_over_retry_ccw});
+  wire [2:0] ccw_pending_ahead = count_of({eligible_as & ~ccw_over_as, eligible_retry_cw & ~ccw_over_retry_cw, eligible_retry_ccw & ~ccw_over_retry_ccw});
+
+  wire [5:1] cw_flags = cw_oldest ? free_ge : spare_ge;
+  wire [5:1] ccw_flags = ccw_oldest ? free_ge : spare_ge;
+
+  wire cw_first_grant = eligible_cw & flag_at(cw_flags[4:1], cw_pending_ahead);
+  wire ccw_first_grant = eligible_ccw & flag_at(ccw_flags[4:1], ccw_pending_ahead);
+  wire cw_second_slot = flag_at(cw_flags[5:2], cw_pending_ahead);
+  wire ccw_second_slot = flag_at(ccw_flags[5:2], ccw_pending_ahead);
+
+  assign grant_cw = cw_first_grant & (cw_before_ccw_arrival | ~ccw_first_grant | cw_second_slot);
+  assign grant_ccw = ccw_first_grant & (~cw_before_ccw_arrival | ~cw_first_grant | ccw_second_slot);
+
+  // grant walk, pending candidates
+  // the flags each would use with none, one or two arrivals ahead are found before the arrival grants
+  wire [2:0] as_pending_ahead = count_of({1'b0, eligible_retry_cw & ~as_before_cw, eligible_retry_ccw & ~as_before_ccw});
+  wire [2:0] retry_cw_pending_ahead = count_of({1'b0, eligible_as & as_before_cw, eligible_retry_ccw & ~cw_before_ccw});
+  wire [2:0] retry_ccw_pending_ahead = count_of({1'b0, eligible_as & as_before_ccw, eligible_retry_cw & cw_before_ccw});
+
+  wire [2:0] as_slots = {flag_at({1'b0, free_ge[5:3]}, as_pending_ahead), flag_at(free_ge[5:2], as_pending_ahead), flag_at(free_ge[4:1], as_pending_ahead)};
+  wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
+  wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
+
+  wire [2:0] as_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_as, grant_ccw & ccw_over_as});
+  wire [2:0] retry_cw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_cw, grant_ccw & ccw_over_retry_cw});
+  wire [2:0] retry_ccw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_ccw, grant_ccw & ccw_over_retry_ccw});
+
+  assign grant_as = eligible_as & flag_at({1'b0, as_slots}, as_arrivals_ahead);
+  assign grant_retry_cw = eligible_retry_cw & flag_at({1'b0, retry_cw_slots}, retry_cw_arrivals_ahead);
+  assign grant_retry_ccw = eligible_retry_ccw & flag_at({1'b0, retry_ccw_slots}, retry_ccw_arrivals_ahead);
+
+  // refused arrivals
+  wire cw_refused = cw_request & ~grant_cw;
+  wire ccw_refused = ccw_request & ~grant_ccw;
+  wire cw_overflow_only = ~cw_deflected & ~cw_oldest;
+  wire ccw_overflow_only = ~ccw_deflected & ~ccw_oldest;
+  wire cw_wants_as = cw_deflected | cw_oldest | retry_cw_full;
+  wire ccw_wants_as = ccw_deflected | ccw_oldest | retry_ccw_full;
+
+  // anti-starvation entries free after this cycle's grant, which frees its entry at once
+  wire as_room_one = as_free_one | grant_as;
+  wire as_room_two = as_free_two | (as_free_one & grant_as);
+
+  // while a request is recorded, the entry held for it is kept from everyone else
+  wire cw_may_enter = as_room_one & (~as_record_valid | as_record_cw | (~cw_overflow_only & as_room_two));
+  wire ccw_may_enter = as_room_one & (~as_record_valid | as_record_ccw | (~ccw_overflow_only & as_room_two));
+
+  wire park_write = (park_cw_valid | park_ccw_valid) & as_room_one;
+  wire cw_as_candidate = cw_refused & cw_wants_as & cw_may_enter;
+  wire ccw_as_candidate = ccw_refused & ccw_wants_as & ccw_may_enter;
+  wire cw_to_as = cw_as_candidate & ~park_write & (cw_before_ccw_arrival | ~ccw_as_candidate);
+  wire ccw_to_as = ccw_as_candidate & ~park_write & (~cw_before_ccw_arrival | ~cw_as_candidate);
+
+  assign as_write = park_write | cw_to_as | ccw_to_as;
+  assign as_write_select = {park_write & park_ccw_first, park_write & ~park_ccw_first, ccw_to_as, cw_to_as};
+  assign park_cw_pop = park_write & ~park_ccw_first;
+  assign park_ccw_pop = park_write & park_ccw_first;
+
+  // retry banks count a head granted in this cycle as gone
+  wire retry_cw_room = ~retry_cw_full | grant_retry_cw;
+  wire retry_ccw_room = ~retry_ccw_full | grant_retry_ccw;
+
+  assign retry_cw_write = cw_refused & ~cw_to_as & retry_cw_room;
+  assign retry_ccw_write = ccw_refused & ~ccw_to_as & retry_ccw_room;
+
+  // park registers take only what would be deflected, and a register emptied in this cycle can take one
+  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & (~park_cw_valid | park_cw_pop);
+  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & (~park_ccw_valid | park_ccw_pop);
+
+  // order of the two park registers for the next cycle, kept in a flop so the parked stamp is picked early
+  wire park_ccw_older_next = park_ccw_push ? (park_cw_push ? ~cw_before_ccw_arrival : older(ccw_stamp, park_cw_stamp)) : (park_cw_push ? older(park_ccw_stamp, cw_stamp) : older(park_ccw_stamp, park_cw_stamp));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      park_ccw_older <= 1'b0;
+    end else begin
+      park_ccw_older <= park_ccw_older_next;
+    end
+  end
+
+  assign cw_sunk = grant_cw | cw_to_as | retry_cw_write | park_cw_push;
+  assign ccw_sunk = grant_ccw | ccw_to_as | retry_ccw_write | park_ccw_push;
+
+  // oldest and second oldest anti-starvation entries after this cycle
+  // a new entry is younger than a stored one of equal stamp
+  wire       new_is_cw = as_write_select[0];
+  wire       new_is_ccw = as_write_select[1];
+  wire       new_over_oldest = new_is_cw ? cw_older_as[0][3] : new_is_ccw ? ccw_older_as[0][3] : park_over_oldest;
+  wire       new_over_second = new_is_cw ? cw_older_as[1][3] : new_is_ccw ? ccw_older_as[1][3] : park_over_second;
+  wire       new_over_stored_third = new_is_cw ? older(cw_stamp, as_third_stamp) : new_is_ccw ? older(ccw_stamp, as_third_stamp) : older(park_stamp, as_third_stamp);
+  wire       new_over_write = new_is_cw ? older(cw_stamp, as_write_stamp) : new_is_ccw ? older(ccw_stamp, as_write_stamp) : older(park_stamp, as_write_stamp);
+  wire       new_over_third = as_third_in_write ? new_over_write : new_over_stored_third;
+  wire       new_first = grant_as ? (~as_second_valid | new_over_second) : (~as_oldest_valid | new_over_oldest);
+  wire       new_second = grant_as ? (~as_third_valid | new_over_third) : (~as_second_valid | new_over_second);
+  wire       take_new = as_write & new_first;
+  wire       new_to_second = as_write & ~new_first & new_second;
+
+  assign as_oldest_next = {take_new, ~take_new & grant_as, ~take_new & ~grant_as};
+  assign as_second_next = {grant_as & ~take_new & ~new_to_second, new_to_second, ~grant_as & take_new, (~grant_as & ~take_new & ~new_to_second) | (grant_as & take_new)};
+
+  // pending candidates left by this cycle
+  wire cw_straight = retry_cw_empty | (grant_retry_cw & retry_cw_alone);
+  wire ccw_straight = retry_ccw_empty | (grant_retry_ccw & retry_ccw_alone);
+
+  wire [4:0] as_next;
+  wire [3:0] cw_next;
+  wire [3:0] ccw_next;
+
+  assign as_next[0] = as_oldest_next[0] & as_oldest_valid;
+  assign as_next[1] = as_oldest_next[1] & as_second_valid;
+  assign as_next[2] = take_new & cw_to_as;
+  assign as_next[3] = take_new & ccw_to_as;
+  assign as_next[4] = take_new & park_write;
+  assign cw_next[0] = retry_cw_head_valid & ~grant_retry_cw;
+  assign cw_next[1] = retry_cw_reading;
+  assign cw_next[2] = grant_retry_cw & retry_cw_bypass;
+  assign cw_next[3] = retry_cw_write & cw_straight;
+  assign ccw_next[0] = retry_ccw_head_valid & ~grant_retry_ccw;
+  assign ccw_next[1] = retry_ccw_reading;
+  assign ccw_next[2] = grant_retry_ccw & retry_ccw_bypass;
+  assign ccw_next[3] = retry_ccw_write & ccw_straight;
+
+  reg cw_over_as_next;
+  reg ccw_over_as_next;
+  reg ccw_over_cw_next;
+
+  always @(*) begin : next_order
+    integer a;
+    integer r;
+    cw_over_as_next = 1'b0;
+    ccw_over_as_next = 1'b0;
+    ccw_over_cw_next = 1'b0;
+    for (a = 0; a < 5; a = a + 1) begin
+      for (r = 0; r < 4; r = r + 1) begin
+        cw_over_as_next = cw_over_as_next | (as_next[a] & cw_next[r] & cw_older_as[a][r]);
+        ccw_over_as_next = ccw_over_as_next | (as_next[a] & ccw_next[r] & ccw_older_as[a][r]);
+      end
+    end
+    for (a = 0; a < 4; a = a + 1) begin
+      for (r = 0; r < 4; r = r + 1) begin
+        ccw_over_cw_next = ccw_over_cw_next | (cw_next[a] & ccw_next[r] & ccw_older_cw[a][r]);
+      end
+    end
+  end
+
+  wire as_pending_next = |as_next;
+  wire cw_pending_next = |cw_next;
+  wire ccw_pending_next = |ccw_next;
+
+  // oldest pending transaction and the order of the pending candidates
+  // equal stamps rank the anti-starvation buffer first, then the cw retry head
+  always @(posedge clk) begin
+    if (rst) begin
+      oldest_source <= 3'd0;
+      as_before_cw <= 1'b1;
+      as_before_ccw <= 1'b1;
+      cw_before_ccw <= 1'b1;
+    end else begin
+      oldest_source[0] <= as_pending_next & (~cw_pending_next | ~cw_over_as_next) & (~ccw_pending_next | ~ccw_over_as_next);
+      oldest_source[1] <= cw_pending_next & (~as_pending_next | cw_over_as_next) & (~ccw_pending_next | ~ccw_over_cw_next);
+      oldest_source[2] <= ccw_pending_next & (~as_pending_next | ccw_over_as_next) & (~cw_pending_next | ccw_over_cw_next);
+      as_before_cw <= ~cw_over_as_next;
+      as_before_ccw <= ~ccw_over_as_next;
+      cw_before_ccw <= ~ccw_over_cw_next;
+    end
+  end
+
+  // slot count
+  // the sums for each number of grants are formed early, and the grant walk only picks one of them
+  wire       used_zero = (used_count == 6'd0);
+  wire       release_taken = release_q & ~used_zero;
+  wire [5:0] grants_count = count_of_five({grant_ccw, grant_cw, grant_retry_ccw, grant_retry_cw, grant_as});
+
+  reg [5:0] used_next;
+
+  always @(*) begin : used_select
+    integer g;
+    used_next = 6'd0;
+    for (g = 0; g <= 5; g = g + 1) begin
+      used_next = used_next | ({6{grants_count[g]}} & (release_taken ? used_count + g[5:0] - 6'd1 : used_count + g[5:0]));
+    end
+  end
+
+  assign used = used_count;
+  assign free = (cfg_trk_slots > used_count) ? (cfg_trk_slots - used_count) : 6'd0;
+  assign release_error = release_q & used_zero;
+  assign grants = {2'd0, grant_as} + {2'd0, grant_retry_cw} + {2'd0, grant_retry_ccw} + {2'd0, grant_cw} + {2'd0, grant_ccw};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      release_q <= 1'b0;
+      used_count <= 6'd0;
+    end else begin
+      release_q <= slc_trk_release;
+      used_count <= used_next;
+    end
+  end
+
+  // thermometer flags for the next cycle
+  // each flag is compared early for every number of grants, and the grant walk only picks one of them
+  wire signed [7:0] free_base = $signed({2'b00, cfg_trk_slots}) - $signed({2'b00, used_count});
+  wire signed [7:0] spare_base = $signed({2'b00, cfg_trk_slots}) - $signed({4'b0000, cfg_reserve}) - $signed({2'b00, used_count});
+
+  reg [10:1] free_at;
+  reg [10:1] spare_at;
+  reg [5:1]  free_next;
+  reg [5:1]  spare_next;
+
+  always @(*) begin : flag_select
+    integer k;
+    integer g;
+    reg signed [7:0] step;
+    for (k = 1; k <= 10; k = k + 1) begin
+      step = k[7:0] - {7'd0, release_taken};
+      free_at[k] = (free_base >= step);
+      spare_at[k] = (spare_base >= step);
+    end
+    for (k = 1; k <= 5; k = k + 1) begin
+      free_next[k] = 1'b0;
+      spare_next[k] = 1'b0;
+      for (g = 0; g <= 5; g = g + 1) begin
+        free_next[k] = free_next[k] | (grants_count[g] & free_at[k + g]);
+        spare_next[k] = spare_next[k] | (grants_count[g] & spare_at[k + g]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_ge <= 5'd0;
+      spare_ge <= 5'd0;
+    end else begin
+      free_ge <= free_next;
+      spare_ge <= spare_next;
+    end
+  end
+
+endmodule
