@@ -30,8 +30,7 @@ module admission (
   input  wire        retry_cw_alone,
   input  wire        retry_cw_reading,
   input  wire [15:0] retry_cw_read_stamp,
-  input  wire        retry_cw_bypass,
-  input  wire [15:0] retry_cw_write_stamp,
+  input  wire        retry_cw_waiting,
   input  wire        retry_ccw_head_valid,
   input  wire [15:0] retry_ccw_head_stamp,
   input  wire        retry_ccw_full,
@@ -39,8 +38,7 @@ module admission (
   input  wire        retry_ccw_alone,
   input  wire        retry_ccw_reading,
   input  wire [15:0] retry_ccw_read_stamp,
-  input  wire        retry_ccw_bypass,
-  input  wire [15:0] retry_ccw_write_stamp,
+  input  wire        retry_ccw_waiting,
   input  wire        park_cw_valid,
   input  wire [15:0] park_cw_stamp,
   input  wire        park_ccw_valid,
@@ -164,17 +162,17 @@ module admission (
 
   // stamps of everything that can be pending after this cycle
   // as side: oldest entry, next oldest, cw arrival, ccw arrival, parked request
-  // cw side: retry head, row being read, write register, cw arrival, and the mirror on the ccw side
+  // cw side: retry head, row being read, cw arrival, and the mirror on the ccw side
   wire        park_ccw_first;
   wire [15:0] park_stamp;
   wire [15:0] as_side [0:4];
-  wire [15:0] cw_side [0:3];
-  wire [15:0] ccw_side [0:3];
-  wire [3:0]  cw_older_as [0:4];
-  wire [3:0]  as_older_cw [0:4];
-  wire [3:0]  ccw_older_as [0:4];
-  wire [3:0]  as_older_ccw [0:4];
-  wire [3:0]  ccw_older_cw [0:3];
+  wire [15:0] cw_side [0:2];
+  wire [15:0] ccw_side [0:2];
+  wire [2:0]  cw_older_as [0:4];
+  wire [2:0]  as_older_cw [0:4];
+  wire [2:0]  ccw_older_as [0:4];
+  wire [2:0]  as_older_ccw [0:4];
+  wire [2:0]  ccw_older_cw [0:2];
   wire        park_over_oldest;
   wire        park_over_second;
 
@@ -188,19 +186,17 @@ module admission (
   assign as_side[4] = park_stamp;
   assign cw_side[0] = retry_cw_head_stamp;
   assign cw_side[1] = retry_cw_read_stamp;
-  assign cw_side[2] = retry_cw_write_stamp;
-  assign cw_side[3] = cw_stamp;
+  assign cw_side[2] = cw_stamp;
   assign ccw_side[0] = retry_ccw_head_stamp;
   assign ccw_side[1] = retry_ccw_read_stamp;
-  assign ccw_side[2] = retry_ccw_write_stamp;
-  assign ccw_side[3] = ccw_stamp;
+  assign ccw_side[2] = ccw_stamp;
 
   genvar i;
   genvar j;
 
   generate
     for (i = 0; i < 5; i = i + 1) begin : g_as_side
-      for (j = 0; j < 4; j = j + 1) begin : g_retry_side
+      for (j = 0; j < 3; j = j + 1) begin : g_retry_side
         wire [1:0] cw_pair = order(as_side[i], cw_side[j]);
         wire [1:0] ccw_pair = order(as_side[i], ccw_side[j]);
         assign as_older_cw[i][j] = cw_pair[0];
@@ -209,8 +205,8 @@ module admission (
         assign ccw_older_as[i][j] = ccw_pair[1];
       end
     end
-    for (i = 0; i < 4; i = i + 1) begin : g_cw_side
-      for (j = 0; j < 4; j = j + 1) begin : g_ccw_side
+    for (i = 0; i < 3; i = i + 1) begin : g_cw_side
+      for (j = 0; j < 3; j = j + 1) begin : g_ccw_side
         assign ccw_older_cw[i][j] = older(ccw_side[j], cw_side[i]);
       end
     end
@@ -220,13 +216,13 @@ module admission (
   assign park_over_second = older(park_stamp, as_second_stamp);
 
   // arrivals against the pending transactions
-  wire cw_over_as = cw_older_as[0][3];
+  wire cw_over_as = cw_older_as[0][2];
   wire cw_over_retry_cw = as_older_cw[2][0];
   wire cw_over_retry_ccw = as_older_ccw[2][0];
-  wire ccw_over_as = ccw_older_as[0][3];
+  wire ccw_over_as = ccw_older_as[0][2];
   wire ccw_over_retry_cw = as_older_cw[3][0];
   wire ccw_over_retry_ccw = as_older_ccw[3][0];
-  wire cw_before_ccw_arrival = ~ccw_older_cw[3][3];
+  wire cw_before_ccw_arrival = ~ccw_older_cw[2][2];
 
   wire oldest_valid = |oldest_source;
   wire cw_oldest = ~oldest_valid | (oldest_source[0] & cw_over_as) | (oldest_source[1] & cw_over_retry_cw) | (oldest_source[2] & cw_over_retry_ccw);
@@ -290,8 +286,11 @@ module admission (
   wire as_room_two = as_free_two | (as_free_one & grant_as);
 
   // while a request is recorded, the entry held for it is kept from everyone else
-  wire cw_may_enter = as_room_one & (~as_record_valid | as_record_cw | (~cw_overflow_only & as_room_two));
-  wire ccw_may_enter = as_room_one & (~as_record_valid | as_record_ccw | (~ccw_overflow_only & as_room_two));
+  // the hold ends in the cycle in which the recorded request is granted on arrival, so the other ring's
+  // request may take that entry at once
+  wire record_granted = (as_record_cw & grant_cw) | (as_record_ccw & grant_ccw);
+  wire cw_may_enter = as_room_one & (~as_record_valid | as_record_cw | record_granted | (~cw_overflow_only & as_room_two));
+  wire ccw_may_enter = as_room_one & (~as_record_valid | as_record_ccw | record_granted | (~ccw_overflow_only & as_room_two));
 
   wire park_write = (park_cw_valid | park_ccw_valid) & as_room_one;
   wire cw_as_candidate = cw_refused & cw_wants_as & cw_may_enter;
@@ -311,9 +310,10 @@ module admission (
   assign retry_cw_write = cw_refused & ~cw_to_as & retry_cw_room;
   assign retry_ccw_write = ccw_refused & ~ccw_to_as & retry_ccw_room;
 
-  // park registers take only what would be deflected, and a register emptied in this cycle can take one
-  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & (~park_cw_valid | park_cw_pop);
-  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & (~park_ccw_valid | park_ccw_pop);
+  // park registers take only what would be deflected
+  // a register whose request enters the buffer in this cycle is still full, so one held flit parks one request
+  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & ~park_cw_valid;
+  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & ~park_ccw_valid;
 
   // order of the two park registers for the next cycle, kept in a flop so the parked stamp is picked early
   wire park_ccw_older_next = park_ccw_push ? (park_cw_push ? ~cw_before_ccw_arrival : older(ccw_stamp, park_cw_stamp)) : (park_cw_push ? older(park_ccw_stamp, cw_stamp) : older(park_ccw_stamp, park_cw_stamp));
@@ -333,8 +333,8 @@ module admission (
   // a new entry is younger than a stored one of equal stamp
   wire       new_is_cw = as_write_select[0];
   wire       new_is_ccw = as_write_select[1];
-  wire       new_over_oldest = new_is_cw ? cw_older_as[0][3] : new_is_ccw ? ccw_older_as[0][3] : park_over_oldest;
-  wire       new_over_second = new_is_cw ? cw_older_as[1][3] : new_is_ccw ? ccw_older_as[1][3] : park_over_second;
+  wire       new_over_oldest = new_is_cw ? cw_older_as[0][2] : new_is_ccw ? ccw_older_as[0][2] : park_over_oldest;
+  wire       new_over_second = new_is_cw ? cw_older_as[1][2] : new_is_ccw ? ccw_older_as[1][2] : park_over_second;
   wire       new_over_stored_third = new_is_cw ? older(cw_stamp, as_third_stamp) : new_is_ccw ? older(ccw_stamp, as_third_stamp) : older(park_stamp, as_third_stamp);
   wire       new_over_write = new_is_cw ? older(cw_stamp, as_write_stamp) : new_is_ccw ? older(ccw_stamp, as_write_stamp) : older(park_stamp, as_write_stamp);
   wire       new_over_third = as_third_in_write ? new_over_write : new_over_stored_third;
@@ -351,22 +351,20 @@ module admission (
   wire ccw_straight = retry_ccw_empty | (grant_retry_ccw & retry_ccw_alone);
 
   wire [4:0] as_next;
-  wire [3:0] cw_next;
-  wire [3:0] ccw_next;
+  wire [2:0] cw_next;
+  wire [2:0] ccw_next;
 
   assign as_next[0] = as_oldest_next[0] & as_oldest_valid;
   assign as_next[1] = as_oldest_next[1] & as_second_valid;
   assign as_next[2] = take_new & cw_to_as;
   assign as_next[3] = take_new & ccw_to_as;
   assign as_next[4] = take_new & park_write;
-  assign cw_next[0] = retry_cw_head_valid & ~grant_retry_cw;
+  assign cw_next[0] = (retry_cw_head_valid & ~grant_retry_cw) | retry_cw_waiting;
   assign cw_next[1] = retry_cw_reading;
-  assign cw_next[2] = grant_retry_cw & retry_cw_bypass;
-  assign cw_next[3] = retry_cw_write & cw_straight;
-  assign ccw_next[0] = retry_ccw_head_valid & ~grant_retry_ccw;
+  assign cw_next[2] = retry_cw_write & cw_straight;
+  assign ccw_next[0] = (retry_ccw_head_valid & ~grant_retry_ccw) | retry_ccw_waiting;
   assign ccw_next[1] = retry_ccw_reading;
-  assign ccw_next[2] = grant_retry_ccw & retry_ccw_bypass;
-  assign ccw_next[3] = retry_ccw_write & ccw_straight;
+  assign ccw_next[2] = retry_ccw_write & ccw_straight;
 
   reg cw_over_as_next;
   reg ccw_over_as_next;
@@ -379,13 +377,13 @@ module admission (
     ccw_over_as_next = 1'b0;
     ccw_over_cw_next = 1'b0;
     for (a = 0; a < 5; a = a + 1) begin
-      for (r = 0; r < 4; r = r + 1) begin
+      for (r = 0; r < 3; r = r + 1) begin
         cw_over_as_next = cw_over_as_next | (as_next[a] & cw_next[r] & cw_older_as[a][r]);
         ccw_over_as_next = ccw_over_as_next | (as_next[a] & ccw_next[r] & ccw_older_as[a][r]);
       end
     end
-    for (a = 0; a < 4; a = a + 1) begin
-      for (r = 0; r < 4; r = r + 1) begin
+    for (a = 0; a < 3; a = a + 1) begin
+      for (r = 0; r < 3; r = r + 1) begin
         ccw_over_cw_next = ccw_over_cw_next | (cw_next[a] & ccw_next[r] & ccw_older_cw[a][r]);
       end
     end

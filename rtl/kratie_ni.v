@@ -115,8 +115,7 @@ module kratie_ni #(
   wire         retry_cw_alone;
   wire         retry_cw_reading;
   wire [15:0]  retry_cw_read_stamp;
-  wire         retry_cw_bypass;
-  wire [15:0]  retry_cw_write_stamp;
+  wire         retry_cw_waiting;
   wire [7:0]   retry_cw_level;
 
   wire         retry_ccw_write;
@@ -127,8 +126,7 @@ module kratie_ni #(
   wire         retry_ccw_alone;
   wire         retry_ccw_reading;
   wire [15:0]  retry_ccw_read_stamp;
-  wire         retry_ccw_bypass;
-  wire [15:0]  retry_ccw_write_stamp;
+  wire         retry_ccw_waiting;
   wire [7:0]   retry_ccw_level;
 
   wire         as_write;
@@ -256,8 +254,7 @@ module kratie_ni #(
     .retry_cw_alone        (retry_cw_alone),
     .retry_cw_reading      (retry_cw_reading),
     .retry_cw_read_stamp   (retry_cw_read_stamp),
-    .retry_cw_bypass       (retry_cw_bypass),
-    .retry_cw_write_stamp  (retry_cw_write_stamp),
+    .retry_cw_waiting      (retry_cw_waiting),
     .retry_ccw_head_valid  (retry_ccw_head_valid),
     .retry_ccw_head_stamp  (retry_ccw_head_word[31:16]),
     .retry_ccw_full        (retry_ccw_full),
@@ -265,8 +262,7 @@ module kratie_ni #(
     .retry_ccw_alone       (retry_ccw_alone),
     .retry_ccw_reading     (retry_ccw_reading),
     .retry_ccw_read_stamp  (retry_ccw_read_stamp),
-    .retry_ccw_bypass      (retry_ccw_bypass),
-    .retry_ccw_write_stamp (retry_ccw_write_stamp),
+    .retry_ccw_waiting     (retry_ccw_waiting),
     .park_cw_valid         (cw_park_valid),
     .park_cw_stamp         (cw_park_data[31:16]),
     .park_ccw_valid        (ccw_park_valid),
@@ -355,8 +351,7 @@ module kratie_ni #(
     .alone       (retry_cw_alone),
     .reading     (retry_cw_reading),
     .read_stamp  (retry_cw_read_stamp),
-    .bypass      (retry_cw_bypass),
-    .write_stamp (retry_cw_write_stamp),
+    .waiting     (retry_cw_waiting),
     .level       (retry_cw_level)
   );
 
@@ -374,8 +369,7 @@ module kratie_ni #(
     .alone       (retry_ccw_alone),
     .reading     (retry_ccw_reading),
     .read_stamp  (retry_ccw_read_stamp),
-    .bypass      (retry_ccw_bypass),
-    .write_stamp (retry_ccw_write_stamp),
+    .waiting     (retry_ccw_waiting),
     .level       (retry_ccw_level)
   );
 

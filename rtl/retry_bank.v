@@ -12,8 +12,7 @@ module retry_bank (
   output wire         alone,
   output reg          reading,
   output wire [15:0]  read_stamp,
-  output wire         bypass,
-  output wire [15:0]  write_stamp,
+  output reg          waiting,
   output reg  [7:0]   level
 );
 
@@ -33,14 +32,13 @@ module retry_bank (
   assign full = level[7];
   assign empty = (level == 8'd0);
   assign alone = head_valid & (level == 8'd1);
-  assign bypass = pending_valid & ~rows_ready;
   assign read_stamp = read_data[31:16];
-  assign write_stamp = pending_word[31:16];
 
   // head flops
   // a granted head starts the read of the next row at once, and the bank has no head until the row returns
   // when the next request is still in the write register, a grant takes it from there, since its row is
-  // being written at this edge
+  // being written at this edge. it waits a cycle in the head flops before it is valid, as a read would.
+  wire bypass = pending_valid & ~rows_ready;
   wire straight = write & (empty | (grant & alone));
   wire take_pending = grant & bypass;
   wire read_start = grant & rows_ready;
@@ -50,9 +48,11 @@ module retry_bank (
     if (rst) begin
       head_valid <= 1'b0;
       reading <= 1'b0;
+      waiting <= 1'b0;
     end else begin
-      head_valid <= (head_valid & ~grant) | head_load;
+      head_valid <= (head_valid & ~grant) | reading | waiting | straight;
       reading <= read_start;
+      waiting <= take_pending;
     end
   end
 
