@@ -155,7 +155,8 @@ A request that admission refuses is placed by these rules, in this order:
 #. Otherwise, or when the buffer does not take it, it enters its ring's retry bank if the bank has room
    after the cycle's grants, whatever its bit 14.
 #. Otherwise, when its ring's holding register holds a flit that has waited 32 cycles and the ring's park
-   register is empty, it enters the park register (section Injection and the park path).
+   register was empty at the start of the cycle, it enters the park register (section Injection and the
+   park path).
 #. Otherwise it is passed on with bit 14 set. When it is older than the recorded oldest deflected request,
    or none is recorded, it becomes the recorded one.
 
@@ -282,11 +283,12 @@ flit goes to the output register in any cycle in which the middle register is em
 A ring filled with deflected requests for this tile leaves no free slot for the slice's own flits, and the
 slice cannot then send the responses that release its trackers. ``F`` stays at 0 and all cores stop. To
 avoid this deadlock, a holding register whose flit has waited 32 cycles makes its stop take the next request
-for this tile that would be passed on into the ring's park register, if that is empty, and the held flit
-leaves in that slot. The park register holds one request word. A parked request has first claim on the next
-free anti-starvation entry, and while a park register is full only the oldest anti-starvation entry is
-granted, so that an entry frees for it. The slice must take response beats without waiting for its own
-injections, since the park path frees slots for requests only.
+for this tile that would be passed on into the ring's park register, if that was empty at the start of the
+cycle, and the held flit leaves in that slot. A park register counts as full in the cycle in which its request
+enters the anti-starvation buffer, so one held flit parks one request. The park register holds one request
+word. A parked request has first claim on the next free anti-starvation entry, and while a park register is
+full only the oldest anti-starvation entry is granted, so that an entry frees for it. The slice must take
+response beats without waiting for its own injections, since the park path frees slots for requests only.
 
 Response buffers and the response port
 --------------------------------------
