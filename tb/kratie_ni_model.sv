@@ -591,6 +591,8 @@ package kratie_ni_model_pkg;
       bit next_middle_beat [2];
       flit_t next_middle_flit [2];
       bit starve_written;
+      bit draining;
+      bit park_full [2];
       bit release_applied;
       bit landing_next;
       flit_t landing_next_flit;
@@ -630,7 +632,10 @@ package kratie_ni_model_pkg;
         end
       end
 
-      // grants, oldest first, each lowering the free count for the later ones
+      // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
+      // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
+      park_full = park_valid;
+      draining = park_valid[0] || park_valid[1];
       for (int n = 0; n < 5; n++) begin
         int pick;
         pick = -1;
@@ -643,7 +648,8 @@ package kratie_ni_model_pkg;
         if (pick >= 0) begin
           bit eligible;
           visited[pick] = 1'b1;
-          if (pick < SOURCE_ARRIVAL) eligible = free >= 1;
+          if (draining && pick != SOURCE_AS) eligible = 1'b0;
+          else if (pick < SOURCE_ARRIVAL) eligible = free >= 1;
           else eligible = free > reserve_before ||
                           (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
           if (eligible && room[pick]) begin
@@ -752,11 +758,14 @@ package kratie_ni_model_pkg;
           continue;
         end
         if (sunk[r]) continue;
+
+        // a park register stays full for the whole cycle in which its request enters the buffer, so one held flit
+        // parks one request
         if (retry[r].size() < RETRY_DEPTH) begin
           if (retry[r].size() == 0) retry_head_from[r] = cycle + 1;
           retry[r].push(in_flit[r]);
           note_record_end(in_flit[r]);
-        end else if (hold_valid[r] && hold_wait[r] >= PARK_WAIT && !park_valid[r]) begin
+        end else if (hold_valid[r] && hold_wait[r] >= PARK_WAIT && !park_full[r]) begin
           park_valid[r] = 1'b1;
           park_flit[r] = in_flit[r];
           note_record_end(in_flit[r]);

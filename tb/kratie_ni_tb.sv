@@ -12,6 +12,7 @@ module kratie_ni_tb;
   localparam int INJECT_LATENCY = 4;
   localparam int OLDEST_DEFLECT_BOUND = 2;
   localparam int CONFIG_SETTLE = 16;
+  localparam int WALK_ROUNDS = 150;
 
   // ports
   logic clk = 1'b0;
@@ -1739,10 +1740,11 @@ module kratie_ni_tb;
 
   task automatic run_oldest();
     logic [31:0] order [$];
+    logic [31:0] status;
     logic [15:0] base;
     flit_t none;
     none = '0;
-    watchdog_edges = 9000;
+    watchdog_edges = 30000;
     reset_both();
     release_mode = RELEASE_HOLD;
     set_admit(4, 2);
@@ -1882,8 +1884,82 @@ module kratie_ni_tb;
     wait_edges(20);
     rsp_ready_permille = 1000;
     expect_response_order("oldest, lower beat index first", order);
-
     drain(2000);
+
+    // the grant walk with several slots freed in one cycle. TRK_SLOTS is 0 while anti-starvation entries and retry
+    // heads are loaded with stamps close to a base stamp, and is then raised while requests arrive on both rings
+    // every cycle, so that one decision ranks up to five candidates against several free slots and the reserve
+    for (int round = 0; round < WALK_ROUNDS; round++) begin
+      int offsets [13];
+      int slots;
+      int reserve;
+      logic [15:0] stamp;
+      offsets = '{-20, -17, -6, -4, -1, 0, 0, 1, 2, 4, 6, 16, 17};
+      slots = random_range(1, 5);
+      reserve = random_range(0, 3);
+      stamp = 16'h5A08 + 16'(64 * round + round % 2);
+      release_mode = RELEASE_HOLD;
+      set_admit(0, reserve);
+      repeat (random_range(0, 3))
+        send_one(random_range(0, 1), request_flit(stamp + 16'(offsets[random_range(0, 12)]), 1'b1));
+      for (int r = 0; r < 2; r++)
+        if (chance(700)) send_one(r, request_flit(stamp + 16'(offsets[random_range(0, 12)]), 1'b0));
+      wait_directed();
+      wait_edges(6);
+      read_register(REG_STATUS, status);
+      read_register(REG_RETRY_LEVEL, status);
+      for (int i = 0; i < 16; i++) begin
+        first_flit = request_flit(stamp + 16'(offsets[random_range(0, 12)]), chance(100));
+        second_flit = request_flit(stamp + 16'(offsets[random_range(0, 12)]), chance(100));
+        send_pair(first_flit, 1'b1, second_flit, 1'b1);
+      end
+      if (chance(300)) req_ready_permille = 0;
+      write_register(REG_ADMIT, {20'd0, 4'(reserve), 2'd0, 6'(slots)});
+      wait_directed();
+      wait_edges(4);
+      req_ready_permille = 1000;
+      set_admit(63, reserve);
+      drain(2000);
+    end
+
+    // adjacent stamps at the request port. For each ordered pair of sources one holds stamp s + 1 and the other
+    // stamp s, so that the low bit alone decides between them. A filler word waits in the output register while an
+    // old entry and the pair's buffer word are loaded into the buffer and one request into each retry bank, and
+    // raising TRK_SLOTS then grants all five sources at once.
+    for (int young_source = 0; young_source < 5; young_source++) begin
+      for (int old_source = 0; old_source < 5; old_source++) begin
+        logic [15:0] head [5];
+        if (old_source == young_source) continue;
+        base = 16'h6A08 + 16'(32 * (5 * young_source + old_source));
+        foreach (head[q]) head[q] = base + 16'd6;
+        head[young_source] = base + 16'd1;
+        head[old_source] = base;
+        release_mode = RELEASE_HOLD;
+        req_ready_permille = 0;
+        set_admit(1, 0);
+        send_one(0, request_flit(base - 16'd100, 1'b0));
+        send_idle(4);
+        send_one(0, request_flit(base - 16'd64, 1'b1));
+        send_one(0, request_flit(head[SOURCE_RETRY], 1'b0));
+        send_one(1, request_flit(head[SOURCE_RETRY + 1], 1'b0));
+        send_one(1, request_flit(head[SOURCE_AS], 1'b1));
+        wait_directed();
+        wait_edges(6);
+        for (int i = 0; i < 12; i++) begin
+          first_flit = request_flit(head[SOURCE_ARRIVAL], 1'b0);
+          second_flit = request_flit(head[SOURCE_ARRIVAL + 1], 1'b0);
+          send_pair(first_flit, 1'b1, second_flit, 1'b1);
+        end
+        write_register(REG_ADMIT, {20'd0, 4'd0, 2'd0, 6'd8});
+        wait_directed();
+        wait_edges(4);
+        req_ready_permille = 1000;
+        set_admit(63, 0);
+        drain(2000);
+      end
+    end
+
+    set_admit(16, 2);
     check_quiet_registers("oldest", 0, 0);
     finish_run();
   endtask
@@ -2014,6 +2090,24 @@ module kratie_ni_tb;
       waited++;
       if (waited > 3000) fail("fullring: the last injected flit never left");
     end
+
+    // both rings answer again and again, so that both park registers are often full together and their requests
+    // compete for the buffer's write port, until the clockwise park counter has passed 32
+    release_every = 40;
+    waited = 0;
+    while (event_total.park[0] <= 33) begin
+      if (inject_source.size() == 0 && inject_expect[0].size() == 0 && inject_expect[1].size() == 0) begin
+        inject(TILE + 6'd4);
+        inject(TILE - 6'd4);
+      end
+      @(posedge clk);
+      waited++;
+      if (waited > 8000) fail($sformatf("fullring: %0d parks on the clockwise ring in %0d cycles", event_total.park[0],
+                                         waited));
+    end
+    read_register(REG_PARK_CW, status);
+    read_register(REG_PARK_CCW, status);
+    $display("fullring: %0d and %0d parks after %0d more cycles", event_total.park[0], event_total.park[1], waited);
 
     generator_on = 1'b0;
     set_admit(16, 2);
@@ -2347,10 +2441,12 @@ module kratie_ni_tb;
   task automatic run_random();
     int phases;
     logic [31:0] status;
-    watchdog_edges = 24000;
+    watchdog_edges = 30000;
     reset_both();
-    phases = 6;
+    phases = 9;
     for (int phase = 0; phase < phases; phase++) begin
+      bit contended;
+      contended = phase >= 6;
       age_spread = random_range(0, 2000);
       deflected_share = random_range(0, 150);
       req_ready_permille = random_range(300, 1000);
@@ -2366,11 +2462,21 @@ module kratie_ni_tb;
       weight_response = random_range(0, 40);
       weight_other = random_range(0, 40);
       weight_reserved = random_range(0, 10) + 1;
+
+      // few free slots and stamps a few ticks apart, so that grants and the request port decide between close and
+      // equal stamps
+      if (contended) begin
+        age_spread = random_range(0, 12);
+        req_ready_permille = random_range(100, 1000);
+        release_delay_low = random_range(10, 40);
+        release_delay_high = release_delay_low + random_range(0, 80);
+        weight_request = random_range(40, 80);
+      end
       generator_on = 1'b1;
       if (seed == 2) begin
         int trk;
-        trk = random_range(1, 20);
-        set_admit(trk, random_range(0, 6));
+        trk = contended ? random_range(1, 4) : random_range(1, 20);
+        set_admit(trk, random_range(0, contended ? 2 : 6));
       end
       wait_edges(1500);
       read_register(REG_STATUS, status);
@@ -2433,6 +2539,12 @@ module kratie_ni_tb;
     return tag;
   endfunction
 
+  function automatic void clear_ring();
+    for (int r = 0; r < 2; r++)
+      for (int i = 0; i < 1024; i++) return_valid[r][i] = 1'b0;
+    returns_pending = 0;
+  endfunction
+
   // one case, its stimulus scheduled by edge and every expectation checked after its end
   task automatic run_case(string name, case_line_t lines [$]);
     longint base;
@@ -2445,18 +2557,19 @@ module kratie_ni_tb;
     txn_tags.delete();
     response_tags.delete();
     release_after_delay.delete();
-    for (int r = 0; r < 2; r++) begin
-      for (int i = 0; i < 1024; i++) return_valid[r][i] = 1'b0;
-      scripted[r].delete();
-    end
-    returns_pending = 0;
+    for (int r = 0; r < 2; r++) scripted[r].delete();
     scripted_inject.delete();
     inject_source.delete();
     ready_edges.delete();
     ready_levels.delete();
     release_edges.delete();
     return_delay = RETURN_DELAY;
+
+    // the previous case's flits are taken off the ring before the reset and again after it, for those that left
+    // while it took effect, so that none returns into this case
+    clear_ring();
     reset_both();
+    clear_ring();
     foreach (lines[i]) begin
       if (lines[i].keyword == "admit") set_admit(lines[i].a, lines[i].b);
       if (lines[i].keyword == "circuit") begin
@@ -2464,6 +2577,8 @@ module kratie_ni_tb;
         return_delay = lines[i].a;
       end
     end
+    read_expect(REG_STATUS, status_value(0, cfg_trk, 0, 1'b0, 1'b0, 1'b0), {"model_cex, start of ", name});
+    read_expect(REG_RETRY_LEVEL, 32'd0, {"model_cex, start of ", name});
     wait_edges(2);
 
     // cycle 0 is the next edge but one, so that everything below is queued before the drivers look
@@ -2480,10 +2595,13 @@ module kratie_ni_tb;
           ready_edges.push_back(at);
           ready_levels.push_back(line.a != 0);
         end
+        // the block names the recorded request by stamp and source tile, so a scripted flit takes a source tile
+        // that no burst flit has
         "flit": begin
           timed_flit_t item;
           item.edge_at = at;
           item.flit = gen.request(16'(line.b), line.d != 0);
+          item.flit[11:6] = 6'(32 + line.c % 32);
           item.flit[43:32] = 12'(line.c);
           item.flit[95:64] = case_tag(12'(line.c));
           scripted[line.a].push_back(item);
@@ -2495,6 +2613,7 @@ module kratie_ni_tb;
             timed_flit_t item;
             item.edge_at = at + k;
             item.flit = gen.request(16'(line.b), line.e != 0);
+            item.flit[11:6] = 6'((line.c + k) % 32);
             item.flit[43:32] = 12'(line.c + k);
             item.flit[95:64] = case_tag(12'(line.c + k));
             scripted[line.a].push_back(item);
