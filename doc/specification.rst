@@ -7,7 +7,7 @@ addressed to its tile, passes the others on, injects the slice's own flits, and 
 beats to the slice oldest first. Ordering by age keeps each core from starving while the buffers stay
 bounded.
 
-The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 48,000 standard cells and
+The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 38,000 standard cells and
 16 two-port register-file macros, and it is signed off flat as the level ``kratie_ni`` with the top module
 ``kratie_ni``. A hierarchy was not chosen, because the one-cycle admission decision couples both ring stops,
 the admission unit and the anti-starvation buffer, and any partition edge would cut that path.
@@ -228,8 +228,10 @@ Anti-starvation buffer and age matrix
 -------------------------------------
 
 The anti-starvation buffer keeps escalated requests in two ``fakeregfile_64x64`` macros, which hold the low
-and high halves of the request word in ``AS_ENTRIES`` rows. ``AS_ENTRIES`` is 32 by default and is set after
-the first synthesis, within 24 to 48, to bring the block nearest its planned cell count. The stamps and
+and high halves of the request word in ``AS_ENTRIES`` rows. ``AS_ENTRIES`` is 48. It was set after the first
+synthesis, within 24 to 48, to bring the block nearest the planned 48,000 cells: trial synthesis gave about
+31,900 cells at 24 entries, 34,300 at 32 and 38,000 at 48. Even 48 entries leave the block about a fifth
+short, so the planned size is corrected to 38,000 cells rather than padded. The stamps and
 sources of the entries stay in flops.
 
 The age matrix holds ``older[i][j]`` for each pair of entries. A new entry compares its stamp with each
@@ -396,7 +398,7 @@ returns a cycle later. In both models a request that a state does not expect is 
    * - ``AS_ENTRIES``
      - 2
      - 2
-     - 32
+     - 48
    * - request queue per source
      - 1
      - 1

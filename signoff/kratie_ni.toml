@@ -22,9 +22,36 @@ sdc = ["constraints/kratie_ni.sdc"]
 name = "shift"
 sdc = ["constraints/kratie_ni.sdc"]
 
-# the tester's scan interface takes 40% of the 10 ns shift period on each side
+# the tester's scan interface takes 40% of the period on each side, in both modes
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# in shift mode the functional ports keep their functional budgets against the 10 ns clocks
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "slc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+# scan flops replace the plain flops after the floorplan and are stitched after global placement, so the RTL
+# has the scan ports with its outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
