@@ -10,11 +10,22 @@ SLOW_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib
 ORFS_WORK := $(CURDIR)/$(FLOW_OUT)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kratie_ni/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/kratie_ni/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/kratie_ni/base
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(FLOW_THREADS) \
+ORFS_WITH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(1) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_OUT)/synth/kratie_ni.v DONT_USE_CELLS='$(ORFS_DONT_USE)' \
+	KRATIE_OUTLINE=$(CURDIR)/$(FLOW_OUT)/floorplan/outline.mk \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+ORFS := $(call ORFS_WITH,$(FLOW_THREADS))
+
+# the stages from the clock tree on run with a pinned count of threads, whatever NUM_CORES the placement had
+LAYOUT_THREADS := 8
+ORFS_LAYOUT := $(call ORFS_WITH,$(LAYOUT_THREADS))
+
+# laypnr's tree builder spends skew on data paths unless it is bounded, and the port registers must stay within
+# 30 ps of their clock's mean arrival.
+CTS_ARGS := -repair_clock_nets -max_skew 30
 
 # a stage runs again only when the content of its inputs (or of this file) differs from the sums stamped in
 # its folder. $(1) stage, $(2) inputs, $(3) output that must exist, $(4) commands.
@@ -32,7 +43,7 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-gp ci-flow check-floorplan flow-image flow-timing
+.PHONY: synth floorplan place place-gp cts grt route final ci-flow check-floorplan flow-image flow-timing
 
 synth:
 	$(call content_stage,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(FLOW_OUT)/synth/kratie_ni.v,\
@@ -44,7 +55,9 @@ synth:
 		cat $(FLOW_OUT)/synth/unit_counts.txt $(FLOW_OUT)/synth/cell_summary.txt)
 
 floorplan: synth
-	$(call content_stage,floorplan,$(FLOW_OUT)/synth/kratie_ni.v $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/floorplan/kratie_ni.def,\
+	$(call content_stage,floorplan,$(FLOW_OUT)/synth/kratie_ni.v $(FLOW_OUT)/synth/unit_counts.txt $(FLOW_SDC) \
+			$(FLOW_SCRIPTS) scripts/outline.py,$(FLOW_OUT)/floorplan/kratie_ni.def,\
+		python3 scripts/outline.py --synth $(FLOW_OUT)/synth -o $(FLOW_OUT)/floorplan/outline.mk && \
 		mkdir -p $(ORFS_RESULTS) && cp $(FLOW_OUT)/synth/kratie_ni.v $(ORFS_RESULTS)/1_2_yosys.v && \
 		cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth do-floorplan && \
@@ -66,6 +79,43 @@ place: place-gp
 flow-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 		STAGE_DB=3_place STAGE_SDC=3_place.sdc REPORT_DIR=$(CURDIR)/$(FLOW_OUT)/place
+
+# timing of a stage: $(1) stage database, $(2) its constraints, $(3) parasitics, $(4) folder
+stage_timing = $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing \
+	STAGE_DB=$(1) STAGE_SDC=$(2) STAGE_PARASITICS=$(3) REPORT_DIR=$(CURDIR)/$(FLOW_OUT)/$(4) > $(FLOW_OUT)/$(4)/timing.log 2>&1
+
+# copies a stage's database, DEF and constraints into its folder: $(1) database, $(2) constraints, $(3) folder
+save_stage = $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/save_stage.tcl RUN_LOG_NAME_STEM=$(1)_save \
+	STAGE_DB=$(1) STAGE_SDC=$(2) STAGE_OUT=$(CURDIR)/$(FLOW_OUT)/$(3)/kratie_ni
+
+cts: place
+	$(call content_stage,cts,$(FLOW_OUT)/place/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/cts/kratie_ni.def,\
+		$(ORFS_LAYOUT) do-4_1_cts do-4_cts CTS_ARGS='$(CTS_ARGS)' && \
+		$(call save_stage,4_cts,4_cts.sdc,cts) && \
+		$(call stage_timing,4_cts,4_cts.sdc,placement,cts))
+
+grt: cts
+	$(call content_stage,grt,$(FLOW_OUT)/cts/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/grt/kratie_ni.def,\
+		rm -f $(ORFS_REPORTS)/congestion.rpt $(FLOW_OUT)/grt/congestion.rpt && $(ORFS_LAYOUT) do-5_1_grt && \
+		{ [ ! -f $(ORFS_REPORTS)/congestion.rpt ] || cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_OUT)/grt/; } && \
+		$(call save_stage,5_1_grt,5_1_grt.sdc,grt) && \
+		$(call stage_timing,5_1_grt,5_1_grt.sdc,global_routing,grt))
+
+route: grt
+	$(call content_stage,route,$(FLOW_OUT)/grt/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/route/kratie_ni.def,\
+		$(ORFS_LAYOUT) do-5_2_route && \
+		cp $(ORFS_REPORTS)/5_route_drc.rpt $(FLOW_OUT)/route/ && \
+		$(call save_stage,5_2_route,5_1_grt.sdc,route) && \
+		$(call stage_timing,5_2_route,5_1_grt.sdc,extraction,route))
+
+# filler cells, the final database, DEF and netlist with extraction, and the GDS. the register files have no
+# layout of their own, so their cells stay empty in the GDS.
+final: route
+	$(call content_stage,final,$(FLOW_OUT)/route/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/final/kratie_ni.gds,\
+		$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+			do-6_report do-gds && \
+		for kind in odb def v sdc gds spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_OUT)/final/kratie_ni.$$kind || exit 1; done && \
+		$(call stage_timing,6_final,6_final.sdc,spef,final))
 
 ci-flow: place-gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_3_checks \
