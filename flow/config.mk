@@ -22,10 +22,10 @@ export SDC_FILE = $(KRATIE_SDC)
 export VERILOG_FILES = $(KRATIE_HOME)/rtl/kratie_ni.v
 
 # floorplan
-# the core holds the synthesized cells with their scan twins and the 16 macros (9,872 um2 at the first synthesis)
-# at 56%, in a 3:2 rectangle of 3,013 sites by 403 rows, with 0.54 um (two rows) to the die edge for the pins.
-export DIE_AREA = 0 0 163.782 109.89
-export CORE_AREA = 0.54 0.54 163.242 109.35
+# the core holds the synthesized cells with their scan twins and the 16 macros at 56%, in a 3:2 rectangle of whole
+# sites and rows, with 0.54 um (two rows) to the die edge for the pins. the outline follows each synthesis.
+KRATIE_OUTLINE ?= $(KRATIE_HOME)/build/flow/floorplan/outline.mk
+include $(KRATIE_OUTLINE)
 export FOOTPRINT_TCL = $(KRATIE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(KRATIE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(KRATIE_FLOW)/macros.tcl
@@ -38,11 +38,29 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(KRATIE_FLOW)/ring_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(KRATIE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(KRATIE_FLOW)/release_room.tcl
 export POST_DETAIL_PLACE_TCL = $(KRATIE_FLOW)/place_repair.tcl
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# the port delays follow the tree, so timing is repaired in the hook that reads the constraints again. hold is
+# repaired at the fast corner with a margin for extraction.
+export PRE_CTS_TCL = $(KRATIE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(KRATIE_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/route_layers.tcl
+
+# fill and final report
+# decap cells placed after detailed routing can break spacing to the wires, so only filler cells fill the rows.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export PRE_FINAL_REPORT_TCL = $(KRATIE_FLOW)/final_resistance.tcl
 
 # reports
 export RETRY_GRANT_ENDPOINTS = $(KRATIE_HOME)/build/flow/synth/retry_grant_endpoints.txt

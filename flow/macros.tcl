@@ -40,11 +40,14 @@ set macro_width [ord::dbu_to_microns [[[lindex $starve 0] getMaster] getWidth]]
 
 # columns
 # eight columns between the west and east strips. columns face each other in pairs across four channels, and the
-# backs of neighbouring pairs abut, so the pin edges (left in R0) alternate east, west.
+# backs of neighbouring pairs abut, so the pin edges (left in R0) alternate east, west. the macros' obstructions
+# cover their whole width on M1 to M3, so abutted backs keep those layers' spacing of 18 nm, which the site grid
+# rounds up to 64 nm; a back 10 nm from the next one is a spacing violation for the router.
 set channel 16.0
+set back_spacing 0.018
 set offsets {0}
 for {set c 1} {$c < 8} {incr c} {
-    set gap [expr {$c % 2 ? $channel : 0}]
+    set gap [expr {$c % 2 ? $channel : $back_spacing}]
     lappend offsets [snap_up [expr {[lindex $offsets end] + $macro_width + $gap}] 0 $site_width]
 }
 set span [expr {[lindex $offsets end] + $macro_width}]

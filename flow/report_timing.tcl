@@ -1,7 +1,32 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB).odb $::env(STAGE_SDC)
-estimate_parasitics -placement
 set out $::env(REPORT_DIR)
+
+# parasitics of the stage
+# routed wires are extracted once and read for each corner, since a single read leaves the fast corner's hold a
+# few picoseconds off.
+set parasitics [expr {[info exists ::env(STAGE_PARASITICS)] ? $::env(STAGE_PARASITICS) : "placement"}]
+switch $parasitics {
+    placement {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+    global_routing {
+        estimate_parasitics -global_routing
+    }
+    extraction {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $out/kratie_ni.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $out/kratie_ni.spef
+        }
+    }
+    spef {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(RESULTS_DIR)/$::env(STAGE_DB).spef
+        }
+    }
+}
 
 # the first level of an instance path, or "port".
 proc unit_of {pin} {
@@ -17,10 +42,13 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/timing_hold.txt
 with_output_to_variable summary {
     report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
     report_wns -digits 1
     report_tns -digits 1
     report_wns -min -digits 1
     report_tns -min -digits 1
+    report_design_area
+    report_clock_skew -digits 1
 }
 set file [open $out/timing_summary.txt w]
 puts $file $summary

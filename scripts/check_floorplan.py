@@ -8,6 +8,7 @@ import sys
 SITE = 0.054
 ROW = 0.27
 CHANNEL = 16.0
+BACK_SPACING = 0.018
 ROW_HALO_X = 0.5
 SHORTEST_ROW = 14.0
 TAP_REACH = 30.0
@@ -224,8 +225,9 @@ def check_macros(design, sizes, pin_x):
                 fail(f"channel {pair + 1} of the row at {row_y} um is {channel:.3f} um, not about {CHANNEL}")
         for back in range(3):
             gap = edges[2 * back + 2][0] - edges[2 * back + 1][1]
-            if not 0 <= gap < SITE:
-                fail(f"backs of columns {2 * back + 2} and {2 * back + 3} are {gap:.3f} um apart, not abutted")
+            if not BACK_SPACING <= gap < BACK_SPACING + SITE:
+                fail(f"backs of columns {2 * back + 2} and {2 * back + 3} are {gap:.3f} um apart, not abutted "
+                     f"at the {BACK_SPACING} um metal spacing")
         print(f"row at {row_y} um: strips {strip_west:.2f} and {strip_east:.2f} um, channels "
               + ", ".join(f"{edges[2 * p + 1][0] - edges[2 * p][1]:.3f}" for p in range(4)) + " um")
     return macros

@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is a run of the layout flow that decided something. Slack is at the slow corner for setup and at the fast
+corner for hold, on the stage's own parasitics (placement estimate, global routes, or extraction read for each
+corner); the hold repair aims at 10 ps (15 ps in run 2). Overflow is in tracks over the adjusted capacity at the end
+of global routing, DRC is the detailed router's violation count, and area is the standard cells' (fill, taps and the
+3,932.5 um2 of macros left out) with the utilization of the core counting macros and taps. The records beside this
+file give the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `1 <01-placed-route-trial.rst>`_
+     - a32738e, 32 entries
+     - trial global route of the placement
+     - +29.2
+     - 0
+     - -10.0 before the tree
+     - 1,908
+     - not run
+     - 6,425 placed, 59.2%
+   * - `2 <02-first-clock-tree.rst>`_
+     - f8316b6 with fixes, 48 entries
+     - global route, stopped
+     - +24.8
+     - 0
+     - +15.0
+     - 1,375
+     - not run
+     - 8,190, 64%
+   * - `3 <03-crossing-band.rst>`_
+     - same
+     - global route
+     - +43.9
+     - 0
+     - +9.9
+     - 118
+     - not run
+     - 7,986, 63%
+   * - `4 <04-tall-band.rst>`_, `5 <05-first-route.rst>`_
+     - 21294c2
+     - GDS
+     - +31.0
+     - 0
+     - +7.8
+     - 39
+     - 18
+     - 8,266, 65%
+   * - `6 <06-clean-route.rst>`_
+     - 21294c2
+     - GDS and sign-off
+     - +31.9
+     - 0
+     - +8.0
+     - 57
+     - 0
+     - 8,231, 64%
