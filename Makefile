@@ -10,7 +10,7 @@ BUILD := build
 -include tb/bench.mk
 -include formal/model.mk
 
-.PHONY: all check-lock check-function check-early ci signoff clean
+.PHONY: all check-function check-early ci signoff layout-image clean
 
 all: place
 
@@ -36,3 +36,11 @@ signoff: final
 	signoff run signoff/kratie_ni.toml --out $(BUILD)/signoff/whole || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# the README's picture of the final layout, power grid left out
+layout-image: final
+	mkdir -p $(BUILD)/image
+	FLOW_DEF=$(CURDIR)/$(BUILD)/flow/final/kratie_ni.def FLOW_IMAGE=$(CURDIR)/$(BUILD)/image/final.png FLOW_IMAGE_GRID=0 \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash -threads 4 flow/save_image.tcl > $(BUILD)/image/image.log 2>&1
+	convert $(BUILD)/image/final.png -resize 640x640 -colors 64 doc/layout.png
