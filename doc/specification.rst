@@ -625,6 +625,12 @@ the planned size is corrected here rather than padded, and the outline is derive
 are derived for a core of width *W*, and the figures given are those of the first outline, a core of 175.01
 by 117.18 um (3,241 sites by 434 rows).
 
+The outline in use is derived by the flow from the synthesis with 48 anti-starvation entries (9,797 um2 of
+cells and macros and 845 um2 more for the scan flops): a core of 168.80 by 112.59 um, 3,126 sites by 417 rows,
+at 56.0%. Its strips are 18.8 um wide, its channels 16.05 um, the south macro row starts at 6.48 um and the
+north row at 41.04 um, which ends at 74.64 um, 66% of the core height. Abutted macro backs keep 0.064 um
+between them, the metal spacing of M1 to M3 rounded up to the site grid.
+
 The 16 macros stand in two rows of eight columns in the southern two thirds of the core. From west to east
 the core holds a strip, four pairs of columns and a strip. The columns of each pair face each other across a
 channel, with their pin edges toward it, and the backs of neighbouring pairs abut. Macro origins lie on a
