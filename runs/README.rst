@@ -65,3 +65,12 @@ file give the causes and the fixes.
      - 57
      - 0
      - 8,231, 64%
+   * - `7 <07-first-whole-signoff.rst>`_
+     - 21294c2
+     - GDS and a whole sign-off, not finished
+     - +33.2
+     - 0
+     - +8.5
+     - 57
+     - 0 (router); deck: 771 V6.S.1-2-3 and 72 M7.W.2 beyond stock
+     - 12,176 with macros and taps (flow report), 64%
