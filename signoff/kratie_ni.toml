@@ -1,5 +1,7 @@
 include = "signoff/kratie_ni.limits.toml"
 design = "design.json"
+# aclk is divided from clk outside the block with their rising edges aligned, and the two are timed as synchronous
+related_clocks = [["aclk", "clk"]]
 
 [files]
 synth = "build/flow/synth/kratie_ni.v"
@@ -55,3 +57,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# each reset enters a two-flop synchronizer of its own domain, whose output resets that domain's control flops
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_clk.reset_hold", "u_reset_clk.reset_meta"]
+reason = "rst_n is asynchronous and active low, and only clears the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_reset_aclk.reset_hold", "u_reset_aclk.reset_meta"]
+reason = "aresetn is asynchronous and active low, and only clears the aclk reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "the tile number is strapped and static from power-up on"
+
+# registers are 32 bits wide and word aligned, so address bits 1:0 are ignored, and only the named fields take
+# writes: ADMIT bits 5:0 and 11:8 and ERROR bit 0, so the other data bits and the strobes of bytes 2 and 3 are unread
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[6]",
+         "s_axi_wdata[7]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+         "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+         "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+         "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the register map ignores address bits 1:0, and only ADMIT bits 5:0 and 11:8 and ERROR bit 0 take writes"
