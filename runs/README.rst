@@ -74,3 +74,12 @@ file give the causes and the fixes.
      - 57
      - 0 (router); deck: 771 V6.S.1-2-3 and 72 M7.W.2 beyond stock
      - 12,176 with macros and taps (flow report), 64%
+   * - `8 <08-grid-via-stacks.rst>`_
+     - 21294c2
+     - GDS, sign-off drc and routing
+     - +41.3
+     - 0
+     - +7.4
+     - 88
+     - 0 (router); deck: none beyond stock
+     - not recorded
