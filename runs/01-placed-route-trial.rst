@@ -7,7 +7,9 @@ globally with the platform's layer adjustment of 25% on M2 to M7. It overflowed,
     M4     365387   191724   52.47%   2 / 0 / 311
     M6     277592   170175   61.30%   2 / 0 / 1265
     Total 2165478   836873   38.65%   6 / 3 / 1908
-    [INFO GRT-9011] Tightest area (74.1, 25.1) (76.4, 27.4) um: 109% of what detailed routing can fill
+
+The router's own estimate put the tightest area at (74.1, 25.1) to (76.4, 27.4) um, at 109% of what detailed
+routing can fill.
 
 Cause
 -----

@@ -5,12 +5,15 @@ The second run put the clockwise middle register, the counterclockwise middle re
 injection holding register in an 8 um band, 8 um above the macros, clocked the register files one buffer stage
 early, cut the hold margin to 10 ps and set the global-routing adjustments in a hook before global routing: 25% on
 M2 to M4 as the platform gives, for the access to cell pins and to the macro and ring pins, and 15% on M5 to M7,
-which hold no pins. The placer still reads the platform's 25%. The overflow fell from 1,375 to 118 tracks::
+which hold no pins. The placer still reads the platform's 25%. The overflow fell from 1,375 to 118 tracks (168
+after the first pass, every overflowing edge with free tracks left)::
 
     [INFO RSZ-0032] Inserted 6441 hold buffers.
-    [INFO GRT-9010] 158 gcell edges exceed the adjusted capacity by 168 tracks; all have free tracks.
+    M2              326339        112258           34.40%             2 /  0 / 40
+    M4              399518        218773           54.76%             2 /  0 / 84
+    M6              357641        198158           55.41%             1 /  0 / 42
+    Total          2514439       1024147           40.73%             5 /  1 / 168
     [INFO RSZ-0032] Inserted 1351 hold buffers.
-    [INFO GRT-9010] 118 gcell edges exceed the adjusted capacity by 118 tracks; all have free tracks.
 
 Cause
 -----

@@ -2,13 +2,15 @@ Tall crossing band
 ==================
 
 The third run, on the RTL of commit 21294c2, placed the crossing registers in a 16 um band. Timing met through global
-routing, and 39 tracks of overflow were left on single gcell edges, all with free tracks::
+routing, and 39 tracks of overflow were left on single gcell edges (53 after the first pass), all with free tracks.
+The router's estimate put the tightest area at (25.1, 50.2) to (27.4, 52.4) um, at 111% of what detailed routing
+can fill::
 
     [INFO CTS-0901]  Latency 319.7 - 329.4 ps, skew 9.7 ps, largest slew at a register 37.8 ps
     [INFO RSZ-0032] Inserted 7569 hold buffers.
-    [INFO GRT-9010] 53 gcell edges exceed the adjusted capacity by 53 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (25.1, 50.2) (27.4, 52.4) um: 111% of what detailed routing can fill
-    [INFO GRT-9010] 39 gcell edges exceed the adjusted capacity by 39 tracks; all have free tracks.
+    M2     326434   119655   36.66%   1 / 0 / 5
+    M4     399518   222940   55.80%   1 / 0 / 13
+    M6     357641   203540   56.91%   1 / 0 / 34
 
 Cause
 -----

@@ -7,7 +7,6 @@ overflow of the global route and stopped with 18 violations after five rounds::
     [INFO DRT-0199]   Number of violations = 5725.
     [INFO DRT-0199]   Number of violations = 385.
     [INFO DRT-0199]   Number of violations = 18.
-    [WARNING DRT-9910] 18 violations are left after 5 rounds; this layout does not close.
 
 Cause
 -----

@@ -2,9 +2,8 @@ Clean route and the first timing sign-off
 =========================================
 
 With the macro backs at the metal spacing, the whole flow ran from the floorplan to the GDS in 5 minutes 36 seconds
-on eight threads, and the router closed::
+on eight threads, and the router closed on a global route 57 tracks over::
 
-    [INFO GRT-9010] 57 gcell edges exceed the adjusted capacity by 57 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 10.
     [INFO DRT-0199]   Number of violations = 5.
     [INFO DRT-0199]   Number of violations = 0.

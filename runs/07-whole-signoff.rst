@@ -9,8 +9,9 @@ taken out::
     [INFO CTS-0901]  Latency 172.0 - 172.6 ps, skew 0.6 ps, largest slew at a register 27.7 ps
     [INFO RSZ-0032] Inserted 6826 hold buffers.
     [INFO FLW-0944] Kept 866 port buffers and put back 1021.
-    [INFO GRT-9010] 58 gcell edges exceed the adjusted capacity by 58 tracks; all have free tracks.
     [INFO DRT-0199]   Number of violations = 0.
+
+Global routing ended 58 tracks over, every overflowing edge with free tracks left.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +49,54 @@ all 11 register groups below it).
 Whole sign-off
 --------------
 
-.. include:: 07-whole-signoff-result.txt
-   :literal:
+The whole run took 63 minutes, most of it in one single-threaded pass of the constraint checks over the 2,335
+ports. Slack, clocks, electrical, routing, LVS, grid, power and drop passed, and four checks failed::
+
+    FAIL  structure    5 of 6 items passed, 96 s
+            fail unread_input: 28 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], ...
+    FAIL  crossings    1 of 2 items passed, 255 s
+            fail unlisted/func: 532 crossings with no [[crossing]] entry: aresetn (asynchronous) to ...
+    FAIL  drc          3 of 5 items passed, 1030 s
+            fail rule/M7.W.2: 72 of 'Max. horizontal width of M7 : 640nm' at (78.14, 28.74) in kratie_ni, ...
+            fail rule/V6.S.1-2-3: 771 of 'Min. spacing between V6 : 45nm' at (70.06, 31.55) in kratie_ni, ...
+            note: the deck ran on 41 of the die's 204 windows; --seed draws others
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for kratie_ni: run once with --record, and commit it
+    SIGNOFF FAIL kratie_ni (not signed off): 25 passed; failed: structure, crossings, drc, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off
+     - target
+   * - setup slack, func SS / TT / FF (ps)
+     - +44.4 / +195.7 / +267.9
+     - 0
+   * - hold slack, FF / TT / SS (ps)
+     - +7.7 / +16.0 / +25.4
+     - 0
+   * - port-register skew from the mean (ps)
+     - 16.1
+     - 30
+   * - clock latency at SS, clock skew (ps)
+     - 357, 47
+     - 
+   * - clock-pin slew (ps)
+     - 30.3
+     - 60
+   * - static drop (mV, % of 0.7 V)
+     - 10.1, 1.44%
+     - 3%
+   * - power (mW)
+     - 128.6
+     - 
+   * - router violations, deck violations outside the stock rules
+     - 0, 843
+     - 0, 0
+   * - cells placed, cell area (um2), utilization
+     - 56,375, 8,134.5, 64.1%
+     - 
 
 Causes and fixes
 ----------------

@@ -58,28 +58,28 @@ file give the causes and the fixes.
      - 8,266, 65%
    * - `6 <06-clean-route.rst>`_
      - 21294c2
-     - GDS and sign-off
+     - GDS, timing sign-off
      - +31.9
      - 0
      - +8.0
      - 57
      - 0
      - 8,231, 64%
-   * - `7 <07-first-whole-signoff.rst>`_
+   * - `7 <07-first-whole-signoff.rst>`_, `whole result <07-whole-signoff.rst>`_
      - 21294c2
-     - GDS and a whole sign-off, not finished
-     - +33.2
+     - GDS, whole sign-off: FAIL on structure, crossings, drc, record
+     - +33.2 (sign-off +44.4)
      - 0
-     - +8.5
-     - 57
+     - +8.5 (sign-off +7.7)
+     - 58
      - 0 (router); deck: 771 V6.S.1-2-3 and 72 M7.W.2 beyond stock
-     - 12,176 with macros and taps (flow report), 64%
-   * - `8 <08-grid-via-stacks.rst>`_
+     - 8,135, 64%
+   * - `8 <08-grid-via-stacks.rst>`_, `whole result <09-whole-signoff-grid.rst>`_
      - 21294c2
-     - GDS, sign-off drc and routing
-     - +41.3
+     - GDS, whole sign-off: 28 checks pass, the record fails only on its own pending row
+     - +41.3 (sign-off +52.6)
      - 0
-     - +7.4
+     - +7.4 (sign-off +6.8)
      - 88
      - 0 (router); deck: none beyond stock
-     - not recorded
+     - 8,251, 65%

@@ -39,21 +39,18 @@ on the register files' typical-only timing views is an estimate.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow to a routed GDS
-are in place, and the continuous-integration checks pass. Open items, also listed in `signoff/pending`:
+The block is **not signed off**. A whole sign-off run on the run 8 layout
+([runs/09-whole-signoff-grid.rst](runs/09-whole-signoff-grid.rst)) passed every check but `record`, which
+failed only because no figures had been recorded yet; that run wrote `runs/signoff.csv`, and no whole run has
+been made against it since. Its figures: setup +52.6 ps at SS, hold +6.8 ps at FF, port skew 15.7 ps, IR drop
+1.25%, power 128.9 mW. Open items, also listed in `signoff/pending`:
 
-- The whole `make signoff` run has not completed on the routed layout. The sign-off's clocks check alone ran
-  for over 39 minutes on run 6 without ending, so the verdict, power and LVS are not yet known. The steps that
-  finished on run 7 ([runs/07-first-whole-signoff.rst](runs/07-first-whole-signoff.rst)) showed DRC markers of
-  two rules beyond a stock block's in the power grid's via stacks, and routing, grid and IR drop clean. The
-  grid change of run 8 ([runs/08-grid-via-stacks.rst](runs/08-grid-via-stacks.rst)) clears them: the
-  sign-off's drc and routing checks pass on it, with setup +41.3 ps and hold +7.4 ps. The other figures in the
-  table are from run 7.
-- `check-skew` fails: 33 port registers of the request port sit up to 32.2 ps from the mean clock arrival at
-  the fast corner, against 30 ps.
-- DR-7 asks for 150 ps of setup slack on every cycle-1 endpoint that the retry grant reaches; placement gives
-  82 to 118 ps on the admission flags and order registers. A flow constraint that tightens those endpoints
-  met 174 ps in a trial and is not yet in the flow.
+- A whole run that compares with `runs/signoff.csv` and ends in SIGNOFF PASS.
+- `check-skew` fails: 80 port registers of the clockwise injection holding register, behind its clock gate,
+  sit up to 38.4 ps from the mean clock arrival at FF against the specification's 30 ps.
+- DR-7 asks for 150 ps of setup slack on every cycle-1 endpoint that the retry grant reaches; 11 register
+  groups are below it after routing (worst +41.5 ps on `u_admit.spare_ge`).
+- Global route ends with 39 to 88 single-track overflows, all with free tracks, which the router closes.
 - The planned size is corrected from 48,000 to 38,000 cells, while the locked sign-off limits plan 96,000.
 - The park drain rule and the injection port's skid register were added after the design review and have had
   no separate review.
