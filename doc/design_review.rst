@@ -139,7 +139,59 @@ fixed as stated. A later change to the architecture is checked the same way.
        rule, the one exception to oldest-first order).
      - message model ``messages_park`` (and ``park_full`` without the rule), ``+test=model_cex``
        (``cex_park_full_deadlock``)
+   * - DR-17
+     - serious
+     - Both rings full of requests for this tile, every store full, and the slice owing a two-beat line.
+       Beat 0 parks a request and leaves, another tile refills the slot, and beat 1 finds the park register
+       still full. Each tracker release frees one entry but needs two parked requests, so the ring locks up.
+     - One marked slot on each ring, made by tile 0, carries only response beats. The injection port has a
+       response holding register per ring and its own skid register and ready, so waiting requests never
+       block response beats. Response beats no longer start the park path.
+     - ``+test=line_escape``, message model with two-beat lines (and its variant without the mark)
+   * - DR-18
+     - serious
+     - A beat deflected from a full response buffer returns every 192 cycles. With both rings bringing a beat
+       each cycle and the port draining one, a row frees every second cycle, so the beat can keep returning
+       to a full buffer while younger beats take the rows. Its line's later beat reaches the slice first.
+     - Each buffer records its oldest deflected beat and holds the next free row for it. Beats of a line may
+       reach the slice in any order, placed by transaction id and beat index.
+     - ``+test=rsp_hold``
+   * - DR-19
+     - serious
+     - A stream of flits for a tile further on fills every slot that reaches a waiting injection. The park
+       path waits for a request for this tile that never comes, so the injection and all after it wait for
+       as long as the stream lasts.
+     - After 32 cycles the stop reserves a passing slot in bit 15. Once its flit is sunk, no other stop fills
+       it, and it returns empty to the reserving stop after exactly 192 cycles.
+     - ``+test=reserve``, ring model (and its variant without the reservation)
+   * - DR-20
+     - serious
+     - ``clk`` and ``aclk`` enter on separate pins from a divider outside the block. With the ``aclk`` edge
+       25 ps early at its pin, a path from ``aclk`` to ``clk`` that closed hold with 0 ps of slack fails by
+       17 ps on the chip, and block sign-off with aligned pins does not see it.
+     - The integration notes bound the pin skew to 20 ps, and paths between the two clocks carry 20 ps more
+       uncertainty in both directions (53 ps set-up, 28 ps hold).
+     - ``signoff run`` timing of the paths between ``clk`` and ``aclk`` at both corners, with the
+       constraints' added uncertainty
+   * - DR-21
+     - serious
+     - With ``RESERVE`` 1 and 100 old requests in one retry bank, the bank was masked for the cycle after each
+       read started, so an arrival counted as older than every pending transaction and took the last slot,
+       or with no slot was escalated to the anti-starvation buffer, while 99 older requests waited.
+     - Each retry bank keeps its next request in flops, which replaces a granted head at once, so no bank is
+       ever masked.
+     - ``+test=retry_mask``, pipeline model (and its variant with the masked bank)
+   * - DR-22
+     - minor
+     - A write refused behind 20 retry requests and a younger read of the same line granted on arrival reach
+       the slice in the wrong order, and the plan did not say whether requests keep their order.
+     - Request order is free, also from one source to one line, and a sender that needs order waits for
+       the first request's completion.
+     - ``+test=overtake``
 
-The park drain rule and the injection port's skid register were added after the review above. The park drain
+DR-17 to DR-22 were found by a second reading of the plan against the requirements, after the RTL was
+written, and were fixed in the specification, the RTL and the testbench as stated.
+
+The park drain rule and the injection port's skid register were added after the first review. The park drain
 rule was checked only by the protocol models, and the skid register only by the testbench. Neither has had a
 separate review.

@@ -13,10 +13,11 @@ Clocks
 The block takes two clocks. ``clk`` runs at 900 MHz (1.111 ns). ``aclk`` runs at 450 MHz and is ``clk``
 divided by two outside the block, with the rising edges of the two aligned at the block's pins, so every
 ``aclk`` edge is also a ``clk`` edge. The block times the paths between the two clocks as synchronous paths
-and has no synchronizer between them. It is signed off with both edges aligned at the pins, so skew between
-the ``clk`` and ``aclk`` pins at chip level adds directly to the skew of those paths. The chip must keep that
-skew below the smallest set-up and hold slack of the paths between the clocks, which each revision's run
-record gives at the slow and fast corners.
+and has no synchronizer between them. Skew between the ``clk`` and ``aclk`` pins at chip level adds directly
+to the skew of those paths, so the chip must bring the rising edges of the two clocks to the block's pins
+within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty of
+every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps and
+8 ps within one clock), and it is signed off with them.
 
 In mode ``shift`` both clocks run at 100 MHz from the tester. The clocks must run while a reset is asserted
 and for two edges after it is released.
@@ -46,6 +47,20 @@ be reset with it or must give up the transfer. ``ADMIT`` returns to its reset va
 ``RESERVE`` 2 (and ``RETRY_THRESHOLD`` 2 in the retry pacing revision), and the core goes on with those
 values, so software rewrites ``ADMIT`` after such a reset. The counters, ``STATUS`` and ``ERROR`` are not
 affected.
+
+Rings
+-----
+
+All 64 tiles of a ring must be Kratie-NI stops, each three cycles deep, with no register between one stop's
+output pins and the next stop's input pins, because the slot reservation counts on a circuit of exactly 192
+cycles. The stop of tile 0 marks one slot on each ring as a response slot after its reset (*Kratie-NI
+interface*, section Ring ports), so the chip must have a tile 0, and every stop must pass bits 15 and 47 of
+empty slots on unchanged.
+
+The slice must take response beats without waiting for its own injections, and it must present a response
+beat on ``slc_inj_*`` whenever it has one and ``slc_inj_rsp_ready`` is high, even while a request of its own
+waits for ``slc_inj_ready``. A slice that holds a request on the port until it is taken can block its own
+responses, and with them the tracker releases that the ring needs.
 
 The tile strap
 --------------

@@ -26,7 +26,7 @@ bits 287:256 are check bits, which are stored and forwarded unchanged and never 
    * - 14
      - deflected
    * - 15
-     - spare, sent as zero
+     - reserved slot, on the ring only (section Ring ports)
    * - 31:16
      - age stamp
    * - 43:32
@@ -36,14 +36,15 @@ bits 287:256 are check bits, which are stored and forwarded unchanged and never 
    * - 46
      - last beat
    * - 47
-     - spare, sent as zero
+     - marked slot, on the ring only (section Ring ports)
    * - 63:48
      - request opcode and attributes
 
 A request word is 128 bits: bits 63:0 are the header and bits 127:64 are payload bits 63:0. A response beat
 is the 288-bit payload with a 32-bit sideband, which is header bits 47:16. Sideband bits 15:0 are
 therefore the beat's age stamp, bits 27:16 its transaction id, bits 29:28 its beat index and bit 30 its
-last-beat flag.
+last-beat flag. Header bits 15 and 47 belong to the ring slot, not to the flit, so the block clears them in
+every word and beat that it hands to the slice, and ignores them in the flits that the slice injects.
 
 Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
 pending stamps within one arc of fewer than 32768 ticks.
@@ -136,7 +137,12 @@ are synchronous to ``clk`` except the AXI4-Lite port, which is synchronous to ``
      - 1
      - out
      - north
-     - the block takes the injected flit
+     - the block takes an injected flit of class 0, 2 or 3
+   * - ``slc_inj_rsp_ready``
+     - 1
+     - out
+     - north
+     - the block takes an injected response beat (class 1)
    * - ``slc_trk_release``
      - 1
      - in
@@ -321,8 +327,8 @@ The latencies below are counted from cycle 0, in which the flit or word is at th
    * - flit taken on ``slc_inj_*``
      - the flit on the ring output of its direction
      - 2
-     - its holding register is empty or sends its flit in cycle 0, and no passed flit leaves on that ring in
-       cycle 2
+     - its holding register is empty or sends its flit in cycle 0, and the slot of cycle 2 on that ring is
+       empty and one that the flit may use
    * - ``slc_trk_release`` high
      - the freed slot counted in ``F``
      - 2
@@ -337,9 +343,29 @@ Ring ports
 ----------
 
 The ring has no backpressure. The block samples ``ring_*_in_valid`` and ``ring_*_in_flit`` at each rising
-edge of ``clk`` and takes a flit in each cycle in which valid is high, back to back if need be. The flit
-bits are ignored while valid is low. ``ring_*_out_valid`` is high in each cycle in which a flit leaves, and
-the flit bits are undefined while it is low.
+edge of ``clk`` and takes a flit in each cycle in which valid is high, back to back if need be.
+``ring_*_out_valid`` is high in each cycle in which a flit leaves. Each cycle at a ring port is a slot, and
+a slot with valid low is empty. Bits 15 and 47 belong to the slot and are carried by empty slots too. The
+other flit bits of an empty slot are ignored at the inputs and undefined at the outputs.
+
+.. list-table:: Slot bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 47
+     - marked
+     - The slot carries only response beats. The stop of tile 0 marks one empty slot on each ring after its
+       ``clk`` reset, and the mark then stays with the slot for good.
+   * - 15
+     - reserved
+     - A stop whose injection has waited has reserved the slot. Once the slot is empty, only the reserving
+       stop may fill it, and that stop clears the bit when the slot comes back to it.
+
+Every stop keeps both bits on each slot that it passes on, sinks from or drops from. A reset of tile 0 alone
+while a marked slot is elsewhere on the ring leaves the ring with two marked slots, which costs request
+bandwidth only.
 
 Each arriving flit is sunk, passed on or dropped in its cycle 1.
 
@@ -352,10 +378,10 @@ Each arriving flit is sunk, passed on or dropped in its cycle 1.
      - passed on unchanged, and leaves in cycle 3
    * - for this tile, class 2 or 3
      - dropped and counted in ``DROP_CW`` or ``DROP_CCW``
-   * - for this tile, response beat, its ring's response buffer holds fewer than 64 beats at the start of
-       cycle 1
+   * - for this tile, response beat, its ring's response buffer has room for it at the start of cycle 1
+       (below)
      - sunk into that response buffer
-   * - for this tile, response beat, its buffer holds 64 beats
+   * - for this tile, response beat, no room for it
      - passed on with bit 14 set
    * - for this tile, request
      - granted into the request port, or stored in its ring's retry bank, the anti-starvation buffer or its
@@ -363,8 +389,18 @@ Each arriving flit is sunk, passed on or dropped in its cycle 1.
        decides
 
 A flit for this tile that is passed on always leaves in cycle 3 with bit 14 set, whatever bit 14 was on
-arrival, and ``DEFLECT_CW`` or ``DEFLECT_CCW`` counts it. All other bits are unchanged. A passed flit always
-takes the output slot of its cycle 3. A slot that no passed flit takes is free and can carry an injected flit.
+arrival, and ``DEFLECT_CW`` or ``DEFLECT_CCW`` counts it. Bit 15 may be set on a passed flit as section
+Injection port says, and all other bits are unchanged. A passed flit always takes the output slot of its
+cycle 3. A slot that no passed flit takes is empty and can carry an injected flit, within the rules of its
+bits 15 and 47.
+
+A response beat for this tile is sunk when its buffer holds fewer than 64 beats at the start of cycle 1 and
+no row is held, or when a row is held and the buffer holds fewer than 63 beats. A buffer holds a row for the
+oldest beat that it deflected for lack of room. It records that beat's stamp, transaction id and beat index
+(sideband bits 29:0), and a later deflected beat replaces the record only when it is strictly older. The
+recorded beat itself is sunk whenever the buffer holds fewer than 64 beats, and the record and the held row
+end when it is sunk. The recorded beat therefore finds room when it comes back, one circuit after a row
+frees at the latest.
 
 Slice request port
 ------------------
@@ -381,7 +417,13 @@ counterclockwise retry bank, clockwise arrivals and counterclockwise arrivals. E
 the queue heads, and equal stamps go in that source order. The order at the port is therefore oldest first
 among the words waiting at each load, and a younger word can leave before an older one that is granted
 later.
-The header in the word is the header with which the request last arrived, bit 14 included.
+The header in the word is the header with which the request last arrived, bit 14 included and bits 15 and
+47 cleared.
+
+The order of requests at this port is free. A younger request that is granted on arrival can reach the slice
+before an older one that waits in a retry bank or the anti-starvation buffer, also when both come from one
+source and name one line. A sender that needs two requests to take effect in order must wait for the
+completion of the first before it sends the second.
 
 Slice response port
 -------------------
@@ -393,33 +435,52 @@ the skid entry when the output register keeps its beat. It takes the head with t
 (``slc_rsp_side[15:0]``). Equal stamps go by the lower beat index and then clockwise first, which keeps the
 beats of one line in order. Beats of one ring leave in the order in which they were sunk.
 
-A beat that finds its buffer full is deflected and comes back after one circuit of the ring, so it can reach
-the slice after younger beats of its own line. The slice places beats by transaction id and beat index.
+A beat that finds no room in its buffer is deflected and comes back after one circuit of the ring, so it can
+reach the slice after younger beats of its own line. The slice places beats by transaction id and beat
+index. The row held for the oldest deflected beat (section Ring ports) bounds its wait. The slice must take
+response beats without waiting for its own injections.
 ``RSP_BEATS`` counts the beats transferred at this port.
 
 Injection port
 --------------
 
-``slc_inj_ready`` is a register ANDed with the inverse of the synchronized ``clk`` reset, so it does not
-depend on ``slc_inj_valid`` in the same cycle. A flit is taken at the end of a cycle in which
-``slc_inj_valid`` and ``slc_inj_ready`` are both high, and the slice holds valid and flit unchanged until
-then. The block sends the flit as it was taken. The slice fills in all header fields and sends bit 14 as 0.
+``slc_inj_ready`` and ``slc_inj_rsp_ready`` are registers ANDed with the inverse of the synchronized ``clk``
+reset, so neither depends on ``slc_inj_valid`` in the same cycle. A flit is taken at the end of a cycle in
+which ``slc_inj_valid`` is high and the ready of its class is high: ``slc_inj_rsp_ready`` for a response
+beat (``slc_inj_flit[13:12]`` = 1) and ``slc_inj_ready`` for any other class. A flit that is not taken may
+be replaced or withdrawn in the next cycle, so the slice can send a response beat while its requests wait.
+The block sends the flit as it was taken, except bits 15 and 47, which come from the slot. The slice fills
+in all other header fields and sends bit 14 as 0.
 
 The ring is chosen from ``d = (destination - tile_id) mod 64``. Distances 0 to 32 go clockwise and 33 to 63
-go counterclockwise. Each ring has one holding register. A flit taken in a cycle in which its holding
-register is empty, or sends its flit, enters that register at once. Otherwise it waits in one skid register
-that both directions share, and ``slc_inj_ready`` is low from the next cycle until the skid register has
-passed its flit on to the holding register. The port holds at most three flits.
+go counterclockwise. Each ring has a request holding register for classes 0, 2 and 3 and a response holding
+register for response beats. A flit taken in a cycle in which its holding register is empty, or sends its
+flit, enters that register at once. Otherwise it waits in the skid register of its class, which both rings
+share, and the ready of that class is low from the next cycle until the skid register has passed its flit
+on. The port holds at most six flits, three of each class.
 
-A held flit leaves in the first free slot of its ring, because passed flits always go first. A flit that
-enters its holding register at the end of cycle 0 leaves in cycle 2 if no passed flit leaves on that ring
-in cycle 2, and otherwise in the first later cycle in which none does.
+A held flit leaves in the first empty slot of its ring that it may use, because passed flits always go
+first. A response beat may use an empty slot that is marked or not, and a flit of any other class only an
+unmarked one. Neither may use an empty slot that another stop has reserved. When both holding registers of a
+ring can use the slot, the response beat goes first. A flit that enters its holding register at the end of
+cycle 0 leaves in cycle 2 if it can use the slot of cycle 2, and otherwise in the first later slot that it
+can use.
 
-A flit that has waited 32 cycles in its holding register starts the park path. From the next cycle on, the
-first request for this tile that arrives on that ring and would be passed on is taken into the ring's park
-register instead, and the held flit leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count parked requests,
-and ``STATUS`` bits 25 and 26 show a full park register. A parked request enters the anti-starvation buffer
-ahead of all other requests.
+A flit that has waited 32 cycles in its holding register asks for a reservation, unless its stop already
+has one outstanding on that ring. The stop sets bit 15 on the next passed flit for another tile that leaves
+on that ring with bit 15 clear, and, when only the request holding register asks, with bit 47 clear. The
+ring has 64 stops of three cycles, so the reserved slot is in the output register again exactly 192 cycles
+after it left. If it is then empty, the waiting flit that may use it takes it, with the response beat first,
+and the slot leaves with bit 15 clear. If no flit waits for it, bit 15 is cleared and the slot leaves empty.
+If it is still occupied, bit 15 stays set and the stop waits another 192 cycles. A stream of passing flits
+therefore delays an injection by at most the reservation's circuits, and never without limit.
+
+A request that has waited 32 cycles in its holding register also starts the park path. From the next cycle
+on, the first request for this tile that arrives on that ring and would be passed on is taken into the
+ring's park register instead, and the held request leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count
+parked requests, and ``STATUS`` bits 25 and 26 show a full park register. A parked request enters the
+anti-starvation buffer ahead of all other requests. Response beats do not start the park path, since the
+marked slot carries them when the ring is full of requests.
 
 Tracker slots
 -------------
@@ -551,14 +612,28 @@ Where requests meet
        errors are cleared.
    * - a flit of class 2 or 3 for this tile
      - Dropped and counted. A flit of class 2 or 3 for another tile is passed on unchanged.
-   * - a response beat that finds its buffer full
-     - Passed on with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``. It is sunk when it comes
-       back and its buffer has room.
+   * - a response beat that finds no room in its buffer
+     - Passed on with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``. When it is the oldest
+       beat deflected there, a row is held for it, and it is sunk when it comes back.
+   * - two beats of one line, the first deflected and the second sunk
+     - The second reaches the slice first. The slice places both by transaction id and beat index.
+   * - a younger request for the same line as an older one that waits in a retry bank
+     - The younger one can be granted on arrival and reach the slice first. The order is free, and a
+       sender that needs order waits for the first request's completion.
    * - an injected flit and a passing flit want the same output slot
      - The passing flit leaves and the injected flit waits in its holding register.
-   * - an injection while both holding registers wait
-     - The flit is taken into the skid register and ``slc_inj_ready`` is low from the next cycle. The slice
-       holds its next flit until the skid register empties. A flit for the other ring waits behind it too.
+   * - a request and a response beat wait on one ring for the same empty slot
+     - The response beat leaves. A marked slot takes only the response beat in any case.
+   * - every slot that reaches a waiting injection carries a flit for another tile
+     - After 32 cycles the stop reserves one of those slots. It comes back empty 192 cycles after it left,
+       or another 192 cycles later for each circuit on which its flit was not sunk, and the waiting flit
+       leaves in it.
+   * - an empty slot reserved by another stop
+     - Passed on empty with bit 15 set, even while a flit waits.
+   * - an injection while the holding register of its class and ring is busy
+     - The flit is taken into the skid register of its class, whose ready is low from the next cycle. A
+       flit of that class for the other ring waits behind it too. Flits of the other class are still
+       taken.
    * - an injected flit for this tile's own ``tile_id``
      - Sent clockwise. It travels once round the clockwise ring and is then handled as an arriving flit on
        ``ring_cw_in_*``.

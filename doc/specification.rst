@@ -91,6 +91,11 @@ stamps are ordered by fixed tie orders, given where each choice is made below. A
 admission and the request port. A response stamp orders the response port, and all beats of a line
 carry the stamp of their line.
 
+Header bits 15 and 47 belong to the ring slot rather than to the flit: bit 47 marks a slot that carries
+only response beats, and bit 15 reserves an empty slot for one stop (section Injection, reservations and the
+park path). Empty slots carry both bits, every stop passes them on, and the block clears them in each word
+and beat that it hands to the slice.
+
 Header bit 14 (deflected) is set by a ring stop on each flit for its tile that it passes on. Such a flit
 travels once round the ring, one circuit of 64 stops at three cycles each (192 cycles), and arrives again.
 No stop clears the bit, and a request that arrives with it set is escalated when it is refused.
@@ -140,11 +145,11 @@ being written, the word is taken from the write register instead.
 Sink, pass and deflect
 ----------------------
 
-The decision in cycle 1 uses only the input register and state registered at the end of cycle 0. A flit
-for another tile is passed on unchanged. For this tile, a flit of class 2 or 3 is dropped and counted, a
-response beat is sunk into its ring's response buffer unless the buffer held 64 beats at the start of the
-cycle, and a request goes through admission. A flit for this tile that is not sunk or dropped is passed on
-with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``.
+The decision in cycle 1 uses only the input register and state registered at the end of cycle 0. A flit for
+another tile is passed on unchanged. For this tile, a flit of class 2 or 3 is dropped and counted, a response
+beat is sunk into its ring's response buffer when that has room for it (section Response buffers and the
+response port), and a request goes through admission. A flit for this tile that is not sunk or dropped is
+passed on with bit 14 set and counted in ``DEFLECT_CW`` or ``DEFLECT_CCW``.
 
 A request that admission refuses is placed by these rules, in this order:
 
@@ -177,10 +182,10 @@ second ``clk`` cycle after the edge that writes it.
 
 Pending transactions are the valid anti-starvation entries and the retry heads in their flops. The stamp
 and source of the oldest pending transaction are registered each cycle from the state that the cycle leaves
-behind. Entries granted in the cycle are left out, and requests refused into a retry head or the
-anti-starvation buffer in the cycle are counted. A retry bank that has just started a read is not pending
-until its new head is in its flops, so an arrival in that cycle is compared without the row being read,
-which may hold an older stamp. An arrival is older than every pending transaction only when it is strictly
+behind. Entries granted in the cycle are left out, the heads that replace them are counted, and requests
+refused into a retry head or the anti-starvation buffer in the cycle are counted. No source is ever left out
+while it holds requests, because the next retry request and every anti-starvation stamp are in flops. An
+arrival is older than every pending transaction only when it is strictly
 older than each of them, and when nothing is pending, each arrival counts as older.
 
 Each cycle up to five candidates compete, one from each source: the oldest anti-starvation entry, the two
@@ -202,27 +207,31 @@ models, finding 1).
 The walk is a chain of five stages, each selecting among the registered flags by the number of grants above
 it, and it is the longest path of cycle 1. A granted anti-starvation entry starts a macro read in the cycle
 of its grant, and its word reaches its request queue one cycle later. A granted retry head goes from its
-flops to its queue at once, and the bank starts the read of its next head.
+flops to its queue at once, the bank's next request takes its place, and the bank starts a read to refill
+the next register.
 
 Retry banks
 -----------
 
 Each ring has a retry bank, a FIFO of 128 refused requests in two ``fakeregfile_128x64`` macros that hold the
-low and high 64 bits of the request word. The head is kept in flops, so its stamp is ready for the ranking.
-A request refused into an empty bank, counting a head granted in the same cycle as gone, is written straight
-into the head flops and is pending from the next cycle. Other requests go through the bank's write register
-into the macros at the end of cycle 2. A bank is full when its head, rows and write register together hold
-128 requests, and ``RETRY_LEVEL`` counts the same requests.
+low and high 64 bits of the request word. The head and, when the bank holds two requests or more, the next
+request are kept in flops, so the head's stamp is ready for the ranking and a granted head is replaced at the
+edge of its grant. A request refused into a bank whose head or next register is free, counting a head
+granted in the same cycle as gone, is written straight into the flops and is pending from the next cycle.
+Other requests go through the bank's write register into the macros at the end of cycle 2. A bank is full
+when its head, next register, rows and write register together hold 128 requests, and ``RETRY_LEVEL`` counts
+the same requests.
 
-A head granted in cycle *t* starts the read of the next row in the same cycle, so the read enable comes
-straight from the grant. The new head is loaded into the flops at the end of cycle *t* + 1 and competes
-again from cycle *t* + 2. One bank therefore grants at most one request every two cycles, and the two banks
-together one per cycle. When the next request is still in the write register, its row being written at the
-end of cycle *t*, the head is taken from the write register instead of the macro.
+A head granted in cycle *t* is replaced at the end of cycle *t* by the next request, which competes from cycle
+*t* + 1, so a bank can be granted in consecutive cycles. The grant starts the read of the next row in the
+same cycle, so the read enable comes straight from the grant, and the row refills the next register at the
+end of cycle *t* + 1. When the row is still in the write register, being written at the end of cycle *t*,
+the next register takes the word from the write register instead of the macro.
 
-The registered oldest value at the end of cycle *t* + 1 already includes the new head. Its input therefore
-compares the returning macro data (218 ps typical, 240 ps with the derate) against the other sources within
-the cycle, which makes it one of the paths of the retry macros' channel to watch.
+With the next request in flops, the registered oldest value never waits for a macro read, and no retry bank
+is ever left out of it. A bank that was masked for the cycle of its read would let an arrival take the last
+slots within the reserve, or escalate it to the anti-starvation buffer, while an older request waited in the
+bank (finding DR-21 of *Kratie-NI design review*).
 
 Anti-starvation buffer and age matrix
 -------------------------------------
@@ -271,26 +280,52 @@ The recorded request comes back within one circuit of 192 cycles and finds its e
 deflected oldest request that returned on a cycle with ``F`` at 0 found the buffer refilled by younger
 retry overflow, and after 2^15 ticks its stamp compared as young.
 
-Injection and the park path
----------------------------
+Injection, reservations and the park path
+-----------------------------------------
 
 The slice's flits enter through ``slc_inj_*``. The ring is chosen by shortest path from
 ``d = (destination - tile_id) mod 64``, clockwise for ``d`` from 0 to 32 and counterclockwise from 33 to 63.
 A flit for the tile's own ``tile_id`` therefore goes once round the clockwise ring and is handled as an
-arriving flit when it comes back. Each ring has one holding register, placed beside its output register. A
-flit taken while its holding register is busy waits in one skid register that both directions share, and
-``slc_inj_ready`` is that register's empty flag, ANDed with the inverse of the synchronized reset. A held
-flit goes to the output register in any cycle in which the middle register is empty.
+arriving flit when it comes back. Each ring has a request holding register, for classes 0, 2 and 3, and a
+response holding register, both placed beside its output register. A flit taken while its holding register
+is busy waits in the skid register of its class, which both rings share. ``slc_inj_ready`` is the request
+skid register's empty flag and ``slc_inj_rsp_ready`` the response skid register's, each ANDed with the
+inverse of the synchronized reset, so waiting requests never stop the slice's response beats. A held flit
+goes to the output register in a cycle in which the middle register is empty and the slot's bits 15 and 47
+allow it, with the response beat first when both holding registers could go.
 
-A ring filled with deflected requests for this tile leaves no free slot for the slice's own flits, and the
-slice cannot then send the responses that release its trackers. ``F`` stays at 0 and all cores stop. To
-avoid this deadlock, a holding register whose flit has waited 32 cycles makes its stop take the next request
-for this tile that would be passed on into the ring's park register, if that was empty at the start of the
-cycle, and the held flit leaves in that slot. A park register counts as full in the cycle in which its request
-enters the anti-starvation buffer, so one held flit parks one request. The park register holds one request
-word. A parked request has first claim on the next free anti-starvation entry, and while a park register is
-full only the oldest anti-starvation entry is granted, so that an entry frees for it. The slice must take
-response beats without waiting for its own injections, since the park path frees slots for requests only.
+Three mechanisms keep every injection moving, one for each way in which the ring can refuse it.
+
+*Marked slot.* The trackers are released only when the slice's responses leave, and a line is two beats, so
+each tracker release needs two free slots. A ring full of requests for this tile gives none, and parking
+requests to make room would need two parked requests for each release, while each release drains one. The
+stop of tile 0 therefore marks one empty slot on each ring after its reset by setting bit 47, and a marked
+slot never carries a request. Response beats are always sunk in the end (section Response buffers and the
+response port), so the marked slot keeps coming back empty, and a waiting response beat can always leave in
+it (finding DR-17 of *Kratie-NI design review*).
+
+*Reservation.* A stream of flits for a tile further on can fill every slot that reaches this stop, and
+neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
+whose flit has waited 32 cycles asks for a reservation, and if the stop has none outstanding on that ring,
+it sets bit 15 on the next passed flit for another tile that leaves with bit 15 clear (and with bit 47
+clear when only the request holding register asks). The slot's flit is sunk further on, and every stop
+passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
+the stop counts 192 cycles and finds its reserved slot in its output register again. An empty slot then
+takes the waiting flit that may use it, with the response beat first, and leaves with bit 15 clear. With no
+such flit, bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another circuit
+(finding DR-19).
+
+*Park path.* A ring filled with deflected requests for this tile leaves no free unmarked slot for the
+slice's own requests. A request holding register whose flit has waited 32 cycles therefore makes its stop
+take the next request for this tile that would be passed on into the ring's park register, if that was empty
+at the start of the cycle, and the held request leaves in that slot. A park register counts as full in the
+cycle in which its request enters the anti-starvation buffer, so one held request parks one request. The park
+register holds one request word. A parked request has first claim on the next free anti-starvation entry,
+and while a park register is full only the oldest anti-starvation entry is granted, so that an entry frees
+for it. Response beats do not start the park path, since the marked slot carries them.
+
+The slice must take response beats without waiting for its own injections, and must offer a response beat
+whenever it has one and ``slc_inj_rsp_ready`` is high, even while one of its requests waits.
 
 Response buffers and the response port
 --------------------------------------
@@ -307,10 +342,22 @@ a buffer delivered only two beats in three cycles. The beat count covers the wri
 pipeline and the prefetch slots, so a buffer holds at most 64 beats, and a beat in cycle 1 is deflected when
 the count at the start of the cycle is 64.
 
+A deflected beat comes back after 192 cycles, and without help it could keep returning in cycles in which the
+buffer is full. With both rings bringing a beat each cycle and the port draining one, each buffer frees a row
+every second cycle, and since 192 is even, such a beat can miss its row on every circuit while younger beats
+take the rows. Each buffer therefore records the oldest beat that it deflected for lack of room, by its
+stamp, transaction id and beat index (sideband bits 29:0). A later deflected beat replaces the record only
+when it is strictly older. While a beat is recorded, one row is held for it: other beats are sunk only while
+the count at the start of cycle 1 is below 63, and the recorded beat while it is below 64. The record, and
+with it the hold, ends when the recorded beat is sunk, which is on its first return after a row frees
+(finding DR-18 of *Kratie-NI design review*).
+
 The response port takes one beat per cycle from the two buffer heads while its skid entry is empty. It takes
 the head with the older stamp, and equal stamps go by the lower beat index and then clockwise first, which
-keeps the beats of one line in order. The output register and the skid entry drive ``slc_rsp_*``, and the
-skid entry lets the take depend on registered state only.
+keeps the beats of one line in order unless one of them was deflected. A deflected beat reaches the slice
+after the later beats of its line, and the slice places beats by transaction id and beat index. The output
+register and the skid entry drive ``slc_rsp_*``, and the skid entry lets the take depend on registered state
+only.
 
 Request port
 ------------
@@ -321,6 +368,10 @@ its flops without the pop of the same cycle. The anti-starvation queue also keep
 one cycle after its grant. The output register loads in each cycle in which it is empty or its word is
 taken, and it takes the oldest queue head, equal stamps in source order. When the slice stalls, the queues
 fill, grants stop for lack of room and refused requests go to the retry banks.
+
+The order of requests is therefore free. A younger request that is granted on arrival reaches the slice
+before an older one that waits in a retry bank, also when both come from one source and name one line, and a
+sender that needs two requests to take effect in order waits for the completion of the first.
 
 Control registers
 -----------------
@@ -508,7 +559,9 @@ Clocks
 Both clocks enter as ports, so the AXI4-Lite port is timed against its own clock at the block edge. The two
 clocks are related, and paths between them are timed as synchronous paths, the tightest of which get one
 ``clk`` period. No synchronizer is needed between them. The set-up target holds at SS, 0.63 V and 100 C with
-5% on-chip variation, with 33 ps of set-up and 8 ps of hold uncertainty, and hold also closes at FF.
+5% on-chip variation, with 33 ps of set-up and 8 ps of hold uncertainty, and hold also closes at FF. The
+chip brings the two clock edges to the pins within 20 ps of each other, so paths between ``clk`` and
+``aclk``, in both directions, carry 20 ps more: 53 ps of set-up and 28 ps of hold uncertainty.
 
 Resets
 ------
@@ -830,6 +883,9 @@ Power grid
    * - M6
      - horizontal
      - pairs 0.288 um wide at 5.4 um over the whole block
+   * - M7
+     - vertical
+     - pairs 0.544 um wide at 10.8 um, one strap under each M9 strap
    * - M8, M9
      - horizontal, vertical
      - pairs 1.6 um wide at 10.8 um over the whole block, the M9 straps being the block's supply pins
@@ -837,8 +893,10 @@ Power grid
 The macros' supply pins are horizontal M4 stripes under their blockage, alternating VDD and VSS 0.768 um
 apart. Each macro therefore gets its own M5 pairs at 2.0 um, four across its 8.36 um width, tied to each
 stripe that they cross, and the M6 straps above tie them to the grid at less than the 6 um asked over the
-macro rows. The 5.4 um pitch of the block's M5 straps puts pairs in each channel and strip. M7
-carries signals only, so M6 reaches M9 through via stacks.
+macro rows. The 5.4 um pitch of the block's M5 straps puts pairs in each channel and strip. The M7 straps
+cover about a tenth of the layer and leave the rest to signals. M6, M7, M8 and M9 are joined pair by pair,
+with the cuts between M6 and M7 and between M7 and M8 78 nm apart and those between M8 and M9 114 nm apart,
+because the default via arrays break the rules for V6 spacing and M7 width.
 
 Static drop stays within 3% of the supply on each rail, 21 mV at 0.7 V, with 1.5 mW for each 64x64 macro and
 2.5 mW for each 128x64 macro. The macros alone draw 28 mW, 40 mA at 0.7 V. A 128x64 macro draws 3.6 mA,
@@ -854,6 +912,17 @@ clock gates and the 32 clock pins of the macros, which hang on the register tree
 registers it talks to share their clock. The ``aclk`` tree is small and reaches the AXI4-Lite slave and
 ``ADMIT`` in the south band. Because paths between the clocks are synchronous, the ``aclk`` insertion delay
 is matched to the ``clk`` insertion delay at the control registers.
+
+The register files leave the clock nets before the tree is built, because the tree builder would otherwise
+give them a tree of their own, clocked well before their flops. After the tree is built, each register file
+hangs on a buffer of its own, fed from the net two levels above the leaf buffer nearest its clock pins, so it
+is clocked one buffer stage ahead of the flops around it. The register files need 50 ps of hold at every
+corner, and the early clock saves about a quarter of the hold buffers in the channels, at some set-up slack
+on the short paths from the write registers.
+
+Every input and output that switches keeps a buffer at its pin. Timing repair removes a port buffer where it
+does not pay for itself, so the clock tree step puts back any that is missing beside its pin and keeps all of
+them from later repairs.
 
 Port registers stay within 30 ps of their clock's mean arrival. The ring registers are at the far west and
 east, the slice registers along the north, and the AXI4-Lite registers near the root, so the tree is
@@ -880,9 +949,10 @@ pending transaction is the one that the registered oldest value names. ``T`` is 
 ``f >= 1``. The rest of admission is unchanged.
 
 The base design already registers the source that holds the oldest pending transaction and the thermometer
-flags of ``F``, so ``T`` only selects among existing flags. A retry bank that has just started a read is
-masked in the registered oldest source, so the bank cannot read its next head on the strength of a head it
-has already given up. The two new flops are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and
+flags of ``F``, so ``T`` only selects among existing flags. A retry bank's next request is in flops and
+replaces a granted head at once, so the registered oldest source always names the bank's current head, and
+a bank cannot read its next request on the strength of a head that it has already given up. The two new
+flops are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and
 stitched into chain 11, and ``ADMIT`` has spare bits for them.
 
 The retry grant lowers ``f`` for the arrivals after it, so the new term sits ahead of each cycle-1 endpoint
@@ -948,6 +1018,21 @@ arguments.
      - the same with another seed, and ``TRK_SLOTS`` and ``RESERVE`` changed during the run
    * - ``+test=model_cex``
      - the protocol models' counterexamples, replayed from ``tests/cases/``
+   * - ``+test=rsp_hold``
+     - a deflected first beat of a line, its second beat sunk first, then both rings full of beats with the
+       port draining one per cycle: the recorded beat is sunk on its first return
+   * - ``+test=retry_mask``
+     - ``RESERVE`` 1, one retry bank full of older requests and one release per cycle: no arrival takes a
+       slot within the reserve, and younger refused arrivals go to their retry bank
+   * - ``+test=overtake``
+     - a write refused behind 20 retry requests and a younger read of the same line granted on arrival,
+       which reaches the slice first
+   * - ``+test=line_escape``
+     - both rings full of requests for this tile, every store full, two-beat lines owed by the slice with
+       releases after both beats: lines keep leaving in the marked slot, and no request uses it
+   * - ``+test=reserve``
+     - every slot that reaches a waiting injection carries a flit for another tile: the stop reserves one,
+       the slot comes back empty after 192 cycles and the flit leaves in it
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

@@ -25,20 +25,22 @@ module admission (
   input  wire        as_record_ccw,
   input  wire        retry_cw_head_valid,
   input  wire [15:0] retry_cw_head_stamp,
+  input  wire        retry_cw_next_valid,
+  input  wire [15:0] retry_cw_next_stamp,
   input  wire        retry_cw_full,
   input  wire        retry_cw_empty,
   input  wire        retry_cw_alone,
   input  wire        retry_cw_reading,
   input  wire [15:0] retry_cw_read_stamp,
-  input  wire        retry_cw_waiting,
   input  wire        retry_ccw_head_valid,
   input  wire [15:0] retry_ccw_head_stamp,
+  input  wire        retry_ccw_next_valid,
+  input  wire [15:0] retry_ccw_next_stamp,
   input  wire        retry_ccw_full,
   input  wire        retry_ccw_empty,
   input  wire        retry_ccw_alone,
   input  wire        retry_ccw_reading,
   input  wire [15:0] retry_ccw_read_stamp,
-  input  wire        retry_ccw_waiting,
   input  wire        park_cw_valid,
   input  wire [15:0] park_cw_stamp,
   input  wire        park_ccw_valid,
@@ -162,17 +164,17 @@ module admission (
 
   // stamps of everything that can be pending after this cycle
   // as side: oldest entry, next oldest, cw arrival, ccw arrival, parked request
-  // cw side: retry head, row being read, cw arrival, and the mirror on the ccw side
+  // cw side: retry head, next request, cw arrival, row being read, and the mirror on the ccw side
   wire        park_ccw_first;
   wire [15:0] park_stamp;
   wire [15:0] as_side [0:4];
-  wire [15:0] cw_side [0:2];
-  wire [15:0] ccw_side [0:2];
-  wire [2:0]  cw_older_as [0:4];
-  wire [2:0]  as_older_cw [0:4];
-  wire [2:0]  ccw_older_as [0:4];
-  wire [2:0]  as_older_ccw [0:4];
-  wire [2:0]  ccw_older_cw [0:2];
+  wire [15:0] cw_side [0:3];
+  wire [15:0] ccw_side [0:3];
+  wire [3:0]  cw_older_as [0:4];
+  wire [3:0]  as_older_cw [0:4];
+  wire [3:0]  ccw_older_as [0:4];
+  wire [3:0]  as_older_ccw [0:4];
+  wire [3:0]  ccw_older_cw [0:3];
   wire        park_over_oldest;
   wire        park_over_second;
 
@@ -185,18 +187,20 @@ module admission (
   assign as_side[3] = ccw_stamp;
   assign as_side[4] = park_stamp;
   assign cw_side[0] = retry_cw_head_stamp;
-  assign cw_side[1] = retry_cw_read_stamp;
+  assign cw_side[1] = retry_cw_next_stamp;
   assign cw_side[2] = cw_stamp;
+  assign cw_side[3] = retry_cw_read_stamp;
   assign ccw_side[0] = retry_ccw_head_stamp;
-  assign ccw_side[1] = retry_ccw_read_stamp;
+  assign ccw_side[1] = retry_ccw_next_stamp;
   assign ccw_side[2] = ccw_stamp;
+  assign ccw_side[3] = retry_ccw_read_stamp;
 
   genvar i;
   genvar j;
 
   generate
     for (i = 0; i < 5; i = i + 1) begin : g_as_side
-      for (j = 0; j < 3; j = j + 1) begin : g_retry_side
+      for (j = 0; j < 4; j = j + 1) begin : g_retry_side
         wire [1:0] cw_pair = order(as_side[i], cw_side[j]);
         wire [1:0] ccw_pair = order(as_side[i], ccw_side[j]);
         assign as_older_cw[i][j] = cw_pair[0];
@@ -205,8 +209,8 @@ module admission (
         assign ccw_older_as[i][j] = ccw_pair[1];
       end
     end
-    for (i = 0; i < 3; i = i + 1) begin : g_cw_side
-      for (j = 0; j < 3; j = j + 1) begin : g_ccw_side
+    for (i = 0; i < 4; i = i + 1) begin : g_cw_side
+      for (j = 0; j < 4; j = j + 1) begin : g_ccw_side
         assign ccw_older_cw[i][j] = older(ccw_side[j], cw_side[i]);
       end
     end
@@ -347,24 +351,28 @@ module admission (
   assign as_second_next = {grant_as & ~take_new & ~new_to_second, new_to_second, ~grant_as & take_new, (~grant_as & ~take_new & ~new_to_second) | (grant_as & take_new)};
 
   // pending candidates left by this cycle
+  // a granted retry head is replaced from the next flops, or from the returning row when the bank was also
+  // granted in the cycle before. only that second case brings macro read data into the oldest value.
   wire cw_straight = retry_cw_empty | (grant_retry_cw & retry_cw_alone);
   wire ccw_straight = retry_ccw_empty | (grant_retry_ccw & retry_ccw_alone);
 
   wire [4:0] as_next;
-  wire [2:0] cw_next;
-  wire [2:0] ccw_next;
+  wire [3:0] cw_next;
+  wire [3:0] ccw_next;
 
   assign as_next[0] = as_oldest_next[0] & as_oldest_valid;
   assign as_next[1] = as_oldest_next[1] & as_second_valid;
   assign as_next[2] = take_new & cw_to_as;
   assign as_next[3] = take_new & ccw_to_as;
   assign as_next[4] = take_new & park_write;
-  assign cw_next[0] = (retry_cw_head_valid & ~grant_retry_cw) | retry_cw_waiting;
-  assign cw_next[1] = retry_cw_reading;
+  assign cw_next[0] = retry_cw_head_valid & ~grant_retry_cw;
+  assign cw_next[1] = grant_retry_cw & retry_cw_next_valid;
   assign cw_next[2] = retry_cw_write & cw_straight;
-  assign ccw_next[0] = (retry_ccw_head_valid & ~grant_retry_ccw) | retry_ccw_waiting;
-  assign ccw_next[1] = retry_ccw_reading;
+  assign cw_next[3] = grant_retry_cw & retry_cw_reading;
+  assign ccw_next[0] = retry_ccw_head_valid & ~grant_retry_ccw;
+  assign ccw_next[1] = grant_retry_ccw & retry_ccw_next_valid;
   assign ccw_next[2] = retry_ccw_write & ccw_straight;
+  assign ccw_next[3] = grant_retry_ccw & retry_ccw_reading;
 
   reg cw_over_as_next;
   reg ccw_over_as_next;
@@ -377,13 +385,13 @@ module admission (
     ccw_over_as_next = 1'b0;
     ccw_over_cw_next = 1'b0;
     for (a = 0; a < 5; a = a + 1) begin
-      for (r = 0; r < 3; r = r + 1) begin
+      for (r = 0; r < 4; r = r + 1) begin
         cw_over_as_next = cw_over_as_next | (as_next[a] & cw_next[r] & cw_older_as[a][r]);
         ccw_over_as_next = ccw_over_as_next | (as_next[a] & ccw_next[r] & ccw_older_as[a][r]);
       end
     end
-    for (a = 0; a < 3; a = a + 1) begin
-      for (r = 0; r < 3; r = r + 1) begin
+    for (a = 0; a < 4; a = a + 1) begin
+      for (r = 0; r < 4; r = r + 1) begin
         ccw_over_cw_next = ccw_over_cw_next | (cw_next[a] & ccw_next[r] & ccw_older_cw[a][r]);
       end
     end

@@ -6,10 +6,15 @@ module inject_port (
   input  wire         slc_inj_valid,
   input  wire [351:0] slc_inj_flit,
   output wire         slc_inj_ready,
+  output wire         slc_inj_rsp_ready,
   output reg          cw_hold_valid,
   output reg  [351:0] cw_hold_flit,
   input  wire         cw_hold_take,
   output reg          cw_hold_starved,
+  output reg          cw_rsp_hold_valid,
+  output reg  [351:0] cw_rsp_hold_flit,
+  input  wire         cw_rsp_hold_take,
+  output reg          cw_rsp_hold_starved,
   input  wire         cw_park_push,
   input  wire [127:0] cw_park_word,
   output reg          cw_park_valid,
@@ -19,6 +24,10 @@ module inject_port (
   output reg  [351:0] ccw_hold_flit,
   input  wire         ccw_hold_take,
   output reg          ccw_hold_starved,
+  output reg          ccw_rsp_hold_valid,
+  output reg  [351:0] ccw_rsp_hold_flit,
+  input  wire         ccw_rsp_hold_take,
+  output reg          ccw_rsp_hold_starved,
   input  wire         ccw_park_push,
   input  wire [127:0] ccw_park_word,
   output reg          ccw_park_valid,
@@ -29,21 +38,30 @@ module inject_port (
   reg         skid_valid;
   reg         skid_cw;
   reg [351:0] skid_flit;
+  reg         rsp_skid_valid;
+  reg         rsp_skid_cw;
+  reg [351:0] rsp_skid_flit;
   reg [4:0]   cw_wait;
   reg [4:0]   ccw_wait;
+  reg [4:0]   cw_rsp_wait;
+  reg [4:0]   ccw_rsp_wait;
   wire        skid_clk;
+  wire        rsp_skid_clk;
   wire        cw_hold_clk;
   wire        ccw_hold_clk;
+  wire        cw_rsp_hold_clk;
+  wire        ccw_rsp_hold_clk;
   wire        cw_park_clk;
   wire        ccw_park_clk;
 
-  // direction by shortest path
+  // class and direction by shortest path
+  wire       response = (slc_inj_flit[13:12] == 2'd1);
   wire [5:0] distance = slc_inj_flit[5:0] - tile_id;
   wire       arrive_cw = ~distance[5] | (distance[4:0] == 5'd0);
 
-  // acceptance
+  // request acceptance
   // the skid register takes a flit whose holding register is busy, and ready drops while it is full
-  wire accept = slc_inj_valid & slc_inj_ready;
+  wire accept = slc_inj_valid & ~response & slc_inj_ready;
   wire cw_free = ~cw_hold_valid | cw_hold_take;
   wire ccw_free = ~ccw_hold_valid | ccw_hold_take;
   wire skid_to_cw = skid_valid & skid_cw & cw_free;
@@ -57,6 +75,22 @@ module inject_port (
 
   assign slc_inj_ready = ~skid_valid & ~rst;
 
+  // response acceptance
+  wire rsp_accept = slc_inj_valid & response & slc_inj_rsp_ready;
+  wire cw_rsp_free = ~cw_rsp_hold_valid | cw_rsp_hold_take;
+  wire ccw_rsp_free = ~ccw_rsp_hold_valid | ccw_rsp_hold_take;
+  wire rsp_skid_to_cw = rsp_skid_valid & rsp_skid_cw & cw_rsp_free;
+  wire rsp_skid_to_ccw = rsp_skid_valid & ~rsp_skid_cw & ccw_rsp_free;
+  wire rsp_arrive_to_cw = rsp_accept & arrive_cw & cw_rsp_free;
+  wire rsp_arrive_to_ccw = rsp_accept & ~arrive_cw & ccw_rsp_free;
+  wire cw_rsp_load = rsp_skid_to_cw | rsp_arrive_to_cw;
+  wire ccw_rsp_load = rsp_skid_to_ccw | rsp_arrive_to_ccw;
+  wire rsp_skid_load = rsp_accept & ~rsp_arrive_to_cw & ~rsp_arrive_to_ccw;
+  wire [351:0] rsp_load_flit = rsp_skid_valid ? rsp_skid_flit : slc_inj_flit;
+
+  assign slc_inj_rsp_ready = ~rsp_skid_valid & ~rst;
+
+  // skid registers
   always @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
@@ -67,6 +101,16 @@ module inject_port (
     end
   end
 
+  always @(posedge clk) begin
+    if (rst) begin
+      rsp_skid_valid <= 1'b0;
+    end else if (rsp_skid_valid) begin
+      rsp_skid_valid <= ~rsp_skid_to_cw & ~rsp_skid_to_ccw;
+    end else begin
+      rsp_skid_valid <= rsp_skid_load;
+    end
+  end
+
   clock_gate u_skid_gate (
     .clk     (clk),
     .en      (skid_load),
@@ -74,9 +118,21 @@ module inject_port (
     .gclk    (skid_clk)
   );
 
+  clock_gate u_rsp_skid_gate (
+    .clk     (clk),
+    .en      (rsp_skid_load),
+    .scan_en (scan_en),
+    .gclk    (rsp_skid_clk)
+  );
+
   always @(posedge skid_clk) begin
     skid_cw <= arrive_cw;
     skid_flit <= slc_inj_flit;
+  end
+
+  always @(posedge rsp_skid_clk) begin
+    rsp_skid_cw <= arrive_cw;
+    rsp_skid_flit <= slc_inj_flit;
   end
 
   // holding registers
@@ -84,9 +140,13 @@ module inject_port (
     if (rst) begin
       cw_hold_valid <= 1'b0;
       ccw_hold_valid <= 1'b0;
+      cw_rsp_hold_valid <= 1'b0;
+      ccw_rsp_hold_valid <= 1'b0;
     end else begin
       cw_hold_valid <= (cw_hold_valid & ~cw_hold_take) | cw_load;
       ccw_hold_valid <= (ccw_hold_valid & ~ccw_hold_take) | ccw_load;
+      cw_rsp_hold_valid <= (cw_rsp_hold_valid & ~cw_rsp_hold_take) | cw_rsp_load;
+      ccw_rsp_hold_valid <= (ccw_rsp_hold_valid & ~ccw_rsp_hold_take) | ccw_rsp_load;
     end
   end
 
@@ -104,12 +164,34 @@ module inject_port (
     .gclk    (ccw_hold_clk)
   );
 
+  clock_gate u_cw_rsp_hold_gate (
+    .clk     (clk),
+    .en      (cw_rsp_load),
+    .scan_en (scan_en),
+    .gclk    (cw_rsp_hold_clk)
+  );
+
+  clock_gate u_ccw_rsp_hold_gate (
+    .clk     (clk),
+    .en      (ccw_rsp_load),
+    .scan_en (scan_en),
+    .gclk    (ccw_rsp_hold_clk)
+  );
+
   always @(posedge cw_hold_clk) begin
     cw_hold_flit <= load_flit;
   end
 
   always @(posedge ccw_hold_clk) begin
     ccw_hold_flit <= load_flit;
+  end
+
+  always @(posedge cw_rsp_hold_clk) begin
+    cw_rsp_hold_flit <= rsp_load_flit;
+  end
+
+  always @(posedge ccw_rsp_hold_clk) begin
+    ccw_rsp_hold_flit <= rsp_load_flit;
   end
 
   // wait counters
@@ -131,6 +213,26 @@ module inject_port (
     end else if (~ccw_hold_starved) begin
       ccw_wait <= ccw_wait + 5'd1;
       ccw_hold_starved <= (ccw_wait == 5'd31);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | cw_rsp_load | ~cw_rsp_hold_valid | cw_rsp_hold_take) begin
+      cw_rsp_wait <= 5'd0;
+      cw_rsp_hold_starved <= 1'b0;
+    end else if (~cw_rsp_hold_starved) begin
+      cw_rsp_wait <= cw_rsp_wait + 5'd1;
+      cw_rsp_hold_starved <= (cw_rsp_wait == 5'd31);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst | ccw_rsp_load | ~ccw_rsp_hold_valid | ccw_rsp_hold_take) begin
+      ccw_rsp_wait <= 5'd0;
+      ccw_rsp_hold_starved <= 1'b0;
+    end else if (~ccw_rsp_hold_starved) begin
+      ccw_rsp_wait <= ccw_rsp_wait + 5'd1;
+      ccw_rsp_hold_starved <= (ccw_rsp_wait == 5'd31);
     end
   end
 

@@ -24,6 +24,7 @@ module kratie_ni #(
   input  wire         slc_inj_valid,
   input  wire [351:0] slc_inj_flit,
   output wire         slc_inj_ready,
+  output wire         slc_inj_rsp_ready,
   input  wire         slc_trk_release,
   input  wire         s_axi_awvalid,
   output wire         s_axi_awready,
@@ -55,6 +56,7 @@ module kratie_ni #(
   wire [15:0]  cw_stamp;
   wire [127:0] cw_word;
   wire         cw_sunk;
+  wire         cw_rsp_offer;
   wire         cw_rsp_push;
   wire [319:0] cw_rsp_beat;
   wire         cw_rsp_full;
@@ -66,6 +68,10 @@ module kratie_ni #(
   wire [351:0] cw_hold_flit;
   wire         cw_hold_take;
   wire         cw_hold_starved;
+  wire         cw_rsp_hold_valid;
+  wire [351:0] cw_rsp_hold_flit;
+  wire         cw_rsp_hold_take;
+  wire         cw_rsp_hold_starved;
   wire         cw_park_push;
   wire         cw_park_valid;
   wire [127:0] cw_park_data;
@@ -78,6 +84,7 @@ module kratie_ni #(
   wire [15:0]  ccw_stamp;
   wire [127:0] ccw_word;
   wire         ccw_sunk;
+  wire         ccw_rsp_offer;
   wire         ccw_rsp_push;
   wire [319:0] ccw_rsp_beat;
   wire         ccw_rsp_full;
@@ -89,6 +96,10 @@ module kratie_ni #(
   wire [351:0] ccw_hold_flit;
   wire         ccw_hold_take;
   wire         ccw_hold_starved;
+  wire         ccw_rsp_hold_valid;
+  wire [351:0] ccw_rsp_hold_flit;
+  wire         ccw_rsp_hold_take;
+  wire         ccw_rsp_hold_starved;
   wire         ccw_park_push;
   wire         ccw_park_valid;
   wire [127:0] ccw_park_data;
@@ -110,23 +121,25 @@ module kratie_ni #(
   wire         retry_cw_write;
   wire         retry_cw_head_valid;
   wire [127:0] retry_cw_head_word;
+  wire         retry_cw_next_valid;
+  wire [15:0]  retry_cw_next_stamp;
   wire         retry_cw_full;
   wire         retry_cw_empty;
   wire         retry_cw_alone;
   wire         retry_cw_reading;
   wire [15:0]  retry_cw_read_stamp;
-  wire         retry_cw_waiting;
   wire [7:0]   retry_cw_level;
 
   wire         retry_ccw_write;
   wire         retry_ccw_head_valid;
   wire [127:0] retry_ccw_head_word;
+  wire         retry_ccw_next_valid;
+  wire [15:0]  retry_ccw_next_stamp;
   wire         retry_ccw_full;
   wire         retry_ccw_empty;
   wire         retry_ccw_alone;
   wire         retry_ccw_reading;
   wire [15:0]  retry_ccw_read_stamp;
-  wire         retry_ccw_waiting;
   wire [7:0]   retry_ccw_level;
 
   wire         as_write;
@@ -188,12 +201,18 @@ module kratie_ni #(
     .arrival_stamp     (cw_stamp),
     .arrival_word      (cw_word),
     .arrival_sunk      (cw_sunk),
+    .rsp_offer         (cw_rsp_offer),
     .rsp_push          (cw_rsp_push),
     .rsp_beat          (cw_rsp_beat),
     .rsp_full          (cw_rsp_full),
     .hold_valid        (cw_hold_valid),
     .hold_flit         (cw_hold_flit),
     .hold_take         (cw_hold_take),
+    .hold_starved      (cw_hold_starved),
+    .rsp_hold_valid    (cw_rsp_hold_valid),
+    .rsp_hold_flit     (cw_rsp_hold_flit),
+    .rsp_hold_take     (cw_rsp_hold_take),
+    .rsp_hold_starved  (cw_rsp_hold_starved),
     .evt_drop          (cw_drop),
     .evt_deflect       (cw_deflect)
   );
@@ -211,12 +230,18 @@ module kratie_ni #(
     .arrival_stamp     (ccw_stamp),
     .arrival_word      (ccw_word),
     .arrival_sunk      (ccw_sunk),
+    .rsp_offer         (ccw_rsp_offer),
     .rsp_push          (ccw_rsp_push),
     .rsp_beat          (ccw_rsp_beat),
     .rsp_full          (ccw_rsp_full),
     .hold_valid        (ccw_hold_valid),
     .hold_flit         (ccw_hold_flit),
     .hold_take         (ccw_hold_take),
+    .hold_starved      (ccw_hold_starved),
+    .rsp_hold_valid    (ccw_rsp_hold_valid),
+    .rsp_hold_flit     (ccw_rsp_hold_flit),
+    .rsp_hold_take     (ccw_rsp_hold_take),
+    .rsp_hold_starved  (ccw_rsp_hold_starved),
     .evt_drop          (ccw_drop),
     .evt_deflect       (ccw_deflect)
   );
@@ -249,20 +274,22 @@ module kratie_ni #(
     .as_record_ccw         (as_record_ccw),
     .retry_cw_head_valid   (retry_cw_head_valid),
     .retry_cw_head_stamp   (retry_cw_head_word[31:16]),
+    .retry_cw_next_valid   (retry_cw_next_valid),
+    .retry_cw_next_stamp   (retry_cw_next_stamp),
     .retry_cw_full         (retry_cw_full),
     .retry_cw_empty        (retry_cw_empty),
     .retry_cw_alone        (retry_cw_alone),
     .retry_cw_reading      (retry_cw_reading),
     .retry_cw_read_stamp   (retry_cw_read_stamp),
-    .retry_cw_waiting      (retry_cw_waiting),
     .retry_ccw_head_valid  (retry_ccw_head_valid),
     .retry_ccw_head_stamp  (retry_ccw_head_word[31:16]),
+    .retry_ccw_next_valid  (retry_ccw_next_valid),
+    .retry_ccw_next_stamp  (retry_ccw_next_stamp),
     .retry_ccw_full        (retry_ccw_full),
     .retry_ccw_empty       (retry_ccw_empty),
     .retry_ccw_alone       (retry_ccw_alone),
     .retry_ccw_reading     (retry_ccw_reading),
     .retry_ccw_read_stamp  (retry_ccw_read_stamp),
-    .retry_ccw_waiting     (retry_ccw_waiting),
     .park_cw_valid         (cw_park_valid),
     .park_cw_stamp         (cw_park_data[31:16]),
     .park_ccw_valid        (ccw_park_valid),
@@ -346,12 +373,13 @@ module kratie_ni #(
     .grant       (grant_retry_cw),
     .head_valid  (retry_cw_head_valid),
     .head_word   (retry_cw_head_word),
+    .next_valid  (retry_cw_next_valid),
+    .next_stamp  (retry_cw_next_stamp),
     .full        (retry_cw_full),
     .empty       (retry_cw_empty),
     .alone       (retry_cw_alone),
     .reading     (retry_cw_reading),
     .read_stamp  (retry_cw_read_stamp),
-    .waiting     (retry_cw_waiting),
     .level       (retry_cw_level)
   );
 
@@ -364,12 +392,13 @@ module kratie_ni #(
     .grant       (grant_retry_ccw),
     .head_valid  (retry_ccw_head_valid),
     .head_word   (retry_ccw_head_word),
+    .next_valid  (retry_ccw_next_valid),
+    .next_stamp  (retry_ccw_next_stamp),
     .full        (retry_ccw_full),
     .empty       (retry_ccw_empty),
     .alone       (retry_ccw_alone),
     .reading     (retry_ccw_reading),
     .read_stamp  (retry_ccw_read_stamp),
-    .waiting     (retry_ccw_waiting),
     .level       (retry_ccw_level)
   );
 
@@ -403,6 +432,7 @@ module kratie_ni #(
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
+    .offer      (cw_rsp_offer),
     .push       (cw_rsp_push),
     .push_beat  (cw_rsp_beat),
     .full       (cw_rsp_full),
@@ -416,6 +446,7 @@ module kratie_ni #(
     .clk        (clk),
     .rst        (rst),
     .scan_en    (scan_en),
+    .offer      (ccw_rsp_offer),
     .push       (ccw_rsp_push),
     .push_beat  (ccw_rsp_beat),
     .full       (ccw_rsp_full),
@@ -444,31 +475,40 @@ module kratie_ni #(
 
   // injection port
   inject_port u_inject (
-    .clk              (clk),
-    .rst              (rst),
-    .scan_en          (scan_en),
-    .tile_id          (tile_id),
-    .slc_inj_valid    (slc_inj_valid),
-    .slc_inj_flit     (slc_inj_flit),
-    .slc_inj_ready    (slc_inj_ready),
-    .cw_hold_valid    (cw_hold_valid),
-    .cw_hold_flit     (cw_hold_flit),
-    .cw_hold_take     (cw_hold_take),
-    .cw_hold_starved  (cw_hold_starved),
-    .cw_park_push     (cw_park_push),
-    .cw_park_word     (cw_word),
-    .cw_park_valid    (cw_park_valid),
-    .cw_park_data     (cw_park_data),
-    .cw_park_pop      (cw_park_pop),
-    .ccw_hold_valid   (ccw_hold_valid),
-    .ccw_hold_flit    (ccw_hold_flit),
-    .ccw_hold_take    (ccw_hold_take),
-    .ccw_hold_starved (ccw_hold_starved),
-    .ccw_park_push    (ccw_park_push),
-    .ccw_park_word    (ccw_word),
-    .ccw_park_valid   (ccw_park_valid),
-    .ccw_park_data    (ccw_park_data),
-    .ccw_park_pop     (ccw_park_pop)
+    .clk                  (clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .tile_id              (tile_id),
+    .slc_inj_valid        (slc_inj_valid),
+    .slc_inj_flit         (slc_inj_flit),
+    .slc_inj_ready        (slc_inj_ready),
+    .slc_inj_rsp_ready    (slc_inj_rsp_ready),
+    .cw_hold_valid        (cw_hold_valid),
+    .cw_hold_flit         (cw_hold_flit),
+    .cw_hold_take         (cw_hold_take),
+    .cw_hold_starved      (cw_hold_starved),
+    .cw_rsp_hold_valid    (cw_rsp_hold_valid),
+    .cw_rsp_hold_flit     (cw_rsp_hold_flit),
+    .cw_rsp_hold_take     (cw_rsp_hold_take),
+    .cw_rsp_hold_starved  (cw_rsp_hold_starved),
+    .cw_park_push         (cw_park_push),
+    .cw_park_word         (cw_word),
+    .cw_park_valid        (cw_park_valid),
+    .cw_park_data         (cw_park_data),
+    .cw_park_pop          (cw_park_pop),
+    .ccw_hold_valid       (ccw_hold_valid),
+    .ccw_hold_flit        (ccw_hold_flit),
+    .ccw_hold_take        (ccw_hold_take),
+    .ccw_hold_starved     (ccw_hold_starved),
+    .ccw_rsp_hold_valid   (ccw_rsp_hold_valid),
+    .ccw_rsp_hold_flit    (ccw_rsp_hold_flit),
+    .ccw_rsp_hold_take    (ccw_rsp_hold_take),
+    .ccw_rsp_hold_starved (ccw_rsp_hold_starved),
+    .ccw_park_push        (ccw_park_push),
+    .ccw_park_word        (ccw_word),
+    .ccw_park_valid       (ccw_park_valid),
+    .ccw_park_data        (ccw_park_data),
+    .ccw_park_pop         (ccw_park_pop)
   );
 
   // control registers

@@ -7,20 +7,23 @@ module retry_bank (
   input  wire         grant,
   output reg          head_valid,
   output reg  [127:0] head_word,
+  output reg          next_valid,
+  output wire [15:0]  next_stamp,
   output wire         full,
   output wire         empty,
   output wire         alone,
   output reg          reading,
   output wire [15:0]  read_stamp,
-  output reg          waiting,
   output reg  [7:0]   level
 );
 
   reg         pending_valid;
   reg [127:0] pending_word;
+  reg [127:0] next_word;
   reg [7:0]   write_pointer;
   reg [7:0]   read_pointer;
   wire        head_clk;
+  wire        next_clk;
   wire [7:0]  level_up = level + 8'd1;
   wire [7:0]  level_down = level - 8'd1;
   wire [7:0]  read_pointer_next = read_pointer + 8'd1;
@@ -31,28 +34,33 @@ module retry_bank (
 
   assign full = level[7];
   assign empty = (level == 8'd0);
-  assign alone = head_valid & (level == 8'd1);
+  assign alone = (level == 8'd1);
   assign read_stamp = read_data[31:16];
+  assign next_stamp = next_word[31:16];
 
-  // head flops
-  // a granted head starts the read of the next row at once, and the bank has no head until the row returns
-  // when the next request is still in the write register, a grant takes it from there, since its row is
-  // being written at this edge. it waits a cycle in the head flops before it is valid, as a read would.
-  wire bypass = pending_valid & ~rows_ready;
+  // head and next flops
+  // a granted head is replaced at the same edge by the next request. the row read that the grant starts
+  // refills the next flops a cycle later, and a grant in that cycle takes its head from the returning row.
+  // when the request after the new head is still in the write register, it goes to the next flops from
+  // there, since its row is being written at this edge.
+  wire pair = (level == 8'd2);
   wire straight = write & (empty | (grant & alone));
-  wire take_pending = grant & bypass;
+  wire straight_next = write & ((alone & ~grant) | (pair & grant));
   wire read_start = grant & rows_ready;
-  wire head_load = reading | take_pending | straight;
+  wire take_pending = grant & pending_valid & ~rows_ready;
+  wire read_to_next = reading & ~grant;
+  wire head_load = grant | straight;
+  wire next_load = read_to_next | take_pending | straight_next;
 
   always @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
       reading <= 1'b0;
-      waiting <= 1'b0;
     end else begin
-      head_valid <= (head_valid & ~grant) | reading | waiting | straight;
+      head_valid <= (head_valid & ~grant) | (grant & (next_valid | reading)) | straight;
+      next_valid <= (next_valid & ~grant) | next_load;
       reading <= read_start;
-      waiting <= take_pending;
     end
   end
 
@@ -63,8 +71,19 @@ module retry_bank (
     .gclk    (head_clk)
   );
 
+  clock_gate u_next_gate (
+    .clk     (clk),
+    .en      (next_load),
+    .scan_en (scan_en),
+    .gclk    (next_clk)
+  );
+
   always @(posedge head_clk) begin
-    head_word <= reading ? read_data : (pending_valid ? pending_word : write_word);
+    head_word <= ~grant ? write_word : (next_valid ? next_word : (reading ? read_data : write_word));
+  end
+
+  always @(posedge next_clk) begin
+    next_word <= read_to_next ? read_data : (pending_valid ? pending_word : write_word);
   end
 
   // write register, written to its row at the end of the next cycle
@@ -72,7 +91,7 @@ module retry_bank (
     if (rst) begin
       pending_valid <= 1'b0;
     end else begin
-      pending_valid <= write & ~straight;
+      pending_valid <= write & ~straight & ~straight_next;
     end
   end
 

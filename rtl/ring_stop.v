@@ -11,12 +11,18 @@ module ring_stop (
   output wire [15:0]  arrival_stamp,
   output wire [127:0] arrival_word,
   input  wire         arrival_sunk,
+  output wire         rsp_offer,
   output wire         rsp_push,
   output wire [319:0] rsp_beat,
   input  wire         rsp_full,
   input  wire         hold_valid,
   input  wire [351:0] hold_flit,
   output wire         hold_take,
+  input  wire         hold_starved,
+  input  wire         rsp_hold_valid,
+  input  wire [351:0] rsp_hold_flit,
+  output wire         rsp_hold_take,
+  input  wire         rsp_hold_starved,
   output wire         evt_drop,
   output wire         evt_deflect
 );
@@ -28,7 +34,11 @@ module ring_stop (
   reg         for_tile;
   reg [351:0] in_flit_q;
   reg         middle_valid;
+  reg         middle_for_tile;
   reg [351:0] middle_flit;
+  reg         reserve_pending;
+  reg [7:0]   reserve_count;
+  reg         mark_pending;
 
   // input register, with the header decoded on the way in
   wire for_tile_next = (in_flit[5:0] == tile_id);
@@ -53,13 +63,17 @@ module ring_stop (
   end
 
   // sink or pass
+  // bits 15 and 47 belong to the slot, so every sunk copy carries them as 0
+  wire [63:0] sink_header = {in_flit_q[63:48], 1'b0, in_flit_q[46:16], 1'b0, in_flit_q[14:0]};
+
   assign arrival_request = request_valid;
   assign arrival_deflected = in_flit_q[14];
   assign arrival_stamp = in_flit_q[31:16];
-  assign arrival_word = in_flit_q[127:0];
+  assign arrival_word = {in_flit_q[127:64], sink_header};
 
+  assign rsp_offer = response_valid;
   assign rsp_push = response_valid & ~rsp_full;
-  assign rsp_beat = {in_flit_q[47:16], in_flit_q[351:64]};
+  assign rsp_beat = {sink_header[47:16], in_flit_q[351:64]};
 
   wire deflect = (response_valid & rsp_full) | (request_valid & ~arrival_sunk);
 
@@ -73,22 +87,66 @@ module ring_stop (
   end
 
   always @(posedge clk) begin
+    middle_for_tile <= for_tile;
     middle_flit <= {in_flit_q[351:15], in_flit_q[14] | for_tile, in_flit_q[13:0]};
   end
 
-  // output register, injection into a free slot
-  assign hold_take = hold_valid & ~middle_valid;
+  // slot state
+  wire slot_reserved = middle_flit[15];
+  wire slot_marked = middle_flit[47];
+  wire reserve_due = reserve_pending & (reserve_count == 8'd191);
 
+  // injection into a free slot
+  // an empty slot with bit 15 set belongs to another stop, unless this stop's own reservation is due
+  wire slot_free = ~middle_valid & (~slot_reserved | reserve_due);
+  assign rsp_hold_take = rsp_hold_valid & slot_free;
+  assign hold_take = hold_valid & slot_free & ~slot_marked & ~rsp_hold_valid;
+  wire slot_empty = ~middle_valid & ~rsp_hold_take & ~hold_take;
+  wire [351:0] slot_flit = middle_valid ? middle_flit : rsp_hold_valid ? rsp_hold_flit : hold_flit;
+
+  // reservation and mark
+  wire reserve_set = ~reserve_pending & (hold_starved | rsp_hold_starved) & middle_valid & ~middle_for_tile & ~slot_reserved & (rsp_hold_starved | ~slot_marked);
+  wire reserve_end = reserve_due & ~middle_valid;
+  wire out_reserved = (slot_reserved & ~reserve_end) | reserve_set;
+  wire mark_set = mark_pending & slot_empty & ~out_reserved;
+
+  // the reserved slot is back in the middle register 191 cycles after it entered the output register
   always @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= middle_valid | hold_valid;
+      reserve_pending <= 1'b0;
+      reserve_count <= 8'd0;
+    end else if (reserve_set | (reserve_due & middle_valid)) begin
+      reserve_pending <= 1'b1;
+      reserve_count <= 8'd0;
+    end else if (reserve_end) begin
+      reserve_pending <= 1'b0;
+    end else if (reserve_pending) begin
+      reserve_count <= reserve_count + 8'd1;
     end
   end
 
   always @(posedge clk) begin
-    out_flit <= middle_valid ? middle_flit : hold_flit;
+    if (rst) begin
+      mark_pending <= (tile_id == 6'd0);
+    end else if (mark_set) begin
+      mark_pending <= 1'b0;
+    end
+  end
+
+  // output register
+  always @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= ~slot_empty;
+    end
+  end
+
+  // the slot bits are cleared in reset, so that no stale reservation or mark is sent
+  always @(posedge clk) begin
+    out_flit <= slot_flit;
+    out_flit[15] <= out_reserved & ~rst;
+    out_flit[47] <= (slot_marked | mark_set) & ~rst;
   end
 
   // events

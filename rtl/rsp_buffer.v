@@ -2,15 +2,20 @@ module rsp_buffer (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
+  input  wire         offer,
   input  wire         push,
   input  wire [319:0] push_beat,
-  output reg          full,
+  output wire         full,
   output reg  [6:0]   level,
   output wire         head_valid,
   output wire [319:0] head_beat,
   input  wire         pop
 );
 
+  reg          no_room;
+  reg          last_row;
+  reg          record_valid;
+  reg  [29:0]  record_key;
   reg          write_valid;
   reg  [319:0] write_beat;
   reg  [6:0]   write_pointer;
@@ -29,17 +34,45 @@ module rsp_buffer (
   wire         prefetch_2_clk;
 
   // beat count
-  // level counts a beat from the cycle of its push, wherever the beat is held, and full keeps the buffer at
-  // 64 beats or fewer
+  // level counts a beat from the cycle of its push, wherever the beat is held, and the flags keep the buffer
+  // at 64 beats or fewer
   wire [6:0] level_next = level + {6'd0, push} - {6'd0, pop};
 
   always @(posedge clk) begin
     if (rst) begin
       level <= 7'd0;
-      full <= 1'b0;
+      no_room <= 1'b0;
+      last_row <= 1'b0;
     end else begin
       level <= level_next;
-      full <= (level_next == 7'd64);
+      no_room <= (level_next == 7'd64);
+      last_row <= (level_next >= 7'd63);
+    end
+  end
+
+  // row held for the oldest beat deflected for lack of room
+  // the beat is known by its stamp, transaction id and beat index, sideband bits 29:0
+  wire [29:0] offer_key = push_beat[317:288];
+  wire        offer_recorded = record_valid & (offer_key == record_key);
+  wire [15:0] record_distance = record_key[15:0] - offer_key[15:0];
+  wire        offer_older = (record_distance != 16'd0) & ~record_distance[15];
+  wire        record_take = offer & full & (~record_valid | offer_older);
+
+  assign full = no_room | (last_row & record_valid & ~offer_recorded);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+    end else if (record_take) begin
+      record_valid <= 1'b1;
+    end else if (push & offer_recorded) begin
+      record_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (record_take) begin
+      record_key <= offer_key;
     end
   end
 

@@ -65,7 +65,7 @@ file give the causes and the fixes.
      - 57
      - 0
      - 8,231, 64%
-   * - `7 <07-first-whole-signoff.rst>`_, `whole result <07-whole-signoff.rst>`_
+   * - `7 <07-whole-signoff.rst>`_
      - 21294c2
      - GDS, whole sign-off: FAIL on structure, crossings, drc, record
      - +33.2 (sign-off +44.4)
