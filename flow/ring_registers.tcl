@@ -38,10 +38,10 @@ fence east_ring_registers $east {u_stop_ccw.in_flit_q* u_stop_cw.out_flit* u_sto
 
 # crossing registers
 # the clockwise middle register, the counterclockwise middle register and the counterclockwise injection holding
-# register each feed an output register on the far edge. in a band across the north of the block, their buses cross
-# above the macros, where M2, M4 and M6 are free, and climb and fall in the strips, rather than filling M6 over the
-# macros, which is the only horizontal layer there. the band starts 8 um above the macros, so that the channels'
-# own wires leave northwards below it, and is 16 um tall, so that the three buses spread over that many tracks.
+# registers, for requests and for responses, each feed an output register on the far edge. in a band across the
+# north of the block, their buses cross above the macros, where M2, M4 and M6 are free, and climb and fall in the
+# strips, rather than filling M6 over the macros, which is the only horizontal layer there. the band starts 8 um above the macros, so that the channels'
+# own wires leave northwards below it, and is 16 um tall, so that the four buses spread over that many tracks.
 set macro_left [$core xMax]
 set macro_right [$core xMin]
 set macro_top [$core yMin]
@@ -55,4 +55,5 @@ foreach inst [$block getInsts] {
 }
 set band_bottom [expr {$macro_top + [ord::microns_to_dbu 8.0]}]
 set band [list $macro_left $band_bottom $macro_right [expr {$band_bottom + [ord::microns_to_dbu 16.0]}]]
-fence crossing_registers $band {u_stop_cw.middle_flit* u_stop_ccw.middle_flit* u_inject.ccw_hold_flit*} 1056
+fence crossing_registers $band {u_stop_cw.middle_flit* u_stop_ccw.middle_flit* u_inject.ccw_hold_flit*
+    u_inject.ccw_rsp_hold_flit*} 1408
