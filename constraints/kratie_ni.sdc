@@ -57,7 +57,7 @@ set_output_delay {*}$outside_clk -min 0 $ring_outputs
 
 # clk: slice ports
 set slice_inputs [get_ports {slc_req_ready slc_rsp_ready slc_inj_valid slc_inj_flit* slc_trk_release}]
-set slice_outputs [get_ports {slc_req_valid slc_req_data* slc_rsp_valid slc_rsp_data* slc_rsp_side* slc_inj_ready}]
+set slice_outputs [get_ports {slc_req_valid slc_req_data* slc_rsp_valid slc_rsp_data* slc_rsp_side* slc_inj_ready slc_inj_rsp_ready}]
 set_input_delay {*}$outside_clk -max 390 $slice_inputs
 set_input_delay {*}$outside_clk -min 0 $slice_inputs
 set_output_delay {*}$outside_clk -max 390 $slice_outputs

@@ -66,7 +66,7 @@ place_along east M4 $east_ports 2 [expr {$die_height - 2}]
 # the response port takes the middle, above the converging read buses of both buffer halves.
 set request [concat slc_req_valid slc_req_ready [bits slc_req_data] slc_trk_release]
 set response [concat slc_rsp_valid slc_rsp_ready [bits slc_rsp_side] [bits slc_rsp_data]]
-set inject [concat slc_inj_valid slc_inj_ready [bits slc_inj_flit]]
+set inject [concat slc_inj_valid slc_inj_ready slc_inj_rsp_ready [bits slc_inj_flit]]
 set middle [expr {$die_width / 2}]
 place_along north M5 $request 2 [expr {$middle - 37}]
 place_along north M5 $response [expr {$middle - 36}] [expr {$middle + 36}]

@@ -55,5 +55,6 @@ foreach inst [$block getInsts] {
 }
 set band_bottom [expr {$macro_top + [ord::microns_to_dbu 8.0]}]
 set band [list $macro_left $band_bottom $macro_right [expr {$band_bottom + [ord::microns_to_dbu 16.0]}]]
+# the holding registers leave out flit bits 15 and 47, which the slot gives.
 fence crossing_registers $band {u_stop_cw.middle_flit* u_stop_ccw.middle_flit* u_inject.ccw_hold_flit*
-    u_inject.ccw_rsp_hold_flit*} 1408
+    u_inject.ccw_rsp_hold_flit*} 1404
