@@ -71,7 +71,12 @@
       "+test=csr",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model_cex"
+      "+test=model_cex",
+      "+test=rsp_hold",
+      "+test=retry_mask",
+      "+test=overtake",
+      "+test=line_escape",
+      "+test=reserve"
     ]
   },
   "spec": "doc/specification.rst",

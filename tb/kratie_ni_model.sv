@@ -10,10 +10,15 @@ package kratie_ni_model_pkg;
   localparam int AS_ENTRIES = 48;
   localparam int AS_ENTRIES_MAX = 48;
   localparam int PARK_WAIT = 32;
+  localparam int RESERVE_WAIT = 32;
   localparam int RELEASE_LATENCY = 2;
 
   localparam logic [1:0] CLASS_REQ = 2'd0;
   localparam logic [1:0] CLASS_RSP = 2'd1;
+
+  // slot bits, carried by empty slots too
+  localparam int BIT_RESERVED = 15;
+  localparam int BIT_MARKED = 47;
 
   typedef logic [351:0] flit_t;
 
@@ -75,13 +80,21 @@ package kratie_ni_model_pkg;
     return f;
   endfunction
 
-  // words at the slice ports
+  // words at the slice ports, which never carry the slot bits
   function automatic logic [127:0] request_word(flit_t f);
+    f[BIT_RESERVED] = 1'b0;
+    f[BIT_MARKED] = 1'b0;
     return {f[127:64], f[63:0]};
   endfunction
 
   function automatic logic [31:0] response_side(flit_t f);
+    f[BIT_MARKED] = 1'b0;
     return f[47:16];
+  endfunction
+
+  // a response beat goes through the response holding registers, every other class through the request ones
+  function automatic int inject_class(flit_t f);
+    return f[13:12] == CLASS_RSP ? 1 : 0;
   endfunction
 
   function automatic logic [287:0] response_data(flit_t f);
@@ -410,15 +423,25 @@ package kratie_ni_model_pkg;
     bit out_valid [2];
     flit_t out_flit [2];
 
-    // injection port
-    bit hold_valid [2];
-    flit_t hold_flit [2];
-    int hold_wait [2];
-    bit skid_valid;
-    flit_t skid_flit;
-    int skid_ring;
+    // slot bits are compared only for slots that entered after the last reset
+    bit in_known [2];
+    bit middle_known [2];
+    bit out_known [2];
+
+    // injection port, holding registers by class and ring, one skid register per class
+    bit hold_valid [2][2];
+    flit_t hold_flit [2][2];
+    int hold_wait [2][2];
+    bit skid_valid [2];
+    flit_t skid_flit [2];
+    int skid_ring [2];
     bit park_valid [2];
     flit_t park_flit [2];
+
+    // slot reservation and the response mark
+    bit reserve_out [2];
+    longint reserve_left [2];
+    bit mark_made [2];
 
     // admission
     int used;
@@ -470,14 +493,22 @@ package kratie_ni_model_pkg;
         middle_valid[r] = 1'b0;
         middle_beat[r] = 1'b0;
         out_valid[r] = 1'b0;
-        hold_valid[r] = 1'b0;
-        hold_wait[r] = 0;
+        in_known[r] = 1'b0;
+        middle_known[r] = 1'b0;
+        out_known[r] = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          hold_valid[c][r] = 1'b0;
+          hold_wait[c][r] = 0;
+          skid_valid[c] = 1'b0;
+          skid_ring[c] = 0;
+        end
         park_valid[r] = 1'b0;
+        reserve_out[r] = 1'b0;
+        reserve_left[r] = 0;
+        mark_made[r] = 1'b0;
         retry[r].clear();
         retry_head_from[r] = 0;
       end
-      skid_valid = 1'b0;
-      skid_ring = 0;
       used = 0;
       release_registered = 1'b0;
       starve.delete();
@@ -499,8 +530,8 @@ package kratie_ni_model_pkg;
       reserve_before = reserve;
     endfunction
 
-    function bit inject_ready();
-      return !skid_valid;
+    function bit inject_ready(int c);
+      return !skid_valid[c];
     endfunction
 
     function status_t status();
@@ -587,6 +618,7 @@ package kratie_ni_model_pkg;
       bit is_request [2];
       bit wants [2];
       bit sunk [2];
+      bit deflected_now [2];
       bit next_middle_valid [2];
       bit next_middle_beat [2];
       flit_t next_middle_flit [2];
@@ -681,7 +713,6 @@ package kratie_ni_model_pkg;
         if (grant[SOURCE_RETRY + r]) begin
           queue_write(SOURCE_RETRY + r, retry[r].front());
           retry[r].pop();
-          retry_head_from[r] = cycle + 2;
           grants++;
         end
         if (grant[SOURCE_ARRIVAL + r]) begin
@@ -741,6 +772,7 @@ package kratie_ni_model_pkg;
 
       // retry bank, park register or deflection
       for (int r = 0; r < 2; r++) begin
+        deflected_now[r] = 1'b0;
         next_middle_valid[r] = 1'b0;
         next_middle_beat[r] = 1'b0;
         next_middle_flit[r] = in_flit[r];
@@ -765,7 +797,7 @@ package kratie_ni_model_pkg;
           if (retry[r].size() == 0) retry_head_from[r] = cycle + 1;
           retry[r].push(in_flit[r]);
           note_record_end(in_flit[r]);
-        end else if (hold_valid[r] && hold_wait[r] >= PARK_WAIT && !park_full[r]) begin
+        end else if (hold_valid[0][r] && hold_wait[0][r] >= PARK_WAIT && !park_full[r]) begin
           park_valid[r] = 1'b1;
           park_flit[r] = in_flit[r];
           note_record_end(in_flit[r]);
@@ -774,11 +806,17 @@ package kratie_ni_model_pkg;
           next_middle_valid[r] = 1'b1;
           next_middle_flit[r][14] = 1'b1;
           events.deflect[r] = 1;
-          if (!record_valid || older(stamp_of(in_flit[r]), record_stamp)) begin
-            record_valid = 1'b1;
-            record_stamp = stamp_of(in_flit[r]);
-            record_source = in_flit[r][11:6];
-          end
+          deflected_now[r] = 1'b1;
+        end
+      end
+
+      // a recorded request that either ring placed in this cycle is no longer recorded when the deflections of the
+      // cycle are compared with the record
+      for (int r = 0; r < 2; r++) begin
+        if (deflected_now[r] && (!record_valid || older(stamp_of(in_flit[r]), record_stamp))) begin
+          record_valid = 1'b1;
+          record_stamp = stamp_of(in_flit[r]);
+          record_source = in_flit[r][11:6];
         end
       end
       if (record_valid && !held && starve.size() < as_capacity) held = 1'b1;
@@ -807,10 +845,17 @@ package kratie_ni_model_pkg;
 
       // output registers and the injection port
       begin
-        bit hold_free [2];
+        bit hold_free [2][2];
         bit taken;
-        taken = inj_valid && !skid_valid;
+        int inject_c;
+        inject_c = inject_class(inj_flit);
+        taken = inj_valid && !skid_valid[inject_c];
         for (int r = 0; r < 2; r++) begin
+          bit marked;
+          bit reserved;
+          bit own;
+          bit rsp_asks;
+          bit req_asks;
           if (middle_beat[r]) begin
             flit_t deflected;
             deflected = middle_flit[r];
@@ -821,42 +866,76 @@ package kratie_ni_model_pkg;
               late_deflect[r] = 1;
             end
           end
+          marked = middle_flit[r][BIT_MARKED];
+          reserved = middle_flit[r][BIT_RESERVED];
+          own = reserve_out[r] && cycle == reserve_left[r] + CIRCUIT;
+          rsp_asks = hold_valid[1][r] && hold_wait[1][r] >= RESERVE_WAIT;
+          req_asks = hold_valid[0][r] && hold_wait[0][r] >= RESERVE_WAIT;
+          for (int c = 0; c < 2; c++) hold_free[c][r] = !hold_valid[c][r];
+          out_flit[r] = middle_flit[r];
+          out_known[r] = middle_known[r];
           if (middle_valid[r]) begin
             out_valid[r] = 1'b1;
-            out_flit[r] = middle_flit[r];
-            hold_free[r] = !hold_valid[r];
-          end else if (hold_valid[r]) begin
-            out_valid[r] = 1'b1;
-            out_flit[r] = hold_flit[r];
-            hold_valid[r] = 1'b0;
-            hold_free[r] = 1'b1;
+
+            // an own reservation that comes back occupied keeps its bit and goes round again
+            if (own) begin
+              reserve_left[r] = cycle;
+            end else if ((rsp_asks || req_asks) && !reserve_out[r] && dest_of(middle_flit[r]) != tile && !reserved &&
+                         (rsp_asks || !marked)) begin
+              out_flit[r][BIT_RESERVED] = 1'b1;
+              reserve_out[r] = 1'b1;
+              reserve_left[r] = cycle;
+            end
           end else begin
-            out_valid[r] = 1'b0;
-            hold_free[r] = 1'b1;
+            int c;
+            c = -1;
+            if (!reserved || own) begin
+              if (hold_valid[1][r]) c = 1;
+              else if (hold_valid[0][r] && !marked) c = 0;
+            end
+            if (own) reserve_out[r] = 1'b0;
+            if (c >= 0) begin
+              out_valid[r] = 1'b1;
+              out_flit[r] = hold_flit[c][r];
+              out_flit[r][BIT_RESERVED] = 1'b0;
+              out_flit[r][BIT_MARKED] = marked;
+              hold_valid[c][r] = 1'b0;
+              hold_free[c][r] = 1'b1;
+            end else begin
+              out_valid[r] = 1'b0;
+              if (own) out_flit[r][BIT_RESERVED] = 1'b0;
+              if (tile == 6'd0 && !mark_made[r] && !out_flit[r][BIT_RESERVED]) begin
+                out_flit[r][BIT_MARKED] = 1'b1;
+                mark_made[r] = 1'b1;
+              end
+            end
           end
-          if (hold_valid[r]) hold_wait[r]++;
+          for (int c = 0; c < 2; c++) if (hold_valid[c][r]) hold_wait[c][r]++;
           middle_valid[r] = next_middle_valid[r];
           middle_beat[r] = next_middle_beat[r];
           middle_flit[r] = next_middle_flit[r];
+          middle_known[r] = in_known[r];
         end
-        if (skid_valid && hold_free[skid_ring]) begin
-          hold_valid[skid_ring] = 1'b1;
-          hold_flit[skid_ring] = skid_flit;
-          hold_wait[skid_ring] = 0;
-          hold_free[skid_ring] = 1'b0;
-          skid_valid = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          if (skid_valid[c] && hold_free[c][skid_ring[c]]) begin
+            hold_valid[c][skid_ring[c]] = 1'b1;
+            hold_flit[c][skid_ring[c]] = skid_flit[c];
+            hold_wait[c][skid_ring[c]] = 0;
+            hold_free[c][skid_ring[c]] = 1'b0;
+            skid_valid[c] = 1'b0;
+          end
         end
         if (taken) begin
           int d;
           d = inject_clockwise(tile, dest_of(inj_flit)) ? 0 : 1;
-          if (hold_free[d]) begin
-            hold_valid[d] = 1'b1;
-            hold_flit[d] = inj_flit;
-            hold_wait[d] = 0;
+          if (hold_free[inject_c][d]) begin
+            hold_valid[inject_c][d] = 1'b1;
+            hold_flit[inject_c][d] = inj_flit;
+            hold_wait[inject_c][d] = 0;
           end else begin
-            skid_valid = 1'b1;
-            skid_flit = inj_flit;
-            skid_ring = d;
+            skid_valid[inject_c] = 1'b1;
+            skid_flit[inject_c] = inj_flit;
+            skid_ring[inject_c] = d;
           end
         end
       end
@@ -875,6 +954,7 @@ package kratie_ni_model_pkg;
       for (int r = 0; r < 2; r++) begin
         in_valid[r] = ring_valid[r];
         in_flit[r] = ring_flit[r];
+        in_known[r] = 1'b1;
       end
       trk_before = trk_now;
       reserve_before = reserve_now;
@@ -1023,6 +1103,7 @@ package kratie_ni_model_pkg;
     endfunction
 
     function flit_t injection(logic [5:0] dest, bit is_request, logic [15:0] now);
+      flit_t f;
       logic [11:0] txn;
       logic [1:0] beat;
       bit last;
@@ -1033,7 +1114,11 @@ package kratie_ni_model_pkg;
       last = is_request ? 1'b0 : 1'(next32());
       opcode = 16'(next32());
       tag = new_tag();
-      return make_flit(dest, tile, is_request ? CLASS_REQ : CLASS_RSP, 1'b0, now, txn, beat, last, opcode, tag, fill());
+      f = make_flit(dest, tile, is_request ? CLASS_REQ : CLASS_RSP, 1'b0, now, txn, beat, last, opcode, tag, fill());
+
+      // the block sends the mark of its slot whatever the slice puts in bit 47
+      f[BIT_MARKED] = tag[0];
+      return f;
     endfunction
 
     function logic [5:0] injection_dest();

@@ -13,6 +13,7 @@ module kratie_ni_tb;
   localparam int OLDEST_DEFLECT_BOUND = 2;
   localparam int CONFIG_SETTLE = 16;
   localparam int WALK_ROUNDS = 150;
+  localparam int ESCAPE_LINES = 16;
 
   // ports
   logic clk = 1'b0;
@@ -37,6 +38,7 @@ module kratie_ni_tb;
   wire [31:0] slc_rsp_side;
   logic slc_inj_valid = 1'b0;
   wire slc_inj_ready;
+  wire slc_inj_rsp_ready;
   flit_t slc_inj_flit = '0;
   logic slc_trk_release = 1'b0;
 
@@ -85,6 +87,7 @@ module kratie_ni_tb;
     .slc_rsp_side(slc_rsp_side),
     .slc_inj_valid(slc_inj_valid),
     .slc_inj_ready(slc_inj_ready),
+    .slc_inj_rsp_ready(slc_inj_rsp_ready),
     .slc_inj_flit(slc_inj_flit),
     .slc_trk_release(slc_trk_release),
     .s_axi_awvalid(s_axi_awvalid),
@@ -153,6 +156,12 @@ module kratie_ni_tb;
   longint release_due [$];
   longint last_release_edge;
   bit force_release;
+  longint release_plan [$];
+
+  // requests that must reach the slice before any of a second set, with the complaint when one does not
+  logic [31:0] guard_first [$];
+  logic [31:0] guard_later [$];
+  string guard_reason;
 
   // response lines under way, one per ring
   bit line_active [2];
@@ -177,16 +186,33 @@ module kratie_ni_tb;
   longint departed [logic [31:0]];
   int release_after_delay [logic [31:0]];
 
-  // flits on their way round the ring
+  // flits on their way round the ring, and empty slots that come back with their slot bits
   bit return_valid [2][1024];
   flit_t return_flit [2][1024];
+  bit return_empty [2][1024];
+  logic [1:0] return_bits [2][1024];
   int return_delay;
   int returns_pending;
+  bit slot_busy [2];
 
-  // what each output slot must carry, by arrival edge
+  // what each output slot must carry, by arrival edge, with the marked and reserved bits of its slot
   typedef enum int {SLOT_EMPTY, SLOT_PASS, SLOT_HERE, SLOT_DROPPED} slot_kind_t;
   slot_kind_t pipe_kind [2][8];
   flit_t pipe_flit [2][8];
+  logic [1:0] pipe_bits [2][8];
+
+  // slots that this block reserved, and the marked slots that the bench keeps going round
+  bit own_reserve [2];
+  longint own_reserve_edge [2];
+  typedef struct {
+    int ring;
+    longint edge_at;
+    bit marked;
+  } reservation_t;
+  reservation_t reservations [$];
+  bit keep_marks;
+  int special_share;
+  bit special_empty_marks;
 
   // requests for this tile
   typedef enum int {REQ_ON_RING, REQ_IN_DUT, REQ_DELIVERED, REQ_LOST} req_state_t;
@@ -223,6 +249,11 @@ module kratie_ni_tb;
   longint rsp_deliver_edges [2];
   int rsp_beats_total;
   logic [31:0] rsp_order [$];
+  bit beat_record [2];
+  logic [29:0] beat_record_name [2];
+  int beat_deflections [logic [31:0]];
+  int marked_injections;
+  int rsp_takes_left;
 
   // injections
   typedef struct {
@@ -230,8 +261,10 @@ module kratie_ni_tb;
     longint accept_edge;
   } injection_t;
   flit_t inject_source [$];
-  injection_t inject_expect [2][$];
-  longint inject_since [2];
+  int inject_pick;
+  injection_t inject_expect [4][$];
+  longint inject_since [4];
+  longint accepted_at [logic [31:0]];
   int inject_sent [2];
   int inject_last_wait [2];
   int park_possible [2];
@@ -329,8 +362,13 @@ module kratie_ni_tb;
     for (int r = 0; r < 2; r++) begin
       in_valid[r] = 1'b0;
       in_flit[r] = '0;
-      for (int i = 0; i < 1024; i++) return_valid[r][i] = 1'b0;
+      for (int i = 0; i < 1024; i++) begin
+        return_valid[r][i] = 1'b0;
+        return_empty[r][i] = 1'b0;
+      end
       for (int i = 0; i < 8; i++) pipe_kind[r][i] = SLOT_DROPPED;
+      own_reserve[r] = 1'b0;
+      beat_record[r] = 1'b0;
       density[r] = 0;
       line_active[r] = 1'b0;
       in_dut_ring[r] = 0;
@@ -338,13 +376,18 @@ module kratie_ni_tb;
       rsp_delivered[r] = 0;
       for (int i = 0; i < 32; i++) rsp_delivered_history[r][i] = 0;
       rsp_deliver_edges[r] = -1000;
-      inject_since[r] = 0;
       inject_sent[r] = 0;
       inject_last_wait[r] = 0;
       park_possible[r] = 0;
       drop_count[r] = 0;
       deflect_count[r] = 0;
     end
+    for (int q = 0; q < 4; q++) inject_since[q] = 0;
+    inject_pick = 0;
+    keep_marks = 1'b0;
+    special_share = 0;
+    special_empty_marks = 1'b0;
+    rsp_takes_left = -1;
     for (int i = 0; i < 3; i++) rstn_at[i] = 1'b0;
     clk_reset_prev = 1'b1;
     clk_reset_end = 0;
@@ -494,29 +537,75 @@ module kratie_ni_tb;
 
   // drivers, at the falling edge before each rising edge
 
+  // a slot that another stop reserved or marked, as the reserve run's stream has them. A flit for this tile in such
+  // a slot leaves it empty with its bit when it is sunk or dropped.
+  task automatic special_slot(int r);
+    int kind;
+    kind = random_range(0, special_empty_marks ? 5 : 3);
+    in_flit[r] = passing_flit();
+    case (kind)
+      0: in_flit[r][BIT_RESERVED] = 1'b1;
+      1: begin
+        in_valid[r] = 1'b1;
+        in_flit[r][BIT_RESERVED] = 1'b1;
+      end
+      2: begin
+        in_valid[r] = 1'b1;
+        in_flit[r][13:12] = CLASS_RSP;
+        in_flit[r][BIT_MARKED] = 1'b1;
+      end
+      3: begin
+        in_valid[r] = 1'b1;
+        case (random_range(0, 2))
+          0: in_flit[r] = request_flit(stamp_now(), 1'b0);
+          1: in_flit[r] = response_flit(stamp_now(), 12'(random32()), 0);
+          default: in_flit[r] = reserved_flit(TILE);
+        endcase
+        in_flit[r][BIT_RESERVED] = 1'b1;
+      end
+      4: in_flit[r][BIT_MARKED] = 1'b1;
+      default: begin
+        in_valid[r] = 1'b1;
+        in_flit[r] = response_flit(stamp_now(), 12'(random32()), 0);
+        in_flit[r][BIT_MARKED] = 1'b1;
+      end
+    endcase
+  endtask
+
   task automatic drive_inputs();
     int slot;
     slot = wrap(edge_no, 1024);
     for (int r = 0; r < 2; r++) begin
       in_valid[r] = 1'b0;
+      in_flit[r][BIT_RESERVED] = 1'b0;
+      in_flit[r][BIT_MARKED] = 1'b0;
+      slot_busy[r] = 1'b0;
       if (return_valid[r][slot]) begin
         in_valid[r] = 1'b1;
         in_flit[r] = return_flit[r][slot];
         return_valid[r][slot] = 1'b0;
+        slot_busy[r] = 1'b1;
+        returns_pending--;
+      end else if (return_empty[r][slot]) begin
+        in_flit[r][BIT_RESERVED] = return_bits[r][slot][0];
+        in_flit[r][BIT_MARKED] = return_bits[r][slot][1];
+        return_empty[r][slot] = 1'b0;
+        slot_busy[r] = 1'b1;
         returns_pending--;
       end
     end
 
     for (int r = 0; r < 2; r++) begin
-      if (!in_valid[r] && scripted[r].size() > 0 && scripted[r][0].edge_at <= edge_no) begin
+      if (!slot_busy[r] && scripted[r].size() > 0 && scripted[r][0].edge_at <= edge_no) begin
         in_valid[r] = 1'b1;
         in_flit[r] = scripted[r][0].flit;
+        slot_busy[r] = 1'b1;
         void'(scripted[r].pop_front());
       end
     end
 
     if (directed.items.size() > 0) begin
-      if ((!directed.items[0].valid[0] || !in_valid[0]) && (!directed.items[0].valid[1] || !in_valid[1])) begin
+      if ((!directed.items[0].valid[0] || !slot_busy[0]) && (!directed.items[0].valid[1] || !slot_busy[1])) begin
         pair_t pair;
         pair = directed.items[0];
         void'(directed.items.pop_front());
@@ -524,12 +613,16 @@ module kratie_ni_tb;
           if (pair.valid[r]) begin
             in_valid[r] = 1'b1;
             in_flit[r] = pair.flit[r];
+            slot_busy[r] = 1'b1;
           end
         end
       end
     end else if (generator_on) begin
       for (int r = 0; r < 2; r++) begin
-        if (!in_valid[r] && chance(density[r])) begin
+        if (slot_busy[r]) continue;
+        if (special_share > 0 && chance(special_share)) begin
+          special_slot(r);
+        end else if (chance(density[r])) begin
           in_valid[r] = 1'b1;
           in_flit[r] = generated_flit(r);
         end
@@ -539,6 +632,7 @@ module kratie_ni_tb;
     // slice side
     slc_req_ready = chance(req_ready_permille);
     slc_rsp_ready = chance(rsp_ready_permille);
+    if (rsp_takes_left >= 0) slc_rsp_ready = rsp_takes_left > 0;
     if (case_mode) begin
       while (ready_edges.size() > 0 && ready_edges[0] <= edge_no) begin
         case_ready = ready_levels[0];
@@ -564,11 +658,22 @@ module kratie_ni_tb;
         inject_source.push_back(injection_flit(dest, request));
       end
     end
+    // the slice offers its oldest flit whose class the block can take, or else its oldest flit
+    inject_pick = 0;
+    foreach (inject_source[i]) begin
+      if ((inject_class(inject_source[i]) == 1 ? slc_inj_rsp_ready : slc_inj_ready) === 1'b1) begin
+        inject_pick = i;
+        break;
+      end
+    end
     slc_inj_valid = inject_source.size() > 0;
-    if (inject_source.size() > 0) slc_inj_flit = inject_source[0];
+    if (inject_source.size() > 0) slc_inj_flit = inject_source[inject_pick];
 
     slc_trk_release = 1'b0;
-    if (case_mode) begin
+    if (release_plan.size() > 0 && release_plan[0] <= edge_no && held > 0) begin
+      slc_trk_release = 1'b1;
+      void'(release_plan.pop_front());
+    end else if (case_mode) begin
       release_edges.sort();
       if (release_edges.size() > 0 && release_edges[0] <= edge_no) begin
         slc_trk_release = 1'b1;
@@ -609,13 +714,15 @@ module kratie_ni_tb;
       rsp_sunk[r] = 0;
       rsp_delivered[r] = 0;
       for (int i = 0; i < 32; i++) rsp_delivered_history[r][i] = 0;
-      inject_expect[r].delete();
       drop_count[r] = 0;
+      own_reserve[r] = 1'b0;
+      beat_record[r] = 1'b0;
       deflect_count[r] = 0;
       park_possible[r] = 0;
       for (int i = 1; i <= 2; i++) pipe_kind[r][wrap(edge_no - i, 8)] = SLOT_DROPPED;
       line_active[r] = 1'b0;
     end
+    for (int q = 0; q < 4; q++) inject_expect[q].delete();
     held = 0;
     release_due.delete();
     grant_count = 0;
@@ -626,8 +733,8 @@ module kratie_ni_tb;
   endtask
 
   function automatic string describe(flit_t f);
-    return $sformatf("tag %0h dest %0d source %0d class %0d deflected %0d stamp %04h", tag_of(f), dest_of(f), f[11:6],
-                     class_of(f), f[14], stamp_of(f));
+    return $sformatf("tag %0h dest %0d source %0d class %0d deflected %0d reserved %0d marked %0d stamp %04h", tag_of(f),
+                     dest_of(f), f[11:6], class_of(f), f[14], f[BIT_RESERVED], f[BIT_MARKED], stamp_of(f));
   endfunction
 
   // beats in a response buffer at the start of the decision cycle of the flit leaving at this edge, counted as the
@@ -639,6 +746,40 @@ module kratie_ni_tb;
     return rsp_sunk[r] - rsp_delivered_history[r][wrap(decision, 32)] - (port_ring[wrap(decision, 64)] == r);
   endfunction
 
+  // the bench plays the rest of the ring for a slot that left at this edge, empty or with a flit that a later stop
+  // sinks, and that comes back with the given slot bits
+  function automatic void return_slot(int r, bit marked, bit reserved);
+    int slot;
+    slot = wrap(edge_no + CIRCUIT - PASS_LATENCY, 1024);
+    if (return_valid[r][slot] || return_empty[r][slot])
+      fail($sformatf("bench: two slots of ring %0d due back at edge %0d", r, edge_no + CIRCUIT - PASS_LATENCY));
+    return_empty[r][slot] = 1'b1;
+    return_bits[r][slot] = {marked, reserved};
+    returns_pending++;
+  endfunction
+
+  function automatic int injection_queue(int c, int r);
+    return 2 * c + r;
+  endfunction
+
+  function automatic int injections_waiting();
+    int count;
+    count = 0;
+    for (int q = 0; q < 4; q++) count += inject_expect[q].size();
+    return count;
+  endfunction
+
+  // stamp, transaction id and beat index, by which a response buffer knows its recorded beat
+  function automatic logic [29:0] beat_name(flit_t f);
+    return f[45:16];
+  endfunction
+
+  // a beat for this tile is deflected when its buffer holds 64 beats, or 63 while another beat is recorded
+  function automatic int beat_limit(int r, flit_t f);
+    if (beat_record[r] && beat_name(f) != beat_record_name[r]) return RSP_DEPTH - 1;
+    return RSP_DEPTH;
+  endfunction
+
   // returns the tag of a request for this tile that the stop sank, else 0
   task automatic check_ring_output(int r, bit out_valid, flit_t out_flit, output logic [31:0] sunk_tag);
     int index;
@@ -646,6 +787,9 @@ module kratie_ni_tb;
     flit_t expected;
     flit_t deflected;
     bit free;
+    bit marked;
+    bit reserved;
+    bit own;
     sunk_tag = '0;
     index = wrap(edge_no - PASS_LATENCY, 8);
     kind = pipe_kind[r][index];
@@ -653,11 +797,31 @@ module kratie_ni_tb;
     deflected = expected;
     deflected[14] = 1'b1;
     free = 1'b1;
+    {marked, reserved} = kind == SLOT_DROPPED ? 2'b00 : pipe_bits[r][index];
+    own = own_reserve[r] && edge_no == own_reserve_edge[r] + CIRCUIT;
+    if (own) own_reserve[r] = 1'b0;
+
+    if (out_valid === 1'b1 && out_flit[BIT_MARKED] && class_of(out_flit) != CLASS_RSP)
+      fail($sformatf("ring %0d: a flit of class %0d leaves in a marked slot (%s)", r, class_of(out_flit),
+                     describe(out_flit)));
 
     if (kind == SLOT_PASS) begin
-      if (out_valid !== 1'b1 || out_flit !== expected)
+      flit_t reserving;
+      reserving = expected;
+      reserving[BIT_RESERVED] = 1'b1;
+      if (out_valid === 1'b1 && out_flit === reserving && !expected[BIT_RESERVED]) begin
+        if (own_reserve[r])
+          fail($sformatf("ring %0d: a second slot reserved while the reservation of edge %0d is out", r,
+                         own_reserve_edge[r]));
+        own_reserve[r] = 1'b1;
+        own_reserve_edge[r] = edge_no;
+        reservations.push_back('{r, edge_no, expected[BIT_MARKED]});
+        return_slot(r, expected[BIT_MARKED], 1'b1);
+      end else if (out_valid !== 1'b1 || out_flit !== expected) begin
         fail($sformatf("ring %0d: passing flit (%s) is not on the output 3 cycles after it arrived", r,
                        describe(expected)));
+      end
+      if (keep_marks && expected[BIT_MARKED]) return_slot(r, 1'b1, 1'b0);
       free = 1'b0;
     end else if (kind == SLOT_HERE) begin
       if (out_valid && out_flit === expected && !expected[14])
@@ -671,9 +835,16 @@ module kratie_ni_tb;
         free = 1'b0;
         deflect_count[r]++;
         if (class_of(expected) == CLASS_RSP) begin
-          if (response_count(r) < RSP_DEPTH)
+          logic [31:0] tag;
+          tag = tag_of(expected);
+          if (response_count(r) < beat_limit(r, expected))
             fail($sformatf("ring %0d: response beat deflected with at most %0d beats in its buffer (%s)", r,
                            response_count(r), describe(expected)));
+          if (!beat_record[r] || older(stamp_of(expected), beat_record_name[r][15:0])) begin
+            beat_record[r] = 1'b1;
+            beat_record_name[r] = beat_name(expected);
+          end
+          beat_deflections[tag] = beat_deflections.exists(tag) ? beat_deflections[tag] + 1 : 1;
         end else begin
           logic [31:0] tag;
           tag = tag_of(expected);
@@ -698,9 +869,10 @@ module kratie_ni_tb;
         sunk_tag = tag;
       end else begin
         beat_t beat;
-        if (response_count(r) - 1 >= RSP_DEPTH)
+        if (response_count(r) - 1 >= beat_limit(r, expected))
           fail($sformatf("ring %0d: response beat sunk with at least %0d beats in its buffer (%s)", r,
                          response_count(r) - 1, describe(expected)));
+        if (beat_record[r] && beat_name(expected) == beat_record_name[r]) beat_record[r] = 1'b0;
         beat.data = response_data(expected);
         beat.side = response_side(expected);
         beat.sink_edge = edge_no - PASS_LATENCY;
@@ -712,22 +884,58 @@ module kratie_ni_tb;
 
     sunk_by_arrival[r][wrap(edge_no - PASS_LATENCY, 64)] = rsp_sunk[r];
     if (!free) return;
-    if (out_valid) begin
-      if (inject_expect[r].size() == 0 || out_flit !== inject_expect[r][0].flit)
+
+    // a free slot, which keeps its mark and, unless it is this block's own reservation back, its reserved bit
+    if (out_valid === 1'b1) begin
+      int c;
+      int q;
+      flit_t sent;
+      c = inject_class(out_flit);
+      q = injection_queue(c, r);
+      if (reserved && !own)
+        fail($sformatf("ring %0d: flit injected into a slot that another stop reserved (%s)", r, describe(out_flit)));
+      if (inject_expect[q].size() == 0)
         fail($sformatf("ring %0d: unexpected flit on the output (%s)", r, describe(out_flit)));
-      void'(inject_expect[r].pop_front());
-      inject_last_wait[r] = int'(edge_no - inject_since[r]);
+      sent = inject_expect[q][0].flit;
+      sent[BIT_RESERVED] = 1'b0;
+      sent[BIT_MARKED] = marked;
+      if (out_flit !== sent)
+        fail($sformatf("ring %0d: unexpected flit on the output (%s), the next injection of its class is %s", r,
+                       describe(out_flit), describe(sent)));
+      if (c == 0 && inject_expect[injection_queue(1, r)].size() > 0 &&
+          edge_no >= inject_since[injection_queue(1, r)] + INJECT_LATENCY)
+        fail($sformatf("ring %0d: a request took a free slot while a response beat waits since edge %0d", r,
+                       inject_since[injection_queue(1, r)]));
+      // a parked request's slot may go to a response beat ahead of the request that waited
+      if (inject_expect[injection_queue(0, r)].size() > 0 &&
+          edge_no - inject_since[injection_queue(0, r)] >= PARK_WAIT - 2)
+        park_possible[r]++;
+      void'(inject_expect[q].pop_front());
+      inject_last_wait[r] = int'(edge_no - inject_since[q]);
       departed[tag_of(out_flit)] = edge_no;
       if (release_after_delay.exists(tag_of(out_flit)))
         release_edges.push_back(edge_no + release_after_delay[tag_of(out_flit)]);
-      if (inject_last_wait[r] >= PARK_WAIT - 2) park_possible[r]++;
       inject_sent[r]++;
-      inject_since[r] = edge_no;
-      if (inject_expect[r].size() > 0 && inject_expect[r][0].accept_edge > inject_since[r])
-        inject_since[r] = inject_expect[r][0].accept_edge;
-    end else if (inject_expect[r].size() > 0 && edge_no >= inject_since[r] + INJECT_LATENCY) begin
-      fail($sformatf("ring %0d: free output slot left empty while an injected flit waits since edge %0d", r,
-                     inject_since[r]));
+      if (marked) marked_injections++;
+      inject_since[q] = edge_no;
+      if (inject_expect[q].size() > 0 && inject_expect[q][0].accept_edge > inject_since[q])
+        inject_since[q] = inject_expect[q][0].accept_edge;
+      if (keep_marks && marked) return_slot(r, 1'b1, 1'b0);
+    end else begin
+      if (kind != SLOT_DROPPED &&
+          (out_flit[BIT_MARKED] !== marked || out_flit[BIT_RESERVED] !== (reserved && !own)))
+        fail($sformatf("ring %0d: empty slot leaves with marked %0b reserved %0b, expected %0b and %0b", r,
+                       out_flit[BIT_MARKED], out_flit[BIT_RESERVED], marked, reserved && !own));
+      if (!reserved || own) begin
+        for (int c = 1; c >= 0; c--) begin
+          int q;
+          q = injection_queue(c, r);
+          if (inject_expect[q].size() > 0 && edge_no >= inject_since[q] + INJECT_LATENCY && (c == 1 || !marked))
+            fail($sformatf("ring %0d: free output slot left empty while an injected %s waits since edge %0d", r,
+                           c == 1 ? "response beat" : "request", inject_since[q]));
+        end
+      end
+      if (keep_marks && marked) return_slot(r, 1'b1, 1'b0);
     end
   endtask
 
@@ -735,6 +943,7 @@ module kratie_ni_tb;
     int index;
     logic [31:0] tag;
     index = wrap(edge_no, 8);
+    pipe_bits[r][index] = {in_flit[r][BIT_MARKED], in_flit[r][BIT_RESERVED]};
     if (!in_valid[r]) begin
       pipe_kind[r][index] = SLOT_EMPTY;
       return;
@@ -816,6 +1025,12 @@ module kratie_ni_tb;
     tag = slc_req_data[95:64];
     if (!requests.exists(tag) || requests[tag].state != REQ_IN_DUT)
       fail($sformatf("slc_req: word with tag %0h is no request that the block holds", tag));
+    foreach (guard_later[i]) begin
+      if (guard_later[i] == tag) begin
+        foreach (guard_first[k])
+          if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
+      end
+    end
     if (slc_req_data !== request_word(requests[tag].flit))
       fail($sformatf("slc_req: word of request %0h corrupted", tag));
     requests[tag].state = REQ_DELIVERED;
@@ -894,6 +1109,7 @@ module kratie_ni_tb;
                        theirs.side[29:28]));
     end
     rsp_order.push_back(rsp_fifo[from][0].tag);
+    if (rsp_takes_left > 0) rsp_takes_left--;
     void'(rsp_fifo[from].pop_front());
     rsp_delivered[from]++;
     rsp_beats_total++;
@@ -1049,14 +1265,23 @@ module kratie_ni_tb;
         fail($sformatf("model: ring %0d output %s, the model has %s", r,
                        out_valid[r] ? describe(out_flit[r]) : "empty",
                        model.out_valid[r] ? describe(model.out_flit[r]) : "empty"));
+      if (!out_valid[r] && !reset_now && model.out_known[r] &&
+          {out_flit[r][BIT_MARKED], out_flit[r][BIT_RESERVED]} !== {model.out_flit[r][BIT_MARKED],
+                                                                     model.out_flit[r][BIT_RESERVED]})
+        fail($sformatf("model: ring %0d empty slot marked %0b reserved %0b, the model has %0b and %0b", r,
+                       out_flit[r][BIT_MARKED], out_flit[r][BIT_RESERVED], model.out_flit[r][BIT_MARKED],
+                       model.out_flit[r][BIT_RESERVED]));
     end
     if (slc_req_valid !== model.req_valid || (slc_req_valid && slc_req_data !== request_word(model.req_flit)))
       fail($sformatf("model: slc_req %s, the model has %s",
                      slc_req_valid ? $sformatf("tag %0h stamp %04h", slc_req_data[95:64], slc_req_data[31:16]) : "empty",
                      model.req_valid ? $sformatf("tag %0h stamp %04h", tag_of(model.req_flit), stamp_of(model.req_flit))
                                      : "empty"));
-    if (slc_inj_ready !== (model.inject_ready() && !reset_now))
-      fail($sformatf("model: slc_inj_ready %0b, the model has %0b", slc_inj_ready, model.inject_ready() && !reset_now));
+    if (slc_inj_ready !== (model.inject_ready(0) && !reset_now))
+      fail($sformatf("model: slc_inj_ready %0b, the model has %0b", slc_inj_ready, model.inject_ready(0) && !reset_now));
+    if (slc_inj_rsp_ready !== (model.inject_ready(1) && !reset_now))
+      fail($sformatf("model: slc_inj_rsp_ready %0b, the model has %0b", slc_inj_rsp_ready,
+                     model.inject_ready(1) && !reset_now));
     model_checks++;
   endtask
 
@@ -1118,8 +1343,8 @@ module kratie_ni_tb;
     // nothing is judged before the first reset has ended
     if (!started) begin
       for (int r = 0; r < 2; r++) pipe_kind[r][wrap(edge_no, 8)] = SLOT_DROPPED;
-      if (reset_now && !rstn_at[2] && edge_no > 2 && slc_inj_ready !== 1'b0)
-        fail("slc_inj_ready high during the first reset");
+      if (reset_now && !rstn_at[2] && edge_no > 2 && (slc_inj_ready !== 1'b0 || slc_inj_rsp_ready !== 1'b0))
+        fail("an injection ready high during the first reset");
       if (!reset_now) begin
         started = 1'b1;
         clk_reset_end = edge_no - 1;
@@ -1137,8 +1362,10 @@ module kratie_ni_tb;
       if (slc_req_valid !== 1'b0 || slc_rsp_valid !== 1'b0)
         fail("slice port valid while the clk domain is in reset");
     end
-    if (reset_now && slc_inj_ready !== 1'b0) fail("slc_inj_ready high at an edge where the clk domain is in reset");
-    if (!reset_now && $isunknown({ring_cw_out_valid, ring_ccw_out_valid, slc_req_valid, slc_rsp_valid, slc_inj_ready}))
+    if (reset_now && (slc_inj_ready !== 1'b0 || slc_inj_rsp_ready !== 1'b0))
+      fail("an injection ready high at an edge where the clk domain is in reset");
+    if (!reset_now && $isunknown({ring_cw_out_valid, ring_ccw_out_valid, slc_req_valid, slc_rsp_valid, slc_inj_ready,
+                                  slc_inj_rsp_ready}))
       fail("unknown value on a valid or ready output");
 
     // outputs
@@ -1165,15 +1392,16 @@ module kratie_ni_tb;
     end
 
     if (!reset_now) begin
-      if (slc_inj_valid && slc_inj_ready) begin
+      if (slc_inj_valid && (inject_class(slc_inj_flit) == 1 ? slc_inj_rsp_ready : slc_inj_ready)) begin
         injection_t accepted;
-        int r;
+        int q;
         accepted.flit = slc_inj_flit;
         accepted.accept_edge = edge_no;
-        r = inject_clockwise(TILE, dest_of(slc_inj_flit)) ? 0 : 1;
-        if (inject_expect[r].size() == 0) inject_since[r] = edge_no;
-        inject_expect[r].push_back(accepted);
-        void'(inject_source.pop_front());
+        q = injection_queue(inject_class(slc_inj_flit), inject_clockwise(TILE, dest_of(slc_inj_flit)) ? 0 : 1);
+        if (inject_expect[q].size() == 0) inject_since[q] = edge_no;
+        inject_expect[q].push_back(accepted);
+        accepted_at[tag_of(slc_inj_flit)] = edge_no;
+        inject_source.delete(inject_pick);
       end
       if (slc_trk_release) begin
         released_history[wrap(edge_no, 32)] = 1'b1;
@@ -1231,8 +1459,8 @@ module kratie_ni_tb;
   endfunction
 
   function automatic bit block_empty();
-    return in_dut_total == 0 && scripted[0].size() == 0 && scripted[1].size() == 0 && scripted_inject.size() == 0 && rsp_fifo[0].size() == 0 && rsp_fifo[1].size() == 0 && inject_expect[0].size() == 0 &&
-           inject_expect[1].size() == 0 && inject_source.size() == 0 && returns_pending == 0 && directed.items.size() == 0;
+    return in_dut_total == 0 && scripted[0].size() == 0 && scripted[1].size() == 0 && scripted_inject.size() == 0 && rsp_fifo[0].size() == 0 && rsp_fifo[1].size() == 0 && injections_waiting() == 0 &&
+           inject_source.size() == 0 && returns_pending == 0 && directed.items.size() == 0;
   endfunction
 
   // stop the traffic, take everything and release every tracker
@@ -1253,9 +1481,9 @@ module kratie_ni_tb;
       if (waited > limit) begin
         status_t state;
         state = model.status();
-        fail($sformatf("drain: block not empty after %0d cycles (requests %0d, beats %0d and %0d, injections %0d, %0d and %0d, returning %0d, trackers held %0d; model used %0d, buffer %0d, retry %0d and %0d, park %0b%0b)",
+        fail($sformatf("drain: block not empty after %0d cycles (requests %0d, beats %0d and %0d, injections %0d and %0d, returning %0d, trackers held %0d; model used %0d, buffer %0d, retry %0d and %0d, park %0b%0b)",
                        limit, in_dut_total, rsp_fifo[0].size(), rsp_fifo[1].size(), inject_source.size(),
-                       inject_expect[0].size(), inject_expect[1].size(), returns_pending, held, state.used,
+                       injections_waiting(), returns_pending, held, state.used,
                        state.as_valid, state.retry_level[0], state.retry_level[1], state.park_full[0],
                        state.park_full[1]));
       end
@@ -2058,13 +2286,14 @@ module kratie_ni_tb;
       fail($sformatf("fullring: STATUS %08h, expected 2 used, none free and %0d buffer entries taken or held", status,
                      AS_ENTRIES));
 
-    // the slice answers on both rings until each ring has used its park path. An answer can also leave in the slot
-    // of the recorded request when that comes back for its held entry.
+    // the slice sends requests on both rings until each ring has used its park path, which only the request holding
+    // registers start. A request can also leave in the slot of the recorded request when that comes back for its
+    // held entry.
     for (int round = 0; round < 6; round++) begin
-      if (event_total.park[0] == 0) inject(TILE + 6'd3);
-      if (event_total.park[1] == 0) inject(TILE - 6'd3);
+      if (event_total.park[0] == 0) inject(TILE + 6'd3, 1'b1);
+      if (event_total.park[1] == 0) inject(TILE - 6'd3, 1'b1);
       waited = 0;
-      while (inject_source.size() > 0 || inject_expect[0].size() > 0 || inject_expect[1].size() > 0) begin
+      while (inject_source.size() > 0 || injections_waiting() > 0) begin
         @(posedge clk);
         waited++;
         if (waited > 400) fail("fullring: an injected flit did not leave the full ring");
@@ -2079,26 +2308,26 @@ module kratie_ni_tb;
     read_register(REG_PARK_CCW, status);
     read_register(REG_STATUS, status);
 
-    // another answer, then releases, after which the parked requests take the next free buffer entries
-    inject(TILE + 6'd4);
+    // another request, then releases, after which the parked requests take the next free buffer entries
+    inject(TILE + 6'd4, 1'b1);
     wait_edges(100);
     release_mode = RELEASE_EVERY;
     release_every = 8;
     waited = 0;
-    while (inject_expect[0].size() > 0 || inject_source.size() > 0) begin
+    while (injections_waiting() > 0 || inject_source.size() > 0) begin
       @(posedge clk);
       waited++;
       if (waited > 3000) fail("fullring: the last injected flit never left");
     end
 
-    // both rings answer again and again, so that both park registers are often full together and their requests
+    // both rings send again and again, so that both park registers are often full together and their requests
     // compete for the buffer's write port, until the clockwise park counter has passed 32
     release_every = 40;
     waited = 0;
     while (event_total.park[0] <= 33) begin
-      if (inject_source.size() == 0 && inject_expect[0].size() == 0 && inject_expect[1].size() == 0) begin
-        inject(TILE + 6'd4);
-        inject(TILE - 6'd4);
+      if (inject_source.size() == 0 && injections_waiting() == 0) begin
+        inject(TILE + 6'd4, 1'b1);
+        inject(TILE - 6'd4, 1'b1);
       end
       @(posedge clk);
       waited++;
@@ -2133,8 +2362,13 @@ module kratie_ni_tb;
     wait_edges(400);
 
     for (int round = 0; round < 2; round++) begin
+      logic [31:0] held_tags [$];
+
       // injection valid held across the edge where the reset takes effect
       repeat (3) inject(injection_dest());
+      held_tags.push_back(tag_of(inject_source[$ - 2]));
+      held_tags.push_back(tag_of(inject_source[$ - 1]));
+      held_tags.push_back(tag_of(inject_source[$]));
       density[0] = 1000;
       density[1] = 1000;
       @(posedge clk);
@@ -2142,7 +2376,10 @@ module kratie_ni_tb;
       rst_n = 1'b0;
       if (round == 0) read_expect(REG_ADMIT, admit_value(), "clk_reset, during the reset");
       else wait_edges(1);
-      repeat (3) inject(injection_dest());
+      repeat (3) begin
+        inject(injection_dest());
+        held_tags.push_back(tag_of(inject_source[$]));
+      end
 
       // a request on each ring at the first edge after the reset ends
       pair[0] = request_flit(stamp_now(), 1'b0);
@@ -2160,7 +2397,8 @@ module kratie_ni_tb;
         if (requests[tag_of(pair[r])].state != REQ_DELIVERED)
           fail("clk_reset: a request arriving at the first edge after the reset was not delivered");
       end
-      if (inject_source.size() != 0) fail("clk_reset: injection held across the reset was not taken afterwards");
+      foreach (held_tags[i])
+        if (!accepted_at.exists(held_tags[i])) fail("clk_reset: injection held across the reset was not taken afterwards");
       density[0] = 700;
       density[1] = 700;
       read_expect(REG_ADMIT, admit_value(), "clk_reset, control registers keep their values");
@@ -2493,6 +2731,432 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // an empty slot that the ring brings to the input after the given number of edges
+  function automatic void send_empty_slot(int r, int delay, bit marked, bit reserved);
+    int slot;
+    slot = wrap(edge_no + delay, 1024);
+    if (return_valid[r][slot] || return_empty[r][slot]) fail("bench: an empty slot scheduled onto a busy one");
+    return_empty[r][slot] = 1'b1;
+    return_bits[r][slot] = {marked, reserved};
+    returns_pending++;
+  endfunction
+
+  // one release at each of the next free edges
+  function automatic void plan_releases(int count);
+    longint at;
+    at = edge_no + 1;
+    if (release_plan.size() > 0 && release_plan[$] >= at) at = release_plan[$] + 1;
+    for (int i = 0; i < count; i++) release_plan.push_back(at + i);
+  endfunction
+
+  function automatic flit_t answer_beat(logic [5:0] dest, logic [15:0] stamp, logic [11:0] txn, int beat, int beats);
+    flit_t f;
+    f = injection_flit(dest, 1'b0);
+    f[31:16] = stamp;
+    f[43:32] = txn;
+    f[45:44] = 2'(beat);
+    f[46] = beat == beats - 1;
+    return f;
+  endfunction
+
+  task automatic run_rsp_hold();
+    logic [15:0] base;
+    logic [31:0] level;
+    logic [31:0] sent [$];
+    int seen [logic [31:0]];
+    flit_t line [2];
+    watchdog_edges = 8000;
+    reset_both();
+    base = stamp_now();
+
+    // the clockwise buffer filled, and the port's output register and skid entry behind it, with the slice stalled
+    rsp_takes_left = 0;
+    for (int i = 0; i < RSP_DEPTH + 2; i++) begin
+      flit_t f;
+      f = response_flit(base - 16'd100, 12'(i / 4), i % 4);
+      sent.push_back(tag_of(f));
+      send_one(0, f);
+    end
+    wait_directed();
+    wait_edges(12);
+    read_register(REG_RSP_LEVEL, level);
+    if (level[6:0] != RSP_DEPTH) fail($sformatf("rsp_hold: RSP_LEVEL %08h, expected a full clockwise buffer", level));
+
+    // beat 0 of a line finds no room, is deflected and becomes the recorded beat
+    line[0] = response_flit(base, 12'h5A0, 0);
+    line[1] = response_flit(base, 12'h5A0, 1);
+    sent.push_back(tag_of(line[0]));
+    sent.push_back(tag_of(line[1]));
+    send_one(0, line[0]);
+    wait_directed();
+    wait_edges(6);
+    if (!beat_deflections.exists(tag_of(line[0]))) fail("rsp_hold: beat 0 was not deflected by the full buffer");
+
+    // two rows free, one of them held for beat 0, so beat 1 is stored in the other
+    rsp_takes_left = 2;
+    while (rsp_takes_left > 0) @(posedge clk);
+    wait_edges(8);
+    read_register(REG_RSP_LEVEL, level);
+    if (level[6:0] != RSP_DEPTH - 2)
+      fail($sformatf("rsp_hold: RSP_LEVEL %08h after two beats were taken, expected %0d clockwise", level,
+                     RSP_DEPTH - 2));
+    send_one(0, line[1]);
+    wait_directed();
+    wait_edges(6);
+    if (beat_deflections.exists(tag_of(line[1])))
+      fail("rsp_hold: beat 1 was deflected although a row was free beside the held one");
+
+    // both rings bring a beat every cycle while the slice takes one per cycle. The counterclockwise beats are the
+    // older, so the port takes them and the clockwise buffer stays full until beat 0 comes back.
+    rsp_takes_left = -1;
+    rsp_ready_permille = 1000;
+    for (int i = 0; i < 240; i++) begin
+      flit_t cw;
+      flit_t ccw;
+      cw = response_flit(base + 16'd100, 12'h600 + 12'(i / 4), i % 4);
+      ccw = response_flit(base - 16'd5000, 12'h800 + 12'(i / 4), i % 4);
+      sent.push_back(tag_of(cw));
+      sent.push_back(tag_of(ccw));
+      send_pair(cw, 1'b1, ccw, 1'b1);
+    end
+    wait_directed();
+    drain(4000);
+    if (beat_deflections[tag_of(line[0])] != 1)
+      fail($sformatf("rsp_hold: beat 0 was deflected %0d times, expected it sunk on its first return",
+                     beat_deflections[tag_of(line[0])]));
+
+    foreach (rsp_order[i]) seen[rsp_order[i]] = seen.exists(rsp_order[i]) ? seen[rsp_order[i]] + 1 : 1;
+    foreach (sent[i]) begin
+      if (!seen.exists(sent[i]) || seen[sent[i]] != 1)
+        fail($sformatf("rsp_hold: beat %0h reached the slice %0d times", sent[i], seen.exists(sent[i]) ? seen[sent[i]] : 0));
+    end
+    if (rsp_order.size() != sent.size())
+      fail($sformatf("rsp_hold: %0d beats reached the slice, %0d were sent", rsp_order.size(), sent.size()));
+    $display("rsp_hold: beat 0 deflected once, %0d beats delivered once each", sent.size());
+    check_quiet_registers("rsp_hold", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_retry_mask();
+    logic [15:0] base;
+    logic [31:0] old [$];
+    logic [31:0] young [$];
+    logic [31:0] status;
+    int first;
+    int young_seen;
+    watchdog_edges = 8000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(6, 1);
+    take_trackers(6);
+    base = stamp_now() - 16'd3000;
+
+    // the first refused request is older than all that is pending and takes the buffer, the rest wait in the
+    // clockwise retry bank, and one release then sends the buffer's entry to the slice
+    send_one(0, request_flit(base, 1'b0));
+    send_idle(2);
+    for (int i = 0; i < 30; i++) begin
+      flit_t f;
+      f = request_flit(base + 16'd1 + 16'(i), 1'b0);
+      old.push_back(tag_of(f));
+      send_one(0, f);
+    end
+    wait_directed();
+    wait_edges(10);
+    plan_releases(1);
+    wait_edges(20);
+    read_expect(REG_STATUS, status_value(6, 0, 0, 1'b0, 1'b0, 1'b0), "retry_mask, bank loaded");
+    read_expect(REG_RETRY_LEVEL, 32'd30, "retry_mask, bank loaded");
+
+    // one release per cycle grants the bank's head in every cycle, while younger requests arrive on the same ring
+    first = delivered_order.size();
+    for (int i = 0; i < 16; i++) begin
+      flit_t f;
+      f = request_flit(base + 16'd1000 + 16'(i), 1'b0);
+      young.push_back(tag_of(f));
+      send_one(0, f);
+    end
+    guard_first = old;
+    guard_later = young;
+    guard_reason = "retry_mask: a younger arrival reached the slice while older requests wait in the retry bank";
+    plan_releases(12);
+    wait_directed();
+    wait_edges(30);
+    foreach (young[i]) begin
+      if (requests[young[i]].state == REQ_DELIVERED)
+        fail($sformatf("retry_mask: arrival %0h granted with F <= RESERVE while older requests wait in the retry bank",
+                       young[i]));
+    end
+    if (delivered_order.size() != first + 12)
+      fail($sformatf("retry_mask: %0d grants for 12 releases", delivered_order.size() - first));
+    for (int i = 0; i < 12; i++) begin
+      if (delivered_order[first + i] != old[i])
+        fail($sformatf("retry_mask: grant %0d went to %0h, the bank's head is %0h", i, delivered_order[first + i],
+                       old[i]));
+    end
+    read_register(REG_STATUS, status);
+    if (status[21:16] != 0)
+      fail($sformatf("retry_mask: STATUS %08h, a refused younger arrival went to the anti-starvation buffer", status));
+    read_expect(REG_RETRY_LEVEL, 32'd34, "retry_mask, younger arrivals behind the bank's requests");
+
+    // all of the bank's old requests go to the slice ahead of every younger one
+    drain(4000);
+    young_seen = 0;
+    for (int i = first; i < delivered_order.size(); i++) begin
+      bit is_young;
+      is_young = 1'b0;
+      foreach (young[k]) if (young[k] == delivered_order[i]) is_young = 1'b1;
+      if (is_young) young_seen++;
+      else if (young_seen > 0)
+        fail($sformatf("retry_mask: old request %0h granted after a younger arrival", delivered_order[i]));
+    end
+    check_quiet_registers("retry_mask", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_overtake();
+    logic [15:0] base;
+    flit_t write;
+    flit_t read;
+    logic [31:0] status;
+    watchdog_edges = 8000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(5, 1);
+    take_trackers(5);
+    base = stamp_now() - 16'd2000;
+
+    // a buffer entry, then 22 requests and the write waiting in the clockwise retry bank
+    send_one(0, request_flit(base, 1'b0));
+    send_idle(2);
+    for (int i = 0; i < 22; i++) send_one(0, request_flit(base + 16'd1 + 16'(i), 1'b0));
+    write = request_flit(base + 16'd30, 1'b0);
+    write[63:48] = 16'h0002;
+    write[127:96] = 32'h0004_0C40;
+    send_one(0, write);
+    wait_directed();
+    wait_edges(10);
+    read_expect(REG_RETRY_LEVEL, 32'd23, "overtake, write in the retry bank");
+
+    // with the slice stalled, five releases grant the buffer's entry and two retry heads, which fill the retry
+    // queue, and leave two slots free
+    req_ready_permille = 0;
+    plan_releases(5);
+    wait_edges(24);
+    read_expect(REG_STATUS, status_value(3, 2, 0, 1'b0, 1'b0, 1'b0), "overtake, two slots free");
+    read_expect(REG_RETRY_LEVEL, 32'd21, "overtake, write behind 20 others");
+
+    // a younger read of the same line arrives on the other ring and is granted on arrival
+    read = request_flit(base + 16'd40, 1'b0);
+    read[63:48] = 16'h0001;
+    read[127:96] = 32'h0004_0C40;
+    guard_first = '{tag_of(read)};
+    guard_later = '{tag_of(write)};
+    guard_reason = "overtake: the write reached the slice before the younger read granted on arrival";
+    send_one(1, read);
+    wait_directed();
+    wait_edges(8);
+    read_register(REG_STATUS, status);
+    if (status[5:0] != 4) fail($sformatf("overtake: STATUS %08h, the read was not granted on arrival", status));
+
+    req_ready_permille = 1000;
+    wait_edges(40);
+    if (requests[tag_of(read)].state != REQ_DELIVERED)
+      fail("overtake: the read granted on arrival has not reached the slice");
+    if (requests[tag_of(write)].state == REQ_DELIVERED)
+      fail("overtake: the write reached the slice before the younger read");
+    drain(4000);
+    if (requests[tag_of(write)].deliver_edge <= requests[tag_of(read)].deliver_edge)
+      fail("overtake: the write reached the slice before the younger read");
+    $display("overtake: read on slc_req at edge %0d, write at edge %0d", requests[tag_of(read)].deliver_edge,
+             requests[tag_of(write)].deliver_edge);
+    check_quiet_registers("overtake", 0, 0);
+    finish_run();
+  endtask
+
+  // the reservation of a held flit, which must leave in its own returning slot. For a flit that has already waited,
+  // since gives the edge after which its next reservation is looked for.
+  task automatic expect_reserved_departure(string what, logic [31:0] tag, int r, int first_reservation,
+                                           bit marked_allowed, longint since = -1);
+    longint reserved_at;
+    longint from;
+    reserved_at = -1;
+    from = since >= 0 ? since : accepted_at[tag];
+    for (int i = first_reservation; i < reservations.size(); i++) begin
+      if (reservations[i].ring == r && reservations[i].edge_at > from &&
+          reservations[i].edge_at < departed[tag]) begin
+        if (reserved_at >= 0)
+          fail($sformatf("%s: ring %0d reserved more than one slot for flit %0h", what, r, tag));
+        reserved_at = reservations[i].edge_at;
+        if (reservations[i].marked && !marked_allowed)
+          fail($sformatf("%s: a marked slot was reserved for a request on ring %0d", what, r));
+      end
+    end
+    if (reserved_at < 0) fail($sformatf("%s: flit %0h left on ring %0d without a reservation", what, tag, r));
+    if (since < 0 && reserved_at - accepted_at[tag] < RESERVE_WAIT)
+      fail($sformatf("%s: ring %0d reserved a slot %0d cycles after flit %0h was taken", what, r,
+                     reserved_at - accepted_at[tag], tag));
+    if (departed[tag] != reserved_at + CIRCUIT)
+      fail($sformatf("%s: flit %0h left %0d cycles after its slot was reserved, not in that slot %0d cycles later",
+                     what, tag, departed[tag] - reserved_at, CIRCUIT));
+    if (since < 0 && departed[tag] - accepted_at[tag] > CIRCUIT + 40)
+      fail($sformatf("%s: flit %0h left %0d cycles after it was taken", what, tag, departed[tag] - accepted_at[tag]));
+  endtask
+
+  task automatic wait_departures(string what, logic [31:0] tags [$], int limit);
+    int waited;
+    bit all;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      all = 1'b1;
+      foreach (tags[i]) if (!departed.exists(tags[i])) all = 1'b0;
+      if (waited > limit) fail($sformatf("%s: held flits not sent within %0d cycles", what, limit));
+    end while (!all);
+  endtask
+
+  task automatic run_reserve();
+    flit_t held_flit [3];
+    logic [31:0] tags [$];
+    int first;
+    watchdog_edges = 8000;
+    reset_both();
+
+    // every slot carries a flit for another tile, and some are reserved or marked by other stops
+    mixed_traffic(1000, 0, 0, 100, 0);
+    special_share = 150;
+    special_empty_marks = 1'b1;
+    wait_edges(20);
+
+    // a request held on each ring reserves an unmarked slot
+    first = reservations.size();
+    held_flit[0] = injection_flit(TILE + 6'd2, 1'b1);
+    held_flit[1] = injection_flit(TILE - 6'd2, 1'b1);
+    inject_source.push_back(held_flit[0]);
+    inject_source.push_back(held_flit[1]);
+    tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
+    wait_departures("reserve, requests", tags, 2 * CIRCUIT);
+    expect_reserved_departure("reserve, requests", tags[0], 0, first, 1'b0);
+    expect_reserved_departure("reserve, requests", tags[1], 1, first, 1'b0);
+
+    // a response beat held on each ring, with no empty marked slot that it could take instead
+    special_empty_marks = 1'b0;
+    wait_edges(10);
+    first = reservations.size();
+    held_flit[0] = injection_flit(TILE + 6'd2, 1'b0);
+    held_flit[1] = injection_flit(TILE - 6'd2, 1'b0);
+    inject_source.push_back(held_flit[0]);
+    inject_source.push_back(held_flit[1]);
+    tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
+    wait_departures("reserve, response beats", tags, 2 * CIRCUIT);
+    expect_reserved_departure("reserve, response beats", tags[0], 0, first, 1'b1);
+    expect_reserved_departure("reserve, response beats", tags[1], 1, first, 1'b1);
+
+    // a request and a response beat held on one ring, the beat taking the first returning slot and the request a
+    // second reservation
+    first = reservations.size();
+    held_flit[0] = injection_flit(TILE + 6'd2, 1'b1);
+    held_flit[1] = injection_flit(TILE + 6'd3, 1'b0);
+    inject_source.push_back(held_flit[0]);
+    inject_source.push_back(held_flit[1]);
+    tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
+    wait_departures("reserve, both classes", tags, 3 * CIRCUIT);
+    if (departed[tags[1]] >= departed[tags[0]])
+      fail("reserve: the request took the returning slot ahead of the waiting response beat");
+    expect_reserved_departure("reserve, both classes", tags[1], 0, first, 1'b1);
+    expect_reserved_departure("reserve, both classes", tags[0], 0, first, 1'b0, departed[tags[1]]);
+    $display("reserve: %0d slots reserved and used, %0d requests and %0d beats taken by the slice", reservations.size(),
+             grant_count, rsp_beats_total);
+
+    special_share = 0;
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("reserve", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic run_line_escape();
+    logic [31:0] status;
+    logic [31:0] beat_tags [ESCAPE_LINES][2];
+    bit released [ESCAPE_LINES];
+    int started;
+    int answered;
+    int done;
+    int last_done;
+    longint progress_edge;
+    watchdog_edges = 20000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+
+    // both rings full of requests for this tile, with one marked empty slot on each that the bench keeps going round
+    keep_marks = 1'b1;
+    send_empty_slot(0, 3, 1'b1, 1'b0);
+    send_empty_slot(1, 40, 1'b1, 1'b0);
+    age_spread = 100;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    wait_edges(600);
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, "line_escape, banks full");
+    read_register(REG_STATUS, status);
+    if (status[5:0] != 2 || status[13:8] != 0 || int'(status[21:16]) + int'(status[24]) != AS_ENTRIES)
+      fail($sformatf("line_escape: STATUS %08h, expected trackers and anti-starvation buffer full", status));
+
+    // the slice answers each request with a line of two beats and frees its tracker once both beats were taken,
+    // now and then sending a request of its own
+    started = 0;
+    answered = 0;
+    done = 0;
+    last_done = 0;
+    marked_injections = 0;
+    progress_edge = edge_no;
+    foreach (released[i]) released[i] = 1'b0;
+    while (done < ESCAPE_LINES) begin
+      @(posedge clk);
+      while (answered < delivered_order.size() && started < ESCAPE_LINES) begin
+        logic [5:0] dest;
+        logic [15:0] stamp;
+        dest = started % 2 == 0 ? TILE + 6'd3 : TILE - 6'd3;
+        stamp = stamp_now();
+        for (int b = 0; b < 2; b++) begin
+          flit_t f;
+          f = answer_beat(dest, stamp, 12'h700 + 12'(started), b, 2);
+          beat_tags[started][b] = tag_of(f);
+          inject_source.push_back(f);
+        end
+        if (started % 4 == 3) inject(started % 8 == 3 ? TILE + 6'd4 : TILE - 6'd4, 1'b1);
+        answered++;
+        started++;
+      end
+      for (int i = 0; i < started; i++) begin
+        if (!released[i] && accepted_at.exists(beat_tags[i][0]) && accepted_at.exists(beat_tags[i][1])) begin
+          released[i] = 1'b1;
+          plan_releases(1);
+        end
+      end
+      done = 0;
+      for (int i = 0; i < started; i++)
+        if (departed.exists(beat_tags[i][0]) && departed.exists(beat_tags[i][1])) done++;
+      if (done > last_done) begin
+        last_done = done;
+        progress_edge = edge_no;
+      end
+      if (edge_no - progress_edge > 3 * CIRCUIT)
+        fail($sformatf("line_escape: no line left the block for %0d cycles after %0d lines (%0d started)",
+                       3 * CIRCUIT, done, started));
+    end
+    foreach (released[i]) if (!released[i]) fail($sformatf("line_escape: the tracker of line %0d was not released", i));
+    $display("line_escape: %0d lines left by edge %0d, every tracker released, %0d beats in marked slots", done, edge_no,
+             marked_injections);
+
+    keep_marks = 1'b0;
+    generator_on = 1'b0;
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("line_escape");
+    finish_run();
+  endtask
+
   // counterexamples of the protocol models, replayed at the pins
   typedef struct {
     int cycle;
@@ -2620,10 +3284,11 @@ module kratie_ni_tb;
           end
         end
         "release": for (int k = 0; k < line.a; k++) release_edges.push_back(at + k);
+        // the third field is the class, and a request is what starts the park path
         "inject": begin
           timed_flit_t item;
           item.edge_at = at;
-          item.flit = gen.injection(line.a == 0 ? TILE + 6'd1 : TILE - 6'd1, 1'b0, 16'(line.cycle));
+          item.flit = gen.injection(line.a == 0 ? TILE + 6'd1 : TILE - 6'd1, line.c != 1, 16'(line.cycle));
           item.flit[43:32] = 12'(line.b);
           item.flit[95:64] = response_tag(12'(line.b));
           scripted_inject.push_back(item);
@@ -2726,6 +3391,11 @@ module kratie_ni_tb;
       "csr": run_csr();
       "random": run_random();
       "model_cex": run_model_cex();
+      "rsp_hold": run_rsp_hold();
+      "retry_mask": run_retry_mask();
+      "overtake": run_overtake();
+      "line_escape": run_line_escape();
+      "reserve": run_reserve();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
