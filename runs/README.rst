@@ -83,3 +83,12 @@ file give the causes and the fixes.
      - 88
      - 0 (router); deck: none beyond stock
      - 8,251, 65%
+   * - 8 rebuilt, `whole result <10-signoff-pass.rst>`_
+     - 21294c2
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +41.3 (sign-off +52.6)
+     - 0
+     - +7.4 (sign-off +6.8)
+     - 88
+     - 0 (router); deck: none beyond stock
+     - 8,251, 65%
