@@ -2,13 +2,20 @@
 const
   TRK_SLOTS: 2;
   RESERVE: 1;
-  REQUESTS: 6;
+  REQUESTS: 5;
   STAMPS: 4;
   RING_SLOTS: 1;
   RETRY_DEPTH: 1;
   AS_ENTRIES: 2;
   PARK_WAIT: 2;
   STARVE_BOUND: 1;
+  BEATS: 2;
+
+-- a clockwise slot that carries only response beats, and the park path for requests only
+  MARKED_SLOT: true;
+
+-- a transaction in the slice may need a request of the slice's own before it answers
+  FETCHES: true;
 
 -- while a park register is full, only the oldest anti-starvation entry is granted
   PARK_DRAIN_FIRST: true;
@@ -30,14 +37,15 @@ type
   Stamp: 0..STAMPS-1;
   Ring: enum {CW, CCW};
   Source: 0..4;
-  Status: enum {IDLE, ON_RING, RETRY, STARVE, PARKED, PORT, SLICE, HOLDING, ANSWERED};
+  Status: enum {IDLE, ON_RING, RETRY, STARVE, PARKED, PORT, SLICE, FETCH_WAIT, FETCHING, HOLDING, ANSWERED};
   Slot: record valid: boolean; id: Req; end;
   Bank: record count: 0..RETRY_DEPTH; entry: array[0..RETRY_DEPTH-1] of Req; end;
   Holding: record valid: boolean; id: Req; wait: 0..PARK_WAIT; end;
+  Line: record valid: boolean; id: Req; beat: 0..BEATS-1; wait: 0..PARK_WAIT; end;
   Candidates: array[Source] of Slot;
   Flags: array[Source] of boolean;
 
--- every response leaves on one ring, whose mirror behaves the same
+-- every flit of the slice leaves on one ring, whose mirror behaves the same
 const
   REPLY: CW;
 
@@ -53,7 +61,9 @@ var
   oldest_deflected: Slot;
   held: boolean;
   park: array[Ring] of Slot;
-  holding: array[Ring] of Holding;
+  req_hold: array[Ring] of Holding;
+  rsp_hold: array[Ring] of Line;
+  marked_here: boolean;
   port: array[Source] of Slot;
   used: 0..TRK_SLOTS;
 
@@ -70,7 +80,7 @@ end;
 
 function granted_status(s: Status): boolean;
 begin
-  return s = PORT | s = SLICE | s = HOLDING | s = ANSWERED;
+  return s = PORT | s = SLICE | s = FETCH_WAIT | s = FETCHING | s = HOLDING | s = ANSWERED;
 end;
 
 function oldest_live(r: Req): boolean;
@@ -130,6 +140,22 @@ end;
 function is_arrival(s: Source): boolean;
 begin
   return s = SRC_ARRIVAL_CW | s = SRC_ARRIVAL_CCW;
+end;
+
+-- the clockwise stop sees the marked slot instead of the unmarked one in every other cycle
+function at_stop(d: Ring): boolean;
+begin
+  return d != REPLY | !marked_here;
+end;
+
+function request_may_park(d: Ring): boolean;
+begin
+  return req_hold[d].valid & req_hold[d].wait = PARK_WAIT;
+end;
+
+function response_may_park(d: Ring): boolean;
+begin
+  return !MARKED_SLOT & rsp_hold[d].valid & rsp_hold[d].wait = PARK_WAIT;
 end;
 
 function before(c: Candidates; a: Source; b: Source): boolean;
@@ -213,6 +239,30 @@ begin
   if status[r] != s then error "request in an unexpected state"; end;
 end;
 
+procedure send_beat(d: Ring);
+begin
+  expect(rsp_hold[d].id, HOLDING);
+  if rsp_hold[d].beat = BEATS-1 then
+    status[rsp_hold[d].id] := ANSWERED;
+    rsp_hold[d].valid := false;
+    undefine rsp_hold[d].id;
+    rsp_hold[d].beat := 0;
+  else
+    rsp_hold[d].beat := rsp_hold[d].beat + 1;
+  end;
+  rsp_hold[d].wait := 0;
+end;
+
+procedure send_request(d: Ring);
+begin
+  assert at_stop(d) "request injected into the marked slot";
+  expect(req_hold[d].id, FETCHING);
+  status[req_hold[d].id] := SLICE;
+  req_hold[d].valid := false;
+  undefine req_hold[d].id;
+  req_hold[d].wait := 0;
+end;
+
 startstate
 begin
   for r: Req do
@@ -231,9 +281,13 @@ begin
     undefine retry[d].entry;
     park[d].valid := false;
     undefine park[d].id;
-    holding[d].valid := false;
-    undefine holding[d].id;
-    holding[d].wait := 0;
+    req_hold[d].valid := false;
+    undefine req_hold[d].id;
+    req_hold[d].wait := 0;
+    rsp_hold[d].valid := false;
+    undefine rsp_hold[d].id;
+    rsp_hold[d].beat := 0;
+    rsp_hold[d].wait := 0;
   end;
   for i := 0 to AS_ENTRIES-1 do
     starve[i].valid := false;
@@ -247,6 +301,7 @@ begin
     undefine port[s].id;
   end;
   used := 0;
+  marked_here := false;
 end;
 
 -- senders
@@ -270,38 +325,53 @@ ruleset r: Req; d: Ring; k: 0..RING_SLOTS-1; s: Stamp do
   end;
 end;
 
--- slice
-rule "slice takes request"
-  exists s: Source do port[s].valid end
-==>
-var pick: Source; found: boolean;
-begin
-  found := false;
-  for s: Source do
-    if port[s].valid then
-      if !found then
-        pick := s;
-        found := true;
-      elsif older(stamp[port[s].id], stamp[port[pick].id]) then
-        pick := s;
+-- slice, where a transaction that fetches sends a request of its own before it answers
+ruleset fetch: boolean do
+  rule "slice takes request"
+    (FETCHES | !fetch) & exists s: Source do port[s].valid end
+  ==>
+  var pick: Source; found: boolean;
+  begin
+    found := false;
+    for s: Source do
+      if port[s].valid then
+        if !found then
+          pick := s;
+          found := true;
+        elsif older(stamp[port[s].id], stamp[port[pick].id]) then
+          pick := s;
+        end;
       end;
     end;
+    expect(port[pick].id, PORT);
+    status[port[pick].id] := (fetch ? FETCH_WAIT : SLICE);
+    undefine stamp[port[pick].id];
+    port[pick].valid := false;
+    undefine port[pick].id;
   end;
-  expect(port[pick].id, PORT);
-  status[port[pick].id] := SLICE;
-  undefine stamp[port[pick].id];
-  port[pick].valid := false;
-  undefine port[pick].id;
+end;
+
+ruleset r: Req do
+  rule "slice sends request"
+    status[r] = FETCH_WAIT & !req_hold[REPLY].valid
+  ==>
+  begin
+    req_hold[REPLY].valid := true;
+    req_hold[REPLY].id := r;
+    req_hold[REPLY].wait := 0;
+    status[r] := FETCHING;
+  end;
 end;
 
 ruleset r: Req do
   rule "slice offers response"
-    status[r] = SLICE & !holding[REPLY].valid
+    status[r] = SLICE & !rsp_hold[REPLY].valid
   ==>
   begin
-    holding[REPLY].valid := true;
-    holding[REPLY].id := r;
-    holding[REPLY].wait := 0;
+    rsp_hold[REPLY].valid := true;
+    rsp_hold[REPLY].id := r;
+    rsp_hold[REPLY].beat := 0;
+    rsp_hold[REPLY].wait := 0;
     status[r] := HOLDING;
   end;
 end;
@@ -333,6 +403,8 @@ var
   wants: array[Ring] of boolean;
   overflow_only: array[Ring] of boolean;
   sunk: array[Ring] of boolean;
+  parked_for_request: array[Ring] of boolean;
+  sent: boolean;
   first: Ring;
   second: Ring;
   as_written: boolean;
@@ -359,7 +431,7 @@ begin
       cand[retry_source(d)].id := retry[d].entry[0];
       expect(retry[d].entry[0], RETRY);
     end;
-    if ring[d][0].valid then
+    if ring[d][0].valid & at_stop(d) then
       cand[arrival_source(d)] := ring[d][0];
       expect(ring[d][0].id, ON_RING);
     end;
@@ -406,6 +478,7 @@ begin
   -- refused arrivals: anti-starvation buffer, retry bank, park or deflection
   for d: Ring do
     sunk[d] := false;
+    parked_for_request[d] := false;
     wants[d] := false;
     overflow_only[d] := false;
     if cand[arrival_source(d)].valid & !grant[arrival_source(d)] then
@@ -515,7 +588,9 @@ begin
       if retry[d].count < RETRY_DEPTH then
         retry_write(d, r);
         sunk[d] := true;
-      elsif !BAD_NO_PARK & holding[d].valid & holding[d].wait = PARK_WAIT & !park[d].valid then
+      elsif !BAD_NO_PARK & !park[d].valid & (request_may_park(d) | response_may_park(d)) then
+        -- the freed slot goes to the flit that started the park, response first
+        parked_for_request[d] := !response_may_park(d);
         park[d].valid := true;
         park[d].id := r;
         status[r] := PARKED;
@@ -532,31 +607,48 @@ begin
     held := true;
   end;
 
-  -- output slots: a passed flit, else the waiting injection
+  -- output slots: a passed flit, else a waiting injection, response first
   for d: Ring do
     out[d].valid := false;
     undefine out[d].id;
-    if ring[d][0].valid & !sunk[d] then
+    sent := false;
+
+    -- injected flits leave the ring before their slot comes round again, so the marked slot arrives empty
+    if !at_stop(d) then
+      if rsp_hold[d].valid then
+        send_beat(d);
+        sent := true;
+      end;
+    elsif ring[d][0].valid & !sunk[d] then
       out[d] := ring[d][0];
-    elsif holding[d].valid then
-      -- the injected response leaves the ring before the slot comes round again
-      expect(holding[d].id, HOLDING);
-      status[holding[d].id] := ANSWERED;
-      holding[d].valid := false;
-      undefine holding[d].id;
-      holding[d].wait := 0;
+    elsif parked_for_request[d] then
+      send_request(d);
+    elsif rsp_hold[d].valid then
+      send_beat(d);
+      sent := true;
+    elsif req_hold[d].valid then
+      send_request(d);
     end;
-    if holding[d].valid & holding[d].wait < PARK_WAIT then
-      holding[d].wait := holding[d].wait + 1;
+
+    if req_hold[d].valid & req_hold[d].wait < PARK_WAIT then
+      req_hold[d].wait := req_hold[d].wait + 1;
+    end;
+    if !MARKED_SLOT & !sent & rsp_hold[d].valid & rsp_hold[d].wait < PARK_WAIT then
+      rsp_hold[d].wait := rsp_hold[d].wait + 1;
     end;
   end;
 
   -- ring circuit
   for d: Ring do
-    for k := 0 to RING_SLOTS-1 do
-      if k + 1 < RING_SLOTS then ring[d][k] := ring[d][k+1]; end;
+    if at_stop(d) then
+      for k := 0 to RING_SLOTS-1 do
+        if k + 1 < RING_SLOTS then ring[d][k] := ring[d][k+1]; end;
+      end;
+      ring[d][RING_SLOTS-1] := out[d];
     end;
-    ring[d][RING_SLOTS-1] := out[d];
+  end;
+  if MARKED_SLOT then
+    marked_here := !marked_here;
   end;
 end;
 
@@ -590,7 +682,8 @@ begin
       if i < retry[d].count then if retry[d].entry[i] = r then n := n + 1; end; end;
     end;
     if park[d].valid then if park[d].id = r then n := n + 1; end; end;
-    if holding[d].valid then if holding[d].id = r then n := n + 1; end; end;
+    if req_hold[d].valid then if req_hold[d].id = r then n := n + 1; end; end;
+    if rsp_hold[d].valid then if rsp_hold[d].id = r then n := n + 1; end; end;
   end;
   for i := 0 to AS_ENTRIES-1 do
     if starve[i].valid then if starve[i].id = r then n := n + 1; end; end;
@@ -603,7 +696,7 @@ end;
 
 invariant "no loss and no duplication"
   forall r: Req do
-    copies(r) = (status[r] = IDLE | status[r] = SLICE | status[r] = ANSWERED ? 0 : 1)
+    copies(r) = (status[r] = IDLE | status[r] = SLICE | status[r] = FETCH_WAIT | status[r] = ANSWERED ? 0 : 1)
   end;
 
 -- starvation

@@ -8,17 +8,22 @@ MODEL_RUNS := \
   messages:messages: \
   pipeline:pipeline: \
   pipeline_base:pipeline:ECO_T=0 \
-  messages_park:messages:REQUESTS=7,STAMPS=3
+  messages_park:messages:REQUESTS=7,STAMPS=3 \
+  ring:ring:
 
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
   dr1_source_order:messages:BAD_SOURCE_ORDER=true:grant.differs.from.the.oldest-first.rule \
-  dr3_first_come:messages:BAD_FIRST_COME_AS=true:not.deflected.again.after.an.entry.freed \
-  dr4_no_park:messages:BAD_NO_PARK=true:deadlock \
+  dr3_first_come:messages:BAD_FIRST_COME_AS=true,REQUESTS=7,STAMPS=3:not.deflected.again.after.an.entry.freed \
+  dr4_no_park:messages:BAD_NO_PARK=true,REQUESTS=6,STAMPS=3:every.request.can.drain \
   dr2_stale_oldest:pipeline:BAD_STALE_OLDEST=true:grant.differs.from.the.oldest-first.rule \
-  dr6_no_mask:pipeline:BAD_NO_MASK=true:grant.differs.from.the.oldest-first.rule \
+  dr6_no_mask:pipeline:BAD_GIVEN_UP_HEAD=true:grant.differs.from.the.oldest-first.rule \
+  masked_bank:pipeline:BAD_MASKED_BANK=true:arrival.granted.within.the.reserve.ahead.of.an.older.request \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
-  park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:deadlock
+  park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
+  no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
+  ring_no_reservation:ring:RESERVATION=false:injects.within.its.bound \
+  ring_request_wait:ring:REQUEST_WAIT=true:request.holding.register.waits.within.its.bound
 
 model_field = $(word $(2),$(subst :, ,$(subst ::,: :,$(1))))
 model_sets = -e '' $(foreach s,$(subst $(model_comma), ,$(1)),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/')

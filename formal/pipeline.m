@@ -4,7 +4,7 @@ const
   RESERVE: 1;
   REQUESTS: 4;
   STAMPS: 4;
-  RETRY_DEPTH: 2;
+  RETRY_DEPTH: 3;
   AS_ENTRIES: 2;
   STARVE_BOUND: 0;
   ECO_T: 2;
@@ -14,7 +14,8 @@ const
 
 -- deliberately wrong rules, all false in the checked model
   BAD_STALE_OLDEST: false;
-  BAD_NO_MASK: false;
+  BAD_GIVEN_UP_HEAD: false;
+  BAD_MASKED_BANK: false;
 
 -- candidate sources, numbered in the tie order
   SRC_AS: 0;
@@ -33,7 +34,8 @@ type
   Entry: record valid: boolean; id: Req; fresh: boolean; end;
   Bank: record
     head: Slot;
-    reading: boolean;
+    next: Slot;
+    fetch: Slot;
     count: 0..RETRY_DEPTH;
     rows: array[0..RETRY_DEPTH-1] of Req;
     write: Slot;
@@ -97,13 +99,36 @@ begin
   return older(c[a].stamp, c[b].stamp) | (c[a].stamp = c[b].stamp & a < b);
 end;
 
-function bank_size(d: Ring): 0..RETRY_DEPTH+3;
-var n: 0..RETRY_DEPTH+3;
+function bank_size(d: Ring): 0..RETRY_DEPTH+4;
+var n: 0..RETRY_DEPTH+4;
 begin
   n := retry[d].count;
   if retry[d].head.valid then n := n + 1; end;
+  if retry[d].next.valid then n := n + 1; end;
+  if retry[d].fetch.valid then n := n + 1; end;
   if retry[d].write.valid then n := n + 1; end;
   return n;
+end;
+
+-- the request that leaves the bank next, wherever it is held
+function bank_front(d: Ring): Slot;
+var f: Slot;
+begin
+  alias b: retry[d] do
+    if b.head.valid then
+      f := b.head;
+    elsif b.fetch.valid then
+      f := b.fetch;
+    elsif b.next.valid then
+      f := b.next;
+    elsif b.count > 0 then
+      f.valid := true;
+      f.id := b.rows[0];
+    else
+      f := b.write;
+    end;
+  end;
+  return f;
 end;
 
 function starve_count(): 0..AS_ENTRIES;
@@ -227,7 +252,8 @@ begin
   for d: Ring do
     clear_slot(input[d]);
     clear_slot(retry[d].head);
-    retry[d].reading := false;
+    clear_slot(retry[d].next);
+    clear_slot(retry[d].fetch);
     retry[d].count := 0;
     undefine retry[d].rows;
     clear_slot(retry[d].write);
@@ -318,11 +344,13 @@ rule "cycle"
 ==>
 var
   cand: Candidates;
-  truth: Candidates;
   grant: Flags;
   reference: Flags;
   visited: Flags;
   free: 0..TRK_SLOTS;
+  expected_free: 0..TRK_SLOTS;
+  front: Slot;
+  landed: Slot;
   pick: Source;
   found: boolean;
   entry: 0..AS_ENTRIES;
@@ -330,7 +358,8 @@ var
   wants: array[Ring] of boolean;
   overflow_only: array[Ring] of boolean;
   sunk: array[Ring] of boolean;
-  straight: array[Ring] of boolean;
+  refill: boolean;
+  head_stamp: Stamp;
   first: Ring;
   second: Ring;
   as_written: boolean;
@@ -363,11 +392,6 @@ begin
         c.id := b.head.id;
         c.stamp := stamp[b.head.id];
         expect(b.head.id, RETRY);
-      elsif BAD_NO_MASK & b.reading & oldest.valid & oldest.source = retry_source(d) then
-        -- the returning row is taken blind, on the stamp of the head granted before it
-        c.valid := true;
-        c.id := b.rows[0];
-        c.stamp := oldest.stamp;
       end;
     end;
     if input[d].valid then
@@ -401,13 +425,37 @@ begin
     end;
   end;
 
-  -- reference: the same rule on the true stamps and the pending set in the tables
-  truth := cand;
+  -- an arrival within the reserve must be older than every request that waits to leave a table
   for d: Ring do
-    if !retry[d].head.valid then
-      truth[retry_source(d)].valid := false;
+    if grant[arrival_source(d)] then
+      expected_free := free_flags;
+      for g: Source do
+        if grant[g] & before(cand, g, arrival_source(d)) then
+          expected_free := expected_free - 1;
+        end;
+      end;
+      if expected_free <= RESERVE then
+        r := input[d].id;
+        for i := 0 to AS_ENTRIES-1 do
+          if starve[i].valid then
+            if !older(stamp[r], stamp[starve[i].id]) then
+              error "arrival granted within the reserve ahead of an older request";
+            end;
+          end;
+        end;
+        for e: Ring do
+          front := bank_front(e);
+          if front.valid then
+            if !older(stamp[r], stamp[front.id]) then
+              error "arrival granted within the reserve ahead of an older request";
+            end;
+          end;
+        end;
+      end;
     end;
   end;
+
+  -- reference: the same rule on the true stamps and the pending set in the tables
   rule_oldest := oldest_pending();
   for s: Source do
     reference[s] := false;
@@ -417,18 +465,18 @@ begin
   for n := 1 to 5 do
     found := false;
     for s: Source do
-      if truth[s].valid & !visited[s] then
+      if cand[s].valid & !visited[s] then
         if !found then
           pick := s;
           found := true;
-        elsif before(truth, s, pick) then
+        elsif before(cand, s, pick) then
           pick := s;
         end;
       end;
     end;
     if found then
       visited[pick] := true;
-      if rule_eligible(truth, pick, free, rule_oldest) then
+      if rule_eligible(cand, pick, free, rule_oldest) then
         reference[pick] := true;
         free := free - 1;
       end;
@@ -441,7 +489,6 @@ begin
   -- refused arrivals, classified on the registered oldest value
   for d: Ring do
     sunk[d] := false;
-    straight[d] := false;
     wants[d] := false;
     overflow_only[d] := false;
     if input[d].valid & !grant[arrival_source(d)] then
@@ -482,22 +529,11 @@ begin
     starve[i].fresh := false;
   end;
 
-  -- retry grants: the head goes from its flops, the next head is read
+  -- retry grants: the next request replaces a granted head at the same edge
   for d: Ring do
     alias b: retry[d] do
-      if b.reading then
-        -- last cycle's read returns into the head flops
-        if !grant[retry_source(d)] then
-          b.head.valid := true;
-          b.head.id := b.rows[0];
-        end;
-        for i := 0 to RETRY_DEPTH-1 do
-          if i + 1 < b.count then b.rows[i] := b.rows[i+1]; end;
-        end;
-        b.count := b.count - 1;
-        undefine b.rows[b.count];
-        b.reading := false;
-      end;
+      landed := b.fetch;
+      clear_slot(b.fetch);
       if grant[retry_source(d)] then
         r := cand[retry_source(d)].id;
         port[retry_source(d)].valid := true;
@@ -505,16 +541,53 @@ begin
         status[r] := PORT;
         clear_slot(b.head);
         grants := grants + 1;
-        if b.count > 0 then
-          b.reading := true;
-        elsif b.write.valid then
-          if !WRITE_BYPASS then error "macro row read in the cycle it is written"; end;
-          b.head := b.write;
-          clear_slot(b.write);
+        if !BAD_MASKED_BANK then
+          if b.next.valid then
+            b.head := b.next;
+            clear_slot(b.next);
+          elsif landed.valid then
+            -- granted again as its row returns, so the head takes the macro output
+            b.head := landed;
+            clear_slot(landed);
+          end;
         end;
       end;
-      if !b.head.valid & !b.reading & b.count > 0 then
-        b.reading := true;
+
+      -- last cycle's read lands in the next register, or in the head flops of a masked bank
+      if landed.valid then
+        if BAD_MASKED_BANK then
+          assert !b.head.valid "row read into a full head";
+          b.head := landed;
+        else
+          assert !b.next.valid "row read into a full next register";
+          b.next := landed;
+        end;
+      end;
+
+      -- refill read
+      if BAD_MASKED_BANK then
+        refill := !b.head.valid;
+      else
+        refill := b.head.valid & !b.next.valid;
+      end;
+      if refill then
+        if b.count > 0 then
+          b.fetch.valid := true;
+          b.fetch.id := b.rows[0];
+          for i := 0 to RETRY_DEPTH-1 do
+            if i + 1 < b.count then b.rows[i] := b.rows[i+1]; end;
+          end;
+          b.count := b.count - 1;
+          undefine b.rows[b.count];
+        elsif b.write.valid then
+          if !WRITE_BYPASS then error "macro row read in the cycle it is written"; end;
+          if BAD_MASKED_BANK then
+            b.head := b.write;
+          else
+            b.next := b.write;
+          end;
+          clear_slot(b.write);
+        end;
       end;
 
       -- last cycle's refusal is written into its row
@@ -587,16 +660,18 @@ begin
     end;
   end;
 
-  -- retry bank, straight into the head flops when the bank is left empty
+  -- retry bank: the head flops when the cycle leaves it empty, the next flops when it leaves a head alone
   for d: Ring do
     if input[d].valid & !sunk[d] then
       r := input[d].id;
       alias b: retry[d] do
         if bank_size(d) < RETRY_DEPTH then
-          if !b.head.valid & !b.reading & b.count = 0 & !b.write.valid & !BAD_STALE_OLDEST then
+          if bank_size(d) = 0 then
             b.head.valid := true;
             b.head.id := r;
-            straight[d] := true;
+          elsif bank_size(d) = 1 & b.head.valid & !BAD_MASKED_BANK then
+            b.next.valid := true;
+            b.next.id := r;
           else
             b.write.valid := true;
             b.write.id := r;
@@ -632,13 +707,26 @@ begin
     oldest := rule_oldest;
   else
     oldest := oldest_pending();
-    for d: Ring do
-      if retry[d].reading & BAD_NO_MASK then
-        -- the bank that started a read keeps the stamp of the head it gave away
-        if !oldest.valid | older(cand[retry_source(d)].stamp, oldest.stamp) then
-          oldest.valid := true;
-          oldest.stamp := cand[retry_source(d)].stamp;
-          oldest.source := retry_source(d);
+    if BAD_GIVEN_UP_HEAD then
+      -- a bank granted in the cycle is compared on the stamp of the head it gave up
+      entry := starve_oldest();
+      oldest.valid := entry < AS_ENTRIES;
+      if oldest.valid then
+        oldest.stamp := stamp[starve[entry].id];
+        oldest.source := SRC_AS;
+      end;
+      for d: Ring do
+        if retry[d].head.valid then
+          if grant[retry_source(d)] then
+            head_stamp := cand[retry_source(d)].stamp;
+          else
+            head_stamp := stamp[retry[d].head.id];
+          end;
+          if !oldest.valid | older(head_stamp, oldest.stamp) then
+            oldest.valid := true;
+            oldest.stamp := head_stamp;
+            oldest.source := retry_source(d);
+          end;
         end;
       end;
     end;
@@ -671,6 +759,8 @@ begin
   for d: Ring do
     if input[d].valid then if input[d].id = r then n := n + 1; end; end;
     if retry[d].head.valid then if retry[d].head.id = r then n := n + 1; end; end;
+    if retry[d].next.valid then if retry[d].next.id = r then n := n + 1; end; end;
+    if retry[d].fetch.valid then if retry[d].fetch.id = r then n := n + 1; end; end;
     if retry[d].write.valid then if retry[d].write.id = r then n := n + 1; end; end;
     for i := 0 to RETRY_DEPTH-1 do
       if i < retry[d].count then if retry[d].rows[i] = r then n := n + 1; end; end;
@@ -699,7 +789,15 @@ begin
 end;
 
 invariant "registered oldest value matches the tables"
-  BAD_STALE_OLDEST | BAD_NO_MASK | oldest_matches();
+  BAD_STALE_OLDEST | BAD_GIVEN_UP_HEAD | oldest_matches();
+
+invariant "a bank that holds requests has its head in flops"
+  BAD_MASKED_BANK | forall d: Ring do bank_size(d) = 0 | retry[d].head.valid end;
+
+invariant "a bank that holds two requests has the second in flops or on the macro output"
+  BAD_MASKED_BANK | forall d: Ring do
+    bank_size(d) < 2 | retry[d].next.valid | retry[d].fetch.valid
+  end;
 
 -- starvation
 invariant "a held entry is free"

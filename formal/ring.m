@@ -1,0 +1,281 @@
+-- sizes
+const
+  STOPS: 3;
+  ASK_WAIT: 2;
+  INJECT_BOUND: 10;
+  REQUEST_BOUND: 20;
+  DEFLECTS: 1;
+
+-- slot reservation by a waiting holding register
+  RESERVATION: true;
+
+-- also bound the wait of a request behind this stop's own response beats
+  REQUEST_WAIT: false;
+
+-- stops in ring order: a stream source, this stop, the stream's destination
+  SOURCE: 0;
+  HERE: 1;
+  SINK: 2;
+  NOBODY: STOPS;
+
+type
+  Stop: 0..STOPS-1;
+  Owner: 0..STOPS;
+  Slot: record
+    valid: boolean;
+    dest: Stop;
+    response: boolean;
+    reserved: boolean;
+    marked: boolean;
+    owner: Owner;
+  end;
+  Flit: enum {NONE, REQUEST, RESPONSE};
+
+var
+  slot: array[Stop] of Slot;
+  request: record valid: boolean; wait: 0..REQUEST_BOUND+1; end;
+  response: record valid: boolean; wait: 0..ASK_WAIT; end;
+  idle: 0..INJECT_BOUND+1;
+  reserved_here: boolean;
+  count: 0..STOPS;
+  source_reserved: boolean;
+  source_count: 0..STOPS;
+  deflects: 0..DEFLECTS;
+
+procedure clear_flit(var x: Slot);
+begin
+  x.valid := false;
+  undefine x.dest;
+  undefine x.response;
+end;
+
+procedure release(var x: Slot);
+begin
+  x.reserved := false;
+  x.owner := NOBODY;
+end;
+
+function may_carry(x: Slot; is_response: boolean): boolean;
+begin
+  return is_response | !x.marked;
+end;
+
+-- another stop puts a flit into an empty slot that it may use
+procedure offer(var x: Slot; f: Flit; dest: Stop; own: boolean);
+begin
+  if f != NONE & !x.valid & (own | !x.reserved) & may_carry(x, f = RESPONSE) then
+    x.valid := true;
+    x.dest := dest;
+    x.response := f = RESPONSE;
+  end;
+end;
+
+procedure inject(var x: Slot; is_response: boolean);
+begin
+  assert !x.valid "injection into an occupied slot";
+  assert may_carry(x, is_response) "request injected into the marked slot";
+  x.valid := true;
+  x.dest := SINK;
+  x.response := is_response;
+  if is_response then
+    response.valid := false;
+    response.wait := 0;
+  else
+    request.valid := false;
+    request.wait := 0;
+  end;
+end;
+
+startstate
+begin
+  for i: Stop do
+    clear_flit(slot[i]);
+    release(slot[i]);
+    slot[i].marked := i = 0;
+  end;
+  request.valid := false;
+  request.wait := 0;
+  response.valid := false;
+  response.wait := 0;
+  idle := 0;
+  reserved_here := false;
+  count := 0;
+  source_reserved := false;
+  source_count := 0;
+  deflects := DEFLECTS;
+end;
+
+-- slice of this stop
+rule "slice offers request"
+  !request.valid
+==>
+begin
+  request.valid := true;
+  request.wait := 0;
+end;
+
+rule "slice offers response beat"
+  !response.valid
+==>
+begin
+  response.valid := true;
+  response.wait := 0;
+end;
+
+-- one cycle of every stop, then the slots move on by one stop
+ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boolean do
+  rule "cycle"
+    true
+  ==>
+  var
+    passed: boolean;
+    returning: boolean;
+    asks_request: boolean;
+    asks_response: boolean;
+    sent_request: boolean;
+    sent_response: boolean;
+    moved: Slot;
+  begin
+    -- stream source, with a reservation of its own
+    alias x: slot[SOURCE] do
+      passed := x.valid;
+      returning := source_reserved & source_count = STOPS;
+      if returning then
+        assert x.owner = SOURCE "a returning reservation of another stop";
+        if x.valid then
+          source_count := 0;
+        else
+          release(x);
+          source_reserved := false;
+          offer(x, source_flit, SINK, true);
+        end;
+      else
+        offer(x, source_flit, SINK, false);
+      end;
+      if RESERVATION & source_asks & !source_reserved & passed & !x.reserved then
+        x.reserved := true;
+        x.owner := SOURCE;
+        source_reserved := true;
+        source_count := 0;
+      end;
+    end;
+
+    -- this stop
+    alias x: slot[HERE] do
+      returning := reserved_here & count = STOPS;
+      if returning then
+        assert x.owner = HERE & x.reserved "the returning slot is not this stop's reservation";
+      end;
+      if x.valid & x.dest = HERE then
+        clear_flit(x);
+      end;
+      passed := x.valid;
+      asks_request := request.valid & request.wait >= ASK_WAIT;
+      asks_response := response.valid & response.wait >= ASK_WAIT;
+      sent_request := false;
+      sent_response := false;
+
+      if returning & x.valid then
+        -- the flit was not sunk on its way, so the slot goes round again
+        count := 0;
+      elsif returning then
+        if response.valid then
+          inject(x, true);
+          sent_response := true;
+        elsif request.valid & may_carry(x, false) then
+          inject(x, false);
+          sent_request := true;
+        end;
+        release(x);
+        reserved_here := false;
+      elsif !x.valid & !x.reserved then
+        if response.valid then
+          inject(x, true);
+          sent_response := true;
+        elsif request.valid & may_carry(x, false) then
+          inject(x, false);
+          sent_request := true;
+        end;
+      end;
+
+      -- a waiting register asks for the next passed flit's slot
+      if RESERVATION & !reserved_here & passed & !x.reserved &
+         (asks_response & !sent_response | asks_request & !sent_request & !x.marked) then
+        x.reserved := true;
+        x.owner := HERE;
+        reserved_here := true;
+        count := 0;
+      end;
+
+      if request.valid & !sent_request & request.wait < (REQUEST_WAIT ? REQUEST_BOUND + 1 : ASK_WAIT) then
+        request.wait := request.wait + 1;
+      end;
+      if response.valid & !sent_response & response.wait < ASK_WAIT then
+        response.wait := response.wait + 1;
+      end;
+      if sent_request | sent_response | !(request.valid | response.valid) then
+        idle := 0;
+      elsif idle <= INJECT_BOUND then
+        idle := idle + 1;
+      end;
+    end;
+
+    -- the stream's destination, which may turn one flit away, and sends flits to this stop
+    alias x: slot[SINK] do
+      if x.valid & x.dest = SINK then
+        if deflect & deflects > 0 then
+          deflects := deflects - 1;
+        else
+          clear_flit(x);
+        end;
+      end;
+      offer(x, sink_flit, HERE, false);
+    end;
+
+    -- slots move on
+    moved := slot[STOPS-1];
+    for i := STOPS-1 to 1 by -1 do
+      slot[i] := slot[i-1];
+    end;
+    slot[0] := moved;
+    if reserved_here then count := count + 1; end;
+    if source_reserved then source_count := source_count + 1; end;
+  end;
+end;
+
+-- waits, where a response beat goes first at every injection, so its wait is bounded with the stop's
+invariant "a stop with a waiting flit injects within its bound"
+  idle <= INJECT_BOUND;
+
+invariant "the request holding register waits within its bound"
+  !REQUEST_WAIT | request.wait <= REQUEST_BOUND;
+
+-- marks and reservations
+function marked_slots(): 0..STOPS;
+var n: 0..STOPS;
+begin
+  n := 0;
+  for i: Stop do
+    if slot[i].marked then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "one marked slot"
+  marked_slots() = 1;
+
+invariant "a marked slot carries only response beats"
+  forall i: Stop do !(slot[i].valid & slot[i].marked) | slot[i].response end;
+
+invariant "a reserved slot belongs to a stop with its reservation outstanding"
+  forall i: Stop do
+    slot[i].reserved = (slot[i].owner != NOBODY) &
+    (slot[i].owner = HERE -> reserved_here) &
+    (slot[i].owner = SOURCE -> source_reserved)
+  end;
+
+invariant "this stop's reservation is where its count says"
+  reserved_here -> slot[(HERE + count) % STOPS].owner = HERE;
+
+invariant "the source's reservation is where its count says"
+  source_reserved -> slot[(SOURCE + source_count) % STOPS].owner = SOURCE;
