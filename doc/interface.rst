@@ -462,7 +462,8 @@ on. The port holds at most six flits, three of each class.
 A held flit leaves in the first empty slot of its ring that it may use, because passed flits always go
 first. A response beat may use an empty slot that is marked or not, and a flit of any other class only an
 unmarked one. Neither may use an empty slot that another stop has reserved. When both holding registers of a
-ring can use the slot, the response beat goes first. A flit that enters its holding register at the end of
+ring can use the slot, the response beat goes first, unless the request has waited 32 cycles and the slot is
+unmarked, so that a steady stream of response beats cannot hold the slice's requests back for good. A flit that enters its holding register at the end of
 cycle 0 leaves in cycle 2 if it can use the slot of cycle 2, and otherwise in the first later slot that it
 can use.
 
@@ -470,7 +471,7 @@ A flit that has waited 32 cycles in its holding register asks for a reservation,
 has one outstanding on that ring. The stop sets bit 15 on the next passed flit for another tile that leaves
 on that ring with bit 15 clear, and, when only the request holding register asks, with bit 47 clear. The
 ring has 64 stops of three cycles, so the reserved slot is in the output register again exactly 192 cycles
-after it left. If it is then empty, the waiting flit that may use it takes it, with the response beat first,
+after it left. If it is then empty, the waiting flit that may use it takes it, in the same order as above,
 and the slot leaves with bit 15 clear. If no flit waits for it, bit 15 is cleared and the slot leaves empty.
 If it is still occupied, bit 15 stays set and the stop waits another 192 cycles. A stream of passing flits
 therefore delays an injection by at most the reservation's circuits, and never without limit.
@@ -623,7 +624,8 @@ Where requests meet
    * - an injected flit and a passing flit want the same output slot
      - The passing flit leaves and the injected flit waits in its holding register.
    * - a request and a response beat wait on one ring for the same empty slot
-     - The response beat leaves. A marked slot takes only the response beat in any case.
+     - The response beat leaves, unless the request has waited 32 cycles and the slot is unmarked. A marked
+       slot takes only the response beat in any case.
    * - every slot that reaches a waiting injection carries a flit for another tile
      - After 32 cycles the stop reserves one of those slots. It comes back empty 192 cycles after it left,
        or another 192 cycles later for each circuit on which its flit was not sunk, and the waiting flit

@@ -292,7 +292,9 @@ is busy waits in the skid register of its class, which both rings share. ``slc_i
 skid register's empty flag and ``slc_inj_rsp_ready`` the response skid register's, each ANDed with the
 inverse of the synchronized reset, so waiting requests never stop the slice's response beats. A held flit
 goes to the output register in a cycle in which the middle register is empty and the slot's bits 15 and 47
-allow it, with the response beat first when both holding registers could go.
+allow it. When both holding registers could go, the response beat goes first, unless the request has waited
+32 cycles and the slot is unmarked. Without that exception a steady stream of the slice's response beats
+would hold its requests back for good (the ring model's variant ``ring_request_wait``).
 
 Three mechanisms keep every injection moving, one for each way in which the ring can refuse it.
 
@@ -311,7 +313,7 @@ it sets bit 15 on the next passed flit for another tile that leaves with bit 15 
 clear when only the request holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
 the stop counts 192 cycles and finds its reserved slot in its output register again. An empty slot then
-takes the waiting flit that may use it, with the response beat first, and leaves with bit 15 clear. With no
+takes the waiting flit that may use it, in the same order, and leaves with bit 15 clear. With no
 such flit, bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another circuit
 (finding DR-19).
 

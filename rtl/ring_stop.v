@@ -99,10 +99,13 @@ module ring_stop (
   // injection into a free slot
   // an empty slot with bit 15 set belongs to another stop, unless this stop's own reservation is due
   wire slot_free = ~middle_valid & (~slot_reserved | reserve_due);
-  assign rsp_hold_take = rsp_hold_valid & slot_free;
-  assign hold_take = hold_valid & slot_free & ~slot_marked & ~rsp_hold_valid;
+  // response beats go first, but a request that has waited 32 cycles takes the next unmarked slot, so that a
+  // steady stream of the slice's response beats cannot hold its requests back for good
+  wire request_first = hold_valid & hold_starved & ~slot_marked;
+  assign hold_take = hold_valid & slot_free & ~slot_marked & (~rsp_hold_valid | hold_starved);
+  assign rsp_hold_take = rsp_hold_valid & slot_free & ~request_first;
   wire slot_empty = ~middle_valid & ~rsp_hold_take & ~hold_take;
-  wire [351:0] slot_flit = middle_valid ? middle_flit : rsp_hold_valid ? rsp_hold_flit : hold_flit;
+  wire [351:0] slot_flit = middle_valid ? middle_flit : hold_take ? hold_flit : rsp_hold_flit;
 
   // reservation and mark
   wire reserve_set = ~reserve_pending & (hold_starved | rsp_hold_starved) & middle_valid & ~middle_for_tile & ~slot_reserved & (rsp_hold_starved | ~slot_marked);
