@@ -63,10 +63,11 @@ fixed as stated. A later change to the architecture is checked the same way.
      - serious
      - With retry pacing and ``F`` = 1, the registered oldest source still named a bank in the cycle after it
        started a read, so that bank read its next head ahead of an older head in the other bank.
-     - A bank that has just started a read is masked in the registered oldest value until its new head is
-       in its flops.
-     - pipeline model, ``+test=model_cex``, ``+test=oldest`` of the retry pacing revision (threshold 2,
-       ``F`` = 1, stamps interleaved across both banks)
+     - A bank that has just started a read was masked in the registered oldest value until its new head was
+       in its flops. DR-21 replaced the mask: the next request waits in flops and replaces a granted head at
+       once, so the registered oldest source always names the bank's current head.
+     - pipeline model (variant ``dr6_no_mask``), ``+test=model_cex``, ``+test=oldest`` of the retry pacing
+       revision (threshold 2, ``F`` = 1, stamps interleaved across both banks)
    * - DR-7
      - serious
      - The retry grant lowers ``F`` for the arrivals after it, so the pacing threshold sits ahead of arrival

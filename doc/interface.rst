@@ -459,22 +459,23 @@ flit, enters that register at once. Otherwise it waits in the skid register of i
 share, and the ready of that class is low from the next cycle until the skid register has passed its flit
 on. The port holds at most six flits, three of each class.
 
-A held flit leaves in the first empty slot of its ring that it may use, because passed flits always go
-first. A response beat may use an empty slot that is marked or not, and a flit of any other class only an
-unmarked one. Neither may use an empty slot that another stop has reserved. When both holding registers of a
-ring can use the slot, the response beat goes first, unless the request has waited 32 cycles and the slot is
-unmarked, so that a steady stream of response beats cannot hold the slice's requests back for good. A flit that enters its holding register at the end of
-cycle 0 leaves in cycle 2 if it can use the slot of cycle 2, and otherwise in the first later slot that it
-can use.
+A held flit leaves in the first empty slot of its ring that it may use, because passed flits always go first.
+A response beat may use an empty slot that is marked or not, and a flit of any other class only an unmarked
+one. Neither may use an empty slot that another stop has reserved. When both holding registers of a ring can
+use the slot, the response beat goes first, unless the request has waited 32 cycles and the slot is unmarked,
+so that a steady stream of response beats cannot hold the slice's requests back for good. A flit that enters
+its holding register at the end of cycle 0 leaves in cycle 2 if it can use the slot of cycle 2, and otherwise
+in the first later slot that it can use.
 
-A flit that has waited 32 cycles in its holding register asks for a reservation, unless its stop already
-has one outstanding on that ring. The stop sets bit 15 on the next passed flit for another tile that leaves
-on that ring with bit 15 clear, and, when only the request holding register asks, with bit 47 clear. The
-ring has 64 stops of three cycles, so the reserved slot is in the output register again exactly 192 cycles
-after it left. If it is then empty, the waiting flit that may use it takes it, in the same order as above,
-and the slot leaves with bit 15 clear. If no flit waits for it, bit 15 is cleared and the slot leaves empty.
-If it is still occupied, bit 15 stays set and the stop waits another 192 cycles. A stream of passing flits
-therefore delays an injection by at most the reservation's circuits, and never without limit.
+A flit that has waited 32 cycles in its holding register asks for a reservation, unless its stop already has
+one outstanding on that ring. The stop sets bit 15 on the next passed flit for another tile that leaves on
+that ring with bit 15 clear, and, when only the request holding register asks, with bit 47 clear. The ring has
+64 stops of three cycles, so the reserved slot is in the output register again exactly 192 cycles after it
+left. The reservation is made for the holding register that asked, and when both asked, for each in turn. If
+the slot is then empty, that holding register's flit takes it, or the other one's when that register holds
+none, and the slot leaves with bit 15 clear. If no flit waits for it, bit 15 is cleared and the slot leaves
+empty. If it is still occupied, bit 15 stays set and the stop waits another 192 cycles. A stream of passing
+flits therefore delays an injection by at most the reservation's circuits, and never without limit.
 
 A request that has waited 32 cycles in its holding register also starts the park path. From the next cycle
 on, the first request for this tile that arrives on that ring and would be passed on is taken into the

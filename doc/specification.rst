@@ -312,10 +312,13 @@ whose flit has waited 32 cycles asks for a reservation, and if the stop has none
 it sets bit 15 on the next passed flit for another tile that leaves with bit 15 clear (and with bit 47
 clear when only the request holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
-the stop counts 192 cycles and finds its reserved slot in its output register again. An empty slot then
-takes the waiting flit that may use it, in the same order, and leaves with bit 15 clear. With no
-such flit, bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another circuit
-(finding DR-19).
+the stop counts 192 cycles and finds its reserved slot in its output register again. The reservation
+belongs to the holding register that asked for it, and when both asked, to each in turn. An empty slot then
+takes that register's flit, or the other register's when it holds none, and leaves with bit 15 clear. With
+no waiting flit, bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
+circuit (finding DR-19). Without the owner, a request that has waited 32 cycles, which it always has before a
+circuit ends, would take every reservation that a response beat asked for, and the beat would be left with
+the marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
 
 *Park path.* A ring filled with deflected requests for this tile leaves no free unmarked slot for the
 slice's own requests. A request holding register whose flit has waited 32 cycles therefore makes its stop

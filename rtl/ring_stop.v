@@ -38,6 +38,8 @@ module ring_stop (
   reg [351:0] middle_flit;
   reg         reserve_pending;
   reg [7:0]   reserve_count;
+  reg         reserve_for_response;
+  reg         response_turn;
   reg         mark_pending;
 
   // input register, with the header decoded on the way in
@@ -99,17 +101,23 @@ module ring_stop (
   // injection into a free slot
   // an empty slot with bit 15 set belongs to another stop, unless this stop's own reservation is due
   wire slot_free = ~middle_valid & (~slot_reserved | reserve_due);
+  wire reserve_end = reserve_due & ~middle_valid;
+
   // response beats go first, but a request that has waited 32 cycles takes the next unmarked slot, so that a
-  // steady stream of the slice's response beats cannot hold its requests back for good
-  wire request_first = hold_valid & hold_starved & ~slot_marked;
-  assign hold_take = hold_valid & slot_free & ~slot_marked & (~rsp_hold_valid | hold_starved);
+  // steady stream of the slice's response beats cannot hold its requests back for good. a returning
+  // reservation goes to the holding register that it was made for, so that neither class can take every
+  // reservation that the other one asked for.
+  wire owner_response = reserve_end & reserve_for_response & rsp_hold_valid;
+  wire owner_request = reserve_end & ~reserve_for_response & hold_valid & ~slot_marked;
+  wire request_first = (hold_valid & hold_starved & ~slot_marked & ~owner_response) | owner_request;
+  assign hold_take = hold_valid & slot_free & ~slot_marked & (~rsp_hold_valid | request_first);
   assign rsp_hold_take = rsp_hold_valid & slot_free & ~request_first;
   wire slot_empty = ~middle_valid & ~rsp_hold_take & ~hold_take;
   wire [351:0] slot_flit = middle_valid ? middle_flit : hold_take ? hold_flit : rsp_hold_flit;
 
   // reservation and mark
   wire reserve_set = ~reserve_pending & (hold_starved | rsp_hold_starved) & middle_valid & ~middle_for_tile & ~slot_reserved & (rsp_hold_starved | ~slot_marked);
-  wire reserve_end = reserve_due & ~middle_valid;
+  wire both_ask = hold_starved & rsp_hold_starved & ~slot_marked;
   wire out_reserved = (slot_reserved & ~reserve_end) | reserve_set;
   wire mark_set = mark_pending & slot_empty & ~out_reserved;
 
@@ -125,6 +133,17 @@ module ring_stop (
       reserve_pending <= 1'b0;
     end else if (reserve_pending) begin
       reserve_count <= reserve_count + 8'd1;
+    end
+  end
+
+  // owner of the reservation, taken in turn when both holding registers ask
+  always @(posedge clk) begin
+    if (rst) begin
+      reserve_for_response <= 1'b0;
+      response_turn <= 1'b0;
+    end else if (reserve_set) begin
+      reserve_for_response <= rsp_hold_starved & (~both_ask | response_turn);
+      response_turn <= response_turn ^ both_ask;
     end
   end
 
