@@ -3,14 +3,18 @@ const
   STOPS: 3;
   ASK_WAIT: 2;
   INJECT_BOUND: 10;
-  REQUEST_BOUND: 20;
+  REQUEST_BOUND: 14;
+  RESPONSE_BOUND: 20;
   DEFLECTS: 1;
 
 -- slot reservation by a waiting holding register
   RESERVATION: true;
 
--- also bound the wait of a request behind this stop's own response beats
-  REQUEST_WAIT: false;
+-- response beats always go first, even ahead of a request that has waited
+  BAD_RESPONSE_FIRST: false;
+
+-- also bound the wait of a response beat behind this stop's own requests
+  RESPONSE_WAIT: false;
 
 -- stops in ring order: a stream source, this stop, the stream's destination
   SOURCE: 0;
@@ -34,7 +38,7 @@ type
 var
   slot: array[Stop] of Slot;
   request: record valid: boolean; wait: 0..REQUEST_BOUND+1; end;
-  response: record valid: boolean; wait: 0..ASK_WAIT; end;
+  response: record valid: boolean; wait: 0..RESPONSE_BOUND+1; end;
   idle: 0..INJECT_BOUND+1;
   reserved_here: boolean;
   count: 0..STOPS;
@@ -68,6 +72,12 @@ begin
     x.dest := dest;
     x.response := f = RESPONSE;
   end;
+end;
+
+-- a request that has waited ASK_WAIT cycles goes ahead of a response beat in an unmarked slot
+function request_first(x: Slot): boolean;
+begin
+  return !BAD_RESPONSE_FIRST & request.valid & request.wait >= ASK_WAIT & may_carry(x, false);
 end;
 
 procedure inject(var x: Slot; is_response: boolean);
@@ -178,23 +188,20 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
       if returning & x.valid then
         -- the flit was not sunk on its way, so the slot goes round again
         count := 0;
-      elsif returning then
-        if response.valid then
+      elsif returning | !x.valid & !x.reserved then
+        if request_first(x) then
+          inject(x, false);
+          sent_request := true;
+        elsif response.valid then
           inject(x, true);
           sent_response := true;
         elsif request.valid & may_carry(x, false) then
           inject(x, false);
           sent_request := true;
         end;
-        release(x);
-        reserved_here := false;
-      elsif !x.valid & !x.reserved then
-        if response.valid then
-          inject(x, true);
-          sent_response := true;
-        elsif request.valid & may_carry(x, false) then
-          inject(x, false);
-          sent_request := true;
+        if returning then
+          release(x);
+          reserved_here := false;
         end;
       end;
 
@@ -207,10 +214,10 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
         count := 0;
       end;
 
-      if request.valid & !sent_request & request.wait < (REQUEST_WAIT ? REQUEST_BOUND + 1 : ASK_WAIT) then
+      if request.valid & !sent_request & request.wait <= REQUEST_BOUND then
         request.wait := request.wait + 1;
       end;
-      if response.valid & !sent_response & response.wait < ASK_WAIT then
+      if response.valid & !sent_response & response.wait < (RESPONSE_WAIT ? RESPONSE_BOUND + 1 : ASK_WAIT) then
         response.wait := response.wait + 1;
       end;
       if sent_request | sent_response | !(request.valid | response.valid) then
@@ -243,12 +250,15 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
   end;
 end;
 
--- waits, where a response beat goes first at every injection, so its wait is bounded with the stop's
+-- waits
 invariant "a stop with a waiting flit injects within its bound"
   idle <= INJECT_BOUND;
 
 invariant "the request holding register waits within its bound"
-  !REQUEST_WAIT | request.wait <= REQUEST_BOUND;
+  request.wait <= REQUEST_BOUND;
+
+invariant "the response holding register waits within its bound"
+  !RESPONSE_WAIT | response.wait <= RESPONSE_BOUND;
 
 -- marks and reservations
 function marked_slots(): 0..STOPS;
