@@ -76,7 +76,8 @@
       "+test=retry_mask",
       "+test=overtake",
       "+test=line_escape",
-      "+test=reserve"
+      "+test=reserve",
+      "+test=request_first"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,7 @@ BENCH_TOP := tb/kratie_ni_tb.sv
 BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
 BENCH_RUNS := smoke workload oldest starve fullring clk_reset aclk_reset backpressure csr random:1 random:2 model_cex \
-  rsp_hold retry_mask overtake line_escape reserve
+  rsp_hold retry_mask overtake line_escape reserve request_first
 BENCH_PERIOD ?= 1.111
 
 .PHONY: bench bench-build bench-files

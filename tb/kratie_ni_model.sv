@@ -889,8 +889,11 @@ package kratie_ni_model_pkg;
           end else begin
             int c;
             c = -1;
+
+            // a request that has waited 32 cycles goes ahead of the response beat, but never into a marked slot
             if (!reserved || own) begin
-              if (hold_valid[1][r]) c = 1;
+              if (req_asks && !marked) c = 0;
+              else if (hold_valid[1][r]) c = 1;
               else if (hold_valid[0][r] && !marked) c = 0;
             end
             if (own) reserve_out[r] = 1'b0;

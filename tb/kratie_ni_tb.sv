@@ -10,6 +10,9 @@ module kratie_ni_tb;
   localparam int RETURN_DELAY = CIRCUIT - PASS_LATENCY;
   localparam int RSP_AVAILABLE = 9;
   localparam int INJECT_LATENCY = 4;
+  // a request may go ahead of a response beat 34 edges after it was taken, or 33 edges after the request before it
+  // left when it waited in the skid register
+  localparam int REQUEST_FIRST_WAIT = RESERVE_WAIT + 1;
   localparam int OLDEST_DEFLECT_BOUND = 2;
   localparam int CONFIG_SETTLE = 16;
   localparam int WALK_ROUNDS = 150;
@@ -903,9 +906,10 @@ module kratie_ni_tb;
         fail($sformatf("ring %0d: unexpected flit on the output (%s), the next injection of its class is %s", r,
                        describe(out_flit), describe(sent)));
       if (c == 0 && inject_expect[injection_queue(1, r)].size() > 0 &&
-          edge_no >= inject_since[injection_queue(1, r)] + INJECT_LATENCY)
-        fail($sformatf("ring %0d: a request took a free slot while a response beat waits since edge %0d", r,
-                       inject_since[injection_queue(1, r)]));
+          edge_no >= inject_since[injection_queue(1, r)] + INJECT_LATENCY &&
+          edge_no - inject_since[q] < REQUEST_FIRST_WAIT)
+        fail($sformatf("ring %0d: a request waiting since edge %0d went ahead of a beat waiting since edge %0d", r,
+                       inject_since[q], inject_since[injection_queue(1, r)]));
       // a parked request's slot may go to a response beat ahead of the request that waited
       if (inject_expect[injection_queue(0, r)].size() > 0 &&
           edge_no - inject_since[injection_queue(0, r)] >= PARK_WAIT - 2)
@@ -3053,19 +3057,20 @@ module kratie_ni_tb;
     expect_reserved_departure("reserve, response beats", tags[0], 0, first, 1'b1);
     expect_reserved_departure("reserve, response beats", tags[1], 1, first, 1'b1);
 
-    // a request and a response beat held on one ring, the beat taking the first returning slot and the request a
-    // second reservation
+    // a request and a response beat held on one ring. The request asks alone at first, so its reservation is
+    // unmarked, and having waited 32 cycles it takes the returning slot ahead of the beat, which needs a second one.
     first = reservations.size();
     held_flit[0] = injection_flit(TILE + 6'd2, 1'b1);
     held_flit[1] = injection_flit(TILE + 6'd3, 1'b0);
     inject_source.push_back(held_flit[0]);
+    wait_edges(16);
     inject_source.push_back(held_flit[1]);
     tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
     wait_departures("reserve, both classes", tags, 3 * CIRCUIT);
-    if (departed[tags[1]] >= departed[tags[0]])
-      fail("reserve: the request took the returning slot ahead of the waiting response beat");
-    expect_reserved_departure("reserve, both classes", tags[1], 0, first, 1'b1);
-    expect_reserved_departure("reserve, both classes", tags[0], 0, first, 1'b0, departed[tags[1]]);
+    if (departed[tags[0]] >= departed[tags[1]])
+      fail("reserve: the response beat took the returning unmarked slot ahead of the request that has waited");
+    expect_reserved_departure("reserve, both classes", tags[0], 0, first, 1'b0);
+    expect_reserved_departure("reserve, both classes", tags[1], 0, first, 1'b1, departed[tags[0]]);
     $display("reserve: %0d slots reserved and used, %0d requests and %0d beats taken by the slice", reservations.size(),
              grant_count, rsp_beats_total);
 
@@ -3073,6 +3078,78 @@ module kratie_ni_tb;
     quiet_traffic();
     drain(2000);
     check_quiet_registers("reserve", 0, 0);
+    finish_run();
+  endtask
+
+  task automatic wait_request_first(string what, logic [31:0] tag, int limit);
+    while (!departed.exists(tag)) begin
+      @(posedge clk);
+      if (accepted_at.exists(tag) && edge_no - accepted_at[tag] > limit)
+        fail($sformatf("%s: request %0h has waited %0d cycles behind response beats", what, tag,
+                       edge_no - accepted_at[tag]));
+    end
+  endtask
+
+  // a request on the clockwise ring while the slice offers a response beat for that ring in every cycle
+  task automatic run_request_first();
+    logic [31:0] beats [$];
+    flit_t request;
+    logic [31:0] tag;
+    longint marks_end;
+    longint wait_free;
+    longint wait_marked;
+    int overtaken;
+    watchdog_edges = 4000;
+    reset_both();
+
+    for (int i = 0; i < 300; i++) begin
+      flit_t f;
+      f = injection_flit(TILE + 6'd2, 1'b0);
+      beats.push_back(tag_of(f));
+      inject_source.push_back(f);
+    end
+    wait_edges(8);
+
+    // the request is taken while the slots are marked, so that the cycle without a new beat does not let it out. The
+    // beats then go first in the free unmarked slots until the request has waited 32 cycles.
+    for (int delay = 1; delay <= 16; delay++) send_empty_slot(0, delay, 1'b1, 1'b0);
+    marks_end = edge_no + 16 + PASS_LATENCY;
+    wait_edges(2);
+    request = injection_flit(TILE + 6'd3, 1'b1);
+    tag = tag_of(request);
+    inject_source.push_front(request);
+    wait_request_first("request_first, free slots", tag, REQUEST_FIRST_WAIT + 2);
+    wait_free = departed[tag] - accepted_at[tag];
+    if (wait_free < REQUEST_FIRST_WAIT)
+      fail($sformatf("request_first: the request left %0d cycles after it was taken, ahead of the response beats",
+                     wait_free));
+    overtaken = 0;
+    foreach (beats[i]) begin
+      if (departed.exists(beats[i]) && departed[beats[i]] > marks_end && departed[beats[i]] < departed[tag])
+        overtaken++;
+    end
+    if (overtaken != departed[tag] - marks_end - 1)
+      fail($sformatf("request_first: %0d beats left in the %0d unmarked slots ahead of the request", overtaken,
+                     departed[tag] - marks_end - 1));
+
+    // a second request reaches its 32 cycles while every slot is marked, and takes the first unmarked one
+    for (int delay = 1; delay <= 64; delay++) send_empty_slot(0, delay, 1'b1, 1'b0);
+    marks_end = edge_no + 64 + PASS_LATENCY;
+    wait_edges(2);
+    request = injection_flit(TILE + 6'd3, 1'b1);
+    tag = tag_of(request);
+    inject_source.push_front(request);
+    wait_request_first("request_first, marked slots", tag, int'(marks_end - edge_no) + 4);
+    wait_marked = departed[tag] - accepted_at[tag];
+    if (departed[tag] != marks_end + 1)
+      fail($sformatf("request_first: the request left at edge %0d, the first unmarked slot was at edge %0d",
+                     departed[tag], marks_end + 1));
+    if (inject_source.size() == 0) fail("request_first: the slice ran out of response beats");
+    $display("request_first: requests left %0d and %0d cycles after they were taken, %0d beats left ahead of the first",
+             wait_free, wait_marked, overtaken);
+
+    drain(2000);
+    check_quiet_registers("request_first", 0, 0);
     finish_run();
   endtask
 
@@ -3396,6 +3473,7 @@ module kratie_ni_tb;
       "overtake": run_overtake();
       "line_escape": run_line_escape();
       "reserve": run_reserve();
+      "request_first": run_request_first();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
