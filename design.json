@@ -71,12 +71,14 @@
       "+test=csr",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3 +tile=0",
       "+test=model_cex",
       "+test=rsp_hold",
       "+test=retry_mask",
       "+test=overtake",
       "+test=line_escape",
       "+test=reserve",
+      "+test=reserve_owner",
       "+test=request_first"
     ]
   },

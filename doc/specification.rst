@@ -1038,6 +1038,14 @@ arguments.
    * - ``+test=reserve``
      - every slot that reaches a waiting injection carries a flit for another tile: the stop reserves one,
        the slot comes back empty after 192 cycles and the flit leaves in it
+   * - ``+test=reserve_owner``
+     - both holding registers ask: reservations alternate owners and each owner's flit takes its slot, and a
+       beat behind a passing stream, with the slice always offering requests, leaves within three circuits
+   * - ``+test=request_first``
+     - the slice offers a response beat every cycle: a request that has waited 32 cycles takes the next
+       unmarked slot, never a marked one
+   * - ``+test=random +seed=3 +tile=0``
+     - random traffic at tile 0, which marks exactly one slot on each ring after reset
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

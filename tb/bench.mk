@@ -3,8 +3,9 @@ BENCH_BIN := $(BENCH_DIR)/obj/Vkratie_ni_tb
 BENCH_TOP := tb/kratie_ni_tb.sv
 BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
-BENCH_RUNS := smoke workload oldest starve fullring clk_reset aclk_reset backpressure csr random:1 random:2 model_cex \
-  rsp_hold retry_mask overtake line_escape reserve request_first
+# a run is test, test:seed or test:seed:tile
+BENCH_RUNS := smoke workload oldest starve fullring clk_reset aclk_reset backpressure csr random:1 random:2 random:3:0 \
+  model_cex rsp_hold retry_mask overtake line_escape reserve reserve_owner request_first
 BENCH_PERIOD ?= 1.111
 
 .PHONY: bench bench-build bench-files
@@ -26,7 +27,10 @@ bench: $(BENCH_BIN)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args="+test=$${run%%:*}"; \
-	  case $$run in *:*) args="$$args +seed=$${run#*:}";; esac; \
+	  case $$run in \
+	    *:*:*) rest=$${run#*:}; args="$$args +seed=$${rest%%:*} +tile=$${rest#*:}";; \
+	    *:*) args="$$args +seed=$${run#*:}";; \
+	  esac; \
 	  log=$(BENCH_DIR)/$$(echo $$run | tr ':' '_').log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \

@@ -441,6 +441,8 @@ package kratie_ni_model_pkg;
     // slot reservation and the response mark
     bit reserve_out [2];
     longint reserve_left [2];
+    bit reserve_response [2];
+    bit response_turn [2];
     bit mark_made [2];
 
     // admission
@@ -505,6 +507,8 @@ package kratie_ni_model_pkg;
         park_valid[r] = 1'b0;
         reserve_out[r] = 1'b0;
         reserve_left[r] = 0;
+        reserve_response[r] = 1'b0;
+        response_turn[r] = 1'b0;
         mark_made[r] = 1'b0;
         retry[r].clear();
         retry_head_from[r] = 0;
@@ -885,14 +889,26 @@ package kratie_ni_model_pkg;
               out_flit[r][BIT_RESERVED] = 1'b1;
               reserve_out[r] = 1'b1;
               reserve_left[r] = cycle;
+
+              // the reservation belongs to the register that asked, to each in turn when both asked, and a marked
+              // slot only ever to the response register
+              if (rsp_asks && req_asks && !marked) begin
+                reserve_response[r] = response_turn[r];
+                response_turn[r] = !response_turn[r];
+              end else begin
+                reserve_response[r] = rsp_asks;
+              end
             end
           end else begin
             int c;
             c = -1;
 
-            // a request that has waited 32 cycles goes ahead of the response beat, but never into a marked slot
+            // a returning reservation goes to its owner. Otherwise a request that has waited 32 cycles goes ahead of
+            // the response beat, but never into a marked slot.
             if (!reserved || own) begin
-              if (req_asks && !marked) c = 0;
+              if (own && reserve_response[r] && hold_valid[1][r]) c = 1;
+              else if (own && !reserve_response[r] && hold_valid[0][r] && !marked) c = 0;
+              else if (req_asks && !marked) c = 0;
               else if (hold_valid[1][r]) c = 1;
               else if (hold_valid[0][r] && !marked) c = 0;
             end

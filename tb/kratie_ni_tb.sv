@@ -6,7 +6,6 @@ module kratie_ni_tb;
 
   import kratie_ni_model_pkg::*;
 
-  localparam logic [5:0] TILE = 6'd5;
   localparam int RETURN_DELAY = CIRCUIT - PASS_LATENCY;
   localparam int RSP_AVAILABLE = 9;
   localparam int INJECT_LATENCY = 4;
@@ -17,13 +16,16 @@ module kratie_ni_tb;
   localparam int CONFIG_SETTLE = 16;
   localparam int WALK_ROUNDS = 150;
   localparam int ESCAPE_LINES = 16;
+  localparam int OWNER_ROUNDS = 6;
+  localparam int OWNER_BEATS = 6;
+  localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
 
   // ports
   logic clk = 1'b0;
   logic aclk = 1'b0;
   logic rst_n = 1'b0;
   logic aresetn = 1'b0;
-  logic [5:0] tile_id = TILE;
+  logic [5:0] tile_id = 6'd5;
 
   logic in_valid [2];
   flit_t in_flit [2];
@@ -204,18 +206,25 @@ module kratie_ni_tb;
   flit_t pipe_flit [2][8];
   logic [1:0] pipe_bits [2][8];
 
-  // slots that this block reserved, and the marked slots that the bench keeps going round
+  // slots that this block reserved, with the holding register that owns each, and the marked slots that the bench
+  // keeps going round
   bit own_reserve [2];
   longint own_reserve_edge [2];
+  bit own_response [2];
+  bit response_turn [2];
   typedef struct {
     int ring;
     longint edge_at;
     bit marked;
+    bit both_asked;
+    bit response;
   } reservation_t;
   reservation_t reservations [$];
+  int marks_created [2];
   bit keep_marks;
   int special_share;
   bit special_empty_marks;
+  bit special_reserved_only;
 
   // requests for this tile
   typedef enum int {REQ_ON_RING, REQ_IN_DUT, REQ_DELIVERED, REQ_LOST} req_state_t;
@@ -267,6 +276,7 @@ module kratie_ni_tb;
   int inject_pick;
   injection_t inject_expect [4][$];
   longint inject_since [4];
+  longint hold_entry [4];
   longint accepted_at [logic [31:0]];
   int inject_sent [2];
   int inject_last_wait [2];
@@ -371,6 +381,8 @@ module kratie_ni_tb;
       end
       for (int i = 0; i < 8; i++) pipe_kind[r][i] = SLOT_DROPPED;
       own_reserve[r] = 1'b0;
+      response_turn[r] = 1'b0;
+      marks_created[r] = 0;
       beat_record[r] = 1'b0;
       density[r] = 0;
       line_active[r] = 1'b0;
@@ -385,11 +397,15 @@ module kratie_ni_tb;
       drop_count[r] = 0;
       deflect_count[r] = 0;
     end
-    for (int q = 0; q < 4; q++) inject_since[q] = 0;
+    for (int q = 0; q < 4; q++) begin
+      inject_since[q] = 0;
+      hold_entry[q] = 0;
+    end
     inject_pick = 0;
     keep_marks = 1'b0;
     special_share = 0;
     special_empty_marks = 1'b0;
+    special_reserved_only = 1'b0;
     rsp_takes_left = -1;
     for (int i = 0; i < 3; i++) rstn_at[i] = 1'b0;
     clk_reset_prev = 1'b1;
@@ -431,7 +447,7 @@ module kratie_ni_tb;
     req_stalled = 1'b0;
     rsp_stalled = 1'b0;
     admission = new();
-    model = new(TILE, AS_ENTRIES);
+    model = new(tile_id, AS_ENTRIES);
     admit_now = ADMIT_RESET;
     admit_next = ADMIT_RESET;
     event_total = '{default: 0};
@@ -453,7 +469,7 @@ module kratie_ni_tb;
     b_pending = 1'b0;
     r_pending = 1'b0;
     axi_reads_checked = 0;
-    gen = new(TILE);
+    gen = new(tile_id);
     directed = new();
   endtask
 
@@ -535,7 +551,7 @@ module kratie_ni_tb;
     end
     pick -= weight_response;
     if (pick < weight_other) return passing_flit();
-    return reserved_flit(TILE);
+    return reserved_flit(tile_id);
   endfunction
 
   // drivers, at the falling edge before each rising edge
@@ -544,7 +560,7 @@ module kratie_ni_tb;
   // a slot leaves it empty with its bit when it is sunk or dropped.
   task automatic special_slot(int r);
     int kind;
-    kind = random_range(0, special_empty_marks ? 5 : 3);
+    kind = random_range(0, special_reserved_only ? 1 : special_empty_marks ? 5 : 3);
     in_flit[r] = passing_flit();
     case (kind)
       0: in_flit[r][BIT_RESERVED] = 1'b1;
@@ -562,7 +578,7 @@ module kratie_ni_tb;
         case (random_range(0, 2))
           0: in_flit[r] = request_flit(stamp_now(), 1'b0);
           1: in_flit[r] = response_flit(stamp_now(), 12'(random32()), 0);
-          default: in_flit[r] = reserved_flit(TILE);
+          default: in_flit[r] = reserved_flit(tile_id);
         endcase
         in_flit[r][BIT_RESERVED] = 1'b1;
       end
@@ -719,6 +735,8 @@ module kratie_ni_tb;
       for (int i = 0; i < 32; i++) rsp_delivered_history[r][i] = 0;
       drop_count[r] = 0;
       own_reserve[r] = 1'b0;
+      response_turn[r] = 1'b0;
+      marks_created[r] = 0;
       beat_record[r] = 1'b0;
       deflect_count[r] = 0;
       park_possible[r] = 0;
@@ -772,6 +790,22 @@ module kratie_ni_tb;
     return count;
   endfunction
 
+  // a flit taken at the end of cycle t is in its holding register for the decision of cycle t + 1, which the output
+  // shows at edge t + 2, and it has waited 32 cycles from the decision of cycle t + 33
+  function automatic bit holding(int c, int r);
+    int q;
+    q = injection_queue(c, r);
+    return inject_expect[q].size() > 0 && edge_no - hold_entry[q] >= 2;
+  endfunction
+
+  function automatic string register_name(bit response);
+    return response ? "response" : "request";
+  endfunction
+
+  function automatic bit asking(int c, int r);
+    return holding(c, r) && edge_no - hold_entry[injection_queue(c, r)] >= RESERVE_WAIT + 2;
+  endfunction
+
   // stamp, transaction id and beat index, by which a response buffer knows its recorded beat
   function automatic logic [29:0] beat_name(flit_t f);
     return f[45:16];
@@ -810,21 +844,38 @@ module kratie_ni_tb;
 
     if (kind == SLOT_PASS) begin
       flit_t reserving;
+      bit reserved_now;
       reserving = expected;
       reserving[BIT_RESERVED] = 1'b1;
-      if (out_valid === 1'b1 && out_flit === reserving && !expected[BIT_RESERVED]) begin
+      reserved_now = out_valid === 1'b1 && out_flit === reserving && !expected[BIT_RESERVED];
+      if (reserved_now) begin
+        bit rsp_asks;
+        bit req_asks;
+        bit both;
         if (own_reserve[r])
           fail($sformatf("ring %0d: a second slot reserved while the reservation of edge %0d is out", r,
                          own_reserve_edge[r]));
+        rsp_asks = asking(1, r);
+        req_asks = asking(0, r);
+        if (!rsp_asks && !req_asks)
+          fail($sformatf("ring %0d: a slot reserved while no held flit has waited %0d cycles", r, RESERVE_WAIT));
+        if (expected[BIT_MARKED] && !rsp_asks)
+          fail($sformatf("ring %0d: a marked slot reserved while no response beat has waited %0d cycles", r,
+                         RESERVE_WAIT));
+
+        // owner of the reservation, in turn when both registers asked for an unmarked slot
+        both = rsp_asks && req_asks && !expected[BIT_MARKED];
+        own_response[r] = both ? response_turn[r] : rsp_asks;
+        if (both) response_turn[r] = !response_turn[r];
         own_reserve[r] = 1'b1;
         own_reserve_edge[r] = edge_no;
-        reservations.push_back('{r, edge_no, expected[BIT_MARKED]});
+        reservations.push_back('{r, edge_no, expected[BIT_MARKED], both, own_response[r]});
         return_slot(r, expected[BIT_MARKED], 1'b1);
       end else if (out_valid !== 1'b1 || out_flit !== expected) begin
         fail($sformatf("ring %0d: passing flit (%s) is not on the output 3 cycles after it arrived", r,
                        describe(expected)));
       end
-      if (keep_marks && expected[BIT_MARKED]) return_slot(r, 1'b1, 1'b0);
+      if (keep_marks && expected[BIT_MARKED] && !reserved_now) return_slot(r, 1'b1, 1'b0);
       free = 1'b0;
     end else if (kind == SLOT_HERE) begin
       if (out_valid && out_flit === expected && !expected[14])
@@ -905,11 +956,18 @@ module kratie_ni_tb;
       if (out_flit !== sent)
         fail($sformatf("ring %0d: unexpected flit on the output (%s), the next injection of its class is %s", r,
                        describe(out_flit), describe(sent)));
-      if (c == 0 && inject_expect[injection_queue(1, r)].size() > 0 &&
-          edge_no >= inject_since[injection_queue(1, r)] + INJECT_LATENCY &&
-          edge_no - inject_since[q] < REQUEST_FIRST_WAIT)
+
+      // slot order: the owner of a returning reservation, then a request that has waited 32 cycles in an unmarked
+      // slot, then the response beat
+      if (own && holding(own_response[r], r) && (own_response[r] || !marked) && c != int'(own_response[r]))
+        fail($sformatf("ring %0d: the slot reserved at edge %0d for the %s register went to the %s register", r,
+                       own_reserve_edge[r], register_name(own_response[r]), register_name(c == 1)));
+      if (c == 0 && holding(1, r) && !(own && !own_response[r]) && !(asking(0, r) && !marked))
         fail($sformatf("ring %0d: a request waiting since edge %0d went ahead of a beat waiting since edge %0d", r,
                        inject_since[q], inject_since[injection_queue(1, r)]));
+      if (c == 1 && asking(0, r) && !marked && !(own && own_response[r]))
+        fail($sformatf("ring %0d: a response beat went ahead of a request waiting since edge %0d", r,
+                       inject_since[injection_queue(0, r)]));
       // a parked request's slot may go to a response beat ahead of the request that waited
       if (inject_expect[injection_queue(0, r)].size() > 0 &&
           edge_no - inject_since[injection_queue(0, r)] >= PARK_WAIT - 2)
@@ -924,8 +982,23 @@ module kratie_ni_tb;
       inject_since[q] = edge_no;
       if (inject_expect[q].size() > 0 && inject_expect[q][0].accept_edge > inject_since[q])
         inject_since[q] = inject_expect[q][0].accept_edge;
+
+      // the next flit moved up from the skid register in the cycle of this decision, unless it came later
+      if (inject_expect[q].size() > 0)
+        hold_entry[q] = inject_expect[q][0].accept_edge > edge_no - 1 ? inject_expect[q][0].accept_edge : edge_no - 1;
       if (keep_marks && marked) return_slot(r, 1'b1, 1'b0);
     end else begin
+
+      // response mark, made by tile 0 alone on its first empty unreserved slot after a reset
+      if (out_flit[BIT_MARKED] === 1'b1 && !marked && out_flit[BIT_RESERVED] === 1'b0) begin
+        if (tile_id != 6'd0) fail($sformatf("ring %0d: tile %0d marked an empty slot", r, tile_id));
+        if (marks_created[r] > 0) fail($sformatf("ring %0d: a second marked slot made since the reset", r));
+        marks_created[r]++;
+        marked = 1'b1;
+      end else if (tile_id == 6'd0 && marks_created[r] == 0 && kind != SLOT_DROPPED && !(reserved && !own) &&
+                   out_flit[BIT_MARKED] !== 1'b1) begin
+        fail($sformatf("ring %0d: the first empty unreserved slot after the reset leaves unmarked", r));
+      end
       if (kind != SLOT_DROPPED &&
           (out_flit[BIT_MARKED] !== marked || out_flit[BIT_RESERVED] !== (reserved && !own)))
         fail($sformatf("ring %0d: empty slot leaves with marked %0b reserved %0b, expected %0b and %0b", r,
@@ -953,7 +1026,7 @@ module kratie_ni_tb;
       return;
     end
     pipe_flit[r][index] = in_flit[r];
-    if (dest_of(in_flit[r]) != TILE) begin
+    if (dest_of(in_flit[r]) != tile_id) begin
       pipe_kind[r][index] = SLOT_PASS;
       return;
     end
@@ -1146,7 +1219,7 @@ module kratie_ni_tb;
     state = model.status();
     counted = event_history[wrap(edge_no - 2, 16)];
     case (word)
-      REG_ID: return id_value(TILE);
+      REG_ID: return id_value(tile_id);
       REG_ADMIT: return admit_now;
       REG_STATUS: return status_value(state.used, state.free_slots, state.as_valid, state.held, state.park_full[0],
                                       state.park_full[1]);
@@ -1387,7 +1460,7 @@ module kratie_ni_tb;
     for (int r = 0; r < 2; r++) begin
       if (reset_now) begin
         pipe_kind[r][wrap(edge_no, 8)] = SLOT_DROPPED;
-        if (in_valid[r] && class_of(in_flit[r]) == CLASS_REQ && dest_of(in_flit[r]) == TILE &&
+        if (in_valid[r] && class_of(in_flit[r]) == CLASS_REQ && dest_of(in_flit[r]) == tile_id &&
             requests.exists(tag_of(in_flit[r])))
           requests[tag_of(in_flit[r])].state = REQ_LOST;
       end else begin
@@ -1401,8 +1474,11 @@ module kratie_ni_tb;
         int q;
         accepted.flit = slc_inj_flit;
         accepted.accept_edge = edge_no;
-        q = injection_queue(inject_class(slc_inj_flit), inject_clockwise(TILE, dest_of(slc_inj_flit)) ? 0 : 1);
-        if (inject_expect[q].size() == 0) inject_since[q] = edge_no;
+        q = injection_queue(inject_class(slc_inj_flit), inject_clockwise(tile_id, dest_of(slc_inj_flit)) ? 0 : 1);
+        if (inject_expect[q].size() == 0) begin
+          inject_since[q] = edge_no;
+          hold_entry[q] = edge_no;
+        end
         inject_expect[q].push_back(accepted);
         accepted_at[tag_of(slc_inj_flit)] = edge_no;
         inject_source.delete(inject_pick);
@@ -1678,7 +1754,7 @@ module kratie_ni_tb;
                  grant_count, rsp_beats_total, 32'd0, 32'd0};
     expected[0] = status_value(0, cfg_trk, 0, 1'b0, 1'b0, 1'b0);
     expected[10] = admit_value();
-    expected[11] = id_value(TILE);
+    expected[11] = id_value(tile_id);
     for (int i = 0; i < 12; i++) read_expect(address[i], expected[i], what);
     for (int r = 0; r < 2; r++) begin
       int parks;
@@ -1839,6 +1915,11 @@ module kratie_ni_tb;
   endtask
 
   task automatic finish_run();
+    if (tile_id == 6'd0) begin
+      for (int r = 0; r < 2; r++)
+        if (marks_created[r] != 1)
+          fail($sformatf("ring %0d: %0d marked slots made since the reset, expected exactly one", r, marks_created[r]));
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -1849,7 +1930,7 @@ module kratie_ni_tb;
     logic [15:0] stamp;
     watchdog_edges = 6000;
     reset_both();
-    read_expect(REG_ID, id_value(TILE), "smoke, after reset");
+    read_expect(REG_ID, id_value(tile_id), "smoke, after reset");
     read_expect(REG_ADMIT, ADMIT_RESET, "smoke, after reset");
     read_expect(REG_STATUS, status_value(0, 16, 0, 1'b0, 1'b0, 1'b0), "smoke, after reset");
     release_delay_low = 6;
@@ -1896,8 +1977,8 @@ module kratie_ni_tb;
     for (int b = 0; b < 4; b++) send_one(0, response_flit(stamp, 12'h011, b));
     for (int b = 0; b < 4; b++) send_one(1, response_flit(stamp + 16'd1, 12'h022, b));
     begin
-      first_flit = reserved_flit(TILE);
-      second_flit = reserved_flit(TILE);
+      first_flit = reserved_flit(tile_id);
+      second_flit = reserved_flit(tile_id);
       send_pair(first_flit, 1'b1, second_flit, 1'b1);
     end
     begin
@@ -1910,10 +1991,10 @@ module kratie_ni_tb;
     if (rsp_beats_total != 8) fail($sformatf("smoke: %0d response beats delivered, expected 8", rsp_beats_total));
 
     // the slice injects on both rings, the 32-hop tie going clockwise
-    inject(TILE + 6'd1);
-    inject(TILE - 6'd1);
-    inject(TILE + 6'd32);
-    inject(TILE + 6'd33);
+    inject(tile_id + 6'd1);
+    inject(tile_id - 6'd1);
+    inject(tile_id + 6'd32);
+    inject(tile_id + 6'd33);
     wait_edges(40);
     if (inject_sent[0] != 2 || inject_sent[1] != 2)
       fail($sformatf("smoke: %0d and %0d injected flits left, expected 2 on each ring", inject_sent[0],
@@ -2294,8 +2375,8 @@ module kratie_ni_tb;
     // registers start. A request can also leave in the slot of the recorded request when that comes back for its
     // held entry.
     for (int round = 0; round < 6; round++) begin
-      if (event_total.park[0] == 0) inject(TILE + 6'd3, 1'b1);
-      if (event_total.park[1] == 0) inject(TILE - 6'd3, 1'b1);
+      if (event_total.park[0] == 0) inject(tile_id + 6'd3, 1'b1);
+      if (event_total.park[1] == 0) inject(tile_id - 6'd3, 1'b1);
       waited = 0;
       while (inject_source.size() > 0 || injections_waiting() > 0) begin
         @(posedge clk);
@@ -2313,7 +2394,7 @@ module kratie_ni_tb;
     read_register(REG_STATUS, status);
 
     // another request, then releases, after which the parked requests take the next free buffer entries
-    inject(TILE + 6'd4, 1'b1);
+    inject(tile_id + 6'd4, 1'b1);
     wait_edges(100);
     release_mode = RELEASE_EVERY;
     release_every = 8;
@@ -2330,8 +2411,8 @@ module kratie_ni_tb;
     waited = 0;
     while (event_total.park[0] <= 33) begin
       if (inject_source.size() == 0 && injections_waiting() == 0) begin
-        inject(TILE + 6'd4, 1'b1);
-        inject(TILE - 6'd4, 1'b1);
+        inject(tile_id + 6'd4, 1'b1);
+        inject(tile_id - 6'd4, 1'b1);
       end
       @(posedge clk);
       waited++;
@@ -2548,7 +2629,7 @@ module kratie_ni_tb;
     reset_both();
 
     // reset values
-    read_expect(REG_ID, id_value(TILE), "csr, reset");
+    read_expect(REG_ID, id_value(tile_id), "csr, reset");
     read_expect(REG_ADMIT, ADMIT_RESET, "csr, reset");
     read_expect(REG_STATUS, 32'h0000_1000, "csr, reset");
     read_expect(REG_ERROR, 32'd0, "csr, reset");
@@ -2561,7 +2642,7 @@ module kratie_ni_tb;
       if (a == REG_ADMIT || a == REG_ERROR || !register_mapped(a)) continue;
       write_register(a, 32'hFFFF_FFFF);
     end
-    read_expect(REG_ID, id_value(TILE), "csr, write to ID");
+    read_expect(REG_ID, id_value(tile_id), "csr, write to ID");
     read_expect(REG_STATUS, 32'h0000_1000, "csr, write to STATUS");
     read_expect(REG_RETRY_LEVEL, 32'd0, "csr, write to RETRY_LEVEL");
     for (logic [11:0] a = REG_DROP_CW; a <= REG_RSP_BEATS; a += 12'd4) read_expect(a, 32'd0, "csr, write to a counter");
@@ -2646,18 +2727,18 @@ module kratie_ni_tb;
 
     // DR-14, drops on both rings in one cycle and in consecutive cycles
     begin
-      first_flit = reserved_flit(TILE);
-      second_flit = reserved_flit(TILE);
+      first_flit = reserved_flit(tile_id);
+      second_flit = reserved_flit(tile_id);
       send_pair(first_flit, 1'b1, second_flit, 1'b1);
     end
     begin
-      first_flit = reserved_flit(TILE);
-      second_flit = reserved_flit(TILE);
+      first_flit = reserved_flit(tile_id);
+      second_flit = reserved_flit(tile_id);
       send_pair(first_flit, 1'b1, second_flit, 1'b1);
     end
-    send_pair(reserved_flit(TILE), 1'b1, none, 1'b0);
+    send_pair(reserved_flit(tile_id), 1'b1, none, 1'b0);
     send_idle(1);
-    send_one(1, reserved_flit(TILE));
+    send_one(1, reserved_flit(tile_id));
     wait_directed();
     wait_edges(10);
     read_expect(REG_DROP_CW, 32'd3, "csr, drops");
@@ -2684,6 +2765,10 @@ module kratie_ni_tb;
     int phases;
     logic [31:0] status;
     watchdog_edges = 30000;
+
+    // at tile 0 the marked slot that the block makes goes round until the drain
+    keep_marks = tile_id == 6'd0;
+    marked_injections = 0;
     reset_both();
     phases = 9;
     for (int phase = 0; phase < phases; phase++) begin
@@ -2730,6 +2815,11 @@ module kratie_ni_tb;
         if (register_mapped(a)) read_register(a, status);
     end
     set_admit(16, 2);
+    if (keep_marks) begin
+      if (marked_injections == 0) fail("random: no flit left in a marked slot");
+      $display("random: one marked slot made on each ring, %0d beats left in marked slots", marked_injections);
+    end
+    keep_marks = 1'b0;
     drain(8000);
     check_quiet_registers("random");
     finish_run();
@@ -3035,8 +3125,8 @@ module kratie_ni_tb;
 
     // a request held on each ring reserves an unmarked slot
     first = reservations.size();
-    held_flit[0] = injection_flit(TILE + 6'd2, 1'b1);
-    held_flit[1] = injection_flit(TILE - 6'd2, 1'b1);
+    held_flit[0] = injection_flit(tile_id + 6'd2, 1'b1);
+    held_flit[1] = injection_flit(tile_id - 6'd2, 1'b1);
     inject_source.push_back(held_flit[0]);
     inject_source.push_back(held_flit[1]);
     tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
@@ -3048,8 +3138,8 @@ module kratie_ni_tb;
     special_empty_marks = 1'b0;
     wait_edges(10);
     first = reservations.size();
-    held_flit[0] = injection_flit(TILE + 6'd2, 1'b0);
-    held_flit[1] = injection_flit(TILE - 6'd2, 1'b0);
+    held_flit[0] = injection_flit(tile_id + 6'd2, 1'b0);
+    held_flit[1] = injection_flit(tile_id - 6'd2, 1'b0);
     inject_source.push_back(held_flit[0]);
     inject_source.push_back(held_flit[1]);
     tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
@@ -3057,18 +3147,18 @@ module kratie_ni_tb;
     expect_reserved_departure("reserve, response beats", tags[0], 0, first, 1'b1);
     expect_reserved_departure("reserve, response beats", tags[1], 1, first, 1'b1);
 
-    // a request and a response beat held on one ring. The request asks alone at first, so its reservation is
-    // unmarked, and having waited 32 cycles it takes the returning slot ahead of the beat, which needs a second one.
+    // a request and a response beat held on one ring. The request asks alone at first, so the unmarked reservation
+    // is its own and it takes the returning slot ahead of the beat, which needs a second one.
     first = reservations.size();
-    held_flit[0] = injection_flit(TILE + 6'd2, 1'b1);
-    held_flit[1] = injection_flit(TILE + 6'd3, 1'b0);
+    held_flit[0] = injection_flit(tile_id + 6'd2, 1'b1);
+    held_flit[1] = injection_flit(tile_id + 6'd3, 1'b0);
     inject_source.push_back(held_flit[0]);
     wait_edges(16);
     inject_source.push_back(held_flit[1]);
     tags = '{tag_of(held_flit[0]), tag_of(held_flit[1])};
     wait_departures("reserve, both classes", tags, 3 * CIRCUIT);
     if (departed[tags[0]] >= departed[tags[1]])
-      fail("reserve: the response beat took the returning unmarked slot ahead of the request that has waited");
+      fail("reserve: the response beat took the returning slot ahead of the request that owns it");
     expect_reserved_departure("reserve, both classes", tags[0], 0, first, 1'b0);
     expect_reserved_departure("reserve, both classes", tags[1], 0, first, 1'b1, departed[tags[0]]);
     $display("reserve: %0d slots reserved and used, %0d requests and %0d beats taken by the slice", reservations.size(),
@@ -3078,6 +3168,107 @@ module kratie_ni_tb;
     quiet_traffic();
     drain(2000);
     check_quiet_registers("reserve", 0, 0);
+    finish_run();
+  endtask
+
+  function automatic int requests_offered();
+    int count;
+    count = 0;
+    foreach (inject_source[i]) if (inject_class(inject_source[i]) == 0) count++;
+    return count;
+  endfunction
+
+  // the slice keeps two requests for the clockwise ring on offer
+  task automatic offer_requests(int edges);
+    repeat (edges) begin
+      while (requests_offered() < 2) inject_source.push_back(injection_flit(tile_id + 6'd2, 1'b1));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_reserve_owner();
+    int longest;
+    watchdog_edges = 12000;
+    reset_both();
+
+    // every slot reserved by another stop, so that the stop reserves only the one unreserved flit sent in each
+    // round, when both holding registers of the clockwise ring have waited
+    special_share = 1000;
+    special_reserved_only = 1'b1;
+    generator_on = 1'b1;
+    for (int i = 0; i < OWNER_ROUNDS / 2 + 2; i++) begin
+      inject_source.push_back(injection_flit(tile_id + 6'd2, 1'b1));
+      inject_source.push_back(injection_flit(tile_id + 6'd3, 1'b0));
+    end
+    for (int round = 0; round < OWNER_ROUNDS; round++) begin
+      int index;
+      int waited;
+      logic [31:0] heads [2];
+      bit owner;
+      wait_edges(RESERVE_WAIT + 8);
+      for (int c = 0; c < 2; c++) begin
+        if (inject_expect[injection_queue(c, 0)].size() == 0)
+          fail($sformatf("reserve_owner: no flit in the %s register before round %0d", register_name(c == 1), round));
+        heads[c] = tag_of(inject_expect[injection_queue(c, 0)][0].flit);
+      end
+      index = reservations.size();
+      send_one(0, passing_flit());
+      waited = 0;
+      while (reservations.size() == index) begin
+        @(posedge clk);
+        if (++waited > 16) fail($sformatf("reserve_owner: round %0d, the unreserved flit was not reserved", round));
+      end
+
+      // request first after reset, then each register in turn
+      owner = reservations[index].response;
+      if (!reservations[index].both_asked)
+        fail($sformatf("reserve_owner: round %0d, the slot reserved at edge %0d while only one register asked", round,
+                       reservations[index].edge_at));
+      if (owner != round[0])
+        fail($sformatf("reserve_owner: round %0d, the slot reserved at edge %0d belongs to the %s register", round,
+                       reservations[index].edge_at, register_name(owner)));
+      while (!departed.exists(heads[owner])) begin
+        @(posedge clk);
+        if (edge_no > reservations[index].edge_at + CIRCUIT + 4)
+          fail($sformatf("reserve_owner: round %0d, flit %0h did not take the slot reserved for it at edge %0d", round,
+                         heads[owner], reservations[index].edge_at));
+      end
+      if (departed[heads[owner]] != reservations[index].edge_at + CIRCUIT)
+        fail($sformatf("reserve_owner: round %0d, flit %0h left at edge %0d, its reserved slot was back at edge %0d",
+                       round, heads[owner], departed[heads[owner]], reservations[index].edge_at + CIRCUIT));
+      if (departed.exists(heads[!owner]))
+        fail($sformatf("reserve_owner: round %0d, flit %0h of the other register left too", round, heads[!owner]));
+    end
+
+    // free slots let the held flits out
+    special_share = 0;
+    special_reserved_only = 1'b0;
+    quiet_traffic();
+    drain(2 * CIRCUIT);
+
+    // a beat at a time behind passing flits, while the slice keeps sending requests that take their own reservations
+    mixed_traffic(1000, 0, 0, 100, 0);
+    longest = 0;
+    for (int beat = 0; beat < OWNER_BEATS; beat++) begin
+      flit_t f;
+      logic [31:0] tag;
+      offer_requests(random_range(1, CIRCUIT));
+      f = injection_flit(tile_id + 6'd3, 1'b0);
+      tag = tag_of(f);
+      inject_source.push_back(f);
+      while (!departed.exists(tag)) begin
+        offer_requests(1);
+        if (accepted_at.exists(tag) && edge_no - accepted_at[tag] > OWNER_BEAT_BOUND)
+          fail($sformatf("reserve_owner: response beat %0h still held %0d cycles after it was taken", tag,
+                         OWNER_BEAT_BOUND));
+      end
+      if (departed[tag] - accepted_at[tag] > longest) longest = int'(departed[tag] - accepted_at[tag]);
+    end
+    $display("reserve_owner: %0d rounds with owners in turn, %0d beats behind requests, the longest held %0d cycles",
+             OWNER_ROUNDS, OWNER_BEATS, longest);
+
+    drain(4 * CIRCUIT);
+    check_quiet_registers("reserve_owner", 0, 0);
     finish_run();
   endtask
 
@@ -3104,7 +3295,7 @@ module kratie_ni_tb;
 
     for (int i = 0; i < 300; i++) begin
       flit_t f;
-      f = injection_flit(TILE + 6'd2, 1'b0);
+      f = injection_flit(tile_id + 6'd2, 1'b0);
       beats.push_back(tag_of(f));
       inject_source.push_back(f);
     end
@@ -3115,7 +3306,7 @@ module kratie_ni_tb;
     for (int delay = 1; delay <= 16; delay++) send_empty_slot(0, delay, 1'b1, 1'b0);
     marks_end = edge_no + 16 + PASS_LATENCY;
     wait_edges(2);
-    request = injection_flit(TILE + 6'd3, 1'b1);
+    request = injection_flit(tile_id + 6'd3, 1'b1);
     tag = tag_of(request);
     inject_source.push_front(request);
     wait_request_first("request_first, free slots", tag, REQUEST_FIRST_WAIT + 2);
@@ -3136,7 +3327,7 @@ module kratie_ni_tb;
     for (int delay = 1; delay <= 64; delay++) send_empty_slot(0, delay, 1'b1, 1'b0);
     marks_end = edge_no + 64 + PASS_LATENCY;
     wait_edges(2);
-    request = injection_flit(TILE + 6'd3, 1'b1);
+    request = injection_flit(tile_id + 6'd3, 1'b1);
     tag = tag_of(request);
     inject_source.push_front(request);
     wait_request_first("request_first, marked slots", tag, int'(marks_end - edge_no) + 4);
@@ -3193,7 +3384,7 @@ module kratie_ni_tb;
       while (answered < delivered_order.size() && started < ESCAPE_LINES) begin
         logic [5:0] dest;
         logic [15:0] stamp;
-        dest = started % 2 == 0 ? TILE + 6'd3 : TILE - 6'd3;
+        dest = started % 2 == 0 ? tile_id + 6'd3 : tile_id - 6'd3;
         stamp = stamp_now();
         for (int b = 0; b < 2; b++) begin
           flit_t f;
@@ -3201,7 +3392,7 @@ module kratie_ni_tb;
           beat_tags[started][b] = tag_of(f);
           inject_source.push_back(f);
         end
-        if (started % 4 == 3) inject(started % 8 == 3 ? TILE + 6'd4 : TILE - 6'd4, 1'b1);
+        if (started % 4 == 3) inject(started % 8 == 3 ? tile_id + 6'd4 : tile_id - 6'd4, 1'b1);
         answered++;
         started++;
       end
@@ -3365,7 +3556,7 @@ module kratie_ni_tb;
         "inject": begin
           timed_flit_t item;
           item.edge_at = at;
-          item.flit = gen.injection(line.a == 0 ? TILE + 6'd1 : TILE - 6'd1, line.c != 1, 16'(line.cycle));
+          item.flit = gen.injection(line.a == 0 ? tile_id + 6'd1 : tile_id - 6'd1, line.c != 1, 16'(line.cycle));
           item.flit[43:32] = 12'(line.b);
           item.flit[95:64] = response_tag(12'(line.b));
           scripted_inject.push_back(item);
@@ -3450,8 +3641,13 @@ module kratie_ni_tb;
   endtask
 
   initial begin
+    int tile_number;
+    tile_number = 5;
+    void'($value$plusargs("tile=%d", tile_number));
+    tile_id = 6'(tile_number);
     init_state();
     if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
+    if (tile_number < 0 || tile_number >= TILES) fail($sformatf("tile %0d out of range", tile_number));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     gen.seed(test_name, seed);
     stamp_base = random_range(0, 65535);
@@ -3474,6 +3670,7 @@ module kratie_ni_tb;
       "line_escape": run_line_escape();
       "reserve": run_reserve();
       "request_first": run_request_first();
+      "reserve_owner": run_reserve_owner();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
