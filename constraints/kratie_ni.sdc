@@ -19,6 +19,12 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# the chip brings the rising edges of clk and aclk to the pins within 20 ps of each other in either direction, so
+# paths between the two clocks carry those 20 ps on top of the uncertainty above
+set_clock_uncertainty -setup 53 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 53 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
 
 # mode
 # scan_en selects shift or functional data at every scan flop and opens the clock gates, so each mode holds it.

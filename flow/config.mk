@@ -55,12 +55,13 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/grt_finish.tcl
 
 # fill and final report
 # decap cells placed after detailed routing can break spacing to the wires, so only filler cells fill the rows.
 export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export PRE_FINAL_REPORT_TCL = $(KRATIE_FLOW)/final_resistance.tcl
 
-# reports
+# retry grant endpoints, for the repairs and the reports
 export RETRY_GRANT_ENDPOINTS = $(KRATIE_HOME)/build/flow/synth/retry_grant_endpoints.txt

@@ -103,7 +103,12 @@ set ::clock_tree_built 1
 read_sdc $::env(KRATIE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(KRATIE_FLOW)/port_clocks.tcl
+estimate_parasitics -placement
+source $::env(KRATIE_FLOW)/retry_grant.tcl
+hold_retry_grant_reserve
 repair_timing_helper
+release_retry_grant_reserve
 
 # port buffers
 # the repairs take out a port's buffer where it does not pay for itself in time, as on the reset port, but every

@@ -20,3 +20,34 @@ if {[llength $::macro_clock_pins] != 32} {
     utl::error FLW 940 "found [llength $::macro_clock_pins] register file clock pins on the clock nets, not 32"
 }
 utl::info FLW 941 "Took [llength $::macro_clock_pins] register file clock pins off the clock nets."
+
+# clock gates
+# the tree builder roots each gated branch at its gate and fans it out from there in one or two levels. a gate
+# left at the edge of its registers puts the far ones at the end of long unbuffered wires, up to 50 ps after the
+# near ones, so each gate moves to the centroid of the registers that it clocks before the tree is built. the gates
+# are the cells that drive register clock pins, found after the register files have left the clock nets.
+set groups [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend groups [$iterm getInst] [sta::sta_to_db_pin $pin]
+        }
+    }
+}
+dict for {gate pins} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set box [$gate getBBox]
+    $gate setLocation [expr {$sum_x / [llength $pins] - [$box getDX] / 2}] [expr {$sum_y / [llength $pins] - [$box getDY] / 2}]
+}
+detailed_placement
+utl::info FLW 945 "Moved [dict size $groups] clock gates to the centroids of their registers."

@@ -70,18 +70,14 @@ foreach entry [lsort -real -index {1 1} [lmap {key value} $pairs {list $key $val
 
 # retry grant endpoints
 # the retry grants are decided in cycle 1 and lower the free count for the arrivals after them, so every register
-# that they reach must keep 150 ps. synthesis lists them from the text.
-set endpoints {}
-set listed [open $::env(RETRY_GRANT_ENDPOINTS)]
-foreach name [split [string trim [read $listed]] "\n"] {
-    lappend endpoints {*}[get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-}
-close $listed
+# that they reach must keep 150 ps.
+source $::env(KRATIE_FLOW)/retry_grant.tcl
+set endpoints [retry_grant_endpoints]
 set reached [dict create]
 foreach path [find_timing_paths -path_delay max -corner slow -to $endpoints -group_path_count 20000 \
                   -endpoint_path_count 1] {
     set end [get_property $path endpoint]
-    set name [regsub -all {\[\d+\]} [get_full_name [$end instance]] {[*]}]
+    set name [regsub {\$_[A-Z0-9_]+_$} [regsub -all {\[\d+\]} [get_full_name [$end instance]] {[*]}] {}]
     set slack [get_property $path slack]
     lassign [expr {[dict exists $reached $name] ? [dict get $reached $name] : {0 1e9 {}}}] count worst start
     if {$slack < $worst} {
@@ -90,10 +86,24 @@ foreach path [find_timing_paths -path_delay max -corner slow -to $endpoints -gro
     dict set reached $name [list [incr count] [expr {min($worst, $slack)}] $start]
 }
 puts $file "\n[llength $endpoints] endpoints of the retry grants, against 150 ps at the slow corner"
-puts $file [format "%-56s %5s %9s  %s" register bits "slack ps" "worst path from"]
+puts $file [format "%-56s %5s %9s  %s" "endpoint group" bits "slack ps" "worst path from"]
+set below 0
 foreach entry [lsort -real -index {1 1} [lmap {key value} $reached {list $key $value}]] {
     lassign $entry key value
     lassign $value count slack start
     puts $file [format "%-56s %5d %9.1f  %s%s" $key $count $slack $start [expr {$slack < 150 ? "  (below 150)" : ""}]]
+    incr below [expr {$slack < 150}]
+}
+puts $file "[dict size $reached] endpoint groups, $below below 150 ps"
+
+# clk and aclk
+# paths between the two clocks carry the 20 ps that the pins may differ on top of the uncertainty
+puts $file "\npaths between the clocks, setup at the slow corner and hold at the fast corner"
+puts $file [format "%-14s %9s %9s  %s" "from -> to" "setup ps" "hold ps" "worst hold path"]
+foreach {from to} {clk aclk aclk clk} {
+    set setup [lindex [find_timing_paths -path_delay max -corner slow -from [get_clocks $from] -to [get_clocks $to]] 0]
+    set hold [lindex [find_timing_paths -path_delay min -corner fast -from [get_clocks $from] -to [get_clocks $to]] 0]
+    puts $file [format "%-14s %9.1f %9.1f  %s -> %s" "$from -> $to" [get_property $setup slack] [get_property $hold slack] \
+        [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]]]
 }
 close $file

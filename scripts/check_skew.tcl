@@ -30,9 +30,16 @@ foreach clock {clk aclk} {
     }
 }
 
-# wires are estimated from the placement, also on a routed layout
+# a final layout is timed on its extracted wires, and an earlier one on wires estimated from the placement,
+# which take clock wires at the platform's 51 ohm/um
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SKEW_SPEF)] && [file exists $::env(SKEW_SPEF)]} {
+    read_spef $::env(SKEW_SPEF)
+    puts "$corner parasitics: extracted, [file tail $::env(SKEW_SPEF)]"
+} else {
+    estimate_parasitics -placement
+    puts "$corner parasitics: estimated from the placement"
+}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SKEW_SDC)

@@ -58,6 +58,7 @@ check-skew:
 	@failed=0; \
 	for corner in SS FF; do \
 		PLATFORM_DIR=$(CHECK_PLATFORM) SKEW_CORNER=$$corner SKEW_DEF=$(CHECK_TREE) SKEW_SDC=constraints/kratie_ni.sdc \
+			SKEW_SPEF=$(CHECK_TREE:.def=.spef) \
 			SKEW_TABLE=$(CHECK_DIR)/skew/$$corner.registers \
 			timeout 900 $(CHECK_OPENROAD) scripts/check_skew.tcl > $(CHECK_DIR)/skew/$$corner.log 2>&1 || failed=1; \
 		grep -E '^(FAIL|SS|FF|Error)' $(CHECK_DIR)/skew/$$corner.log | tee $(CHECK_DIR)/skew/$$corner.txt; \

@@ -4,3 +4,7 @@
 # platform's value, so cells are not spread for this.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# retry grant reserve, taken off again in the finishing hook
+source $::env(KRATIE_FLOW)/retry_grant.tcl
+hold_retry_grant_reserve

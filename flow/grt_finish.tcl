@@ -1,0 +1,1 @@
+release_retry_grant_reserve
