@@ -30,10 +30,12 @@ ci:
 # the whole sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks (make
 # targets). a failure does not stop the later checks, and the target fails if any failed.
 SIGNOFF_SCRIPTS ?= check-scan check-xprop check-slvt check-utilization check-skew
+# after a change that moves the main figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	status=0; \
-	signoff run signoff/kratie_ni.toml --out $(BUILD)/signoff/whole || status=1; \
+	signoff run signoff/kratie_ni.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/whole || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
