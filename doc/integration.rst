@@ -40,7 +40,10 @@ can be released in either order.
    including flits for other tiles, because the ring has no backpressure.
 #. Reset the slice's trackers with the same ``rst_n``. The block returns its count of slots in use to 0, and a
    slice that kept its trackers would receive grants beyond its tracker count.
-#. Assert ``rst_n``, and restart ring traffic from the first cycle after the reset ends.
+#. Assert ``rst_n`` for at least 192 ``clk`` cycles, so that every slot passes the stop while it is in reset
+   and no reservation of the tile is left on the ring. Reset tile 0 within the same period, so that its stops
+   mark new slots when it leaves reset.
+#. Restart ring traffic from the first cycle after both resets end.
 
 ``aresetn`` alone ends any AXI4-Lite transfer in progress without a response, so the AXI4-Lite master must
 be reset with it or must give up the transfer. ``ADMIT`` returns to its reset value, ``TRK_SLOTS`` 16 and
@@ -56,6 +59,11 @@ output pins and the next stop's input pins, because the slot reservation counts 
 cycles. The stop of tile 0 marks one slot on each ring as a response slot after its reset (*Kratie-NI
 interface*, section Ring ports), so the chip must have a tile 0, and every stop must pass bits 15 and 47 of
 empty slots on unchanged.
+
+A stop in reset sends bits 15 and 47 of every slot as 0. A reset of one tile alone therefore removes the
+marks from both rings once it lasts a circuit, and a shorter one can leave a slot that the tile had reserved
+empty and reserved for good. An unmarked ring still passes traffic, but a ring full of requests can then hold
+back the slices' responses (*Kratie-NI design review*, finding DR-17). The steps below avoid both.
 
 The slice must take response beats without waiting for its own injections, and it must present a response
 beat on ``slc_inj_*`` whenever it has one and ``slc_inj_rsp_ready`` is high, even while a request of its own

@@ -87,3 +87,10 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
          "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
          "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "the register map ignores address bits 1:0, and only ADMIT bits 5:0 and 11:8 and ERROR bit 0 take writes"
+
+# header bits 15 and 47 belong to the ring slot, so the block ignores them in the flits that the slice injects
+# and sends the slot's own bits instead
+[[allow]]
+what = "unread_input"
+names = ["slc_inj_flit[15]", "slc_inj_flit[47]"]
+reason = "header bits 15 and 47 are the slot's reservation and mark bits, which the slot gives"
