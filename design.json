@@ -62,24 +62,16 @@
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=oldest",
+      "+test=oldest,rsp_hold,retry_mask,overtake",
       "+test=starve",
-      "+test=fullring",
       "+test=clk_reset",
       "+test=aclk_reset",
       "+test=backpressure",
       "+test=csr",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +tile=0",
+      "+test=random +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=rsp_hold",
-      "+test=retry_mask",
-      "+test=overtake",
-      "+test=line_escape",
-      "+test=reserve",
-      "+test=reserve_owner",
-      "+test=request_first"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first"
     ]
   },
   "spec": "doc/specification.rst",

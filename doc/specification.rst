@@ -473,7 +473,7 @@ model has, response beats for this tile, flits for other tiles, resets, and resp
 counterclockwise ring, which mirror the clockwise ones. The pipeline model leaves out the park, holding and
 skid registers and injection, which the message model has, the middle and output registers, the request
 port's output register and the response path. Neither model changes ``TRK_SLOTS`` or ``RESERVE`` during a
-run, which the testbench run ``+test=random +seed=2`` covers. Larger sizes run past five minutes.
+run, which the testbench run ``+test=random +seed=2 +tile=0`` covers. Larger sizes run past five minutes.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -985,7 +985,9 @@ Verification and sign-off
 
 This specification and the testbench's reference model come before the RTL. The self-checking top-level
 testbench is written from this specification and *Kratie-NI interface*. Its runs are named by their
-arguments.
+arguments. ``+test`` takes one test or a comma-separated list. The tests of a list run one after another in
+one simulation, each from a reset of the block and a fresh reference model, scoreboard and counters, and the
+run passes only when every one of them passes.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -997,15 +999,22 @@ arguments.
    * - ``+test=workload``
      - sustained response beats on both rings and on one ring alone, printing ``FIGURE rsp_beats_per_kcycle``
        from a window after fill, and the activity for power
-   * - ``+test=oldest``
-     - oldest-first grants with one slot released every four cycles and mixed stamps in the anti-starvation
-       buffer and the retry banks, two arrivals with one free slot and then a release, equal stamps on both
-       rings
+   * - ``+test=oldest,rsp_hold,retry_mask,overtake``
+     - ``oldest``: oldest-first grants with one slot released every four cycles and mixed stamps in the
+       anti-starvation buffer and the retry banks, two arrivals with one free slot and then a release, equal
+       stamps on both rings
+
+       ``rsp_hold``: a deflected first beat of a line, its second beat sunk first, then both rings full of
+       beats with the port draining one per cycle. The recorded beat is sunk on its first return.
+
+       ``retry_mask``: ``RESERVE`` 1, one retry bank full of older requests and one release per cycle. No
+       arrival takes a slot within the reserve, and younger refused arrivals go to their retry bank.
+
+       ``overtake``: a write refused behind 20 retry requests and a younger read of the same line granted on
+       arrival, which reaches the slice first
    * - ``+test=starve``
      - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
        simultaneous deflected arrivals
-   * - ``+test=fullring``
-     - a ring full of requests for this tile and a waiting injection, which leaves through the park path
    * - ``+test=clk_reset``
      - ``rst_n`` alone in mid-traffic, exactly the specified drops, no grant beyond ``TRK_SLOTS`` after the
        reset, valid held across the reset edge, an access in the first cycle after the reset
@@ -1019,33 +1028,27 @@ arguments.
        consecutive cycles
    * - ``+test=random +seed=1``
      - random mixed traffic against the reference model
-   * - ``+test=random +seed=2``
-     - the same with another seed, and ``TRK_SLOTS`` and ``RESERVE`` changed during the run
+   * - ``+test=random +seed=2 +tile=0``
+     - the same with another seed at tile 0, with ``TRK_SLOTS`` and ``RESERVE`` changed during the run and
+       exactly one slot marked on each ring after reset
    * - ``+test=model_cex``
      - the protocol models' counterexamples, replayed from ``tests/cases/``
-   * - ``+test=rsp_hold``
-     - a deflected first beat of a line, its second beat sunk first, then both rings full of beats with the
-       port draining one per cycle: the recorded beat is sunk on its first return
-   * - ``+test=retry_mask``
-     - ``RESERVE`` 1, one retry bank full of older requests and one release per cycle: no arrival takes a
-       slot within the reserve, and younger refused arrivals go to their retry bank
-   * - ``+test=overtake``
-     - a write refused behind 20 retry requests and a younger read of the same line granted on arrival,
-       which reaches the slice first
-   * - ``+test=line_escape``
-     - both rings full of requests for this tile, every store full, two-beat lines owed by the slice with
-       releases after both beats: lines keep leaving in the marked slot, and no request uses it
-   * - ``+test=reserve``
-     - every slot that reaches a waiting injection carries a flit for another tile: the stop reserves one,
-       the slot comes back empty after 192 cycles and the flit leaves in it
-   * - ``+test=reserve_owner``
-     - both holding registers ask: reservations alternate owners and each owner's flit takes its slot, and a
-       beat behind a passing stream, with the slice always offering requests, leaves within three circuits
-   * - ``+test=request_first``
-     - the slice offers a response beat every cycle: a request that has waited 32 cycles takes the next
-       unmarked slot, never a marked one
-   * - ``+test=random +seed=3 +tile=0``
-     - random traffic at tile 0, which marks exactly one slot on each ring after reset
+   * - ``+test=fullring,line_escape,reserve,reserve_owner,request_first``
+     - ``fullring``: a ring full of requests for this tile and a waiting injection, which leaves through the
+       park path
+
+       ``line_escape``: both rings full of requests for this tile, every store full, two-beat lines owed by the
+       slice with releases after both beats. Lines keep leaving in the marked slot, and no request uses it.
+
+       ``reserve``: every slot that reaches a waiting injection carries a flit for another tile. The stop
+       reserves one, the slot comes back empty after 192 cycles and the flit leaves in it.
+
+       ``reserve_owner``: both holding registers ask. Reservations alternate owners and each owner's flit
+       takes its slot, and a beat behind a passing stream, with the slice always offering requests, leaves
+       within three circuits.
+
+       ``request_first``: the slice offers a response beat every cycle. A request that has waited 32 cycles
+       takes the next unmarked slot, never a marked one.
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

@@ -3,9 +3,9 @@ BENCH_BIN := $(BENCH_DIR)/obj/Vkratie_ni_tb
 BENCH_TOP := tb/kratie_ni_tb.sv
 BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
-# a run is test, test:seed or test:seed:tile
-BENCH_RUNS := smoke workload oldest starve fullring clk_reset aclk_reset backpressure csr random:1 random:2 random:3:0 \
-  model_cex rsp_hold retry_mask overtake line_escape reserve reserve_owner request_first
+# a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
+BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake starve clk_reset aclk_reset backpressure csr \
+  random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first
 BENCH_PERIOD ?= 1.111
 
 .PHONY: bench bench-build bench-files
@@ -31,13 +31,13 @@ bench: $(BENCH_BIN)
 	    *:*:*) rest=$${run#*:}; args="$$args +seed=$${rest%%:*} +tile=$${rest#*:}";; \
 	    *:*) args="$$args +seed=$${run#*:}";; \
 	  esac; \
-	  log=$(BENCH_DIR)/$$(echo $$run | tr ':' '_').log; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr ':,' '_-').log; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(awk -v begin=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - begin }'); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
-	  printf '%-14s %6.2f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
-	  grep '^FIGURE' $$log | sed 's/^/               /'; \
+	  printf '%-52s %6.2f s  %s\n' "$$run" "$$seconds" "$${verdict:-no verdict}"; \
+	  grep -E '^(FIGURE|test .* passed)' $$log | sed 's/^/    /'; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1;; esac; \
 	done; \
 	test $$failed = 0

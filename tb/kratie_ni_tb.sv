@@ -120,8 +120,10 @@ module kratie_ni_tb;
   // state of the bench
 
   string test_name;
+  string test_list [$];
   int seed;
   real period_ns;
+  realtime time_zero = 0.0;
   longint watchdog_edges;
   bit failed;
   longint edge_no;
@@ -1505,9 +1507,10 @@ module kratie_ni_tb;
     admit_now = admit_next;
   endtask
 
-  // a four-state simulator sees the initial value of clk as a falling edge at time 0, which is not a cycle
+  // a four-state simulator sees the initial value of clk as a falling edge at time 0, which is not a cycle. Each
+  // test of a list starts again from its own time 0.
   always @(negedge clk) begin
-    if ($realtime > 0.0) begin
+    if ($realtime > time_zero) begin
       edge_no++;
       drive_inputs();
       monitor_edge();
@@ -1920,8 +1923,7 @@ module kratie_ni_tb;
         if (marks_created[r] != 1)
           fail($sformatf("ring %0d: %0d marked slots made since the reset, expected exactly one", r, marks_created[r]));
     end
-    if (!failed) $display("BENCH PASS");
-    $finish;
+    if (!failed) $display("test %s passed at edge %0d", test_name, edge_no);
   endtask
 
   // runs
@@ -3640,19 +3642,87 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
-  initial begin
-    int tile_number;
-    tile_number = 5;
-    void'($value$plusargs("tile=%d", tile_number));
-    tile_id = 6'(tile_number);
-    init_state();
-    if (!$value$plusargs("test=%s", test_name)) test_name = "smoke";
-    if (tile_number < 0 || tile_number >= TILES) fail($sformatf("tile %0d out of range", tile_number));
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    gen.seed(test_name, seed);
-    stamp_base = random_range(0, 65535);
-    #1;
-    case (test_name)
+  // what init_state leaves to the start of the simulation, cleared for each test of a list
+  task automatic clear_records();
+    release_due.delete();
+    release_plan.delete();
+    guard_first.delete();
+    guard_later.delete();
+    guard_reason = "";
+    for (int r = 0; r < 2; r++) begin
+      scripted[r].delete();
+      rsp_fifo[r].delete();
+      last_valid[r] = 1'b0;
+      last_flit[r] = '0;
+      for (int i = 0; i < 8; i++) begin
+        pipe_flit[r][i] = '0;
+        pipe_bits[r][i] = '0;
+      end
+      for (int i = 0; i < 1024; i++) begin
+        return_flit[r][i] = '0;
+        return_bits[r][i] = '0;
+      end
+    end
+    scripted_inject.delete();
+    ready_edges.delete();
+    ready_levels.delete();
+    release_edges.delete();
+    first_seen.delete();
+    departed.delete();
+    release_after_delay.delete();
+    reservations.delete();
+    requests.delete();
+    delivered_order.delete();
+    rsp_order.delete();
+    beat_deflections.delete();
+    marked_injections = 0;
+    inject_source.delete();
+    for (int q = 0; q < 4; q++) inject_expect[q].delete();
+    accepted_at.delete();
+    error_cycles.delete();
+    fates.delete();
+    txn_tags.delete();
+    response_tags.delete();
+    last_req_ready = 1'b0;
+    last_inj_valid = 1'b0;
+    last_inj_flit = '0;
+    last_release = 1'b0;
+    last_rsp_taken = 1'b0;
+  endtask
+
+  // hold both domains in reset with every input back at its initial value, then start the clock pattern again
+  // from a falling clk edge with aclk low, which is where time 0 stands in it
+  task automatic restart_bench();
+    time_zero = 1.0e30;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      in_valid[r] = 1'b0;
+      in_flit[r] = '0;
+    end
+    slc_req_ready = 1'b0;
+    slc_rsp_ready = 1'b0;
+    slc_inj_valid = 1'b0;
+    slc_inj_flit = '0;
+    slc_trk_release = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    wait_edges(8);
+    do @(negedge clk); while (aclk !== 1'b0);
+    time_zero = $realtime;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "smoke": run_smoke();
       "workload": run_workload();
       "oldest": run_oldest();
@@ -3671,8 +3741,42 @@ module kratie_ni_tb;
       "reserve": run_reserve();
       "request_first": run_request_first();
       "reserve_owner": run_reserve_owner();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test takes one test or a comma-separated list, each run from a reset as if it were alone
+  initial begin
+    int tile_number;
+    string list;
+    int from;
+    tile_number = 5;
+    void'($value$plusargs("tile=%d", tile_number));
+    tile_id = 6'(tile_number);
+    if (!$value$plusargs("test=%s", list)) list = "smoke";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (test_list[k]) begin
+      if (k > 0) restart_bench();
+      test_name = test_list[k];
+      init_state();
+      clear_records();
+      if (tile_number < 0 || tile_number >= TILES) fail($sformatf("tile %0d out of range", tile_number));
+      gen.seed(test_name, seed);
+      stamp_base = random_range(0, 65535);
+      #1;
+      run_test(test_name);
+      if (failed) break;
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
