@@ -396,14 +396,17 @@ Protocol models
 ---------------
 
 The ordering and retry rules are the main job of the block, so they were model-checked in Murphi, with
-Rumur, before the admission, retry and anti-starvation RTL was written. ``make model`` runs both models
-outside continuous integration. The message model covers the protocol with one atomic decision per cycle:
-requests are issued with stamps, sunk, refused, parked or deflected, granted, taken by the slice, answered
-through the holding register and released, and then issued again with new stamps. The slice's port,
-responses and releases fire between cycles in any order, so every speed of the slice is covered. The
-pipeline model covers the cycle-1 decision cycle by cycle, with the registered oldest value, the registered
-flags and release, the retry heads, rows and write registers, the anti-starvation entries and the read that
-returns a cycle later. In both models a request that a state does not expect is an error.
+Rumur, before the admission, retry and anti-starvation RTL was written, and again for each later change of
+those rules. ``make model`` runs three models outside continuous integration. The message model covers the
+protocol with one atomic decision per cycle: requests are issued with stamps, sunk, refused, parked or
+deflected, granted, taken by the slice, answered with two-beat lines through the response holding register
+and the marked slot, and released, and then issued again with new stamps. The slice's port, responses and
+releases fire between cycles in any order, so every speed of the slice is covered. The pipeline model covers
+the cycle-1 decision cycle by cycle, with the registered oldest value, the registered flags and release, the
+retry heads, next registers, rows and write registers, the anti-starvation entries and the read that returns
+a cycle later. The ring model has a few stops with a stream of passing flits and checks the slot reservation
+and the order of the two holding registers. In every model a request that a state does not expect is an
+error.
 
 .. list-table:: Properties checked in every state
    :header-rows: 1
@@ -422,92 +425,20 @@ returns a cycle later. In both models a request that a state does not expect is 
        transaction of the tables
    * - starvation
      - the oldest live request is deflected at most once after an anti-starvation entry has freed since its
-       previous deflection
+       previous deflection, and in the ring model each holding register injects within a bound
    * - deadlock
      - from every reachable state, a state with all requests idle can be reached
    * - macro rows
      - in the pipeline model, no row is read in the cycle in which it is written
 
-.. list-table:: Model sizes
-   :header-rows: 1
-
-   * - constant
-     - message model
-     - pipeline model
-     - design
-   * - ``TRK_SLOTS``, ``RESERVE``
-     - 2, 1
-     - 2, 1
-     - 16, 2 at reset
-   * - requests
-     - 6, and 7 in the full-park run
-     - 4
-     - unbounded
-   * - stamps
-     - 4
-     - 4
-     - 65536
-   * - retry bank depth
-     - 1
-     - 2
-     - 128
-   * - ``AS_ENTRIES``
-     - 2
-     - 2
-     - 48
-   * - request queue per source
-     - 1
-     - 1
-     - 2
-   * - ring
-     - one slot per ring
-     - a deflected request returns at any later cycle
-     - 192-cycle circuit
-   * - park wait
-     - 2 cycles
-     -
-     - 32 cycles
-
-The message model leaves out the read latency of the tables and the registered values, which the pipeline
-model has, response beats for this tile, flits for other tiles, resets, and responses on the
-counterclockwise ring, which mirror the clockwise ones. The pipeline model leaves out the park, holding and
-skid registers and injection, which the message model has, the middle and output registers, the request
-port's output register and the response path. Neither model changes ``TRK_SLOTS`` or ``RESERVE`` during a
-run, which the testbench run ``+test=random +seed=2 +tile=0`` covers. Larger sizes run past five minutes.
-
-.. list-table:: Model runs
-   :header-rows: 1
-
-   * - run
-     - result
-     - states
-     - time
-   * - message model, 6 requests
-     - pass
-     - 349,641
-     - 77 s
-   * - pipeline model, retry pacing (``T`` = 2)
-     - pass
-     - 106,581
-     - 7 s
-   * - pipeline model, base rule
-     - pass
-     - 107,065
-     - 8 s
-   * - message model, 7 requests, 3 stamp values, without the park drain rule
-     - deadlock (finding 1)
-     - 16,174
-     - 2 s
-   * - message model, 7 requests, 3 stamp values, with the park drain rule
-     - pass
-     - 23,928
-     - 15 s
-
-With 4 stamp values the 7-request run with the park drain rule passes in 426 s, over the five-minute limit, so
-``make model`` runs it with 3 stamp values. That size still deadlocks without the rule, and it leaves out orders
-that need four distinct ages among seven requests. Each rule of DR-1, DR-2, DR-3, DR-4 and DR-6 was
-also undone on its own, and each time the models found the expected error. Those counterexamples, and the
-ones of the findings below, are kept in ``tests/cases/`` and replayed by ``+test=model_cex``.
+The models are far smaller than the design (two tracker slots, a few requests and stamp values, retry banks of
+one or two rows, two anti-starvation entries and rings of one to three stops), because larger sizes run past
+several minutes. Each rule of the review findings was also undone on its own in a variant of a model, and each
+variant gives its expected error. *Protocol model results* lists the sizes, the runs with their state counts
+and times, every variant, and what each model leaves out. The counterexamples of DR-1 to DR-6 and of findings
+1 to 3 below are kept in ``tests/cases/`` and replayed by ``+test=model_cex``. Those of the masked retry bank,
+the marked slot and the reservation have no replay, and the directed tests ``retry_mask``, ``line_escape`` and
+``reserve`` cover the same cases in the testbench.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -532,12 +463,23 @@ ones of the findings below, are kept in ``tests/cases/`` and replayed by ``+test
        same cycle took it, and the oldest deflected request was deflected again.
      - holding an entry freed by the cycle's grant before the arrivals are placed (section Escalation and
        the held entry)
+   * - 6
+     - With response beats always first, a slice that keeps offering beats on one ring held its own
+       requests back without limit (ring model, variant ``ring_request_wait``).
+     - a request that has waited 32 cycles going first in unmarked slots (section Injection, reservations
+       and the park path)
+   * - 7
+     - With that exception, a request that had waited took every returning reservation that a response beat
+       asked for, and the beat was left with the marked slot alone (variant ``ring_response_wait``).
+     - the reservation's owner (section Injection, reservations and the park path)
 
-Apart from these, the models had to decide points that were open, and this specification states them where
+Findings 4 and 5 of *Protocol model results* (a parked request costing the oldest deflected request one
+circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above. Apart
+from these, the models had to decide points that were open, and this specification states them where
 they apply: the stamp arc, one grant per source, insertion order for equal stamps in the
 buffer, strict age for an arrival, when a retry bank is full and where an overflow goes, which refused
 arrival the buffer takes, how the record and the hold move, the registered release, room for the buffer's
-read in flight, the masked retry bank, and the grant walk's ``f`` for the retry pacing threshold.
+read in flight, the retry bank's next register, and the grant walk's ``f`` for the retry pacing threshold.
 
 Clocks
 ------

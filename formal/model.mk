@@ -9,7 +9,8 @@ MODEL_RUNS := \
   pipeline:pipeline: \
   pipeline_base:pipeline:ECO_T=0 \
   messages_park:messages:REQUESTS=7,STAMPS=3 \
-  ring:ring:
+  ring:ring: \
+  ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16
 
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
@@ -23,8 +24,8 @@ MODEL_CEX := \
   park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:injects.within.its.bound \
-  ring_request_wait:ring:BAD_RESPONSE_FIRST=true:request.holding.register.waits.within.its.bound \
-  ring_response_wait:ring:RESPONSE_WAIT=true:response.holding.register.waits.within.its.bound
+  ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:request.holding.register.waits.within.its.bound \
+  ring_response_wait:ring:BAD_NO_OWNER=true:response.holding.register.waits.within.its.bound
 
 model_field = $(word $(2),$(subst :, ,$(subst ::,: :,$(1))))
 model_sets = -e '' $(foreach s,$(subst $(model_comma), ,$(1)),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/')

@@ -3,8 +3,8 @@ const
   STOPS: 3;
   ASK_WAIT: 2;
   INJECT_BOUND: 10;
-  REQUEST_BOUND: 14;
-  RESPONSE_BOUND: 20;
+  REQUEST_BOUND: 19;
+  RESPONSE_BOUND: 14;
   DEFLECTS: 1;
 
 -- slot reservation by a waiting holding register
@@ -13,8 +13,8 @@ const
 -- response beats always go first, even ahead of a request that has waited
   BAD_RESPONSE_FIRST: false;
 
--- also bound the wait of a response beat behind this stop's own requests
-  RESPONSE_WAIT: false;
+-- a returning reservation goes by the free slot order, not to the register that asked for it
+  BAD_NO_OWNER: false;
 
 -- stops in ring order: a stream source, this stop, the stream's destination
   SOURCE: 0;
@@ -41,6 +41,8 @@ var
   response: record valid: boolean; wait: 0..RESPONSE_BOUND+1; end;
   idle: 0..INJECT_BOUND+1;
   reserved_here: boolean;
+  for_response: boolean;
+  response_turn: boolean;
   count: 0..STOPS;
   source_reserved: boolean;
   source_count: 0..STOPS;
@@ -109,6 +111,8 @@ begin
   response.wait := 0;
   idle := 0;
   reserved_here := false;
+  for_response := false;
+  response_turn := false;
   count := 0;
   source_reserved := false;
   source_count := 0;
@@ -142,6 +146,8 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
     returning: boolean;
     asks_request: boolean;
     asks_response: boolean;
+    both_ask: boolean;
+    request_goes: boolean;
     sent_request: boolean;
     sent_response: boolean;
     moved: Slot;
@@ -175,6 +181,7 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
       returning := reserved_here & count = STOPS;
       if returning then
         assert x.owner = HERE & x.reserved "the returning slot is not this stop's reservation";
+        assert for_response | !x.marked "a request owns the marked slot";
       end;
       if x.valid & x.dest = HERE then
         clear_flit(x);
@@ -189,35 +196,45 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
         -- the flit was not sunk on its way, so the slot goes round again
         count := 0;
       elsif returning | !x.valid & !x.reserved then
-        if request_first(x) then
+        -- a returning reservation goes to its owner first
+        if returning & !BAD_NO_OWNER then
+          request_goes := request.valid & may_carry(x, false) & (!for_response | !response.valid);
+        else
+          request_goes := request_first(x) | !response.valid & request.valid & may_carry(x, false);
+        end;
+        if request_goes then
           inject(x, false);
           sent_request := true;
         elsif response.valid then
           inject(x, true);
           sent_response := true;
-        elsif request.valid & may_carry(x, false) then
-          inject(x, false);
-          sent_request := true;
         end;
         if returning then
           release(x);
           reserved_here := false;
+          for_response := false;
         end;
       end;
 
       -- a waiting register asks for the next passed flit's slot
-      if RESERVATION & !reserved_here & passed & !x.reserved &
-         (asks_response & !sent_response | asks_request & !sent_request & !x.marked) then
+      if RESERVATION & !reserved_here & passed & !x.reserved & (asks_response | asks_request & !x.marked) then
         x.reserved := true;
         x.owner := HERE;
         reserved_here := true;
         count := 0;
+
+        -- owner, in turn when both ask
+        both_ask := asks_request & asks_response & !x.marked;
+        for_response := asks_response & (!both_ask | response_turn);
+        if both_ask then
+          response_turn := !response_turn;
+        end;
       end;
 
       if request.valid & !sent_request & request.wait <= REQUEST_BOUND then
         request.wait := request.wait + 1;
       end;
-      if response.valid & !sent_response & response.wait < (RESPONSE_WAIT ? RESPONSE_BOUND + 1 : ASK_WAIT) then
+      if response.valid & !sent_response & response.wait <= RESPONSE_BOUND then
         response.wait := response.wait + 1;
       end;
       if sent_request | sent_response | !(request.valid | response.valid) then
@@ -258,7 +275,7 @@ invariant "the request holding register waits within its bound"
   request.wait <= REQUEST_BOUND;
 
 invariant "the response holding register waits within its bound"
-  !RESPONSE_WAIT | response.wait <= RESPONSE_BOUND;
+  response.wait <= RESPONSE_BOUND;
 
 -- marks and reservations
 function marked_slots(): 0..STOPS;
