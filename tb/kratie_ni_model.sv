@@ -491,6 +491,11 @@ package kratie_ni_model_pkg;
 
     function void clear();
       for (int r = 0; r < 2; r++) begin
+        // the block's flit registers are not reset and take the empty slots driven in reset, which are all zero,
+        // so the slot bits of the first empty slots come from here
+        in_flit[r] = '0;
+        middle_flit[r] = '0;
+        out_flit[r] = '0;
         in_valid[r] = 1'b0;
         middle_valid[r] = 1'b0;
         middle_beat[r] = 1'b0;
