@@ -2,6 +2,9 @@ include = "signoff/kratie_ni.limits.toml"
 design = "design.json"
 # aclk is divided from clk outside the block with their rising edges aligned, and the two are timed as synchronous
 related_clocks = [["aclk", "clk"]]
+# the single-threaded audit of the 4,147 port registers ran past the 60-minute time-out in run 11, so every
+# time-out is tripled
+patience = 3
 
 [files]
 synth = "build/flow/synth/kratie_ni.v"
