@@ -1020,4 +1020,7 @@ The project's own scripts cover what the command does not measure:
   plan (utilization, halos, pin edges, macro orientation, chains and routing layers).
 
 The block is one level, so the command's timing is already flat and no separate flat timing run is needed.
+
+The RTL is frozen from the revision that settles DR-17 to DR-22 on. A later change to it needs a reason from a
+report, a review or a failing test, named in its commit, and coverage is part of continuous integration.
 Figures that rest on the macros' typical view are marked as estimates wherever they are reported.

@@ -92,3 +92,13 @@ file give the causes and the fixes.
      - 88
      - 0 (router); deck: none beyond stock
      - 8,251, 65%
+   * - `11 <11-review-signoff.rst>`_
+     - 97f3227, 48 entries, second review's rules
+     - GDS, whole sign-off: FAIL on gatesim (bench model, fixed in 105154a) and four checks ended by the audit's
+       time-out
+     - +59.1 (sign-off +55.2)
+     - 0
+     - +8.8 (sign-off +7.9)
+     - 103
+     - 0 (router); deck: none beyond stock
+     - 9,196, 65%

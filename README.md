@@ -6,57 +6,78 @@ others on, injects the slice's own flits, and hands requests and response beats 
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 two-port register-file macros, and is signed off
 as the level `kratie_ni`.
 
-![placement](doc/layout.png)
+![layout](doc/layout.png)
 
-The picture is the final routed and filled layout (power grid left out) built from the scripts of commit
-aaa9d6b by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with the
-slice ports along the north edge and the ring ports on the west and east edges.
+The picture is the final routed and filled layout (power grid left out) built from commit 97f3227 by
+`make layout-image`: the 16 register files stand in two rows of facing column pairs, with the slice ports
+along the north edge and the ring ports on the west and east edges.
 
 ## Targets and results
 
-Figures come from the layout built from commit aaa9d6b (flow run 7 of [runs/README.rst](runs/README.rst))
-and the testbench and sign-off runs on commit 271e0fc's RTL, which is unchanged since. A figure that rests
-on the register files' typical-only timing views is an estimate.
+Figures come from run 11 ([runs/11-review-signoff.rst](runs/11-review-signoff.rst)): the RTL, testbench,
+constraints and scripts of commit 97f3227, rebuilt from an empty build folder by `make signoff`, with the
+sign-off command run whole. A figure that rests on the register files' typical-only timing views is an
+estimate.
 
 | target | required | measured | by |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +33.2 ps (extracted, flow report); sign-off slack check passed every mode and corner on run 6 | flow, `signoff --only slack` |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +8.5 ps (flow report); passed in sign-off on run 6 | flow, `signoff --only slack` |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +55.2 ps in both modes' sign-off slack check (flow after routing +59.1 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +7.9 ps (flow +8.8 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +288.7 ps, hold +41.8 ps (flow report) | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | testbench cycle model |
-| size | about 48,000 cells (corrected to 38,000) | 37,553 synthesized cells, 11,600 flops, `AS_ENTRIES` 48 | synthesis |
-| outline, starting utilization | near 3:2, 56% | 168.80 x 112.59 um core (1.50:1), 56.00% | `check-utilization` |
-| SLVT share | at most 28% | 3.45% of 56,375 cells | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0 | flow settings, router |
-| DRC, no class of error beyond a stock block's | none | none on run 8 (41 of 204 windows); run 7 had 771 `V6.S.1-2-3` and 72 `M7.W.2` markers in the grid's via stacks | `signoff --only drc,routing` on run 8 |
-| static IR drop per rail | at most 3% | 1.30% VDD, 1.44% VSS at the workload's power (typical corner) | `ir` step of the unfinished whole run 7 |
-| port registers to clock mean | within 30 ps | 32.2 ps at FF, 33 of 3,099 registers beyond 30 ps | `check-skew` (fails) |
-| scan | 12 chains | 11 clk chains of 1,047 to 1,048 flops, one aclk chain of 69 | `check-scan` |
-| no unknown control output after reset | none | none, on the RTL and the synthesized netlist | `check-xprop` |
-| RTL coverage | 90% lines and branches | 100%, 100% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| DR-7 reserve on cycle-1 endpoints | 150 ps at SS | +82 to +118 ps on the admission flags and order registers at placement | flow DR-7 report (open) |
+| size | about 48,000 cells (corrected to 38,000, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
+| outline, starting utilization | near 3:2, 56% | 174.85 x 116.64 um core (1.50:1), 56.00% | `check-utilization` |
+| SLVT share | at most 28% | 5.31% of 62,519 cells | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0 | flow settings, `signoff` routing |
+| DRC, no class of error beyond a stock block's | none | none (44 of 216 windows) | `signoff` drc |
+| static IR drop per rail | at most 3% | 1.24% at the workload's power, 129.5 mW | `signoff` ir, power |
+| port registers to clock mean | within 30 ps | 24.8 ps at SS, 13.3 ps at FF, of 4,147 registers | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 186.8 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
+| scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69, 128 bits shifted through each | `check-scan` |
+| no unknown control output after reset | none | none, on the RTL and the netlist | `check-xprop` |
+| RTL coverage | 90% lines and branches | 100%, 99.6% | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff` mutants |
 
 ## Status
 
-The block is **not signed off**. A whole sign-off run on the run 8 layout
-([runs/09-whole-signoff-grid.rst](runs/09-whole-signoff-grid.rst)) passed every check but `record`, which
-failed only because no figures had been recorded yet; that run wrote `runs/signoff.csv`, and no whole run has
-been made against it since. Its figures: setup +52.6 ps at SS, hold +6.8 ps at FF, port skew 15.7 ps, IR drop
-1.25%, power 128.9 mW. Open items, also listed in `signoff/pending`:
+The block is **not signed off** at this commit. Run 10
+([runs/10-signoff-pass.rst](runs/10-signoff-pass.rst)) gave SIGNOFF PASS on the design before the second
+reading of the plan (commit dc2ac77). The RTL that settles that reading's cases (DR-17 to DR-22 in
+[doc/design_review.rst](doc/design_review.rst)) was then run whole as run 11: 23 checks passed, gatesim
+failed on a fault of the testbench's reference model, which is fixed and passes `--only bench,gatesim` on
+the same layout, and the clocks, sdc, constrained and exceptions checks were ended by their audit's
+60-minute time-out, now tripled. No whole run has been made since.
 
-- A whole run that compares with `runs/signoff.csv` and ends in SIGNOFF PASS.
-- `check-skew` fails: 80 port registers of the clockwise injection holding register, behind its clock gate,
-  sit up to 38.4 ps from the mean clock arrival at FF against the specification's 30 ps.
-- DR-7 asks for 150 ps of setup slack on every cycle-1 endpoint that the retry grant reaches; 11 register
-  groups are below it after routing (worst +41.5 ps on `u_admit.spare_ge`).
-- Global route ends with 39 to 88 single-track overflows, all with free tracks, which the router closes.
-- The planned size is corrected from 48,000 to 38,000 cells, while the locked sign-off limits plan 96,000.
-- The park drain rule and the injection port's skid register were added after the design review and have had
+**RTL freeze.** The RTL of commit 97f3227 is frozen. From here on an RTL change needs a reason from a report,
+a review or a failing test, named in its commit. Coverage is part of continuous integration.
+
+Closed in run 11: the DR-7 reserve (150 ps on every retry grant endpoint, from +41.5 ps), port-register skew
+(within 30 ps at both corners), the 20 ps pin skew between `clk` and `aclk`, and the review's six cases.
+
+Open, also in `signoff/pending` where the sign-off command checks them:
+
+- A whole run on the current commit, which must reach the four audit checks with `patience = 3`
+  (`kratie_ni:clocks`, `sdc`, `constrained`, `exceptions`).
+- The locked limits plan 96,000 cells. The requirements plan about 48,000, and the largest accepted
+  `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than padding the design
+  (`cell_count`).
+- Two control mutants survive in `rtl/admission.v` (lines 93 and 116); they need a better test.
+- Global route ends with 103 single-track overflows, all with free tracks, which the router closes.
+- A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
+  tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
+- A request that is parked to make room can sit in a slot that another stop reserved, which the held request
+  then may not use, so that park frees nothing.
+- The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
+  (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked.
+- The counterexample variant `dr6_no_mask` of `make model` reported a different error first in 2 of 30
+  repeated runs, so that variant can fail the target by chance.
+- The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
 - The retry-pacing ECO is not started.
 
-The block is signed off flat, so the sign-off command's timing is its flat timing.
+The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
+is needed.
 
 ## Building and testing
 
@@ -64,27 +85,29 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow through global placement (failing
-on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-supply), the equivalence proof of that netlist against the RTL, the early sign-off on the placed DEF, and
-the floorplan and scan check. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the flow through global
+placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), the equivalence proof of that netlist against the RTL, the early sign-off on the placed
+DEF, and the floorplan and scan check. Other targets:
 
 | target | what it does |
 |---|---|
 | `make bench` | every testbench run on the RTL, with its verdict and figures |
-| `make model` | the two protocol models and their deliberately wrong variants (outside CI) |
+| `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 8 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks |
+| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
+| `make layout-image` | the picture above |
 
 `build/` holds every result and is never committed. Make it a link to a folder under `/var/cache` by hand.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
-Verilator, Yosys, KLayout and Rumur (for `make model`, Debian package `rumur`). The synthesis, layout,
-simulation and equivalence tools, their versions and which one runs each step are listed in
-[tools/README.rst](tools/README.rst), which is the only place that names them.
+The project needs the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS counts),
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout and Rumur (for
+`make model`, Debian package `rumur`). The synthesis, layout, simulation and equivalence tools, their
+versions and which one runs each step are listed in [tools/README.rst](tools/README.rst), which is the only
+place that names them.
 
 ## Documents
 
