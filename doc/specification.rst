@@ -85,10 +85,9 @@ section Words and fields. The 32 check bits of the payload are stored and forwar
 
 Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
 pending stamps within one arc of fewer than 32768 ticks, and the block relies on that without checking it.
-Pairwise distances below 32768 alone are not enough, since they allow three stamps each older than the next
-in a circle. Equal
-stamps are ordered by fixed tie orders, given where each choice is made below. A request stamp orders
-admission and the request port. A response stamp orders the response port, and all beats of a line
+Pairwise distances below 32768 alone are not enough, since they allow three stamps each older than the next in
+a circle. Equal stamps are ordered by fixed tie orders, given where each choice is made below. A request stamp
+orders admission and the request port. A response stamp orders the response port, and all beats of a line
 carry the stamp of their line.
 
 Header bits 15 and 47 belong to the ring slot rather than to the flit: bit 47 marks a slot that carries
@@ -180,13 +179,13 @@ cycle, so the flags in a cycle give ``F`` exactly. A grant in cycle *t* therefor
 cycle *t* + 1, a release two cycles after ``slc_trk_release`` was high, and a new ``ADMIT`` value in the
 second ``clk`` cycle after the edge that writes it.
 
-Pending transactions are the valid anti-starvation entries and the retry heads in their flops. The stamp
-and source of the oldest pending transaction are registered each cycle from the state that the cycle leaves
+Pending transactions are the valid anti-starvation entries and the retry heads in their flops. The stamp and
+source of the oldest pending transaction are registered each cycle from the state that the cycle leaves
 behind. Entries granted in the cycle are left out, the heads that replace them are counted, and requests
 refused into a retry head or the anti-starvation buffer in the cycle are counted. No source is ever left out
 while it holds requests, because the next retry request and every anti-starvation stamp are in flops. An
-arrival is older than every pending transaction only when it is strictly
-older than each of them, and when nothing is pending, each arrival counts as older.
+arrival is older than every pending transaction only when it is strictly older than each of them, and when
+nothing is pending, each arrival counts as older.
 
 Each cycle up to five candidates compete, one from each source: the oldest anti-starvation entry, the two
 retry heads and the two arriving requests for this tile. They are ranked oldest first, and equal stamps
@@ -871,11 +870,13 @@ Every input and output that switches keeps a buffer at its pin. Timing repair re
 does not pay for itself, so the clock tree step puts back any that is missing beside its pin and keeps all of
 them from later repairs.
 
-Port registers stay within 30 ps of their clock's mean arrival. The ring registers are at the far west and
-east, the slice registers along the north, and the AXI4-Lite registers near the root, so the tree is
-balanced to its most distant leaves rather than built short. Clock gates sit on wide data registers with a
-common enable, such as the holding, skid, park, prefetch and write registers, and they take ``scan_en`` on
-their test enable.
+Port registers stay within 30 ps of their clock's mean arrival. The tree builder roots each gated branch at
+its gate, so each clock gate is moved to the centroid of its registers before the tree is built, and after the
+tree a port register more than 12 ps from its clock's mean arrival in the flow's estimate is moved to a nearby
+leaf of the same ungated branch that arrives nearer the mean. The ring registers are at the far west and east,
+the slice registers along the north, and the AXI4-Lite registers near the root, so the tree is balanced to its
+most distant leaves rather than built short. Clock gates sit on wide data registers with a common enable, such
+as the holding, skid, park, prefetch and write registers, and they take ``scan_en`` on their test enable.
 
 Cell flavours
 -------------
@@ -897,10 +898,10 @@ pending transaction is the one that the registered oldest value names. ``T`` is 
 
 The base design already registers the source that holds the oldest pending transaction and the thermometer
 flags of ``F``, so ``T`` only selects among existing flags. A retry bank's next request is in flops and
-replaces a granted head at once, so the registered oldest source always names the bank's current head, and
-a bank cannot read its next request on the strength of a head that it has already given up. The two new
-flops are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and
-stitched into chain 11, and ``ADMIT`` has spare bits for them.
+replaces a granted head at once, so the registered oldest source always names the bank's current head, and a
+bank cannot read its next request on the strength of a head that it has already given up. The two new flops
+are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and stitched into chain 11, and ``ADMIT`` has
+spare bits for them.
 
 The retry grant lowers ``f`` for the arrivals after it, so the new term sits ahead of each cycle-1 endpoint
 that the retry grant reaches, not only the retry read enable. The base design keeps 150 ps of set-up slack at
@@ -912,10 +913,12 @@ SS on each of these endpoints:
 - the middle registers' valid and select,
 - ``used`` and the thermometer flags.
 
-Free space is left for the change beside that logic and beside the control registers. Cells at the top of
-the two middle channels, in the band above the retry macros and within 12 um of the control registers'
-centre are held to half density, so the ECO's gates, and spare gates placed there, fit without moving their
-neighbours.
+The flow holds that reserve in every repair, before the tree, after it and at global routing, as a path delay
+of one ``clk`` period less 150 ps to each endpoint that the retry grants reach, and reports the endpoints'
+slack against 150 ps at each stage. Free space is left for the change beside that logic and beside the control
+registers. Cells at the top of the two middle channels, in the band above the retry macros and within 12 um of
+the control registers' centre are held to half density, so the ECO's gates, and spare gates placed there, fit
+without moving their neighbours.
 
 The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most
 300. It is proved equivalent to the changed RTL and signed off to the same targets. The RTL and testbench
