@@ -2274,6 +2274,56 @@ module kratie_ni_tb;
       end
     end
 
+    // stamps that differ only in the low four bits, the counterclockwise one older, for the one slot left
+    for (int low = 0; low < 2; low++) begin
+      logic [15:0] high;
+      high = stamp_now() & 16'hFFF0;
+      first_flit = request_flit(high | (low ? 16'h000F : 16'h0009), 1'b0);
+      second_flit = request_flit(high | (low ? 16'h000E : 16'h0003), 1'b0);
+      release_mode = RELEASE_HOLD;
+      set_admit(1, 0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+      wait_directed();
+      wait_edges(12);
+      if (!requests.exists(tag_of(second_flit)) || requests[tag_of(second_flit)].state != REQ_DELIVERED ||
+          requests[tag_of(first_flit)].state == REQ_DELIVERED)
+        fail($sformatf("oldest, low stamp bits: the one slot did not go to the ccw arrival (stamp %04h) %s",
+                       stamp_of(second_flit), $sformatf("over the cw arrival (stamp %04h)", stamp_of(first_flit))));
+      set_admit(63, 0);
+      drain(2000);
+    end
+
+    // a buffer entry granted third, after two older arrivals, when TRK_SLOTS raises F from 0 to 3
+    // the pair is swept across the first cycles of the new value, from offset 2 on, where it no longer meets F = 0.
+    // a younger entry than the arrivals must still take the third slot ahead of the later, older arrival.
+    for (int offset = 2; offset < 16; offset++) begin
+      flit_t entry;
+      flit_t late;
+      logic [15:0] young;
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 0);
+      take_trackers(2);
+      young = stamp_now() + 16'd64;
+      entry = request_flit(young, 1'b1);
+      send_one(0, entry);
+      wait_directed();
+      wait_edges(8);
+      first_flit = request_flit(young - 16'd20, 1'b0);
+      second_flit = request_flit(young - 16'd19, 1'b0);
+      late = request_flit(young - 16'd10, 1'b0);
+      send_idle(offset);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+      send_one(0, late);
+      write_register(REG_ADMIT, {20'd0, 4'd0, 2'd0, 6'd5});
+      wait_directed();
+      wait_edges(16);
+      if (requests[tag_of(entry)].state != REQ_DELIVERED || requests[tag_of(late)].state == REQ_DELIVERED)
+        fail($sformatf("oldest, third grant at offset %0d: the buffer entry (stamp %04h) lost the third slot %s",
+                       offset, stamp_of(entry), $sformatf("to a later arrival (stamp %04h)", stamp_of(late))));
+      set_admit(63, 0);
+      drain(2000);
+    end
+
     set_admit(16, 2);
     check_quiet_registers("oldest", 0, 0);
     finish_run();
