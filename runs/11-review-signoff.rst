@@ -85,4 +85,5 @@ cells), ``check-utilization`` (56.00% at the start) and ``check-skew`` passed.
 
 Not run on this layout: the whole sign-off after the model fix, and the four audit checks. The mutants check
 passed, but two control mutants survived (an inverted ``as_slots[2]`` term at ``rtl/admission.v`` line 116 and
-a stuck low-nibble compare at line 93), and no test kills them yet.
+a stuck low-nibble compare at line 93). A check added to the oldest test (commit d59dc93) kills the first, and
+``signoff run --only mutants`` then left the second alone, 19 of 20 control mutants caught.

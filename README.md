@@ -37,7 +37,7 @@ estimate.
 | scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69, 128 bits shifted through each | `check-scan` |
 | no unknown control output after reset | none | none, on the RTL and the netlist | `check-xprop` |
 | RTL coverage | 90% lines and branches | 100%, 99.6% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff` mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in run 11; 19 of 20 in control with the testbench of commit d59dc93 | `signoff` mutants, `--only mutants` |
 
 ## Status
 
@@ -62,7 +62,9 @@ Open, also in `signoff/pending` where the sign-off command checks them:
 - The locked limits plan 96,000 cells. The requirements plan about 48,000, and the largest accepted
   `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than padding the design
   (`cell_count`).
-- Two control mutants survive in `rtl/admission.v` (lines 93 and 116); they need a better test.
+- One control mutant survives: the low-nibble stamp compare of `ccw_older_cw` stuck at 1 (`rtl/admission.v`
+  line 93). A directed check of arrivals that differ only in their low nibble was added and does not yet kill
+  it.
 - Global route ends with 103 single-track overflows, all with free tracks, which the router closes.
 - A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
   tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
