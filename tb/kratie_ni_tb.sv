@@ -2293,6 +2293,59 @@ module kratie_ni_tb;
       drain(2000);
     end
 
+    // ccw next request against a cw arrival refused in the cycle that grants the ccw head
+    // the stamps differ only in the low four bits. a release pair is swept across the arrival, so that at one offset
+    // the head and the arrival meet the first slot and the two new heads meet the second in the cycle after.
+    for (int offset = 0; offset < 3; offset++) begin
+      flit_t entry;
+      flit_t head;
+      flit_t next;
+      flit_t arrival;
+      logic [15:0] low;
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 0);
+      take_trackers(2);
+      low = (stamp_now() + 16'd64) & 16'hFFF0;
+      entry = request_flit(low - 16'd40, 1'b0);
+      head = request_flit(low - 16'd20, 1'b0);
+      next = request_flit(low | 16'h0003, 1'b0);
+      arrival = request_flit(low | 16'h0009, 1'b0);
+
+      // buffer entry, then head and next in the ccw retry bank
+      send_one(1, entry);
+      send_idle(2);
+      send_one(1, head);
+      send_idle(2);
+      send_one(1, next);
+      wait_directed();
+      wait_edges(8);
+      plan_releases(1);
+      wait_edges(12);
+      if (requests[tag_of(entry)].state != REQ_DELIVERED)
+        fail($sformatf("oldest, ccw next request at offset %0d: the buffer entry was not granted", offset));
+
+      // two releases around the arrival
+      guard_first = '{tag_of(next)};
+      guard_later = '{tag_of(arrival)};
+      guard_reason = $sformatf("oldest, ccw next request at offset %0d: the cw arrival (stamp %04h) went to %s",
+                               offset, stamp_of(arrival),
+                               $sformatf("the slice ahead of the older ccw request (stamp %04h)", stamp_of(next)));
+      plan_releases(2);
+      send_idle(offset);
+      send_one(0, arrival);
+      wait_directed();
+      wait_edges(16);
+      if (requests[tag_of(head)].state != REQ_DELIVERED || requests[tag_of(next)].state != REQ_DELIVERED ||
+          requests[tag_of(arrival)].state == REQ_DELIVERED)
+        fail($sformatf("oldest, ccw next request at offset %0d: the two slots did not go to the ccw head and %s",
+                       offset, $sformatf("the ccw next request (stamp %04h) ahead of the cw arrival (stamp %04h)",
+                                         stamp_of(next), stamp_of(arrival))));
+      guard_first.delete();
+      guard_later.delete();
+      set_admit(63, 0);
+      drain(2000);
+    end
+
     // a buffer entry granted third, after two older arrivals, when TRK_SLOTS raises F from 0 to 3
     // the pair is swept across the first cycles of the new value, from offset 2 on, where it no longer meets F = 0.
     // a younger entry than the arrivals must still take the third slot ahead of the later, older arrival.
