@@ -725,7 +725,11 @@ leaves 40.9 um along the north. Rows stop two rows (0.54 um) above and below eac
        ports' registers and queues along the north edge
 
 The ring buses cross the block in the north band on M4 and M6, and over the macros on M6. Signals stay on
-M1 to M7, and M8 and M9 carry power only. Placement aims at a density of 62% outside the macros.
+M1 to M7, and M8 and M9 carry power only. Placement aims at a density of 62% outside the macros. Along
+each macro's pin edge, global placement keeps a strip 1.5 um wide to 30% density, because the gcells there
+carry the macro's pin wires on M2 and M4 besides the wires that cross the column on M6. Global routing keeps
+25% of M2 to M4 for pin access and 15% of M5 and M7 for vias, and 10% of M6, the only horizontal layer over
+the macros, where a gcell holds 8 or 9 tracks and 15% would take two of them.
 
 Pins
 ----
@@ -947,7 +951,8 @@ run passes only when every one of them passes.
    * - ``+test=oldest,rsp_hold,retry_mask,overtake``
      - ``oldest``: oldest-first grants with one slot released every four cycles and mixed stamps in the
        anti-starvation buffer and the retry banks, two arrivals with one free slot and then a release, equal
-       stamps on both rings
+       stamps on both rings, and a counterclockwise retry bank's next request against a younger clockwise
+       arrival, differing in the low four stamp bits, in the cycle after the bank's head is granted
 
        ``rsp_hold``: a deflected first beat of a line, its second beat sunk first, then both rings full of
        beats with the port draining one per cycle. The recorded beat is sunk on its first return.

@@ -40,3 +40,18 @@ create_blockage -region [list [lindex $west 0] $retry_top [lindex $east 2] [expr
 set middle [expr {([lindex $west 0] + [lindex $east 2]) / 2}]
 set band_bottom [ord::dbu_to_microns [$core yMin]]
 create_blockage -region [list [expr {$middle - 12.0}] $band_bottom [expr {$middle + 12.0}] [lindex $west 1]] -max_density 50
+
+# register file pin edges
+# every pin of a register file is on one M4 edge, and the first gcell beside it carries the pins' wires and the
+# wires over the column. cells there are kept to a third of the rows, so that global routing has the tracks.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [box_of $inst] left bottom right top
+    if {[$inst getOrient] eq "MY"} {
+        create_blockage -region [list $right $bottom [expr {$right + 1.5}] $top] -max_density 30
+    } else {
+        create_blockage -region [list [expr {$left - 1.5}] $bottom $left $top] -max_density 30
+    }
+}
