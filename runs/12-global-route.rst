@@ -1,5 +1,5 @@
-Global-route overflow at the register files
-==========================================
+Global-route overflow at the register files, and the whole run
+==============================================================
 
 Run 11 ended global routing with 103 single-track overflows after the first route (14 on M2, 26 on M4 and 63
 on M6) and 99 after the repairs of the stage. All were on horizontal edges, and every one had free tracks
@@ -92,3 +92,65 @@ global router stops its rounds there. The repairs of the stage add some 2,500 ho
 their new wires bring the count from 4 back to 6. The overflow is therefore not closed. Hold slack after
 routing fell from +8.8 to +3.9 ps in the flow's figure, because the routes near the strips changed, and is not
 repaired after detailed routing.
+
+Whole run
+---------
+
+With the audit checks off the pending list (``signoff run --only clocks,sdc,constrained,exceptions`` had passed
+all four on run 11's layout in 76 minutes), ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on commit
+e58f8b4 ran the sign-off command whole on this layout in 85 minutes::
+
+    PASS  slack        39 of 39 items passed, 756 s
+    PASS  gatesim      24 of 24 items passed, 1201 s
+    PASS  ir           2 of 2 items passed, 1228 s
+    PASS  drc          3 of 3 items passed, 1237 s
+    PASS  mutants      2 of 2 items passed, 1303 s
+    PASS  exceptions   3 of 3 items passed, 4739 s
+    PASS  clocks       16 of 16 items passed, 4740 s
+    PASS  constrained  19 of 19 items passed, 4740 s
+    PASS  sdc          21 of 21 items passed, 4743 s
+    figures: ... power_mw=129.39 period_ns=1.111 setup_slack_ns=0.06923 hold_slack_ns=0.002397 ...
+    SIGNOFF PASS kratie_ni: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks that follow passed: ``check-scan``, ``check-xprop``, ``check-slvt`` (6.38% of 62,293
+cells), ``check-utilization`` (56.00% at the start) and ``check-skew`` (16.8 ps at SS and 14.4 ps at FF from
+the clock mean, of 4,147 port registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - run 12
+   * - global route overflow, first route / after repairs
+     - 103 / 99
+     - 4 / 6
+   * - router violations
+     - 0
+     - 0
+   * - setup slack at SS, flow after routing / sign-off (ps)
+     - +59.1 / +55.2
+     - +61.7 / +69.2
+   * - hold slack at FF, flow / sign-off (ps)
+     - +8.8 / +7.9
+     - +3.9 / +2.4
+   * - worst DR-7 endpoint group after routing (ps, against 150)
+     - +186.8
+     - +169.2 (none of 52 below)
+   * - hold on paths between ``clk`` and ``aclk`` at FF (ps)
+     - +41.8
+     - +51.4
+   * - port registers from the mean, SS / FF (ps, against 30)
+     - 24.8 / 13.3
+     - 16.8 / 14.4
+   * - IR drop, power
+     - 1.24%, 129.5 mW
+     - 1.24% (VSS; VDD 1.14%), 129.4 mW
+   * - lines, branches, mutants (control)
+     - 100%, 99.6%, 100% (90%)
+     - 100%, 99.6%, 100% (100%)
+   * - audit checks (clocks, sdc, constrained, exceptions)
+     - ended by the 60-minute time-out
+     - passed in 79 minutes with ``patience = 3``
+
+Not closed: the six overflows, and the thin hold slack, which no step after detailed routing repairs.

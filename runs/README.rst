@@ -102,3 +102,12 @@ file give the causes and the fixes.
      - 103
      - 0 (router); deck: none beyond stock
      - 9,196, 65%
+   * - `12 <12-global-route.rst>`_
+     - 97f3227 (commit e58f8b4)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +61.7 (sign-off +69.2)
+     - 0
+     - +3.9 (sign-off +2.4)
+     - 6
+     - 0 (router); deck: none beyond stock
+     - 9,070, 64%

@@ -8,64 +8,61 @@ as the level `kratie_ni`.
 
 ![layout](doc/layout.png)
 
-The picture is the final routed and filled layout (power grid left out) built from commit 97f3227 by
+The picture is the final routed and filled layout (power grid left out) built from commit 6dbcb58 by
 `make layout-image`: the 16 register files stand in two rows of facing column pairs, with the slice ports
 along the north edge and the ring ports on the west and east edges.
 
 ## Targets and results
 
-Figures come from run 11 ([runs/11-review-signoff.rst](runs/11-review-signoff.rst)): the RTL, testbench,
-constraints and scripts of commit 97f3227, rebuilt from an empty build folder by `make signoff`, with the
+Figures come from run 12 ([runs/12-global-route.rst](runs/12-global-route.rst)): the RTL, testbench,
+constraints and scripts of commit e58f8b4 (layout of commit 6dbcb58), built by `make signoff`, with the
 sign-off command run whole. A figure that rests on the register files' typical-only timing views is an
 estimate.
 
 | target | required | measured | by |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +55.2 ps in both modes' sign-off slack check (flow after routing +59.1 ps) | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +7.9 ps (flow +8.8 ps) | `signoff` slack |
-| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +288.7 ps, hold +41.8 ps (flow report) | flow, `signoff` slack |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +69.2 ps in both modes' sign-off slack check (flow after routing +61.7 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +2.4 ps (flow +3.9 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +169.2 ps, hold +51.4 ps (flow report) | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | testbench cycle model |
 | size | about 48,000 cells (corrected to 38,000, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
 | outline, starting utilization | near 3:2, 56% | 174.85 x 116.64 um core (1.50:1), 56.00% | `check-utilization` |
-| SLVT share | at most 28% | 5.31% of 62,519 cells | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0 | flow settings, `signoff` routing |
+| SLVT share | at most 28% | 6.38% of 62,293 cells | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; 6 single-track overflows at the end of global routing | flow settings, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none (44 of 216 windows) | `signoff` drc |
-| static IR drop per rail | at most 3% | 1.24% at the workload's power, 129.5 mW | `signoff` ir, power |
-| port registers to clock mean | within 30 ps | 24.8 ps at SS, 13.3 ps at FF, of 4,147 registers | `check-skew` |
-| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 186.8 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
+| static IR drop per rail | at most 3% | 1.24% (VSS; VDD 1.14%) at the workload's power, 129.4 mW | `signoff` ir, power |
+| port registers to clock mean | within 30 ps | 16.8 ps at SS, 14.4 ps at FF, of 4,147 registers | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 169.2 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
 | scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69, 128 bits shifted through each | `check-scan` |
 | no unknown control output after reset | none | none, on the RTL and the netlist | `check-xprop` |
 | RTL coverage | 90% lines and branches | 100%, 99.6% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in run 11; 19 of 20 in control with the testbench of commit d59dc93 | `signoff` mutants, `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff` mutants, `--only mutants` |
 
 ## Status
 
-The block is **not signed off** at this commit. Run 10
-([runs/10-signoff-pass.rst](runs/10-signoff-pass.rst)) gave SIGNOFF PASS on the design before the second
-reading of the plan (commit dc2ac77). The RTL that settles that reading's cases (DR-17 to DR-22 in
-[doc/design_review.rst](doc/design_review.rst)) was then run whole as run 11: 23 checks passed, gatesim
-failed on a fault of the testbench's reference model, which is fixed and passes `--only bench,gatesim` on
-the same layout, and the clocks, sdc, constrained and exceptions checks were ended by their audit's
-60-minute time-out, now tripled. No whole run has been made since.
+The base stepping is **signed off**: run 12 ([runs/12-global-route.rst](runs/12-global-route.rst)) gave
+SIGNOFF PASS on commit e58f8b4, with 28 checks passed in both modes (`func` and `shift`) and the project's own
+checks passing after it. Later commits change documents and the hand-off target only. The one pending row,
+`cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
+the largest accepted `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than
+padding the design.
 
 **RTL freeze.** The RTL of commit 97f3227 is frozen. From here on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. Coverage is part of continuous integration.
 
-Closed in run 11: the DR-7 reserve (150 ps on every retry grant endpoint, from +41.5 ps), port-register skew
-(within 30 ps at both corners), the 20 ps pin skew between `clk` and `aclk`, and the review's six cases.
+Closed in run 12: the four audit checks (clocks, sdc, constrained and exceptions, 79 minutes with
+`patience = 3`), the last surviving control mutant (now 20 of 20), and most of the global-route overflow
+(from 103 to 6 single-track edges). Closed in run 11: the DR-7 reserve, port-register skew within 30 ps at
+both corners, the 20 ps pin skew between `clk` and `aclk`, and the second review's six cases.
 
-Open, also in `signoff/pending` where the sign-off command checks them:
+Open:
 
-- A whole run on the current commit, which must reach the four audit checks with `patience = 3`
-  (`kratie_ni:clocks`, `sdc`, `constrained`, `exceptions`).
-- The locked limits plan 96,000 cells. The requirements plan about 48,000, and the largest accepted
-  `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than padding the design
-  (`cell_count`).
-- One control mutant survives: the low-nibble stamp compare of `ccw_older_cw` stuck at 1 (`rtl/admission.v`
-  line 93). A directed check of arrivals that differ only in their low nibble was added and does not yet kill
-  it.
-- Global route ends with 103 single-track overflows, all with free tracks, which the router closes.
+- Global routing still ends with 6 single-track overflows, all with free tracks, beside the register files'
+  pin edges and over the columns; the router closes them with 0 violations. The plan asks for none.
+- Hold slack at FF is +2.4 ps at sign-off. It met +8.8 ps in run 11, and fell when the routes near the new
+  placement strips changed; the worst path is a scan shift path between two clock leaves 38.6 ps apart. No
+  hold repair runs after detailed routing.
 - A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
   tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
 - A request that is parked to make room can sit in a slot that another stop reserved, which the held request
@@ -76,7 +73,7 @@ Open, also in `signoff/pending` where the sign-off command checks them:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- The retry-pacing ECO is not started.
+- The retry-pacing ECO (the second revision) is not started, so that revision has no layout or sign-off.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
