@@ -5,6 +5,7 @@ export NUM_CORES ?= 4
 BUILD := build
 
 -include tools/tools.mk
+-include tools/handoff.mk
 -include tools/checks.mk
 -include scripts/checks.mk
 -include tb/bench.mk

@@ -11,7 +11,7 @@ CHECK_TREE ?= $(firstword $(wildcard $(foreach stage,final route cts,build/flow/
 CHECK_FLOORPLAN ?= build/flow/floorplan/kratie_ni.def
 CHECK_SYNTH ?= build/flow/synth/kratie_ni.v
 
-.PHONY: check-scan check-slvt check-utilization check-skew
+.PHONY: check-scan check-slvt check-utilization check-skew check-handoff
 
 # cell models for the scan simulation
 # verilator updates the outputs of the kit's flop primitives at once, so a flop in a chain can take its
@@ -64,3 +64,15 @@ check-skew:
 		grep -E '^(FAIL|SS|FF|Error)' $(CHECK_DIR)/skew/$$corner.log | tee $(CHECK_DIR)/skew/$$corner.txt; \
 	done; \
 	test $$failed = 0
+
+# hand-off views read back in a fresh session, as a top reads them
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS ?= slow typ fast
+
+check-handoff:
+	@test -d "$(HANDOFF_DIR)" || { echo "FAIL no hand-off views in $(HANDOFF_DIR)"; exit 1; }
+	mkdir -p $(CHECK_DIR)/handoff
+	@PLATFORM_DIR=$(CHECK_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+		timeout 600 $(CHECK_OPENROAD) scripts/check_handoff.tcl > $(CHECK_DIR)/handoff/check.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(CHECK_DIR)/handoff/check.log | tee $(CHECK_DIR)/handoff/report.txt; \
+	test $$status = 0
