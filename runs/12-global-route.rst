@@ -78,6 +78,12 @@ Overflow counts single-track edges after the first route and after the repairs o
      - 0
      - +36.2 / +4.4
      - dropped
+   * - kept layout, crossing band 20 um tall instead of 16
+     - 30
+     - 13
+     - not routed
+     - not timed
+     - dropped
 
 The strips are placement blockages 1.5 um wide along each register file's pin edge, at 30% density, removed
 again before detailed placement. ``signoff run --only slack`` on the kept layout passed with +69.2 ps of set-up
@@ -88,7 +94,10 @@ What is left
 ------------
 
 Six single-track overflows remain after the stage's repairs, on edges that all have free tracks, and the
-global router stops its rounds there. The repairs of the stage add some 2,500 hold buffers and 500 others, and
+global router stops its rounds there. Routing the repaired netlist again from the start leaves five, four of
+them at the west end of the crossing band (x = 22.8 um, y = 91 to 101 um), where the band's buses turn into
+the west strip. A taller band moved the whole placement and left 30, so the count from one placement to the
+next varies by more than what is left. The repairs of the stage add some 2,500 hold buffers and 500 others, and
 their new wires bring the count from 4 back to 6. The overflow is therefore not closed. Hold slack after
 routing fell from +8.8 to +3.9 ps in the flow's figure, because the routes near the strips changed, and is not
 repaired after detailed routing.
