@@ -26,7 +26,7 @@ estimate.
 | paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +169.2 ps, hold +51.4 ps (flow report) | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | testbench cycle model |
-| size | about 48,000 cells (corrected to 38,000, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
+| size | about 48,000 cells (corrected to 38,000 in the specification, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
 | outline, starting utilization | near 3:2, 56% | 174.85 x 116.64 um core (1.50:1), 56.00% | `check-utilization` |
 | SLVT share | at most 28% | 6.38% of 62,293 cells | `check-slvt` |
 | signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; 6 single-track overflows at the end of global routing | flow settings, `signoff` routing |
