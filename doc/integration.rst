@@ -198,7 +198,8 @@ Hand-off views
 --------------
 
 Both revisions are handed off, the base stepping and the retry pacing revision, each with the views below.
-The Makefile builds them from a clean checkout.
+``make handoff`` builds the base stepping's views from a clean checkout into ``build/handoff``, and
+``make check-handoff`` reads them back. The retry pacing revision has no layout yet.
 
 .. list-table:: Views
    :header-rows: 1
@@ -206,18 +207,22 @@ The Makefile builds them from a clean checkout.
    * - view
      - contents
    * - GDS
-     - the full layout, with the kit's cells and the register-file macros merged in
+     - the full layout, with the kit's cells merged in and the register-file macros as empty cells
    * - LEF
-     - outline, pins, routing blockages on M1 to M7 and the M9 supply straps as pins
+     - outline and pins, with the whole outline blocked on M1 to M9 and the M9 supply straps as the VDD and
+       VSS pins, so the chip connects to the block on M9 only
    * - Liberty
-     - timing of each port at the slow and fast corners, written from the signed-off layout without the
-       driving cells of the block's own constraints, so that the chip's drivers count once
+     - timing of each port at the slow, typical and fast corners, each written in a session that loads its
+       own corner's libraries alone, from the block's constraints without their driving cell, so that the
+       chip's drivers count once
    * - netlist
      - the final Verilog netlist with scan stitched
    * - SPEF
-     - parasitics of the final layout at each corner
+     - parasitics of the final layout, extracted once for each corner with the kit's one set of rules
    * - SDC
-     - the block's constraints for modes ``func`` and ``shift``
+     - the block's constraints as the views were timed, ``scan_en`` left free, without the driving cell.
+       They count port delays from the mean clock arrival at the port registers through the sign-off
+       command's SDC helper, which the chip's timing run must also load
 
 Timing that rests on the register-file macros uses their typical view with a 10% derate, so those figures
 are estimates.
