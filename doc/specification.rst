@@ -901,11 +901,25 @@ pending transaction is the one that the registered oldest value names. ``T`` is 
 ``f >= 1``. The rest of admission is unchanged.
 
 The base design already registers the source that holds the oldest pending transaction and the thermometer
-flags of ``F``, so ``T`` only selects among existing flags. A retry bank's next request is in flops and
-replaces a granted head at once, so the registered oldest source always names the bank's current head, and a
-bank cannot read its next request on the strength of a head that it has already given up. The two new flops
-are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and stitched into chain 11, and ``ADMIT`` has
-spare bits for them.
+flags of ``F``. A retry bank's next request is in flops and replaces a granted head at once, so the registered
+oldest source always names the bank's current head, and a bank cannot read its next request on the strength
+of a head that it has already given up. ``T`` is held in ``aclk`` flops in the control registers, placed on an
+existing ``aclk`` clock leaf and stitched into chain 11, and ``ADMIT`` has spare bits for it.
+
+Working the rule through the base RTL shows three points that this section does not yet settle, and the
+revision's RTL waits for their review:
+
+- Up to four candidates can be granted ahead of a retry head (the anti-starvation entry, the other bank's
+  head and both arrivals), so ``f >= 3`` at the head's place needs ``F >= 7``. The base registers the flags
+  of ``F`` up to ``F >= 5`` only, so ``T`` cannot select among existing flags alone: two more ``clk`` flags, or
+  a compare on the unregistered count, are needed.
+- The AXI4-Lite slave keeps write data that arrives before its address, and holds only the bits that the
+  base's fields use, so two more ``aclk`` flops are needed there for ``T``. The revision then adds six flops,
+  not two.
+- In the base, every candidate behind an eligible retry head counts that head as granted. Whether a younger
+  arrival or the anti-starvation entry may take the slot that a paced head leaves, and from which cycle a
+  write of ``T`` acts, is not stated. Taking the slot needs a second walk of the arrivals in front of the
+  cycle-1 endpoints.
 
 The retry grant lowers ``f`` for the arrivals after it, so the new term sits ahead of each cycle-1 endpoint
 that the retry grant reaches, not only the retry read enable. The base design keeps 150 ps of set-up slack at

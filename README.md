@@ -73,7 +73,10 @@ Open:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- The retry-pacing ECO (the second revision) is not started, so that revision has no layout or sign-off.
+- The retry pacing revision has no RTL, layout or sign-off. Working its rule through the base RTL shows that it
+  needs six new flops rather than two, flags of `F` up to 7, and a decision on whether younger candidates may
+  take the slot that a paced retry head leaves (*Kratie-NI specification*, section Retry pacing). These points
+  need a review before the revision's RTL.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
