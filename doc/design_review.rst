@@ -196,3 +196,109 @@ written, and were fixed in the specification, the RTL and the testbench as state
 The park drain rule and the injection port's skid register were added after the first review. The park drain
 rule was checked only by the protocol models, and the skid register only by the testbench. Neither has had a
 separate review.
+
+Retry pacing revision
+---------------------
+
+The plan of the retry pacing revision was read against the requirements in the same way before its RTL was
+written. The findings below are not yet fixed in the plan, and the tests that will cover them belong to the
+revision's testbench, which does not exist yet. The severities use the scale above.
+
+.. list-table:: Findings on the retry pacing revision
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix proposed for the plan
+     - to be covered by
+   * - DR-23
+     - serious
+     - ``T`` = 2, ``TRK_SLOTS`` 2, ``RESERVE`` 1, ``F`` = 2. The oldest pending transaction is the
+       counterclockwise head and is granted at ``f`` = 2, the clockwise head is paced at ``f`` = 1, and the
+       oldest anti-starvation entry is younger than both. The pipeline model, whose free count drops only on
+       a grant, grants the entry, and the RTL, in which every eligible head ahead counts as granted, refuses
+       it. The plan does not say which is meant.
+     - A head refused only by the threshold lowers ``f`` for the candidates after it, so its slot stays free
+       for the oldest pending transaction. Only the two retry grant terms change, and their new select uses
+       registered inputs. The pipeline model is changed to match and gets a variant with ``RESERVE`` 0.
+     - directed pacing cases with an entry, an arrival and a full request queue, pipeline model
+   * - DR-24
+     - minor
+     - A write of 0x0000_0210 takes ``T`` from 2 to 0. Selecting among registered flags with the ``aclk``
+       register itself, the grant follows the new ``T`` in the first ``clk`` cycle after the write, where the
+       interface promises the second, as for ``TRK_SLOTS`` and ``RESERVE``.
+     - ``T`` acts from the second ``clk`` cycle, through a ``clk`` copy of its two bits, or through
+       registered flags of ``F - T + 1``.
+     - a write of ``T`` at a known edge with ``F`` = 1 and the oldest transaction's queue full, and
+       ``aresetn`` alone
+   * - DR-25
+     - minor
+     - Four candidates granted ahead of a head with ``T`` = 3 need ``F`` >= 7, and the base registers flags
+       up to ``F`` >= 5. A compare on the unregistered count instead sees a new ``TRK_SLOTS`` one cycle before
+       the other flags do (``used`` 14, ``TRK_SLOTS`` from 16 to 63), so the flags stop being a thermometer.
+     - Register ``F`` >= 6 and ``F`` >= 7 like the other flags, as two ``clk`` flops.
+     - ``TRK_SLOTS`` >= 7, ``T`` = 3, five candidates, ``F`` swept from 3 to 8
+   * - DR-26
+     - minor
+     - An ``ADMIT`` write whose data arrives before its address loses bits 13:12, because the slave holds
+       only the bits of the base's fields. The plan's new flops are all ``aclk`` flops on chain 11, but the
+       flags of DR-25 and a copy for DR-24 are ``clk`` flops, and the floorplan check fails a ``clk`` flop on
+       chain 11.
+     - Two more held write-data bits. The plan names a ``clk`` leaf near the admission unit and the ``clk``
+       chain of its stripe for the ``clk`` flops.
+     - an AXI4-Lite write with data before address, the chain check and scan shift on the revision's layout
+   * - DR-27
+     - minor
+     - The list of cycle-1 endpoints that the retry grant reaches names the arrival grants, the request
+       queues' write enables and the anti-starvation write enables, which the base RTL's retry grants do not
+       reach, and leaves out the registered oldest source, the age-order flags between sources, the park
+       pushes and the grant event register, which they do reach.
+     - The list follows the fanout of the retry grants. Letting a younger candidate take a paced head's slot
+       would first need the reserve on the arrival endpoints.
+     - the flow's reserve report of the revision, timing of the arrival grant endpoints
+   * - DR-28
+     - minor
+     - ``T`` = 2, ``TRK_SLOTS`` 16, ``used`` 14, one release per cycle. The clockwise bank holds a head with
+       stamp 1000 and the oldest live request, stamp 10, behind it, and the counterclockwise bank holds 128
+       requests with stamps 100 to 227. Each cycle the counterclockwise head is granted at ``f`` = 2 and the
+       clockwise head is paced at ``f`` = 1, so the request with stamp 10 waits about 128 cycles, where the
+       base takes 2. The wait is bounded, because every slot goes to a request older than the paced head.
+     - The plan states the bound and the cost, and that with ``TRK_SLOTS`` below ``T`` the retry banks drain
+       only as the oldest transaction.
+     - this case, with a bound on the wait of the oldest request
+   * - DR-29
+     - minor
+     - Even with the slot kept free, a younger arrival passes a paced head when ``T`` = 3, ``RESERVE`` 0 and
+       ``f`` = 2 at the head, and a younger anti-starvation entry passes it when ``T`` = 3, ``f`` = 2 and the
+       oldest transaction has no room.
+     - The plan lists both as exceptions to age order.
+     - both as directed cases
+   * - DR-30
+     - minor
+     - Software written for the base writes ``ADMIT`` whole (0x0000_0210 after ``aresetn``), which sets ``T``
+       to 0 and turns pacing off, and bits 13:12 then read 0 on both revisions, so reading ``ADMIT`` no
+       longer tells them apart.
+     - Drivers read, modify and write ``ADMIT``, or write 2 into bits 13:12, and the revision reports itself
+       in the ``ID`` register's version byte.
+     - the control register test with byte strobes, a whole write and ``aresetn`` alone
+   * - DR-31
+     - minor
+     - The rule paces a retry-bank read, but a read starts only when the head is granted and rows are ready.
+       A bank that holds only its head reads nothing, so the wording allows a grant that the interface
+       forbids.
+     - The rule is worded on the grant.
+     - pacing with banks holding one and two requests
+   * - DR-32
+     - minor
+     - The planned pacing check (``T`` = 2, ``F`` = 1, interleaved stamps) grants the older head with and
+       without pacing, so removing the pacing term passes it.
+     - The test covers ``T`` = 0, 1, 2 and 3, ``F`` = 2 with the oldest transaction granted ahead, ``F`` = 1
+       with its queue full, and the exempt head at ``f`` = 1.
+     - the revision's pacing test and its mutants
+
+No fault was found in the registered oldest source when the head it names is granted or replaced in the same
+cycle, or in the interplay with the park path and the held anti-starvation entry. The delay of letting a
+younger candidate take a paced head's slot, and whether the new ``T`` wires route cleanly through the middle
+channels, were not worked out.

@@ -906,8 +906,9 @@ oldest source always names the bank's current head, and a bank cannot read its n
 of a head that it has already given up. ``T`` is held in ``aclk`` flops in the control registers, placed on an
 existing ``aclk`` clock leaf and stitched into chain 11, and ``ADMIT`` has spare bits for it.
 
-Working the rule through the base RTL shows three points that this section does not yet settle, and the
-revision's RTL waits for their review:
+Working the rule through the base RTL shows three points that this section does not yet settle. A review of
+the revision's plan then found ten faults with their cases, DR-23 to DR-32 in *Kratie-NI design review*,
+section Retry pacing revision, and the revision's RTL waits until the plan is fixed for them:
 
 - Up to four candidates can be granted ahead of a retry head (the anti-starvation entry, the other bank's
   head and both arrivals), so ``f >= 3`` at the head's place needs ``F >= 7``. The base registers the flags

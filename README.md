@@ -75,8 +75,9 @@ Open:
   no separate review.
 - The retry pacing revision has no RTL, layout or sign-off. Working its rule through the base RTL shows that it
   needs six new flops rather than two, flags of `F` up to 7, and a decision on whether younger candidates may
-  take the slot that a paced retry head leaves (*Kratie-NI specification*, section Retry pacing). These points
-  need a review before the revision's RTL.
+  take the slot that a paced retry head leaves (*Kratie-NI specification*, section Retry pacing). A review of
+  the revision's plan found ten faults (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)),
+  which the plan must settle before the revision's RTL is written.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
