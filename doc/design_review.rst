@@ -201,8 +201,8 @@ Retry pacing revision
 ---------------------
 
 The plan of the retry pacing revision was read against the requirements in the same way before its RTL was
-written. The findings below are not yet fixed in the plan, and the tests that will cover them belong to the
-revision's testbench, which does not exist yet. The severities use the scale above.
+written. The plan was then fixed as the table states. The tests that cover the findings belong to the
+revision's testbench, which does not exist yet, so none of these rows is covered.
 
 .. list-table:: Findings on the retry pacing revision
    :header-rows: 1
@@ -211,7 +211,7 @@ revision's testbench, which does not exist yet. The severities use the scale abo
    * - id
      - severity
      - failing case
-     - fix proposed for the plan
+     - fix in the plan
      - to be covered by
    * - DR-23
      - serious
@@ -229,8 +229,7 @@ revision's testbench, which does not exist yet. The severities use the scale abo
      - A write of 0x0000_0210 takes ``T`` from 2 to 0. Selecting among registered flags with the ``aclk``
        register itself, the grant follows the new ``T`` in the first ``clk`` cycle after the write, where the
        interface promises the second, as for ``TRK_SLOTS`` and ``RESERVE``.
-     - ``T`` acts from the second ``clk`` cycle, through a ``clk`` copy of its two bits, or through
-       registered flags of ``F - T + 1``.
+     - ``T`` acts from the second ``clk`` cycle, through a ``clk`` copy of its two bits.
      - a write of ``T`` at a known edge with ``F`` = 1 and the oldest transaction's queue full, and
        ``aresetn`` alone
    * - DR-25
@@ -246,17 +245,17 @@ revision's testbench, which does not exist yet. The severities use the scale abo
        only the bits of the base's fields. The plan's new flops are all ``aclk`` flops on chain 11, but the
        flags of DR-25 and a copy for DR-24 are ``clk`` flops, and the floorplan check fails a ``clk`` flop on
        chain 11.
-     - Two more held write-data bits. The plan names a ``clk`` leaf near the admission unit and the ``clk``
-       chain of its stripe for the ``clk`` flops.
+     - Two more held write-data bits. The ``clk`` flops go on the admission unit's ``clk`` leaf and its
+       chain, so the revision adds eight flops.
      - an AXI4-Lite write with data before address, the chain check and scan shift on the revision's layout
    * - DR-27
      - minor
-     - The list of cycle-1 endpoints that the retry grant reaches names the arrival grants, the request
-       queues' write enables and the anti-starvation write enables, which the base RTL's retry grants do not
-       reach, and leaves out the registered oldest source, the age-order flags between sources, the park
-       pushes and the grant event register, which they do reach.
-     - The list follows the fanout of the retry grants. Letting a younger candidate take a paced head's slot
-       would first need the reserve on the arrival endpoints.
+     - The plan's list of cycle-1 endpoints that the retry grant reaches names the arrival grants, which the
+       base RTL's retry grants do not reach, and leaves out the registered oldest source, the age-order flags
+       between sources, the park path's flags and the counters' event flags, which they do reach (synthesis
+       lists 1,170 endpoints in 52 groups).
+     - The list follows the fanout of the retry grants, which synthesis lists and the flow holds. A paced
+       head keeps its slot (DR-23), so the arrival grants stay off the new path.
      - the flow's reserve report of the revision, timing of the arrival grant endpoints
    * - DR-28
      - minor

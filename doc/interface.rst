@@ -666,6 +666,10 @@ The retry pacing revision adds one field and changes no port.
      - name
      - reset
      - change
+   * - 0x000
+     - ``ID``
+     - 0x4B4E_02xx
+     - version 0x02
    * - 0x004
      - ``ADMIT``
      - 0x0000_2210
@@ -673,6 +677,8 @@ The retry pacing revision adds one field and changes no port.
        before its head is granted unless the head is the oldest pending transaction. Values 0 and 1 give
        the base rule of one free slot.
 
-Software can tell the revisions apart by reading ``ADMIT`` after reset, since bits 13:12 read 0 in the base
-stepping and 2 in the retry pacing revision. The rule itself is in *Kratie-NI specification*, section Retry
+A write of ``RETRY_THRESHOLD`` is used by admission from the second ``clk`` cycle after the edge that writes
+it, as the other fields of ``ADMIT`` are. Software tells the revisions apart by the version byte of ``ID``. A
+driver for the revision reads, modifies and writes ``ADMIT``, because a whole write of a base value sets
+``RETRY_THRESHOLD`` to 0 and turns pacing off. The rule itself is in *Kratie-NI specification*, section Retry
 pacing.

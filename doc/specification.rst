@@ -894,43 +894,54 @@ Retry pacing
 After netlist freeze, one functional ECO is made on the routed database. It is delivered as a second
 revision, the retry pacing revision, and the base stepping ships without it.
 
-A retry-bank read may then start only when ``f >= T``, or when ``f >= 1`` and the bank's head is the oldest
-pending transaction, where ``f`` is the free count at the bank's place in the grant walk and the oldest
-pending transaction is the one that the registered oldest value names. ``T`` is the field
+A retry bank's head may then be granted only when ``f >= T``, or when ``f >= 1`` and the head is the oldest
+pending transaction, where ``f`` is the free count at the head's place in the grant walk and the oldest
+pending transaction is the one that the registered oldest source names. ``T`` is the field
 ``RETRY_THRESHOLD`` in ``ADMIT`` bits 13:12, which resets to 2. Values below 2 restore the base rule
-``f >= 1``. The rest of admission is unchanged.
+``f >= 1``. A head that is refused only by the threshold still lowers ``f`` for every candidate after it in
+the walk, as an eligible head does in the base, so its slot stays free for an older transaction in a later
+cycle. The rest of admission is unchanged, and only the two retry grant terms change (DR-23).
 
-The base design already registers the source that holds the oldest pending transaction and the thermometer
-flags of ``F``. A retry bank's next request is in flops and replaces a granted head at once, so the registered
-oldest source always names the bank's current head, and a bank cannot read its next request on the strength
-of a head that it has already given up. ``T`` is held in ``aclk`` flops in the control registers, placed on an
-existing ``aclk`` clock leaf and stitched into chain 11, and ``ADMIT`` has spare bits for it.
+The new term selects among registered inputs only, so it is folded into each bank's slot flags ahead of
+the late count of arrivals granted ahead, and adds no depth behind it:
 
-Working the rule through the base RTL shows three points that this section does not yet settle. A review of
-the revision's plan then found ten faults with their cases, DR-23 to DR-32 in *Kratie-NI design review*,
-section Retry pacing revision, and the revision's RTL waits until the plan is fixed for them:
+- ``T`` is copied every cycle into two ``clk`` flops, so a write of ``T`` acts from the second ``clk`` cycle
+  after the edge that writes it, as for ``TRK_SLOTS`` and ``RESERVE`` (DR-24),
+- up to four candidates can be granted ahead of a head, so ``f >= 3`` there needs ``F >= 7``, and the flags
+  of ``F`` are registered up to ``F >= 7`` rather than 5 (DR-25),
+- the registered oldest source names each bank's current head, because a bank's next request is in flops
+  and replaces a granted head at once.
 
-- Up to four candidates can be granted ahead of a retry head (the anti-starvation entry, the other bank's
-  head and both arrivals), so ``f >= 3`` at the head's place needs ``F >= 7``. The base registers the flags
-  of ``F`` up to ``F >= 5`` only, so ``T`` cannot select among existing flags alone: two more ``clk`` flags, or
-  a compare on the unregistered count, are needed.
-- The AXI4-Lite slave keeps write data that arrives before its address, and holds only the bits that the
-  base's fields use, so two more ``aclk`` flops are needed there for ``T``. The revision then adds six flops,
-  not two.
-- In the base, every candidate behind an eligible retry head counts that head as granted. Whether a younger
-  arrival or the anti-starvation entry may take the slot that a paced head leaves, and from which cycle a
-  write of ``T`` acts, is not stated. Taking the slot needs a second walk of the arrivals in front of the
-  cycle-1 endpoints.
+The revision adds eight flops. ``T`` itself and two more bits of the AXI4-Lite write data that arrive before
+their address are ``aclk`` flops, placed on an existing ``aclk`` clock leaf and stitched into chain 11. The
+copy of ``T`` and the flags ``F >= 6`` and ``F >= 7`` are ``clk`` flops, placed on the ``clk`` leaf of the
+admission unit that drives the other flags and stitched into that leaf's chain (DR-26). The ``ID`` register's
+version byte reads 0x02 in the revision, so software can tell the revisions apart after any write of ``ADMIT``
+(DR-30).
 
-The retry grant lowers ``f`` for the arrivals after it, so the new term sits ahead of each cycle-1 endpoint
-that the retry grant reaches, not only the retry read enable. The base design keeps 150 ps of set-up slack at
-SS on each of these endpoints:
+A paced head waits only for requests older than itself, since each slot that it leaves goes to the oldest
+pending transaction or to an arrival older than that, so its wait is bounded by the requests that are older.
+The wait can still be long. With ``T`` = 2, ``TRK_SLOTS`` 16, 14 slots used and one release per cycle, a
+clockwise head with stamp 1000 and the oldest request, stamp 10, behind it wait while 128 counterclockwise
+requests with stamps 100 to 227 are granted one per cycle at ``f`` = 2, about 128 cycles where the base takes
+2. With ``TRK_SLOTS`` below ``T`` the retry banks drain only as the oldest transaction (DR-28). Age order has
+two more exceptions in the revision. With ``T`` = 3 and ``f`` = 2 at a paced head, a younger arrival is
+granted when ``RESERVE`` is 0, and a younger anti-starvation entry when the oldest transaction has no room in
+its request queue (DR-29).
 
-- the retry banks' read enables,
-- the arrival grants and the request queues' write enables,
-- the retry and anti-starvation write enables,
-- the middle registers' valid and select,
-- ``used`` and the thermometer flags.
+Software written for the base that writes ``ADMIT`` whole sets ``T`` to 0 and turns pacing off. Drivers for
+the revision read, modify and write ``ADMIT``, or write 2 into bits 13:12.
+
+The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,170 endpoints
+in 52 groups). The revision's term sits ahead of all of them, so the base design keeps 150 ps of set-up slack
+at SS on each (DR-27). They are:
+
+- the retry banks' head, next and read state, their read enables and clock gates,
+- the request port's queue entries, counts and write slot,
+- ``used``, the thermometer flags and the registered oldest source,
+- the age-order flags between sources and the anti-starvation buffer's held entry and record,
+- the park path's valid flags and clock gates, and the middle registers' valid,
+- the event flags of the grant, deflection and park counters.
 
 The flow holds that reserve in every repair, before the tree, after it and at global routing, as a path delay
 of one ``clk`` period less 150 ps to each endpoint that the retry grants reach, and reports the endpoints'
@@ -938,6 +949,14 @@ slack against 150 ps at each stage. Free space is left for the change beside tha
 registers. Cells at the top of the two middle channels, in the band above the retry macros and within 12 um of
 the control registers' centre are held to half density, so the ECO's gates, and spare gates placed there, fit
 without moving their neighbours.
+
+The revision's testbench adds a test ``pacing`` to an existing run. It covers ``T`` from 0 to 3, a head at
+``f`` = 2 behind the oldest transaction granted ahead, a head at ``f`` = 1 while the oldest transaction's
+queue is full, the exempt head at ``f`` = 1, the anti-starvation entry behind a paced head, a write of ``T``
+at a known edge and ``aresetn`` alone, ``F`` swept from 3 to 8 with five candidates, an ``ADMIT`` write with
+its data before its address, the wait and the two exceptions above, and banks that hold one and two requests
+(DR-31, DR-32). The reference model applies the rule with the registered oldest source, and the pipeline
+model gets the same rule, with a variant at ``RESERVE`` 0, where an arrival can meet a paced head.
 
 The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most
 300. It is proved equivalent to the changed RTL and signed off to the same targets. The RTL and testbench

@@ -73,11 +73,11 @@ Open:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- The retry pacing revision has no RTL, layout or sign-off. Working its rule through the base RTL shows that it
-  needs six new flops rather than two, flags of `F` up to 7, and a decision on whether younger candidates may
-  take the slot that a paced retry head leaves (*Kratie-NI specification*, section Retry pacing). A review of
-  the revision's plan found ten faults (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)),
-  which the plan must settle before the revision's RTL is written.
+- The retry pacing revision has no RTL, testbench, layout or sign-off. A review of its plan found ten faults
+  (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)), and the plan is fixed for them: a paced
+  retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach 7, and the
+  revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing). The pipeline
+  model does not yet follow the fixed rule.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
