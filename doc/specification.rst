@@ -955,8 +955,8 @@ The revision's testbench adds a test ``pacing`` to an existing run. It covers ``
 queue is full, the exempt head at ``f`` = 1, the anti-starvation entry behind a paced head, a write of ``T``
 at a known edge and ``aresetn`` alone, ``F`` swept from 3 to 8 with five candidates, an ``ADMIT`` write with
 its data before its address, the wait and the two exceptions above, and banks that hold one and two requests
-(DR-31, DR-32). The reference model applies the rule with the registered oldest source, and the pipeline
-model gets the same rule, with a variant at ``RESERVE`` 0, where an arrival can meet a paced head.
+(DR-31, DR-32). The reference model applies the rule with the registered oldest source. The pipeline
+model applies it too, also at ``RESERVE`` 0, where an arrival can meet a paced head, and at ``T`` = 3.
 
 The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most
 300. It is proved equivalent to the changed RTL and signed off to the same targets. The RTL and testbench

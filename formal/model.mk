@@ -8,6 +8,8 @@ MODEL_RUNS := \
   messages:messages: \
   pipeline:pipeline: \
   pipeline_base:pipeline:ECO_T=0 \
+  pipeline_reserve0:pipeline:RESERVE=0 \
+  pipeline_t3:pipeline:ECO_T=3,TRK_SLOTS=3,RESERVE=0 \
   messages_park:messages:REQUESTS=7,STAMPS=3 \
   ring:ring: \
   ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16

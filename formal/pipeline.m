@@ -200,6 +200,14 @@ begin
   return free >= ECO_T | (o.valid & o.source = s);
 end;
 
+-- a retry head that only the threshold holds back keeps its slot from the candidates after it
+function rule_paced(c: Candidates; s: Source; free: 0..TRK_SLOTS; o: Oldest): boolean;
+begin
+  if is_arrival(s) | s = SRC_AS | ECO_T < 2 then return false; end;
+  if !c[s].valid | !room(s) | free = 0 then return false; end;
+  return !rule_eligible(c, s, free, o);
+end;
+
 procedure leave_ring(r: Req);
 begin
   deflected[r] := false;
@@ -347,6 +355,7 @@ var
   grant: Flags;
   reference: Flags;
   visited: Flags;
+  kept: Flags;
   free: 0..TRK_SLOTS;
   expected_free: 0..TRK_SLOTS;
   front: Slot;
@@ -377,6 +386,7 @@ begin
     cand[s].stamp := 0;
     grant[s] := false;
     visited[s] := false;
+    kept[s] := false;
   end;
   entry := starve_oldest();
   if entry < AS_ENTRIES then
@@ -421,6 +431,9 @@ begin
       if rule_eligible(cand, pick, free, oldest) then
         grant[pick] := true;
         free := free - 1;
+      elsif rule_paced(cand, pick, free, oldest) then
+        kept[pick] := true;
+        free := free - 1;
       end;
     end;
   end;
@@ -430,7 +443,7 @@ begin
     if grant[arrival_source(d)] then
       expected_free := free_flags;
       for g: Source do
-        if grant[g] & before(cand, g, arrival_source(d)) then
+        if (grant[g] | kept[g]) & before(cand, g, arrival_source(d)) then
           expected_free := expected_free - 1;
         end;
       end;
@@ -478,6 +491,8 @@ begin
       visited[pick] := true;
       if rule_eligible(cand, pick, free, rule_oldest) then
         reference[pick] := true;
+        free := free - 1;
+      elsif rule_paced(cand, pick, free, rule_oldest) then
         free := free - 1;
       end;
     end;

@@ -77,7 +77,8 @@ Open:
   (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)), and the plan is fixed for them: a paced
   retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach 7, and the
   revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing). The pipeline
-  model does not yet follow the fixed rule.
+  model follows the fixed rule and passes at `T` 2 and 3, but no counterexample variant yet shows what the
+  kept slot changes.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
