@@ -9,6 +9,7 @@ BUILD := build
 -include tools/checks.mk
 -include scripts/checks.mk
 -include tb/bench.mk
+-include eco/eco.mk
 -include formal/model.mk
 
 .PHONY: all check-function check-early ci signoff layout-image clean
