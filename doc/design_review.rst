@@ -201,8 +201,10 @@ Retry pacing revision
 ---------------------
 
 The plan of the retry pacing revision was read against the requirements in the same way before its RTL was
-written. The plan was then fixed as the table states. The tests that cover the findings belong to the
-revision's testbench, which does not exist yet, so none of these rows is covered.
+written. The plan was then fixed as the table states. The revision's RTL and testbench are patches in
+``eco/``, and the testbench's ``pacing`` test, run by ``make eco-bench``, covers DR-23 to DR-25 and DR-28 to
+DR-32 and the data-before-address write of DR-26. The chain and scan checks of DR-26 and the reserve report of
+DR-27 wait for the revision's layout, and the sign-off command's mutants have not run on the revision.
 
 .. list-table:: Findings on the retry pacing revision
    :header-rows: 1
@@ -212,7 +214,7 @@ revision's testbench, which does not exist yet, so none of these rows is covered
      - severity
      - failing case
      - fix in the plan
-     - to be covered by
+     - covered by
    * - DR-23
      - serious
      - ``T`` = 2, ``TRK_SLOTS`` 2, ``RESERVE`` 1, ``F`` = 2. The oldest pending transaction is the

@@ -1,0 +1,671 @@
+diff --git a/tb/bench.mk b/tb/bench.mk
+index 309efa2..c5a9e9d 100644
+--- a/tb/bench.mk
++++ b/tb/bench.mk
+@@ -4,7 +4,7 @@ BENCH_TOP := tb/kratie_ni_tb.sv
+ BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
+ BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
+ # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
+-BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake starve clk_reset aclk_reset backpressure csr \
++BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing starve clk_reset aclk_reset backpressure csr \
+   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first
+ BENCH_PERIOD ?= 1.111
+ 
+diff --git a/tb/kratie_ni_model.sv b/tb/kratie_ni_model.sv
+index b192a7c..aee644b 100644
+--- a/tb/kratie_ni_model.sv
++++ b/tb/kratie_ni_model.sv
+@@ -38,8 +38,8 @@ package kratie_ni_model_pkg;
+   localparam logic [11:0] REG_GRANTS = 12'h038;
+   localparam logic [11:0] REG_RSP_BEATS = 12'h03C;
+ 
+-  localparam logic [31:0] ADMIT_RESET = 32'h0000_0210;
+-  localparam logic [31:0] ADMIT_MASK = 32'h0000_0F3F;
++  localparam logic [31:0] ADMIT_RESET = 32'h0000_2210;
++  localparam logic [31:0] ADMIT_MASK = 32'h0000_3F3F;
+   localparam logic [1:0] RESP_OKAY = 2'b00;
+   localparam logic [1:0] RESP_SLVERR = 2'b10;
+ 
+@@ -108,6 +108,11 @@ package kratie_ni_model_pkg;
+     return distance != 16'd0 && distance < 16'h8000;
+   endfunction
+ 
++  // retry head at free count f, a threshold below 2 being the base rule
++  function automatic bit retry_eligible(int free, int threshold, bit head_oldest);
++    return free >= 1 && (threshold < 2 || free >= threshold || head_oldest);
++  endfunction
++
+   // injection direction by shortest path, a tie of 32 hops going clockwise
+   function automatic bit inject_clockwise(logic [5:0] tile, logic [5:0] dest);
+     logic [5:0] distance;
+@@ -131,7 +136,7 @@ package kratie_ni_model_pkg;
+   endfunction
+ 
+   function automatic logic [31:0] id_value(logic [5:0] tile);
+-    return {16'h4B4E, 8'h01, 2'b00, tile};
++    return {16'h4B4E, 8'h02, 2'b00, tile};
+   endfunction
+ 
+   function automatic logic [31:0] admit_write(logic [31:0] current, logic [31:0] data, logic [3:0] strobe);
+@@ -194,6 +199,7 @@ package kratie_ni_model_pkg;
+   class admission_model;
+     int trk_slots;
+     int reserve;
++    int threshold;
+     int used;
+     int as_capacity;
+     entry_t starve[$];
+@@ -203,6 +209,7 @@ package kratie_ni_model_pkg;
+     function new();
+       trk_slots = 16;
+       reserve = 2;
++      threshold = 2;
+       used = 0;
+       as_capacity = AS_ENTRIES;
+       arrival_count = 0;
+@@ -240,6 +247,23 @@ package kratie_ni_model_pkg;
+       return 1'b1;
+     endfunction
+ 
++    // source of the oldest pending transaction, equal stamps going to the buffer and then the clockwise head
++    function int oldest_source();
++      int best;
++      int source;
++      logic [15:0] stamp;
++      best = starve_oldest();
++      source = best >= 0 ? 0 : -1;
++      if (best >= 0) stamp = starve[best].stamp;
++      for (int d = 0; d < 2; d++) begin
++        if (retry[d].size() > 0 && (source < 0 || older(retry[d].front().stamp, stamp))) begin
++          source = 1 + d;
++          stamp = retry[d].front().stamp;
++        end
++      end
++      return source;
++    endfunction
++
+     // candidate a ahead of candidate b, sources in the tie order AS, cw head, ccw head, cw arrival, ccw arrival
+     function bit ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
+       return older(stamp_a, stamp_b) || (stamp_a == stamp_b && source_a < source_b);
+@@ -256,10 +280,12 @@ package kratie_ni_model_pkg;
+       bit sunk[2];
+       int free;
+       int oldest_entry;
++      int oldest;
+       int first;
+       bit starve_written;
+ 
+       granted.delete();
++      oldest = oldest_source();
+       for (int s = 0; s < 5; s++) begin
+         valid[s] = 1'b0;
+         grant[s] = 1'b0;
+@@ -295,9 +321,14 @@ package kratie_ni_model_pkg;
+         end
+         if (pick >= 0) begin
+           visited[pick] = 1'b1;
+-          if (free > 0 && (pick < 3 || free > reserve || older_than_pending(candidate[pick].stamp))) begin
++          if (pick == 0 ? free > 0 :
++              pick < 3 ? retry_eligible(free, threshold, oldest == pick) :
++              free > 0 && (free > reserve || older_than_pending(candidate[pick].stamp))) begin
+             grant[pick] = 1'b1;
+             free--;
++          end else if (pick > 0 && pick < 3 && free > 0) begin
++            // a paced head keeps its slot
++            free--;
+           end
+         end
+       end
+@@ -449,6 +480,7 @@ package kratie_ni_model_pkg;
+     int used;
+     int trk_before;
+     int reserve_before;
++    int threshold_before;
+     stored_t starve [$];
+     longint starve_count;
+     bit held;
+@@ -470,6 +502,11 @@ package kratie_ni_model_pkg;
+ 
+     events_t events;
+     longint cycle;
++
++    // the last walk, for coverage
++    int walk_candidates;
++    int walk_free;
++    int walk_paced;
+     int release_latency;
+     bit release_registered;
+ 
+@@ -486,6 +523,7 @@ package kratie_ni_model_pkg;
+       end
+       trk_before = 16;
+       reserve_before = 2;
++      threshold_before = 2;
+       clear();
+     endfunction
+ 
+@@ -533,10 +571,11 @@ package kratie_ni_model_pkg;
+     endfunction
+ 
+     // a clk reset clears the state and keeps ADMIT
+-    function void reset(int trk, int reserve);
++    function void reset(int trk, int reserve, int threshold);
+       clear();
+       trk_before = trk;
+       reserve_before = reserve;
++      threshold_before = threshold;
+     endfunction
+ 
+     function bit inject_ready(int c);
+@@ -572,21 +611,24 @@ package kratie_ni_model_pkg;
+       return best;
+     endfunction
+ 
+-    // registered oldest pending transaction, from the state at the start of the cycle
+-    function bit oldest_pending(output logic [15:0] stamp);
++    // registered oldest pending transaction and its source, from the state at the start of the cycle
++    function bit oldest_pending(output logic [15:0] stamp, output int source);
+       int best;
+       bit found;
+       found = 1'b0;
+       stamp = '0;
++      source = -1;
+       best = starve_oldest();
+       if (best >= 0) begin
+         found = 1'b1;
+         stamp = stamp_of(starve[best].flit);
++        source = SOURCE_AS;
+       end
+       for (int r = 0; r < 2; r++) begin
+         if (head_present(r) && (!found || older(stamp_of(retry[r].front()), stamp))) begin
+           found = 1'b1;
+           stamp = stamp_of(retry[r].front());
++          source = SOURCE_RETRY + r;
+         end
+       end
+       return found;
+@@ -613,7 +655,8 @@ package kratie_ni_model_pkg;
+     // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
+     // depends on the response buffers, which the scoreboard checks against the beat counts
+     function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
+-                       bit release_slot, int trk_now, int reserve_now, bit seen_valid [2], flit_t seen_flit [2]);
++                       bit release_slot, int trk_now, int reserve_now, int threshold_now, bit seen_valid [2],
++                       flit_t seen_flit [2]);
+       flit_t candidate [5];
+       bit valid [5];
+       bit grant [5];
+@@ -624,6 +667,7 @@ package kratie_ni_model_pkg;
+       int oldest_entry;
+       bit pending_found;
+       logic [15:0] pending_stamp;
++      int pending_source;
+       bit is_request [2];
+       bit wants [2];
+       bit sunk [2];
+@@ -648,7 +692,9 @@ package kratie_ni_model_pkg;
+ 
+       // candidates and the free count
+       free = trk_before > used ? trk_before - used : 0;
+-      pending_found = oldest_pending(pending_stamp);
++      pending_found = oldest_pending(pending_stamp, pending_source);
++      walk_free = free;
++      walk_paced = 0;
+       for (int s = 0; s < 5; s++) begin
+         valid[s] = 1'b0;
+         grant[s] = 1'b0;
+@@ -673,6 +719,9 @@ package kratie_ni_model_pkg;
+         end
+       end
+ 
++      walk_candidates = 0;
++      for (int s = 0; s < 5; s++) walk_candidates += valid[s];
++
+       // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
+       // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
+       park_full = park_valid;
+@@ -688,14 +737,23 @@ package kratie_ni_model_pkg;
+         end
+         if (pick >= 0) begin
+           bit eligible;
++          bit paced;
+           visited[pick] = 1'b1;
++          paced = 1'b0;
+           if (draining && pick != SOURCE_AS) eligible = 1'b0;
+-          else if (pick < SOURCE_ARRIVAL) eligible = free >= 1;
+-          else eligible = free > reserve_before ||
+-                          (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
++          else if (pick == SOURCE_AS) eligible = free >= 1;
++          else if (pick < SOURCE_ARRIVAL) begin
++            eligible = retry_eligible(free, threshold_before, pending_source == pick);
++            paced = free >= 1 && !eligible;
++          end else eligible = free > reserve_before ||
++                              (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
+           if (eligible && room[pick]) begin
+             grant[pick] = 1'b1;
+             free--;
++          end else if (paced && room[pick]) begin
++            // a head refused only by the threshold keeps its slot for an older transaction
++            walk_paced++;
++            free--;
+           end
+         end
+       end
+@@ -982,6 +1040,7 @@ package kratie_ni_model_pkg;
+       end
+       trk_before = trk_now;
+       reserve_before = reserve_now;
++      threshold_before = threshold_now;
+       cycle++;
+     endfunction
+ 
+diff --git a/tb/kratie_ni_tb.sv b/tb/kratie_ni_tb.sv
+index 805e44e..bd13b2b 100644
+--- a/tb/kratie_ni_tb.sv
++++ b/tb/kratie_ni_tb.sv
+@@ -137,8 +137,13 @@ module kratie_ni_tb;
+   // configuration the core works with
+   int cfg_trk;
+   int cfg_reserve;
++  int cfg_threshold;
+   int trk_history [512];
+ 
++  // pacing coverage, walks with five candidates by free count and heads paced
++  bit five_seen [64];
++  int paced_total;
++
+   // traffic knobs
+   int density [2];
+   int weight_request;
+@@ -414,7 +419,10 @@ module kratie_ni_tb;
+     clk_reset_end = 0;
+     cfg_trk = 16;
+     cfg_reserve = 2;
++    cfg_threshold = 2;
+     for (int i = 0; i < 512; i++) trk_history[i] = 16;
++    for (int i = 0; i < 64; i++) five_seen[i] = 1'b0;
++    paced_total = 0;
+     weight_request = 0;
+     weight_response = 0;
+     weight_other = 0;
+@@ -1368,7 +1376,7 @@ module kratie_ni_tb;
+   task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
+     events_t happened;
+     if (last_reset) begin
+-      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]));
++      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]), int'(last_admit[13:12]));
+       event_total = '{default: 0};
+       for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
+       error_cycles.delete();
+@@ -1376,8 +1384,10 @@ module kratie_ni_tb;
+     end
+     model.cycle = edge_no - 1;
+     model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
+-               int'(last_admit[5:0]), int'(last_admit[11:8]), out_valid, out_flit);
++               int'(last_admit[5:0]), int'(last_admit[11:8]), int'(last_admit[13:12]), out_valid, out_flit);
+     happened = model.events;
++    if (model.walk_candidates == 5) five_seen[model.walk_free] = 1'b1;
++    paced_total += model.walk_paced;
+     for (int r = 0; r < 2; r++) begin
+       event_total.drop[r] += happened.drop[r];
+       event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
+@@ -1410,6 +1420,7 @@ module kratie_ni_tb;
+     if (axi_edge && !started) observe_axi(reset_now, axi_reset);
+     cfg_trk = int'(admit_now[5:0]);
+     cfg_reserve = int'(admit_now[11:8]);
++    cfg_threshold = int'(admit_now[13:12]);
+     trk_history[wrap(edge_no, 512)] = cfg_trk;
+     released_history[wrap(edge_no, 32)] = 1'b0;
+     for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
+@@ -1735,15 +1746,21 @@ module kratie_ni_tb;
+     if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
+   endtask
+ 
+-  task automatic set_admit(int trk, int reserve);
+-    write_register(REG_ADMIT, {20'd0, 4'(reserve), 2'd0, 6'(trk)});
++  // the threshold defaults to 0, the base rule, so that the runs written for the base keep their expectations
++  task automatic set_admit(int trk, int reserve, int threshold = 0);
++    write_register(REG_ADMIT, admit_word(trk, reserve, threshold));
+     admission.trk_slots = trk;
+     admission.reserve = reserve;
++    admission.threshold = threshold;
+     wait_edges(CONFIG_SETTLE);
+   endtask
+ 
++  function automatic logic [31:0] admit_word(int trk, int reserve, int threshold);
++    return {18'd0, 2'(threshold), 4'(reserve), 2'd0, 6'(trk)};
++  endfunction
++
+   function automatic logic [31:0] admit_value();
+-    return {20'd0, 4'(cfg_reserve), 2'd0, 6'(cfg_trk)};
++    return admit_word(cfg_trk, cfg_reserve, cfg_threshold);
+   endfunction
+ 
+   // every register against the model with the block empty, a park count below 0 being only bounded
+@@ -2786,8 +2803,8 @@ module kratie_ni_tb;
+     read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
+ 
+     // address and data in either order, responses held back
+-    axi_write(REG_ADMIT, 32'h0000_0208, 4'hF, resp, 3, 0, 2);
+-    admit = admit_write(admit, 32'h0000_0208, 4'hF);
++    axi_write(REG_ADMIT, 32'h0000_3208, 4'hF, resp, 3, 0, 2);
++    admit = admit_write(admit, 32'h0000_3208, 4'hF);
+     axi_read(REG_ADMIT, data, resp, 3);
+     if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
+     axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
+@@ -3113,6 +3130,308 @@ module kratie_ni_tb;
+     finish_run();
+   endtask
+ 
++  // retry pacing
++
++  task automatic pacing_expect(string what, int used, int as_valid, int cw_level, int ccw_level);
++    read_expect(REG_STATUS, status_value(used, cfg_trk > used ? cfg_trk - used : 0, as_valid, 1'b0, 1'b0, 1'b0), what);
++    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(ccw_level), 8'd0, 8'(cw_level)}, what);
++  endtask
++
++  task automatic pacing_send(int r, flit_t f);
++    send_one(r, f);
++    send_idle(3);
++  endtask
++
++  task automatic pacing_settle();
++    wait_directed();
++    wait_edges(12);
++  endtask
++
++  // ADMIT written with address and data in one aclk cycle at edge W, so that the new value acts from the cycle after
++  // W + 1. The arrivals given are decided in that cycle, and STATUS is read at W + 2, so it shows the cycle before.
++  task automatic admit_at_edge(logic [31:0] value, bit cw_valid, flit_t cw, bit ccw_valid, flit_t ccw,
++                               output logic [31:0] status);
++    bit got_b;
++    bit got_r;
++    int edges;
++    aclk_point();
++    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b1)
++      fail("pacing: AXI port busy before a timed write of ADMIT");
++    s_axi_awvalid = 1'b1;
++    s_axi_awaddr = REG_ADMIT;
++    s_axi_wvalid = 1'b1;
++    s_axi_wdata = value;
++    s_axi_wstrb = 4'hF;
++    s_axi_bready = 1'b1;
++    @(posedge clk);
++    @(posedge clk);
++    if (cw_valid || ccw_valid) send_pair(cw, cw_valid, ccw, ccw_valid);
++    aclk_point();
++    s_axi_awvalid = 1'b0;
++    s_axi_wvalid = 1'b0;
++    s_axi_arvalid = 1'b1;
++    s_axi_araddr = REG_STATUS;
++    s_axi_rready = 1'b1;
++    got_b = s_axi_bvalid === 1'b1;
++    got_r = 1'b0;
++    aclk_point();
++    s_axi_arvalid = 1'b0;
++    edges = 0;
++    while (!(got_b && got_r)) begin
++      if (s_axi_bvalid === 1'b1) got_b = 1'b1;
++      if (s_axi_rvalid === 1'b1 && !got_r) begin
++        got_r = 1'b1;
++        status = s_axi_rdata;
++      end
++      aclk_point();
++      edges++;
++      if (edges > 12) fail("pacing: timed write of ADMIT did not complete");
++    end
++    s_axi_bready = 1'b0;
++    s_axi_rready = 1'b0;
++    @(posedge clk);
++  endtask
++
++  task automatic aclk_reset_alone();
++    @(posedge aclk);
++    #(period_ns * 0.2);
++    aresetn = 1'b0;
++    wait_edges(8);
++    @(posedge aclk);
++    #(period_ns * 0.2);
++    aresetn = 1'b1;
++    wait_edges(16);
++  endtask
++
++  task automatic pacing_covered(string what, int earlier);
++    if (paced_total == earlier) fail($sformatf("pacing: %s paced no head", what));
++  endtask
++
++  task automatic run_pacing();
++    logic [15:0] base;
++    logic [31:0] status;
++    logic [1:0] resp;
++    flit_t none;
++    flit_t anchor;
++    flit_t entry [4];
++    flit_t cw_bank [4];
++    flit_t ccw_bank [2];
++    flit_t late;
++    flit_t arrival [2];
++    flit_t wait_head;
++    flit_t wait_oldest;
++    logic [31:0] wait_ccw [$];
++    int paced_before;
++    int grants;
++    longint start;
++    none = '0;
++    watchdog_edges = 40000;
++    reset_both();
++
++    // oldest transaction without room in a stalled port: four buffer entries, one clockwise and two
++    // counterclockwise requests, three entries granted with T = 3 so that the heads stay paced
++    release_mode = RELEASE_HOLD;
++    set_admit(63, 0);
++    take_trackers(12);
++    set_admit(12, 0);
++    base = stamp_now() - 16'd2000;
++    for (int i = 0; i < 4; i++) begin
++      entry[i] = request_flit(base + 16'(i), 1'b1);
++      pacing_send(i % 2, entry[i]);
++    end
++    cw_bank[0] = request_flit(base + 16'd20, 1'b0);
++    ccw_bank[0] = request_flit(base + 16'd30, 1'b0);
++    ccw_bank[1] = request_flit(base + 16'd31, 1'b0);
++    pacing_send(0, cw_bank[0]);
++    pacing_send(1, ccw_bank[0]);
++    pacing_send(1, ccw_bank[1]);
++    pacing_settle();
++    pacing_expect("pacing, first set loaded", 12, 4, 1, 2);
++    req_ready_permille = 0;
++    paced_before = paced_total;
++    set_admit(15, 0, 3);
++    pacing_expect("pacing, three entries granted into a stalled port", 15, 1, 1, 2);
++    pacing_covered("T = 3 behind granted entries", paced_before);
++
++    // f = 1 with the oldest transaction's queue full, T = 2 and 3
++    paced_before = paced_total;
++    set_admit(16, 0, 2);
++    pacing_expect("pacing, T = 2 at f = 1 behind the oldest without room", 15, 1, 1, 2);
++    set_admit(16, 0, 3);
++    pacing_expect("pacing, T = 3 at f = 1 behind the oldest without room", 15, 1, 1, 2);
++    pacing_covered("f = 1 behind the oldest without room", paced_before);
++
++    // aresetn alone brings back T = 2 with TRK_SLOTS 16, so f = 1 again
++    set_admit(15, 0, 0);
++    aclk_reset_alone();
++    read_expect(REG_ADMIT, ADMIT_RESET, "pacing, ADMIT after aresetn alone");
++    pacing_expect("pacing, T back to 2 after aresetn alone", 15, 1, 1, 2);
++
++    // T = 1 written at a known edge, the head granted in the second cycle after it
++    admit_at_edge(admit_word(16, 2, 1), 1'b0, none, 1'b0, none, status);
++    if (status[5:0] != 6'd15)
++      fail($sformatf("pacing: used reads %0d in the first cycle after the write of T = 1, expected 15", status[5:0]));
++    wait_edges(CONFIG_SETTLE);
++    pacing_expect("pacing, T = 1 at f = 1", 16, 1, 0, 2);
++
++    // T = 0, the counterclockwise head at f = 1, its bank then holding one request
++    set_admit(17, 0, 0);
++    pacing_expect("pacing, T = 0 at f = 1", 17, 1, 0, 1);
++    set_admit(63, 0);
++    drain(3000);
++
++    // exempt head and a head at f = 1 behind the oldest granted ahead. The anchor, oldest of all, keeps the
++    // older requests out of the buffer while they are loaded and then takes the one slot.
++    release_mode = RELEASE_HOLD;
++    set_admit(0, 0);
++    base = stamp_now() - 16'd2000;
++    anchor = request_flit(base, 1'b1);
++    cw_bank[0] = request_flit(base + 16'd100, 1'b0);
++    cw_bank[1] = request_flit(base + 16'd125, 1'b0);
++    ccw_bank[0] = request_flit(base + 16'd120, 1'b0);
++    late = request_flit(base + 16'd130, 1'b1);
++    pacing_send(0, anchor);
++    pacing_send(0, cw_bank[0]);
++    pacing_send(1, ccw_bank[0]);
++    pacing_send(0, cw_bank[1]);
++    pacing_send(1, late);
++    pacing_settle();
++    pacing_expect("pacing, second set loaded", 0, 2, 2, 1);
++    set_admit(1, 0, 2);
++    pacing_expect("pacing, anchor granted", 1, 1, 2, 1);
++    set_admit(2, 0, 3);
++    pacing_expect("pacing, exempt head at f = 1 with T = 3", 2, 1, 1, 1);
++    paced_before = paced_total;
++    set_admit(4, 0, 2);
++    pacing_expect("pacing, buffer entry behind a head paced behind the oldest", 4, 1, 0, 0);
++    pacing_covered("f = 2 with the oldest granted ahead", paced_before);
++    if (requests[tag_of(late)].state == REQ_DELIVERED)
++      fail("pacing: the buffer entry behind a paced head took its slot");
++    set_admit(63, 0);
++    drain(3000);
++
++    // DR-29: a younger arrival and a younger buffer entry pass a head paced at f = 2 with T = 3 while the oldest
++    // transaction, the last of four clockwise requests, has no room
++    release_mode = RELEASE_HOLD;
++    set_admit(0, 0);
++    base = stamp_now() - 16'd2000;
++    anchor = request_flit(base, 1'b1);
++    pacing_send(0, anchor);
++    for (int i = 0; i < 4; i++) begin
++      cw_bank[i] = request_flit(base + 16'd100 + 16'(i), 1'b0);
++      pacing_send(0, cw_bank[i]);
++    end
++    ccw_bank[0] = request_flit(base + 16'd120, 1'b0);
++    late = request_flit(base + 16'd150, 1'b1);
++    pacing_send(1, ccw_bank[0]);
++    pacing_send(1, late);
++    pacing_settle();
++    pacing_expect("pacing, third set loaded", 0, 2, 4, 1);
++    set_admit(1, 0, 2);
++    req_ready_permille = 0;
++    for (int i = 0; i < 3; i++) set_admit(2 + i, 0, 2);
++    pacing_expect("pacing, oldest heads granted at f = 1 into a stalled port", 4, 1, 1, 1);
++    arrival[0] = request_flit(base + 16'd140, 1'b0);
++    paced_before = paced_total;
++    admit_at_edge(admit_word(6, 0, 3), 1'b1, arrival[0], 1'b0, none, status);
++    if (status[5:0] != 6'd4)
++      fail($sformatf("pacing: used reads %0d in the first cycle after the write of T = 3, expected 4", status[5:0]));
++    wait_edges(CONFIG_SETTLE);
++    pacing_expect("pacing, younger arrival passes a head paced at f = 2", 5, 1, 1, 1);
++    wait_edges(40);
++    pacing_expect("pacing, buffer entry refused behind a head paced at f = 1", 5, 1, 1, 1);
++    pacing_covered("the arrival case", paced_before);
++
++    // data before address
++    axi_write(REG_ADMIT, admit_word(7, 0, 3), 4'hF, resp, 3, 0, 0);
++    if (resp !== RESP_OKAY) fail("pacing: ADMIT write with data before address refused");
++    wait_edges(CONFIG_SETTLE);
++    read_expect(REG_ADMIT, admit_word(7, 0, 3), "pacing, ADMIT written with data before address");
++    pacing_expect("pacing, younger buffer entry passes a head paced at f = 2", 6, 0, 1, 1);
++    set_admit(8, 0, 2);
++    pacing_expect("pacing, T = 2 at f = 2", 7, 0, 1, 0);
++    set_admit(63, 0);
++    drain(3000);
++
++    // F from 3 to 8 with five candidates and T = 3, TRK_SLOTS from 10 to 15: two older arrivals, the oldest
++    // buffer entry and both heads. The new value and the arrivals meet in one cycle, and T was 0 before.
++    for (int free = 3; free <= 8; free++) begin
++      release_mode = RELEASE_HOLD;
++      set_admit(63, 0);
++      take_trackers(6);
++      set_admit(6, 0);
++      base = stamp_now() - 16'd2000;
++      anchor = request_flit(base, 1'b1);
++      late = request_flit(base + 16'd110, 1'b1);
++      cw_bank[0] = request_flit(base + 16'd120, 1'b0);
++      ccw_bank[0] = request_flit(base + 16'd130, 1'b0);
++      pacing_send(0, anchor);
++      pacing_send(1, late);
++      pacing_send(0, cw_bank[0]);
++      pacing_send(1, ccw_bank[0]);
++      pacing_settle();
++      set_admit(7, 0);
++      pacing_expect($sformatf("pacing, F = %0d loaded", free), 7, 1, 1, 1);
++      arrival[0] = request_flit(base + 16'd100, 1'b0);
++      arrival[1] = request_flit(base + 16'd105, 1'b0);
++      admit_at_edge(admit_word(7 + free, 0, 3), 1'b1, arrival[0], 1'b1, arrival[1], status);
++      wait_edges(CONFIG_SETTLE);
++      if (!five_seen[free]) fail($sformatf("pacing: no walk with five candidates at F = %0d", free));
++      grants = free == 3 ? 3 : free == 4 ? 4 : 5;
++      pacing_expect($sformatf("pacing, five candidates at F = %0d", free), 7 + grants, 0, free == 3 ? 1 : 0,
++                    free <= 4 ? 1 : 0);
++      set_admit(63, 0);
++      drain(3000);
++    end
++
++    // DR-28: the oldest request waits behind a head with a younger stamp while 128 counterclockwise requests are
++    // granted one per cycle at f = 2, with one release per cycle and 14 slots used
++    release_mode = RELEASE_HOLD;
++    set_admit(63, 0);
++    take_trackers(14);
++    set_admit(14, 0);
++    base = stamp_now() - 16'd4000;
++    anchor = request_flit(base + 16'd5, 1'b1);
++    wait_head = request_flit(base + 16'd1000, 1'b0);
++    wait_oldest = request_flit(base + 16'd10, 1'b0);
++    pacing_send(0, anchor);
++    pacing_send(0, wait_head);
++    pacing_send(0, wait_oldest);
++    wait_ccw.delete();
++    for (int i = 0; i < 128; i++) begin
++      flit_t f;
++      f = request_flit(base + 16'd100 + 16'(i), 1'b0);
++      wait_ccw.push_back(tag_of(f));
++      send_one(1, f);
++      send_idle(1);
++    end
++    pacing_settle();
++    pacing_expect("pacing, wait case loaded", 14, 1, 2, 128);
++    set_admit(15, 0, 2);
++    pacing_expect("pacing, wait case anchor granted", 15, 0, 2, 128);
++    paced_before = paced_total;
++    release_every = 1;
++    last_release_edge = edge_no;
++    release_mode = RELEASE_EVERY;
++    start = edge_no;
++    write_register(REG_ADMIT, admit_word(16, 0, 2));
++    while (requests[tag_of(wait_oldest)].state != REQ_DELIVERED) begin
++      @(posedge clk);
++      if (edge_no - start > 200) fail("pacing: the oldest request waited more than 200 cycles behind a paced head");
++    end
++    foreach (wait_ccw[i])
++      if (requests[wait_ccw[i]].state != REQ_DELIVERED || requests[wait_ccw[i]].deliver_edge >
++          requests[tag_of(wait_head)].deliver_edge)
++        fail($sformatf("pacing: the paced head was granted before counterclockwise request %0d", i));
++    if (paced_total - paced_before < 64) fail("pacing: the head behind the counterclockwise requests was not paced");
++    set_admit(63, 0);
++    drain(3000);
++
++    set_admit(16, 2, 2);
++    check_quiet_registers("pacing", 0, 0);
++    finish_run();
++  endtask
++
+   task automatic run_overtake();
+     logic [15:0] base;
+     flit_t write;
+@@ -3840,6 +4159,7 @@ module kratie_ni_tb;
+       "rsp_hold": run_rsp_hold();
+       "retry_mask": run_retry_mask();
+       "overtake": run_overtake();
++      "pacing": run_pacing();
+       "line_escape": run_line_escape();
+       "reserve": run_reserve();
+       "request_first": run_request_first();

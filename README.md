@@ -73,12 +73,14 @@ Open:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- The retry pacing revision has no RTL, testbench, layout or sign-off. A review of its plan found ten faults
-  (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)), and the plan is fixed for them: a paced
-  retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach 7, and the
-  revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing). The pipeline
-  model follows the fixed rule and passes at `T` 2 and 3, but no counterexample variant yet shows what the
-  kept slot changes.
+- The retry pacing revision has RTL and testbench patches in [eco/](eco/README.rst), whose 12 runs pass
+  (`make eco-bench`), but no netlist change, layout, equivalence proof or sign-off. A review of its plan
+  found ten faults (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)), and the plan is fixed
+  for them: a paced retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach
+  7, and the revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing).
+  The pipeline model follows the fixed rule and passes at `T` 2 and 3, but no counterexample variant yet
+  shows what the kept slot changes. The revision's testbench does not cover `TRK_SLOTS` below `T`, and no
+  four-state check has run on its `clk` copy of `T`, which has no reset.
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
@@ -103,6 +105,7 @@ DEF, and the floorplan and scan check. Other targets:
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
 | `make layout-image` | the picture above |
+| `make eco-src`, `eco-bench` | the retry pacing revision's sources (the base with `eco/*.patch` applied) in `build/eco/src`, and its testbench runs |
 
 `build/` holds every result and is never committed. Make it a link to a folder under `/var/cache` by hand.
 
