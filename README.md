@@ -79,8 +79,9 @@ Open:
   for them: a paced retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach
   7, and the revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing).
   The pipeline model follows the fixed rule and passes at `T` 2 and 3, but no counterexample variant yet
-  shows what the kept slot changes. The revision's testbench does not cover `TRK_SLOTS` below `T`, and no
-  four-state check has run on its `clk` copy of `T`, which has no reset.
+  shows what the kept slot changes. The revision's testbench does not cover `TRK_SLOTS` below `T`. The
+  four-state reset check's RTL part, run by hand on `build/eco/src`, passes, but no retry head waits in it,
+  so it does not exercise the `clk` copy of `T`, which has no reset (it passed with `T`'s reset removed too).
 
 The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
 is needed.
