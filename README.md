@@ -43,7 +43,8 @@ estimate.
 
 The base stepping is **signed off**: run 12 ([runs/12-global-route.rst](runs/12-global-route.rst)) gave
 SIGNOFF PASS on commit e58f8b4, with 28 checks passed in both modes (`func` and `shift`) and the project's own
-checks passing after it. Later commits change documents and the hand-off target only. The one pending row,
+checks passing after it. Later commits change documents, the hand-off target, the pipeline model and the
+retry pacing revision's patches in `eco/`, none of which the base's sign-off reads. The one pending row,
 `cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
 the largest accepted `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than
 padding the design.
