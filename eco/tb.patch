@@ -259,10 +259,18 @@ index b192a7c..aee644b 100644
      endfunction
  
 diff --git a/tb/kratie_ni_tb.sv b/tb/kratie_ni_tb.sv
-index 805e44e..bd13b2b 100644
+index 805e44e..e3164f1 100644
 --- a/tb/kratie_ni_tb.sv
 +++ b/tb/kratie_ni_tb.sv
-@@ -137,8 +137,13 @@ module kratie_ni_tb;
+@@ -19,6 +19,7 @@ module kratie_ni_tb;
+   localparam int OWNER_ROUNDS = 6;
+   localparam int OWNER_BEATS = 6;
+   localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
++  localparam int PACING_GRANT_WAIT = 8;
+ 
+   // ports
+   logic clk = 1'b0;
+@@ -137,8 +138,13 @@ module kratie_ni_tb;
    // configuration the core works with
    int cfg_trk;
    int cfg_reserve;
@@ -276,7 +284,18 @@ index 805e44e..bd13b2b 100644
    // traffic knobs
    int density [2];
    int weight_request;
-@@ -414,7 +419,10 @@ module kratie_ni_tb;
+@@ -170,6 +176,10 @@ module kratie_ni_tb;
+   logic [31:0] guard_later [$];
+   string guard_reason;
+ 
++  // requests that must reach the slice in exactly this order, with the complaint when one does not
++  logic [31:0] order_due [$];
++  string order_reason;
++
+   // response lines under way, one per ring
+   bit line_active [2];
+   logic [11:0] line_txn [2];
+@@ -414,7 +424,10 @@ module kratie_ni_tb;
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -287,7 +306,20 @@ index 805e44e..bd13b2b 100644
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1368,7 +1376,7 @@ module kratie_ni_tb;
+@@ -1110,6 +1123,12 @@ module kratie_ni_tb;
+           if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
+       end
+     end
++    if (order_due.size() > 0) begin
++      if (tag != order_due[0])
++        fail($sformatf("%s: request %0h (stamp %04h) reached the slice where %0h (stamp %04h) was due", order_reason,
++                       tag, stamp_of(requests[tag].flit), order_due[0], stamp_of(requests[order_due[0]].flit)));
++      void'(order_due.pop_front());
++    end
+     if (slc_req_data !== request_word(requests[tag].flit))
+       fail($sformatf("slc_req: word of request %0h corrupted", tag));
+     requests[tag].state = REQ_DELIVERED;
+@@ -1368,7 +1387,7 @@ module kratie_ni_tb;
    task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
      events_t happened;
      if (last_reset) begin
@@ -296,7 +328,7 @@ index 805e44e..bd13b2b 100644
        event_total = '{default: 0};
        for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
        error_cycles.delete();
-@@ -1376,8 +1384,10 @@ module kratie_ni_tb;
+@@ -1376,8 +1395,10 @@ module kratie_ni_tb;
      end
      model.cycle = edge_no - 1;
      model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
@@ -308,7 +340,7 @@ index 805e44e..bd13b2b 100644
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1410,6 +1420,7 @@ module kratie_ni_tb;
+@@ -1410,6 +1431,7 @@ module kratie_ni_tb;
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -316,7 +348,7 @@ index 805e44e..bd13b2b 100644
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1735,15 +1746,21 @@ module kratie_ni_tb;
+@@ -1735,15 +1757,21 @@ module kratie_ni_tb;
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -341,7 +373,7 @@ index 805e44e..bd13b2b 100644
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2786,8 +2803,8 @@ module kratie_ni_tb;
+@@ -2786,8 +2814,8 @@ module kratie_ni_tb;
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -352,7 +384,7 @@ index 805e44e..bd13b2b 100644
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3113,6 +3130,308 @@ module kratie_ni_tb;
+@@ -3113,6 +3141,451 @@ module kratie_ni_tb;
      finish_run();
    endtask
  
@@ -431,6 +463,145 @@ index 805e44e..bd13b2b 100644
 +
 +  task automatic pacing_covered(string what, int earlier);
 +    if (paced_total == earlier) fail($sformatf("pacing: %s paced no head", what));
++  endtask
++
++  // grants when only the oldest pending transaction can take a slot: the anchor, then the older of the two bank
++  // heads each time, the clockwise one on equal stamps
++  task automatic pacing_oldest_first(flit_t anchor, flit_t bank [2][$], output logic [31:0] order [$]);
++    int next [2];
++    order.delete();
++    order.push_back(tag_of(anchor));
++    next = '{0, 0};
++    while (next[0] < bank[0].size() || next[1] < bank[1].size()) begin
++      int r;
++      r = next[0] == bank[0].size() ? 1 :
++          next[1] == bank[1].size() ? 0 :
++          older(stamp_of(bank[1][next[1]]), stamp_of(bank[0][next[0]])) ? 1 : 0;
++      order.push_back(tag_of(bank[r][next[r]]));
++      next[r]++;
++    end
++  endtask
++
++  function automatic int due_on_ring(int r);
++    int count;
++    count = 0;
++    foreach (order_due[i]) count += requests[order_due[i]].ring == r;
++    return count;
++  endfunction
++
++  function automatic int delivered_at(logic [31:0] tag, int first);
++    for (int i = first; i < delivered_order.size(); i++) if (delivered_order[i] == tag) return i;
++    return -1;
++  endfunction
++
++  // a bank request waits at its head only for older requests
++  task automatic pacing_waits_older(string what, flit_t bank [2][$], int first);
++    for (int r = 0; r < 2; r++) begin
++      int from;
++      from = first;
++      foreach (bank[r][i]) begin
++        int at;
++        at = delivered_at(tag_of(bank[r][i]), first);
++        if (at < 0) fail($sformatf("%s: request %0h never reached the slice", what, tag_of(bank[r][i])));
++        for (int k = from; k < at; k++)
++          if (!older(stamp_of(requests[delivered_order[k]].flit), stamp_of(bank[r][i])))
++            fail($sformatf("%s: request %0h (stamp %04h) waited at its bank head for younger request %0h (stamp %04h)",
++                           what, tag_of(bank[r][i]), stamp_of(bank[r][i]), delivered_order[k],
++                           stamp_of(requests[delivered_order[k]].flit)));
++        from = at + 1;
++      end
++    end
++  endtask
++
++  // F never reaches T, so a head is granted only as the oldest pending transaction. The clockwise bank holds a
++  // young head with the oldest request behind it, and the young head must wait for every counterclockwise request
++  // older than itself. Two slots are given in short phases that each start at F = 2, so that the head after the
++  // oldest is paced at f = 1. One slot is given back one release at a time.
++  task automatic pacing_below(int trk, int threshold);
++    string what;
++    logic [15:0] base;
++    flit_t anchor;
++    flit_t bank [2][$];
++    logic [31:0] order [$];
++    int first;
++    int paced_before;
++    int contested;
++    int left;
++    longint start;
++
++    what = $sformatf("pacing, TRK_SLOTS %0d below T = %0d", trk, threshold);
++    release_mode = RELEASE_HOLD;
++    set_admit(0, 0, threshold);
++    base = stamp_now() - 16'd3000;
++    anchor = request_flit(base, 1'b1);
++    bank[0] = '{request_flit(base + 16'd150, 1'b0), request_flit(base + 16'd250, 1'b0),
++                request_flit(base + 16'd1000, 1'b0), request_flit(base + 16'd20, 1'b0),
++                request_flit(base + 16'd700, 1'b0)};
++    bank[1] = '{request_flit(base + 16'd100, 1'b0), request_flit(base + 16'd200, 1'b0),
++                request_flit(base + 16'd300, 1'b0), request_flit(base + 16'd400, 1'b0),
++                request_flit(base + 16'd500, 1'b0), request_flit(base + 16'd600, 1'b0),
++                request_flit(base + 16'd800, 1'b0)};
++    pacing_send(0, anchor);
++    for (int i = 0; i < bank[1].size(); i++) begin
++      if (i < bank[0].size()) pacing_send(0, bank[0][i]);
++      pacing_send(1, bank[1][i]);
++    end
++    pacing_settle();
++    pacing_expect({what, ", loaded"}, 0, 1, bank[0].size(), bank[1].size());
++
++    pacing_oldest_first(anchor, bank, order);
++    order_due = order;
++    order_reason = {what, ", a head granted while not the oldest pending transaction"};
++    first = delivered_order.size();
++    paced_before = paced_total;
++    contested = 0;
++
++    if (trk > 1) begin
++      // phases from F = trk, each of which must grant
++      release_mode = RELEASE_DELAY;
++      release_delay_low = 1;
++      release_delay_high = 1;
++      while (order_due.size() > 0) begin
++        if (due_on_ring(0) > 0 && due_on_ring(1) > 0) contested++;
++        left = order_due.size();
++        write_register(REG_ADMIT, admit_word(trk, 0, threshold));
++        start = edge_no;
++        while (order_due.size() == left) begin
++          @(posedge clk);
++          if (edge_no - start > longint'(PACING_GRANT_WAIT))
++            fail($sformatf("%s: no grant within %0d cycles of F = %0d, %0d requests left", what, PACING_GRANT_WAIT,
++                           trk, left));
++        end
++        write_register(REG_ADMIT, admit_word(0, 0, threshold));
++        wait_edges(CONFIG_SETTLE);
++      end
++      if (paced_total - paced_before < contested)
++        fail($sformatf("%s: %0d walks paced a head at f = 1, expected %0d", what, paced_total - paced_before,
++                       contested));
++      pacing_expect({what, ", drained"}, 0, 0, 0, 0);
++    end else begin
++      // each release grants the oldest head at f = 1
++      set_admit(trk, 0, threshold);
++      pacing_expect({what, ", anchor granted"}, 1, 0, bank[0].size(), bank[1].size());
++      while (order_due.size() > 0) begin
++        left = order_due.size();
++        force_release = 1'b1;
++        start = edge_no;
++        while (order_due.size() == left) begin
++          @(posedge clk);
++          if (edge_no - start > longint'(PACING_GRANT_WAIT))
++            fail($sformatf("%s: the oldest head %0h not granted within %0d cycles of a release", what, order_due[0],
++                           PACING_GRANT_WAIT));
++        end
++        pacing_expect({what, ", one head per release"}, 1, 0, due_on_ring(0), due_on_ring(1));
++      end
++      wait_edges(CONFIG_SETTLE);
++      pacing_expect({what, ", drained"}, 1, 0, 0, 0);
++    end
++    pacing_waits_older(what, bank, first);
++
++    set_admit(63, 0);
++    drain(3000);
 +  endtask
 +
 +  task automatic run_pacing();
@@ -653,6 +824,10 @@ index 805e44e..bd13b2b 100644
 +    set_admit(63, 0);
 +    drain(3000);
 +
++    // TRK_SLOTS below T, so that f never reaches T
++    pacing_below(2, 3);
++    pacing_below(1, 2);
++
 +    set_admit(16, 2, 2);
 +    check_quiet_registers("pacing", 0, 0);
 +    finish_run();
@@ -661,7 +836,16 @@ index 805e44e..bd13b2b 100644
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3840,6 +4159,7 @@ module kratie_ni_tb;
+@@ -3752,6 +4225,8 @@ module kratie_ni_tb;
+     guard_first.delete();
+     guard_later.delete();
+     guard_reason = "";
++    order_due.delete();
++    order_reason = "";
+     for (int r = 0; r < 2; r++) begin
+       scripted[r].delete();
+       rsp_fifo[r].delete();
+@@ -3840,6 +4315,7 @@ module kratie_ni_tb;
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();
