@@ -111,3 +111,12 @@ file give the causes and the fixes.
      - 6
      - 0 (router); deck: none beyond stock
      - 9,070, 64%
+   * - `13 <13-m6-reserve.rst>`_
+     - 97f3227 (commit f067b8d)
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +60.0 (sign-off +55.7)
+     - 0
+     - +4.8 (sign-off +4.0)
+     - 0
+     - 0 (router); deck: none beyond stock
+     - 9,076, 64%
