@@ -24,3 +24,32 @@ check-xprop:
 		grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log || failed=1; \
 	done; \
 	test $$failed = 0
+
+.PHONY: eco-equiv
+
+# equivalence of the revision's routed netlist with the revised RTL, as equiv-place proves the base
+ECO_EQUIV_DIR = $(realpath build)/eco/equiv
+
+eco-equiv: eco-layout
+	rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	gatesyn ref --top kratie_ni $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+		--findings $(ECO_EQUIV_DIR)/in/ref.findings -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL) > $(ECO_EQUIV_DIR)/ref.log 2>&1
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=6_netlist \
+		STAGE_DB=6_final STAGE_OUT=$(ECO_EQUIV_DIR)/in/net.v > $(ECO_EQUIV_DIR)/netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'kratie_ni'"; \
+	  echo "verilog_design2_top: 'kratie_ni'"; \
+	  echo "liberty_files: [$(subst $() $(),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'aclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(ECO_EQUIV_DIR)/job.yaml
+	cd $(ECO_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(ECO_EQUIV_DIR)/run.log; exit $$status
