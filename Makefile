@@ -10,6 +10,7 @@ BUILD := build
 -include scripts/checks.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include tools/eco.mk
 -include formal/model.mk
 
 .PHONY: all check-function check-early ci signoff layout-image clean
@@ -30,7 +31,8 @@ ci:
 	scripts/ci.sh
 
 # the whole sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks (make
-# targets). a failure does not stop the later checks, and the target fails if any failed.
+# targets), and then the same for the retry pacing revision (eco-signoff). a failure does not stop the later
+# checks, and the target fails if any failed.
 SIGNOFF_SCRIPTS ?= check-scan check-xprop check-slvt check-utilization check-skew
 # after a change that moves the main figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -39,6 +41,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/kratie_ni.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/whole || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # the README's picture of the final layout, power grid left out

@@ -14,6 +14,17 @@ and the register change in *Kratie-NI interface*, section Retry pacing revision.
    * - ``make eco-src``
      - copies ``rtl/``, ``tb/``, ``tests/`` and ``design.json`` to ``build/eco/src`` and applies every
        ``eco/*.patch`` in name order. It fails when a patch does not apply.
+   * - ``make eco-synth``, ``eco-guide``, ``eco-patch``, ``eco-layout``
+     - synthesize the revised RTL, synthesize the guide copies, find the netlist patch, and apply it to the
+       routed base (below). Each is redone only when its inputs' content changes.
+   * - ``make eco-equiv``
+     - proves the revision's routed netlist equal to the revised RTL.
+   * - ``make eco-signoff``
+     - checks that ``signoff/kratie_ni_eco.frozen.toml`` matches the build, runs the sign-off command on
+       ``signoff/kratie_ni_eco.toml``, the project's own checks on the revision's netlists and layout (in
+       ``build/eco/checks``), and ``eco-equiv``. ``make signoff`` runs it after the base.
+   * - ``make eco-frozen``
+     - writes ``signoff/kratie_ni_eco.frozen.toml`` from the patch and its layout, for review.
    * - ``make eco-bench``
      - runs the ``bench`` target of the patched ``tb/bench.mk`` inside ``build/eco/src``, with its own run
        list, and writes the logs to ``build/eco/bench``. It fails when ``eco/tb.patch`` is missing or leaves
@@ -91,3 +102,46 @@ Size
 The revision adds eight flops. A generic synthesis of the two blocks to simple gates, as an estimate only,
 gives 47 more cells in ``admission`` (5,335 to 5,382) and 12 more in ``csr`` (1,578 to 1,590), about 51 gates
 besides the flops.
+
+Netlist patch
+-------------
+
+No tool computes a functional patch, so ``eco/netlist_patch.py`` finds one by simulation. It reads three flat
+netlists: the base's routed netlist and two guide syntheses (``make eco-guide``) of the base and revised RTL,
+in which ``eco/guide.py`` keeps the two retry grant wires by name. In the revision's guide each grant is written
+as the base grant AND a pacing term, ``retry_*_pace_ok``, which is kept too. The two forms are equal because a
+paced grant needs ``f >= T`` and that implies the base's ``f >= 1``.
+
+Every register output, port and macro output takes 65,536 random values drawn from its name, so that the three
+netlists see the same values, and every net gets the signature of its values. The patch is made in four steps:
+
+1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (62).
+   Those not driven by a buffer or inverter of another (5) get an AND with the copied pacing term (an OR with
+   its inverse on an inverted net) between their driver and their loads.
+2. The endpoints that still differ from the revised guide are those whose logic the base's synthesis built from
+   the grants' own terms rather than from a grant net (50), and the control registers' read data. Each takes a
+   copy of its cone in the revised guide, which reuses every net of the routed netlist with the same
+   signature, so that only gates with a new function are copied.
+3. The eight new registers become scan flops of the same drive. Each takes the clock leaf and scan enable of a
+   register of its unit and clock, and enters that register's scan chain just ahead of it, one new register to
+   a chain where the unit allows. The two write data bits that the base left unread get input buffers.
+4. Cells that drive nothing once the patch is in place are removed (144).
+
+The script then applies the patch to a copy of the routed netlist and compares every register, clock gate,
+macro input and output with the revised guide (16,517 endpoints, none differ). It writes the patch as
+OpenROAD Tcl (``build/eco/patch/patch.tcl``) and a summary.
+
+Layout
+------
+
+``eco/layout.tcl`` reads the base's final database, removes the filler cells, applies the patch, and puts each
+new cell at the middle of what it connects (an interposed gate at the grant net's driver, a new register at its
+chain neighbour). Detailed placement then places the new cells with every base cell locked. The copied gates
+were sized by synthesis for its own estimate, so they are repaired at placement parasitics with every base
+cell held by ``set_dont_touch``: set-up with a 25 ps margin, hold to zero, since a hold margin above the base's
+own +4 ps would buffer the base's scan paths. The cells that the repair adds are placed the same way.
+
+An incremental route of the changed nets overflowed 229 edges over ``u_retry_cw.u_sram_hi``, where M6 is full,
+and the router ended with 899 violations there, so the whole block is routed again, globally with the flow's
+settings and then in detail. Filler cells come back, and the flow variant ``eco`` writes the final database,
+netlist, parasitics and GDS (``build/eco/final``).

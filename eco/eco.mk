@@ -24,3 +24,46 @@ eco-bench: eco-src
 	  echo "eco-bench: FAIL, eco/tb.patch leaves the testbench unchanged"; exit 1; \
 	fi
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk SHELL=$(SHELL) BUILD=$(CURDIR)/$(ECO_DIR) bench
+
+# the revision's design description for the sign-off command, whose paths count from the project's root
+eco-design: eco-src
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; b = d["bench"]; b["files"] = [p + f for f in b["files"]]; \
+		b["inc"] = [p + f for f in b["inc"]]; d["model"] = p + d["model"]; \
+		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DIR)/design.json
+
+# the functional patch of the routed base, found by simulation against the guide syntheses
+ECO_LIBS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
+
+.PHONY: eco-design eco-patch eco-frozen eco-signoff
+
+eco-patch: eco-guide eco-synth final
+	$(call eco_stage,patch,$(FLOW_OUT)/final/kratie_ni.v $(ECO_DIR)/guide/base/kratie_ni.v \
+			$(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_DIR)/synth/kratie_ni.v eco/netlist_patch.py eco/eco.mk,$(ECO_DIR)/patch/patch.tcl,\
+		set -o pipefail; python3 eco/netlist_patch.py --routed $(FLOW_OUT)/final/kratie_ni.v --base $(ECO_DIR)/guide/base/kratie_ni.v \
+			--revised $(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_LIBS) --cut grant_retry_cw --cut grant_retry_ccw \
+			--select grant_retry_cw=retry_cw_exempt:retry_cw_paced_grant \
+			--select grant_retry_ccw=retry_ccw_exempt:retry_ccw_paced_grant \
+			--reference $(ECO_DIR)/synth/kratie_ni.v \
+			--hold scan_en=0 --tcl $(ECO_DIR)/patch/patch.tcl --summary $(ECO_DIR)/patch/summary.json \
+			| tee $(ECO_DIR)/patch/patch.log)
+
+# the revision's sign-off: the command on its own configuration, the project's checks on the revision's
+# netlists and layout, and the equivalence of its routed netlist with the revised RTL
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_LAYOUT=$(ECO_DIR)/final/kratie_ni.def \
+	CHECK_TREE=$(ECO_DIR)/final/kratie_ni.def CHECK_SYNTH=$(ECO_DIR)/synth/kratie_ni.v \
+	SCAN_NETLIST=$(ECO_DIR)/final/kratie_ni.def XPROP_DIR=$(ECO_CHECK_DIR)/xprop \
+	XPROP_NETLIST=$(ECO_DIR)/synth/kratie_ni.v XPROP_RTL='$(ECO_RTL)'
+
+# the frozen comparison's exceptions, written from the patch and its layout for review
+eco-frozen: eco-layout
+	python3 eco/frozen_except.py
+
+eco-signoff: eco-layout eco-synth eco-design
+	status=0; \
+	python3 eco/frozen_except.py --check || status=1; \
+	signoff run signoff/kratie_ni_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; done; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	exit $$status
