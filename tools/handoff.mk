@@ -26,3 +26,25 @@ handoff: final
 				{ tail -20 $(FLOW_OUT)/handoff/$$corner.log; exit 1; }; \
 		done && \
 		$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(HANDOFF_OUT) HANDOFF_CORNERS='$(HANDOFF_CORNERS)')
+
+# the same views of the retry pacing revision, from its final layout
+ECO_HANDOFF_OUT := build/handoff-eco
+ECO_HANDOFF_RUN = $(call ORFS_WITH,$(HANDOFF_THREADS)) run HANDOFF_DB=$(CURDIR)/$(ECO_DIR)/final/kratie_ni.odb \
+	HANDOFF_SDC=$(CURDIR)/$(ECO_HANDOFF_OUT)/kratie_ni.sdc HANDOFF_OUT=$(CURDIR)/$(ECO_HANDOFF_OUT)
+
+.PHONY: eco-handoff
+
+eco-handoff: eco-layout
+	$(call eco_stage,handoff,$(addprefix $(ECO_DIR)/final/kratie_ni.,odb def v gds) $(HANDOFF_INPUTS),$(ECO_HANDOFF_OUT)/kratie_ni_slow.lib,\
+		rm -rf $(ECO_HANDOFF_OUT) && mkdir -p $(ECO_HANDOFF_OUT) && \
+		for kind in gds v def; do cp $(ECO_DIR)/final/kratie_ni.$$kind $(ECO_HANDOFF_OUT)/ || exit 1; done && \
+		sed '/set_driving_cell/d' $(FLOW_SDC) > $(ECO_HANDOFF_OUT)/kratie_ni.sdc && \
+		{ $(ECO_HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_lef.tcl RUN_LOG_NAME_STEM=eco_handoff_lef \
+			> $(ECO_DIR)/handoff/lef.log 2>&1 || { tail -20 $(ECO_DIR)/handoff/lef.log; exit 1; }; } && \
+		for corner in $(HANDOFF_CORNERS); do \
+			$(ECO_HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=eco_handoff_$$corner \
+				HANDOFF_CORNER=$$corner > $(ECO_DIR)/handoff/$$corner.log 2>&1 || \
+				{ tail -20 $(ECO_DIR)/handoff/$$corner.log; exit 1; }; \
+		done && \
+		$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(ECO_HANDOFF_OUT) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+			CHECK_DIR=$(ECO_DIR)/checks)
