@@ -34,18 +34,23 @@ eco-design: eco-src
 
 # the functional patch of the routed base, found by simulation against the guide syntheses
 ECO_LIBS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
+ECO_PATTERNS = $(sort $(wildcard eco/patterns/*.txt))
 
-.PHONY: eco-design eco-patch eco-frozen eco-signoff
+.PHONY: eco-design eco-patch eco-cones eco-frozen eco-signoff
 
 eco-patch: eco-guide eco-synth final
 	$(call eco_stage,patch,$(FLOW_OUT)/final/kratie_ni.v $(ECO_DIR)/guide/base/kratie_ni.v \
-			$(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_DIR)/synth/kratie_ni.v eco/netlist_patch.py eco/eco.mk,$(ECO_DIR)/patch/patch.tcl,\
+			$(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_DIR)/synth/kratie_ni.v eco/netlist_patch.py eco/eco.mk $(ECO_PATTERNS),$(ECO_DIR)/patch/patch.tcl,\
 		set -o pipefail; python3 eco/netlist_patch.py --routed $(FLOW_OUT)/final/kratie_ni.v --base $(ECO_DIR)/guide/base/kratie_ni.v \
 			--revised $(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_LIBS) --cut grant_retry_cw --cut grant_retry_ccw \
 			--select grant_retry_cw=retry_cw_exempt:retry_cw_paced_grant \
 			--select grant_retry_ccw=retry_ccw_exempt:retry_ccw_paced_grant \
 			--reference $(ECO_DIR)/synth/kratie_ni.v \
+			--bias 'u_admit.retry_threshold[1]=1' --bias 'u_admit.oldest_source[1]=0' \
+			--bias 'u_admit.oldest_source[2]=0' \
 			--hold scan_en=0 --tcl $(ECO_DIR)/patch/patch.tcl --summary $(ECO_DIR)/patch/summary.json \
+			--netlist $(ECO_DIR)/patch/patched.v --check-list $(ECO_DIR)/patch/checked.txt \
+			$(addprefix --patterns ,$(ECO_PATTERNS)) \
 			| tee $(ECO_DIR)/patch/patch.log)
 
 # the revision's sign-off: the command on its own configuration, the project's checks on the revision's
@@ -56,6 +61,16 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_LAYOUT=$(ECO_DIR)/final/kratie
 	SCAN_NETLIST=$(ECO_DIR)/final/kratie_ni.def XPROP_DIR=$(ECO_CHECK_DIR)/xprop \
 	XPROP_NETLIST=$(ECO_DIR)/synth/kratie_ni.v XPROP_RTL='$(ECO_RTL)'
 
+# formal check of the patched netlist against the revised synthesis, on every endpoint that a grant or a new
+# register reaches. a failing group's counterexample lands in build/eco/cones/patterns; copied to
+# eco/patterns, it becomes a draw of the next patch.
+eco-cones: eco-patch $(CHECK_DIR)/cells/asap7_cells.v
+	rm -rf $(ECO_DIR)/cones
+	python3 eco/cone_check.py --gold $(ECO_DIR)/synth/kratie_ni.v --gate $(ECO_DIR)/patch/patched.v \
+		--endpoints $(ECO_DIR)/patch/checked.txt $(ECO_LIBS) --cells $(CHECK_DIR)/cells/asap7_cells.v \
+		--out $(ECO_DIR)/cones --patterns $(ECO_DIR)/cones/patterns | tee $(ECO_DIR)/cones.log
+	@tail -1 $(ECO_DIR)/cones.log | grep -qx 'CONES PASS'
+
 # the frozen comparison's exceptions, written from the patch and its layout for review
 eco-frozen: eco-layout
 	python3 eco/frozen_except.py
@@ -63,6 +78,7 @@ eco-frozen: eco-layout
 eco-signoff: eco-layout eco-synth eco-design
 	status=0; \
 	python3 eco/frozen_except.py --check || status=1; \
+	$(MAKE) --no-print-directory eco-cones || status=1; \
 	signoff run signoff/kratie_ni_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; done; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \

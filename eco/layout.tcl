@@ -184,6 +184,27 @@ remove_fillers
 
 source $::env(ECO_PATCH)
 
+# register file pin edges
+# the first gcell beside a register file's pin edge carries the pins' wires and the wires over the column, and
+# the flow kept its cells to 30% there. the patch's cells would fill the room that this left, and the router
+# then shorted on M6 beside u_retry_cw.u_sram_hi, so they are kept out of it.
+set base_blockages [$block getBlockages]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {[$inst getOrient] eq "MY"} {
+        create_blockage -region [list $right $bottom [expr {$right + 1.5}] $top]
+    } else {
+        create_blockage -region [list [expr {$left - 1.5}] $bottom $left $top]
+    }
+}
+
 # new cells start at the middle of the cells that they connect, in the order of the patch, which puts a
 # cell's inputs ahead of it
 foreach inst $::eco_cells {
@@ -234,7 +255,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 
 # timing of the patch
 # the patch's gates come from a synthesis that sized and buffered them for its own estimate, so they are sized
@@ -297,7 +317,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 puts $report "repair added [llength $added_by_repair] cells"
 
 set moved 0.0
@@ -329,6 +348,63 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
 global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUT)/congestion.rpt -verbose
+
+# the base's own cells in the strips are fixed, so the placement is checked once the strips are gone
+foreach blockage [$block getBlockages] {
+    if {[lsearch -exact $base_blockages $blockage] < 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+check_placement -verbose
+
+# slew and load on the new routes
+# the new routes lengthen a few of the base's nets beside the retry register files past the slew limit (six
+# drivers in u_retry_cw over by up to 76 ps at SS after routing), so slew and load are repaired on the global
+# routes as the flow repairs them
+estimate_parasitics -global_routing
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -verbose
+
+# timing on the new routes
+# the patch's long cones, placed up to 14 um from where they were wanted, missed set-up by 10.5 ps after
+# routing, so they are repaired once more on the global routes. the base's cells stay held: a repair that
+# could touch them changed 5,477 cells and moved 3,671.
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $patch_names [$inst getName]] && ![$inst isDoNotTouch]} {
+        lappend held [$inst getName]
+    }
+}
+set_dont_touch [get_cells $held]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
+repair_timing -hold -hold_margin 0 -verbose
+set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+unset_dont_touch [get_cells $held]
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion_repair.rpt
+puts $report "repair on the global routes changed [llength $changed] cells"
+foreach inst $changed {
+    puts $report "global-route repair [$inst getName] [[$inst getMaster] getName]"
+}
 # the router can stop with a few shorts beside the retry register files' pin edges, and a second call mends
 # them from the routes that it left
 for {set pass 1} {$pass <= 3} {incr pass} {

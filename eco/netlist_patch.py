@@ -239,10 +239,46 @@ def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
 
 
-def seed_value(key):
+# registers held at a level in the upper half of the draws, where the revised grant is held back often enough
+# to be seen. purely random draws hit it in about one draw of 6,000.
+BIAS = {}
+UPPER = MASK ^ ((1 << (WIDTH // 2)) - 1)
+
+
+# in the third quarter of the draws every bus bit takes the value of its index modulo 16, so that stamps and
+# counts meet as equal. random draws almost never make two 16-bit stamps equal, and a net that orders two
+# stamps then looks like one that orders them the other way round.
+THIRD = ((1 << (3 * WIDTH // 4)) - 1) ^ ((1 << (WIDTH // 2)) - 1)
+
+
+def draw(key):
     digest = hashlib.sha256(key.encode()).digest()
-    value = int.from_bytes(hashlib.shake_256(digest).digest(WIDTH // 8), "little")
-    return value & MASK
+    return int.from_bytes(hashlib.shake_256(digest).digest(WIDTH // 8), "little") & MASK
+
+
+# counterexamples of a formal check, one draw each at the bottom of the draws
+PATTERNS = []
+
+
+def mangled(key):
+    return ("port_" + re.sub(r"\W", "_", key[5:])) if key.startswith("port:") else "reg_" + re.sub(r"\W", "_", key)
+
+
+def seed_value(key):
+    value = draw(key)
+    match = re.match(r"^(?:port:)?.*\[(\d+)\](?:/QN)?$", key)
+    if match:
+        index = int(match.group(1)) % 16
+        shared = draw(f"bit {index}")
+        if key.endswith("/QN"):
+            shared ^= MASK
+        value = (value & ~THIRD) | (shared & THIRD)
+    if key in BIAS:
+        value = (value & ~UPPER) | (BIAS[key] & UPPER)
+    name = mangled(key)
+    for position, pattern in enumerate(PATTERNS):
+        value = (value & ~(1 << position)) | (pattern.get(name, 0) << position)
+    return value
 
 
 def is_sequential(library, master):
@@ -390,8 +426,14 @@ def main():
                         help="CUT=SELECT:OTHER: the revised cut is the base cut where the revised synthesis' kept "
                              "wire SELECT is 1, and its kept wire OTHER elsewhere")
     parser.add_argument("--reference", required=True, help="the revised RTL's own synthesis")
+    parser.add_argument("--patterns", action="append", default=[],
+                        help="a counterexample of a formal check, as lines of input and level, to draw as well")
+    parser.add_argument("--bias", action="append", default=[],
+                        help="REGISTER=0|1: the register's stored level in the upper half of the draws")
     parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 during the comparison")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--check-list", help="writes the endpoints that the formal check compares")
+    parser.add_argument("--netlist", help="writes the patched netlist, dead cells swept, for a formal check")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
@@ -401,6 +443,18 @@ def main():
         for pin, data in entry["pins"].items():
             if data["direction"] == "output" and data["function"] and not entry["seq"]:
                 functions[(master, pin)] = compile_function(data["function"])
+    for path in args.patterns:
+        pattern = {}
+        with open(path) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, level = line.split()
+                    pattern[name] = int(level)
+        PATTERNS.append(pattern)
+    for item in args.bias:
+        register, level = item.rsplit("=", 1)
+        # the flops have only an inverted output, so the drawn value is the complement of the stored level
+        BIAS[f"{register}/QN"] = 0 if level == "1" else MASK
     held = {}
     for item in args.hold:
         port, level = item.split("=")
@@ -573,7 +627,7 @@ def main():
         if net in created:
             return created[net]
         value = revised_values[net]
-        found = usable(value)
+        found = None if net in dependent else usable(value)
         if found:
             created[net] = found
             return found
@@ -584,7 +638,7 @@ def main():
         cell = revised.cells[name]
         if is_sequential(library, cell["master"]):
             raise SystemExit(f"revised register output {name}/{pin} has no match in the routed netlist")
-        opposite = usable(value ^ MASK)
+        opposite = None if net in dependent else usable(value ^ MASK)
         if opposite:
             created[net] = inverter_of(opposite)
             return created[net]
@@ -600,6 +654,25 @@ def main():
         return out
 
     routed_names = {register_key(name): name for name in routed.cells}
+
+    # a revised net that a grant or a new register reaches has a new function, which may differ from a net of
+    # the routed netlist only in held-back cycles that no draw hits. such a net is never taken by its value,
+    # and its gate is copied instead.
+    new_outputs = [cell["pins"]["QN"] for name, cell in revised.cells.items()
+                   if library[cell["master"]]["seq"] and not library[cell["master"]]["clock_gate"]
+                   and register_key(name) not in routed_names]
+    dependent = set()
+    frontier = list(cuts) + new_outputs
+    while frontier:
+        net = frontier.pop()
+        if net in dependent:
+            continue
+        dependent.add(net)
+        for name, pin in revised.loads.get(net, ()):
+            if name and not is_sequential(library, revised.cells[name]["master"]):
+                cell = revised.cells[name]
+                frontier.extend(n for p, n in cell["pins"].items() if revised.direction(cell, p) == "output")
+    print(f"revised nets that a grant or a new register reaches: {len(dependent)}")
 
     # new registers, with their outputs as new nets
     new_registers = [name for name, cell in revised.cells.items()
@@ -625,6 +698,8 @@ def main():
             new_cell("AO22x1_ASAP7_75t_R", {"A1": select, "A2": ahead, "B1": inverter_of(select), "B2": other,
                                              "Y": out})
             patch["interpose"].append([net, ahead, out])
+            if not inverted and cut not in created:
+                created[cut] = net
         else:
             source = resolve(cut)
             if inverted:
@@ -640,8 +715,22 @@ def main():
     values = simulate(routed, held, functions, extra)
     misses = [key for key, net in revised_ends.items()
               if key in routed_ends and values[routed_ends[key]] != revised_values[net]]
+
+    # cut points. with every grant net of both netlists set to the same free value, an endpoint that still
+    # differs reads the grant through terms of its own logic rather than a grant net. a held-back grant is too
+    # rare in the draws to show all of them.
+    free = {cut: draw(f"free {cut}") for cut in cuts}
+    routed_free = {net: (lambda values, value=free[cut] ^ (MASK if inverted else 0): value)
+                   for net, cut, inverted in roots}
+    revised_free = {cut: (lambda values, value=free[cut]: value) for cut in cuts}
+    routed_cut = simulate(routed, held, functions, routed_free)
+    revised_cut = simulate(revised, held, functions, revised_free)
+    bypass = [key for key, net in revised_ends.items()
+              if key in routed_ends and routed_cut[routed_ends[key]] != revised_cut[net]]
+    misses = sorted(set(misses) | set(bypass), key=list(revised_ends).index)
     grant_cells = len(patch["cells"])
-    print(f"cells for the grants: {grant_cells}; endpoints that still differ after them: {len(misses)}")
+    print(f"cells for the grants: {grant_cells}; endpoints that read the grants' terms: {len(bypass)}; "
+          f"endpoints to patch after the grants: {len(misses)}")
 
     # the endpoints' cones end at registers, so from here on they may reuse any net by its value after the
     # grants are patched, the grants' fanout included
@@ -735,7 +824,7 @@ def main():
     values = simulate(current, held, functions)
     current_ends = endpoints(current)
     misses = [key for key, net in revised_ends.items()
-              if key in current_ends and values[current_ends[key]] != revised_values[net]]
+              if key in current_ends and (values[current_ends[key]] != revised_values[net] or key in bypass)]
     index.clear()
     for net, value in values.items():
         if not net.startswith("1'b"):
@@ -801,6 +890,16 @@ def main():
     summary["grants_driven_again"] = len(roots)
     summary["endpoints_changed"] = len(misses) + len(roots)
     write_tcl(args.tcl, patch, summary)
+    if args.check_list:
+        # every endpoint that a grant or a new register reaches, and every patched one, for the formal check
+        checked = sorted({key for key, net in revised_ends.items() if net in dependent} |
+                         {key for key in misses if key in revised_ends})
+        with open(args.check_list, "w") as handle:
+            handle.write("\n".join(checked) + "\n")
+    with open(args.summary.replace(".json", "_matches.json"), "w") as handle:
+        json.dump(created, handle)
+    if args.netlist:
+        write_netlist(args.netlist, routed, library, patch)
     with open(args.summary, "w") as handle:
         json.dump(summary, handle, indent=1)
     print(json.dumps({k: v for k, v in summary.items() if not isinstance(v, list)}, indent=1))
@@ -927,6 +1026,56 @@ def check_patch(routed, revised, library, functions, held, patch, routed_ends, r
         "removed_cells": sorted(removed), "registers": sorted(
             name for name, c in patch["cells"].items() if c.get("register")), "differ": len(differ), "differ_examples": differ[:20],
         "endpoints_compared": len(revised_ends), "reference_endpoints_compared": len(reference_ends)}
+
+
+def write_netlist(path, routed, library, patch):
+    cells, rename = patched_cells(routed, library, patch)
+    for name in patch.get("remove", []):
+        cells.pop(name, None)
+
+    def escaped(name):
+        return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
+
+    def reference(net):
+        if net.startswith("1'b"):
+            return net
+        match = re.fullmatch(r"(.*)\[(\d+)\]", net)
+        if match and match.group(1) in routed.ranges:
+            return f"{escaped(match.group(1))}[{match.group(2)}]"
+        return escaped(net)
+
+    lines = [f"module kratie_ni({', '.join(routed.ports)});"]
+    declared = set()
+    for port, kind in routed.ports.items():
+        width = routed.ranges.get(port)
+        lines.append(f"  {kind} {'[%d:%d] ' % width if width else ''}{escaped(port)};")
+        declared.add(port)
+    nets = set()
+    for cell in cells.values():
+        nets.update(cell["pins"].values())
+    for net in sorted(nets):
+        if net.startswith("1'b") or net in declared:
+            continue
+        match = re.fullmatch(r"(.*)\[(\d+)\]", net)
+        if match and match.group(1) in routed.ranges:
+            continue
+        lines.append(f"  wire {escaped(net)};")
+    for target, source in routed.alias.items():
+        lines.append(f"  assign {reference(target)} = {reference(source)};")
+    for name, cell in cells.items():
+        pins = ", ".join(f".{pin}({reference(net)})" for pin, net in cell["pins"].items() if "[" not in pin)
+        buses = defaultdict(dict)
+        for pin, net in cell["pins"].items():
+            if "[" in pin:
+                base, index = pin[:-1].split("[")
+                buses[base][int(index)] = net
+        for base, bits in buses.items():
+            joined = ", ".join(reference(bits[i]) for i in sorted(bits, reverse=True))
+            pins += (", " if pins else "") + f".{base}({{{joined}}})"
+        lines.append(f"  {cell['master']} {escaped(name)}({pins});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def write_tcl(path, patch, summary):
