@@ -199,7 +199,9 @@ Hand-off views
 
 Both revisions are handed off, the base stepping and the retry pacing revision, each with the views below.
 ``make handoff`` builds the base stepping's views from a clean checkout into ``build/handoff``, and
-``make check-handoff`` reads them back. The retry pacing revision has no layout yet.
+``make check-handoff`` reads them back. ``make eco-handoff`` builds the retry pacing revision's views into
+``build/handoff-eco`` and reads them back the same way. The revision keeps the base's outline, pins and
+grid, so its LEF equals the base's, and its Liberty differs only in the timing of the ports.
 
 .. list-table:: Views
    :header-rows: 1

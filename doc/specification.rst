@@ -954,8 +954,9 @@ The revision's testbench adds a test ``pacing`` to an existing run. It covers ``
 ``f`` = 2 behind the oldest transaction granted ahead, a head at ``f`` = 1 while the oldest transaction's
 queue is full, the exempt head at ``f`` = 1, the anti-starvation entry behind a paced head, a write of ``T``
 at a known edge and ``aresetn`` alone, ``F`` swept from 3 to 8 with five candidates, an ``ADMIT`` write with
-its data before its address, the wait and the two exceptions above, and banks that hold one and two requests
-(DR-31, DR-32). The reference model applies the rule with the registered oldest source. The pipeline
+its data before its address, the wait and the two exceptions above, banks that hold one and two requests
+(DR-31, DR-32), and ``TRK_SLOTS`` below ``T`` (2 with ``T`` = 3, and 1 with ``T`` = 2), where only the oldest
+transaction's head can leave a bank and every delivery is checked against the oldest-pending order. The reference model applies the rule with the registered oldest source. The pipeline
 model applies it too, also at ``RESERVE`` 0, where an arrival can meet a paced head, and at ``T`` = 3.
 
 The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most

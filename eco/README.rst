@@ -106,42 +106,52 @@ besides the flops.
 Netlist patch
 -------------
 
-No tool computes a functional patch, so ``eco/netlist_patch.py`` finds one by simulation. It reads three flat
-netlists: the base's routed netlist and two guide syntheses (``make eco-guide``) of the base and revised RTL,
-in which ``eco/guide.py`` keeps the two retry grant wires by name. In the revision's guide each grant is written
-as the base grant AND a pacing term, ``retry_*_pace_ok``, which is kept too. The two forms are equal because a
-paced grant needs ``f >= T`` and that implies the base's ``f >= 1``.
+No tool computes a functional patch, so ``eco/netlist_patch.py`` finds one by simulation and
+``eco/cone_check.py`` proves it. The finder reads three flat netlists: the base's routed netlist and two guide
+syntheses (``make eco-guide``) of the base and revised RTL, in which ``eco/guide.py`` keeps the two retry grant
+wires by name. In the revision's guide each grant is written as a choice between the base's grant, where the
+head is exempt, and the paced grant, and the select and the paced grant are kept too. The choice is the revised
+expression with the slot select moved out of ``flag_at``, so the two are equal in every state.
 
-Every register output, port and macro output takes 65,536 random values drawn from its name, so that the three
-netlists see the same values, and every net gets the signature of its values. The patch is made in four steps:
+Every register output, port and macro output takes 65,536 values drawn from its name, so that all netlists see
+the same values, and every net gets the signature of its values. Random draws almost never make two 16-bit
+stamps equal or hold a grant back, so a quarter of the draws give every bus bit the value of its index modulo
+16, half of them hold ``T`` at 2 or 3 with no bank the oldest, and the counterexamples in ``eco/patterns`` are
+drawn too. The patch is made in these steps:
 
 1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (62).
-   Those not driven by a buffer or inverter of another (5) get an AND with the copied pacing term (an OR with
-   its inverse on an inverted net) between their driver and their loads.
-2. The endpoints that still differ from the revised guide are those whose logic the base's synthesis built from
-   the grants' own terms rather than from a grant net (50), and the control registers' read data. Each takes a
-   copy of its cone in the revised guide, which reuses every net of the routed netlist with the same
-   signature, so that only gates with a new function are copied.
+   Those not driven by a buffer or inverter of another (5) get an AO22 between their driver and their loads,
+   which chooses the driver where the head is exempt and the copied paced grant elsewhere.
+2. With every grant net of both netlists set to the same free value, the endpoints that still differ read the
+   grants through terms of their own logic rather than a grant net (about 70). They, the control registers'
+   read data and any other endpoint that differs from the revised guide take a copy of their revised cone.
+   A gate that a grant or a new register reaches is always copied; others reuse the routed net of the same
+   signature.
 3. The eight new registers become scan flops of the same drive. Each takes the clock leaf and scan enable of a
    register of its unit and clock, and enters that register's scan chain just ahead of it, one new register to
    a chain where the unit allows. The two write data bits that the base left unread get input buffers.
-4. Cells that drive nothing once the patch is in place are removed (144).
+4. Cells that drive nothing once the patch is in place are removed.
 
-The script then applies the patch to a copy of the routed netlist and compares every register, clock gate,
-macro input and output with the revised guide (16,517 endpoints, none differ). It writes the patch as
-OpenROAD Tcl (``build/eco/patch/patch.tcl``) and a summary.
+The finder then compares the patched netlist with the revised guide and with the revised RTL's own synthesis
+at all 16,517 endpoints, and writes the patch as OpenROAD Tcl (``build/eco/patch/patch.tcl``), the patched
+netlist and the list of endpoints that a grant or a new register reaches. ``make eco-cones`` proves each of
+those endpoints' cones (1,182) equal to the revised synthesis's with Yosys's SAT solver, in eight groups. A
+group that fails leaves its counterexample in ``build/eco/cones/patterns``; copied to ``eco/patterns``, it
+becomes a draw of the next patch. The patch of this revision needed 33 of them.
 
 Layout
 ------
 
 ``eco/layout.tcl`` reads the base's final database, removes the filler cells, applies the patch, and puts each
 new cell at the middle of what it connects (an interposed gate at the grant net's driver, a new register at its
-chain neighbour). Detailed placement then places the new cells with every base cell locked. The copied gates
-were sized by synthesis for its own estimate, so they are repaired at placement parasitics with every base
-cell held by ``set_dont_touch``: set-up with a 25 ps margin, hold to zero, since a hold margin above the base's
-own +4 ps would buffer the base's scan paths. The cells that the repair adds are placed the same way.
+chain neighbour). Detailed placement places the new cells with every base cell locked and the register files'
+pin-edge strips blocked. The copied gates were sized by synthesis for its own estimate, so they are repaired at
+placement parasitics with every base cell marked by ``set_dont_touch``: set-up with a 25 ps margin, hold to zero
+except on paths from ``aclk`` to ``clk``, which get 20 ps more.
 
 An incremental route of the changed nets overflowed 229 edges over ``u_retry_cw.u_sram_hi``, where M6 is full,
-and the router ended with 899 violations there, so the whole block is routed again, globally with the flow's
-settings and then in detail. Filler cells come back, and the flow variant ``eco`` writes the final database,
-netlist, parasitics and GDS (``build/eco/final``).
+and the router ended with 899 violations there, so the whole block is routed again. On the new global routes
+slew and load are repaired, and timing once more with the base's cells marked by ``set_dont_touch``. In run 14
+that repair added about 1,300 buffers and resized 20 base cells, and 1,977 base cells moved in the placement
+that followed. The router is called until it reports no violation (at most three times). Filler cells come back, and the flow variant ``eco`` writes the final
+database, netlist, parasitics and GDS (``build/eco/final``).

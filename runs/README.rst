@@ -120,3 +120,12 @@ file give the causes and the fixes.
      - 0
      - 0 (router); deck: none beyond stock
      - 9,076, 64%
+   * - `14 <14-retry-pacing-eco.rst>`_
+     - 97f3227 with eco/rtl.patch (commit 4795960)
+     - ECO on run 13's layout, whole sign-off: SIGNOFF OPEN (goals on added and moved cells)
+     - +26.0 (sign-off +51.0)
+     - 0
+     - +3.9 (sign-off +2.3)
+     - 115 / 14 (full reroute, before / after repair)
+     - 0 (router); deck: none beyond stock
+     - 9,221, 64%

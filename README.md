@@ -8,62 +8,75 @@ as the level `kratie_ni`.
 
 ![layout](doc/layout.png)
 
-The picture is the final routed and filled layout (power grid left out) built from commit 6dbcb58 by
-`make layout-image`: the 16 register files stand in two rows of facing column pairs, with the slice ports
-along the north edge and the ring ports on the west and east edges.
+The picture is the base stepping's final routed and filled layout (power grid left out) built from commit
+f067b8d by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with the slice
+ports along the north edge and the ring ports on the west and east edges.
 
 ## Targets and results
 
-Figures come from run 12 ([runs/12-global-route.rst](runs/12-global-route.rst)): the RTL, testbench,
-constraints and scripts of commit e58f8b4 (layout of commit 6dbcb58), built by `make signoff`, with the
-sign-off command run whole. A figure that rests on the register files' typical-only timing views is an
-estimate.
+Figures come from run 13 ([runs/13-m6-reserve.rst](runs/13-m6-reserve.rst)): the RTL, testbench, constraints
+and scripts of commit f067b8d, built by `make signoff`, with the sign-off command run whole. A figure that rests
+on the register files' typical-only timing views is an estimate.
 
 | target | required | measured | by |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +69.2 ps in both modes' sign-off slack check (flow after routing +61.7 ps) | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +2.4 ps (flow +3.9 ps) | `signoff` slack |
-| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +169.2 ps, hold +51.4 ps (flow report) | flow, `signoff` slack |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +55.7 ps in both modes' sign-off slack check (flow after routing +60.0 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +4.0 ps (flow +4.8 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +206.4 ps, hold +29.2 ps (flow report) | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | testbench cycle model |
 | size | about 48,000 cells (corrected to 38,000 in the specification, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
 | outline, starting utilization | near 3:2, 56% | 174.85 x 116.64 um core (1.50:1), 56.00% | `check-utilization` |
-| SLVT share | at most 28% | 6.38% of 62,293 cells | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; 6 single-track overflows at the end of global routing | flow settings, `signoff` routing |
+| SLVT share | at most 28% | 6.16% of 62,485 cells | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; no overflow at the end of global routing; router violations 0 | flow settings, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none (44 of 216 windows) | `signoff` drc |
 | static IR drop per rail | at most 3% | 1.24% (VSS; VDD 1.14%) at the workload's power, 129.4 mW | `signoff` ir, power |
-| port registers to clock mean | within 30 ps | 16.8 ps at SS, 14.4 ps at FF, of 4,147 registers | `check-skew` |
-| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 169.2 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
+| port registers to clock mean | within 30 ps | 16.7 ps at SS, 14.0 ps at FF, of 4,147 registers | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 158.8 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
 | scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69, 128 bits shifted through each | `check-scan` |
 | no unknown control output after reset | none | none, on the RTL and the netlist | `check-xprop` |
 | RTL coverage | 90% lines and branches | 100%, 99.6% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff` mutants, `--only mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff` mutants |
 
 ## Status
 
-The base stepping is **signed off**: run 12 ([runs/12-global-route.rst](runs/12-global-route.rst)) gave
-SIGNOFF PASS on commit e58f8b4, with 28 checks passed in both modes (`func` and `shift`) and the project's own
-checks passing after it. Later commits change documents, the hand-off target, the pipeline model and the
-retry pacing revision's patches in `eco/`, none of which the base's sign-off reads. The one pending row,
-`cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
+The base stepping is **signed off**: run 13 ([runs/13-m6-reserve.rst](runs/13-m6-reserve.rst)) gave SIGNOFF
+PASS on commit f067b8d, with 28 checks passed in both modes (`func` and `shift`) and the project's own checks
+passing after it. Global routing now ends with no overflow. The block is one level, so the sign-off command's
+timing is its flat timing. Later commits add the retry pacing revision's scripts in `eco/`, its configuration
+`signoff/kratie_ni_eco.toml` and documents, none of which the base's sign-off reads. The base's one pending
+row, `cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
 the largest accepted `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than
 padding the design.
 
 **RTL freeze.** The RTL of commit 97f3227 is frozen. From here on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. Coverage is part of continuous integration.
 
-Closed in run 12: the four audit checks (clocks, sdc, constrained and exceptions, 79 minutes with
-`patience = 3`), the last surviving control mutant (now 20 of 20), and most of the global-route overflow
-(from 103 to 6 single-track edges). Closed in run 11: the DR-7 reserve, port-register skew within 30 ps at
-both corners, the 20 ps pin skew between `clk` and `aclk`, and the second review's six cases.
+**Retry pacing revision (the ECO).** The revision's RTL and testbench are patches in [eco/](eco/README.rst),
+and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
+(`make eco-cones`: all 1,182 endpoints that the grants or the new flops reach), placed with the base locked,
+routed again and signed off with its own configuration and a frozen comparison with the base's final layout.
+Run 14 ([runs/14-retry-pacing-eco.rst](runs/14-retry-pacing-eco.rst)) is its record. Its whole sign-off on commit 4795960 gave **SIGNOFF OPEN**: 28 checks passed, among them equiv and
+rtl against the revised RTL, frozen (ports, pins, outline, clock tree and placement, with the patch's removed
+and moved cells listed), slack (setup +51.0 ps, hold +2.3 ps), drc, lvs, ir and the audit checks, and only the
+goals on added and moved cells are open. The equivalence tool proves the routed netlist equal to the revised
+RTL (`make eco-equiv`), and the project's own checks pass on it: scan through 12 chains of 13,010 flops,
+four-state reset, SLVT 6.64%, utilization, and port registers within 18.1 ps at SS and 15.5 ps at FF. The
+revision is therefore not signed off.
 
 Open:
 
-- Global routing still ends with 6 single-track overflows, all with free tracks, beside the register files'
-  pin edges and over the columns; the router closes them with 0 violations. The plan asks for none.
-- Hold slack at FF is +2.4 ps at sign-off. It met +8.8 ps in run 11, and fell when the routes near the new
-  placement strips changed; the worst path is a scan shift path between two clock leaves 38.6 ps apart. No
-  hold repair runs after detailed routing.
+- The ECO adds 2,179 cells against the 150 that the specification allows, and moves 1,977 against 300 (rows
+  `kratie_ni_eco:goals:cells_added` and `cells_moved` in `signoff/pending`). The base's synthesis built the
+  logic of about 70 registers from the retry grants' own terms, so each needs its own copy of revised logic, and
+  the copies, placed up to 14 um from where they were wanted, needed timing repair. With only the patch's
+  cells repaired after the new routes, set-up missed by 10.5 ps; the repair that closed it also resized and
+  moved base cells: it added about 1,300 buffers, and 1,977 base cells moved in the placement that followed.
+- Whether a second build of the revision from a clean checkout gives the same cells was not checked. The
+  frozen comparison's exceptions (`signoff/kratie_ni_eco.frozen.toml`) list the removed and moved cells by name,
+  and `make eco-signoff` fails when the build no longer gives that list (`eco/frozen_except.py --check`).
+- Hold slack at FF is +4.0 ps at the base's sign-off, on a scan shift path. No hold repair runs after detailed
+  routing.
 - A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
   tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
 - A request that is parked to make room can sit in a slot that another stop reserved, which the held request
@@ -74,18 +87,13 @@ Open:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- The retry pacing revision has RTL and testbench patches in [eco/](eco/README.rst), whose 12 runs pass
-  (`make eco-bench`), but no netlist change, layout, equivalence proof or sign-off. A review of its plan
-  found ten faults (DR-23 to DR-32 in [doc/design_review.rst](doc/design_review.rst)), and the plan is fixed
-  for them: a paced retry head keeps its slot, `T` acts from the second `clk` cycle, the flags of `F` reach
-  7, and the revision adds eight flops rather than two (*Kratie-NI specification*, section Retry pacing).
-  The pipeline model follows the fixed rule and passes at `T` 2 and 3, but no counterexample variant yet
-  shows what the kept slot changes. The revision's testbench does not cover `TRK_SLOTS` below `T`. The
-  four-state reset check's RTL part, run by hand on `build/eco/src`, passes, but no retry head waits in it,
-  so it does not exercise the `clk` copy of `T`, which has no reset (it passed with `T`'s reset removed too).
-
-The block is one level, so the sign-off command's timing is its flat timing, and no separate flat timing run
-is needed.
+- In the revision, if three pending stamps span more than half the stamp range, the age order between them can
+  run in a circle; the registered oldest source is then empty and no retry head is exempt until the
+  anti-starvation entry is granted. The reference model always picks one, so the two would disagree there. This
+  was found by reasoning and has no test.
+- The revision's four-state reset check passes on its RTL and synthesized netlist, but no retry head waits in
+  it, so it does not exercise the `clk` copy of `T`, which has no reset.
+- No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
 
 ## Building and testing
 
@@ -108,6 +116,7 @@ DEF, and the floorplan and scan check. Other targets:
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
 | `make layout-image` | the picture above |
 | `make eco-src`, `eco-bench` | the retry pacing revision's sources (the base with `eco/*.patch` applied) in `build/eco/src`, and its testbench runs |
+| `make eco-patch`, `eco-cones`, `eco-layout`, `eco-handoff`, `eco-signoff` | the revision's netlist patch, its formal check, its layout, its hand-off views in `build/handoff-eco/`, and its sign-off with the project's checks; `make signoff` runs `eco-signoff` after the base |
 
 `build/` holds every result and is never committed. Make it a link to a folder under `/var/cache` by hand.
 
