@@ -69,9 +69,10 @@ Open:
 - The ECO adds 2,179 cells against the 150 that the specification allows, and moves 1,977 against 300 (rows
   `kratie_ni_eco:goals:cells_added` and `cells_moved` in `signoff/pending`). The base's synthesis built the
   logic of about 70 registers from the retry grants' own terms, so each needs its own copy of revised logic, and
-  the copies, placed up to 14 um from where they were wanted, needed timing repair. With only the patch's
-  cells repaired after the new routes, set-up missed by 10.5 ps; the repair that closed it also resized and
-  moved base cells: it added about 1,300 buffers, and 1,977 base cells moved in the placement that followed.
+  the copies, placed up to 14 um from where they were wanted, needed timing repair. Without a second repair on
+  the new global routes set-up missed by 10.5 ps; that repair added about 1,300 buffers and resized 20 base
+  cells, and 1,977 base cells moved in the placement that followed, which locked them. Why they moved was not
+  found.
 - Whether a second build of the revision from a clean checkout gives the same cells was not checked. The
   frozen comparison's exceptions (`signoff/kratie_ni_eco.frozen.toml`) list the removed and moved cells by name,
   and `make eco-signoff` fails when the build no longer gives that list (`eco/frozen_except.py --check`).
