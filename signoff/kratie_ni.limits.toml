@@ -58,3 +58,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rsp_beats_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 20724
