@@ -6,6 +6,7 @@
     "rtl/sram_64x64_2p.v",
     "rtl/sram_128x64_2p.v",
     "rtl/age_matrix.v",
+    "rtl/retry_grant.v",
     "rtl/admission.v",
     "rtl/starve_buffer.v",
     "rtl/retry_bank.v",

@@ -262,20 +262,32 @@ module admission (
   // grant walk, pending candidates
   // the flags each would use with none, one or two arrivals ahead are found before the arrival grants
   wire [2:0] as_pending_ahead = count_of({1'b0, eligible_retry_cw & ~as_before_cw, eligible_retry_ccw & ~as_before_ccw});
-  wire [2:0] retry_cw_pending_ahead = count_of({1'b0, eligible_as & as_before_cw, eligible_retry_ccw & ~cw_before_ccw});
-  wire [2:0] retry_ccw_pending_ahead = count_of({1'b0, eligible_as & as_before_ccw, eligible_retry_cw & cw_before_ccw});
+  (* keep *) wire [2:0] retry_cw_pending_ahead = count_of({1'b0, eligible_as & as_before_cw, eligible_retry_ccw & ~cw_before_ccw});
+  (* keep *) wire [2:0] retry_ccw_pending_ahead = count_of({1'b0, eligible_as & as_before_ccw, eligible_retry_cw & cw_before_ccw});
 
   wire [2:0] as_slots = {flag_at({1'b0, free_ge[5:3]}, as_pending_ahead), flag_at(free_ge[5:2], as_pending_ahead), flag_at(free_ge[4:1], as_pending_ahead)};
-  wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
-  wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
+  (* keep *) wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
+  (* keep *) wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
 
   wire [2:0] as_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_as, grant_ccw & ccw_over_as});
   wire [2:0] retry_cw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_cw, grant_ccw & ccw_over_retry_cw});
   wire [2:0] retry_ccw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_ccw, grant_ccw & ccw_over_retry_ccw});
 
   assign grant_as = eligible_as & flag_at({1'b0, as_slots}, as_arrivals_ahead);
-  assign grant_retry_cw = eligible_retry_cw & flag_at({1'b0, retry_cw_slots}, retry_cw_arrivals_ahead);
-  assign grant_retry_ccw = eligible_retry_ccw & flag_at({1'b0, retry_ccw_slots}, retry_ccw_arrivals_ahead);
+
+  retry_grant u_retry_cw_grant (
+    .eligible       (eligible_retry_cw),
+    .slots          (retry_cw_slots),
+    .arrivals_ahead (retry_cw_arrivals_ahead),
+    .grant          (grant_retry_cw)
+  );
+
+  retry_grant u_retry_ccw_grant (
+    .eligible       (eligible_retry_ccw),
+    .slots          (retry_ccw_slots),
+    .arrivals_ahead (retry_ccw_arrivals_ahead),
+    .grant          (grant_retry_ccw)
+  );
 
   // refused arrivals
   wire cw_refused = cw_request & ~grant_cw;
@@ -423,7 +435,7 @@ module admission (
   // the sums for each number of grants are formed early, and the grant walk only picks one of them
   wire       used_zero = (used_count == 6'd0);
   wire       release_taken = release_q & ~used_zero;
-  wire [5:0] grants_count = count_of_five({grant_ccw, grant_cw, grant_retry_ccw, grant_retry_cw, grant_as});
+  (* keep *) wire [5:0] grants_count = count_of_five({grant_ccw, grant_cw, grant_retry_ccw, grant_retry_cw, grant_as});
 
   reg [5:0] used_next;
 
@@ -455,7 +467,7 @@ module admission (
   wire signed [7:0] free_base = $signed({2'b00, cfg_trk_slots}) - $signed({2'b00, used_count});
   wire signed [7:0] spare_base = $signed({2'b00, cfg_trk_slots}) - $signed({4'b0000, cfg_reserve}) - $signed({2'b00, used_count});
 
-  reg [10:1] free_at;
+  (* keep *) reg [10:1] free_at;
   reg [10:1] spare_at;
   reg [5:1]  free_next;
   reg [5:1]  spare_next;

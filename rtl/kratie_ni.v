@@ -108,8 +108,8 @@ module kratie_ni #(
   wire         ccw_deflect;
 
   wire         grant_as;
-  wire         grant_retry_cw;
-  wire         grant_retry_ccw;
+  (* keep *) wire grant_retry_cw;
+  (* keep *) wire grant_retry_ccw;
   wire         grant_cw;
   wire         grant_ccw;
   wire         room_as;
