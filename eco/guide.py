@@ -28,7 +28,7 @@ def edit(path, old, new, count=1):
 
 
 top = f"{guide}/kratie_ni.v"
-edit(top, r"^( *)wire( +)(grant_retry_cw|grant_retry_ccw);", r"\1(* keep *) wire\2\3;", 2)
+edit(top, r"^  \(\* keep \*\) wire +(grant_retry_cw|grant_retry_ccw);$", r"\g<0>", 2)
 
 if kind == "revision":
     admission = f"{guide}/admission.v"
@@ -38,13 +38,18 @@ if kind == "revision":
          "  output wire        retry_ccw_paced_grant")
     for bank, source_bit in (("cw", 1), ("ccw", 2)):
         edit(admission,
-             rf"^  assign grant_retry_{bank} = eligible_retry_{bank} & flag_at\({{1'b0, retry_{bank}_paced_slots}}, "
-             rf"retry_{bank}_arrivals_ahead\);$",
-             f"  assign grant_retry_{bank} = retry_{bank}_exempt ? eligible_retry_{bank} & flag_at({{1'b0, "
-             f"retry_{bank}_slots}}, retry_{bank}_arrivals_ahead) : retry_{bank}_paced_grant;\n"
-             f"  assign retry_{bank}_exempt = ~retry_paced | oldest_source[{source_bit}];\n"
-             f"  assign retry_{bank}_paced_grant = eligible_retry_{bank} & flag_at({{1'b0, retry_threshold[0] ? "
-             f"retry_{bank}_three_free : retry_{bank}_two_free}}, retry_{bank}_arrivals_ahead);")
+             rf"^  retry_grant u_retry_{bank}_grant \(\n    \.eligible       \(eligible_retry_{bank}\),\n"
+             rf"    \.slots          \(retry_{bank}_paced_slots\),\n"
+             rf"    \.arrivals_ahead \(retry_{bank}_arrivals_ahead\),\n    \.grant          \(grant_retry_{bank}\)\n  \);$",
+             f"  wire retry_{bank}_base_grant;\n\n"
+             f"  retry_grant u_retry_{bank}_grant (\n    .eligible       (eligible_retry_{bank}),\n"
+             f"    .slots          (retry_{bank}_slots),\n    .arrivals_ahead (retry_{bank}_arrivals_ahead),\n"
+             f"    .grant          (retry_{bank}_base_grant)\n  );\n\n"
+             f"  retry_grant u_retry_{bank}_paced_grant (\n    .eligible       (eligible_retry_{bank}),\n"
+             f"    .slots          (retry_threshold[0] ? retry_{bank}_three_free : retry_{bank}_two_free),\n"
+             f"    .arrivals_ahead (retry_{bank}_arrivals_ahead),\n    .grant          (retry_{bank}_paced_grant)\n  );\n\n"
+             f"  assign grant_retry_{bank} = retry_{bank}_exempt ? retry_{bank}_base_grant : retry_{bank}_paced_grant;\n"
+             f"  assign retry_{bank}_exempt = ~retry_paced | oldest_source[{source_bit}];")
     wires = ["retry_cw_exempt", "retry_ccw_exempt", "retry_cw_paced_grant", "retry_ccw_paced_grant"]
     edit(top, r"^(  \(\* keep \*\) wire +grant_retry_ccw;)$",
          r"\1\n" + "".join(f"  (* keep *) wire {wire};\n" for wire in wires).rstrip("\n"))

@@ -1,8 +1,6 @@
-diff --git a/rtl/admission.v b/rtl/admission.v
-index a1129ae..eef65bb 100644
 --- a/rtl/admission.v
 +++ b/rtl/admission.v
-@@ -3,6 +3,7 @@ module admission (
+@@ -3,6 +3,7 @@
    input  wire        rst,
    input  wire [5:0]  cfg_trk_slots,
    input  wire [3:0]  cfg_reserve,
@@ -10,7 +8,7 @@ index a1129ae..eef65bb 100644
    input  wire        slc_trk_release,
    input  wire        cw_request,
    input  wire        cw_deflected,
-@@ -154,7 +155,8 @@ module admission (
+@@ -154,7 +155,8 @@
  
    reg        release_q;
    reg [5:0]  used_count;
@@ -20,7 +18,7 @@ index a1129ae..eef65bb 100644
    reg [5:1]  spare_ge;
    reg [2:0]  oldest_source;
    reg        as_before_cw;
-@@ -248,8 +250,8 @@ module admission (
+@@ -248,8 +250,8 @@
    wire [2:0] cw_pending_ahead = count_of({eligible_as & ~cw_over_as, eligible_retry_cw & ~cw_over_retry_cw, eligible_retry_ccw & ~cw_over_retry_ccw});
    wire [2:0] ccw_pending_ahead = count_of({eligible_as & ~ccw_over_as, eligible_retry_cw & ~ccw_over_retry_cw, eligible_retry_ccw & ~ccw_over_retry_ccw});
  
@@ -31,9 +29,9 @@ index a1129ae..eef65bb 100644
  
    wire cw_first_grant = eligible_cw & flag_at(cw_flags[4:1], cw_pending_ahead);
    wire ccw_first_grant = eligible_ccw & flag_at(ccw_flags[4:1], ccw_pending_ahead);
-@@ -269,13 +271,25 @@ module admission (
-   wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
-   wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
+@@ -269,6 +271,18 @@
+   (* keep *) wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
+   (* keep *) wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
  
 +  // retry pacing
 +  // from T = 2 on, a head that is not the oldest needs T free slots. a paced head still counts as ahead in
@@ -50,28 +48,36 @@ index a1129ae..eef65bb 100644
    wire [2:0] as_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_as, grant_ccw & ccw_over_as});
    wire [2:0] retry_cw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_cw, grant_ccw & ccw_over_retry_cw});
    wire [2:0] retry_ccw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_ccw, grant_ccw & ccw_over_retry_ccw});
+@@ -277,14 +291,14 @@
  
-   assign grant_as = eligible_as & flag_at({1'b0, as_slots}, as_arrivals_ahead);
--  assign grant_retry_cw = eligible_retry_cw & flag_at({1'b0, retry_cw_slots}, retry_cw_arrivals_ahead);
--  assign grant_retry_ccw = eligible_retry_ccw & flag_at({1'b0, retry_ccw_slots}, retry_ccw_arrivals_ahead);
-+  assign grant_retry_cw = eligible_retry_cw & flag_at({1'b0, retry_cw_paced_slots}, retry_cw_arrivals_ahead);
-+  assign grant_retry_ccw = eligible_retry_ccw & flag_at({1'b0, retry_ccw_paced_slots}, retry_ccw_arrivals_ahead);
+   retry_grant u_retry_cw_grant (
+     .eligible       (eligible_retry_cw),
+-    .slots          (retry_cw_slots),
++    .slots          (retry_cw_paced_slots),
+     .arrivals_ahead (retry_cw_arrivals_ahead),
+     .grant          (grant_retry_cw)
+   );
  
-   // refused arrivals
-   wire cw_refused = cw_request & ~grant_cw;
-@@ -455,9 +469,9 @@ module admission (
+   retry_grant u_retry_ccw_grant (
+     .eligible       (eligible_retry_ccw),
+-    .slots          (retry_ccw_slots),
++    .slots          (retry_ccw_paced_slots),
+     .arrivals_ahead (retry_ccw_arrivals_ahead),
+     .grant          (grant_retry_ccw)
+   );
+@@ -467,9 +481,9 @@
    wire signed [7:0] free_base = $signed({2'b00, cfg_trk_slots}) - $signed({2'b00, used_count});
    wire signed [7:0] spare_base = $signed({2'b00, cfg_trk_slots}) - $signed({4'b0000, cfg_reserve}) - $signed({2'b00, used_count});
  
--  reg [10:1] free_at;
-+  reg [12:1] free_at;
+-  (* keep *) reg [10:1] free_at;
++  (* keep *) reg [12:1] free_at;
    reg [10:1] spare_at;
 -  reg [5:1]  free_next;
 +  reg [7:1]  free_next;
    reg [5:1]  spare_next;
  
    always @(*) begin : flag_select
-@@ -477,11 +491,23 @@ module admission (
+@@ -489,11 +503,23 @@
          spare_next[k] = spare_next[k] | (grants_count[g] & spare_at[k + g]);
        end
      end
@@ -96,7 +102,7 @@ index a1129ae..eef65bb 100644
        spare_ge <= 5'd0;
      end else begin
        free_ge <= free_next;
-@@ -489,4 +515,11 @@ module admission (
+@@ -501,4 +527,11 @@
      end
    end
  
@@ -108,11 +114,10 @@ index a1129ae..eef65bb 100644
 +  end
 +
  endmodule
-diff --git a/rtl/csr.v b/rtl/csr.v
-index 6467e03..478b144 100644
+
 --- a/rtl/csr.v
 +++ b/rtl/csr.v
-@@ -22,6 +22,7 @@ module csr (
+@@ -22,6 +22,7 @@
    output wire [1:0]  s_axi_rresp,
    output wire [5:0]  cfg_trk_slots,
    output wire [3:0]  cfg_reserve,
@@ -120,7 +125,7 @@ index 6467e03..478b144 100644
    input  wire [5:0]  sts_used,
    input  wire [5:0]  sts_free,
    input  wire [5:0]  sts_as_valid,
-@@ -69,7 +70,7 @@ module csr (
+@@ -69,7 +70,7 @@
    reg        held_mapped;
    reg        held_admit;
    reg        held_error;
@@ -129,7 +134,7 @@ index 6467e03..478b144 100644
    reg  [1:0] held_strobe;
    reg        bvalid;
    reg  [1:0] bresp;
-@@ -79,6 +80,7 @@ module csr (
+@@ -79,6 +80,7 @@
    reg [31:0] rdata;
    reg  [5:0] trk_slots;
    reg  [3:0] reserve;
@@ -137,7 +142,7 @@ index 6467e03..478b144 100644
    reg        error_clear;
    reg        error_clear_seen;
    reg        release_error;
-@@ -146,7 +148,7 @@ module csr (
+@@ -146,7 +148,7 @@
    wire       write_mapped = address_held ? held_mapped : address_mapped;
    wire       write_admit = address_held ? held_admit : (write_address == ADDR_ADMIT);
    wire       write_error = address_held ? held_error : (write_address == ADDR_ERROR);
@@ -146,7 +151,7 @@ index 6467e03..478b144 100644
    wire [1:0] write_strobe = data_held ? held_strobe : s_axi_wstrb[1:0];
  
    always @(posedge aclk) begin
-@@ -189,7 +191,7 @@ module csr (
+@@ -189,7 +191,7 @@
        held_error <= (write_address == ADDR_ERROR);
      end
      if (data_taken) begin
@@ -155,7 +160,7 @@ index 6467e03..478b144 100644
        held_strobe <= s_axi_wstrb[1:0];
      end
    end
-@@ -199,18 +201,21 @@ module csr (
+@@ -199,18 +201,21 @@
      if (arst) begin
        trk_slots <= 6'd16;
        reserve <= 4'd2;
@@ -177,7 +182,7 @@ index 6467e03..478b144 100644
  
    // ERROR clear request
    always @(posedge aclk) begin
-@@ -228,8 +233,8 @@ module csr (
+@@ -228,8 +233,8 @@
    always @(*) begin
      read_mapped = 1'b1;
      case (read_address)
@@ -188,11 +193,10 @@ index 6467e03..478b144 100644
        ADDR_STATUS: read_word = {5'd0, sts_park_ccw, sts_park_cw, sts_as_held, 2'b00, sts_as_valid, 2'b00, sts_free, 2'b00, sts_used};
        ADDR_ERROR: read_word = {31'd0, release_error};
        ADDR_RETRY_LEVEL: read_word = {8'd0, sts_retry_ccw, 8'd0, sts_retry_cw};
-diff --git a/rtl/kratie_ni.v b/rtl/kratie_ni.v
-index dcbb102..55b965e 100644
+
 --- a/rtl/kratie_ni.v
 +++ b/rtl/kratie_ni.v
-@@ -166,6 +166,7 @@ module kratie_ni #(
+@@ -166,6 +166,7 @@
  
    wire [5:0]   cfg_trk_slots;
    wire [3:0]   cfg_reserve;
@@ -200,7 +204,7 @@ index dcbb102..55b965e 100644
    wire [5:0]   used;
    wire [5:0]   free;
    wire [2:0]   grants;
-@@ -252,6 +253,7 @@ module kratie_ni #(
+@@ -252,6 +253,7 @@
      .rst                   (rst),
      .cfg_trk_slots         (cfg_trk_slots),
      .cfg_reserve           (cfg_reserve),
@@ -208,7 +212,7 @@ index dcbb102..55b965e 100644
      .slc_trk_release       (slc_trk_release),
      .cw_request            (cw_request),
      .cw_deflected          (cw_deflected),
-@@ -536,6 +538,7 @@ module kratie_ni #(
+@@ -536,6 +538,7 @@
      .s_axi_rresp       (s_axi_rresp),
      .cfg_trk_slots     (cfg_trk_slots),
      .cfg_reserve       (cfg_reserve),
