@@ -7,7 +7,7 @@ addressed to its tile, passes the others on, injects the slice's own flits, and 
 beats to the slice oldest first. Ordering by age keeps each core from starving while the buffers stay
 bounded.
 
-The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 38,000 standard cells and
+The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 42,000 standard cells and
 16 two-port register-file macros, and it is signed off flat as the level ``kratie_ni`` with the top module
 ``kratie_ni``. A hierarchy was not chosen, because the one-cycle admission decision couples both ring stops,
 the admission unit and the anti-starvation buffer, and any partition edge would cut that path.
@@ -238,9 +238,10 @@ Anti-starvation buffer and age matrix
 The anti-starvation buffer keeps escalated requests in two ``fakeregfile_64x64`` macros, which hold the low
 and high halves of the request word in ``AS_ENTRIES`` rows. ``AS_ENTRIES`` is 48. It was set after the first
 synthesis, within 24 to 48, to bring the block nearest the planned 48,000 cells: trial synthesis gave about
-31,900 cells at 24 entries, 34,300 at 32 and 38,000 at 48. Even 48 entries leave the block about a fifth
-short, so the planned size is corrected to 38,000 cells rather than padded. The stamps and
-sources of the entries stay in flops.
+31,900 cells at 24 entries, 34,300 at 32 and 38,000 at 48. Even 48 entries leave the block short of
+48,000, so the planned size is corrected rather than padded, to the count that synthesis gives at 48
+entries: 42,119 cells in run 13, and 41,876 once the retry grant nets are kept. The stamps and sources of
+the entries stay in flops.
 
 The age matrix holds ``older[i][j]`` for each pair of entries. A new entry compares its stamp with each
 stored stamp when it is written, and an equal stamp counts the earlier entry as older. The oldest entry is
@@ -624,11 +625,13 @@ the planned size is corrected here rather than padded, and the outline is derive
 are derived for a core of width *W*, and the figures given are those of the first outline, a core of 175.01
 by 117.18 um (3,241 sites by 434 rows).
 
-The outline in use is derived by the flow from the synthesis with 48 anti-starvation entries (9,797 um2 of
-cells and macros and 845 um2 more for the scan flops): a core of 168.80 by 112.59 um, 3,126 sites by 417 rows,
-at 56.0%. Its strips are 18.8 um wide, its channels 16.05 um, the south macro row starts at 6.48 um and the
-north row at 41.04 um, which ends at 74.64 um, 66% of the core height. Abutted macro backs keep 0.064 um
-between them, the metal spacing of M1 to M3 rounded up to the site grid.
+The outline is frozen with the RTL, at that of run 13: a die of 176.04 by 117.72 um (20,723 um2) and a core
+of 174.96 by 116.64 um, 3,240 sites by 432 rows, with 0.54 um to the die edge. The flow takes it as fixed
+numbers and no longer derives it from each synthesis. The synthesis that keeps the retry grant nets
+(10,450 um2 of cells and macros and 948 um2 more for the scan flops) starts in it at 55.9%. Its strips are
+22.04 um wide and its channels 16.05 um, the south macro row starts at 6.48 um and the north row at
+43.2 um, which ends at 76.8 um, 65% of the core height. Abutted macro backs keep 0.064 um between them, the
+metal spacing of M1 to M3 rounded up to the site grid.
 
 The 16 macros stand in two rows of eight columns in the southern two thirds of the core. From west to east
 the core holds a strip, four pairs of columns and a strip. The columns of each pair face each other across a
@@ -728,8 +731,9 @@ The ring buses cross the block in the north band on M4 and M6, and over the macr
 M1 to M7, and M8 and M9 carry power only. Placement aims at a density of 62% outside the macros. Along
 each macro's pin edge, global placement keeps a strip 1.5 um wide to 30% density, because the gcells there
 carry the macro's pin wires on M2 and M4 besides the wires that cross the column on M6. Global routing keeps
-25% of M2 to M4 for pin access and 15% of M5 and M7 for vias, and 10% of M6, the only horizontal layer over
-the macros, where a gcell holds 8 or 9 tracks and 15% would take two of them.
+25% of M2 to M4 for pin access and 15% of M5 and M7 for vias, and no reserve on M6, the only horizontal
+layer over the macros. A gcell there holds 8 or 9 M6 tracks, and only 2 or 3 where a power strap crosses it,
+and the router rounds each gcell's capacity down, so any reserve would take a whole track from every gcell.
 
 Pins
 ----
@@ -932,9 +936,9 @@ its request queue (DR-29).
 Software written for the base that writes ``ADMIT`` whole sets ``T`` to 0 and turns pacing off. Drivers for
 the revision read, modify and write ``ADMIT``, or write 2 into bits 13:12.
 
-The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,170 endpoints
-in 52 groups). The revision's term sits ahead of all of them, so the base design keeps 150 ps of set-up slack
-at SS on each (DR-27). They are:
+The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,110 endpoints
+in the base's layout). The revision's term sits ahead of all of them, so the base design keeps 150 ps of
+set-up slack at SS on each (DR-27). They are:
 
 - the retry banks' head, next and read state, their read enables and clock gates,
 - the request port's queue entries, counts and write slot,
@@ -943,12 +947,31 @@ at SS on each (DR-27). They are:
 - the park path's valid flags and clock gates, and the middle registers' valid,
 - the event flags of the grant, deflection and park counters.
 
-The flow holds that reserve in every repair, before the tree, after it and at global routing, as a path delay
-of one ``clk`` period less 150 ps to each endpoint that the retry grants reach, and reports the endpoints'
-slack against 150 ps at each stage. Free space is left for the change beside that logic and beside the control
-registers. Cells at the top of the two middle channels, in the band above the retry macros and within 12 um of
-the control registers' centre are held to half density, so the ECO's gates, and spare gates placed there, fit
-without moving their neighbours.
+The flow holds that reserve in every repair, before the tree, after it, at global routing and on the routed
+wires, as a path delay of one ``clk`` period less 150 ps to each endpoint that the retry grants reach, and
+reports the endpoints' slack against 150 ps at each stage.
+
+The base is built so that the change replaces drivers only. Run 14 found that synthesis had built about 70
+registers' logic from the grants' own terms, so the change had to copy each of those cones. The last term of
+each retry grant is therefore a module of its own, ``retry_grant``, which synthesis keeps, and every reader
+takes its one grant net. The grants, each bank's slot flags, the counts of pending candidates ahead of the
+heads, the one-hot count of grants and the flags ``F >= k`` for each number of grants are kept wires, so that
+nets of those values stay in the netlist for the change to read. From the floorplan on, the layout marks the
+grants, the slot flags, the counts ahead and the registered oldest source dont_touch, so no repair buffers,
+copies or rebuilds them. Global placement holds three boxes to half density for the change's cells, each
+where the cells that the change connects to stand in the placed base:
+
+.. list-table:: Room for the change
+   :header-rows: 1
+
+   * - box (um)
+     - beside
+   * - 64.0 to 72.0 by 38.0 to 42.0
+     - the grant drivers and the oldest source, between the macro rows
+   * - 16.0 to 22.0 by 35.0 to 39.0
+     - the flags ``F >= k``, at the west end of that band
+   * - 13.0 to 19.0 by 8.0 to 12.0
+     - ``ADMIT`` and the read data registers
 
 The revision's testbench adds a test ``pacing`` to an existing run. It covers ``T`` from 0 to 3, a head at
 ``f`` = 2 behind the oldest transaction granted ahead, a head at ``f`` = 1 while the oldest transaction's

@@ -22,10 +22,10 @@ export SDC_FILE = $(KRATIE_SDC)
 export VERILOG_FILES = $(KRATIE_HOME)/rtl/kratie_ni.v
 
 # floorplan
-# the core holds the synthesized cells with their scan twins and the 16 macros at 56%, in a 3:2 rectangle of whole
-# sites and rows, with 0.54 um (two rows) to the die edge for the pins. the outline follows each synthesis.
-KRATIE_OUTLINE ?= $(KRATIE_HOME)/build/flow/floorplan/outline.mk
-include $(KRATIE_OUTLINE)
+# the outline is frozen at that of run 13, a core of 3240 sites by 432 rows with 0.54 um (two rows) to the die
+# edge for the pins, and the patch room and keep-outs are placed in it by fixed numbers
+export DIE_AREA = 0 0 176.040 117.720
+export CORE_AREA = 0.540 0.540 175.500 117.180
 export FOOTPRINT_TCL = $(KRATIE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(KRATIE_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(KRATIE_FLOW)/macros.tcl
@@ -57,6 +57,7 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KRATIE_FLOW)/grt_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(KRATIE_FLOW)/drt_finish.tcl
 
 # fill and final report
 # decap cells placed after detailed routing can break spacing to the wires, so only filler cells fill the rows.

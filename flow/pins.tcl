@@ -87,3 +87,5 @@ place_along south M5 {clk aclk} [expr {$middle - 1}] [expr {$middle + 1}]
 place_along south M5 $axi_read [expr {$middle + 2}] [expr {$middle + 30}]
 place_along south M5 {aresetn scan_en} [expr {$middle + 32}] [expr {$middle + 36}]
 place_along south M5 $scan_east [expr {$die_width - 40}] [expr {$die_width - 10}]
+
+source $::env(KRATIE_FLOW)/kept_nets.tcl

@@ -129,7 +129,11 @@ for {set c 0} {$c < $chain_count} {incr c} {
         $scan_in connect $net
     }
     foreach inst $chain {
+        # a kept net is dont_touch, which refuses a new pin, so the mark is lifted for the scan input
+        set kept_net [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$inst findITerm SI] connect $net
+        $net setDoNotTouch $kept_net
         set net [[$inst findITerm QN] getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]

@@ -27,10 +27,18 @@ foreach inst [$block getInsts] {
     set flop_name [$inst getName]
     set scan [odb::dbInst_create $block $twin "${flop_name}_scan"]
     foreach pin {CLK D QN} {
+        # a kept net is dont_touch, which refuses the move of its pin, so the mark is lifted for it
         set net [[$inst findITerm $pin] getNet]
+        set kept_net [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+        if {$kept_net} {
+            $net setDoNotTouch 0
+        }
         [$inst findITerm $pin] disconnect
         if {$net ne "NULL"} {
             [$scan findITerm $pin] connect $net
+        }
+        if {$kept_net} {
+            $net setDoNotTouch 1
         }
     }
     odb::dbInst_destroy $inst

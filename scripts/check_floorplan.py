@@ -92,9 +92,10 @@ def read_def(path):
         design["nets"][name.replace("\\", "")] = [
             (comp.replace("\\", ""), pin) for comp, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
     for text in statements(path, "BLOCKAGES"):
-        if "PLACEMENT" in text and "PARTIAL" in text:
+        partial = re.search(r"PLACEMENT \+ PARTIAL (\S+)", text)
+        if partial:
             corners = re.findall(r"\( (-?\d+) (-?\d+) \)", text)
-            design["blockages"].append([int(n) / dbu for corner in corners[:2] for n in corner])
+            design["blockages"].append([float(partial.group(1))] + [int(n) / dbu for corner in corners[:2] for n in corner])
     return design
 
 
@@ -410,10 +411,12 @@ def main():
     macros = check_macros(design, sizes, pin_x)
     check_rows_and_taps(design, macros)
     if args.room:
-        if len(design["blockages"]) < 4:
-            fail(f"{len(design['blockages'])} half-density areas for the retry pacing change, not 4")
+        rooms = [box for box in design["blockages"] if box[0] == 50.0]
+        if len(rooms) != 3:
+            fail(f"{len(rooms)} half-density areas for the retry pacing change, not 3")
         else:
-            print(f"{len(design['blockages'])} half-density areas")
+            print("3 half-density areas for the retry pacing change: " +
+                  ", ".join(f"{x1:.1f} {y1:.1f} {x2:.1f} {y2:.1f}" for _, x1, y1, x2, y2 in rooms))
     check_pins(design)
     check_slvt(design)
     check_chains(design)
