@@ -15,7 +15,6 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
 ORFS_WITH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(1) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(FLOW_OUT)/synth/kratie_ni.v DONT_USE_CELLS='$(ORFS_DONT_USE)' \
-	KRATIE_OUTLINE=$(CURDIR)/$(FLOW_OUT)/floorplan/outline.mk \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 ORFS := $(call ORFS_WITH,$(FLOW_THREADS))
 
@@ -43,7 +42,7 @@ define content_stage
 	fi
 endef
 
-.PHONY: synth floorplan place place-gp cts grt route final ci-flow check-floorplan flow-image flow-timing
+.PHONY: synth floorplan place place-gp cts grt route route-repair final ci-flow check-floorplan flow-image flow-timing
 
 synth:
 	$(call content_stage,synth,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl,$(FLOW_OUT)/synth/kratie_ni.v,\
@@ -56,8 +55,7 @@ synth:
 
 floorplan: synth
 	$(call content_stage,floorplan,$(FLOW_OUT)/synth/kratie_ni.v $(FLOW_OUT)/synth/unit_counts.txt $(FLOW_SDC) \
-			$(FLOW_SCRIPTS) scripts/outline.py,$(FLOW_OUT)/floorplan/kratie_ni.def,\
-		python3 scripts/outline.py --synth $(FLOW_OUT)/synth -o $(FLOW_OUT)/floorplan/outline.mk && \
+			$(FLOW_SCRIPTS),$(FLOW_OUT)/floorplan/kratie_ni.def,\
 		mkdir -p $(ORFS_RESULTS) && cp $(FLOW_OUT)/synth/kratie_ni.v $(ORFS_RESULTS)/1_2_yosys.v && \
 		cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth do-floorplan && \
@@ -108,10 +106,20 @@ route: grt
 		$(call save_stage,5_2_route,5_1_grt.sdc,route) && \
 		$(call stage_timing,5_2_route,5_1_grt.sdc,extraction,route))
 
+# repair of the last setup and hold misses on the routed database. the stage starts from the router's database
+# each time, so that it runs the same whenever it is redone.
+route-repair: route
+	$(call content_stage,route_repair,$(FLOW_OUT)/route/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/route_repair/kratie_ni.def,\
+		cp $(FLOW_OUT)/route/kratie_ni.odb $(ORFS_RESULTS)/5_2_route.odb && \
+		$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+			REPORT_DIR=$(CURDIR)/$(FLOW_OUT)/route_repair > $(FLOW_OUT)/route_repair/repair.log 2>&1 && \
+		$(call save_stage,5_2_route,5_1_grt.sdc,route_repair) && \
+		$(call stage_timing,5_2_route,5_1_grt.sdc,extraction,route_repair))
+
 # filler cells, the final database, DEF and netlist with extraction, and the GDS. the register files have no
 # layout of their own, so their cells stay empty in the GDS.
-final: route
-	$(call content_stage,final,$(FLOW_OUT)/route/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/final/kratie_ni.gds,\
+final: route-repair
+	$(call content_stage,final,$(FLOW_OUT)/route_repair/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/final/kratie_ni.gds,\
 		$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 			do-6_report do-gds && \
 		for kind in odb def v sdc gds spef; do cp $(ORFS_RESULTS)/6_final.$$kind $(FLOW_OUT)/final/kratie_ni.$$kind || exit 1; done && \
