@@ -71,8 +71,11 @@ module xprop_tb;
   );
 
   // aclk is clk divided by two, with rising edges aligned
-  always #0.5 clk = ~clk;
-  always #1.0 aclk = ~aclk;
+  always begin
+    #0.5 clk = 1'b1;
+    aclk = ~aclk;
+    #0.5 clk = 1'b0;
+  end
 
   int failures = 0;
 
@@ -87,6 +90,7 @@ module xprop_tb;
 
   initial begin
     repeat (RESET_CYCLES) @(negedge aclk);
+    @(negedge clk);
     rst_n = 1'b1;
     aresetn = 1'b1;
     for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
