@@ -20,7 +20,7 @@ check-xprop:
 	timeout 600 poppy sim --threads 4 --build-threads 4 -nospecify -f $(XPROP_DIR)/netlist.f --top xprop_tb --seed 1 \
 		> $(XPROP_DIR)/netlist.log 2>&1 || failed=1; \
 	for run in rtl netlist; do \
-		echo "$$run:"; grep -E 'FAIL|PASS|rror' $(XPROP_DIR)/$$run.log | head -24; \
+		echo "$$run:"; grep -E 'FAIL|PASS|ERROR|rror|waits' $(XPROP_DIR)/$$run.log | head -24; \
 		grep -qx 'XPROP PASS' $(XPROP_DIR)/$$run.log || failed=1; \
 	done; \
 	test $$failed = 0
