@@ -1,5 +1,5 @@
 diff --git a/tb/bench.mk b/tb/bench.mk
-index 309efa2..c5a9e9d 100644
+index 0cbfe80..363e2bc 100644
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
 @@ -4,7 +4,7 @@ BENCH_TOP := tb/kratie_ni_tb.sv
@@ -8,11 +8,11 @@ index 309efa2..c5a9e9d 100644
  # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
 -BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake starve clk_reset aclk_reset backpressure csr \
 +BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing starve clk_reset aclk_reset backpressure csr \
-   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first
+   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first age_circle
  BENCH_PERIOD ?= 1.111
  
 diff --git a/tb/kratie_ni_model.sv b/tb/kratie_ni_model.sv
-index b192a7c..aee644b 100644
+index ecbb7e7..7721b84 100644
 --- a/tb/kratie_ni_model.sv
 +++ b/tb/kratie_ni_model.sv
 @@ -38,8 +38,8 @@ package kratie_ni_model_pkg;
@@ -35,10 +35,10 @@ index b192a7c..aee644b 100644
 +    return free >= 1 && (threshold < 2 || free >= threshold || head_oldest);
 +  endfunction
 +
-   // injection direction by shortest path, a tie of 32 hops going clockwise
-   function automatic bit inject_clockwise(logic [5:0] tile, logic [5:0] dest);
-     logic [5:0] distance;
-@@ -131,7 +136,7 @@ package kratie_ni_model_pkg;
+   // candidate a ranks ahead of candidate b, a stamp that is not strictly older going by source order
+   function automatic bit ranks_ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
+     return older(stamp_a, stamp_b) || (!older(stamp_b, stamp_a) && source_a < source_b);
+@@ -136,7 +141,7 @@ package kratie_ni_model_pkg;
    endfunction
  
    function automatic logic [31:0] id_value(logic [5:0] tile);
@@ -47,7 +47,7 @@ index b192a7c..aee644b 100644
    endfunction
  
    function automatic logic [31:0] admit_write(logic [31:0] current, logic [31:0] data, logic [3:0] strobe);
-@@ -194,6 +199,7 @@ package kratie_ni_model_pkg;
+@@ -199,6 +204,7 @@ package kratie_ni_model_pkg;
    class admission_model;
      int trk_slots;
      int reserve;
@@ -55,7 +55,7 @@ index b192a7c..aee644b 100644
      int used;
      int as_capacity;
      entry_t starve[$];
-@@ -203,6 +209,7 @@ package kratie_ni_model_pkg;
+@@ -208,6 +214,7 @@ package kratie_ni_model_pkg;
      function new();
        trk_slots = 16;
        reserve = 2;
@@ -63,7 +63,7 @@ index b192a7c..aee644b 100644
        used = 0;
        as_capacity = AS_ENTRIES;
        arrival_count = 0;
-@@ -240,6 +247,23 @@ package kratie_ni_model_pkg;
+@@ -245,6 +252,23 @@ package kratie_ni_model_pkg;
        return 1'b1;
      endfunction
  
@@ -87,7 +87,7 @@ index b192a7c..aee644b 100644
      // candidate a ahead of candidate b, sources in the tie order AS, cw head, ccw head, cw arrival, ccw arrival
      function bit ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
        return older(stamp_a, stamp_b) || (stamp_a == stamp_b && source_a < source_b);
-@@ -256,10 +280,12 @@ package kratie_ni_model_pkg;
+@@ -261,10 +285,12 @@ package kratie_ni_model_pkg;
        bit sunk[2];
        int free;
        int oldest_entry;
@@ -100,7 +100,7 @@ index b192a7c..aee644b 100644
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -295,9 +321,14 @@ package kratie_ni_model_pkg;
+@@ -300,9 +326,14 @@ package kratie_ni_model_pkg;
          end
          if (pick >= 0) begin
            visited[pick] = 1'b1;
@@ -116,7 +116,7 @@ index b192a7c..aee644b 100644
            end
          end
        end
-@@ -449,6 +480,7 @@ package kratie_ni_model_pkg;
+@@ -454,6 +485,7 @@ package kratie_ni_model_pkg;
      int used;
      int trk_before;
      int reserve_before;
@@ -124,7 +124,7 @@ index b192a7c..aee644b 100644
      stored_t starve [$];
      longint starve_count;
      bit held;
-@@ -470,6 +502,11 @@ package kratie_ni_model_pkg;
+@@ -475,6 +507,11 @@ package kratie_ni_model_pkg;
  
      events_t events;
      longint cycle;
@@ -136,7 +136,7 @@ index b192a7c..aee644b 100644
      int release_latency;
      bit release_registered;
  
-@@ -486,6 +523,7 @@ package kratie_ni_model_pkg;
+@@ -491,6 +528,7 @@ package kratie_ni_model_pkg;
        end
        trk_before = 16;
        reserve_before = 2;
@@ -144,7 +144,7 @@ index b192a7c..aee644b 100644
        clear();
      endfunction
  
-@@ -533,10 +571,11 @@ package kratie_ni_model_pkg;
+@@ -538,10 +576,11 @@ package kratie_ni_model_pkg;
      endfunction
  
      // a clk reset clears the state and keeps ADMIT
@@ -157,34 +157,32 @@ index b192a7c..aee644b 100644
      endfunction
  
      function bit inject_ready(int c);
-@@ -572,21 +611,24 @@ package kratie_ni_model_pkg;
+@@ -577,13 +616,14 @@ package kratie_ni_model_pkg;
        return best;
      endfunction
  
 -    // registered oldest pending transaction, from the state at the start of the cycle
--    function bit oldest_pending(output logic [15:0] stamp);
 +    // registered oldest pending transaction and its source, from the state at the start of the cycle
+     // it is the source that ranks ahead of each other pending source, and three that rank in a circle name none
+-    function bit oldest_pending(output logic [15:0] stamp);
 +    function bit oldest_pending(output logic [15:0] stamp, output int source);
        int best;
-       bit found;
-       found = 1'b0;
+       bit present [3];
+       logic [15:0] head [3];
        stamp = '0;
 +      source = -1;
        best = starve_oldest();
-       if (best >= 0) begin
-         found = 1'b1;
-         stamp = stamp_of(starve[best].flit);
-+        source = SOURCE_AS;
-       end
-       for (int r = 0; r < 2; r++) begin
-         if (head_present(r) && (!found || older(stamp_of(retry[r].front()), stamp))) begin
-           found = 1'b1;
-           stamp = stamp_of(retry[r].front());
-+          source = SOURCE_RETRY + r;
+       present[SOURCE_AS] = best >= 0;
+       head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
+@@ -598,6 +638,7 @@ package kratie_ni_model_pkg;
+           if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
+         if (first) begin
+           stamp = head[s];
++          source = s;
+           return 1'b1;
          end
        end
-       return found;
-@@ -613,7 +655,8 @@ package kratie_ni_model_pkg;
+@@ -625,7 +666,8 @@ package kratie_ni_model_pkg;
      // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
      // depends on the response buffers, which the scoreboard checks against the beat counts
      function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
@@ -194,7 +192,7 @@ index b192a7c..aee644b 100644
        flit_t candidate [5];
        bit valid [5];
        bit grant [5];
-@@ -624,6 +667,7 @@ package kratie_ni_model_pkg;
+@@ -640,6 +682,7 @@ package kratie_ni_model_pkg;
        int oldest_entry;
        bit pending_found;
        logic [15:0] pending_stamp;
@@ -202,7 +200,7 @@ index b192a7c..aee644b 100644
        bit is_request [2];
        bit wants [2];
        bit sunk [2];
-@@ -648,7 +692,9 @@ package kratie_ni_model_pkg;
+@@ -664,7 +707,9 @@ package kratie_ni_model_pkg;
  
        // candidates and the free count
        free = trk_before > used ? trk_before - used : 0;
@@ -213,7 +211,7 @@ index b192a7c..aee644b 100644
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -673,6 +719,9 @@ package kratie_ni_model_pkg;
+@@ -688,6 +733,9 @@ package kratie_ni_model_pkg;
          end
        end
  
@@ -222,35 +220,22 @@ index b192a7c..aee644b 100644
 +
        // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
        // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
-       park_full = park_valid;
-@@ -688,14 +737,23 @@ package kratie_ni_model_pkg;
+       // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
+@@ -718,6 +766,13 @@ package kratie_ni_model_pkg;
+             if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
          end
-         if (pick >= 0) begin
-           bit eligible;
-+          bit paced;
-           visited[pick] = 1'b1;
-+          paced = 1'b0;
-           if (draining && pick != SOURCE_AS) eligible = 1'b0;
--          else if (pick < SOURCE_ARRIVAL) eligible = free >= 1;
--          else eligible = free > reserve_before ||
--                          (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
-+          else if (pick == SOURCE_AS) eligible = free >= 1;
-+          else if (pick < SOURCE_ARRIVAL) begin
-+            eligible = retry_eligible(free, threshold_before, pending_source == pick);
-+            paced = free >= 1 && !eligible;
-+          end else eligible = free > reserve_before ||
-+                              (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
-           if (eligible && room[pick]) begin
-             grant[pick] = 1'b1;
-             free--;
-+          end else if (paced && room[pick]) begin
-+            // a head refused only by the threshold keeps its slot for an older transaction
-+            walk_paced++;
-+            free--;
-           end
-         end
+         grant[s] = able[s] && free >= 1 + ahead[s];
++
++        // from T = 2 on a retry head that is not the registered oldest needs T free slots at its place. A head
++        // refused only by the threshold still counts as ahead of the later candidates, so its slot stays free.
++        if (s != SOURCE_AS && threshold_before >= 2 && pending_source != s && grant[s]) begin
++          grant[s] = free >= threshold_before + ahead[s];
++          if (!grant[s]) walk_paced++;
++        end
        end
-@@ -982,6 +1040,7 @@ package kratie_ni_model_pkg;
+ 
+       // refused arrivals decide what they want from the state at the start of the cycle
+@@ -1009,6 +1064,7 @@ package kratie_ni_model_pkg;
        end
        trk_before = trk_now;
        reserve_before = reserve_now;
@@ -259,7 +244,7 @@ index b192a7c..aee644b 100644
      endfunction
  
 diff --git a/tb/kratie_ni_tb.sv b/tb/kratie_ni_tb.sv
-index 805e44e..e3164f1 100644
+index e1c3125..3d22516 100644
 --- a/tb/kratie_ni_tb.sv
 +++ b/tb/kratie_ni_tb.sv
 @@ -19,6 +19,7 @@ module kratie_ni_tb;
@@ -295,7 +280,7 @@ index 805e44e..e3164f1 100644
    // response lines under way, one per ring
    bit line_active [2];
    logic [11:0] line_txn [2];
-@@ -414,7 +424,10 @@ module kratie_ni_tb;
+@@ -417,7 +427,10 @@ module kratie_ni_tb;
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -306,7 +291,7 @@ index 805e44e..e3164f1 100644
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1110,6 +1123,12 @@ module kratie_ni_tb;
+@@ -1123,6 +1136,12 @@ module kratie_ni_tb;
            if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
        end
      end
@@ -319,7 +304,7 @@ index 805e44e..e3164f1 100644
      if (slc_req_data !== request_word(requests[tag].flit))
        fail($sformatf("slc_req: word of request %0h corrupted", tag));
      requests[tag].state = REQ_DELIVERED;
-@@ -1368,7 +1387,7 @@ module kratie_ni_tb;
+@@ -1381,7 +1400,7 @@ module kratie_ni_tb;
    task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
      events_t happened;
      if (last_reset) begin
@@ -328,7 +313,7 @@ index 805e44e..e3164f1 100644
        event_total = '{default: 0};
        for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
        error_cycles.delete();
-@@ -1376,8 +1395,10 @@ module kratie_ni_tb;
+@@ -1389,8 +1408,10 @@ module kratie_ni_tb;
      end
      model.cycle = edge_no - 1;
      model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
@@ -340,7 +325,7 @@ index 805e44e..e3164f1 100644
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1410,6 +1431,7 @@ module kratie_ni_tb;
+@@ -1423,6 +1444,7 @@ module kratie_ni_tb;
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -348,7 +333,7 @@ index 805e44e..e3164f1 100644
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1735,15 +1757,21 @@ module kratie_ni_tb;
+@@ -1748,15 +1770,21 @@ module kratie_ni_tb;
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -373,7 +358,7 @@ index 805e44e..e3164f1 100644
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2786,8 +2814,8 @@ module kratie_ni_tb;
+@@ -2799,8 +2827,8 @@ module kratie_ni_tb;
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -384,7 +369,7 @@ index 805e44e..e3164f1 100644
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3113,6 +3141,451 @@ module kratie_ni_tb;
+@@ -3126,6 +3154,451 @@ module kratie_ni_tb;
      finish_run();
    endtask
  
@@ -836,7 +821,7 @@ index 805e44e..e3164f1 100644
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3752,6 +4225,8 @@ module kratie_ni_tb;
+@@ -3765,6 +4238,8 @@ module kratie_ni_tb;
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -845,11 +830,40 @@ index 805e44e..e3164f1 100644
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -3840,6 +4315,7 @@ module kratie_ni_tb;
+@@ -3916,6 +4391,28 @@ module kratie_ni_tb;
+     held_excess = 0;
+     if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
+ 
++    // T = 2. With no oldest source no retry head is exempt, so F = 2 grants only the buffer's entry, and the
++    // clockwise head, then the oldest, takes the second slot in the next cycle.
++    reset_both();
++    release_mode = RELEASE_HOLD;
++    set_admit(4, 2, 2);
++    take_trackers(4);
++    x = stamp_now() + 16'h0100;
++    load_pending_circle(x, oldest, middle, young);
++    from = delivered_order.size();
++    plan_releases(1);
++    wait_edges(16);
++    expect_delivered("age_circle, T = 2 and F = 1", from, nothing);
++    from = delivered_order.size();
++    plan_releases(1);
++    wait_edges(16);
++    expect_delivered("age_circle, T = 2 and F = 2", from, '{tag_of(oldest), tag_of(middle)});
++    from = delivered_order.size();
++    plan_releases(1);
++    wait_edges(16);
++    expect_delivered("age_circle, T = 2, the last head", from, '{tag_of(young)});
++    drain(2000);
++
+     // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
+     // granted on arrival and z through the buffer, and the heads then leave no pick.
+     reset_both();
+@@ -3980,6 +4477,7 @@ module kratie_ni_tb;
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();
 +      "pacing": run_pacing();
+       "age_circle": run_age_circle();
        "line_escape": run_line_escape();
        "reserve": run_reserve();
-       "request_first": run_request_first();

@@ -5,7 +5,7 @@ BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
 # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
 BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake starve clk_reset aclk_reset backpressure csr \
-  random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first
+  random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first age_circle
 BENCH_PERIOD ?= 1.111
 
 .PHONY: bench bench-build bench-files

@@ -108,6 +108,11 @@ package kratie_ni_model_pkg;
     return distance != 16'd0 && distance < 16'h8000;
   endfunction
 
+  // candidate a ranks ahead of candidate b, a stamp that is not strictly older going by source order
+  function automatic bit ranks_ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
+    return older(stamp_a, stamp_b) || (!older(stamp_b, stamp_a) && source_a < source_b);
+  endfunction
+
   // injection direction by shortest path, a tie of 32 hops going clockwise
   function automatic bit inject_clockwise(logic [5:0] tile, logic [5:0] dest);
     logic [5:0] distance;
@@ -573,23 +578,30 @@ package kratie_ni_model_pkg;
     endfunction
 
     // registered oldest pending transaction, from the state at the start of the cycle
+    // it is the source that ranks ahead of each other pending source, and three that rank in a circle name none
     function bit oldest_pending(output logic [15:0] stamp);
       int best;
-      bit found;
-      found = 1'b0;
+      bit present [3];
+      logic [15:0] head [3];
       stamp = '0;
       best = starve_oldest();
-      if (best >= 0) begin
-        found = 1'b1;
-        stamp = stamp_of(starve[best].flit);
-      end
+      present[SOURCE_AS] = best >= 0;
+      head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
       for (int r = 0; r < 2; r++) begin
-        if (head_present(r) && (!found || older(stamp_of(retry[r].front()), stamp))) begin
-          found = 1'b1;
-          stamp = stamp_of(retry[r].front());
+        present[SOURCE_RETRY + r] = head_present(r);
+        head[SOURCE_RETRY + r] = head_present(r) ? stamp_of(retry[r].front()) : '0;
+      end
+      for (int s = 0; s < 3; s++) begin
+        bit first;
+        first = present[s];
+        for (int t = 0; t < 3; t++)
+          if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
+        if (first) begin
+          stamp = head[s];
+          return 1'b1;
         end
       end
-      return found;
+      return 1'b0;
     endfunction
 
     function bit older_than_pending(logic [15:0] stamp, bit pending_found, logic [15:0] pending_stamp);
@@ -617,7 +629,11 @@ package kratie_ni_model_pkg;
       flit_t candidate [5];
       bit valid [5];
       bit grant [5];
-      bit visited [5];
+      bit able [5];
+      int ahead [5];
+      int limit [2];
+      bit first_slot [2];
+      bit cw_first;
       bit room [5];
       int free;
       int grants;
@@ -652,7 +668,6 @@ package kratie_ni_model_pkg;
       for (int s = 0; s < 5; s++) begin
         valid[s] = 1'b0;
         grant[s] = 1'b0;
-        visited[s] = 1'b0;
         room[s] = queue[s].size() < 2;
       end
       room[SOURCE_AS] = queue[SOURCE_AS].size() + (as_landing ? 1 : 0) < 2;
@@ -675,29 +690,34 @@ package kratie_ni_model_pkg;
 
       // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
       // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
+      // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
+      // eligible and arrivals when granted, as the hardware does. Only stamps that rank in a circle tell the two apart.
       park_full = park_valid;
       draining = park_valid[0] || park_valid[1];
-      for (int n = 0; n < 5; n++) begin
-        int pick;
-        pick = -1;
-        for (int s = 0; s < 5; s++) begin
-          if (valid[s] && !visited[s]) begin
-            if (pick < 0) pick = s;
-            else if (older(stamp_of(candidate[s]), stamp_of(candidate[pick]))) pick = s;
-          end
+      for (int s = 0; s < 5; s++) able[s] = valid[s] && room[s] && !(draining && s != SOURCE_AS);
+      for (int r = 0; r < 2; r++) begin
+        int s;
+        s = SOURCE_ARRIVAL + r;
+        ahead[s] = 0;
+        for (int t = 0; t < SOURCE_ARRIVAL; t++)
+          if (able[t] && ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
+        limit[r] = free;
+        if (!older_than_pending(stamp_of(candidate[s]), pending_found, pending_stamp)) limit[r] -= reserve_before;
+        first_slot[r] = able[s] && limit[r] >= 1 + ahead[s];
+      end
+      cw_first = ranks_ahead(stamp_of(candidate[SOURCE_ARRIVAL]), SOURCE_ARRIVAL,
+                             stamp_of(candidate[SOURCE_ARRIVAL + 1]), SOURCE_ARRIVAL + 1);
+      grant[SOURCE_ARRIVAL] = first_slot[0] && (cw_first || !first_slot[1] || limit[0] >= 2 + ahead[SOURCE_ARRIVAL]);
+      grant[SOURCE_ARRIVAL + 1] = first_slot[1] && (!cw_first || !first_slot[0] ||
+                                                    limit[1] >= 2 + ahead[SOURCE_ARRIVAL + 1]);
+      for (int s = 0; s < SOURCE_ARRIVAL; s++) begin
+        ahead[s] = 0;
+        for (int t = 0; t < 5; t++) begin
+          if (t == s) continue;
+          if (t < SOURCE_ARRIVAL ? able[t] : grant[t])
+            if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
         end
-        if (pick >= 0) begin
-          bit eligible;
-          visited[pick] = 1'b1;
-          if (draining && pick != SOURCE_AS) eligible = 1'b0;
-          else if (pick < SOURCE_ARRIVAL) eligible = free >= 1;
-          else eligible = free > reserve_before ||
-                          (free >= 1 && older_than_pending(stamp_of(candidate[pick]), pending_found, pending_stamp));
-          if (eligible && room[pick]) begin
-            grant[pick] = 1'b1;
-            free--;
-          end
-        end
+        grant[s] = able[s] && free >= 1 + ahead[s];
       end
 
       // refused arrivals decide what they want from the state at the start of the cycle
@@ -830,17 +850,24 @@ package kratie_ni_model_pkg;
       end
       if (record_valid && !held && starve.size() < as_capacity) held = 1'b1;
 
-      // the request port's output register takes the oldest queue head
+      // the request port's output register takes the queue head that ranks ahead of each other head. Heads that
+      // rank in a circle leave none, and the register loads a word of zeros with valid set.
       if (!req_valid || req_ready) begin
         int pick;
+        bit any;
         pick = -1;
+        any = 1'b0;
         for (int s = 0; s < 5; s++) begin
-          if (queue_head_ready(s)) begin
-            if (pick < 0) pick = s;
-            else if (older(stamp_of(queue[s].front()), stamp_of(queue[pick].front()))) pick = s;
-          end
+          bit first;
+          first = queue_head_ready(s);
+          any |= first;
+          for (int t = 0; t < 5; t++)
+            if (t != s && first && queue_head_ready(t) &&
+                !ranks_ahead(stamp_of(queue[s].front()), s, stamp_of(queue[t].front()), t)) first = 1'b0;
+          if (first && pick < 0) pick = s;
         end
-        req_valid = pick >= 0;
+        req_valid = any;
+        req_flit = '0;
         if (pick >= 0) begin
           req_flit = queue[pick].front();
           queue[pick].pop();

@@ -245,6 +245,9 @@ module kratie_ni_tb;
   int in_dut_ring [2];
   longint last_request_delivery;
   int held;
+  int held_excess;
+  bit zero_words;
+  int zero_words_seen;
   bit released_history [32];
   int idle_checks;
   int max_deflections;
@@ -441,6 +444,9 @@ module kratie_ni_tb;
     in_dut_total = 0;
     last_request_delivery = -1000;
     held = 0;
+    held_excess = 0;
+    zero_words = 1'b0;
+    zero_words_seen = 0;
     for (int i = 0; i < 32; i++) released_history[i] = 1'b0;
     idle_checks = 0;
     max_deflections = 0;
@@ -747,6 +753,8 @@ module kratie_ni_tb;
     end
     for (int q = 0; q < 4; q++) inject_expect[q].delete();
     held = 0;
+    held_excess = 0;
+    zero_words = 1'b0;
     release_due.delete();
     grant_count = 0;
     rsp_beats_total = 0;
@@ -1101,6 +1109,11 @@ module kratie_ni_tb;
     req_stalled_data = slc_req_data;
     if (!(slc_req_valid && slc_req_ready)) return;
 
+    // a word of zeros is what the request port loads when its queue heads rank in a circle
+    if (zero_words && slc_req_data === '0) begin
+      zero_words_seen++;
+      return;
+    end
     tag = slc_req_data[95:64];
     if (!requests.exists(tag) || requests[tag].state != REQ_IN_DUT)
       fail($sformatf("slc_req: word with tag %0h is no request that the block holds", tag));
@@ -1122,7 +1135,7 @@ module kratie_ni_tb;
     held++;
     if (release_mode == RELEASE_DELAY)
       release_due.push_back(edge_no + random_range(release_delay_low, release_delay_high));
-    if (held > trk_recent_max())
+    if (held > trk_recent_max() + held_excess)
       fail($sformatf("slice holds %0d trackers, more than TRK_SLOTS %0d", held, trk_recent_max()));
   endtask
 
@@ -3824,6 +3837,133 @@ module kratie_ni_tb;
     time_zero = $realtime;
   endtask
 
+  // requests delivered since a given count, against the tags expected, in any order
+  task automatic expect_delivered(string what, int from, logic [31:0] tags [$]);
+    if (delivered_order.size() - from != tags.size())
+      fail($sformatf("%s: %0d requests reached the slice, expected %0d", what, delivered_order.size() - from,
+                     tags.size()));
+    foreach (tags[i])
+      if (!requests.exists(tags[i]) || requests[tags[i]].state != REQ_DELIVERED)
+        fail($sformatf("%s: request %0h (stamp %04h) did not reach the slice", what, tags[i],
+                       stamp_of(requests[tags[i]].flit)));
+  endtask
+
+  // an anti-starvation entry and both retry heads whose stamps rank in a circle, x before y before z before x.
+  // A helper entry of stamp y lets y and z into the retry banks and is granted before x arrives.
+  task automatic load_pending_circle(logic [15:0] x, output flit_t oldest, output flit_t middle, output flit_t young);
+    flit_t helper;
+    helper = request_flit(x + 16'h5000, 1'b0);
+    middle = request_flit(x + 16'h5000, 1'b0);
+    young = request_flit(x + 16'hA000, 1'b0);
+    oldest = request_flit(x, 1'b1);
+    send_one(0, helper);
+    send_idle(3);
+    send_one(0, middle);
+    send_idle(3);
+    send_one(1, young);
+    wait_directed();
+    wait_edges(8);
+    plan_releases(1);
+    wait_edges(12);
+    if (requests[tag_of(helper)].state != REQ_DELIVERED) fail("age_circle: the helper entry was not granted");
+    send_one(0, oldest);
+    wait_directed();
+    wait_edges(8);
+    read_expect(REG_STATUS, status_value(4, 0, 1, 1'b0, 1'b0, 1'b0), "age_circle, pending circle loaded");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'd1, 8'd0, 8'd1}, "age_circle, pending circle loaded");
+  endtask
+
+  task automatic run_age_circle();
+    flit_t oldest;
+    flit_t middle;
+    flit_t young;
+    flit_t late;
+    flit_t filler;
+    logic [15:0] x;
+    logic [31:0] nothing [$];
+    int from;
+    watchdog_edges = 6000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(4, 2);
+    take_trackers(4);
+    x = stamp_now() + 16'h0100;
+    load_pending_circle(x, oldest, middle, young);
+
+    // no source is the registered oldest, and each candidate counts one other ahead of it, so F = 1 grants nothing
+    from = delivered_order.size();
+    plan_releases(1);
+    wait_edges(16);
+    expect_delivered("age_circle, F = 1", from, nothing);
+
+    // with no oldest source an arrival counts as older than every pending transaction, so a refused one enters
+    // the buffer rather than its retry bank. Stamp x + 1 keeps x the buffer's oldest entry.
+    late = request_flit(x + 16'd1, 1'b0);
+    send_one(1, late);
+    wait_directed();
+    wait_edges(8);
+    read_expect(REG_STATUS, status_value(3, 1, 2, 1'b0, 1'b0, 1'b0), "age_circle, arrival with no oldest source");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'd1, 8'd0, 8'd1}, "age_circle, arrival with no oldest source");
+
+    // F = 2 grants all three in one cycle, one more than the free slots
+    from = delivered_order.size();
+    held_excess = 1;
+    plan_releases(1);
+    wait_edges(16);
+    expect_delivered("age_circle, F = 2", from, '{tag_of(oldest), tag_of(middle), tag_of(young)});
+    if (held != 5) fail($sformatf("age_circle: the slice holds %0d trackers after F = 2, expected 5", held));
+    drain(2000);
+    held_excess = 0;
+    if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
+
+    // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
+    // granted on arrival and z through the buffer, and the heads then leave no pick.
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    req_ready_permille = 0;
+    set_admit(1, 0);
+    x = stamp_now() + 16'h0100;
+    filler = request_flit(x - 16'd50, 1'b0);
+    oldest = request_flit(x, 1'b0);
+    middle = request_flit(x + 16'h5000, 1'b0);
+    young = request_flit(x + 16'hA000, 1'b0);
+    send_one(0, filler);
+    wait_directed();
+    wait_edges(8);
+    set_admit(2, 0);
+    send_one(0, oldest);
+    wait_directed();
+    wait_edges(8);
+    set_admit(3, 0);
+    send_one(1, middle);
+    wait_directed();
+    wait_edges(8);
+    send_one(0, young);
+    wait_directed();
+    wait_edges(8);
+    read_expect(REG_STATUS, status_value(3, 0, 1, 1'b0, 1'b0, 1'b0), "age_circle, z in the buffer");
+    set_admit(4, 0);
+    read_expect(REG_STATUS, status_value(4, 0, 0, 1'b0, 1'b0, 1'b0), "age_circle, three queue heads");
+
+    // the slice takes the filler and then a word of zeros in every cycle, and the three heads stay
+    from = delivered_order.size();
+    zero_words = 1'b1;
+    zero_words_seen = 0;
+    req_ready_permille = 1000;
+    wait_edges(40);
+    expect_delivered("age_circle, queue heads in a circle", from, '{tag_of(filler)});
+    if (zero_words_seen < 30)
+      fail($sformatf("age_circle: %0d words of zeros at the request port, expected one in every cycle", zero_words_seen));
+    $display("age_circle: %0d words of zeros at the request port in 40 cycles", zero_words_seen);
+
+    // only a reset clears the queues
+    reset_both();
+    zero_words = 1'b0;
+    set_admit(16, 2);
+    check_quiet_registers("age_circle", 0, 0);
+    finish_run();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": run_smoke();
@@ -3840,6 +3980,7 @@ module kratie_ni_tb;
       "rsp_hold": run_rsp_hold();
       "retry_mask": run_retry_mask();
       "overtake": run_overtake();
+      "age_circle": run_age_circle();
       "line_escape": run_line_escape();
       "reserve": run_reserve();
       "request_first": run_request_first();
