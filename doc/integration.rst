@@ -238,7 +238,10 @@ What the block does not do
   to the flit's receiver.
 - Injected flits are sent as the slice gives them. The block does not check or fill in their source, stamp,
   class or deflected bit.
-- The block relies on the senders to keep all pending stamps within one arc of fewer than 32768 ticks.
+- The block relies on the chip to keep all pending stamps within one arc of fewer than 32768 ticks, and it
+  cannot bound on its own how long a request waits, since that depends on the slice's tracker releases and on
+  ``TRK_SLOTS``. Outside the arc the block can grant one request more than ``TRK_SLOTS`` and can stop its
+  request port with words of zeros until a reset (*Kratie-NI specification*, section Stamps outside one arc).
 - Response beats are delivered oldest first between the two rings, but a deflected beat can arrive after
   younger beats of its line, so the slice must place beats by transaction id and beat index.
 - The slice must take response beats without waiting for its own injections, because the park path frees

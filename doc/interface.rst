@@ -47,7 +47,8 @@ last-beat flag. Header bits 15 and 47 belong to the ring slot, not to the flit, 
 every word and beat that it hands to the slice, and ignores them in the flits that the slice injects.
 
 Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
-pending stamps within one arc of fewer than 32768 ticks.
+pending stamps within one arc of fewer than 32768 ticks. The outcome at the ports when they do not is given
+in *Kratie-NI specification*, section Stamps outside one arc.
 
 Ports
 -----

@@ -86,9 +86,10 @@ section Words and fields. The 32 check bits of the payload are stored and forwar
 Stamp ``a`` is older than stamp ``b`` when ``(b - a) mod 65536`` lies in ``[1, 32768)``. Senders keep all
 pending stamps within one arc of fewer than 32768 ticks, and the block relies on that without checking it.
 Pairwise distances below 32768 alone are not enough, since they allow three stamps each older than the next in
-a circle. Equal stamps are ordered by fixed tie orders, given where each choice is made below. A request stamp
-orders admission and the request port. A response stamp orders the response port, and all beats of a line
-carry the stamp of their line.
+a circle. What the block does with such stamps is given in section Stamps outside one arc. Equal stamps are
+ordered by fixed tie orders, given where each choice is made below. A request stamp orders admission and the
+request port. A response stamp orders the response port, and all beats of a line carry the stamp of their
+line.
 
 Header bits 15 and 47 belong to the ring slot rather than to the flit: bit 47 marks a slot that carries
 only response beats, and bit 15 reserves an empty slot for one stop (section Injection, reservations and the
@@ -376,6 +377,48 @@ fill, grants stop for lack of room and refused requests go to the retry banks.
 The order of requests is therefore free. A younger request that is granted on arrival reaches the slice
 before an older one that waits in a retry bank, also when both come from one source and name one line, and a
 sender that needs two requests to take effect in order waits for the completion of the first.
+
+Stamps outside one arc
+----------------------
+
+No bound inside the block keeps the pending stamps within one arc. A request stays pending until a slot is
+free, slots free only when the slice releases its trackers, which it may hold for any time, and software may
+set ``TRK_SLOTS`` to 0. The arc is therefore a requirement on the chip, which must bound how far its senders'
+stamps advance while a transaction waits. The outcome outside the arc is specified below so that the
+reference model and the testbench can follow it, and it is not a safe one.
+
+Every choice among candidates is made pair by pair. Candidate *a* ranks ahead of candidate *b* when the stamp
+of *a* is older, or when neither stamp is older than the other and *a* comes first in the tie order. Within one
+arc the ranking is a total order, and the rules of sections Admission and Request port follow from it. Three
+stamps that do not lie within one arc can rank in a circle, each ahead of the next, and the block then acts
+as follows.
+
+- The registered oldest pending transaction is the pending source that ranks ahead of each other pending
+  source. When the anti-starvation buffer and the two retry heads rank in a circle, no source is named, and
+  every arrival counts as older than every pending transaction. It may then take slots within the reserve,
+  and when it is refused it wants the anti-starvation buffer.
+- The place of a candidate in the grant walk is counted pair by pair. A pending candidate is granted when
+  ``F`` is at least one more than the number of eligible pending candidates ranked ahead of it and granted
+  arrivals older than it. An arrival is granted when ``F``, or ``F - RESERVE`` unless the arrival is older
+  than the registered oldest pending transaction, is at least one more than the number of eligible pending
+  candidates ranked ahead of it, and two more when the other arrival ranks ahead of it and meets its own
+  condition. Within one arc these counts give the walk of section Admission.
+- Three pending candidates in a circle therefore count one candidate ahead of each. None is granted at
+  ``F`` = 1, and all three are granted at ``F`` = 2, one more than the free slots, so ``used`` exceeds
+  ``TRK_SLOTS`` by one and the slice receives a request for which it has no tracker.
+- The request port loads the queue head that ranks ahead of each other head. When three heads rank in a
+  circle, none does, and the output register loads a word of zeros with ``slc_req_valid`` high in every cycle
+  in which it loads. No head can leave while the three stand, because a new head cannot rank ahead of all of
+  them, so the port delivers words of zeros until a reset of ``clk``.
+
+The retry pacing revision with ``T`` below 2 acts as the base. With ``T`` of 2 or more, no retry head is exempt
+while no source is named, so a circle of pending candidates grants nothing at ``F`` = 1 and only the
+anti-starvation entry at ``F`` = 2. The two retry heads then rank in order, and the older one is exempt in the
+next cycle. With no arrival in the cycle, the revision never grants more than the free slots in such a
+circle.
+
+The order among anti-starvation entries whose own stamps rank in a circle is not specified, and the testbench
+does not create it. ``+test=age_circle`` checks the outcomes above.
 
 Control registers
 -----------------
@@ -956,8 +999,10 @@ queue is full, the exempt head at ``f`` = 1, the anti-starvation entry behind a 
 at a known edge and ``aresetn`` alone, ``F`` swept from 3 to 8 with five candidates, an ``ADMIT`` write with
 its data before its address, the wait and the two exceptions above, banks that hold one and two requests
 (DR-31, DR-32), and ``TRK_SLOTS`` below ``T`` (2 with ``T`` = 3, and 1 with ``T`` = 2), where only the oldest
-transaction's head can leave a bank and every delivery is checked against the oldest-pending order. The reference model applies the rule with the registered oldest source. The pipeline
-model applies it too, also at ``RESERVE`` 0, where an arrival can meet a paced head, and at ``T`` = 3.
+transaction's head can leave a bank and every delivery is checked against the oldest-pending order. In the
+revision, ``+test=age_circle`` also loads its circle of pending candidates at ``T`` = 2. The reference model
+applies the rule with the registered oldest source. The pipeline model applies it too, also at ``RESERVE`` 0,
+where an arrival can meet a paced head, and at ``T`` = 3.
 
 The ECO keeps the macros, the power grid and the clock tree frozen, adds at most 150 cells and moves at most
 300. It is proved equivalent to the changed RTL and signed off to the same targets. The RTL and testbench
@@ -1034,6 +1079,11 @@ run passes only when every one of them passes.
 
        ``request_first``: the slice offers a response beat every cycle. A request that has waited 32 cycles
        takes the next unmarked slot, never a marked one.
+   * - ``+test=age_circle``
+     - stamps outside one arc: an anti-starvation entry and both retry heads in a circle, no grant at ``F`` = 1,
+       a refused arrival entering the buffer while no source is named, three grants at ``F`` = 2 with the slice
+       holding one tracker more than ``TRK_SLOTS``, then three request queue heads in a circle, which give words
+       of zeros until a reset
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

@@ -88,10 +88,13 @@ Open:
   repeated runs, so that variant can fail the target by chance.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
-- In the revision, if three pending stamps span more than half the stamp range, the age order between them can
-  run in a circle; the registered oldest source is then empty and no retry head is exempt until the
-  anti-starvation entry is granted. The reference model always picks one, so the two would disagree there. This
-  was found by reasoning and has no test.
+- Nothing in the block keeps pending stamps within half the stamp range, which the chip must ensure. Outside
+  it three stamps can rank in a circle, and the base then grants nothing at one free slot and one request more
+  than the free slots at two, while request queue heads in a circle make the request port deliver words of
+  zeros until a reset. The revision at a threshold of 2 or more grants the anti-starvation entry first instead.
+  The specification states these outcomes, the reference model follows them and `+test=age_circle` checks
+  them; removing them needs an RTL change. The order among anti-starvation entries in a circle is neither
+  specified nor tested.
 - The revision's four-state reset check passes on its RTL and synthesized netlist, but no retry head waits in
   it, so it does not exercise the `clk` copy of `T`, which has no reset.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
