@@ -43,9 +43,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # retry grant endpoints
 # the registers that the retry grants reach in the text, by their names in the netlist. synthesis shares and
-# copies the grants' logic, so the netlist alone shows fewer of them.
+# copies the grants' logic, so the netlist alone shows fewer of them. the search starts on both sides of the
+# admission unit's ports, since from the top net alone it does not reach the unit's own registers (1,630 of
+# 1,961 endpoints once the grants came from a kept module).
 set report [open $out_dir/retry_grant_endpoints.txt w]
-foreach pin [get_fanout -from [get_nets {grant_retry_cw grant_retry_ccw}] -endpoints_only] {
+foreach pin [get_fanout -from [get_nets {grant_retry_cw grant_retry_ccw u_admit/grant_retry_cw u_admit/grant_retry_ccw}] \
+        -endpoints_only] {
     set name [get_full_name $pin]
     set cut [string last / $name]
     puts $report "[string map {/ .} [string range $name 0 [expr {$cut - 1}]]][string range $name $cut end]"

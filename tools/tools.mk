@@ -4,7 +4,8 @@ FLOW_OUT := build/flow
 FLOW_THREADS := $(or $(NUM_CORES),4)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/kratie_ni.sdc
-FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk
+# the retry grant endpoints that synthesis lists are read by the repairs of every stage
+FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/config.mk $(FLOW_OUT)/synth/retry_grant_endpoints.txt
 SLOW_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*)
 
 ORFS_WORK := $(CURDIR)/$(FLOW_OUT)/orfs
