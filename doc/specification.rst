@@ -672,7 +672,7 @@ The outline is frozen with the RTL, at that of run 13: a die of 176.04 by 117.72
 of 174.96 by 116.64 um, 3,240 sites by 432 rows, with 0.54 um to the die edge. The flow takes it as fixed
 numbers and no longer derives it from each synthesis. The synthesis that keeps the retry grant nets
 (10,450 um2 of cells and macros and 948 um2 more for the scan flops) starts in it at 55.9%. Its strips are
-22.04 um wide and its channels 16.05 um, the south macro row starts at 6.48 um and the north row at
+21.87 and 21.83 um wide and its channels 16.05 um, the south macro row starts at 6.48 um and the north row at
 43.2 um, which ends at 76.8 um, 65% of the core height. Abutted macro backs keep 0.064 um between them, the
 metal spacing of M1 to M3 rounded up to the site grid.
 
