@@ -171,23 +171,62 @@ proc eco_remove_cell {name} {
     odb::dbInst_destroy $inst
 }
 
-# places of the base's cells, to report any that the steps below move
+# places of the base's cells
+# every base cell's place and orientation is compared with the routed base after each step, and the step and
+# the count of moved cells go into the report
 set start_places [dict create]
 foreach inst [$block getInsts] {
-    if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+    if {![string match FILLER* [[$inst getMaster] getName]]} {
         dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
     }
 }
 
-# filler cells leave the rows to the new cells, and come back after routing
-remove_fillers
+proc report_moves {step} {
+    set moved {}
+    dict for {name place} $::start_places {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+            lappend moved $name
+        }
+    }
+    puts $::report "step $step: [llength $moved] base cells moved"
+    foreach name [lrange $moved 0 19] {
+        puts $::report "  shifted $name"
+    }
+    return [llength $moved]
+}
 
+# filler cells leave the rows to the new cells, and come back after routing. the global router follows every
+# change of the netlist from here on, so that only the changed nets are routed again.
+remove_fillers
+report_moves remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M6 0.0
+global_route -start_incremental
+
+# the kept nets of the retry grants are dont_touch, which refuses new pins, so their marks are lifted while the
+# patch is applied
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets [$net getName]
+        $net setDoNotTouch 0
+    }
+}
 source $::env(ECO_PATCH)
+foreach name $kept_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+report_moves patch
 
 # register file pin edges
 # the first gcell beside a register file's pin edge carries the pins' wires and the wires over the column, and
-# the flow kept its cells to 30% there. the patch's cells would fill the room that this left, and the router
-# then shorted on M6 beside u_retry_cw.u_sram_hi, so they are kept out of it.
+# the flow kept its cells to 30% there, so the patch's cells are kept out of it
 set base_blockages [$block getBlockages]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -205,34 +244,35 @@ foreach inst [$block getInsts] {
     }
 }
 
-# new cells start at the middle of the cells that they connect, in the order of the patch, which puts a
-# cell's inputs ahead of it
-foreach inst $::eco_cells {
+# first places of the new cells
+# each new cell goes to the middle of the placed cells that it connects to, leaving out clock, scan and scan
+# enable pins, which would pull a new flop to the register whose clock leaf and chain it shares. a cell whose
+# neighbours are all new waits for a later pass, and three more passes move each cell to the middle of its
+# neighbours' new places. an interposed gate stays at the driver that it replaces. run 14 placed a flop at its
+# chain neighbour, 30 um from the logic that it feeds, and the cells between followed it.
+proc neighbour_boxes {inst} {
     set boxes {}
-    if {[info exists ::eco_sibling([$inst getName])]} {
-        lappend boxes [$::eco_sibling([$inst getName]) getBBox]
-    } elseif {[info exists ::eco_anchor([$inst getName])]} {
-        lappend boxes [$::eco_anchor([$inst getName]) getBBox]
-    } else {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst ne $inst && [$other_inst isPlaced]} {
-                    lappend boxes [$other_inst getBBox]
-                }
-            }
-            foreach bterm [$net getBTerms] {
-                lappend boxes [$bterm getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm getMTerm] eq "NULL" ||
+            [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] >= 0} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [$other_inst isPlaced] &&
+                [lsearch -exact {CLK SE SI} [[$other getMTerm] getName]] < 0} {
+                lappend boxes [$other_inst getBBox]
             }
         }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [$bterm getBBox]
+        }
     }
-    if {[llength $boxes] == 0} {
-        utl::error FLW 964 "ECO cell [$inst getName] connects to no placed cell or port"
-    }
+    return $boxes
+}
+
+proc place_at_middle {inst boxes} {
     set x 0
     set y 0
     foreach box $boxes {
@@ -243,170 +283,161 @@ foreach inst $::eco_cells {
     $inst setPlacementStatus PLACED
 }
 
-# only the new cells move: every other cell is locked around detailed placement
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_cells $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+set waiting {}
+foreach inst $::eco_cells {
+    if {[info exists ::eco_anchor([$inst getName])]} {
+        place_at_middle $inst [list [$::eco_anchor([$inst getName]) getBBox]]
+    } else {
+        lappend waiting $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+for {set pass 1} {[llength $waiting] > 0 && $pass <= 20} {incr pass} {
+    set still {}
+    foreach inst $waiting {
+        set boxes [neighbour_boxes $inst]
+        if {[llength $boxes] == 0} {
+            lappend still $inst
+        } else {
+            place_at_middle $inst $boxes
+        }
+    }
+    set waiting $still
+}
+if {[llength $waiting] > 0} {
+    utl::error FLW 964 "ECO cell [[lindex $waiting 0] getName] connects to no placed cell or port"
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach inst $::eco_cells {
+        if {![info exists ::eco_anchor([$inst getName])]} {
+            place_at_middle $inst [neighbour_boxes $inst]
+        }
+    }
 }
 
-# timing of the patch
-# the patch's gates come from a synthesis that sized and buffered them for its own estimate, so they are sized
-# and buffered again here at placement parasitics, with every cell of the base held as it is. the new paths
-# between aclk and clk get their hold repair here too. a set-up margin of 10 ps left -0.1 ps after routing.
-set_dont_use $::env(DONT_USE_CELLS)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# every base cell is locked, whatever its status, while the new cells are placed
 set patch_names [dict create]
 foreach inst $::eco_cells {
     dict set patch_names [$inst getName] 1
 }
+proc fix_base {} {
+    set ::base_status [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $::patch_names [$inst getName]] && [$inst isPlaced]} {
+            dict set ::base_status [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc release_base {} {
+    dict for {name status} $::base_status {
+        [[ord::get_db_block] findInst $name] setPlacementStatus $status
+    }
+}
+fix_base
+detailed_placement
+release_base
+report_moves detailed_placement
+
+# timing of the patch
+# only the patch's own cells and nets are sized and buffered. every base cell and every net that the patch did
+# not create is held, and no repair moves cells. the new paths between aclk and clk get 20 ps of hold more,
+# which the new path to the clk copy of T needs after routing.
+set_dont_use $::env(DONT_USE_CELLS)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-set held {}
+set held_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $patch_names [$inst getName]] && ![$inst isDoNotTouch]} {
-        lappend held [$inst getName]
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
     }
 }
-set_dont_touch [get_cells $held]
-
-# a hold margin above the base's own slack would buffer the base's scan paths, so hold is repaired to zero,
-# except on paths from aclk to clk. those hold 20 ps more here, which the new path to the clk copy of T needs
-# after routing (-2.3 ps at FF without it) and the base's such paths (+29 ps) already have.
+set held_nets {}
+foreach net [$block getNets] {
+    if {![string match eco_net_* [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+# the repairs place the cells that they add or resize themselves, and push unlocked neighbours aside to make
+# room, dont_touch or not: run 14's repairs on the global routes moved 1,977 base cells so. every base cell is
+# locked through them.
+fix_base
 repair_design -verbose
-repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_cell_moves -skip_placing_again -verbose
 set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
-repair_timing -hold -hold_margin 0 -verbose
+repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again -verbose
 set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
-unset_dont_touch [get_cells $held]
+release_base
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+report_moves repair
 
-# cells that the repair added are placed with every other cell locked. the repair may have removed some of
-# the patch's buffers.
-set ::eco_cells [lmap name [dict keys $patch_names] {
+# cells that the repair added are placed with every base cell fixed
+set added_by_repair 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        incr added_by_repair
+        dict set patch_names [$inst getName] 1
+    }
+}
+fix_base
+detailed_placement
+release_base
+report_moves repair_placement
+puts $report "repair added $added_by_repair cells"
+set ::eco_cells {}
+foreach name [dict keys $patch_names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         continue
     }
-    set inst
-}]
-set added_by_repair {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added_by_repair $inst
-        lappend ::eco_cells $inst
-        dict set patch_names [$inst getName] 1
-    }
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $patch_names [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts $report "repair added [llength $added_by_repair] cells"
-
-set moved 0.0
-foreach inst $::eco_cells {
+    lappend ::eco_cells $inst
     lassign [$inst getLocation] x y
     puts $report [format "cell %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # routing
-# an incremental route of the patch's nets overflowed over the retry register files, where M6 is full, and the
-# router ended with shorts there. the whole block is routed again instead, globally with the flow's settings and
-# then in detail, which keeps the cells, the tree and the grid.
-foreach name [dict keys $::eco_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-    } elseif {$net ne "NULL"} {
-        puts $report "net $name"
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-set_global_routing_layer_adjustment M6 0.0
-global_route -congestion_iterations 30 -congestion_report_file $::env(ECO_OUT)/congestion.rpt -verbose
-
-# the base's own cells in the strips are fixed, so the placement is checked once the strips are gone
+# the nets whose pins changed lose their wires, and only they are routed again, globally and in detail
 foreach blockage [$block getBlockages] {
     if {[lsearch -exact $base_blockages $blockage] < 0} {
         odb::dbBlockage_destroy $blockage
     }
 }
+foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+set rerouted 0
+foreach name [dict keys $::eco_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    } elseif {$net ne "NULL" && ![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+        puts $report "net $name"
+    }
+}
+puts $report "nets routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion.rpt
+report_moves global_route
 check_placement -verbose
 
-# slew and load on the new routes
-# the new routes lengthen a few of the base's nets beside the retry register files past the slew limit (six
-# drivers in u_retry_cw over by up to 76 ps at SS after routing), so slew and load are repaired on the global
-# routes as the flow repairs them
-estimate_parasitics -global_routing
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -verbose
-
-# timing on the new routes
-# the patch's long cones, placed up to 14 um from where they were wanted, missed set-up by 10.5 ps after
-# routing, so they are repaired once more on the global routes. the base's cells stay held: a repair that
-# could touch them changed 5,477 cells and moved 3,671.
-set held {}
-foreach inst [$block getInsts] {
-    if {![dict exists $patch_names [$inst getName]] && ![$inst isDoNotTouch]} {
-        lappend held [$inst getName]
-    }
-}
-set_dont_touch [get_cells $held]
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
-repair_timing -hold -hold_margin 0 -verbose
-set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
-unset_dont_touch [get_cells $held]
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion_repair.rpt
-puts $report "repair on the global routes changed [llength $changed] cells"
-foreach inst $changed {
-    puts $report "global-route repair [$inst getName] [[$inst getMaster] getName]"
-}
-# the router can stop with a few shorts beside the retry register files' pin edges, and a second call mends
-# them from the routes that it left
+# the router can stop with a few shorts beside the register files' pin edges, and a second call mends them
+# from the routes that it left
 for {set pass 1} {$pass <= 3} {incr pass} {
     detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
     set drc_file [open $::env(ECO_OUT)/route_drc.rpt]
@@ -417,12 +448,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
 }
+report_moves detailed_route
 check_antennas -report_file $::env(ECO_OUT)/antenna.rpt
 
 # filler cells and supply pins of the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+report_moves final
 dict for {name place} $start_places {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
