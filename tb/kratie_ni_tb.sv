@@ -227,6 +227,9 @@ module kratie_ni_tb;
   int special_share;
   bit special_empty_marks;
   bit special_reserved_only;
+  bit slice_keeps_offer;
+  int seen_marked [2];
+  int seen_reserved [2];
 
   // requests for this tile
   typedef enum int {REQ_ON_RING, REQ_IN_DUT, REQ_DELIVERED, REQ_LOST} req_state_t;
@@ -408,6 +411,7 @@ module kratie_ni_tb;
     special_share = 0;
     special_empty_marks = 1'b0;
     special_reserved_only = 1'b0;
+    slice_keeps_offer = 1'b0;
     rsp_takes_left = -1;
     for (int i = 0; i < 3; i++) rstn_at[i] = 1'b0;
     clk_reset_prev = 1'b1;
@@ -679,9 +683,11 @@ module kratie_ni_tb;
         inject_source.push_back(injection_flit(dest, request));
       end
     end
-    // the slice offers its oldest flit whose class the block can take, or else its oldest flit
+    // the slice offers its oldest flit whose class the block can take, or else its oldest flit. A slice that keeps
+    // its offer holds valid and its oldest flit until the transfer, as valid/ready usually asks.
     inject_pick = 0;
     foreach (inject_source[i]) begin
+      if (slice_keeps_offer) break;
       if ((inject_class(inject_source[i]) == 1 ? slc_inj_rsp_ready : slc_inj_ready) === 1'b1) begin
         inject_pick = i;
         break;
@@ -3824,6 +3830,295 @@ module kratie_ni_tb;
     time_zero = $realtime;
   endtask
 
+  // directed cases of the slot marks, the reservations and the injection port against a reset and the slice
+
+  // slots that leave with bit 47 or bit 15 set, counted at the ring outputs over the next edges
+  task automatic count_slot_bits(int edges);
+    for (int r = 0; r < 2; r++) begin
+      seen_marked[r] = 0;
+      seen_reserved[r] = 0;
+    end
+    repeat (edges) begin
+      @(negedge clk);
+      if (ring_cw_out_flit[BIT_MARKED] === 1'b1) seen_marked[0]++;
+      if (ring_ccw_out_flit[BIT_MARKED] === 1'b1) seen_marked[1]++;
+      if (ring_cw_out_flit[BIT_RESERVED] === 1'b1) seen_reserved[0]++;
+      if (ring_ccw_out_flit[BIT_RESERVED] === 1'b1) seen_reserved[1]++;
+    end
+  endtask
+
+  // rst_n low for four edges, taken after a rising edge
+  task automatic pulse_clk_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_edges(3);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_reservation(string what, int index);
+    int waited;
+    waited = 0;
+    while (reservations.size() <= index) begin
+      @(posedge clk);
+      if (++waited > 100) fail($sformatf("%s: no slot was reserved", what));
+    end
+  endtask
+
+  task automatic wait_until_edge(longint target);
+    while (edge_no < target) @(posedge clk);
+  endtask
+
+  function automatic flit_t marked_beat();
+    flit_t f;
+    f = passing_flit();
+    f[13:12] = CLASS_RSP;
+    f[BIT_MARKED] = 1'b1;
+    return f;
+  endfunction
+
+  // a marked slot reserved for the response holding register comes back when only a request waits, and when both
+  // registers ask with the turn the request's
+  task automatic run_marked_reserve();
+    flit_t beat;
+    flit_t request;
+    logic [31:0] beat_tag;
+    logic [31:0] request_tag;
+    int index;
+    longint back;
+    watchdog_edges = 4000;
+    reset_both();
+
+    // every slot reserved by another stop, so that only the directed flits can be reserved
+    special_share = 1000;
+    special_reserved_only = 1'b1;
+    generator_on = 1'b1;
+    wait_edges(8);
+    beat = injection_flit(tile_id + 6'd2, 1'b0);
+    beat_tag = tag_of(beat);
+    inject_source.push_back(beat);
+    wait_edges(RESERVE_WAIT + 8);
+    if (departed.exists(beat_tag)) fail("marked_reserve: the beat left with every slot reserved by another stop");
+    index = reservations.size();
+    send_one(0, marked_beat());
+    wait_reservation("marked_reserve, marked slot", index);
+    if (!reservations[index].marked || reservations[index].ring != 0)
+      fail("marked_reserve: the marked slot was not the one reserved");
+
+    // the beat leaves in an unmarked empty slot before the reservation is back, and a request waits in its place
+    send_empty_slot(0, 1, 1'b0, 1'b0);
+    wait_edges(8);
+    if (!departed.exists(beat_tag)) fail("marked_reserve: the beat did not take the free unmarked slot");
+    request = injection_flit(tile_id + 6'd3, 1'b1);
+    request_tag = tag_of(request);
+    inject_source.push_back(request);
+    back = reservations[index].edge_at + CIRCUIT;
+    wait_until_edge(back + 4);
+    if (departed.exists(request_tag))
+      fail($sformatf("marked_reserve: the request left at edge %0d, in the marked slot reserved for a beat and back at edge %0d",
+                     departed[request_tag], back));
+
+    // both registers ask and the turn is the request's, and the next slot that can be reserved is marked
+    beat = injection_flit(tile_id + 6'd2, 1'b0);
+    beat_tag = tag_of(beat);
+    inject_source.push_back(beat);
+    wait_edges(RESERVE_WAIT + 8);
+    index = reservations.size();
+    send_one(0, marked_beat());
+    wait_reservation("marked_reserve, both asking", index);
+    back = reservations[index].edge_at + CIRCUIT;
+    wait_until_edge(back + 4);
+    if (departed.exists(request_tag))
+      fail($sformatf("marked_reserve: the request left at edge %0d with both registers asking, the marked slot was back at edge %0d",
+                     departed[request_tag], back));
+    if (!departed.exists(beat_tag) || departed[beat_tag] != back)
+      fail($sformatf("marked_reserve: the beat did not leave in the marked slot reserved for it, back at edge %0d", back));
+    $display("marked_reserve: a request waited through two returns of a reserved marked slot, and the beat took the second");
+
+    special_share = 0;
+    special_reserved_only = 1'b0;
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("marked_reserve", 0, 0);
+    finish_run();
+  endtask
+
+  // the marked slot passes the stop while it is in reset
+  task automatic run_reset_mark_pass();
+    watchdog_edges = 3000;
+    reset_both();
+    wait_edges(20);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    send_empty_slot(0, 2, 1'b1, 1'b0);
+    send_empty_slot(1, 2, 1'b1, 1'b0);
+    fork
+      count_slot_bits(12);
+      begin
+        wait_edges(3);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+    if (seen_marked[0] != 1 || seen_marked[1] != 1)
+      fail($sformatf("reset_mark_pass: the marked slots that passed the stop in reset left %0d and %0d times with bit 47, so a ring keeps no marked slot",
+                     seen_marked[0], seen_marked[1]));
+    drain(1000);
+    check_quiet_registers("reset_mark_pass", 0, 0);
+    finish_run();
+  endtask
+
+  // the stop reserves a slot and is reset before the slot comes back
+  task automatic run_reset_reserve_orphan();
+    flit_t request;
+    longint back;
+    watchdog_edges = 3000;
+    reset_both();
+    mixed_traffic(1000, 0, 0, 100, 0);
+    wait_edges(8);
+    request = injection_flit(tile_id + 6'd2, 1'b1);
+    inject_source.push_back(request);
+    wait_reservation("reset_reserve_orphan", 0);
+    back = reservations[0].edge_at + CIRCUIT;
+
+    // the chip stops the flits through the tile, and empty slots keep coming
+    quiet_traffic();
+    wait_edges(30);
+    pulse_clk_reset();
+    wait_until_edge(back - 8);
+    count_slot_bits(16);
+    if (seen_reserved[0] != 0)
+      fail($sformatf("reset_reserve_orphan: the slot reserved at edge %0d came back after the reset and left with bit 15, which no stop clears",
+                     reservations[0].edge_at));
+    drain(1000);
+    check_quiet_registers("reset_reserve_orphan");
+    finish_run();
+  endtask
+
+  // the stop's reserved slot comes back occupied and without bit 15, lost at a stop in reset and filled after it
+  task automatic run_reset_reserve_lost();
+    flit_t request;
+    longint back;
+    int slot;
+    watchdog_edges = 3000;
+    reset_both();
+    mixed_traffic(1000, 0, 0, 100, 0);
+    wait_edges(8);
+    request = injection_flit(tile_id + 6'd2, 1'b1);
+    inject_source.push_back(request);
+    wait_reservation("reset_reserve_lost", 0);
+    back = reservations[0].edge_at + CIRCUIT;
+    slot = wrap(back - PASS_LATENCY, 1024);
+    return_empty[0][slot] = 1'b0;
+    return_valid[0][slot] = 1'b1;
+    return_flit[0][slot] = passing_flit();
+    wait_until_edge(back - 4);
+    count_slot_bits(8);
+    if (seen_reserved[0] != 1)
+      fail($sformatf("reset_reserve_lost: the stop's reserved slot came back occupied without bit 15 at edge %0d and left with it clear, so any stop may fill it on every circuit",
+                     back));
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("reset_reserve_lost", 0, 0);
+    finish_run();
+  endtask
+
+  // tile 0 is reset alone while its marked slots are elsewhere on the rings
+  task automatic run_reset_mark_twice();
+    longint after;
+    watchdog_edges = 4000;
+    if (tile_id != 6'd0) fail("reset_mark_twice: the case needs +tile=0");
+    keep_marks = 1'b1;
+    reset_both();
+    wait_edges(40);
+    if (marks_created[0] != 1 || marks_created[1] != 1) fail("reset_mark_twice: tile 0 did not mark a slot on each ring");
+    pulse_clk_reset();
+    wait_edges(2 * CIRCUIT);
+    count_slot_bits(CIRCUIT);
+    if (seen_marked[0] != 1 || seen_marked[1] != 1)
+      fail($sformatf("reset_mark_twice: %0d and %0d marked slots pass tile 0 in one circuit after its reset, expected one on each ring",
+                     seen_marked[0], seen_marked[1]));
+    keep_marks = 1'b0;
+    drain(2000);
+    check_quiet_registers("reset_mark_twice", 0, 0);
+    finish_run();
+  endtask
+
+  // both rings full of requests for this tile, every store full and a park register full, and the slice owing two
+  // lines behind requests of its own that cannot leave. A slice that keeps its offer never offers the lines.
+  task automatic run_offer(string what, bit keep);
+    logic [31:0] status;
+    logic [31:0] beat_tags [2][2];
+    bit released [2];
+    int done;
+    longint start;
+    watchdog_edges = 20000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    keep_marks = 1'b1;
+    send_empty_slot(0, 3, 1'b1, 1'b0);
+    send_empty_slot(1, 40, 1'b1, 1'b0);
+    age_spread = 100;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    wait_edges(600);
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, {what, ", banks full"});
+    read_register(REG_STATUS, status);
+    if (status[5:0] != 2 || status[13:8] != 0 || int'(status[21:16]) + int'(status[24]) != AS_ENTRIES)
+      fail($sformatf("%s: STATUS %08h, expected trackers and anti-starvation buffer full", what, status));
+    if (delivered_order.size() != 2) fail($sformatf("%s: %0d requests delivered, expected 2", what, delivered_order.size()));
+
+    // four requests for the clockwise ring. The first parks a request and leaves, the second waits in the holding
+    // register with the park register full, the third in the skid register and the fourth on the port.
+    slice_keeps_offer = keep;
+    for (int i = 0; i < 4; i++) inject(tile_id + 6'd3, 1'b1);
+    wait_edges(200);
+    if (event_total.park[0] == 0) fail($sformatf("%s: the clockwise ring did not park", what));
+    if (inject_source.size() != 1 || slc_inj_ready !== 1'b0)
+      fail($sformatf("%s: %0d flits on offer and ready %0b, expected one request waiting on the port", what,
+                     inject_source.size(), slc_inj_ready));
+
+    // the slice answers its two requests with lines of two beats and releases each tracker after both beats
+    for (int line = 0; line < 2; line++) begin
+      for (int b = 0; b < 2; b++) begin
+        flit_t f;
+        f = answer_beat(line == 0 ? tile_id + 6'd3 : tile_id - 6'd3, stamp_now(), 12'h700 + 12'(line), b, 2);
+        beat_tags[line][b] = tag_of(f);
+        inject_source.push_back(f);
+      end
+      released[line] = 1'b0;
+    end
+    start = edge_no;
+    done = 0;
+    while (done < 2) begin
+      @(posedge clk);
+      done = 0;
+      for (int line = 0; line < 2; line++) begin
+        if (!released[line] && accepted_at.exists(beat_tags[line][0]) && accepted_at.exists(beat_tags[line][1])) begin
+          released[line] = 1'b1;
+          plan_releases(1);
+        end
+        if (departed.exists(beat_tags[line][0]) && departed.exists(beat_tags[line][1])) done++;
+      end
+      if (edge_no - start > 6 * CIRCUIT)
+        fail($sformatf("%s: %0d of 2 lines left in %0d cycles, the slice %s its request on the port", what, done,
+                       6 * CIRCUIT, keep ? "keeping" : "withdrawing"));
+    end
+    $display("%s: both lines left within %0d cycles", what, edge_no - start);
+
+    slice_keeps_offer = 1'b0;
+    keep_marks = 1'b0;
+    generator_on = 1'b0;
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers(what);
+    finish_run();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": run_smoke();
@@ -3844,6 +4139,13 @@ module kratie_ni_tb;
       "reserve": run_reserve();
       "request_first": run_request_first();
       "reserve_owner": run_reserve_owner();
+      "marked_reserve": run_marked_reserve();
+      "reset_mark_pass": run_reset_mark_pass();
+      "reset_reserve_orphan": run_reset_reserve_orphan();
+      "reset_reserve_lost": run_reset_reserve_lost();
+      "reset_mark_twice": run_reset_mark_twice();
+      "withdraw_offer": run_offer("withdraw_offer", 1'b0);
+      "keep_offer": run_offer("keep_offer", 1'b1);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
