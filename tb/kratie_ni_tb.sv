@@ -4105,8 +4105,8 @@ module kratie_ni_tb;
         if (departed.exists(beat_tags[line][0]) && departed.exists(beat_tags[line][1])) done++;
       end
       if (edge_no - start > 6 * CIRCUIT)
-        fail($sformatf("%s: %0d of 2 lines left in %0d cycles, the slice %s its request on the port", what, done,
-                       6 * CIRCUIT, keep ? "keeping" : "withdrawing"));
+        fail($sformatf("%s: %0d of 2 lines left in %0d cycles while the slice %s", what, done, 6 * CIRCUIT,
+                       keep ? "kept a request on the port" : "withdrew its request"));
     end
     $display("%s: both lines left within %0d cycles", what, edge_no - start);
 
