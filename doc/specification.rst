@@ -309,12 +309,15 @@ it (finding DR-17 of *Kratie-NI design review*).
 neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
 whose flit has waited 32 cycles asks for a reservation, and if the stop has none outstanding on that ring,
 it sets bit 15 on the next passed flit for another tile that leaves with bit 15 clear (and with bit 47
-clear when only the request holding register asks). The slot's flit is sunk further on, and every stop
+clear unless the response holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
 the stop counts 192 cycles and finds its reserved slot in its output register again. The reservation
-belongs to the holding register that asked for it, and when both asked, to each in turn. An empty slot then
-takes that register's flit, or the other register's when it holds none, and leaves with bit 15 clear. With
-no waiting flit, bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
+belongs to the holding register that asked for it, and when both asked, to each in turn. A marked slot is
+always reserved for the response holding register, also when both ask, and the turn then stays with the
+request. An empty slot then takes that register's flit, or the other register's when it holds none, and
+leaves with bit 15 clear. A request never takes a marked slot, so a marked slot whose response holding
+register has emptied in the meantime leaves empty, with bit 47 set and bit 15 clear. With no waiting flit,
+bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
 circuit (finding DR-19). Without the owner, a request that has waited 32 cycles, which it always has before a
 circuit ends, would take every reservation that a response beat asked for, and the beat would be left with
 the marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
@@ -1034,6 +1037,14 @@ run passes only when every one of them passes.
 
        ``request_first``: the slice offers a response beat every cycle. A request that has waited 32 cycles
        takes the next unmarked slot, never a marked one.
+   * - ``+test=marked_reserve,withdraw_offer``
+     - ``marked_reserve``: a marked slot reserved for a response beat comes back after the beat has left in
+       another slot, and again when both holding registers ask with the turn the request's. No request takes
+       it.
+
+       ``withdraw_offer``: both rings full of requests for this tile, every store and a park register full,
+       and requests of the slice's own waiting on the port. The slice withdraws them for its beats, and both
+       lines leave.
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in
