@@ -303,3 +303,83 @@ No fault was found in the registered oldest source when the head it names is gra
 cycle, or in the interplay with the park path and the held anti-starvation entry. The delay of letting a
 younger candidate take a paced head's slot, and whether the new ``T`` wires route cleanly through the middle
 channels, were not worked out.
+
+Slot marks, reservations, resets and the injection port
+-------------------------------------------------------
+
+A reading of the specification against the requirements, after the RTL was frozen, worked cases through the slot
+marks, the reservations, the holding and skid registers, the park path and the park drain rule. It found five
+serious faults. Each was then run on the RTL as a directed test of the testbench. A test that fails on the RTL
+stays in the bench as a listed miss (``make bench-misses``), kept out of the run list of continuous integration
+and sign-off until its fix is in the RTL.
+
+.. list-table:: Findings on the slot marks, reservations, resets and the injection port
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-33
+     - serious
+     - Only the response holding register asks, so the stop reserves the marked slot for it. The beat leaves in an
+       empty unmarked slot before the reservation comes back, and a request then waits in the request holding
+       register. The specification gave the returning slot to "the other register's" flit, a request in a marked
+       slot, which brings back the deadlock of DR-17. The same holds when both registers ask with the turn the
+       request's and the next slot that can be reserved is marked.
+     - Specification only. The RTL lets a request take only an unmarked slot, and reserves a marked slot for the
+       response holding register alone without passing the turn on. The returning marked slot leaves empty with
+       bit 47 set and bit 15 clear. Section Injection, reservations and the park path now says so.
+     - ``+test=marked_reserve`` (both cases), passes. It fails with the marked-slot term taken out of the
+       request's take.
+   * - DR-34
+     - serious
+     - The ring parks once after each drain of its park register, and a parked request takes any free entry, the
+       held one included. With releases once every 64 cycles, the entry that each release frees goes to the
+       parked request in the cycle it frees, and the recorded oldest request, which returns in a phase where
+       ``F`` is 0, is deflected on every circuit.
+     - None yet. The RTL has the fault, since its park write takes any free entry and its park push has no limit
+       on rate. The fix in view lets a parked request take the held entry only when it is older than the
+       recorded request.
+     - Open. No directed test or model variant yet. The message model needs a variant in which the slice keeps
+       its request holding register full while releases come slower than parks.
+   * - DR-35
+     - serious
+     - In the load of DR-34 the park register is full in every cycle in which ``F`` is 1, so the park drain rule
+       gives every release to the anti-starvation buffer, and a retry head that has become the oldest pending
+       transaction is never granted.
+     - None yet. The RTL has the fault for the reason given under DR-34. The fix in view allows a ring to park
+       again only after one grant by the walk without the park drain rule.
+     - Open, as for DR-34, with the retry head's wait in the starvation property.
+   * - DR-36
+     - serious
+     - ``rst_n`` alone at a stop other than tile 0 while the marked slot passes it leaves the ring with no marked
+       slot. A reservation outstanding at the reset comes back after it with bit 15 set, and no stop clears it.
+       A reserved slot that lost bit 15 and was filled by another stop comes back occupied and leaves with
+       bit 15 clear, so its owner can wait without bound. A reset of tile 0 alone makes a second marked slot.
+     - The RTL has the fault, because the ring stop clears both slot bits in reset and tile 0 marks a slot
+       after every reset. The fix, not yet in the RTL, passes bit 47 through a stop in reset, clears bit 15 on
+       every slot for a stop's first circuit after its reset, sets bit 15 again on an own reserved slot that
+       comes back occupied, and lets tile 0 clear every other mark for a circuit after it marks a slot. With
+       the fix and the same rules in the reference model, the four cases and all runs of the bench pass.
+     - ``+test=reset_mark_pass``, ``+test=reset_reserve_orphan``, ``+test=reset_reserve_lost`` and
+       ``+test=reset_mark_twice +tile=0``, listed misses that fail on the RTL
+   * - DR-37
+     - serious
+     - Both rings full of requests for this tile, every store full and the clockwise park register full. The
+       slice owes two lines, and four requests of its own for the clockwise ring fill the holding and skid
+       registers and wait on the port. A slice that keeps valid and its request until the transfer, as
+       valid/ready usually asks, never offers the beats, no tracker is released and no line leaves.
+     - None yet. The RTL has the fault, since both classes share one valid and one data bus. The fix needs the
+       customer's decision, either a response injection channel of its own or the withdrawal of an offered
+       request stated in *Kratie-NI interface* as an exception to valid/ready, with a check of it in the
+       bench's slice.
+     - ``+test=keep_offer``, a listed miss that fails on the RTL (no line leaves in 1,152 cycles), and
+       ``+test=withdraw_offer``, the same case with a slice that withdraws its request, which passes
+
+The same reading noted four smaller points that are not yet worked out. A request for this tile in a slot that
+another stop reserved can start the park path, the specification names neither the stage in which a stop finds
+its reserved slot nor which holding register starts the park path, and a park decided in the cycle in which the
+held request leaves may park a second request.
