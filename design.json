@@ -71,8 +71,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=fullring,line_escape,reserve,reserve_owner,request_first",
-      "+test=marked_reserve,withdraw_offer"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer"
     ]
   },
   "spec": "doc/specification.rst",

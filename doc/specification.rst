@@ -1021,7 +1021,7 @@ run passes only when every one of them passes.
        exactly one slot marked on each ring after reset
    * - ``+test=model_cex``
      - the protocol models' counterexamples, replayed from ``tests/cases/``
-   * - ``+test=fullring,line_escape,reserve,reserve_owner,request_first``
+   * - ``+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer``
      - ``fullring``: a ring full of requests for this tile and a waiting injection, which leaves through the
        park path
 
@@ -1037,8 +1037,8 @@ run passes only when every one of them passes.
 
        ``request_first``: the slice offers a response beat every cycle. A request that has waited 32 cycles
        takes the next unmarked slot, never a marked one.
-   * - ``+test=marked_reserve,withdraw_offer``
-     - ``marked_reserve``: a marked slot reserved for a response beat comes back after the beat has left in
+
+       ``marked_reserve``: a marked slot reserved for a response beat comes back after the beat has left in
        another slot, and again when both holding registers ask with the turn the request's. No request takes
        it.
 
