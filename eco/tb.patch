@@ -1,21 +1,17 @@
-diff --git a/tb/bench.mk b/tb/bench.mk
-index 0cbfe80..363e2bc 100644
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -4,7 +4,7 @@ BENCH_TOP := tb/kratie_ni_tb.sv
+@@ -4,7 +4,7 @@
  BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
  BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
  # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
 -BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake starve clk_reset aclk_reset backpressure csr \
 +BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing starve clk_reset aclk_reset backpressure csr \
-   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first age_circle
- BENCH_PERIOD ?= 1.111
- 
-diff --git a/tb/kratie_ni_model.sv b/tb/kratie_ni_model.sv
-index ecbb7e7..7721b84 100644
+   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle
+ # listed misses: directed cases that fail on the RTL, each entered in the design review, kept out of BENCH_RUNS and
+ # the sign-off list until the RTL is fixed
 --- a/tb/kratie_ni_model.sv
 +++ b/tb/kratie_ni_model.sv
-@@ -38,8 +38,8 @@ package kratie_ni_model_pkg;
+@@ -38,8 +38,8 @@
    localparam logic [11:0] REG_GRANTS = 12'h038;
    localparam logic [11:0] REG_RSP_BEATS = 12'h03C;
  
@@ -26,7 +22,7 @@ index ecbb7e7..7721b84 100644
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
  
-@@ -108,6 +108,11 @@ package kratie_ni_model_pkg;
+@@ -108,6 +108,11 @@
      return distance != 16'd0 && distance < 16'h8000;
    endfunction
  
@@ -38,7 +34,7 @@ index ecbb7e7..7721b84 100644
    // candidate a ranks ahead of candidate b, a stamp that is not strictly older going by source order
    function automatic bit ranks_ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
      return older(stamp_a, stamp_b) || (!older(stamp_b, stamp_a) && source_a < source_b);
-@@ -136,7 +141,7 @@ package kratie_ni_model_pkg;
+@@ -136,7 +141,7 @@
    endfunction
  
    function automatic logic [31:0] id_value(logic [5:0] tile);
@@ -47,7 +43,7 @@ index ecbb7e7..7721b84 100644
    endfunction
  
    function automatic logic [31:0] admit_write(logic [31:0] current, logic [31:0] data, logic [3:0] strobe);
-@@ -199,6 +204,7 @@ package kratie_ni_model_pkg;
+@@ -199,6 +204,7 @@
    class admission_model;
      int trk_slots;
      int reserve;
@@ -55,7 +51,7 @@ index ecbb7e7..7721b84 100644
      int used;
      int as_capacity;
      entry_t starve[$];
-@@ -208,6 +214,7 @@ package kratie_ni_model_pkg;
+@@ -208,6 +214,7 @@
      function new();
        trk_slots = 16;
        reserve = 2;
@@ -63,7 +59,7 @@ index ecbb7e7..7721b84 100644
        used = 0;
        as_capacity = AS_ENTRIES;
        arrival_count = 0;
-@@ -245,6 +252,23 @@ package kratie_ni_model_pkg;
+@@ -245,6 +252,23 @@
        return 1'b1;
      endfunction
  
@@ -87,7 +83,7 @@ index ecbb7e7..7721b84 100644
      // candidate a ahead of candidate b, sources in the tie order AS, cw head, ccw head, cw arrival, ccw arrival
      function bit ahead(logic [15:0] stamp_a, int source_a, logic [15:0] stamp_b, int source_b);
        return older(stamp_a, stamp_b) || (stamp_a == stamp_b && source_a < source_b);
-@@ -261,10 +285,12 @@ package kratie_ni_model_pkg;
+@@ -261,10 +285,12 @@
        bit sunk[2];
        int free;
        int oldest_entry;
@@ -100,7 +96,7 @@ index ecbb7e7..7721b84 100644
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -300,9 +326,14 @@ package kratie_ni_model_pkg;
+@@ -300,9 +326,14 @@
          end
          if (pick >= 0) begin
            visited[pick] = 1'b1;
@@ -116,7 +112,7 @@ index ecbb7e7..7721b84 100644
            end
          end
        end
-@@ -454,6 +485,7 @@ package kratie_ni_model_pkg;
+@@ -454,6 +485,7 @@
      int used;
      int trk_before;
      int reserve_before;
@@ -124,7 +120,7 @@ index ecbb7e7..7721b84 100644
      stored_t starve [$];
      longint starve_count;
      bit held;
-@@ -475,6 +507,11 @@ package kratie_ni_model_pkg;
+@@ -475,6 +507,11 @@
  
      events_t events;
      longint cycle;
@@ -136,7 +132,7 @@ index ecbb7e7..7721b84 100644
      int release_latency;
      bit release_registered;
  
-@@ -491,6 +528,7 @@ package kratie_ni_model_pkg;
+@@ -491,6 +528,7 @@
        end
        trk_before = 16;
        reserve_before = 2;
@@ -144,7 +140,7 @@ index ecbb7e7..7721b84 100644
        clear();
      endfunction
  
-@@ -538,10 +576,11 @@ package kratie_ni_model_pkg;
+@@ -538,10 +576,11 @@
      endfunction
  
      // a clk reset clears the state and keeps ADMIT
@@ -157,7 +153,7 @@ index ecbb7e7..7721b84 100644
      endfunction
  
      function bit inject_ready(int c);
-@@ -577,13 +616,14 @@ package kratie_ni_model_pkg;
+@@ -577,13 +616,14 @@
        return best;
      endfunction
  
@@ -174,7 +170,7 @@ index ecbb7e7..7721b84 100644
        best = starve_oldest();
        present[SOURCE_AS] = best >= 0;
        head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
-@@ -598,6 +638,7 @@ package kratie_ni_model_pkg;
+@@ -598,6 +638,7 @@
            if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
          if (first) begin
            stamp = head[s];
@@ -182,7 +178,7 @@ index ecbb7e7..7721b84 100644
            return 1'b1;
          end
        end
-@@ -625,7 +666,8 @@ package kratie_ni_model_pkg;
+@@ -625,7 +666,8 @@
      // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
      // depends on the response buffers, which the scoreboard checks against the beat counts
      function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
@@ -192,7 +188,7 @@ index ecbb7e7..7721b84 100644
        flit_t candidate [5];
        bit valid [5];
        bit grant [5];
-@@ -640,6 +682,7 @@ package kratie_ni_model_pkg;
+@@ -640,6 +682,7 @@
        int oldest_entry;
        bit pending_found;
        logic [15:0] pending_stamp;
@@ -200,7 +196,7 @@ index ecbb7e7..7721b84 100644
        bit is_request [2];
        bit wants [2];
        bit sunk [2];
-@@ -664,7 +707,9 @@ package kratie_ni_model_pkg;
+@@ -664,7 +707,9 @@
  
        // candidates and the free count
        free = trk_before > used ? trk_before - used : 0;
@@ -211,7 +207,7 @@ index ecbb7e7..7721b84 100644
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -688,6 +733,9 @@ package kratie_ni_model_pkg;
+@@ -688,6 +733,9 @@
          end
        end
  
@@ -221,7 +217,7 @@ index ecbb7e7..7721b84 100644
        // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
        // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
        // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
-@@ -718,6 +766,13 @@ package kratie_ni_model_pkg;
+@@ -718,6 +766,13 @@
              if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
          end
          grant[s] = able[s] && free >= 1 + ahead[s];
@@ -235,7 +231,7 @@ index ecbb7e7..7721b84 100644
        end
  
        // refused arrivals decide what they want from the state at the start of the cycle
-@@ -1009,6 +1064,7 @@ package kratie_ni_model_pkg;
+@@ -1009,6 +1064,7 @@
        end
        trk_before = trk_now;
        reserve_before = reserve_now;
@@ -243,11 +239,9 @@ index ecbb7e7..7721b84 100644
        cycle++;
      endfunction
  
-diff --git a/tb/kratie_ni_tb.sv b/tb/kratie_ni_tb.sv
-index e1c3125..3d22516 100644
 --- a/tb/kratie_ni_tb.sv
 +++ b/tb/kratie_ni_tb.sv
-@@ -19,6 +19,7 @@ module kratie_ni_tb;
+@@ -19,6 +19,7 @@
    localparam int OWNER_ROUNDS = 6;
    localparam int OWNER_BEATS = 6;
    localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
@@ -255,7 +249,7 @@ index e1c3125..3d22516 100644
  
    // ports
    logic clk = 1'b0;
-@@ -137,8 +138,13 @@ module kratie_ni_tb;
+@@ -137,8 +138,13 @@
    // configuration the core works with
    int cfg_trk;
    int cfg_reserve;
@@ -269,7 +263,7 @@ index e1c3125..3d22516 100644
    // traffic knobs
    int density [2];
    int weight_request;
-@@ -170,6 +176,10 @@ module kratie_ni_tb;
+@@ -170,6 +176,10 @@
    logic [31:0] guard_later [$];
    string guard_reason;
  
@@ -280,7 +274,7 @@ index e1c3125..3d22516 100644
    // response lines under way, one per ring
    bit line_active [2];
    logic [11:0] line_txn [2];
-@@ -417,7 +427,10 @@ module kratie_ni_tb;
+@@ -421,7 +431,10 @@
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -291,7 +285,7 @@ index e1c3125..3d22516 100644
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1123,6 +1136,12 @@ module kratie_ni_tb;
+@@ -1129,6 +1142,12 @@
            if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
        end
      end
@@ -304,7 +298,7 @@ index e1c3125..3d22516 100644
      if (slc_req_data !== request_word(requests[tag].flit))
        fail($sformatf("slc_req: word of request %0h corrupted", tag));
      requests[tag].state = REQ_DELIVERED;
-@@ -1381,7 +1400,7 @@ module kratie_ni_tb;
+@@ -1387,7 +1406,7 @@
    task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
      events_t happened;
      if (last_reset) begin
@@ -313,7 +307,7 @@ index e1c3125..3d22516 100644
        event_total = '{default: 0};
        for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
        error_cycles.delete();
-@@ -1389,8 +1408,10 @@ module kratie_ni_tb;
+@@ -1395,8 +1414,10 @@
      end
      model.cycle = edge_no - 1;
      model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
@@ -325,7 +319,7 @@ index e1c3125..3d22516 100644
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1423,6 +1444,7 @@ module kratie_ni_tb;
+@@ -1429,6 +1450,7 @@
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -333,7 +327,7 @@ index e1c3125..3d22516 100644
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1748,15 +1770,21 @@ module kratie_ni_tb;
+@@ -1754,15 +1776,21 @@
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -358,7 +352,7 @@ index e1c3125..3d22516 100644
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2799,8 +2827,8 @@ module kratie_ni_tb;
+@@ -2805,8 +2833,8 @@
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -369,7 +363,7 @@ index e1c3125..3d22516 100644
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3126,6 +3154,451 @@ module kratie_ni_tb;
+@@ -3132,6 +3160,451 @@
      finish_run();
    endtask
  
@@ -821,7 +815,7 @@ index e1c3125..3d22516 100644
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3765,6 +4238,8 @@ module kratie_ni_tb;
+@@ -3771,6 +4244,8 @@
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -830,7 +824,7 @@ index e1c3125..3d22516 100644
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -3916,6 +4391,28 @@ module kratie_ni_tb;
+@@ -3922,6 +4397,28 @@
      held_excess = 0;
      if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
  
@@ -859,7 +853,7 @@ index e1c3125..3d22516 100644
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -3980,6 +4477,7 @@ module kratie_ni_tb;
+@@ -4275,6 +4772,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();
