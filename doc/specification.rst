@@ -982,8 +982,8 @@ its request queue (DR-29).
 Software written for the base that writes ``ADMIT`` whole sets ``T`` to 0 and turns pacing off. Drivers for
 the revision read, modify and write ``ADMIT``, or write 2 into bits 13:12.
 
-The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,110 endpoints
-in the base's layout). The revision's term sits ahead of all of them, so the base design keeps 150 ps of
+The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,170 endpoints
+in 52 groups in the base's layout). The revision's term sits ahead of all of them, so the base design keeps 150 ps of
 set-up slack at SS on each (DR-27). They are:
 
 - the retry banks' head, next and read state, their read enables and clock gates,

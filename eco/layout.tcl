@@ -340,8 +340,9 @@ report_moves detailed_placement
 
 # timing of the patch
 # only the patch's own cells and nets are sized and buffered. every base cell and every net that the patch did
-# not create is held, and no repair moves cells. the new paths between aclk and clk get 20 ps of hold more,
-# which the new path to the clk copy of T needs after routing.
+# not create is held, and no repair moves cells. set-up aims 40 ps beyond zero on the placement's estimate,
+# since a 25 ps aim left the flag F >= 7 at +1.4 ps after routing. the new paths between aclk and clk get 20 ps
+# of hold more, which the new path to the clk copy of T needs after routing.
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -363,15 +364,28 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+
 # the repairs place the cells that they add or resize themselves, and push unlocked neighbours aside to make
 # room, dont_touch or not: run 14's repairs on the global routes moved 1,977 base cells so. every base cell is
 # locked through them.
 fix_base
 repair_design -verbose
-repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_cell_moves -skip_placing_again -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -verbose
+
+# hold delay cells
+# the new paths from aclk to the clk copy of T need about 150 ps of hold delay at FF, because the aclk tree is
+# 200 ps shorter than the clk tree there, and chains of buffers took 24 cells for it. the kit's delay cells,
+# which the flow bars to ease routing, take their place in the patch's hold repair alone.
+set_dont_use [get_lib_cells */BUF*]
+unset_dont_use [get_lib_cells */HB*]
 set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
 repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again -verbose
 set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
+unset_dont_use [get_lib_cells */BUF*]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# the delay cells sit on some long paths too, whose gates are sized again
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_buffering -verbose
 release_base
 foreach inst $held_cells {
     $inst setDoNotTouch 0
