@@ -110,9 +110,9 @@ route: grt
 # repair of the last setup and hold misses on the routed database. the stage starts from the router's database
 # each time, so that it runs the same whenever it is redone.
 route-repair: route
-	$(call content_stage,route_repair,$(FLOW_OUT)/route/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS),$(FLOW_OUT)/route_repair/kratie_ni.def,\
+	$(call content_stage,route_repair,$(FLOW_OUT)/route/kratie_ni.odb $(FLOW_SDC) $(FLOW_SCRIPTS) tools/route_repair.tcl,$(FLOW_OUT)/route_repair/kratie_ni.def,\
 		cp $(FLOW_OUT)/route/kratie_ni.odb $(ORFS_RESULTS)/5_2_route.odb && \
-		$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
+		$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/tools/route_repair.tcl RUN_LOG_NAME_STEM=5_2_repair \
 			REPORT_DIR=$(CURDIR)/$(FLOW_OUT)/route_repair > $(FLOW_OUT)/route_repair/repair.log 2>&1 && \
 		$(call save_stage,5_2_route,5_1_grt.sdc,route_repair) && \
 		$(call stage_timing,5_2_route,5_1_grt.sdc,extraction,route_repair))
