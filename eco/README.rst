@@ -108,10 +108,12 @@ Netlist patch
 
 No tool computes a functional patch, so ``eco/netlist_patch.py`` finds one by simulation and
 ``eco/cone_check.py`` proves it. The finder reads three flat netlists: the base's routed netlist and two guide
-syntheses (``make eco-guide``) of the base and revised RTL, in which ``eco/guide.py`` keeps the two retry grant
-wires by name. In the revision's guide each grant is written as a choice between the base's grant, where the
-head is exempt, and the paced grant, and the select and the paced grant are kept too. The choice is the revised
-expression with the slot select moved out of ``flag_at``, so the two are equal in every state.
+syntheses (``make eco-guide``) of the base and revised RTL. The base keeps the two retry grants as nets of their
+own: the last term of each grant is the kept module ``retry_grant``, and the slot flags, the counts ahead of the
+heads, the one-hot count of grants and the flags ``F >= k`` for each count are kept wires (run 14 is the reason).
+In the revision's guide (``eco/guide.py``) each grant is the choice between the base module's grant, where the
+head is exempt, and a second instance of the module on the paced flags, and the select and the paced grant are
+kept wires. The choice equals the revised expression in every state.
 
 Every register output, port and macro output takes 65,536 values drawn from its name, so that all netlists see
 the same values, and every net gets the signature of its values. Random draws almost never make two 16-bit
@@ -119,39 +121,49 @@ stamps equal or hold a grant back, so a quarter of the draws give every bus bit 
 16, half of them hold ``T`` at 2 or 3 with no bank the oldest, and the counterexamples in ``eco/patterns`` are
 drawn too. The patch is made in these steps:
 
-1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (62).
-   Those not driven by a buffer or inverter of another (5) get an AO22 between their driver and their loads,
-   which chooses the driver where the head is exempt and the copied paced grant elsewhere.
-2. With every grant net of both netlists set to the same free value, the endpoints that still differ read the
-   grants through terms of their own logic rather than a grant net (about 70). They, the control registers'
-   read data and any other endpoint that differs from the revised guide take a copy of their revised cone.
-   A gate that a grant or a new register reaches is always copied; others reuse the routed net of the same
-   signature.
-3. The eight new registers become scan flops of the same drive. Each takes the clock leaf and scan enable of a
-   register of its unit and clock, and enters that register's scan chain just ahead of it, one new register to
-   a chain where the unit allows. The two write data bits that the base left unread get input buffers.
-4. Cells that drive nothing once the patch is in place are removed.
+1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (50).
+   The two that are not driven by a buffer or inverter of another, the kept module's outputs, get an AO22
+   between their driver and their loads, which chooses the driver where the head is exempt and the copied
+   paced grant elsewhere. The paced grant's copy reads the kept terms by their signatures (39 cells for both).
+2. With every grant net of both netlists set to the same free value, no endpoint reads the grants through
+   terms of its own logic. Four endpoints still differ from the revised guide, the control registers' read
+   data for the ``ID`` version and ``ADMIT`` bits 13:12, and take a copy of their revised cone (43 cells).
+3. The eight new registers become scan flops of the same drive, with the gates of their revised cones (43
+   cells, 33 of them for ``F >= 6`` and ``F >= 7``). Each takes the clock leaf and scan enable of a register of
+   its unit and clock, and enters that register's scan chain just ahead of it. The two write data bits that
+   the base left unread get input buffers.
+4. Cells that drive nothing once the patch is in place are removed (23).
 
 The finder then compares the patched netlist with the revised guide and with the revised RTL's own synthesis
 at all 16,517 endpoints, and writes the patch as OpenROAD Tcl (``build/eco/patch/patch.tcl``), the patched
 netlist and the list of endpoints that a grant or a new register reaches. ``make eco-cones`` proves each of
 those endpoints' cones (1,182) equal to the revised synthesis's with Yosys's SAT solver, in eight groups. A
 group that fails leaves its counterexample in ``build/eco/cones/patterns``; copied to ``eco/patterns``, it
-becomes a draw of the next patch. The patch of this revision needed 33 of them.
+becomes a draw of the next patch. The patch adds 124 cells, 8 of them flops.
 
 Layout
 ------
 
-``eco/layout.tcl`` reads the base's final database, removes the filler cells, applies the patch, and puts each
-new cell at the middle of what it connects (an interposed gate at the grant net's driver, a new register at its
-chain neighbour). Detailed placement places the new cells with every base cell locked and the register files'
-pin-edge strips blocked. The copied gates were sized by synthesis for its own estimate, so they are repaired at
-placement parasitics with every base cell marked by ``set_dont_touch``: set-up with a 25 ps margin, hold to zero
-except on paths from ``aclk`` to ``clk``, which get 20 ps more.
+``eco/layout.tcl`` reads the base's final database, removes the filler cells and starts an incremental global
+route, so that the router follows every change of the netlist. It applies the patch, lifting the dont_touch
+marks of the kept nets while it does, and puts each new cell at the middle of the placed cells that it connects
+to, leaving clock, scan enable and scan input pins out (an interposed gate stays at the grant net's driver). New
+cells whose neighbours are all new wait for a later pass, and three more passes move each to the middle of its
+neighbours' new places. The base keeps three rooms at half density beside the grant drivers, the free-slot flag
+registers and the control registers for these cells.
 
-An incremental route of the changed nets overflowed 229 edges over ``u_retry_cw.u_sram_hi``, where M6 is full,
-and the router ended with 899 violations there, so the whole block is routed again. On the new global routes
-slew and load are repaired, and timing once more with the base's cells marked by ``set_dont_touch``. In run 14
-that repair added about 1,300 buffers and resized 20 base cells, and 1,977 base cells moved in the placement
-that followed. The router is called until it reports no violation (at most three times). Filler cells come back, and the flow variant ``eco`` writes the final
-database, netlist, parasitics and GDS (``build/eco/final``).
+Every base cell is locked, whatever its status, through each placement and each repair. Run 14 locked them only
+around detailed placement, and its repairs on the global routes moved 1,977 of them: a repair places the cells
+that it adds or resizes itself and pushes unlocked neighbours aside, whether they are dont_touch or not (22
+moved in ``repair_design``, 722 in the set-up repair and 1,252 in the hold repair). The repairs here size and
+buffer only the patch's own cells and nets, with every other cell and net marked dont_touch and no cell moves:
+slew and load, set-up with a 40 ps aim on the placement's estimate, hold to zero except on paths from ``aclk``
+to ``clk``, which get 20 ps more, and set-up once more by sizing alone. The hold repair uses the kit's delay
+cells, which the flow bars to ease routing, because the new paths from ``aclk`` to the ``clk`` copy of ``T``
+need about 150 ps of hold delay, which took 24 buffers and takes 12 delay cells. The repairs add 13 cells.
+
+Only the nets whose pins changed lose their wires (274), and the global router routes them again incrementally
+and the detailed router after it, with no overflow and no violation. A report in ``build/eco/layout/changes.txt``
+compares every base cell's place and orientation with the routed base after each step: none moves. Filler cells
+come back, and the flow variant ``eco`` writes the final database, netlist, parasitics and GDS
+(``build/eco/final``).

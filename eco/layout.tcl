@@ -370,7 +370,7 @@ foreach net [$block getNets] {
 # locked through them.
 fix_base
 repair_design -verbose
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 
 # hold delay cells
 # the new paths from aclk to the clk copy of T need about 150 ps of hold delay at FF, because the aclk tree is
@@ -379,13 +379,13 @@ repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_pla
 set_dont_use [get_lib_cells */BUF*]
 unset_dont_use [get_lib_cells */HB*]
 set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
-repair_timing -hold -hold_margin 0 -skip_cell_moves -skip_placing_again -verbose
+repair_timing -hold -hold_margin 0 -verbose
 set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # the delay cells sit on some long paths too, whose gates are sized again
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_buffering -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffering -verbose
 release_base
 foreach inst $held_cells {
     $inst setDoNotTouch 0
