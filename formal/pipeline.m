@@ -438,36 +438,6 @@ begin
     end;
   end;
 
-  -- an arrival within the reserve must be older than every request that waits to leave a table
-  for d: Ring do
-    if grant[arrival_source(d)] then
-      expected_free := free_flags;
-      for g: Source do
-        if (grant[g] | kept[g]) & before(cand, g, arrival_source(d)) then
-          expected_free := expected_free - 1;
-        end;
-      end;
-      if expected_free <= RESERVE then
-        r := input[d].id;
-        for i := 0 to AS_ENTRIES-1 do
-          if starve[i].valid then
-            if !older(stamp[r], stamp[starve[i].id]) then
-              error "arrival granted within the reserve ahead of an older request";
-            end;
-          end;
-        end;
-        for e: Ring do
-          front := bank_front(e);
-          if front.valid then
-            if !older(stamp[r], stamp[front.id]) then
-              error "arrival granted within the reserve ahead of an older request";
-            end;
-          end;
-        end;
-      end;
-    end;
-  end;
-
   -- reference: the same rule on the true stamps and the pending set in the tables
   rule_oldest := oldest_pending();
   for s: Source do
@@ -499,6 +469,37 @@ begin
   end;
   for s: Source do
     if grant[s] != reference[s] then error "grant differs from the oldest-first rule"; end;
+  end;
+
+  -- an arrival within the reserve must be older than every request that waits to leave a table
+  -- checked after the rule, so that a grant which departs from the rule is reported as such
+  for d: Ring do
+    if grant[arrival_source(d)] then
+      expected_free := free_flags;
+      for g: Source do
+        if (grant[g] | kept[g]) & before(cand, g, arrival_source(d)) then
+          expected_free := expected_free - 1;
+        end;
+      end;
+      if expected_free <= RESERVE then
+        r := input[d].id;
+        for i := 0 to AS_ENTRIES-1 do
+          if starve[i].valid then
+            if !older(stamp[r], stamp[starve[i].id]) then
+              error "arrival granted within the reserve ahead of an older request";
+            end;
+          end;
+        end;
+        for e: Ring do
+          front := bank_front(e);
+          if front.valid then
+            if !older(stamp[r], stamp[front.id]) then
+              error "arrival granted within the reserve ahead of an older request";
+            end;
+          end;
+        end;
+      end;
+    end;
   end;
 
   -- refused arrivals, classified on the registered oldest value
