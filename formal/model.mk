@@ -1,5 +1,6 @@
 MODEL_DIR := build/formal
 MODEL_THREADS := 4
+MODEL_CEX_THREADS := 1
 MODEL_TIMEOUT := 600
 MODEL_CFLAGS := -O2 -mcx16 -pthread
 
@@ -17,7 +18,7 @@ MODEL_RUNS := \
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
   dr1_source_order:messages:BAD_SOURCE_ORDER=true:grant.differs.from.the.oldest-first.rule \
-  dr3_first_come:messages:BAD_FIRST_COME_AS=true,REQUESTS=7,STAMPS=3:not.deflected.again.after.an.entry.freed \
+  dr3_first_come:messages:BAD_FIRST_COME_AS=true,REQUESTS=7,STAMPS=3:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
   dr4_no_park:messages:BAD_NO_PARK=true,REQUESTS=6,STAMPS=3:every.request.can.drain \
   dr2_stale_oldest:pipeline:BAD_STALE_OLDEST=true:grant.differs.from.the.oldest-first.rule \
   dr6_no_mask:pipeline:BAD_GIVEN_UP_HEAD=true:grant.differs.from.the.oldest-first.rule \
@@ -25,13 +26,18 @@ MODEL_CEX := \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
   park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
-  ring_no_reservation:ring:RESERVATION=false:injects.within.its.bound \
-  ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:request.holding.register.waits.within.its.bound \
-  ring_response_wait:ring:BAD_NO_OWNER=true:response.holding.register.waits.within.its.bound
+  ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
+  ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
+  ring_response_wait:ring:BAD_NO_OWNER=true:the.response.holding.register.waits.within.its.bound
 
 model_field = $(word $(2),$(subst :, ,$(subst ::,: :,$(1))))
 model_sets = -e '' $(foreach s,$(subst $(model_comma), ,$(1)),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/')
 model_comma := ,
+
+model_expected = $(subst ., ,$(call model_field,$(filter $(1):%,$(MODEL_CEX)),4))
+
+# the error that a verifier log reports, without its invariant or liveness wrapper
+model_reported = awk '/^The following is the error trace for the error:$$/ { getline; getline; print; exit } /^\tliveness property ".*" violated:$$/ { print; exit }' $(1) | sed -e 's/^[[:space:]]*//' -e 's/^invariant "\(.*\)" failed$$/\1/' -e 's/^liveness property "\(.*\)" violated:$$/\1/'
 
 .PHONY: model model-cex model-serial model-cex-serial
 
@@ -54,12 +60,13 @@ define model_build
 $(MODEL_DIR)/$(1): formal/$(2).m formal/model.mk | $(MODEL_DIR)
 	sed $(call model_sets,$(3)) formal/$(2).m > $$@.m
 	@for s in $(subst $(model_comma), ,$(3)); do grep -q "^  $$$${s%%=*}: $$$${s#*=};" $$@.m || { echo "constant $$$$s not set"; exit 1; }; done
-	rumur --threads $(MODEL_THREADS) --output $$@.c $$@.m
+	rumur --threads $(4) --output $$@.c $$@.m
 	cc $(MODEL_CFLAGS) -o $$@ $$@.c
 endef
 
-$(foreach r,$(MODEL_RUNS),$(eval $(call model_build,$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3))))
-$(foreach r,$(MODEL_CEX),$(eval $(call model_build,cex_$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3))))
+# a counterexample search runs in one thread, so that its order and the error it reports are fixed
+$(foreach r,$(MODEL_RUNS),$(eval $(call model_build,$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3),$(MODEL_THREADS))))
+$(foreach r,$(MODEL_CEX),$(eval $(call model_build,cex_$(call model_field,$(r),1),$(call model_field,$(r),2),$(call model_field,$(r),3),$(MODEL_CEX_THREADS))))
 
 # a run passes only when the verifier itself reports no error
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
@@ -67,8 +74,12 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 	grep -q "No error found" $<.log
 	touch $@
 
-# a deliberately wrong rule passes only when its own error is found
+# a deliberately wrong rule passes only when the verifier reports exactly its own error
 $(MODEL_DIR)/cex_%.found: $(MODEL_DIR)/cex_%
-	! timeout $(MODEL_TIMEOUT) $< > $<.log 2>&1
-	grep -q "$(subst .,[ ],$(call model_field,$(filter $*:%,$(MODEL_CEX)),4))" $<.log
+	rm -f $@ $<.error
+	timeout $(MODEL_TIMEOUT) $< > $<.log 2>&1; test $$? = 1 || { tail -n 20 $<.log; echo "cex_$*: no error reported"; exit 1; }
+	grep -qx "	1 error(s) found[.]" $<.log || { echo "cex_$*: not exactly one error"; exit 1; }
+	$(call model_reported,$<.log) > $<.error
+	@test "$$(cat $<.error)" = "$(call model_expected,$*)" || { echo "cex_$*: expected \"$(call model_expected,$*)\", reported \"$$(cat $<.error)\""; exit 1; }
+	@echo "cex_$*: reported \"$$(cat $<.error)\" as expected"
 	touch $@
