@@ -13,7 +13,8 @@ MODEL_RUNS := \
   pipeline_t3:pipeline:ECO_T=3,TRK_SLOTS=3,RESERVE=0 \
   messages_park:messages:REQUESTS=7,STAMPS=3 \
   ring:ring: \
-  ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16
+  ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16 \
+  ring_park:ring:PARKING=true,INJECT_BOUND=13,RESPONSE_BOUND=21
 
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
@@ -28,7 +29,8 @@ MODEL_CEX := \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
-  ring_response_wait:ring:BAD_NO_OWNER=true:the.response.holding.register.waits.within.its.bound
+  ring_response_wait:ring:BAD_NO_OWNER=true:the.response.holding.register.waits.within.its.bound \
+  ring_park_reserved:ring:PARKING=true,BAD_PARK_RESERVED=true,PARK_LOOP=true,INJECT_BOUND=13,RESPONSE_BOUND=21:no.repeating.sequence.of.parks.holds.a.request.back
 
 model_field = $(word $(2),$(subst :, ,$(subst ::,: :,$(1))))
 model_sets = -e '' $(foreach s,$(subst $(model_comma), ,$(1)),-e 's/^  $(word 1,$(subst =, ,$(s))): .*;/  $(word 1,$(subst =, ,$(s))): $(word 2,$(subst =, ,$(s)));/')

@@ -16,6 +16,16 @@ const
 -- a returning reservation goes by the free slot order, not to the register that asked for it
   BAD_NO_OWNER: false;
 
+-- requests for this stop may be refused and parked, and the stream source also sends to this stop
+  PARKING: false;
+
+-- a park may take a request from a slot that another stop has reserved, which frees nothing for the
+-- holding register that started it
+  BAD_PARK_RESERVED: false;
+
+-- look for a state at a park that comes back, with a drain in between and the request still held
+  PARK_LOOP: false;
+
 -- stops in ring order: a stream source, this stop, the stream's destination
   SOURCE: 0;
   HERE: 1;
@@ -35,9 +45,25 @@ type
   end;
   Flit: enum {NONE, REQUEST, RESPONSE};
 
+  Snapshot: record
+    slot: array[Stop] of Slot;
+    request: boolean;
+    request_wait: 0..ASK_WAIT;
+    response: boolean;
+    response_wait: 0..ASK_WAIT;
+    reserved_here: boolean;
+    for_response: boolean;
+    response_turn: boolean;
+    count: 0..STOPS;
+    source_reserved: boolean;
+    source_count: 0..STOPS;
+    deflects: 0..DEFLECTS;
+    parked: boolean;
+  end;
+
 var
   slot: array[Stop] of Slot;
-  request: record valid: boolean; wait: 0..REQUEST_BOUND+1; end;
+  request: record valid: boolean; wait: 0..ASK_WAIT; counted: 0..REQUEST_BOUND+1; end;
   response: record valid: boolean; wait: 0..RESPONSE_BOUND+1; end;
   idle: 0..INJECT_BOUND+1;
   reserved_here: boolean;
@@ -47,6 +73,10 @@ var
   source_reserved: boolean;
   source_count: 0..STOPS;
   deflects: 0..DEFLECTS;
+  parked: boolean;
+  loop_saved: boolean;
+  loop_drained: boolean;
+  loop_start: Snapshot;
 
 procedure clear_flit(var x: Slot);
 begin
@@ -66,6 +96,67 @@ begin
   return is_response | !x.marked;
 end;
 
+-- the request holding register's flit has waited long enough to ask, and to park
+function request_asks(): boolean;
+begin
+  return request.valid & request.wait >= ASK_WAIT;
+end;
+
+-- a refused request for this stop goes to the park register instead of round the ring
+function parks(x: Slot; refuse: boolean): boolean;
+begin
+  return PARKING & refuse & x.valid & x.dest = HERE & !x.response & !parked & request_asks() &
+    (BAD_PARK_RESERVED | !x.reserved);
+end;
+
+function response_asked(): 0..ASK_WAIT;
+begin
+  if response.wait < ASK_WAIT then return response.wait; end;
+  return ASK_WAIT;
+end;
+
+-- the state that decides what happens next, without the wait counters
+procedure remember();
+begin
+  for i: Stop do
+    loop_start.slot[i] := slot[i];
+  end;
+  loop_start.request := request.valid;
+  loop_start.request_wait := request.wait;
+  loop_start.response := response.valid;
+  loop_start.response_wait := response_asked();
+  loop_start.reserved_here := reserved_here;
+  loop_start.for_response := for_response;
+  loop_start.response_turn := response_turn;
+  loop_start.count := count;
+  loop_start.source_reserved := source_reserved;
+  loop_start.source_count := source_count;
+  loop_start.deflects := deflects;
+  loop_start.parked := parked;
+end;
+
+function same_slot(a: Slot; b: Slot): boolean;
+begin
+  if a.valid != b.valid | a.reserved != b.reserved | a.marked != b.marked | a.owner != b.owner then
+    return false;
+  end;
+  return !a.valid | a.dest = b.dest & a.response = b.response;
+end;
+
+function back_at_start(): boolean;
+begin
+  for i: Stop do
+    if !same_slot(slot[i], loop_start.slot[i]) then return false; end;
+  end;
+  alias b: loop_start do
+    return request.valid = b.request & request.wait = b.request_wait & response.valid = b.response &
+      response_asked() = b.response_wait & reserved_here = b.reserved_here &
+      for_response = b.for_response & response_turn = b.response_turn & count = b.count &
+      source_reserved = b.source_reserved & source_count = b.source_count &
+      deflects = b.deflects & parked = b.parked;
+  end;
+end;
+
 -- another stop puts a flit into an empty slot that it may use
 procedure offer(var x: Slot; f: Flit; dest: Stop; own: boolean);
 begin
@@ -79,7 +170,7 @@ end;
 -- a request that has waited ASK_WAIT cycles goes ahead of a response beat in an unmarked slot
 function request_first(x: Slot): boolean;
 begin
-  return !BAD_RESPONSE_FIRST & request.valid & request.wait >= ASK_WAIT & may_carry(x, false);
+  return !BAD_RESPONSE_FIRST & request_asks() & may_carry(x, false);
 end;
 
 procedure inject(var x: Slot; is_response: boolean);
@@ -95,6 +186,12 @@ begin
   else
     request.valid := false;
     request.wait := 0;
+    request.counted := 0;
+    if loop_saved then
+      loop_saved := false;
+      loop_drained := false;
+      undefine loop_start;
+    end;
   end;
 end;
 
@@ -107,6 +204,7 @@ begin
   end;
   request.valid := false;
   request.wait := 0;
+  request.counted := 0;
   response.valid := false;
   response.wait := 0;
   idle := 0;
@@ -117,6 +215,10 @@ begin
   source_reserved := false;
   source_count := 0;
   deflects := DEFLECTS;
+  parked := false;
+  loop_saved := false;
+  loop_drained := false;
+  undefine loop_start;
 end;
 
 -- slice of this stop
@@ -126,6 +228,7 @@ rule "slice offers request"
 begin
   request.valid := true;
   request.wait := 0;
+  request.counted := 0;
 end;
 
 rule "slice offers response beat"
@@ -136,13 +239,25 @@ begin
   response.wait := 0;
 end;
 
+-- the parked request enters the anti-starvation buffer, whenever the slice's releases allow it
+rule "park register drains"
+  parked
+==>
+begin
+  parked := false;
+  if loop_saved then loop_drained := true; end;
+end;
+
 -- one cycle of every stop, then the slots move on by one stop
-ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boolean do
+ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boolean;
+  source_to_here: boolean; refuse: boolean; save: boolean do
   rule "cycle"
-    true
+    (PARKING | !source_to_here & !refuse) & (!save | PARK_LOOP & !loop_saved & parks(slot[HERE], refuse))
   ==>
   var
     passed: boolean;
+    parked_before: boolean;
+    source_dest: Stop;
     returning: boolean;
     asks_request: boolean;
     asks_response: boolean;
@@ -152,6 +267,9 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
     sent_response: boolean;
     moved: Slot;
   begin
+    parked_before := parked;
+    if source_to_here then source_dest := HERE; else source_dest := SINK; end;
+
     -- stream source, with a reservation of its own
     alias x: slot[SOURCE] do
       passed := x.valid;
@@ -163,10 +281,10 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
         else
           release(x);
           source_reserved := false;
-          offer(x, source_flit, SINK, true);
+          offer(x, source_flit, source_dest, true);
         end;
       else
-        offer(x, source_flit, SINK, false);
+        offer(x, source_flit, source_dest, false);
       end;
       if RESERVATION & source_asks & !source_reserved & passed & !x.reserved then
         x.reserved := true;
@@ -183,11 +301,15 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
         assert x.owner = HERE & x.reserved "the returning slot is not this stop's reservation";
         assert for_response | !x.marked "a request owns the marked slot";
       end;
-      if x.valid & x.dest = HERE then
+      -- a refused request is parked, or passed on round the ring
+      if parks(x, refuse) then
+        parked := true;
+        clear_flit(x);
+      elsif x.valid & x.dest = HERE & (x.response | !refuse) then
         clear_flit(x);
       end;
-      passed := x.valid;
-      asks_request := request.valid & request.wait >= ASK_WAIT;
+      passed := x.valid & x.dest != HERE;
+      asks_request := request_asks();
       asks_response := response.valid & response.wait >= ASK_WAIT;
       sent_request := false;
       sent_response := false;
@@ -231,13 +353,17 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
         end;
       end;
 
-      if request.valid & !sent_request & request.wait <= REQUEST_BOUND then
+      -- the request's bound counts only cycles that begin with the park register empty
+      if request.valid & !sent_request & request.wait < ASK_WAIT then
         request.wait := request.wait + 1;
+      end;
+      if request.valid & !sent_request & !parked_before & request.counted <= REQUEST_BOUND then
+        request.counted := request.counted + 1;
       end;
       if response.valid & !sent_response & response.wait <= RESPONSE_BOUND then
         response.wait := response.wait + 1;
       end;
-      if sent_request | sent_response | !(request.valid | response.valid) then
+      if sent_request | sent_response | !(request.valid & !parked_before | response.valid) then
         idle := 0;
       elsif idle <= INJECT_BOUND then
         idle := idle + 1;
@@ -264,6 +390,11 @@ ruleset source_flit: Flit; sink_flit: Flit; source_asks: boolean; deflect: boole
     slot[0] := moved;
     if reserved_here then count := count + 1; end;
     if source_reserved then source_count := source_count + 1; end;
+
+    if save & request.valid then
+      loop_saved := true;
+      remember();
+    end;
   end;
 end;
 
@@ -272,10 +403,13 @@ invariant "a stop with a waiting flit injects within its bound"
   idle <= INJECT_BOUND;
 
 invariant "the request holding register waits within its bound"
-  request.wait <= REQUEST_BOUND;
+  request.counted <= REQUEST_BOUND;
 
 invariant "the response holding register waits within its bound"
   response.wait <= RESPONSE_BOUND;
+
+invariant "no repeating sequence of parks holds a request back"
+  !(loop_saved & loop_drained & back_at_start());
 
 -- marks and reservations
 function marked_slots(): 0..STOPS;
