@@ -324,8 +324,11 @@ slice's own requests. A request holding register whose flit has waited 32 cycles
 take the next request for this tile that would be passed on into the ring's park register, if that was empty
 at the start of the cycle, and the held request leaves in that slot. A park register counts as full in the
 cycle in which its request enters the anti-starvation buffer, so one held request parks one request. The park
-register holds one request word. A parked request has first claim on the next free anti-starvation entry,
-and while a park register is full only the oldest anti-starvation entry is granted, so that an entry frees
+register holds one request word. This rule still parks a request whose slot another stop has reserved. That
+slot leaves empty with bit 15 set, the held request may not take it and parks again once the register has
+drained, and the protocol model shows this repeating without end (finding 8 below, not settled). A parked
+request has first claim on the next free anti-starvation entry, and while a park register is full only the
+oldest anti-starvation entry is granted, so that an entry frees
 for it. Response beats do not start the park path, since the marked slot carries them.
 
 The slice must take response beats without waiting for its own injections, and must offer a response beat
@@ -404,7 +407,8 @@ releases fire between cycles in any order, so every speed of the slice is covere
 the cycle-1 decision cycle by cycle, with the registered oldest value, the registered flags and release, the
 retry heads, next registers, rows and write registers, the anti-starvation entries and the read that returns
 a cycle later. The ring model has a few stops with a stream of passing flits and checks the slot reservation
-and the order of the two holding registers. In every model a request that a state does not expect is an
+and the order of the two holding registers, and in one variant also refused requests for the tile and the park
+path. In every model a request that a state does not expect is an
 error.
 
 .. list-table:: Properties checked in every state
@@ -471,6 +475,13 @@ the marked slot and the reservation have no replay, and the directed tests ``ret
      - With that exception, a request that had waited took every returning reservation that a response beat
        asked for, and the beat was left with the marked slot alone (variant ``ring_response_wait``).
      - the reservation's owner (section Injection, reservations and the park path)
+   * - 8
+     - A park took a refused request from a slot that another stop had reserved, so the slot left empty with
+       bit 15 set and the held request stayed. With the park register draining once in every two circuits,
+       just ahead of that stop's next reserved slot, the same state came back without end (variant
+       ``ring_park_reserved``).
+     - not settled. The proposed rule parks only a request whose slot has bit 15 clear, and passes a request
+       in a reserved slot on with bit 14 set (variant ``ring_park``). The RTL has the fault.
 
 Findings 4 and 5 of *Protocol model results* (a parked request costing the oldest deflected request one
 circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above. Apart

@@ -81,11 +81,13 @@ Open:
 - A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
   tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
 - A request that is parked to make room can sit in a slot that another stop reserved, which the held request
-  then may not use, so that park frees nothing.
+  then may not use, so that park frees nothing. The held request parks again after each drain, and the ring
+  model shows this repeating without end (finding 8 of the protocol model results). Parking only from a slot
+  with bit 15 clear passes the ring model, but the frozen RTL does not have it.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
-  (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked.
-- The counterexample variant `dr6_no_mask` of `make model` reported a different error first in 2 of 30
-  repeated runs, so that variant can fail the target by chance.
+  (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked. Refused
+  requests for the tile that circulate raise the model's bounds for a response beat from 14 to 21 cycles and
+  for any injection from 10 to 13, and the design's figures for that case were not derived.
 - The park drain rule and the injection port's skid register were added after the first review and have had
   no separate review.
 - In the revision, if three pending stamps span more than half the stamp range, the age order between them can
@@ -110,7 +112,7 @@ DEF, and the floorplan and scan check. Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | every testbench run on the RTL, with its verdict and figures |
-| `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 8 minutes) |
+| `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 20 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
 | `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, netlist, DEF, abstract LEF, the constraints, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff` |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
