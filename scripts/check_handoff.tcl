@@ -1,5 +1,6 @@
 set folder $::env(HANDOFF_DIR)
 set corners $::env(HANDOFF_CORNERS)
+set modes $::env(HANDOFF_MODES)
 set failures 0
 
 proc fail {message} {
@@ -21,11 +22,14 @@ proc first_path {corner side property args} {
 }
 
 proc finish {} {
-    puts "handoff: [expr {$::failures ? "FAIL ($::failures)" : "PASS"}]"
+    puts "lef and liberty: [expr {$::failures ? "FAIL ($::failures)" : "PASS"}]"
     exit [expr {$::failures > 0}]
 }
 
-set files {kratie_ni.gds kratie_ni.v kratie_ni.def kratie_ni.lef kratie_ni.sdc}
+set files {kratie_ni.gds kratie_ni.v kratie_ni_power.v kratie_ni.def kratie_ni.lef}
+foreach mode $modes {
+    lappend files kratie_ni_$mode.sdc
+}
 foreach corner $corners {
     lappend files kratie_ni_$corner.lib kratie_ni_$corner.spef
 }
@@ -73,6 +77,9 @@ foreach mterm [$master getMTerms] {
             }
         }
         puts "lef: supply pin $name ([$mterm getSigType]) on [lsort -unique $layers]"
+        if {[lsort -unique $layers] ne "M9"} {
+            fail "supply pin $name is on [lsort -unique $layers], not on M9 alone"
+        }
     } else {
         dict set signals $name 1
     }
@@ -165,28 +172,6 @@ foreach corner $corners {
         }
     }
     set previous $corner
-}
-
-# parasitics and constraints
-foreach corner $corners {
-    set spef [open $folder/kratie_ni_$corner.spef]
-    set text [read $spef]
-    close $spef
-    set nets [regexp -all -line {^\*D_NET } $text]
-    puts "spef: kratie_ni_$corner.spef, $nets nets"
-    if {![string match {\*SPEF*\*DESIGN "kratie_ni"*} [string range $text 0 200]] || !$nets} {
-        fail "kratie_ni_$corner.spef is no SPEF of kratie_ni with nets"
-    }
-    dict set counts $nets 1
-}
-if {[dict size $counts] > 1} {
-    fail "the SPEF files hold different numbers of nets: [dict keys $counts]"
-}
-set sdc [open $folder/kratie_ni.sdc]
-set constraints [read $sdc]
-close $sdc
-if {[string match *set_driving_cell* $constraints]} {
-    fail "kratie_ni.sdc sets a driving cell"
 }
 
 finish

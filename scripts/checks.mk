@@ -65,14 +65,42 @@ check-skew:
 	done; \
 	test $$failed = 0
 
-# hand-off views read back in a fresh session, as a top reads them
+# hand-off views read back as a top reads them, each netlist in a fresh session with the LEFs, the netlist
+# without supply pins with the parasitics of every corner and the constraints of each mode
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS ?= slow typ fast
+HANDOFF_MODES ?= func shift
+HANDOFF_CHECK = $(CHECK_DIR)/handoff
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+	$(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(CHECK_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+HANDOFF_ENV = PLATFORM_DIR=$(CHECK_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
+	HANDOFF_MODES='$(HANDOFF_MODES)' HANDOFF_LEFS='$(CHECK_LEFS)' HANDOFF_LIBS_slow='$(call corner_libs,SS)' \
+	HANDOFF_LIBS_typ='$(call corner_libs,TT)' HANDOFF_LIBS_fast='$(call corner_libs,FF)'
 
+# a session that ends without its verdict line fails too
 check-handoff:
 	@test -d "$(HANDOFF_DIR)" || { echo "FAIL no hand-off views in $(HANDOFF_DIR)"; exit 1; }
-	mkdir -p $(CHECK_DIR)/handoff
-	@PLATFORM_DIR=$(CHECK_PLATFORM) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' \
-		timeout 600 $(CHECK_OPENROAD) scripts/check_handoff.tcl > $(CHECK_DIR)/handoff/check.log 2>&1; status=$$?; \
-	grep -v '^\[INFO' $(CHECK_DIR)/handoff/check.log | tee $(CHECK_DIR)/handoff/report.txt; \
-	test $$status = 0
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@set -o pipefail; \
+	session() { \
+		name=$$1; shift; \
+		timeout 900 "$$@" > $(HANDOFF_CHECK)/$$name.log 2>&1 || status=1; \
+		grep -v '^\[' $(HANDOFF_CHECK)/$$name.log; \
+		grep -qE ': (PASS|FAIL)' $(HANDOFF_CHECK)/$$name.log || { echo "FAIL $$name ended without a verdict"; status=1; }; \
+	}; \
+	{ \
+		status=0; \
+		session gds klayout -b -r scripts/check_gds.py -rd gds=$(HANDOFF_DIR)/kratie_ni.gds \
+			-rd placement=$(HANDOFF_DIR)/kratie_ni.def -rd empty='fakeregfile_.*'; \
+		session views env $(HANDOFF_ENV) $(CHECK_OPENROAD) scripts/check_handoff.tcl; \
+		session power env $(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/kratie_ni_power.v HANDOFF_MODE= \
+			$(CHECK_OPENROAD) scripts/check_handoff_netlist.tcl; \
+		for mode in $(HANDOFF_MODES); do \
+			session $$mode env $(HANDOFF_ENV) HANDOFF_NETLIST=$(HANDOFF_DIR)/kratie_ni.v HANDOFF_MODE=$$mode \
+				$(CHECK_OPENROAD) scripts/check_handoff_netlist.tcl; \
+		done; \
+		echo "check-handoff: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+		exit $$status; \
+	} | tee $(HANDOFF_CHECK)/report.txt

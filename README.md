@@ -115,7 +115,7 @@ DEF, and the floorplan and scan check. Other targets:
 | `make bench` | every testbench run on the RTL, with its verdict and figures |
 | `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 8 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
-| `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, netlist, DEF, abstract LEF, the constraints, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff` |
+| `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, the netlist without and with supply pins, DEF, abstract LEF, the constraints of modes `func` and `shift`, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff`, which fails on a missing or unreadable view |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
 | `make layout-image` | the picture above |
