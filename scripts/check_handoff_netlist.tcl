@@ -161,9 +161,9 @@ if {$mode eq ""} {
 # parasitics
 foreach corner $corners {
     set spef $folder/kratie_ni_$corner.spef
-    if {![strictly "read_spef [file tail $spef]" [list read_spef -corner $corner $spef]]} continue
+    if {![strictly "read_spef [file tail $spef]" [list read_spef -name $corner -corner $corner $spef]]} continue
     sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
+    report_parasitic_annotation -name $corner -report_unannotated
     set report [sta::redirect_string_end]
     if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
         fail "[file tail $spef]: no annotation report"
