@@ -7,20 +7,73 @@ and is controlled over AXI4-Lite from the south. It is a flat hard block with th
 and only the strap ``tile_id`` tells the copies apart. The ports and registers are specified in *Kratie-NI
 interface*, and the design in *Kratie-NI specification*.
 
+Revisions
+---------
+
+Two revisions are delivered, the base stepping and the retry pacing revision. They share the outline, a die
+of 176.04 by 117.72 um frozen at the outline of run 13, the pins, the supply grid and the clock trees, so
+either revision fits the same place in the tile and the same wiring of the chip. The revision changes the
+admission rule for retry heads, adds eight flops and gives a spare field of ``ADMIT`` a meaning
+(*Kratie-NI specification*, section Retry pacing).
+
+.. list-table:: Sign-off of the revisions
+   :header-rows: 1
+
+   * - revision
+     - result
+     - record
+   * - base stepping
+     - SIGNOFF PASS on commit f067b8d
+     - run 13
+   * - retry pacing revision
+     - SIGNOFF OPEN on commit 4795960, open on the specification's bounds on added and moved cells, so not
+       signed off
+     - run 14
+
+The present build of each revision is not the layout that those runs signed. The base now keeps its retry
+grants as nets of their own, and the revision is placed again with every base cell locked. The figures of
+those builds wait for a new whole run, and the README gives their status.
+
+.. list-table:: Register changes between the revisions
+   :header-rows: 1
+
+   * - address
+     - register
+     - base stepping
+     - retry pacing revision
+   * - 0x000
+     - ``ID``
+     - 0x4B4E_01xx, version byte 0x01
+     - 0x4B4E_02xx, version byte 0x02
+   * - 0x004
+     - ``ADMIT``
+     - reset 0x0000_0210, bits 13:12 spare and read as 0
+     - reset 0x0000_2210, bits 13:12 are ``RETRY_THRESHOLD`` (RW, ``aclk``, reset 2)
+
+Software tells the revisions apart by the version byte of ``ID`` (bits 15:8), which no write changes.
+``ADMIT`` bits 13:12 do not tell them apart, because software written for the base writes ``ADMIT`` whole,
+which sets ``RETRY_THRESHOLD`` to 0 and turns pacing off, and the field then reads 0 on both (*Kratie-NI
+design review*, finding DR-30). A driver for the revision reads, modifies and writes ``ADMIT``, or writes 2
+into bits 13:12. A write of ``RETRY_THRESHOLD`` acts from the second ``clk`` cycle after the edge that writes
+it, and ``aresetn`` alone returns it to 2.
+
 Clocks
 ------
 
-The block takes two clocks. ``clk`` runs at 900 MHz (1.111 ns). ``aclk`` runs at 450 MHz and is ``clk``
-divided by two outside the block, with the rising edges of the two aligned at the block's pins, so every
-``aclk`` edge is also a ``clk`` edge. The block times the paths between the two clocks as synchronous paths
-and has no synchronizer between them. Skew between the ``clk`` and ``aclk`` pins at chip level adds directly
-to the skew of those paths, so the chip must bring the rising edges of the two clocks to the block's pins
-within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty of
-every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps and
-8 ps within one clock), and it is signed off with them.
+The block takes two clocks from one source. ``clk`` runs at 900 MHz (1.111 ns). ``aclk`` runs at 450 MHz and
+is ``clk`` divided by two outside the block, with the rising edges of the two aligned at the block's pins, so
+every ``aclk`` edge is also a ``clk`` edge. The block times the paths between the two clocks as synchronous
+paths and has no synchronizer between them. Skew between the ``clk`` and ``aclk`` pins at chip level adds
+directly to the skew of those paths, so the chip must bring the rising edges of the two clocks to the block's
+pins within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty
+of every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps
+and 8 ps within one clock), and it is signed off with them. With the 20 ps included, the paths between the
+clocks kept +206.4 ps of set-up slack at SS and +29.2 ps of hold slack at FF in run 13.
 
-In mode ``shift`` both clocks run at 100 MHz from the tester. The clocks must run while a reset is asserted
-and for two edges after it is released.
+In mode ``shift`` both clocks run at 100 MHz (10 ns) from the tester. The constraints keep the 20 ps between
+the clocks in this mode too, so the tester's two clocks must also reach the pins with their rising edges
+within 20 ps of each other. The clocks must run while a reset is asserted and for two edges after it is
+released.
 
 Resets
 ------
@@ -31,19 +84,29 @@ second rising edge of its clock after its reset input rises. Any pulse length is
 runs. The release is bounded by one period of its clock from the pin, and the assertion needs no timing.
 
 At power-up both resets are asserted together, ``tile_id`` is set before ``rst_n`` rises, and the two resets
-can be released in either order.
+of a tile can be released in either order. Tile 0's ``rst_n`` must rise no earlier than that of any other
+tile, because tile 0 marks the response slots when it leaves reset and a stop still in reset clears the mark
+of every slot that passes it (section Rings).
 
 ``rst_n`` alone must be preceded by these steps, in this order:
 
-#. Stop all injection into both rings and let the rings drain, so that no flit passes through the tile while
-   its ring stops are in reset. The block drops the flits it holds and those that arrive until the reset ends,
-   including flits for other tiles, because the ring has no backpressure.
+#. Stop all injection into both rings and let the rings drain, until no stop holds a flit waiting to be
+   injected. No flit then passes through the tile while its ring stops are in reset, and no stop has a
+   reservation outstanding, which the reset would clear (*Kratie-NI design review*, finding DR-36). The block
+   drops the flits it holds and those that arrive until the reset ends, including flits for other tiles,
+   because the ring has no backpressure.
 #. Reset the slice's trackers with the same ``rst_n``. The block returns its count of slots in use to 0, and a
    slice that kept its trackers would receive grants beyond its tracker count.
-#. Assert ``rst_n`` for at least 192 ``clk`` cycles, so that every slot passes the stop while it is in reset
-   and no reservation of the tile is left on the ring. Reset tile 0 within the same period, so that its stops
-   mark new slots when it leaves reset.
+#. Assert ``rst_n`` for at least 192 ``clk`` cycles, so that every slot passes the stop while it is in reset.
+   This clears bit 15 of every slot, so no reservation of the tile is left, and bit 47, so both rings lose
+   their marked slot.
+#. Assert tile 0's ``rst_n`` within the same period and release it in the same cycle as the tile's or later,
+   so that its stops mark one new slot on each ring when it leaves reset. A slot marked while the other tile
+   is still in reset would lose its mark at that tile. A reset of tile 0 alone follows the same steps.
 #. Restart ring traffic from the first cycle after both resets end.
+
+The block does not restore a lost mark by itself, and a reset of one tile that skips these steps can leave a
+ring without a marked slot, with two, or with a slot reserved for good (DR-36).
 
 ``aresetn`` alone ends any AXI4-Lite transfer in progress without a response, so the AXI4-Lite master must
 be reset with it or must give up the transfer. ``ADMIT`` returns to its reset value, ``TRK_SLOTS`` 16 and
@@ -63,12 +126,16 @@ empty slots on unchanged.
 A stop in reset sends bits 15 and 47 of every slot as 0. A reset of one tile alone therefore removes the
 marks from both rings once it lasts a circuit, and a shorter one can leave a slot that the tile had reserved
 empty and reserved for good. An unmarked ring still passes traffic, but a ring full of requests can then hold
-back the slices' responses (*Kratie-NI design review*, finding DR-17). The steps below avoid both.
+back the slices' responses (*Kratie-NI design review*, finding DR-17). The steps of section Resets avoid
+both. A marked slot is reserved only for a response beat, and when the beat leaves in another slot first, the
+marked slot comes back empty with bit 47 set and bit 15 clear (DR-33).
 
 The slice must take response beats without waiting for its own injections, and it must present a response
 beat on ``slc_inj_*`` whenever it has one and ``slc_inj_rsp_ready`` is high, even while a request of its own
-waits for ``slc_inj_ready``. A slice that holds a request on the port until it is taken can block its own
-responses, and with them the tracker releases that the ring needs.
+waits for ``slc_inj_ready``. It therefore withdraws an offered request for a response beat, which valid/ready
+usually forbids. A slice that holds a request on the port until it is taken can block its own responses, and
+with them the tracker releases that the ring needs. With both rings full of requests for the tile, every
+store full and four requests of its own waiting, no line leaves (DR-37).
 
 The tile strap
 --------------
@@ -123,36 +190,86 @@ gives their real delays, from which the chip's wires can be budgeted.
 The ring budget covers the wire from the next tile's stop, a tile away. A longer ring wire, or a load above
 8 fF, needs a repeater outside the block. The slice ports assume an abutted slice, whose pins meet the
 block's pins across the north edge. With a least outside delay of 0 ps, an input may change as early as the
-mean clock arrival at the block's registers, and an output changes no earlier than that arrival.
+mean clock arrival at the block's registers, and an output changes no earlier than that arrival. Port
+registers stayed within 16.7 ps of their clock's mean arrival at SS and 14.0 ps at FF in run 13, against the
+30 ps that the budgets allow.
 
 Pins
 ----
 
-.. list-table:: Pin edges
+Every signal pin lies on the die edge, on M4 on the west and east edges and on M5 on the north and south
+edges. Pins of a group are spread evenly over the tracks of their stretch of edge, at the pitches of
+*Kratie-NI specification*, section Pins, and the LEF gives the position of each pin. Both revisions have the
+same pins in the same places.
+
+.. list-table:: Pin order
    :header-rows: 1
 
    * - edge
      - layer
-     - ports
+     - order
+     - stretch
    * - west
      - M4
-     - ``ring_cw_in_*``, ``ring_ccw_out_*``
+     - from south to north: ``ring_ccw_out_flit[351]``, ``ring_cw_in_flit[351]``, ``ring_ccw_out_flit[350]``,
+       ``ring_cw_in_flit[350]`` and so on to ``ring_cw_in_flit[0]``, then ``ring_ccw_out_valid`` and
+       ``ring_cw_in_valid``
+     - the whole edge but 2 um at each end
    * - east
      - M4
-     - ``ring_ccw_in_*``, ``ring_cw_out_*``
+     - ``ring_ccw_in_*`` at the heights of the matching ``ring_ccw_out_*`` pins, and ``ring_cw_out_*`` at the
+       heights of the matching ``ring_cw_in_*`` pins
+     - as west
    * - north
      - M5
-     - ``slc_req_*``, ``slc_trk_release``, ``slc_rsp_*``, ``slc_inj_*``
+     - from west to east: ``slc_req_valid``, ``slc_req_ready``, ``slc_req_data[0]`` to ``[127]``,
+       ``slc_trk_release``
+     - 2 um from the west corner to 37 um west of the middle
+   * - north
+     - M5
+     - ``slc_rsp_valid``, ``slc_rsp_ready``, ``slc_rsp_side[0]`` to ``[31]``, ``slc_rsp_data[0]`` to ``[287]``
+     - within 36 um of the middle
+   * - north
+     - M5
+     - ``slc_inj_valid``, ``slc_inj_ready``, ``slc_inj_rsp_ready``, ``slc_inj_flit[0]`` to ``[351]``
+     - 37 um east of the middle to 2 um from the east corner
    * - south
      - M5
-     - ``s_axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``tile_id``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - from west to east: ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+     - 10 to 40 um from the west corner
+   * - south
+     - M5
+     - ``tile_id[0]`` to ``[5]``, ``rst_n``
+     - 42 to 52 um from the west corner
+   * - south
+     - M5
+     - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[0]`` to ``[11]``, ``s_axi_wvalid``,
+       ``s_axi_wready``, ``s_axi_wdata[0]`` to ``[31]``, ``s_axi_wstrb[0]`` to ``[3]``, ``s_axi_bvalid``,
+       ``s_axi_bready``, ``s_axi_bresp[0]`` and ``[1]``
+     - 32 to 2 um west of the middle
+   * - south
+     - M5
+     - ``clk``, ``aclk``
+     - within 1 um of the middle
+   * - south
+     - M5
+     - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[0]`` to ``[11]``, ``s_axi_rvalid``,
+       ``s_axi_rready``, ``s_axi_rdata[0]`` to ``[31]``, ``s_axi_rresp[0]`` and ``[1]``
+     - 2 to 30 um east of the middle
+   * - south
+     - M5
+     - ``aresetn``, ``scan_en``
+     - 32 to 36 um east of the middle
+   * - south
+     - M5
+     - ``scan_in[6]`` to ``[11]``, ``scan_out[6]`` to ``[11]``
+     - 40 to 10 um from the east corner
 
 The clockwise ring enters on the west edge and leaves on the east edge, and the counterclockwise ring does
 the reverse. Each ring pin on the east edge is at the height of the matching pin on the west edge, so the
-blocks of neighbouring tiles line up bit for bit when they are placed side by side in the same orientation.
-The LEF gives the position of each pin. The slice's pins must match the block's north pins in order and
-position.
+blocks of neighbouring tiles line up bit for bit when they are placed side by side in the same orientation,
+with the valid bits and the headers at the north end. The slice's pins must match the block's north pins in
+order and position.
 
 Supply
 ------
@@ -163,9 +280,12 @@ the block's power, so the chip routes no signals over the block.
 
 The block is signed off for a static drop of at most 3% of the supply on each rail, measured from ideal
 sources at its M9 straps, at the power of its workload run and with 1.5 mW for each 64x64 macro and 2.5 mW
-for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop, so the
-chip must hold its own share of the chip's budget on top of it. The block's power under the workload is in
-its sign-off report.
+for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 13
+measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.4 mW. Within a chip budget of 3% from the chip's
+sources to the cells, the chip's grid must therefore keep its own drop down to the block's straps within
+1.76% of the supply on ``VSS`` and 1.86% on ``VDD``, about 12 mV and 13 mV at 0.7 V. The retry pacing
+revision measured 1.24% on ``VSS`` at 129.6 mW in run 14, on the layout of that run. For the present builds
+of both revisions, see the README.
 
 Scan
 ----
@@ -173,6 +293,32 @@ Scan
 The block has 12 scan chains. Chains 0 to 10 hold the ``clk`` flops and chain 11 holds the ``aclk`` flops,
 so ``scan_in[11]`` and ``scan_out[11]`` are timed on ``aclk``. Every flop except the four reset synchronizer
 flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - ports
+     - pins
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``
+     - west end of the south edge
+   * - 6 to 10
+     - ``clk``
+     - ``scan_in[6]`` to ``[10]``, ``scan_out[6]`` to ``[10]``
+     - east end of the south edge
+   * - 11
+     - ``aclk``
+     - ``scan_in[11]``, ``scan_out[11]``
+     - east end of the south edge
+
+In run 13 the ``clk`` chains held 1,175 or 1,176 flops each and chain 11 held 69. The retry pacing revision
+puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on the chain of the admission
+unit's clock leaf, and its 12 chains held 13,010 flops in run 14. The scan flops have only an inverted output,
+so a chain can invert between its input and its output. The chain order, lengths and inversion follow from the
+netlist, and ``make check-scan`` lists them for a build and shifts a pattern through every chain.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -191,43 +337,86 @@ flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
      - both held high
 
 Only these two modes are signed off. The capture cycle of a test pattern is not, so at-speed capture is not
-supported without further timing at chip level. The chain order and lengths come with the netlist.
-``scan_en`` must be held at 0 in functional operation.
+supported without further timing at chip level. ``scan_en`` must be held at 0 in functional operation.
 
 Hand-off views
 --------------
 
-Both revisions are handed off, the base stepping and the retry pacing revision, each with the views below.
-``make handoff`` builds the base stepping's views from a clean checkout into ``build/handoff``, and
-``make check-handoff`` reads them back. ``make eco-handoff`` builds the retry pacing revision's views into
-``build/handoff-eco`` and reads them back the same way. The revision keeps the base's outline, pins and
-grid, so its LEF equals the base's, and its Liberty differs only in the timing of the ports.
+Both revisions are handed off, each with the views below. ``make handoff`` builds the base stepping's views
+from its final layout into ``build/handoff``, and ``make eco-handoff`` builds the retry pacing revision's
+views into ``build/handoff-eco``. Each then reads its views back with ``make check-handoff``, which fails on
+a missing or unreadable view.
 
 .. list-table:: Views
    :header-rows: 1
 
    * - view
+     - file
      - contents
    * - GDS
+     - ``kratie_ni.gds``
      - the full layout, with the kit's cells merged in and the register-file macros as empty cells
-   * - LEF
-     - outline and pins, with the whole outline blocked on M1 to M9 and the M9 supply straps as the VDD and
-       VSS pins, so the chip connects to the block on M9 only
-   * - Liberty
-     - timing of each port at the slow, typical and fast corners, each written in a session that loads its
-       own corner's libraries alone, from the block's constraints without their driving cell, so that the
-       chip's drivers count once
    * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics of the final layout, extracted once for each corner with the kit's one set of rules
+     - ``kratie_ni.v``
+     - the final Verilog netlist with scan stitched, without supply pins and without fillers and taps
+   * - netlist with supply pins
+     - ``kratie_ni_power.v``
+     - the same instances with ``VDD`` and ``VSS`` on every cell and macro, and as ports of the block
+   * - DEF
+     - ``kratie_ni.def``
+     - the final placement and routing
+   * - LEF
+     - ``kratie_ni.lef``
+     - outline and pins, with the whole outline blocked on M1 to M9 and the M9 supply straps as the ``VDD`` and
+       ``VSS`` pins, so the chip connects to the block on M9 only
    * - SDC
-     - the block's constraints as the views were timed, ``scan_en`` left free, without the driving cell.
-       They count port delays from the mean clock arrival at the port registers through the sign-off
-       command's SDC helper, which the chip's timing run must also load
+     - ``kratie_ni_func.sdc``, ``kratie_ni_shift.sdc``
+     - the constraints of each mode as the block was signed off, for this layout
+   * - Liberty
+     - ``kratie_ni_slow.lib``, ``kratie_ni_typ.lib``, ``kratie_ni_fast.lib``
+     - timing of each port at the slow, typical and fast corners
+   * - SPEF
+     - ``kratie_ni_slow.spef``, ``kratie_ni_typ.spef``, ``kratie_ni_fast.spef``
+     - parasitics of the final layout, extracted once for each corner with the kit's one set of rules, so the
+       three are the same
 
-Timing that rests on the register-file macros uses their typical view with a 10% derate, so those figures
-are estimates.
+The block's constraints are one file for both modes. The sign-off configuration declares the modes ``func``
+and ``shift`` with that file and names the mode when it reads it, and the file then sets the clocks, holds
+``scan_en`` at 0 or 1, and in ``shift`` holds both resets inactive. Read without a mode, as the layout flow
+reads it, it sets the ``func`` clocks and leaves ``scan_en`` free. The hand-off reads it once for each mode on
+the final layout with the parasitics of all three corners and writes the result out. Each mode's SDC
+therefore holds plain commands with propagated clocks, and counts the port delays from the clock pin of a
+register near the mean clock arrival at every corner, named as the reference pin. It needs no script of the
+sign-off command, and it applies to the netlist read as the top design.
+
+``check-handoff`` reads the GDS with KLayout and compares its outline and placed cells with the DEF. It reads
+the LEF and each Liberty model in one session and times each corner's model in a small top. It links each
+netlist with the kit's LEFs and compares its cells and ports with the DEF, checks every supply pin of the
+netlist with supply pins on ``VDD`` or ``VSS``, and reads the netlist without supply pins with the SPEF of
+each corner and each mode's SDC, failing on any warning of those reads and on a loaded net without
+parasitics.
+
+Timing models
+-------------
+
+The Liberty models describe the block at its pins and have these limits.
+
+- They hold the arcs at the ports only. Every port is registered, so no path inside the block crosses its
+  edge, and the chip relies on the block's sign-off for the paths inside.
+- Each is written in a session that loads only its own corner's libraries, from the block's constraints
+  without their driving cell, so that the chip's drivers count once. Those constraints use the ``func``
+  clocks and leave ``scan_en`` free, so each model holds the functional and the scan arcs. The typical model
+  takes the kit's TT cells.
+- The register files have a typical view only, at every corner. The slow and fast figures that rest on them,
+  inside the block, use that view with a 10% derate and are estimates. The register files do not lie on the
+  ports' paths, so the arcs of the models do not rest on them.
+- A chip timing run that reads the block's netlist and SPEF in place of its model must load, at each corner,
+  the kit's cell libraries of that corner and the register files' typical views
+  (``fakeregfile_64x64.lib`` and ``fakeregfile_128x64.lib`` of the kit's ASAP7 platform), with the mode's
+  SDC, whose ``set_timing_derate`` lines give those views their 10% derate. Its figures that rest on the
+  register files are estimates too.
+- The register files' Liberty views have no supply pins. A tool that takes supply pins from Liberty finds
+  none on the register files, where the LEFs and the netlist with supply pins have them.
 
 What the block does not do
 --------------------------
@@ -240,11 +429,55 @@ What the block does not do
   class or deflected bit.
 - The block relies on the chip to keep all pending stamps within one arc of fewer than 32768 ticks, and it
   cannot bound on its own how long a request waits, since that depends on the slice's tracker releases and on
-  ``TRK_SLOTS``. Outside the arc the block can grant one request more than ``TRK_SLOTS`` and can stop its
-  request port with words of zeros until a reset (*Kratie-NI specification*, section Stamps outside one arc).
+  ``TRK_SLOTS``. Outside the arc three pending stamps can rank in a circle (*Kratie-NI specification*, section
+  Stamps outside one arc). The base then grants nothing at one free slot and one request more than
+  ``TRK_SLOTS`` at two, so the slice receives a request for which it has no tracker, and three request queue
+  heads in a circle make the request port deliver words of zeros until a reset of ``clk``. The revision with
+  ``RETRY_THRESHOLD`` of 2 or more grants the anti-starvation entry first instead and never grants more than
+  the free slots in such a circle when no request arrives. The order among anti-starvation entries whose
+  stamps rank in a circle is neither specified nor tested.
 - Response beats are delivered oldest first between the two rings, but a deflected beat can arrive after
   younger beats of its line, so the slice must place beats by transaction id and beat index.
 - The slice must take response beats without waiting for its own injections, because the park path frees
   ring slots for requests only.
 - There is no interrupt output. Software polls ``ERROR`` and the counters.
 - ``tile_id`` cannot change during operation, and the block has no power gating or retention.
+- The block shows no status of its injection holding registers, so the chip cannot read from the block that
+  the rings have drained before a reset of one tile.
+- The register files have no layout of their own in the kit, so their cells in the GDS are empty, and the
+  chip's merge must supply them.
+
+Open points
+-----------
+
+These points stand open in the README or in *Kratie-NI design review*, and each can matter to the chip.
+
+- The retry pacing revision is not signed off. Run 14 added 2,179 cells and moved 1,977 against the
+  specification's 150 and 300. The revision has since been patched and placed again with every base cell
+  locked, and its counts wait for a new run (see the README). Whether a second build of the revision from a
+  clean checkout gives the same cells was not checked.
+- Hold slack at FF is thin, +4.0 ps at the base's sign-off in run 13, on a scan shift path, and +2.3 ps at the
+  revision's in run 14. No hold repair runs after detailed routing.
+- The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
+  Supply follows from run 13's measured drop, and a later layout may take more of that limit.
+- A reset of one tile alone clears the slot marks on both rings, and the block does not restore a lost mark by
+  itself. The fix described under DR-36 is not in the RTL, so the chip must keep the steps of section Resets.
+- With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
+  be deflected on every circuit, and a retry head that has become the oldest pending transaction is never
+  granted (DR-34, DR-35). The RTL has both faults, and no test or model covers them yet. A slice that
+  releases its trackers slowly while the rings are full of requests for its tile can meet them.
+- A request that is parked to make room can sit in a slot that another stop reserved, which the held request
+  then may not use, so that park frees nothing.
+- The slice's withdrawal of an offered request (section Rings) awaits the customer's decision between a
+  response injection channel of its own and an exception to valid/ready stated in *Kratie-NI interface*
+  (DR-37).
+- The protocol models bound the injection waits on rings of three stops. The bounds for the 64-stop ring,
+  about 991 cycles for a request and 735 for a response beat, are argued from the models' traces and not
+  checked.
+- The park drain rule and the injection port's skid register were added after the first review and have had
+  no separate review.
+- The revision's four-state reset check passes, but no retry head waits in it, so it does not exercise the
+  ``clk`` copy of ``RETRY_THRESHOLD``, which has no reset. No counterexample variant of the pipeline model
+  shows what a paced head's kept slot changes. The counterexample variant ``dr6_no_mask`` of ``make model``
+  reported a different error first in 2 of 30 repeated runs. These three concern verification and change
+  nothing at the pins.
