@@ -345,7 +345,8 @@ Hand-off views
 Both revisions are handed off, each with the views below. ``make handoff`` builds the base stepping's views
 from its final layout into ``build/handoff``, and ``make eco-handoff`` builds the retry pacing revision's
 views into ``build/handoff-eco``. Each then reads its views back with ``make check-handoff``, which fails on
-a missing or unreadable view.
+a missing or unreadable view. The revision keeps the base's outline, pins and grid, so its LEF equals the
+base's, while its netlists, SPEF, Liberty models and SDCs are its own.
 
 .. list-table:: Views
    :header-rows: 1
@@ -387,7 +388,8 @@ reads it, it sets the ``func`` clocks and leaves ``scan_en`` free. The hand-off 
 the final layout with the parasitics of all three corners and writes the result out. Each mode's SDC
 therefore holds plain commands with propagated clocks, and counts the port delays from the clock pin of a
 register near the mean clock arrival at every corner, named as the reference pin. It needs no script of the
-sign-off command, and it applies to the netlist read as the top design.
+sign-off command, and it applies to the netlist of its own revision read as the top design, since the
+reference pins can differ between the revisions.
 
 ``check-handoff`` reads the GDS with KLayout and compares its outline and placed cells with the DEF. It reads
 the LEF and each Liberty model in one session and times each corner's model in a small top. It links each
