@@ -365,6 +365,46 @@ foreach net [$block getNets] {
     }
 }
 
+# slew of base nets that the patch loads
+# base cells keep their size, so a weak base driver that the patch gives more loads can break the slew limit:
+# an INVxp33 in u_csr with four new loads reached 0.41 ns at SS against 0.32. the patch's loads on such a net
+# take a buffer of their own.
+report_check_types -max_slew -violators > $::env(ECO_OUT)/slew_taps.rpt
+set tapped [dict create]
+set slew_file [open $::env(ECO_OUT)/slew_taps.rpt]
+foreach line [split [read $slew_file] "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && ![string match eco_net_* [$net getName]]} {
+        dict set tapped [$net getName] $net
+    }
+}
+close $slew_file
+set taps 0
+dict for {name net} $tapped {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $patch_names [[$iterm getInst] getName]]} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name eco_tap -net_name eco_tap_net
+    $net setDoNotTouch $kept
+    incr taps
+    puts $report "slew tap on $name for [llength $loads] patch loads"
+}
+
 # the repairs place the cells that they add or resize themselves, and push unlocked neighbours aside to make
 # room, dont_touch or not: run 14's repairs on the global routes moved 1,977 base cells so. every base cell is
 # locked through them.
