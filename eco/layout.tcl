@@ -397,9 +397,18 @@ dict for {name net} $tapped {
     if {[llength $loads] == 0} {
         continue
     }
+    # the buffer stands at the net's driver, so that the base net gains no wire
+    set location {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name eco_tap -net_name eco_tap_net
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -location $location -buffer_name eco_tap \
+        -net_name eco_tap_net
     $net setDoNotTouch $kept
     incr taps
     puts $report "slew tap on $name for [llength $loads] patch loads"
