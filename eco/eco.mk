@@ -33,6 +33,9 @@ eco-design: eco-src
 		json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DIR)/design.json
 
 # the functional patch of the routed base, found by simulation against the guide syntheses
+# the finder's choice among nets of one value follows the order of its sets of names, which Python draws anew in
+# each run unless the hash seed is fixed. two builds drew patches that differ in two of 124 cells, so the seed is
+# fixed, at the value that gives the signed-off patch.
 ECO_LIBS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
 ECO_PATTERNS = $(sort $(wildcard eco/patterns/*.txt))
 
@@ -41,7 +44,7 @@ ECO_PATTERNS = $(sort $(wildcard eco/patterns/*.txt))
 eco-patch: eco-guide eco-synth final
 	$(call eco_stage,patch,$(FLOW_OUT)/final/kratie_ni.v $(ECO_DIR)/guide/base/kratie_ni.v \
 			$(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_DIR)/synth/kratie_ni.v eco/netlist_patch.py eco/eco.mk $(ECO_PATTERNS),$(ECO_DIR)/patch/patch.tcl,\
-		set -o pipefail; python3 eco/netlist_patch.py --routed $(FLOW_OUT)/final/kratie_ni.v --base $(ECO_DIR)/guide/base/kratie_ni.v \
+		set -o pipefail; PYTHONHASHSEED=1 python3 eco/netlist_patch.py --routed $(FLOW_OUT)/final/kratie_ni.v --base $(ECO_DIR)/guide/base/kratie_ni.v \
 			--revised $(ECO_DIR)/guide/revision/kratie_ni.v $(ECO_LIBS) --cut grant_retry_cw --cut grant_retry_ccw \
 			--select grant_retry_cw=retry_cw_exempt:retry_cw_paced_grant \
 			--select grant_retry_ccw=retry_ccw_exempt:retry_ccw_paced_grant \
