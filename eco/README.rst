@@ -160,9 +160,11 @@ buffer only the patch's own cells and nets, with every other cell and net marked
 slew and load, set-up with a 40 ps aim on the placement's estimate, hold to zero except on paths from ``aclk``
 to ``clk``, which get 20 ps more, and set-up once more by sizing alone. The hold repair uses the kit's delay
 cells, which the flow bars to ease routing, because the new paths from ``aclk`` to the ``clk`` copy of ``T``
-need about 150 ps of hold delay, which took 24 buffers and takes 12 delay cells. The repairs add 13 cells.
+need about 150 ps of hold delay, which took 24 buffers and takes 12 delay cells. Base cells keep their size, so
+a base net that the patch loads beyond the slew limit gives the patch's loads a buffer of their own (two nets).
+The repairs and these buffers add 15 cells.
 
-Only the nets whose pins changed lose their wires (274), and the global router routes them again incrementally
+Only the nets whose pins changed lose their wires (276), and the global router routes them again incrementally
 and the detailed router after it, with no overflow and no violation. A report in ``build/eco/layout/changes.txt``
 compares every base cell's place and orientation with the routed base after each step: none moves. Filler cells
 come back, and the flow variant ``eco`` writes the final database, netlist, parasitics and GDS
