@@ -129,3 +129,21 @@ file give the causes and the fixes.
      - 115 / 14 (full reroute, before / after repair)
      - 0 (router); deck: none beyond stock
      - 9,221, 64%
+   * - `15 <15-ready-base.rst>`_
+     - 497b7f1, retry grants kept (layout of commit d433d9a)
+     - GDS, routed repair, whole sign-off: SIGNOFF PASS
+     - +48.8 (sign-off +47.8)
+     - 0
+     - +10.6 (sign-off +9.7)
+     - 9 / 5 (first route / after repairs)
+     - 0 (router); deck: none beyond stock
+     - 9,002, 64%
+   * - `16 <16-eco-on-ready-base.rst>`_
+     - 497b7f1 with eco/rtl.patch (commit d182797)
+     - ECO on run 15's layout, whole sign-off: SIGNOFF FAIL, 27 checks passed; clock slew at the new flop open
+     - +41.0 (sign-off +46.5)
+     - 0
+     - +10.4 (sign-off +9.7)
+     - 0 (274 nets routed again)
+     - 0 (router); deck: none beyond stock
+     - 9,014, 64%

@@ -8,98 +8,101 @@ as the level `kratie_ni`.
 
 ![layout](doc/layout.png)
 
-The picture is the base stepping's final routed and filled layout (power grid left out) built from commit
-f067b8d by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with the slice
-ports along the north edge and the ring ports on the west and east edges.
+The picture is the base stepping's final routed and filled layout (power grid left out), run 15, built from
+commit d433d9a by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
+the slice ports along the north edge and the ring ports on the west and east edges.
 
 ## Targets and results
 
-Figures come from run 13 ([runs/13-m6-reserve.rst](runs/13-m6-reserve.rst)): the RTL, testbench, constraints
-and scripts of commit f067b8d, built by `make signoff`, with the sign-off command run whole. A figure that rests
-on the register files' typical-only timing views is an estimate.
+The base stepping's figures come from run 15 ([runs/15-ready-base.rst](runs/15-ready-base.rst)), the layout
+of commit d433d9a, which commit a9b5ef0 rebuilds byte for byte. The retry pacing revision's figures come from
+run 16 ([runs/16-eco-on-ready-base.rst](runs/16-eco-on-ready-base.rst)), on commit d182797. A figure that
+rests on the register files' typical-only timing views is an estimate.
 
-| target | required | measured | by |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +55.7 ps in both modes' sign-off slack check (flow after routing +60.0 ps) | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +4.0 ps (flow +4.8 ps) | `signoff` slack |
-| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +206.4 ps, hold +29.2 ps (flow report) | flow, `signoff` slack |
-| throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | `+test=workload` |
-| pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | testbench cycle model |
-| size | about 48,000 cells (corrected to 38,000 in the specification, see Status) | 42,119 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | synthesis |
-| outline, starting utilization | near 3:2, 56% | 174.85 x 116.64 um core (1.50:1), 56.00% | `check-utilization` |
-| SLVT share | at most 28% | 6.16% of 62,485 cells | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; no overflow at the end of global routing; router violations 0 | flow settings, `signoff` routing |
-| DRC, no class of error beyond a stock block's | none | none (44 of 216 windows) | `signoff` drc |
-| static IR drop per rail | at most 3% | 1.24% (VSS; VDD 1.14%) at the workload's power, 129.4 mW | `signoff` ir, power |
-| port registers to clock mean | within 30 ps | 16.7 ps at SS, 14.0 ps at FF, of 4,147 registers | `check-skew` |
-| DR-7 reserve on cycle-1 endpoints of the retry grant | 150 ps at SS | 158.8 ps or more on all 52 endpoint groups after routing | flow DR-7 report |
-| scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69, 128 bits shifted through each | `check-scan` |
-| no unknown control output after reset | none | none, on the RTL and the netlist | `check-xprop` |
-| RTL coverage | 90% lines and branches | 100%, 99.6% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | `signoff` mutants |
+| target | required | base stepping (run 15) | retry pacing revision (run 16) | by |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 27 checks passed; clock slew at the new flop open | `signoff` |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +47.8 ps (flow after routing +48.8 ps) | +46.5 ps in the sign-off's slack check (flow +41.3 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +9.7 ps (flow +10.6 ps) | +9.7 ps (flow +10.4 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +256.0 ps, hold +40.0 ps (flow report) | in the sign-off's slack check, passed | flow, `signoff` slack |
+| throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 (revision's sign-off bench) | `+test=workload` |
+| pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | the same RTL outside admission | testbench cycle model |
+| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 124 cells added by the patch, 13 by its repair | synthesis, `signoff` goals |
+| revision's bounds | at most 150 cells added, 300 moved | | 140 cells added, 0 moved, 0 resized, 23 dead cells removed | `signoff` goals |
+| outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.85% | the base's | `signoff` goals, `check-utilization` |
+| SLVT share | at most 28% | 7.47% of 61,330 cells | 7.48% | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; global route ends with 5 edges one track over the adjusted capacity (open) | only the 274 changed nets routed again, no overflow, router violations 0 | flow, `signoff` routing |
+| DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
+| static IR drop per rail | at most 3% | 1.24% at the workload's power, 129.1 mW | passed, 1.24% at 129.15 mW | `signoff` ir, power |
+| port registers to clock mean | within 30 ps | 18.4 ps at SS, 11.7 ps at FF, of 4,147 registers | 18.3 ps at SS, 12.0 ps at FF, of 4,151 registers | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 178.1 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
+| scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69 | the same chains with 8 flops more: 13,010 flops, `clk` chains within 4 flops | `check-scan` |
+| no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | none, on the revised RTL and its netlist, with a retry head waiting | `check-xprop` |
+| RTL coverage | 90% lines and branches | 100%, 99.6% | passed (revised RTL) | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 in control | all killed | passed | `signoff` mutants |
 
 ## Status
 
-The base stepping is **signed off**: run 13 ([runs/13-m6-reserve.rst](runs/13-m6-reserve.rst)) gave SIGNOFF
-PASS on commit f067b8d, with 28 checks passed in both modes (`func` and `shift`) and the project's own checks
-passing after it. Global routing now ends with no overflow. The block is one level, so the sign-off command's
-timing is its flat timing. Later commits add the retry pacing revision's scripts in `eco/`, its configuration
-`signoff/kratie_ni_eco.toml` and documents, none of which the base's sign-off reads. The base's one pending
-row, `cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
-the largest accepted `AS_ENTRIES` gives 42,119, so the specification corrects the planned size rather than
-padding the design.
+The base stepping is **signed off**: run 15 gave SIGNOFF PASS on the layout of commit d433d9a, with 29 checks
+passed in both modes (`func` and `shift`) and the project's own checks passing after it. It was rebuilt for
+the retry pacing change after run 14: the retry grants, each retry bank's slot flags and the counts ahead of
+the heads are nets that every reader takes and no repair touches, the outline is frozen, three rooms at half
+density are kept for the change, and a repair stage runs on the routed database. The block is one level, so the
+sign-off command's timing is its flat timing. The base's one pending row, `cell_count`, stands because the
+locked limits plan 96,000 cells where the requirements plan about 48,000; the largest accepted `AS_ENTRIES`
+gives 41,876, so the specification corrects the planned size rather than padding the design.
 
-**RTL freeze.** The RTL of commit 97f3227 is frozen. From here on an RTL change needs a reason from a report,
-a review or a failing test, named in its commit. Coverage is part of continuous integration.
+**RTL freeze.** The RTL is frozen. Commit 497b7f1 changed it after the freeze, with run 14 as the reason: it
+keeps the retry grant nets and adds no logic. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit.
 
 **Retry pacing revision (the ECO).** The revision's RTL and testbench are patches in [eco/](eco/README.rst),
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
-(`make eco-cones`: all 1,182 endpoints that the grants or the new flops reach), placed with the base locked,
-routed again and signed off with its own configuration and a frozen comparison with the base's final layout.
-Run 14 ([runs/14-retry-pacing-eco.rst](runs/14-retry-pacing-eco.rst)) is its record. Its whole sign-off on commit 4795960 gave **SIGNOFF OPEN**: 28 checks passed, among them equiv and
-rtl against the revised RTL, frozen (ports, pins, outline, clock tree and placement, with the patch's removed
-and moved cells listed), slack (setup +51.0 ps, hold +2.3 ps), drc, lvs, ir and the audit checks, and only the
-goals on added and moved cells are open. The equivalence tool proves the routed netlist equal to the revised
-RTL (`make eco-equiv`), and the project's own checks pass on it: scan through 12 chains of 13,010 flops,
-four-state reset, SLVT 6.64%, utilization, and port registers within 18.1 ps at SS and 15.5 ps at FF. The
-revision is therefore not signed off.
+(`make eco-cones`: all 1,182 endpoints that the grants or the new flops reach), placed and repaired with every
+base cell locked, its changed nets routed again, and signed off with its own configuration and a frozen
+comparison with the base's final layout. Run 16 ([runs/16-eco-on-ready-base.rst](runs/16-eco-on-ready-base.rst)) is its record. Its whole sign-off gave **SIGNOFF FAIL** with 27 checks passed. The bounds are met: the patch and its repair add 140 cells against 150, and no base cell moves, is resized or is left out of the frozen comparison's lists but the 23 dead cells that the patch removes and its 8 new flops. One real miss remains: the clock slew at the `clk` copy of `T` is 62.6 ps against 60 at TT, because the new flop stands at its logic, away from the clock leaf that it shares (pending row `kratie_ni_eco:clocks:slew`). The goals and record checks failed only on run 14's stale pending rows and recorded figures. The equivalence tool proves the routed netlist equal to the revised RTL (`make eco-equiv`), `make eco-cones` proves all 1,182 endpoints that the grants or the new flops reach, and the project's own checks pass on the revision. A clone built from an empty build folder gives the same patch and layout byte for byte. The revision is therefore not signed off.
 
 Open:
 
-- The ECO adds 2,179 cells against the 150 that the specification allows, and moves 1,977 against 300 (rows
-  `kratie_ni_eco:goals:cells_added` and `cells_moved` in `signoff/pending`). The base's synthesis built the
-  logic of about 70 registers from the retry grants' own terms, so each needs its own copy of revised logic, and
-  the copies, placed up to 14 um from where they were wanted, needed timing repair. Without a second repair on
-  the new global routes set-up missed by 10.5 ps; that repair added about 1,300 buffers and resized 20 base
-  cells, and 1,977 base cells moved in the placement that followed, which locked them. Why they moved was not
-  found.
-- Whether a second build of the revision from a clean checkout gives the same cells was not checked. The
-  frozen comparison's exceptions (`signoff/kratie_ni_eco.frozen.toml`) list the removed and moved cells by name,
-  and `make eco-signoff` fails when the build no longer gives that list (`eco/frozen_except.py --check`).
-- Hold slack at FF is +4.0 ps at the base's sign-off, on a scan shift path. No hold repair runs after detailed
-  routing.
-- A reset of one tile alone clears the slot marks on both rings; the integration notes make the chip reset
-  tile 0 with it and hold the reset for a full circuit. The block does not restore a lost mark by itself.
-- A request that is parked to make room can sit in a slot that another stop reserved, which the held request
-  then may not use, so that park frees nothing. The held request parks again after each drain, and the ring
-  model shows this repeating without end (finding 8 of the protocol model results). Parking only from a slot
-  with bit 15 clear passes the ring model, but the frozen RTL does not have it.
+- The revision's new `clk` copy of `T` has a clock slew of 62.6 ps against 60 at TT, because it stands at its
+  logic, away from the clock leaf that it shares; placing new flops by their clock leaf is the fix in view
+  (pending rows `kratie_ni_eco:clocks:slew`). `runs/signoff.csv` still holds run 14's figures for the
+  revision, so its record check fails until the release run renews it.
+- The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
+  seed; a rule that prefers the smallest name gives a patch that differs in 20 lines and was not signed off.
+- Global routing of the base ends with five gcell edges one track over the adjusted capacity, all with free
+  tracks, where run 13 ended with none (nine after the first route). The router closes them with no violation.
+  The cause was not found; the room beside the free-slot flags stands 6 um from one of the edges
+  ([runs/15-ready-base.rst](runs/15-ready-base.rst)).
+- The review of the slot marks, reservations, holding registers, skid register, park drain rule and
+  request-first rule ([doc/design_review.rst](doc/design_review.rst), DR-33 to DR-37) found four faults in the
+  frozen RTL, none of them fixed:
+  - A reset of one tile alone can lose the marked slot, leave a slot reserved for good or, at tile 0, make a
+    second mark (DR-36). A fix is drafted and passes the bench but is not applied; the integration notes make
+    the chip reset tile 0 with any other tile and hold the reset for a full circuit.
+  - A slice that keeps offering a request while a response beat waits deadlocks the injection port, so the
+    slice must withdraw an offered request (DR-37); this needs the customer's decision between a separate
+    response channel and stating the rule in the interface.
+  - Parked requests can take every freed entry, so the recorded oldest request can be deflected without bound,
+    and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35); no test or model
+    variant shows them yet.
+  - The five failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
+    list.
+- A request parked into a slot that another stop reserved frees nothing, and the ring model shows the held
+  request waiting without end (finding 8 of the protocol model results). Parking only from a slot with bit 15
+  clear passes the model, with exact bounds, but the frozen RTL does not have it.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
-  (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked. Refused
-  requests for the tile that circulate raise the model's bounds for a response beat from 14 to 21 cycles and
-  for any injection from 10 to 13, and the design's figures for that case were not derived.
-- The park drain rule and the injection port's skid register were added after the first review and have had
-  no separate review.
+  (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked, and the
+  design's figures with refused requests circulating were not derived.
 - Nothing in the block keeps pending stamps within half the stamp range, which the chip must ensure. Outside
   it three stamps can rank in a circle, and the base then grants nothing at one free slot and one request more
   than the free slots at two, while request queue heads in a circle make the request port deliver words of
-  zeros until a reset. The revision at a threshold of 2 or more grants the anti-starvation entry first instead.
-  The specification states these outcomes, the reference model follows them and `+test=age_circle` checks
-  them; removing them needs an RTL change. The order among anti-starvation entries in a circle is neither
-  specified nor tested.
-- The revision's four-state reset check passes on its RTL and synthesized netlist, but no retry head waits in
-  it, so it does not exercise the `clk` copy of `T`, which has no reset.
+  zeros until a reset. The specification states these outcomes, the reference model follows them and
+  `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
+  a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
+- Release 1.0 is not made: it needs `make signoff` from a clean checkout on the release commit and
+  `signoff run --release` on both configurations, and `runs/signoff.csv` is still run 13's.
 
 ## Building and testing
 
@@ -115,8 +118,9 @@ DEF, and the floorplan and scan check. Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | every testbench run on the RTL, with its verdict and figures |
+| `make bench-misses` | the directed cases of the review's open faults, which fail on the RTL and are kept out of the sign-off's run list |
 | `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 20 minutes) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
 | `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, the netlist without and with supply pins, DEF, abstract LEF, the constraints of modes `func` and `shift`, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff`, which fails on a missing or unreadable view |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
