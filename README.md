@@ -27,11 +27,11 @@ rests on the register files' typical-only timing views is an estimate.
 | paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +256.0 ps, hold +40.0 ps (flow report) | in the sign-off's slack check, passed | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 (revision's sign-off bench) | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | the same RTL outside admission | testbench cycle model |
-| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 124 cells added by the patch, 13 by its repair | synthesis, `signoff` goals |
+| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 124 cells added by the patch, 16 by its repair and slew buffers | synthesis, `signoff` goals |
 | revision's bounds | at most 150 cells added, 300 moved | | 140 cells added, 0 moved, 0 resized, 23 dead cells removed | `signoff` goals |
 | outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.85% | the base's | `signoff` goals, `check-utilization` |
 | SLVT share | at most 28% | 7.47% of 61,330 cells | 7.48% | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; global route ends with 5 edges one track over the adjusted capacity (open) | only the 274 changed nets routed again, no overflow, router violations 0 | flow, `signoff` routing |
+| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; global route ends with 5 edges one track over the adjusted capacity (open) | only the 276 changed nets routed again by the layout script, no overflow, router violations 0 | flow, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
 | static IR drop per rail | at most 3% | 1.24% at the workload's power, 129.1 mW | passed, 1.24% at 129.15 mW | `signoff` ir, power |
 | port registers to clock mean | within 30 ps | 18.4 ps at SS, 11.7 ps at FF, of 4,147 registers | 18.3 ps at SS, 12.0 ps at FF, of 4,151 registers | `check-skew` |
