@@ -314,11 +314,118 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 
-# every base cell is locked, whatever its status, while the new cells are placed
+# clock leaves of the new registers
+# a new register first takes the clock leaf of its scan sibling, which can stand far from the logic where the
+# register is placed: run 16 put the clk copy of T 94 um from every other sink of its leaf, and its clock slew
+# reached 62.6 ps against 60 at TT. once placed, each new register takes the leaf of the same clock source and
+# polarity (the port or clock gate above the tree's buffers and inverters) whose nearest register stands
+# closest to it, fewer loads first on a tie. the scan chain stays with the sibling.
+proc clock_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list port [[lindex [$net getBTerms] 0] getName] $inverted]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            utl::error FLW 966 "clock net [$net getName] has no driver"
+        }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master kind]} {
+            return [list cell [$driver getName] $inverted]
+        }
+        if {[string match *INV $kind]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq "NULL"} {
+            utl::error FLW 967 "clock buffer [$driver getName] has no input net"
+        }
+        set net $input
+    }
+    utl::error FLW 968 "clock net [$net getName] has no source within 64 stages"
+}
+
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![dict exists $::patch_names [$inst getName]]} {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
 set patch_names [dict create]
 foreach inst $::eco_cells {
     dict set patch_names [$inst getName] 1
 }
+set leaves {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [leaf_sinks $net]] > 0} {
+        lappend leaves $net
+    }
+}
+set leaf_source [dict create]
+foreach net $leaves {
+    dict set leaf_source [$net getName] [clock_source $net]
+}
+foreach inst $::eco_cells {
+    if {![info exists ::eco_sibling([$inst getName])]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set first [$clock_pin getNet]
+    set source [clock_source $first]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach net $leaves {
+        if {[dict get $leaf_source [$net getName]] ne $source} {
+            continue
+        }
+        set sinks [leaf_sinks $net]
+        set nearest {}
+        foreach sink $sinks {
+            lassign [$sink getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        set key [list $nearest [llength $sinks] [$net getName]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0] ||
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+            set best $key
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 969 "no clock leaf of source $source for [$inst getName]"
+    }
+    set chosen [$block findNet [lindex $best 2]]
+    if {$chosen ne $first} {
+        $clock_pin disconnect
+        $clock_pin connect $chosen
+        touch $first
+        touch $chosen
+    }
+    puts $report [format "clock leaf of %s: %s, nearest register %.2f um, %d registers (was %s)" \
+        [$inst getName] [$chosen getName] [ord::dbu_to_microns [lindex $best 0]] [lindex $best 1] \
+        [$first getName]]
+}
+
+# every base cell is locked, whatever its status, while the new cells are placed
 proc fix_base {} {
     set ::base_status [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
