@@ -39,3 +39,20 @@ foreach inst [$block getInsts] {
         create_blockage -region [list [expr {$left - 1.5}] $bottom $left $top] -max_density 30
     }
 }
+
+# gaps over the columns
+# over a column, M2 and M4 are free only in the gap between the macro rows and beyond the rows, and the gap
+# carries the wires from a strip or channel to the next at mid height. cells there are kept to a third of the
+# rows, like the pin edges. filled with logic and its hold buffers, the gap over the west column overflowed at
+# both its ends.
+foreach lower [$block getInsts] {
+    if {![[$lower getMaster] isBlock]} {
+        continue
+    }
+    lassign [box_of $lower] left bottom right top
+    foreach upper [$block getInsts] {
+        if {[[$upper getMaster] isBlock] && [lindex [box_of $upper] 0] == $left && [lindex [box_of $upper] 1] > $top} {
+            create_blockage -region [list $left $top $right [lindex [box_of $upper] 1]] -max_density 30
+        }
+    }
+}
