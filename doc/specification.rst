@@ -787,7 +787,10 @@ leaves 40.9 um along the north. Rows stop two rows (0.54 um) above and below eac
 The ring buses cross the block in the north band on M4 and M6, and over the macros on M6. Signals stay on
 M1 to M7, and M8 and M9 carry power only. Placement aims at a density of 62% outside the macros. Along
 each macro's pin edge, global placement keeps a strip 1.5 um wide to 30% density, because the gcells there
-carry the macro's pin wires on M2 and M4 besides the wires that cross the column on M6. Global routing keeps
+carry the macro's pin wires on M2 and M4 besides the wires that cross the column on M6. The gap between the
+macro rows over each column is kept to 30% too: over a column, M2 and M4 are free only there and beyond the
+rows, so the gap carries the wires from a strip or channel to the next at mid height. Filled with logic and
+its hold buffers, the gap over the west column overflowed at both its ends. Global routing keeps
 25% of M2 to M4 for pin access and 15% of M5 and M7 for vias, and no reserve on M6, the only horizontal
 layer over the macros. A gcell there holds 8 or 9 M6 tracks, and only 2 or 3 where a power strap crosses it,
 and the router rounds each gcell's capacity down, so any reserve would take a whole track from every gcell.
