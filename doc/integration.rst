@@ -23,16 +23,14 @@ admission rule for retry heads, adds eight flops and gives a spare field of ``AD
      - result
      - record
    * - base stepping
-     - SIGNOFF PASS on commit f067b8d
-     - run 13
+     - SIGNOFF PASS with the release bars, release 1.0 (commit d18bf39)
+     - run 17
    * - retry pacing revision
-     - SIGNOFF OPEN on commit 4795960, open on the specification's bounds on added and moved cells, so not
-       signed off
-     - run 14
+     - SIGNOFF PASS with the release bars, release 1.0 (commit d18bf39)
+     - run 17
 
-The present build of each revision is not the layout that those runs signed. The base now keeps its retry
-grants as nets of their own, and the revision is placed again with every base cell locked. The figures of
-those builds wait for a new whole run, and the README gives their status.
+Both were built from a clean checkout of that commit with an empty build folder. The revision adds 140 cells
+to the base's routed layout and moves none of its cells.
 
 .. list-table:: Register changes between the revisions
    :header-rows: 1
@@ -68,7 +66,8 @@ directly to the skew of those paths, so the chip must bring the rising edges of 
 pins within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty
 of every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps
 and 8 ps within one clock), and it is signed off with them. With the 20 ps included, the paths between the
-clocks kept +206.4 ps of set-up slack at SS and +29.2 ps of hold slack at FF in run 13.
+clocks kept +272.8 ps of set-up slack at SS and +37.7 ps of hold slack at FF in the base, and 153.9 ps and
+33.2 ps in the revision, in the flow's report of run 17.
 
 In mode ``shift`` both clocks run at 100 MHz (10 ns) from the tester. The constraints keep the 20 ps between
 the clocks in this mode too, so the tester's two clocks must also reach the pins with their rising edges
@@ -191,8 +190,8 @@ The ring budget covers the wire from the next tile's stop, a tile away. A longer
 8 fF, needs a repeater outside the block. The slice ports assume an abutted slice, whose pins meet the
 block's pins across the north edge. With a least outside delay of 0 ps, an input may change as early as the
 mean clock arrival at the block's registers, and an output changes no earlier than that arrival. Port
-registers stayed within 16.7 ps of their clock's mean arrival at SS and 14.0 ps at FF in run 13, against the
-30 ps that the budgets allow.
+registers stayed within 12.4 ps of their clock's mean arrival at SS and 8.2 ps at FF in the base in run 17,
+and within 12.4 ps at SS and 9.0 ps at FF in the revision, against the 30 ps that the budgets allow.
 
 Pins
 ----
@@ -280,12 +279,11 @@ the block's power, so the chip routes no signals over the block.
 
 The block is signed off for a static drop of at most 3% of the supply on each rail, measured from ideal
 sources at its M9 straps, at the power of its workload run and with 1.5 mW for each 64x64 macro and 2.5 mW
-for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 13
-measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.4 mW. Within a chip budget of 3% from the chip's
-sources to the cells, the chip's grid must therefore keep its own drop down to the block's straps within
-1.76% of the supply on ``VSS`` and 1.86% on ``VDD``, about 12 mV and 13 mV at 0.7 V. The retry pacing
-revision measured 1.24% on ``VSS`` at 129.6 mW in run 14, on the layout of that run. For the present builds
-of both revisions, see the README.
+for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 17
+measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.4 mW in the base, and the same at 129.45 mW in the
+retry pacing revision. Within a chip budget of 3% from the chip's sources to the cells, the chip's grid must
+therefore keep its own drop down to the block's straps within 1.76% of the supply on ``VSS`` and 1.86% on
+``VDD``, about 12 mV and 13 mV at 0.7 V.
 
 Scan
 ----
@@ -314,11 +312,12 @@ flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
      - ``scan_in[11]``, ``scan_out[11]``
      - east end of the south edge
 
-In run 13 the ``clk`` chains held 1,175 or 1,176 flops each and chain 11 held 69. The retry pacing revision
-puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on the chain of the admission
-unit's clock leaf, and its 12 chains held 13,010 flops in run 14. The scan flops have only an inverted output,
-so a chain can invert between its input and its output. The chain order, lengths and inversion follow from the
-netlist, and ``make check-scan`` lists them for a build and shifts a pattern through every chain.
+In run 17 the base's ``clk`` chains held 1,175 or 1,176 flops each and chain 11 held 69. The retry pacing
+revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1 and 4, each
+just ahead of a register of the admission unit, and its 12 chains held 13,010 flops. The scan flops have only
+an inverted output, so a chain can invert between its input and its output. The chain order, lengths and
+inversion follow from the netlist, and ``make check-scan`` lists them for a build and shifts a pattern through
+every chain.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -454,14 +453,10 @@ Open points
 
 These points stand open in the README or in *Kratie-NI design review*, and each can matter to the chip.
 
-- The retry pacing revision is not signed off. Run 14 added 2,179 cells and moved 1,977 against the
-  specification's 150 and 300. The revision has since been patched and placed again with every base cell
-  locked, and its counts wait for a new run (see the README). Whether a second build of the revision from a
-  clean checkout gives the same cells was not checked.
-- Hold slack at FF is thin, +4.0 ps at the base's sign-off in run 13, on a scan shift path, and +2.3 ps at the
-  revision's in run 14. No hold repair runs after detailed routing.
+- Hold slack at FF is +10.9 ps at sign-off in both revisions, after a repair on the routed database that aims
+  at 10 ps. A chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
 - The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
-  Supply follows from run 13's measured drop, and a later layout may take more of that limit.
+  Supply follows from run 17's measured drop, and a later layout may take more of that limit.
 - A reset of one tile alone clears the slot marks on both rings, and the block does not restore a lost mark by
   itself. The fix described under DR-36 is not in the RTL, so the chip must keep the steps of section Resets.
 - With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
@@ -469,17 +464,14 @@ These points stand open in the README or in *Kratie-NI design review*, and each 
   granted (DR-34, DR-35). The RTL has both faults, and no test or model covers them yet. A slice that
   releases its trackers slowly while the rings are full of requests for its tile can meet them.
 - A request that is parked to make room can sit in a slot that another stop reserved, which the held request
-  then may not use, so that park frees nothing.
+  then may not use, so that park frees nothing. The ring model shows that this can delay a stop without bound
+  (*Protocol model results*, finding 8). Parking only from a slot with bit 15 clear removes it in the model,
+  but the RTL does not have it.
 - The slice's withdrawal of an offered request (section Rings) awaits the customer's decision between a
   response injection channel of its own and an exception to valid/ready stated in *Kratie-NI interface*
   (DR-37).
 - The protocol models bound the injection waits on rings of three stops. The bounds for the 64-stop ring,
   about 991 cycles for a request and 735 for a response beat, are argued from the models' traces and not
   checked.
-- The park drain rule and the injection port's skid register were added after the first review and have had
-  no separate review.
-- The revision's four-state reset check passes, but no retry head waits in it, so it does not exercise the
-  ``clk`` copy of ``RETRY_THRESHOLD``, which has no reset. No counterexample variant of the pipeline model
-  shows what a paced head's kept slot changes. The counterexample variant ``dr6_no_mask`` of ``make model``
-  reported a different error first in 2 of 30 repeated runs. These three concern verification and change
-  nothing at the pins.
+- No counterexample variant of the pipeline model shows what a paced head's kept slot changes. This concerns
+  verification and changes nothing at the pins.

@@ -121,7 +121,7 @@ stamps equal or hold a grant back, so a quarter of the draws give every bus bit 
 16, half of them hold ``T`` at 2 or 3 with no bank the oldest, and the counterexamples in ``eco/patterns`` are
 drawn too. The patch is made in these steps:
 
-1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (50).
+1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (64).
    The two that are not driven by a buffer or inverter of another, the kept module's outputs, get an AO22
    between their driver and their loads, which chooses the driver where the head is exempt and the copied
    paced grant elsewhere. The paced grant's copy reads the kept terms by their signatures (39 cells for both).
@@ -129,17 +129,18 @@ drawn too. The patch is made in these steps:
    terms of its own logic. Four endpoints still differ from the revised guide, the control registers' read
    data for the ``ID`` version and ``ADMIT`` bits 13:12, and take a copy of their revised cone (43 cells).
 3. The eight new registers become scan flops of the same drive, with the gates of their revised cones (43
-   cells, 33 of them for ``F >= 6`` and ``F >= 7``). Each takes the clock leaf and scan enable of a register of
-   its unit and clock, and enters that register's scan chain just ahead of it. The two write data bits that
+   cells, 33 of them for ``F >= 6`` and ``F >= 7``). Each takes the scan enable of a register of its unit and
+   clock, and enters that register's scan chain just ahead of it. Its clock leaf is chosen once it is placed
+   (section Layout). The two write data bits that
    the base left unread get input buffers.
-4. Cells that drive nothing once the patch is in place are removed (23).
+4. Cells that drive nothing once the patch is in place are removed (22).
 
 The finder then compares the patched netlist with the revised guide and with the revised RTL's own synthesis
 at all 16,517 endpoints, and writes the patch as OpenROAD Tcl (``build/eco/patch/patch.tcl``), the patched
 netlist and the list of endpoints that a grant or a new register reaches. ``make eco-cones`` proves each of
 those endpoints' cones (1,182) equal to the revised synthesis's with Yosys's SAT solver, in eight groups. A
 group that fails leaves its counterexample in ``build/eco/cones/patterns``; copied to ``eco/patterns``, it
-becomes a draw of the next patch. The patch adds 124 cells, 8 of them flops.
+becomes a draw of the next patch. The patch adds 125 cells, 8 of them flops.
 
 Layout
 ------
@@ -161,10 +162,15 @@ slew and load, set-up with a 40 ps aim on the placement's estimate, hold to zero
 to ``clk``, which get 20 ps more, and set-up once more by sizing alone. The hold repair uses the kit's delay
 cells, which the flow bars to ease routing, because the new paths from ``aclk`` to the ``clk`` copy of ``T``
 need about 150 ps of hold delay, which took 24 buffers and takes 12 delay cells. Base cells keep their size, so
-a base net that the patch loads beyond the slew limit gives the patch's loads a buffer of their own (two nets).
-The repairs and these buffers add 15 cells.
+a base net that the patch loads beyond the slew limit gives the patch's loads a buffer of their own, at the
+net's driver (four nets). The repairs and these buffers add 15 cells.
 
-Only the nets whose pins changed lose their wires (276), and the global router routes them again incrementally
+Once placed, each new register takes the clock leaf of the same clock source and polarity (the port or clock
+gate above the tree's buffers and inverters) whose nearest register stands closest to it, fewer loads first on
+a tie. Run 16 left each on its scan sibling's leaf, and the ``clk`` copy of ``T``, 94 um from every other
+register of that leaf, broke the clock slew limit at TT (62.6 ps against 60).
+
+Only the nets whose pins changed lose their wires (279), and the global router routes them again incrementally
 and the detailed router after it, with no overflow and no violation. A report in ``build/eco/layout/changes.txt``
 compares every base cell's place and orientation with the routed base after each step: none moves. Filler cells
 come back, and the flow variant ``eco`` writes the final database, netlist, parasitics and GDS

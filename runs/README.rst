@@ -147,3 +147,21 @@ file give the causes and the fixes.
      - 0 (274 nets routed again)
      - 0 (router); deck: none beyond stock
      - 9,014, 64%
+   * - `17 <17-release.rst>`_
+     - 497b7f1, gaps over the columns kept to 30% (release commit d18bf39)
+     - clean checkout to GDS, routed repair, whole sign-off with the release bars: SIGNOFF PASS
+     - +59.8 (sign-off +71.2)
+     - 0
+     - +11.0 (sign-off +10.9)
+     - 0 / 0 (first route / after repairs)
+     - 0 (router); deck: none beyond stock
+     - 9,195, 65%
+   * - `17 <17-release.rst>`_
+     - 497b7f1 with eco/rtl.patch (release commit d18bf39)
+     - ECO on run 17's base, whole sign-off with the release bars: SIGNOFF PASS, 140 cells added, 0 moved
+     - +46.7 (sign-off +66.5)
+     - 0
+     - +11.0 (sign-off +10.9)
+     - 0 (279 nets routed again)
+     - 0 (router); deck: none beyond stock
+     - 9,208, 65%

@@ -4,53 +4,66 @@ Kratie-NI is the age-ordered ring network interface of one L2 home slice. It sit
 two counter-rotating rings and the slice pipeline, sinks the 352-bit flits addressed to its tile, passes the
 others on, injects the slice's own flits, and hands requests and response beats to the slice oldest first.
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 two-port register-file macros, and is signed off
-as the level `kratie_ni`.
+as the level `kratie_ni`. A retry pacing revision, `kratie_ni_eco`, changes the admission rule for retry
+heads by a netlist patch on the base's routed layout.
 
 ![layout](doc/layout.png)
 
-The picture is the base stepping's final routed and filled layout (power grid left out), run 15, built from
-commit d433d9a by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
+The picture is the base stepping's final routed and filled layout (power grid left out), from run 17 on commit
+d18bf39, drawn by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
 the slice ports along the north edge and the ring ports on the west and east edges.
+
+## Release 1.0
+
+Release 1.0 is tag `v1.0`. Both revisions were built and signed off from a clean checkout of commit d18bf39
+with an empty build folder, by `make signoff SIGNOFF_FLAGS=--release`, which ran the sign-off command whole
+with the release bars on `kratie_ni` and then on `kratie_ni_eco`, each followed by the project's own checks
+(run 17, [runs/17-release.rst](runs/17-release.rst)). The tagged commit adds to d18bf39 only the records and
+documents of that run. `runs/signoff.csv` was renewed ahead of it from the same layouts, since the command
+takes no `--record` in a release run.
+
+| revision | sign-off | own checks |
+|---|---|---|
+| base stepping, `kratie_ni` | SIGNOFF PASS, 29 checks, release bars | scan, xprop, SLVT, utilization and skew pass |
+| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 30 checks, release bars | scan, xprop, SLVT, utilization and skew pass; equivalence with the revised RTL proved |
 
 ## Targets and results
 
-The base stepping's figures come from run 15 ([runs/15-ready-base.rst](runs/15-ready-base.rst)), the layout
-of commit d433d9a, which commit a9b5ef0 rebuilds byte for byte. The retry pacing revision's figures come from
-run 16 ([runs/16-eco-on-ready-base.rst](runs/16-eco-on-ready-base.rst)), on commit d182797. A figure that
-rests on the register files' typical-only timing views is an estimate.
+Every figure comes from run 17 unless named otherwise. A figure that rests on the register files'
+typical-only timing views is an estimate.
 
-| target | required | base stepping (run 15) | retry pacing revision (run 16) | by |
+| target | required | base stepping | retry pacing revision | by |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 27 checks passed; clock slew at the new flop open | `signoff` |
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +47.8 ps (flow after routing +48.8 ps) | +46.5 ps in the sign-off's slack check (flow +41.3 ps) | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +9.7 ps (flow +10.6 ps) | +9.7 ps (flow +10.4 ps) | `signoff` slack |
-| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +256.0 ps, hold +40.0 ps (flow report) | in the sign-off's slack check, passed | flow, `signoff` slack |
-| throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 (revision's sign-off bench) | `+test=workload` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | SIGNOFF PASS, 30 checks, release bars | `signoff` |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +71.2 ps (flow after routing +59.8 ps) | +66.5 ps (flow +46.7 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +10.9 ps (flow +11.0 ps) | +10.9 ps (flow +11.0 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +272.8 ps, hold +37.7 ps (flow report) | setup +153.9 ps, hold +33.2 ps (flow report) | flow, `signoff` slack |
+| throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | the same RTL outside admission | testbench cycle model |
-| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 124 cells added by the patch, 16 by its repair and slew buffers | synthesis, `signoff` goals |
-| revision's bounds | at most 150 cells added, 300 moved | | 140 cells added, 0 moved, 0 resized, 23 dead cells removed | `signoff` goals |
+| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 125 cells added by the patch, 15 by its repair and slew buffers | synthesis, `signoff` goals |
+| revision's bounds | at most 150 cells added, 300 moved | | 140 cells added, 0 moved, 0 resized, 22 dead cells removed | `signoff` goals |
 | outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.85% | the base's | `signoff` goals, `check-utilization` |
-| SLVT share | at most 28% | 7.47% of 61,330 cells | 7.48% | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; router violations 0; global route ends with 5 edges one track over the adjusted capacity (open) | only the 276 changed nets routed again by the layout script, no overflow, router violations 0 | flow, `signoff` routing |
+| SLVT share | at most 28% | 6.04% of 63,433 cells | 6.06% of 63,551 cells | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; global route ends with no overflow, router violations 0 | only the 279 changed nets routed again, no overflow, router violations 0 | flow, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
-| static IR drop per rail | at most 3% | 1.24% at the workload's power, 129.1 mW | passed, 1.24% at 129.15 mW | `signoff` ir, power |
-| port registers to clock mean | within 30 ps | 18.4 ps at SS, 11.7 ps at FF, of 4,147 registers | 18.3 ps at SS, 12.0 ps at FF, of 4,151 registers | `check-skew` |
-| DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 178.1 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
+| static IR drop per rail | at most 3% | 1.24% on VSS, 1.14% on VDD, at the workload's power of 129.43 mW | 1.24% on VSS, 1.14% on VDD, at 129.45 mW | `signoff` ir, power |
+| clock slew | at most 60 ps at TT | 28.6 ps | 28.6 ps | `signoff` clocks |
+| port registers to clock mean | within 30 ps | 12.4 ps at SS, 8.2 ps at FF, of 4,147 registers | 12.4 ps at SS, 9.0 ps at FF, of 4,151 registers | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 180.3 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
 | scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69 | the same chains with 8 flops more: 13,010 flops, `clk` chains within 4 flops | `check-scan` |
 | no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | none, on the revised RTL and its netlist, with a retry head waiting | `check-xprop` |
-| RTL coverage | 90% lines and branches | 100%, 99.6% | passed (revised RTL) | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | all killed | passed | `signoff` mutants |
+| RTL coverage | 90% lines and branches | 100%, 99.6% | 100%, 99.7% | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 30 of 30, 19 of 20 in control (one survivor open) | `signoff` mutants |
 
 ## Status
 
-The base stepping is **signed off**: run 15 gave SIGNOFF PASS on the layout of commit d433d9a, with 29 checks
-passed in both modes (`func` and `shift`) and the project's own checks passing after it. It was rebuilt for
-the retry pacing change after run 14: the retry grants, each retry bank's slot flags and the counts ahead of
-the heads are nets that every reader takes and no repair touches, the outline is frozen, three rooms at half
-density are kept for the change, and a repair stage runs on the routed database. The block is one level, so the
-sign-off command's timing is its flat timing. The base's one pending row, `cell_count`, stands because the
-locked limits plan 96,000 cells where the requirements plan about 48,000; the largest accepted `AS_ENTRIES`
-gives 41,876, so the specification corrects the planned size rather than padding the design.
+**Base stepping.** The base stepping is **signed off**: in run 17 it gave SIGNOFF PASS with the release bars, 29 checks passed in both modes (`func` and `shift`), and the project's own checks passed after it. The retry grants, each retry bank's slot flags and the counts ahead of the heads
+are nets that every reader takes and no repair touches, the outline is frozen, three rooms at half density are
+kept for the change, the gap between the macro rows over each column is kept to 30% in global placement, and a
+repair stage runs on the routed database. The block is one level, so the sign-off command's timing is its flat
+timing. The one pending row, `cell_count`, stands because the locked limits plan 96,000 cells where the
+requirements plan about 48,000; the largest accepted `AS_ENTRIES` gives 41,876, so the specification corrects
+the planned size rather than padding the design.
 
 **RTL freeze.** The RTL is frozen. Commit 497b7f1 changed it after the freeze, with run 14 as the reason: it
 keeps the retry grant nets and adds no logic. An RTL change needs a reason from a report, a review or a failing
@@ -59,21 +72,11 @@ test, named in its commit.
 **Retry pacing revision (the ECO).** The revision's RTL and testbench are patches in [eco/](eco/README.rst),
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
 (`make eco-cones`: all 1,182 endpoints that the grants or the new flops reach), placed and repaired with every
-base cell locked, its changed nets routed again, and signed off with its own configuration and a frozen
-comparison with the base's final layout. Run 16 ([runs/16-eco-on-ready-base.rst](runs/16-eco-on-ready-base.rst)) is its record. Its whole sign-off gave **SIGNOFF FAIL** with 27 checks passed. The bounds are met: the patch and its repair add 140 cells against 150, and no base cell moves, is resized or is left out of the frozen comparison's lists but the 23 dead cells that the patch removes and its 8 new flops. One real miss remains: the clock slew at the `clk` copy of `T` is 62.6 ps against 60 at TT, because the new flop stands at its logic, away from the clock leaf that it shares (pending row `kratie_ni_eco:clocks:slew`). The goals and record checks failed only on run 14's stale pending rows and recorded figures. The equivalence tool proves the routed netlist equal to the revised RTL (`make eco-equiv`), `make eco-cones` proves all 1,182 endpoints that the grants or the new flops reach, and the project's own checks pass on the revision. A clone built from an empty build folder gives the same patch and layout byte for byte. The revision is therefore not signed off.
+base cell locked, its new registers put on the clock leaf nearest their logic, its changed nets routed again,
+and signed off with its own configuration and a frozen comparison with the base's final layout. The revision is **signed off**: in run 17 it gave SIGNOFF PASS with the release bars, 30 checks passed, with 140 cells added against the bound of 150 and no base cell moved against 300. The project's own checks and the equivalence proof passed after it.
 
 Open:
 
-- The revision's new `clk` copy of `T` has a clock slew of 62.6 ps against 60 at TT, because it stands at its
-  logic, away from the clock leaf that it shares; placing new flops by their clock leaf is the fix in view
-  (pending rows `kratie_ni_eco:clocks:slew`). `runs/signoff.csv` still holds run 14's figures for the
-  revision, so its record check fails until the release run renews it.
-- The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
-  seed; a rule that prefers the smallest name gives a patch that differs in 20 lines and was not signed off.
-- Global routing of the base ends with five gcell edges one track over the adjusted capacity, all with free
-  tracks, where run 13 ended with none (nine after the first route). The router closes them with no violation.
-  The cause was not found; the room beside the free-slot flags stands 6 um from one of the edges
-  ([runs/15-ready-base.rst](runs/15-ready-base.rst)).
 - The review of the slot marks, reservations, holding registers, skid register, park drain rule and
   request-first rule ([doc/design_review.rst](doc/design_review.rst), DR-33 to DR-37) found four faults in the
   frozen RTL, none of them fixed:
@@ -85,7 +88,7 @@ Open:
     response channel and stating the rule in the interface.
   - Parked requests can take every freed entry, so the recorded oldest request can be deflected without bound,
     and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35); no test or model
-    variant shows them yet.
+    variant shows them in release 1.0.
   - The five failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
     list.
 - A request parked into a slot that another stop reserved frees nothing, and the ring model shows the held
@@ -101,8 +104,17 @@ Open:
   `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
   a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
-- Release 1.0 is not made: it needs `make signoff` from a clean checkout on the release commit and
-  `signoff run --release` on both configurations, and `runs/signoff.csv` is still run 13's.
+- The revision's mutants check passes with 19 of 20 control mutants caught. The survivor, 109, breaks the age
+  compare in the admission unit for two stamps that agree in bits 14:4, which no bench run compares there; it
+  has no test in release 1.0 ([runs/17-release.rst](runs/17-release.rst)).
+- The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
+  seed; a rule that prefers the smallest name gives a patch that differs in 20 lines of run 16's and was not
+  signed off.
+- The floorplan check (`make check-floorplan`) counts the three rooms but does not check the 30% gaps over the
+  columns.
+- `runs/signoff.csv` was renewed ahead of the release run, by partial runs of the sign-off command on the same
+  layouts, because the command takes no `--record` in a release run; its rows of the constrained and exceptions
+  audits stay from the earlier record.
 
 ## Building and testing
 
@@ -122,7 +134,7 @@ DEF, and the floorplan and scan check. Other targets:
 | `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 20 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
 | `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, the netlist without and with supply pins, DEF, abstract LEF, the constraints of modes `func` and `shift`, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff`, which fails on a missing or unreadable view |
-| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks, for both revisions; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record`, in a run of its own, renews `runs/signoff.csv` |
 | `make check-scan`, `check-xprop`, `check-slvt`, `check-utilization`, `check-skew` | the project's own checks |
 | `make layout-image` | the picture above |
 | `make eco-src`, `eco-bench` | the retry pacing revision's sources (the base with `eco/*.patch` applied) in `build/eco/src`, and its testbench runs |
