@@ -26,6 +26,7 @@ MODEL_CEX := \
   masked_bank:pipeline:BAD_MASKED_BANK=true:arrival.granted.within.the.reserve.ahead.of.an.older.request \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
   park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
+  dr34_park_takes_held:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
@@ -76,7 +77,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 	grep -q "No error found" $<.log
 	touch $@
 
-# a deliberately wrong rule passes only when the verifier reports exactly its own error
+# a counterexample variant passes only when the verifier reports exactly its own error
 $(MODEL_DIR)/cex_%.found: $(MODEL_DIR)/cex_%
 	rm -f $@ $<.error
 	timeout $(MODEL_TIMEOUT) $< > $<.log 2>&1; test $$? = 1 || { tail -n 20 $<.log; echo "cex_$*: no error reported"; exit 1; }
