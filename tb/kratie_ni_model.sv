@@ -456,6 +456,7 @@ package kratie_ni_model_pkg;
     int reserve_before;
     stored_t starve [$];
     longint starve_count;
+    longint starve_grants;
     bit held;
     bit record_valid;
     logic [15:0] record_stamp;
@@ -527,6 +528,7 @@ package kratie_ni_model_pkg;
       release_registered = 1'b0;
       starve.delete();
       starve_count = 0;
+      starve_grants = 0;
       held = 1'b0;
       record_valid = 1'b0;
       for (int s = 0; s < 5; s++) begin
@@ -736,6 +738,7 @@ package kratie_ni_model_pkg;
         landing_next = 1'b1;
         landing_next_flit = starve[oldest_entry].flit;
         starve.delete(oldest_entry);
+        starve_grants++;
         grants++;
       end
       for (int r = 0; r < 2; r++) begin

@@ -19,6 +19,11 @@ module kratie_ni_tb;
   localparam int OWNER_ROUNDS = 6;
   localparam int OWNER_BEATS = 6;
   localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
+  localparam int PARK_RELEASE_EVERY = 64;
+  // the oldest request is deflected at most once after an entry freed since its previous deflection
+  localparam int FREED_DEFLECT_BOUND = 1;
+  // one release drains a full park register, so the oldest pending transaction should take the next one
+  localparam int OLDEST_RELEASE_BOUND = 2;
 
   // ports
   logic clk = 1'b0;
@@ -4259,6 +4264,186 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // the slice keeps a request for the clockwise ring on offer, so that the ring parks after each drain
+  task automatic offer_parking_edge();
+    @(posedge clk);
+    if (inject_source.size() == 0) inject(tile_id + 6'd3, 1'b1);
+  endtask
+
+  // the trackers, both retry banks and every buffer entry taken
+  task automatic wait_stores_full(string what, int limit);
+    status_t state;
+    int waited;
+    waited = 0;
+    forever begin
+      state = model.status();
+      if (state.retry_level[0] == RETRY_DEPTH && state.retry_level[1] == RETRY_DEPTH && state.as_valid == AS_ENTRIES &&
+          state.used == cfg_trk)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: stores not full after %0d cycles (used %0d, retry %0d and %0d, buffer %0d)", what, limit,
+                       state.used, state.retry_level[0], state.retry_level[1], state.as_valid));
+    end
+  endtask
+
+  task automatic start_parking(string what);
+    int waited;
+    waited = 0;
+    while (event_total.park[0] == 0) begin
+      offer_parking_edge();
+      waited++;
+      if (waited > 2 * PARK_WAIT + 100) fail($sformatf("%s: the clockwise ring did not park", what));
+    end
+    release_mode = RELEASE_EVERY;
+    release_every = PARK_RELEASE_EVERY;
+  endtask
+
+  task automatic stop_parking(string what);
+    generator_on = 1'b0;
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers(what);
+    finish_run();
+  endtask
+
+  // the oldest request is deflected while each release frees an entry that a parked request takes
+  task automatic run_park_takes_held();
+    flit_t oldest;
+    logic [31:0] tag;
+    longint grants_at [8];
+    longint grants_before;
+    longint grants_first;
+    int parks_first;
+    int seen;
+    int misses;
+    longint start;
+    watchdog_edges = 16000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    for (int i = 0; i < AS_ENTRIES; i++) send_one(1, request_flit(stamp_now() - 16'd2000, 1'b1));
+    for (int i = 0; i < RETRY_DEPTH; i++) begin
+      first_flit = request_flit(stamp_now() - 16'd1000, 1'b0);
+      second_flit = request_flit(stamp_now() - 16'd1000, 1'b0);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    wait_directed();
+    wait_stores_full("park_takes_held", 20);
+
+    // the counterclockwise ring never parks, so only its held entry can take this request
+    oldest = request_flit(stamp_now() - 16'd9000, 1'b0);
+    tag = tag_of(oldest);
+    send_one(1, oldest);
+    start = edge_no;
+    while (!requests.exists(tag) || requests[tag].deflections == 0) begin
+      @(posedge clk);
+      if (edge_no - start > 20) fail("park_takes_held: the oldest request was not deflected");
+    end
+
+    // every slot of both rings then carries a request for this tile
+    age_spread = 100;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    start_parking("park_takes_held");
+    for (int i = 0; i < 8; i++) grants_at[i] = model.starve_grants;
+    grants_before = model.starve_grants;
+    grants_first = grants_before;
+    parks_first = event_total.park[0];
+    seen = requests[tag].deflections;
+    misses = 0;
+    start = edge_no;
+    while (requests[tag].state == REQ_ON_RING && edge_no - start < 4 * CIRCUIT) begin
+      offer_parking_edge();
+      grants_at[wrap(edge_no, 8)] = model.starve_grants;
+      if (requests[tag].deflections > seen) begin
+        longint grants_then;
+        grants_then = grants_at[wrap(edge_no - 2, 8)];
+        if (grants_then > grants_before) misses++;
+        grants_before = grants_then;
+        seen = requests[tag].deflections;
+        if (misses > FREED_DEFLECT_BOUND)
+          fail($sformatf("park_takes_held: the oldest request (stamp %04h) deflected %0d times with an anti-starvation entry freed since its previous deflection, bound %0d, while %0d entries freed and the clockwise ring parked %0d times",
+                         stamp_of(oldest), misses, FREED_DEFLECT_BOUND, grants_then - grants_first,
+                         event_total.park[0] - parks_first));
+      end
+    end
+    if (requests[tag].state == REQ_ON_RING)
+      fail($sformatf("park_takes_held: the oldest request still on the ring after %0d cycles", 4 * CIRCUIT));
+    $display("park_takes_held: the oldest request deflected %0d times", requests[tag].deflections);
+    stop_parking("park_takes_held");
+  endtask
+
+  // a retry head that is the oldest pending transaction while the clockwise ring parks at every release
+  task automatic run_park_starves_retry();
+    logic [15:0] base;
+    flit_t first_entry;
+    flit_t head;
+    logic [31:0] head_tag;
+    logic [15:0] oldest_stamp;
+    status_t state;
+    longint oldest_from;
+    longint last_release;
+    int releases;
+    int parks;
+    longint grants;
+    watchdog_edges = 16000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+
+    // an older buffer entry ahead of the counterclockwise retry head, then younger entries that fill the buffer
+    base = stamp_now() - 16'd1000;
+    first_entry = request_flit(base - 16'd10, 1'b1);
+    head = request_flit(base, 1'b0);
+    head_tag = tag_of(head);
+    send_one(0, first_entry);
+    send_idle(4);
+    send_one(1, head);
+    send_idle(4);
+    for (int i = 1; i < AS_ENTRIES; i++) send_one(0, request_flit(base + 16'd10, 1'b1));
+    wait_directed();
+    wait_edges(10);
+    state = model.status();
+    if (state.as_valid != AS_ENTRIES || state.retry_level[1] != 1)
+      fail($sformatf("park_starves_retry: buffer %0d and counterclockwise retry bank %0d after loading", state.as_valid,
+                     state.retry_level[1]));
+    age_spread = 100;
+    mixed_traffic(1000, 100, 0, 0, 0);
+    wait_stores_full("park_starves_retry", 1000);
+
+    // the first release grants the older entry, and the retry head is then the oldest pending transaction
+    start_parking("park_starves_retry");
+    oldest_from = edge_no;
+    while (requests[tag_of(first_entry)].state != REQ_DELIVERED) begin
+      offer_parking_edge();
+      if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
+    end
+    if (!model.oldest_pending(oldest_stamp) || oldest_stamp != base)
+      fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
+                     base));
+    oldest_from = edge_no;
+    parks = event_total.park[0];
+    grants = model.starve_grants;
+    releases = 0;
+    last_release = edge_no;
+    while (requests[head_tag].state != REQ_DELIVERED) begin
+      offer_parking_edge();
+      if (slc_trk_release) begin
+        releases++;
+        last_release = edge_no;
+      end
+      if (releases >= OLDEST_RELEASE_BOUND && edge_no - last_release > RELEASE_LATENCY + PASS_LATENCY + 4)
+        fail($sformatf("park_starves_retry: the counterclockwise retry head (stamp %04h), the oldest pending transaction since edge %0d, not granted in %0d releases, bound %0d, which granted %0d anti-starvation entries while the clockwise ring parked %0d times",
+                       base, oldest_from, releases, OLDEST_RELEASE_BOUND, model.starve_grants - grants,
+                       event_total.park[0] - parks));
+    end
+    $display("park_starves_retry: the retry head granted after %0d releases", releases);
+    stop_parking("park_starves_retry");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": run_smoke();
@@ -4287,6 +4472,8 @@ module kratie_ni_tb;
       "reset_mark_twice": run_reset_mark_twice();
       "withdraw_offer": run_offer("withdraw_offer", 1'b0);
       "keep_offer": run_offer("keep_offer", 1'b1);
+      "park_takes_held": run_park_takes_held();
+      "park_starves_retry": run_park_starves_retry();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
