@@ -343,8 +343,9 @@ and sign-off until its fix is in the RTL.
      - None yet. The RTL has the fault, since its park write takes any free entry and its park push has no limit
        on rate. The fix in view lets a parked request take the held entry only when it is older than the
        recorded request.
-     - Open. No directed test or model variant yet. The message model needs a variant in which the slice keeps
-       its request holding register full while releases come slower than parks.
+     - ``+test=park_takes_held``, a listed miss that fails on the RTL (the oldest request is deflected twice with
+       entries freed since its previous deflection, where the bound is once), and the message model's
+       counterexample variant ``dr34_park_takes_held`` at one tracker slot and one entry
    * - DR-35
      - serious
      - In the load of DR-34 the park register is full in every cycle in which ``F`` is 1, so the park drain rule
@@ -352,7 +353,9 @@ and sign-off until its fix is in the RTL.
        transaction is never granted.
      - None yet. The RTL has the fault for the reason given under DR-34. The fix in view allows a ring to park
        again only after one grant by the walk without the park drain rule.
-     - Open, as for DR-34, with the retry head's wait in the starvation property.
+     - ``+test=park_starves_retry``, a listed miss that fails on the RTL (after the retry head has become the
+       oldest pending transaction, the next two releases both grant anti-starvation entries). The message
+       model's starvation property does not cover a retry head's wait, so no model variant shows it.
    * - DR-36
      - serious
      - ``rst_n`` alone at a stop other than tile 0 while the marked slot passes it leaves the ring with no marked

@@ -461,7 +461,7 @@ These points stand open in the README or in *Kratie-NI design review*, and each 
   itself. The fix described under DR-36 is not in the RTL, so the chip must keep the steps of section Resets.
 - With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
   be deflected on every circuit, and a retry head that has become the oldest pending transaction is never
-  granted (DR-34, DR-35). The RTL has both faults, and no test or model covers them yet. A slice that
+  granted (DR-34, DR-35). The RTL has both faults, which two directed tests of the bench show. A slice that
   releases its trackers slowly while the rings are full of requests for its tile can meet them.
 - A request that is parked to make room can sit in a slot that another stop reserved, which the held request
   then may not use, so that park frees nothing. The ring model shows that this can delay a stop without bound

@@ -487,8 +487,8 @@ several minutes. Each rule of the review findings was also undone on its own in 
 variant gives its expected error. *Protocol model results* lists the sizes, the runs with their state counts
 and times, every variant, and what each model leaves out. The counterexamples of DR-1 to DR-6 and of findings
 1 to 3 below are kept in ``tests/cases/`` and replayed by ``+test=model_cex``. Those of the masked retry bank,
-the marked slot and the reservation have no replay, and the directed tests ``retry_mask``, ``line_escape`` and
-``reserve`` cover the same cases in the testbench.
+the marked slot, the reservation and DR-34 have no replay, and the directed tests ``retry_mask``,
+``line_escape``, ``reserve`` and ``park_takes_held`` cover the same cases in the testbench.
 
 .. list-table:: Findings
    :header-rows: 1

@@ -87,9 +87,10 @@ Open:
     slice must withdraw an offered request (DR-37); this needs the customer's decision between a separate
     response channel and stating the rule in the interface.
   - Parked requests can take every freed entry, so the recorded oldest request can be deflected without bound,
-    and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35); no test or model
-    variant shows them in release 1.0.
-  - The five failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
+    and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35). Since release
+    1.0 the directed tests `+test=park_takes_held` and `+test=park_starves_retry` show both on the RTL, and the
+    message model's variant `dr34_park_takes_held` shows the first.
+  - The seven failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
     list.
 - A request parked into a slot that another stop reserved frees nothing, and the ring model shows the held
   request waiting without end (finding 8 of the protocol model results). Parking only from a slot with bit 15
