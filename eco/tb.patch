@@ -119,8 +119,8 @@
 +    int threshold_before;
      stored_t starve [$];
      longint starve_count;
-     bit held;
-@@ -475,6 +507,11 @@
+     longint starve_grants;
+@@ -476,6 +508,11 @@
  
      events_t events;
      longint cycle;
@@ -132,7 +132,7 @@
      int release_latency;
      bit release_registered;
  
-@@ -491,6 +528,7 @@
+@@ -492,6 +529,7 @@
        end
        trk_before = 16;
        reserve_before = 2;
@@ -140,7 +140,7 @@
        clear();
      endfunction
  
-@@ -538,10 +576,11 @@
+@@ -540,10 +578,11 @@
      endfunction
  
      // a clk reset clears the state and keeps ADMIT
@@ -153,7 +153,7 @@
      endfunction
  
      function bit inject_ready(int c);
-@@ -577,13 +616,14 @@
+@@ -579,13 +618,14 @@
        return best;
      endfunction
  
@@ -170,7 +170,7 @@
        best = starve_oldest();
        present[SOURCE_AS] = best >= 0;
        head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
-@@ -598,6 +638,7 @@
+@@ -600,6 +640,7 @@
            if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
          if (first) begin
            stamp = head[s];
@@ -178,7 +178,7 @@
            return 1'b1;
          end
        end
-@@ -625,7 +666,8 @@
+@@ -627,7 +668,8 @@
      // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
      // depends on the response buffers, which the scoreboard checks against the beat counts
      function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
@@ -188,7 +188,7 @@
        flit_t candidate [5];
        bit valid [5];
        bit grant [5];
-@@ -640,6 +682,7 @@
+@@ -642,6 +684,7 @@
        int oldest_entry;
        bit pending_found;
        logic [15:0] pending_stamp;
@@ -196,7 +196,7 @@
        bit is_request [2];
        bit wants [2];
        bit sunk [2];
-@@ -664,7 +707,9 @@
+@@ -666,7 +709,9 @@
  
        // candidates and the free count
        free = trk_before > used ? trk_before - used : 0;
@@ -207,7 +207,7 @@
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -688,6 +733,9 @@
+@@ -690,6 +735,9 @@
          end
        end
  
@@ -217,7 +217,7 @@
        // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
        // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
        // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
-@@ -718,6 +766,13 @@
+@@ -720,6 +768,13 @@
              if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
          end
          grant[s] = able[s] && free >= 1 + ahead[s];
@@ -231,7 +231,7 @@
        end
  
        // refused arrivals decide what they want from the state at the start of the cycle
-@@ -1009,6 +1064,7 @@
+@@ -1012,6 +1067,7 @@
        end
        trk_before = trk_now;
        reserve_before = reserve_now;
@@ -241,7 +241,7 @@
  
 --- a/tb/kratie_ni_tb.sv
 +++ b/tb/kratie_ni_tb.sv
-@@ -19,6 +19,7 @@
+@@ -24,6 +24,7 @@
    localparam int OWNER_ROUNDS = 6;
    localparam int OWNER_BEATS = 6;
    localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
@@ -249,7 +249,7 @@
  
    // ports
    logic clk = 1'b0;
-@@ -137,8 +138,13 @@
+@@ -142,8 +143,13 @@
    // configuration the core works with
    int cfg_trk;
    int cfg_reserve;
@@ -263,7 +263,7 @@
    // traffic knobs
    int density [2];
    int weight_request;
-@@ -170,6 +176,10 @@
+@@ -175,6 +181,10 @@
    logic [31:0] guard_later [$];
    string guard_reason;
  
@@ -274,7 +274,7 @@
    // response lines under way, one per ring
    bit line_active [2];
    logic [11:0] line_txn [2];
-@@ -421,7 +431,10 @@
+@@ -426,7 +436,10 @@
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -285,7 +285,7 @@
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1129,6 +1142,12 @@
+@@ -1134,6 +1147,12 @@
            if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
        end
      end
@@ -298,7 +298,7 @@
      if (slc_req_data !== request_word(requests[tag].flit))
        fail($sformatf("slc_req: word of request %0h corrupted", tag));
      requests[tag].state = REQ_DELIVERED;
-@@ -1387,7 +1406,7 @@
+@@ -1392,7 +1411,7 @@
    task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
      events_t happened;
      if (last_reset) begin
@@ -307,7 +307,7 @@
        event_total = '{default: 0};
        for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
        error_cycles.delete();
-@@ -1395,8 +1414,10 @@
+@@ -1400,8 +1419,10 @@
      end
      model.cycle = edge_no - 1;
      model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
@@ -319,7 +319,7 @@
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1429,6 +1450,7 @@
+@@ -1434,6 +1455,7 @@
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -327,7 +327,7 @@
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1754,15 +1776,21 @@
+@@ -1759,15 +1781,21 @@
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -352,7 +352,7 @@
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2805,8 +2833,8 @@
+@@ -2810,8 +2838,8 @@
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -363,7 +363,7 @@
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3132,6 +3160,451 @@
+@@ -3137,6 +3165,451 @@
      finish_run();
    endtask
  
@@ -815,7 +815,7 @@
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3771,6 +4244,8 @@
+@@ -3776,6 +4249,8 @@
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -824,7 +824,7 @@
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -3922,6 +4397,28 @@
+@@ -3927,6 +4402,28 @@
      held_excess = 0;
      if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
  
@@ -853,7 +853,24 @@
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -4275,6 +4772,7 @@
+@@ -4382,6 +4879,7 @@
+     flit_t head;
+     logic [31:0] head_tag;
+     logic [15:0] oldest_stamp;
++    int oldest_source;
+     status_t state;
+     longint oldest_from;
+     longint last_release;
+@@ -4421,7 +4919,7 @@
+       offer_parking_edge();
+       if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
+     end
+-    if (!model.oldest_pending(oldest_stamp) || oldest_stamp != base)
++    if (!model.oldest_pending(oldest_stamp, oldest_source) || oldest_stamp != base)
+       fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
+                      base));
+     oldest_from = edge_no;
+@@ -4460,6 +4958,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();

@@ -16,14 +16,14 @@ module kratie_ni_tb;
   localparam int CONFIG_SETTLE = 16;
   localparam int WALK_ROUNDS = 150;
   localparam int ESCAPE_LINES = 16;
-  localparam int OWNER_ROUNDS = 6;
-  localparam int OWNER_BEATS = 6;
-  localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
   localparam int PARK_RELEASE_EVERY = 64;
   // the oldest request is deflected at most once after an entry freed since its previous deflection
   localparam int FREED_DEFLECT_BOUND = 1;
   // one release drains a full park register, so the oldest pending transaction should take the next one
   localparam int OLDEST_RELEASE_BOUND = 2;
+  localparam int OWNER_ROUNDS = 6;
+  localparam int OWNER_BEATS = 6;
+  localparam int OWNER_BEAT_BOUND = 3 * CIRCUIT + 100;
 
   // ports
   logic clk = 1'b0;
