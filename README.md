@@ -22,6 +22,11 @@ with the release bars on `kratie_ni` and then on `kratie_ni_eco`, each followed 
 documents of that run. `runs/signoff.csv` was renewed ahead of it from the same layouts, since the command
 takes no `--record` in a release run.
 
+The commits after `v1.0` add tests and documents only: the directed cases of DR-34 and DR-35 as listed misses,
+a message-model variant, and the revision's bench patch kept applying. They change no RTL, constraint or layout
+script, but they change the testbench that the sign-off's bench check compiles, and no whole sign-off has run
+on them; the figures below are those of `v1.0`.
+
 | revision | sign-off | own checks |
 |---|---|---|
 | base stepping, `kratie_ni` | SIGNOFF PASS, 29 checks, release bars | scan, xprop, SLVT, utilization and skew pass |
