@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=oldest,rsp_hold,retry_mask,overtake",
+      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
       "+test=starve",
       "+test=clk_reset",
       "+test=aclk_reset",

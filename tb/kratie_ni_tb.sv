@@ -2406,6 +2406,108 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // stamps that differ only in bits 3:0, a cw candidate against a ccw one in both orders
+  task automatic run_age_low_bits();
+    logic [31:0] order [$];
+    logic [31:0] expected [$];
+    logic [15:0] high;
+    flit_t none;
+    flit_t cw;
+    flit_t ccw;
+    flit_t entry;
+    flit_t older_flit;
+    flit_t younger_flit;
+    string what;
+    none = '0;
+    watchdog_edges = 20000;
+    reset_both();
+
+    // one free slot, which goes to the older arrival
+    for (int older_ring = 0; older_ring < 2; older_ring++) begin
+      what = $sformatf("age_low_bits, arrivals with the %s one older", older_ring == 0 ? "cw" : "ccw");
+      high = stamp_now() & 16'hFFF0;
+      cw = request_flit(high | (older_ring == 0 ? 16'h0007 : 16'h0008), 1'b0);
+      ccw = request_flit(high | (older_ring == 0 ? 16'h0008 : 16'h0007), 1'b0);
+      older_flit = older_ring == 0 ? cw : ccw;
+      younger_flit = older_ring == 0 ? ccw : cw;
+      release_mode = RELEASE_HOLD;
+      set_admit(1, 0);
+      fates.delete();
+      admission.clear();
+      admission.used = 0;
+      send_modelled(1'b1, cw, 1'b1, ccw);
+      wait_directed();
+      wait_edges(12);
+      if (requests[tag_of(older_flit)].state != REQ_DELIVERED || requests[tag_of(younger_flit)].state == REQ_DELIVERED)
+        fail($sformatf("%s: the one slot did not go to the older arrival (stamp %04h) %s", what, stamp_of(older_flit),
+                       $sformatf("over the younger (stamp %04h)", stamp_of(younger_flit))));
+      check_fates(what);
+      set_admit(63, 0);
+      drain(2000);
+    end
+
+    // an older buffer entry and one head in each retry bank, granted one slot at a time
+    for (int older_ring = 0; older_ring < 2; older_ring++) begin
+      what = $sformatf("age_low_bits, retry heads with the %s one older", older_ring == 0 ? "cw" : "ccw");
+      high = (stamp_now() + 16'h0040) & 16'hFFF0;
+      entry = request_flit(high - 16'd40, 1'b0);
+      cw = request_flit(high | (older_ring == 0 ? 16'h0002 : 16'h000D), 1'b0);
+      ccw = request_flit(high | (older_ring == 0 ? 16'h000D : 16'h0002), 1'b0);
+      older_flit = older_ring == 0 ? cw : ccw;
+      younger_flit = older_ring == 0 ? ccw : cw;
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 2);
+      take_trackers(2);
+      fates.delete();
+      admission.clear();
+      admission.used = 2;
+      send_modelled(1'b1, entry, 1'b0, none);
+      send_modelled(1'b1, cw, 1'b0, none);
+      send_modelled(1'b0, none, 1'b1, ccw);
+      wait_directed();
+      wait_edges(20);
+      check_fates(what);
+      read_expect(REG_STATUS, status_value(2, 0, 1, 1'b0, 1'b0, 1'b0), what);
+      read_expect(REG_RETRY_LEVEL, {8'd0, 8'd1, 8'd0, 8'd1}, what);
+      expected = '{tag_of(entry), tag_of(older_flit), tag_of(younger_flit)};
+      model_grant_order(order);
+      if (order != expected) fail($sformatf("%s: the reference model's grant order differs from oldest first", what));
+      release_in_order(what, expected, 4);
+      set_admit(63, 2);
+      drain(2000);
+    end
+
+    // no free slot and two deflected arrivals, the older taking the buffer's one write and the younger its retry bank
+    for (int older_ring = 0; older_ring < 2; older_ring++) begin
+      what = $sformatf("age_low_bits, buffer write with the %s arrival older", older_ring == 0 ? "cw" : "ccw");
+      high = stamp_now() & 16'hFFF0;
+      cw = request_flit(high | (older_ring == 0 ? 16'h0000 : 16'h000F), 1'b1);
+      ccw = request_flit(high | (older_ring == 0 ? 16'h000F : 16'h0000), 1'b1);
+      older_flit = older_ring == 0 ? cw : ccw;
+      younger_flit = older_ring == 0 ? ccw : cw;
+      release_mode = RELEASE_HOLD;
+      // two trackers, because the bench counts a release only while the slice holds a tracker
+      set_admit(2, 0);
+      take_trackers(2);
+      fates.delete();
+      admission.clear();
+      admission.used = 2;
+      send_modelled(1'b1, cw, 1'b1, ccw);
+      wait_directed();
+      wait_edges(20);
+      read_expect(REG_STATUS, status_value(2, 0, 1, 1'b0, 1'b0, 1'b0), what);
+      read_expect(REG_RETRY_LEVEL, older_ring == 0 ? 32'h0001_0000 : 32'h0000_0001, what);
+      check_fates(what);
+      release_in_order(what, '{tag_of(older_flit), tag_of(younger_flit)}, 4);
+      set_admit(63, 0);
+      drain(2000);
+    end
+
+    set_admit(16, 2);
+    check_quiet_registers("age_low_bits", 0, 0);
+    finish_run();
+  endtask
+
   task automatic run_starve();
     logic [31:0] order [$];
     logic [31:0] status;
@@ -4460,6 +4562,7 @@ module kratie_ni_tb;
       "rsp_hold": run_rsp_hold();
       "retry_mask": run_retry_mask();
       "overtake": run_overtake();
+      "age_low_bits": run_age_low_bits();
       "age_circle": run_age_circle();
       "line_escape": run_line_escape();
       "reserve": run_reserve();
