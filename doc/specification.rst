@@ -1068,7 +1068,7 @@ run passes only when every one of them passes.
    * - ``+test=workload``
      - sustained response beats on both rings and on one ring alone, printing ``FIGURE rsp_beats_per_kcycle``
        from a window after fill, and the activity for power
-   * - ``+test=oldest,rsp_hold,retry_mask,overtake``
+   * - ``+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits``
      - ``oldest``: oldest-first grants with one slot released every four cycles and mixed stamps in the
        anti-starvation buffer and the retry banks, two arrivals with one free slot and then a release, equal
        stamps on both rings, and a counterclockwise retry bank's next request against a younger clockwise
@@ -1082,6 +1082,11 @@ run passes only when every one of them passes.
 
        ``overtake``: a write refused behind 20 retry requests and a younger read of the same line granted on
        arrival, which reaches the slice first
+
+       ``age_low_bits``: a clockwise and a counterclockwise candidate whose stamps differ only in the low four
+       bits, with each of them the older in turn. Two arrivals meet one free slot, two retry heads behind an
+       older anti-starvation entry are granted one slot at a time, and two deflected arrivals meet no free slot,
+       where the older takes the buffer's one write and the younger goes to its retry bank.
    * - ``+test=starve``
      - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
        simultaneous deflected arrivals
