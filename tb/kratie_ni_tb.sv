@@ -2503,6 +2503,41 @@ module kratie_ni_tb;
       drain(2000);
     end
 
+    // a buffer grant and a new entry in the cycle after the third entry was written, so the new entry is ranked
+    // against the entry still in the write register. The release is swept across the two arrivals.
+    for (int offset = 0; offset < 6; offset++) begin
+      flit_t first_entry;
+      flit_t second_entry;
+      flit_t third_entry;
+      flit_t new_entry;
+      what = $sformatf("age_low_bits, new buffer entry at offset %0d", offset);
+      high = (stamp_now() + 16'h0040) & 16'hFFF0;
+      first_entry = request_flit(high - 16'd40, 1'b1);
+      second_entry = request_flit(high - 16'd20, 1'b1);
+      third_entry = request_flit(high | 16'h0003, 1'b1);
+      new_entry = request_flit(high | 16'h000C, 1'b1);
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 0);
+      take_trackers(2);
+      send_one(0, first_entry);
+      send_idle(2);
+      send_one(1, second_entry);
+      wait_directed();
+      wait_edges(8);
+      plan_releases(1);
+      send_idle(offset);
+      send_one(0, third_entry);
+      send_one(0, new_entry);
+      wait_directed();
+      wait_edges(16);
+      if (requests[tag_of(first_entry)].state != REQ_DELIVERED)
+        fail($sformatf("%s: the oldest buffer entry was not granted", what));
+      read_expect(REG_STATUS, status_value(2, 0, 3, 1'b0, 1'b0, 1'b0), what);
+      release_in_order(what, '{tag_of(second_entry), tag_of(third_entry), tag_of(new_entry)}, 4);
+      set_admit(63, 0);
+      drain(2000);
+    end
+
     set_admit(16, 2);
     check_quiet_registers("age_low_bits", 0, 0);
     finish_run();
