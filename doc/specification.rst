@@ -1086,7 +1086,9 @@ run passes only when every one of them passes.
        ``age_low_bits``: a clockwise and a counterclockwise candidate whose stamps differ only in the low four
        bits, with each of them the older in turn. Two arrivals meet one free slot, two retry heads behind an
        older anti-starvation entry are granted one slot at a time, and two deflected arrivals meet no free slot,
-       where the older takes the buffer's one write and the younger goes to its retry bank.
+       where the older takes the buffer's one write and the younger goes to its retry bank. Last, the oldest
+       entry is granted in the cycle in which a new entry arrives, one cycle after the third entry was written,
+       and the new and third entries, which differ only in the low four bits, leave oldest first.
    * - ``+test=starve``
      - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
        simultaneous deflected arrivals
