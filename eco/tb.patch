@@ -352,7 +352,7 @@
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2947,8 +2975,8 @@
+@@ -2988,8 +3016,8 @@
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -363,7 +363,7 @@
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3274,6 +3302,451 @@
+@@ -3315,6 +3343,451 @@
      finish_run();
    endtask
  
@@ -815,7 +815,7 @@
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3913,6 +4386,8 @@
+@@ -3954,6 +4427,8 @@
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -824,7 +824,7 @@
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -4064,6 +4539,28 @@
+@@ -4105,6 +4580,28 @@
      held_excess = 0;
      if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
  
@@ -853,7 +853,7 @@
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -4519,6 +5016,7 @@
+@@ -4560,6 +5057,7 @@
      flit_t head;
      logic [31:0] head_tag;
      logic [15:0] oldest_stamp;
@@ -861,7 +861,7 @@
      status_t state;
      longint oldest_from;
      longint last_release;
-@@ -4558,7 +5056,7 @@
+@@ -4599,7 +5097,7 @@
        offer_parking_edge();
        if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
      end
@@ -870,7 +870,7 @@
        fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
                       base));
      oldest_from = edge_no;
-@@ -4597,6 +5095,7 @@
+@@ -4638,6 +5136,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();

@@ -2538,8 +2538,49 @@ module kratie_ni_tb;
       drain(2000);
     end
 
+    // the same with a parked request as the new entry. The buffer's last free entry goes to the third entry on the
+    // ccw ring while a younger cw request that finds its retry bank full is parked, and the grant then frees an entry
+    for (int offset = 0; offset < 8; offset++) begin
+      flit_t first_entry;
+      flit_t second_entry;
+      flit_t third_entry;
+      flit_t parked;
+      what = $sformatf("age_low_bits, parked request at offset %0d", offset);
+      reset_both();
+      high = (stamp_now() + 16'h0400) & 16'hFFF0;
+      first_entry = request_flit(high - 16'd40, 1'b1);
+      second_entry = request_flit(high - 16'd20, 1'b1);
+      third_entry = request_flit(high | 16'h0003, 1'b1);
+      parked = request_flit(high | 16'h000C, 1'b0);
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 0);
+      take_trackers(2);
+      send_one(1, first_entry);
+      send_one(1, second_entry);
+      for (int i = 0; i < AS_ENTRIES - 3; i++) send_one(1, request_flit(high + 16'd100, 1'b1));
+      for (int i = 0; i < RETRY_DEPTH; i++) send_one(0, request_flit(high + 16'd200, 1'b0));
+      wait_directed();
+      wait_edges(8);
+      read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES - 1, 1'b0, 1'b0, 1'b0), what);
+      read_expect(REG_RETRY_LEVEL, RETRY_DEPTH, what);
+      for (int i = 0; i < PARK_WAIT + 12; i++) send_one(0, passing_flit());
+      send_pair(parked, 1'b1, third_entry, 1'b1);
+      wait_edges(4);
+      inject(tile_id + 6'd3, 1'b1);
+      while (directed.items.size() > 0) begin
+        if (directed.items.size() == offset + 1) plan_releases(1);
+        @(posedge clk);
+      end
+      wait_edges(16);
+      if (requests[tag_of(first_entry)].state != REQ_DELIVERED)
+        fail($sformatf("%s: the oldest buffer entry was not granted", what));
+      release_in_order(what, '{tag_of(second_entry), tag_of(third_entry), tag_of(parked)}, 4);
+      set_admit(63, 0);
+      drain(9000);
+    end
+
     set_admit(16, 2);
-    check_quiet_registers("age_low_bits", 0, 0);
+    check_quiet_registers("age_low_bits", 1, 0);
     finish_run();
   endtask
 
