@@ -1088,7 +1088,8 @@ run passes only when every one of them passes.
        older anti-starvation entry are granted one slot at a time, and two deflected arrivals meet no free slot,
        where the older takes the buffer's one write and the younger goes to its retry bank. Last, the oldest
        entry is granted in the cycle in which a new entry arrives, one cycle after the third entry was written,
-       and the new and third entries, which differ only in the low four bits, leave oldest first.
+       and the new and third entries, which differ only in the low four bits, leave oldest first. The new entry
+       is an arrival, and then a clockwise request parked while the third entry took the buffer's last free entry.
    * - ``+test=starve``
      - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
        simultaneous deflected arrivals
