@@ -23,9 +23,11 @@ documents of that run. `runs/signoff.csv` was renewed ahead of it from the same 
 takes no `--record` in a release run.
 
 The commits after `v1.0` add tests and documents only: the directed cases of DR-34 and DR-35 as listed misses,
-a message-model variant, and the revision's bench patch kept applying. They change no RTL, constraint or layout
-script, but they change the testbench that the sign-off's bench check compiles, and no whole sign-off has run
-on them; the figures below are those of `v1.0`.
+a message-model variant, the directed test `age_low_bits` in the sign-off's run list, and the revision's bench
+patch kept applying. They change no RTL, constraint or layout script, but they change the testbench and run
+list that the sign-off's bench, coverage and mutants checks use, and no whole sign-off has run on them; the
+figures below are those of `v1.0`. With `age_low_bits`, `signoff run --only mutants` catches 30 of 30 and 20 of
+20 control mutants on each revision, mutant 109 included.
 
 | revision | sign-off | own checks |
 |---|---|---|
@@ -110,9 +112,14 @@ Open:
   `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
   a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
-- The revision's mutants check passes with 19 of 20 control mutants caught. The survivor, 109, breaks the age
-  compare in the admission unit for two stamps that agree in bits 14:4, which no bench run compares there; it
-  has no test in release 1.0 ([runs/17-release.rst](runs/17-release.rst)).
+- In `v1.0` the revision's mutants check passes with 19 of 20 control mutants caught. The survivor, 109, breaks
+  the age compare of a parked request against the third entry still in the admission unit's write register,
+  for two stamps that agree in bits 14:4 ([runs/17-release.rst](runs/17-release.rst)). The test
+  `age_low_bits`, added after `v1.0`, kills it.
+- The revision's sign-off does not run the bench's `pacing` test: `eco/tb.patch` adds it to the bench's own
+  run list, but the sign-off takes the run list of `design.json`, which no patch of the revision changes. The
+  revision's bench, coverage and mutants figures in `v1.0` therefore leave `pacing` out; `make eco-bench` runs
+  it and passes.
 - The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
   seed; a rule that prefers the smallest name gives a patch that differs in 20 lines of run 16's and was not
   signed off.
