@@ -53,6 +53,7 @@ module kratie_ni #(
 
   wire         cw_request;
   wire         cw_deflected;
+  wire         cw_reserved;
   wire [15:0]  cw_stamp;
   wire [127:0] cw_word;
   wire         cw_sunk;
@@ -81,6 +82,7 @@ module kratie_ni #(
 
   wire         ccw_request;
   wire         ccw_deflected;
+  wire         ccw_reserved;
   wire [15:0]  ccw_stamp;
   wire [127:0] ccw_word;
   wire         ccw_sunk;
@@ -162,6 +164,7 @@ module kratie_ni #(
   wire         as_record_valid;
   wire         as_record_cw;
   wire         as_record_ccw;
+  wire [15:0]  as_record_stamp;
   wire         as_held;
 
   wire [5:0]   cfg_trk_slots;
@@ -198,6 +201,7 @@ module kratie_ni #(
     .out_flit          (ring_cw_out_flit),
     .arrival_request   (cw_request),
     .arrival_deflected (cw_deflected),
+    .arrival_reserved  (cw_reserved),
     .arrival_stamp     (cw_stamp),
     .arrival_word      (cw_word),
     .arrival_sunk      (cw_sunk),
@@ -227,6 +231,7 @@ module kratie_ni #(
     .out_flit          (ring_ccw_out_flit),
     .arrival_request   (ccw_request),
     .arrival_deflected (ccw_deflected),
+    .arrival_reserved  (ccw_reserved),
     .arrival_stamp     (ccw_stamp),
     .arrival_word      (ccw_word),
     .arrival_sunk      (ccw_sunk),
@@ -272,6 +277,9 @@ module kratie_ni #(
     .as_record_valid       (as_record_valid),
     .as_record_cw          (as_record_cw),
     .as_record_ccw         (as_record_ccw),
+    .as_record_stamp       (as_record_stamp),
+    .cw_reserved           (cw_reserved),
+    .ccw_reserved          (ccw_reserved),
     .retry_cw_head_valid   (retry_cw_head_valid),
     .retry_cw_head_stamp   (retry_cw_head_word[31:16]),
     .retry_cw_next_valid   (retry_cw_next_valid),
@@ -360,6 +368,7 @@ module kratie_ni #(
     .record_valid   (as_record_valid),
     .record_cw      (as_record_cw),
     .record_ccw     (as_record_ccw),
+    .record_stamp_q (as_record_stamp),
     .held           (as_held)
   );
 

@@ -8,6 +8,7 @@ module ring_stop (
   output reg  [351:0] out_flit,
   output wire         arrival_request,
   output wire         arrival_deflected,
+  output wire         arrival_reserved,
   output wire [15:0]  arrival_stamp,
   output wire [127:0] arrival_word,
   input  wire         arrival_sunk,
@@ -70,6 +71,7 @@ module ring_stop (
 
   assign arrival_request = request_valid;
   assign arrival_deflected = in_flit_q[14];
+  assign arrival_reserved = in_flit_q[15];
   assign arrival_stamp = in_flit_q[31:16];
   assign arrival_word = {in_flit_q[127:64], sink_header};
 
