@@ -311,6 +311,10 @@ slot never carries a request. Response beats are always sunk in the end (section
 response port), so the marked slot keeps coming back empty, and a waiting response beat can always leave in
 it (finding DR-17 of *Kratie-NI design review*).
 
+A stop in reset passes bit 47 on, so a reset of one stop does not take the mark off its ring. After the stop
+of tile 0 marks a slot, it clears bit 47 on every other slot that reaches it in the next 191 cycles, until
+its own marked slot is back, so a reset of tile 0 alone leaves one marked slot on each ring (finding DR-36).
+
 *Reservation.* A stream of flits for a tile further on can fill every slot that reaches this stop, and
 neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
 whose flit has waited 32 cycles asks for a reservation, and if the stop has none outstanding on that ring,
@@ -324,7 +328,13 @@ request. An empty slot then takes that register's flit, or the other register's 
 leaves with bit 15 clear. A request never takes a marked slot, so a marked slot whose response holding
 register has emptied in the meantime leaves empty, with bit 47 set and bit 15 clear. With no waiting flit,
 bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
-circuit (finding DR-19). Without the owner, a request that has waited 32 cycles, which it always has before a
+circuit (finding DR-19), and the stop sets bit 15 again on its reserved slot when that comes back occupied
+without it.
+
+A stop clears bit 15 in reset and on every slot that reaches it in the 192 cycles after its reset, apart from
+its own new reservation. A reservation that it made before the reset therefore does not stay on the ring
+without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes back to
+its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). Without the owner, a request that has waited 32 cycles, which it always has before a
 circuit ends, would take every reservation that a response beat asked for, and the beat would be left with
 the marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
 

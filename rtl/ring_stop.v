@@ -42,6 +42,10 @@ module ring_stop (
   reg         reserve_for_response;
   reg         response_turn;
   reg         mark_pending;
+  reg         reset_circuit;
+  reg [7:0]   reset_count;
+  reg         mark_circuit;
+  reg [7:0]   mark_count;
 
   // input register, with the header decoded on the way in
   wire for_tile_next = (in_flit[5:0] == tile_id);
@@ -120,7 +124,7 @@ module ring_stop (
   // reservation and mark
   wire reserve_set = ~reserve_pending & (hold_starved | rsp_hold_starved) & middle_valid & ~middle_for_tile & ~slot_reserved & (rsp_hold_starved | ~slot_marked);
   wire both_ask = hold_starved & rsp_hold_starved & ~slot_marked;
-  wire out_reserved = (slot_reserved & ~reserve_end) | reserve_set;
+  wire out_reserved = (slot_reserved & ~reserve_end & ~reset_circuit) | reserve_set | (reserve_due & middle_valid);
   wire mark_set = mark_pending & slot_empty & ~out_reserved;
 
   // the reserved slot is back in the middle register 191 cycles after it entered the output register
@@ -157,6 +161,35 @@ module ring_stop (
     end
   end
 
+  // first circuit after reset
+  // a reservation that this stop made before its reset comes back with bit 15 and no owner, so the stop clears
+  // bit 15 on every slot for one circuit. an owner whose slot lost bit 15 and came back filled sets it again.
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_circuit <= 1'b1;
+      reset_count <= 8'd0;
+    end else if (reset_circuit) begin
+      reset_circuit <= (reset_count != 8'd191);
+      reset_count <= reset_count + 8'd1;
+    end
+  end
+
+  // circuit after the mark
+  // a mark made before a reset of tile 0 alone still circulates, so tile 0 clears every other mark until its
+  // own slot is back
+  always @(posedge clk) begin
+    if (rst) begin
+      mark_circuit <= 1'b0;
+      mark_count <= 8'd0;
+    end else if (mark_set) begin
+      mark_circuit <= 1'b1;
+      mark_count <= 8'd0;
+    end else if (mark_circuit) begin
+      mark_circuit <= (mark_count != 8'd190);
+      mark_count <= mark_count + 8'd1;
+    end
+  end
+
   // output register
   always @(posedge clk) begin
     if (rst) begin
@@ -166,11 +199,12 @@ module ring_stop (
     end
   end
 
-  // the slot bits are cleared in reset, so that no stale reservation or mark is sent
+  // bit 15 is cleared in reset, so that no stale reservation is sent. a mark passes a stop in reset, since the
+  // ring keeps one marked slot only while every stop passes it on.
   always @(posedge clk) begin
     out_flit <= slot_flit;
     out_flit[15] <= out_reserved & ~rst;
-    out_flit[47] <= (slot_marked | mark_set) & ~rst;
+    out_flit[47] <= (slot_marked & ~mark_circuit) | (mark_set & ~rst);
   end
 
   // events
