@@ -160,8 +160,8 @@ A request that admission refuses is placed by these rules, in this order:
 #. Otherwise, or when the buffer does not take it, it enters its ring's retry bank if the bank has room
    after the cycle's grants, whatever its bit 14.
 #. Otherwise, when its ring's holding register holds a flit that has waited 32 cycles, the ring's park
-   register was empty at the start of the cycle, the ring may park again, and the request arrived in a slot
-   with bit 15 clear, it enters the park register (section Injection, reservations and the park path).
+   register was empty at the start of the cycle, and the request arrived in a slot with bit 15 clear, it
+   enters the park register (section Injection, reservations and the park path).
 #. Otherwise it is passed on with bit 14 set. When it is older than the recorded oldest deflected request,
    or none is recorded, it becomes the recorded one.
 
@@ -260,12 +260,8 @@ Escalation and the held entry
 
 The buffer's write port serves, in each cycle, the first of these that can use it:
 
-#. A parked request, the older of the two when both park registers are full (clockwise on equal stamps).
-   While no request is recorded it takes any free entry. While a request is recorded, it enters when it is
-   strictly older than the recorded request, when the recorded request is granted on arrival in the cycle, or
-   when two entries are free after the cycle's grant and the recorded request does not arrive in the cycle.
-   Otherwise it waits in its park register, and the write port serves the arrivals (finding DR-34 of
-   *Kratie-NI design review*).
+#. A parked request, the older of the two when both park registers are full (clockwise on equal stamps). It
+   takes any free entry, the held one included.
 #. The older of the refused arrivals that want the buffer and that the buffer may accept (clockwise on equal
    stamps). While an entry is held, a younger deflected request can therefore enter ahead of an older one
    that is only retry overflow.
@@ -329,14 +325,14 @@ leaves with bit 15 clear. A request never takes a marked slot, so a marked slot 
 register has emptied in the meantime leaves empty, with bit 47 set and bit 15 clear. With no waiting flit,
 bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
 circuit (finding DR-19), and the stop sets bit 15 again on its reserved slot when that comes back occupied
-without it.
+without it. Without the owner, a request that has waited 32 cycles, which it always has before a circuit
+ends, would take every reservation that a response beat asked for, and the beat would be left with the
+marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
 
 A stop clears bit 15 in reset and on every slot that reaches it in the 192 cycles after its reset, apart from
 its own new reservation. A reservation that it made before the reset therefore does not stay on the ring
 without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes back to
-its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). Without the owner, a request that has waited 32 cycles, which it always has before a
-circuit ends, would take every reservation that a response beat asked for, and the beat would be left with
-the marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
+its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36).
 
 *Park path.* A ring filled with deflected requests for this tile leaves no free unmarked slot for the
 slice's own requests. A request holding register whose flit has waited 32 cycles therefore makes its stop
@@ -345,15 +341,9 @@ at the start of the cycle, and the held request leaves in that slot. A park regi
 cycle in which its request enters the anti-starvation buffer, so one held request parks one request. The park
 register holds one request word. A request that arrived in a slot with bit 15 set is not parked: that slot
 would leave empty with bit 15 set, reserved for another stop, and the held request could not take it, so the
-request is passed on with bit 14 set (finding 8 below). After a request enters a ring's park register, that
-ring may park again only after a cycle, later than the one in which it parked, in which the grant walk grants
-at least one slot with both park registers empty at the start of the cycle. Each ring may park after reset.
-Without this, a ring that parks again as soon as its register drains keeps a park register full in every
-cycle with ``F`` at 1, the park drain rule gives every release to the anti-starvation buffer, and a retry head
-that has become the oldest pending transaction is never granted (finding DR-35). A parked request has first
-claim on the next free anti-starvation entry, within the rule of section Escalation and the held entry, and
-while a park register is full only the oldest anti-starvation entry is granted, so that an entry frees for
-it. Response beats do not start the park path, since the marked slot carries them.
+request is passed on with bit 14 set (finding 8 below). A parked request has first claim on the next free
+anti-starvation entry, and while a park register is full only the oldest anti-starvation entry is granted, so
+that an entry frees for it. Response beats do not start the park path, since the marked slot carries them.
 
 The slice must take response beats without waiting for its own injections, and must offer a response beat
 whenever it has one and ``slc_inj_rsp_ready`` is high, even while one of its requests waits.
@@ -547,8 +537,7 @@ the marked slot, the reservation and DR-34 have no replay, and the directed test
        just ahead of that stop's next reserved slot, the same state came back without end (variant
        ``ring_park_reserved``).
      - parking only a request whose slot has bit 15 clear, and passing a request in a reserved slot on with
-       bit 14 set (section Injection, reservations and the park path; variant ``ring_park``). The RTL has
-       the rule since release 1.1.
+       bit 14 set (section Injection, reservations and the park path; variant ``ring_park``)
 
 Findings 4 and 5 of *Protocol model results* (a parked request costing the oldest deflected request one
 circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above. Apart

@@ -23,7 +23,6 @@ module admission (
   input  wire        as_record_valid,
   input  wire        as_record_cw,
   input  wire        as_record_ccw,
-  input  wire [15:0] as_record_stamp,
   input  wire        cw_reserved,
   input  wire        ccw_reserved,
   input  wire        retry_cw_head_valid,
@@ -164,8 +163,6 @@ module admission (
   reg        as_before_ccw;
   reg        cw_before_ccw;
   reg        park_ccw_older;
-  reg        park_cw_again;
-  reg        park_ccw_again;
 
   // stamps of everything that can be pending after this cycle
   // as side: oldest entry, next oldest, cw arrival, ccw arrival, parked request
@@ -313,13 +310,7 @@ module admission (
   wire cw_may_enter = as_room_one & (~as_record_valid | as_record_cw | record_granted | (~cw_overflow_only & as_room_two));
   wire ccw_may_enter = as_room_one & (~as_record_valid | as_record_ccw | record_granted | (~ccw_overflow_only & as_room_two));
 
-  // while a request is recorded, a parked request younger than it takes neither the entry held for it nor the
-  // write port in a cycle in which it arrives, so that entries freed while the park register refills cannot
-  // all go to parked requests (DR-34)
-  wire park_over_record = older(park_stamp, as_record_stamp);
-  wire record_arrives = (as_record_cw & cw_request) | (as_record_ccw & ccw_request);
-  wire park_write = (park_cw_valid | park_ccw_valid) & as_room_one &
-                    (~as_record_valid | record_granted | park_over_record | (as_room_two & ~record_arrives));
+  wire park_write = (park_cw_valid | park_ccw_valid) & as_room_one;
   wire cw_as_candidate = cw_refused & cw_wants_as & cw_may_enter;
   wire ccw_as_candidate = ccw_refused & ccw_wants_as & ccw_may_enter;
   wire cw_to_as = cw_as_candidate & ~park_write & (cw_before_ccw_arrival | ~ccw_as_candidate);
@@ -340,23 +331,9 @@ module admission (
   // park registers take only what would be deflected
   // a register whose request enters the buffer in this cycle is still full, so one held flit parks one request.
   // a request whose slot is reserved for another stop is not parked, since its slot would leave reserved and
-  // the held flit could not take it (protocol model finding 8). after a park, the ring parks again only after
-  // a cycle that grants a slot with both park registers empty, so that the park drain rule cannot keep every
-  // release from a retry head (DR-35).
-  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & ~park_cw_valid & ~cw_reserved & park_cw_again;
-  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & ~park_ccw_valid & ~ccw_reserved & park_ccw_again;
-
-  wire walk_granted = ~park_full & (grant_as | grant_retry_cw | grant_retry_ccw | grant_cw | grant_ccw);
-
-  always @(posedge clk) begin
-    if (rst) begin
-      park_cw_again <= 1'b1;
-      park_ccw_again <= 1'b1;
-    end else begin
-      park_cw_again <= ~park_cw_push & (park_cw_again | walk_granted);
-      park_ccw_again <= ~park_ccw_push & (park_ccw_again | walk_granted);
-    end
-  end
+  // the held flit could not take it.
+  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & ~park_cw_valid & ~cw_reserved;
+  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & ~park_ccw_valid & ~ccw_reserved;
 
   // order of the two park registers for the next cycle, kept in a flop so the parked stamp is picked early
   wire park_ccw_older_next = park_ccw_push ? (park_cw_push ? ~cw_before_ccw_arrival : older(ccw_stamp, park_cw_stamp)) : (park_cw_push ? older(park_ccw_stamp, cw_stamp) : older(park_ccw_stamp, park_cw_stamp));

@@ -164,7 +164,6 @@ module kratie_ni #(
   wire         as_record_valid;
   wire         as_record_cw;
   wire         as_record_ccw;
-  wire [15:0]  as_record_stamp;
   wire         as_held;
 
   wire [5:0]   cfg_trk_slots;
@@ -277,7 +276,6 @@ module kratie_ni #(
     .as_record_valid       (as_record_valid),
     .as_record_cw          (as_record_cw),
     .as_record_ccw         (as_record_ccw),
-    .as_record_stamp       (as_record_stamp),
     .cw_reserved           (cw_reserved),
     .ccw_reserved          (ccw_reserved),
     .retry_cw_head_valid   (retry_cw_head_valid),
@@ -368,7 +366,6 @@ module kratie_ni #(
     .record_valid   (as_record_valid),
     .record_cw      (as_record_cw),
     .record_ccw     (as_record_ccw),
-    .record_stamp_q (as_record_stamp),
     .held           (as_held)
   );
 

@@ -33,7 +33,6 @@ module starve_buffer #(
   output reg          record_valid,
   output wire         record_cw,
   output wire         record_ccw,
-  output wire [15:0]  record_stamp_q,
   output reg          held
 );
 
@@ -309,7 +308,6 @@ module starve_buffer #(
   wire [15:0] cw_stamp = cw_word[31:16];
   wire [15:0] ccw_stamp = ccw_word[31:16];
 
-  assign record_stamp_q = record_stamp;
   assign record_cw = record_valid & (cw_stamp == record_stamp) & (cw_word[11:6] == record_source);
   assign record_ccw = record_valid & (ccw_stamp == record_stamp) & (ccw_word[11:6] == record_source);
 
