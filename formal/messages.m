@@ -20,6 +20,10 @@ const
 -- while a park register is full, only the oldest anti-starvation entry is granted
   PARK_DRAIN_FIRST: true;
 
+-- proposed rules of DR-34 and DR-35, both false in the checked model because each deadlocks it
+  PARK_HELD_RULE: false;
+  PARK_AFTER_GRANT: false;
+
 -- deliberately wrong rules, all false in the checked model
   BAD_SOURCE_ORDER: false;
   BAD_FIRST_COME_AS: false;
@@ -61,6 +65,7 @@ var
   oldest_deflected: Slot;
   held: boolean;
   park: array[Ring] of Slot;
+  park_again: array[Ring] of boolean;
   req_hold: array[Ring] of Holding;
   rsp_hold: array[Ring] of Line;
   marked_here: boolean;
@@ -281,6 +286,7 @@ begin
     undefine retry[d].entry;
     park[d].valid := false;
     undefine park[d].id;
+    park_again[d] := true;
     req_hold[d].valid := false;
     undefine req_hold[d].id;
     req_hold[d].wait := 0;
@@ -404,6 +410,9 @@ var
   overflow_only: array[Ring] of boolean;
   sunk: array[Ring] of boolean;
   parked_for_request: array[Ring] of boolean;
+  pushed: array[Ring] of boolean;
+  walk_granted: boolean;
+  park_enters: boolean;
   sent: boolean;
   first: Ring;
   second: Ring;
@@ -460,6 +469,8 @@ begin
     end;
   end;
 
+  walk_granted := !park[CW].valid & !park[CCW].valid & exists s: Source do grant[s] end;
+
   -- order check against the rule, candidate by candidate
   for s: Source do
     if cand[s].valid then
@@ -479,6 +490,7 @@ begin
   for d: Ring do
     sunk[d] := false;
     parked_for_request[d] := false;
+    pushed[d] := false;
     wants[d] := false;
     overflow_only[d] := false;
     if cand[arrival_source(d)].valid & !grant[arrival_source(d)] then
@@ -534,7 +546,15 @@ begin
   else
     first := CW;
   end;
-  if park[first].valid & as_free > 0 then
+  park_enters := park[first].valid & as_free > 0;
+
+  -- proposed rule of DR-34, a parked request not older than the recorded request may wait
+  if park_enters & PARK_HELD_RULE & oldest_deflected.valid then
+    r := oldest_deflected.id;
+    park_enters := older(stamp[park[first].id], stamp[r]) |
+                   as_free > 1 & !exists d: Ring do cand[arrival_source(d)].valid & cand[arrival_source(d)].id = r end;
+  end;
+  if park_enters then
     expect(park[first].id, PARKED);
     starve_write(park[first].id);
     park[first].valid := false;
@@ -588,7 +608,7 @@ begin
       if retry[d].count < RETRY_DEPTH then
         retry_write(d, r);
         sunk[d] := true;
-      elsif !BAD_NO_PARK & !park[d].valid & (request_may_park(d) | response_may_park(d)) then
+      elsif !BAD_NO_PARK & !park[d].valid & park_again[d] & (request_may_park(d) | response_may_park(d)) then
         -- the freed slot goes to the flit that started the park, response first
         parked_for_request[d] := !response_may_park(d);
         park[d].valid := true;
@@ -596,8 +616,21 @@ begin
         status[r] := PARKED;
         clear_record(r);
         sunk[d] := true;
+        pushed[d] := true;
       else
         note_deflection(r);
+      end;
+    end;
+  end;
+
+  -- proposed rule of DR-35, park again only after a walk grant with both park registers empty
+  -- Without the rule the flag is never cleared, so that it adds no states to the checked model.
+  if PARK_AFTER_GRANT then
+    for d: Ring do
+      if pushed[d] then
+        park_again[d] := false;
+      elsif walk_granted then
+        park_again[d] := true;
       end;
     end;
   end;

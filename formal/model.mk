@@ -27,6 +27,8 @@ MODEL_CEX := \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
   park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
   dr34_park_takes_held:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  dr34_rule_deadlock:messages:PARK_HELD_RULE=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:every.request.can.drain \
+  dr35_rule_deadlock:messages:PARK_AFTER_GRANT=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=4,STAMPS=3:every.request.can.drain \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
