@@ -4,7 +4,9 @@
 The retry grant wires are kept, so that synthesis names them in both the base and the revision. In the
 revision's copy each grant is written as a choice between the base's grant, where the head is exempt, and the
 paced grant, whose select and paced term are kept too. The choice is the revised expression with the slot
-select moved out of flag_at, so the two are equal in every state. The copy is read only by the patch finder,
+select moved out of flag_at, so the two are equal in every state. The admission unit's own readers take each
+grant back from the kept top wire through an input port, so that they read the grant and not the choice's
+terms, which synthesis may otherwise copy into them; in the base they read the kept retry_grant module. The copy is read only by the patch finder,
 and the patched netlist is compared with the revised RTL's own synthesis.
 """
 
@@ -50,8 +52,20 @@ if kind == "revision":
              f"    .arrivals_ahead (retry_{bank}_arrivals_ahead),\n    .grant          (retry_{bank}_paced_grant)\n  );\n\n"
              f"  assign grant_retry_{bank} = retry_{bank}_exempt ? retry_{bank}_base_grant : retry_{bank}_paced_grant;\n"
              f"  assign retry_{bank}_exempt = ~retry_paced | oldest_source[{source_bit}];")
+    with open(admission) as handle:
+        lines = handle.read().split("\n")
+    for index, line in enumerate(lines):
+        if "output wire" in line or "assign grant_retry_" in line:
+            continue
+        lines[index] = re.sub(r"\bgrant_retry_(cw|ccw)\b", r"grant_retry_\1_taken", line)
+    with open(admission, "w") as handle:
+        handle.write("\n".join(lines))
+    edit(admission, r"^  output wire        release_error,$",
+         "  output wire        release_error,\n  input  wire        grant_retry_cw_taken,\n"
+         "  input  wire        grant_retry_ccw_taken,")
     wires = ["retry_cw_exempt", "retry_ccw_exempt", "retry_cw_paced_grant", "retry_ccw_paced_grant"]
     edit(top, r"^(  \(\* keep \*\) wire +grant_retry_ccw;)$",
          r"\1\n" + "".join(f"  (* keep *) wire {wire};\n" for wire in wires).rstrip("\n"))
     edit(top, r"^    \.release_error         \(release_error\)$",
-         "    .release_error         (release_error),\n" + ",\n".join(f"    .{wire} ({wire})" for wire in wires))
+         "    .release_error         (release_error),\n" + ",\n".join(f"    .{wire} ({wire})" for wire in wires) +
+         ",\n    .grant_retry_cw_taken (grant_retry_cw),\n    .grant_retry_ccw_taken (grant_retry_ccw)")
