@@ -341,8 +341,10 @@ and sign-off until its fix is in the RTL.
        parked request in the cycle it frees, and the recorded oldest request, which returns in a phase where
        ``F`` is 0, is deflected on every circuit.
      - None yet. The RTL has the fault, since its park write takes any free entry and its park push has no limit
-       on rate. The fix in view lets a parked request take the held entry only when it is older than the
-       recorded request.
+       on rate. The fix that was in view, a parked request taking the held entry only when it is older than the
+       recorded request, deadlocks the message model: the entry that the park drain rule frees goes to the
+       recorded request, the park register stays full, and with ``F`` at 0 a fetch never leaves (variant
+       ``dr34_rule_deadlock``, finding 10 of *Protocol model results*). The RTL keeps the specified rule.
      - ``+test=park_takes_held``, a listed miss that fails on the RTL (the oldest request is deflected twice with
        entries freed since its previous deflection, where the bound is once), and the message model's
        counterexample variant ``dr34_park_takes_held`` at one tracker slot and one entry
@@ -351,8 +353,11 @@ and sign-off until its fix is in the RTL.
      - In the load of DR-34 the park register is full in every cycle in which ``F`` is 1, so the park drain rule
        gives every release to the anti-starvation buffer, and a retry head that has become the oldest pending
        transaction is never granted.
-     - None yet. The RTL has the fault for the reason given under DR-34. The fix in view allows a ring to park
-       again only after one grant by the walk without the park drain rule.
+     - None yet. The RTL has the fault for the reason given under DR-34. The fix that was in view, a ring parking
+       again only after a grant by the walk without the park drain rule, deadlocks the message model, because
+       the grant that drains the park register comes under that rule and never lets the ring park again
+       (variant ``dr35_rule_deadlock``, finding 11 of *Protocol model results*). The RTL keeps the specified
+       rule.
      - ``+test=park_starves_retry``, a listed miss that fails on the RTL (after the retry head has become the
        oldest pending transaction, the next two releases both grant anti-starvation entries). The message
        model's starvation property does not cover a retry head's wait, so no model variant shows it.
