@@ -82,30 +82,24 @@ and each is synchronized inside the block. Assertion takes effect at once, and t
 second rising edge of its clock after its reset input rises. Any pulse length is enough while the clock
 runs. The release is bounded by one period of its clock from the pin, and the assertion needs no timing.
 
-At power-up both resets are asserted together, ``tile_id`` is set before ``rst_n`` rises, and the two resets
-of a tile can be released in either order. Tile 0's ``rst_n`` must rise no earlier than that of any other
-tile, because tile 0 marks the response slots when it leaves reset and a stop still in reset clears the mark
-of every slot that passes it (section Rings).
+At power-up both resets are asserted together with the clocks running, ``tile_id`` is set before ``rst_n``
+rises, and the two resets of a tile can be released in either order. The tiles' ``rst_n`` can rise in any
+order. Each stop clears bit 15 in reset and on every slot in the circuit after it, so no reservation of
+unknown origin is left, and tile 0 clears bit 47 on every slot but its own marked one in the circuit after it
+marks, so each ring ends with one marked slot (section Rings).
 
 ``rst_n`` alone must be preceded by these steps, in this order:
 
 #. Stop all injection into both rings and let the rings drain, until no stop holds a flit waiting to be
-   injected. No flit then passes through the tile while its ring stops are in reset, and no stop has a
-   reservation outstanding, which the reset would clear (*Kratie-NI design review*, finding DR-36). The block
-   drops the flits it holds and those that arrive until the reset ends, including flits for other tiles,
-   because the ring has no backpressure.
+   injected. The block drops the flits it holds and those that arrive until the reset ends, including flits
+   for other tiles, because the ring has no backpressure.
 #. Reset the slice's trackers with the same ``rst_n``. The block returns its count of slots in use to 0, and a
    slice that kept its trackers would receive grants beyond its tracker count.
-#. Assert ``rst_n`` for at least 192 ``clk`` cycles, so that every slot passes the stop while it is in reset.
-   This clears bit 15 of every slot, so no reservation of the tile is left, and bit 47, so both rings lose
-   their marked slot.
-#. Assert tile 0's ``rst_n`` within the same period and release it in the same cycle as the tile's or later,
-   so that its stops mark one new slot on each ring when it leaves reset. A slot marked while the other tile
-   is still in reset would lose its mark at that tile. A reset of tile 0 alone follows the same steps.
-#. Restart ring traffic from the first cycle after both resets end.
+#. Restart ring traffic from the first cycle after the reset ends.
 
-The block does not restore a lost mark by itself, and a reset of one tile that skips these steps can leave a
-ring without a marked slot, with two, or with a slot reserved for good (DR-36).
+The reset can be of any length, and tile 0 can be reset alone in the same way. A mark passes a stop in reset,
+a reservation that the tile made before the reset is cleared in its first circuit after it, and a reservation
+of another stop that loses bit 15 there is set again by its owner (*Kratie-NI design review*, finding DR-36).
 
 ``aresetn`` alone ends any AXI4-Lite transfer in progress without a response, so the AXI4-Lite master must
 be reset with it or must give up the transfer. ``ADMIT`` returns to its reset value, ``TRK_SLOTS`` 16 and
@@ -122,11 +116,11 @@ cycles. The stop of tile 0 marks one slot on each ring as a response slot after 
 interface*, section Ring ports), so the chip must have a tile 0, and every stop must pass bits 15 and 47 of
 empty slots on unchanged.
 
-A stop in reset sends bits 15 and 47 of every slot as 0. A reset of one tile alone therefore removes the
-marks from both rings once it lasts a circuit, and a shorter one can leave a slot that the tile had reserved
-empty and reserved for good. An unmarked ring still passes traffic, but a ring full of requests can then hold
-back the slices' responses (*Kratie-NI design review*, finding DR-17). The steps of section Resets avoid
-both. A marked slot is reserved only for a response beat, and when the beat leaves in another slot first, the
+A stop in reset sends bit 15 of every slot as 0 and passes bit 47 on, and in the 192 cycles after its reset
+it clears bit 15 on every slot but its own new reservation. A stop whose reserved slot comes back occupied
+without bit 15 sets it again. After tile 0 marks a slot, it clears bit 47 on every other slot for 191 cycles,
+until its own marked slot is back. A ring without a marked slot would still pass traffic, but a ring full of
+requests could then hold back the slices' responses (*Kratie-NI design review*, finding DR-17). A marked slot is reserved only for a response beat, and when the beat leaves in another slot first, the
 marked slot comes back empty with bit 47 set and bit 15 clear (DR-33).
 
 The slice must take response beats without waiting for its own injections, and it must present a response
@@ -457,16 +451,11 @@ These points stand open in the README or in *Kratie-NI design review*, and each 
   at 10 ps. A chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
 - The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
   Supply follows from run 17's measured drop, and a later layout may take more of that limit.
-- A reset of one tile alone clears the slot marks on both rings, and the block does not restore a lost mark by
-  itself. The fix described under DR-36 is not in the RTL, so the chip must keep the steps of section Resets.
 - With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
   be deflected on every circuit, and a retry head that has become the oldest pending transaction is never
-  granted (DR-34, DR-35). The RTL has both faults, which two directed tests of the bench show. A slice that
-  releases its trackers slowly while the rings are full of requests for its tile can meet them.
-- A request that is parked to make room can sit in a slot that another stop reserved, which the held request
-  then may not use, so that park frees nothing. The ring model shows that this can delay a stop without bound
-  (*Protocol model results*, finding 8). Parking only from a slot with bit 15 clear removes it in the model,
-  but the RTL does not have it.
+  granted (DR-34, DR-35). The RTL has both faults, which two directed tests of the bench show, and the fixes
+  that were in view deadlock the protocol model. A slice that releases its trackers slowly while the rings
+  are full of requests for its tile can meet them.
 - The slice's withdrawal of an offered request (section Rings) awaits the customer's decision between a
   response injection channel of its own and an exception to valid/ready stated in *Kratie-NI interface*
   (DR-37).

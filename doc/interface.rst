@@ -358,15 +358,19 @@ other flit bits of an empty slot are ignored at the inputs and undefined at the 
    * - 47
      - marked
      - The slot carries only response beats. The stop of tile 0 marks one empty slot on each ring after its
-       ``clk`` reset, and the mark then stays with the slot for good.
+       ``clk`` reset, and clears the bit on every other slot that reaches it in the next 191 cycles. The
+       mark then stays with the slot for good.
    * - 15
      - reserved
      - A stop whose injection has waited has reserved the slot. Once the slot is empty, only the reserving
-       stop may fill it, and that stop clears the bit when the slot comes back to it.
+       stop may fill it, and that stop clears the bit when the slot comes back to it empty, or sets it again
+       when the slot comes back occupied.
 
-Every stop keeps both bits on each slot that it passes on, sinks from or drops from. A reset of tile 0 alone
-while a marked slot is elsewhere on the ring leaves the ring with two marked slots, which costs request
-bandwidth only.
+Every stop keeps both bits on each slot that it passes on, sinks from or drops from, with two exceptions
+after a ``clk`` reset. A stop in reset sends bit 15 as 0 and passes bit 47 on, and in the 192 cycles after
+its reset it clears bit 15 on every slot but one that it reserves itself in that time. A reset of any tile
+alone, tile 0 included, therefore leaves one marked slot on each ring and no reservation without its
+stop.
 
 Each arriving flit is sunk, passed on or dropped in its cycle 1.
 
@@ -479,8 +483,8 @@ empty. If it is still occupied, bit 15 stays set and the stop waits another 192 
 flits therefore delays an injection by at most the reservation's circuits, and never without limit.
 
 A request that has waited 32 cycles in its holding register also starts the park path. From the next cycle
-on, the first request for this tile that arrives on that ring and would be passed on is taken into the
-ring's park register instead, and the held request leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count
+on, the first request for this tile that arrives on that ring in a slot with bit 15 clear and would be
+passed on is taken into the ring's park register instead, and the held request leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count
 parked requests, and ``STATUS`` bits 25 and 26 show a full park register. A parked request enters the
 anti-starvation buffer ahead of all other requests. Response beats do not start the park path, since the
 marked slot carries them when the ring is full of requests.
@@ -643,12 +647,15 @@ Where requests meet
        ``ring_cw_in_*``.
    * - a request that would be passed on while its ring's park register is full
      - Passed on with bit 14 set.
+   * - a request that would be parked, in a slot with bit 15 set
+     - Passed on with bit 14 set and bit 15 kept. A park would leave the slot empty and reserved for another
+       stop, where the waiting request could not go.
    * - a request for this tile while either park register is full
      - Not granted on arrival, whatever ``F``, and placed as a refused request. Only the oldest
        anti-starvation entry is granted until the parked request has entered the buffer.
    * - ``rst_n`` alone during traffic
      - As in the table above. The chip must stop ring traffic through the tile first, and the slice's
-       trackers must be reset with the same ``rst_n``.
+       trackers must be reset with the same ``rst_n``. The slot bits follow the rules under *Slot bits*.
    * - ``aresetn`` alone during an AXI4-Lite transfer
      - The transfer ends without a response, and the AXI4-Lite master must be reset with it or give up that
        transfer. Core traffic goes on with the reset value of ``ADMIT``.
