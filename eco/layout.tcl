@@ -618,6 +618,32 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
 }
+
+# full route with the placement unchanged
+# where the changed nets cross a column whose M6 is full, further calls stall on the same shorts over the
+# register file. every signal net is then routed again from new guides, as in the base's route stage, and no
+# cell moves.
+if {$violations > 0} {
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts $report "incremental routing left $violations violations; all $rerouted routed nets routed again"
+    global_route -congestion_report_file $::env(ECO_OUT)/congestion_full.rpt
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
+        set drc_file [open $::env(ECO_OUT)/route_drc.rpt]
+        set violations [regexp -all {violation type} [read $drc_file]]
+        close $drc_file
+        puts $report "full route pass $pass: $violations violations"
+        if {$violations == 0} {
+            break
+        }
+    }
+}
 report_moves detailed_route
 check_antennas -report_file $::env(ECO_OUT)/antenna.rpt
 
