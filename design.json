@@ -72,7 +72,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle",
+      "+test=park_reserved",
+      "+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost",
+      "+test=reset_mark_twice +seed=1 +tile=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,9 +6,9 @@
  # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
 -BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits starve clk_reset aclk_reset backpressure csr \
 +BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits starve clk_reset aclk_reset backpressure csr \
-   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle
+   random:1 random:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle \
+   park_reserved reset_mark_pass,reset_reserve_orphan,reset_reserve_lost reset_mark_twice:1:0
  # listed misses: directed cases that fail on the RTL, each entered in the design review, kept out of BENCH_RUNS and
- # the sign-off list until the RTL is fixed
 --- a/tb/kratie_ni_model.sv
 +++ b/tb/kratie_ni_model.sv
 @@ -38,8 +38,8 @@
@@ -112,7 +112,7 @@
            end
          end
        end
-@@ -454,6 +485,7 @@
+@@ -456,6 +487,7 @@
      int used;
      int trk_before;
      int reserve_before;
@@ -120,7 +120,7 @@
      stored_t starve [$];
      longint starve_count;
      longint starve_grants;
-@@ -476,6 +508,11 @@
+@@ -478,6 +510,11 @@
  
      events_t events;
      longint cycle;
@@ -132,28 +132,32 @@
      int release_latency;
      bit release_registered;
  
-@@ -492,6 +529,7 @@
+@@ -494,6 +531,7 @@
        end
        trk_before = 16;
        reserve_before = 2;
 +      threshold_before = 2;
-       clear();
-     endfunction
+       for (int r = 0; r < 2; r++) begin
+         in_flit[r] = '0;
+         middle_flit[r] = '0;
+@@ -545,7 +583,7 @@
  
-@@ -540,10 +578,11 @@
-     endfunction
- 
-     // a clk reset clears the state and keeps ADMIT
--    function void reset(int trk, int reserve);
-+    function void reset(int trk, int reserve, int threshold);
+     // one edge of a clk reset, which clears the state and keeps ADMIT. The stops drop the flits that reach them,
+     // but their slots go on with bit 47 and without bit 15.
+-    function void reset(int trk, int reserve, flit_t ring_flit [2]);
++    function void reset(int trk, int reserve, int threshold, flit_t ring_flit [2]);
+       for (int r = 0; r < 2; r++) begin
+         out_flit[r] = middle_flit[r];
+         out_flit[r][BIT_RESERVED] = 1'b0;
+@@ -559,6 +597,7 @@
        clear();
        trk_before = trk;
        reserve_before = reserve;
 +      threshold_before = threshold;
      endfunction
  
-     function bit inject_ready(int c);
-@@ -579,13 +618,14 @@
+     // tile 0 clears bit 47 on every slot that reaches it in the 191 cycles after its own mark
+@@ -599,13 +638,14 @@
        return best;
      endfunction
  
@@ -170,7 +174,7 @@
        best = starve_oldest();
        present[SOURCE_AS] = best >= 0;
        head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
-@@ -600,6 +640,7 @@
+@@ -620,6 +660,7 @@
            if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
          if (first) begin
            stamp = head[s];
@@ -178,7 +182,7 @@
            return 1'b1;
          end
        end
-@@ -627,7 +668,8 @@
+@@ -647,7 +688,8 @@
      // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
      // depends on the response buffers, which the scoreboard checks against the beat counts
      function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
@@ -188,7 +192,7 @@
        flit_t candidate [5];
        bit valid [5];
        bit grant [5];
-@@ -642,6 +684,7 @@
+@@ -662,6 +704,7 @@
        int oldest_entry;
        bit pending_found;
        logic [15:0] pending_stamp;
@@ -196,7 +200,7 @@
        bit is_request [2];
        bit wants [2];
        bit sunk [2];
-@@ -666,7 +709,9 @@
+@@ -686,7 +729,9 @@
  
        // candidates and the free count
        free = trk_before > used ? trk_before - used : 0;
@@ -207,7 +211,7 @@
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -690,6 +735,9 @@
+@@ -710,6 +755,9 @@
          end
        end
  
@@ -217,7 +221,7 @@
        // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
        // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
        // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
-@@ -720,6 +768,13 @@
+@@ -740,6 +788,13 @@
              if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
          end
          grant[s] = able[s] && free >= 1 + ahead[s];
@@ -231,14 +235,14 @@
        end
  
        // refused arrivals decide what they want from the state at the start of the cycle
-@@ -1012,6 +1067,7 @@
+@@ -1044,6 +1099,7 @@
        end
        trk_before = trk_now;
        reserve_before = reserve_now;
 +      threshold_before = threshold_now;
+       if (steps_after_reset < CIRCUIT) steps_after_reset++;
        cycle++;
      endfunction
- 
 --- a/tb/kratie_ni_tb.sv
 +++ b/tb/kratie_ni_tb.sv
 @@ -24,6 +24,7 @@
@@ -274,7 +278,7 @@
    // response lines under way, one per ring
    bit line_active [2];
    logic [11:0] line_txn [2];
-@@ -426,7 +436,10 @@
+@@ -427,7 +437,10 @@
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -285,7 +289,7 @@
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1134,6 +1147,12 @@
+@@ -1159,6 +1172,12 @@
            if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
        end
      end
@@ -298,18 +302,17 @@
      if (slc_req_data !== request_word(requests[tag].flit))
        fail($sformatf("slc_req: word of request %0h corrupted", tag));
      requests[tag].state = REQ_DELIVERED;
-@@ -1392,7 +1411,7 @@
-   task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
+@@ -1418,15 +1437,17 @@
      events_t happened;
+     model.cycle = edge_no - 1;
      if (last_reset) begin
--      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]));
-+      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]), int'(last_admit[13:12]));
+-      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]), last_flit);
++      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]), int'(last_admit[13:12]), last_flit);
        event_total = '{default: 0};
        for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
        error_cycles.delete();
-@@ -1400,8 +1419,10 @@
+       return;
      end
-     model.cycle = edge_no - 1;
      model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
 -               int'(last_admit[5:0]), int'(last_admit[11:8]), out_valid, out_flit);
 +               int'(last_admit[5:0]), int'(last_admit[11:8]), int'(last_admit[13:12]), out_valid, out_flit);
@@ -319,7 +322,7 @@
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1434,6 +1455,7 @@
+@@ -1459,6 +1480,7 @@
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -327,7 +330,7 @@
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1759,15 +1781,21 @@
+@@ -1785,15 +1807,21 @@
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -352,7 +355,7 @@
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -2988,8 +3016,8 @@
+@@ -3014,8 +3042,8 @@
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -363,7 +366,7 @@
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3315,6 +3343,451 @@
+@@ -3341,6 +3369,451 @@
      finish_run();
    endtask
  
@@ -815,7 +818,7 @@
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3954,6 +4427,8 @@
+@@ -3980,6 +4453,8 @@
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -824,7 +827,7 @@
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -4105,6 +4580,28 @@
+@@ -4131,6 +4606,28 @@
      held_excess = 0;
      if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
  
@@ -853,7 +856,7 @@
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -4560,6 +5057,7 @@
+@@ -4586,6 +5083,7 @@
      flit_t head;
      logic [31:0] head_tag;
      logic [15:0] oldest_stamp;
@@ -861,7 +864,7 @@
      status_t state;
      longint oldest_from;
      longint last_release;
-@@ -4599,7 +5097,7 @@
+@@ -4625,7 +5123,7 @@
        offer_parking_edge();
        if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
      end
@@ -870,7 +873,7 @@
        fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
                       base));
      oldest_from = edge_no;
-@@ -4638,6 +5136,7 @@
+@@ -4738,6 +5236,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();

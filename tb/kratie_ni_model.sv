@@ -449,6 +449,8 @@ package kratie_ni_model_pkg;
     bit reserve_response [2];
     bit response_turn [2];
     bit mark_made [2];
+    longint mark_cycle [2];
+    int steps_after_reset;
 
     // admission
     int used;
@@ -492,23 +494,24 @@ package kratie_ni_model_pkg;
       end
       trk_before = 16;
       reserve_before = 2;
-      clear();
-    endfunction
-
-    function void clear();
       for (int r = 0; r < 2; r++) begin
-        // the block's flit registers are not reset and take the empty slots driven in reset, which are all zero,
-        // so the slot bits of the first empty slots come from here
         in_flit[r] = '0;
         middle_flit[r] = '0;
         out_flit[r] = '0;
+        in_known[r] = 1'b0;
+        middle_known[r] = 1'b0;
+        out_known[r] = 1'b0;
+      end
+      clear();
+    endfunction
+
+    // everything but the flit registers of the ring stops, which are not reset
+    function void clear();
+      for (int r = 0; r < 2; r++) begin
         in_valid[r] = 1'b0;
         middle_valid[r] = 1'b0;
         middle_beat[r] = 1'b0;
         out_valid[r] = 1'b0;
-        in_known[r] = 1'b0;
-        middle_known[r] = 1'b0;
-        out_known[r] = 1'b0;
         for (int c = 0; c < 2; c++) begin
           hold_valid[c][r] = 1'b0;
           hold_wait[c][r] = 0;
@@ -524,6 +527,7 @@ package kratie_ni_model_pkg;
         retry[r].clear();
         retry_head_from[r] = 0;
       end
+      steps_after_reset = 0;
       used = 0;
       release_registered = 1'b0;
       starve.delete();
@@ -539,11 +543,27 @@ package kratie_ni_model_pkg;
       req_valid = 1'b0;
     endfunction
 
-    // a clk reset clears the state and keeps ADMIT
-    function void reset(int trk, int reserve);
+    // one edge of a clk reset, which clears the state and keeps ADMIT. The stops drop the flits that reach them,
+    // but their slots go on with bit 47 and without bit 15.
+    function void reset(int trk, int reserve, flit_t ring_flit [2]);
+      for (int r = 0; r < 2; r++) begin
+        out_flit[r] = middle_flit[r];
+        out_flit[r][BIT_RESERVED] = 1'b0;
+        if (mark_clears(r)) out_flit[r][BIT_MARKED] = 1'b0;
+        out_known[r] = middle_known[r];
+        middle_flit[r] = in_flit[r];
+        middle_known[r] = in_known[r];
+        in_flit[r] = ring_flit[r];
+        in_known[r] = 1'b1;
+      end
       clear();
       trk_before = trk;
       reserve_before = reserve;
+    endfunction
+
+    // tile 0 clears bit 47 on every slot that reaches it in the 191 cycles after its own mark
+    function bit mark_clears(int r);
+      return mark_made[r] && cycle > mark_cycle[r] && cycle < mark_cycle[r] + CIRCUIT;
     endfunction
 
     function bit inject_ready(int c);
@@ -824,12 +844,14 @@ package kratie_ni_model_pkg;
         if (sunk[r]) continue;
 
         // a park register stays full for the whole cycle in which its request enters the buffer, so one held flit
-        // parks one request
+        // parks one request. A request in a slot that another stop reserved is passed on, because the held flit
+        // could not take that slot.
         if (retry[r].size() < RETRY_DEPTH) begin
           if (retry[r].size() == 0) retry_head_from[r] = cycle + 1;
           retry[r].push(in_flit[r]);
           note_record_end(in_flit[r]);
-        end else if (hold_valid[0][r] && hold_wait[0][r] >= PARK_WAIT && !park_full[r]) begin
+        end else if (hold_valid[0][r] && hold_wait[0][r] >= PARK_WAIT && !park_full[r] &&
+                     !in_flit[r][BIT_RESERVED]) begin
           park_valid[r] = 1'b1;
           park_flit[r] = in_flit[r];
           note_record_end(in_flit[r]);
@@ -886,9 +908,11 @@ package kratie_ni_model_pkg;
       begin
         bit hold_free [2][2];
         bit taken;
+        bit reset_circuit;
         int inject_c;
         inject_c = inject_class(inj_flit);
         taken = inj_valid && !skid_valid[inject_c];
+        reset_circuit = steps_after_reset < CIRCUIT;
         for (int r = 0; r < 2; r++) begin
           bit marked;
           bit reserved;
@@ -913,11 +937,17 @@ package kratie_ni_model_pkg;
           for (int c = 0; c < 2; c++) hold_free[c][r] = !hold_valid[c][r];
           out_flit[r] = middle_flit[r];
           out_known[r] = middle_known[r];
+
+          // for one circuit after its reset the stop clears bit 15 on every slot but its own new reservation, so
+          // that a reservation made before the reset is not left without an owner
+          if (reset_circuit) out_flit[r][BIT_RESERVED] = 1'b0;
           if (middle_valid[r]) begin
             out_valid[r] = 1'b1;
 
-            // an own reservation that comes back occupied keeps its bit and goes round again
+            // an own reservation that comes back occupied goes round again with bit 15, which a stop in reset may
+            // have cleared
             if (own) begin
+              out_flit[r][BIT_RESERVED] = 1'b1;
               reserve_left[r] = cycle;
             end else if ((rsp_asks || req_asks) && !reserve_out[r] && dest_of(middle_flit[r]) != tile && !reserved &&
                          (rsp_asks || !marked)) begin
@@ -961,9 +991,11 @@ package kratie_ni_model_pkg;
               if (tile == 6'd0 && !mark_made[r] && !out_flit[r][BIT_RESERVED]) begin
                 out_flit[r][BIT_MARKED] = 1'b1;
                 mark_made[r] = 1'b1;
+                mark_cycle[r] = cycle;
               end
             end
           end
+          if (mark_clears(r)) out_flit[r][BIT_MARKED] = 1'b0;
           for (int c = 0; c < 2; c++) if (hold_valid[c][r]) hold_wait[c][r]++;
           middle_valid[r] = next_middle_valid[r];
           middle_beat[r] = next_middle_beat[r];
@@ -1012,6 +1044,7 @@ package kratie_ni_model_pkg;
       end
       trk_before = trk_now;
       reserve_before = reserve_now;
+      if (steps_after_reset < CIRCUIT) steps_after_reset++;
       cycle++;
     endfunction
 

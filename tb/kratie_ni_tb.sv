@@ -228,6 +228,7 @@ module kratie_ni_tb;
   } reservation_t;
   reservation_t reservations [$];
   int marks_created [2];
+  longint mark_edge [2];
   bit keep_marks;
   int special_share;
   bit special_empty_marks;
@@ -843,21 +844,36 @@ module kratie_ni_tb;
     int index;
     slot_kind_t kind;
     flit_t expected;
+    flit_t leaving;
     flit_t deflected;
     bit free;
     bit marked;
     bit reserved;
     bit own;
+    bit reset_circuit;
+    bit mark_circuit;
+    bit leave_marked;
+    bit leave_reserved;
     sunk_tag = '0;
     index = wrap(edge_no - PASS_LATENCY, 8);
     kind = pipe_kind[r][index];
     expected = pipe_flit[r][index];
-    deflected = expected;
-    deflected[14] = 1'b1;
     free = 1'b1;
-    {marked, reserved} = kind == SLOT_DROPPED ? 2'b00 : pipe_bits[r][index];
+    {marked, reserved} = pipe_bits[r][index];
     own = own_reserve[r] && edge_no == own_reserve_edge[r] + CIRCUIT;
     if (own) own_reserve[r] = 1'b0;
+
+    // slot bits as they leave. The stop clears bit 15 in reset and for one circuit after it, and sets it again on
+    // its own reservation back occupied. Tile 0 clears bit 47 for the 191 cycles after its mark.
+    reset_circuit = edge_no - clk_reset_end <= CIRCUIT + 1;
+    mark_circuit = marks_created[r] > 0 && edge_no > mark_edge[r] && edge_no < mark_edge[r] + CIRCUIT;
+    leave_marked = marked && !mark_circuit;
+    leave_reserved = reserved && !own && !reset_circuit;
+    leaving = expected;
+    leaving[BIT_MARKED] = leave_marked;
+    leaving[BIT_RESERVED] = (reserved && !reset_circuit) || own;
+    deflected = leaving;
+    deflected[14] = 1'b1;
 
     if (out_valid === 1'b1 && out_flit[BIT_MARKED] && class_of(out_flit) != CLASS_RSP)
       fail($sformatf("ring %0d: a flit of class %0d leaves in a marked slot (%s)", r, class_of(out_flit),
@@ -866,9 +882,9 @@ module kratie_ni_tb;
     if (kind == SLOT_PASS) begin
       flit_t reserving;
       bit reserved_now;
-      reserving = expected;
+      reserving = leaving;
       reserving[BIT_RESERVED] = 1'b1;
-      reserved_now = out_valid === 1'b1 && out_flit === reserving && !expected[BIT_RESERVED];
+      reserved_now = !own && out_valid === 1'b1 && out_flit === reserving && !reserved;
       if (reserved_now) begin
         bit rsp_asks;
         bit req_asks;
@@ -891,15 +907,19 @@ module kratie_ni_tb;
         own_reserve[r] = 1'b1;
         own_reserve_edge[r] = edge_no;
         reservations.push_back('{r, edge_no, expected[BIT_MARKED], both, own_response[r]});
-        return_slot(r, expected[BIT_MARKED], 1'b1);
-      end else if (out_valid !== 1'b1 || out_flit !== expected) begin
+        return_slot(r, leave_marked, 1'b1);
+      end else if (out_valid !== 1'b1 || out_flit !== leaving) begin
         fail($sformatf("ring %0d: passing flit (%s) is not on the output 3 cycles after it arrived", r,
-                       describe(expected)));
+                       describe(leaving)));
+      end else if (own) begin
+        own_reserve[r] = 1'b1;
+        own_reserve_edge[r] = edge_no;
+        return_slot(r, leave_marked, 1'b1);
       end
-      if (keep_marks && expected[BIT_MARKED] && !reserved_now) return_slot(r, 1'b1, 1'b0);
+      if (keep_marks && leave_marked && !reserved_now && !own) return_slot(r, 1'b1, 1'b0);
       free = 1'b0;
     end else if (kind == SLOT_HERE) begin
-      if (out_valid && out_flit === expected && !expected[14])
+      if (out_valid && out_flit === leaving && !expected[14])
         fail($sformatf("ring %0d: flit for this tile passed on without the deflected bit (%s)", r,
                        describe(expected)));
       if (class_of(expected) >= 2) begin
@@ -909,6 +929,10 @@ module kratie_ni_tb;
       end else if (out_valid && out_flit === deflected) begin
         free = 1'b0;
         deflect_count[r]++;
+        if (own) begin
+          own_reserve[r] = 1'b1;
+          own_reserve_edge[r] = edge_no;
+        end
         if (class_of(expected) == CLASS_RSP) begin
           logic [31:0] tag;
           tag = tag_of(expected);
@@ -973,7 +997,7 @@ module kratie_ni_tb;
         fail($sformatf("ring %0d: unexpected flit on the output (%s)", r, describe(out_flit)));
       sent = inject_expect[q][0].flit;
       sent[BIT_RESERVED] = 1'b0;
-      sent[BIT_MARKED] = marked;
+      sent[BIT_MARKED] = leave_marked;
       if (out_flit !== sent)
         fail($sformatf("ring %0d: unexpected flit on the output (%s), the next injection of its class is %s", r,
                        describe(out_flit), describe(sent)));
@@ -1007,23 +1031,24 @@ module kratie_ni_tb;
       // the next flit moved up from the skid register in the cycle of this decision, unless it came later
       if (inject_expect[q].size() > 0)
         hold_entry[q] = inject_expect[q][0].accept_edge > edge_no - 1 ? inject_expect[q][0].accept_edge : edge_no - 1;
-      if (keep_marks && marked) return_slot(r, 1'b1, 1'b0);
+      if (keep_marks && leave_marked) return_slot(r, 1'b1, 1'b0);
     end else begin
 
-      // response mark, made by tile 0 alone on its first empty unreserved slot after a reset
-      if (out_flit[BIT_MARKED] === 1'b1 && !marked && out_flit[BIT_RESERVED] === 1'b0) begin
-        if (tile_id != 6'd0) fail($sformatf("ring %0d: tile %0d marked an empty slot", r, tile_id));
-        if (marks_created[r] > 0) fail($sformatf("ring %0d: a second marked slot made since the reset", r));
+      // response mark, made by tile 0 alone on its first empty slot after a reset that leaves with bit 15 clear,
+      // whether or not that slot came marked. The edge after the reset ends still shows a reset output.
+      if (tile_id == 6'd0 && marks_created[r] == 0 && edge_no - clk_reset_end > 1 && !leave_reserved) begin
+        if (out_flit[BIT_MARKED] !== 1'b1)
+          fail($sformatf("ring %0d: the first empty unreserved slot after the reset leaves unmarked", r));
         marks_created[r]++;
-        marked = 1'b1;
-      end else if (tile_id == 6'd0 && marks_created[r] == 0 && kind != SLOT_DROPPED && !(reserved && !own) &&
-                   out_flit[BIT_MARKED] !== 1'b1) begin
-        fail($sformatf("ring %0d: the first empty unreserved slot after the reset leaves unmarked", r));
+        mark_edge[r] = edge_no;
+        leave_marked = 1'b1;
+      end else if (out_flit[BIT_MARKED] === 1'b1 && !leave_marked && out_flit[BIT_RESERVED] === 1'b0) begin
+        if (tile_id != 6'd0) fail($sformatf("ring %0d: tile %0d marked an empty slot", r, tile_id));
+        fail($sformatf("ring %0d: a second marked slot made since the reset", r));
       end
-      if (kind != SLOT_DROPPED &&
-          (out_flit[BIT_MARKED] !== marked || out_flit[BIT_RESERVED] !== (reserved && !own)))
+      if (out_flit[BIT_MARKED] !== leave_marked || out_flit[BIT_RESERVED] !== leave_reserved)
         fail($sformatf("ring %0d: empty slot leaves with marked %0b reserved %0b, expected %0b and %0b", r,
-                       out_flit[BIT_MARKED], out_flit[BIT_RESERVED], marked, reserved && !own));
+                       out_flit[BIT_MARKED], out_flit[BIT_RESERVED], leave_marked, leave_reserved));
       if (!reserved || own) begin
         for (int c = 1; c >= 0; c--) begin
           int q;
@@ -1033,7 +1058,7 @@ module kratie_ni_tb;
                            c == 1 ? "response beat" : "request", inject_since[q]));
         end
       end
-      if (keep_marks && marked) return_slot(r, 1'b1, 1'b0);
+      if (keep_marks && leave_marked) return_slot(r, 1'b1, 1'b0);
     end
   endtask
 
@@ -1368,7 +1393,7 @@ module kratie_ni_tb;
         fail($sformatf("model: ring %0d output %s, the model has %s", r,
                        out_valid[r] ? describe(out_flit[r]) : "empty",
                        model.out_valid[r] ? describe(model.out_flit[r]) : "empty"));
-      if (!out_valid[r] && !reset_now && model.out_known[r] &&
+      if (!out_valid[r] && model.out_known[r] &&
           {out_flit[r][BIT_MARKED], out_flit[r][BIT_RESERVED]} !== {model.out_flit[r][BIT_MARKED],
                                                                      model.out_flit[r][BIT_RESERVED]})
         fail($sformatf("model: ring %0d empty slot marked %0b reserved %0b, the model has %0b and %0b", r,
@@ -1391,14 +1416,14 @@ module kratie_ni_tb;
   // the model takes the cycle before this edge, with that cycle's inputs and this edge's ring outputs
   task automatic step_model(bit out_valid [2], flit_t out_flit [2]);
     events_t happened;
+    model.cycle = edge_no - 1;
     if (last_reset) begin
-      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]));
+      model.reset(int'(last_admit[5:0]), int'(last_admit[11:8]), last_flit);
       event_total = '{default: 0};
       for (int i = 0; i < 16; i++) event_history[i] = '{default: 0};
       error_cycles.delete();
       return;
     end
-    model.cycle = edge_no - 1;
     model.step(last_valid, last_flit, last_req_ready, last_inj_valid, last_inj_flit, last_release,
                int'(last_admit[5:0]), int'(last_admit[11:8]), out_valid, out_flit);
     happened = model.events;
@@ -1479,13 +1504,14 @@ module kratie_ni_tb;
       check_response_port();
     end
     step_model(out_valid, out_flit);
-    if (!reset_now || reset_first) check_model_outputs(out_valid, out_flit, reset_now);
+    check_model_outputs(out_valid, out_flit, reset_now);
     if (axi_edge) observe_axi(reset_now, axi_reset);
 
     // inputs
     for (int r = 0; r < 2; r++) begin
       if (reset_now) begin
         pipe_kind[r][wrap(edge_no, 8)] = SLOT_DROPPED;
+        pipe_bits[r][wrap(edge_no, 8)] = {in_flit[r][BIT_MARKED], in_flit[r][BIT_RESERVED]};
         if (in_valid[r] && class_of(in_flit[r]) == CLASS_REQ && dest_of(in_flit[r]) == tile_id &&
             requests.exists(tag_of(in_flit[r])))
           requests[tag_of(in_flit[r])].state = REQ_LOST;
@@ -4622,6 +4648,80 @@ module kratie_ni_tb;
     stop_parking("park_starves_retry");
   endtask
 
+  // a refused request in a slot that another stop reserved is passed on, and one in an unreserved slot is parked
+  task automatic run_park_reserved();
+    flit_t held_request;
+    flit_t reserved_request;
+    flit_t open_request;
+    logic [31:0] value;
+    longint start;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    for (int i = 0; i < AS_ENTRIES; i++) send_one(1, request_flit(stamp_now() - 16'd2000, 1'b1));
+    for (int i = 0; i < RETRY_DEPTH; i++) send_one(0, request_flit(stamp_now() - 16'd1000, 1'b0));
+    wait_directed();
+    wait_edges(8);
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0), "park_reserved, stores full");
+    read_expect(REG_RETRY_LEVEL, RETRY_DEPTH, "park_reserved, stores full");
+
+    // the clockwise ring stays full while the held request waits, then brings a request for this tile in a
+    // reserved slot, and later one in an unreserved slot
+    reserved_request = request_flit(stamp_now() - 16'd500, 1'b0);
+    reserved_request[BIT_RESERVED] = 1'b1;
+    open_request = request_flit(stamp_now() - 16'd500, 1'b0);
+    for (int i = 0; i < PARK_WAIT + 16; i++) send_one(0, passing_flit());
+    send_one(0, reserved_request);
+    for (int i = 0; i < 64; i++) send_one(0, passing_flit());
+    send_one(0, open_request);
+    for (int i = 0; i < 8; i++) send_one(0, passing_flit());
+    wait_edges(4);
+    held_request = injection_flit(tile_id + 6'd3, 1'b1);
+    inject_source.push_back(held_request);
+
+    // reserved slot
+    start = edge_no;
+    while (!requests.exists(tag_of(reserved_request))) begin
+      @(posedge clk);
+      if (edge_no - start > 200) fail("park_reserved: the request in the reserved slot did not arrive");
+    end
+    if (!asking(0, 0))
+      fail($sformatf("park_reserved: the held request had not waited %0d cycles when the reserved slot came",
+                     PARK_WAIT));
+    wait_edges(PASS_LATENCY + 2);
+    if (requests[tag_of(reserved_request)].deflections != 1)
+      fail($sformatf("park_reserved: the request in the reserved slot was deflected %0d times, expected once with bits 14 and 15 set",
+                     requests[tag_of(reserved_request)].deflections));
+    read_register(REG_PARK_CW, value);
+    if (value != 0) fail($sformatf("park_reserved: park counter %0d after the request in the reserved slot", value));
+    read_register(REG_STATUS, value);
+    if (value[25] !== 1'b0)
+      fail("park_reserved: the clockwise park register full after the request in the reserved slot");
+    if (departed.exists(tag_of(held_request))) fail("park_reserved: the held request left before a slot was free");
+
+    // unreserved slot
+    wait_directed();
+    wait_edges(PASS_LATENCY + 2);
+    if (requests[tag_of(open_request)].state != REQ_IN_DUT || requests[tag_of(open_request)].deflections != 0)
+      fail($sformatf("park_reserved: the request in the unreserved slot was not parked (state %s, %0d deflections)",
+                     requests[tag_of(open_request)].state.name(), requests[tag_of(open_request)].deflections));
+    if (!departed.exists(tag_of(held_request)) ||
+        departed[tag_of(held_request)] != requests[tag_of(open_request)].arrive_edge + PASS_LATENCY)
+      fail("park_reserved: the held request did not leave in the parked request's slot");
+    read_register(REG_PARK_CW, value);
+    if (value != 1) fail($sformatf("park_reserved: park counter %0d after the request in the unreserved slot", value));
+    read_register(REG_STATUS, value);
+    if (value[25] !== 1'b1)
+      fail("park_reserved: the clockwise park register empty after the request in the unreserved slot");
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_reserved", 1, 0);
+    finish_run();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": run_smoke();
@@ -4653,6 +4753,7 @@ module kratie_ni_tb;
       "keep_offer": run_offer("keep_offer", 1'b1);
       "park_takes_held": run_park_takes_held();
       "park_starves_retry": run_park_starves_retry();
+      "park_reserved": run_park_reserved();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
