@@ -3,7 +3,8 @@ Retry pacing revision
 
 The retry pacing revision is kept as patches against the frozen base, and ``rtl/`` and ``tb/`` hold the base
 only. ``eco/rtl.patch`` changes ``csr``, ``admission`` and the wiring in ``kratie_ni``, and ``eco/tb.patch``
-changes the testbench and its reference model. The rule is in *Kratie-NI specification*, section Retry pacing,
+changes the testbench, its reference model and the run list of ``design.json``, so that the revision's
+sign-off runs the directed test ``pacing`` too. The rule is in *Kratie-NI specification*, section Retry pacing,
 and the register change in *Kratie-NI interface*, section Retry pacing revision.
 
 .. list-table:: Targets

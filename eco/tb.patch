@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -63,7 +63,7 @@
+     "plusargs": [
+       "+test=smoke",
+       "+test=workload",
+-      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
++      "+test=oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits",
+       "+test=starve",
+       "+test=clk_reset",
+       "+test=aclk_reset",
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
 @@ -4,7 +4,7 @@
