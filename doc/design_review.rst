@@ -367,13 +367,15 @@ and sign-off until its fix is in the RTL.
        slot. A reservation outstanding at the reset comes back after it with bit 15 set, and no stop clears it.
        A reserved slot that lost bit 15 and was filled by another stop comes back occupied and leaves with
        bit 15 clear, so its owner can wait without bound. A reset of tile 0 alone makes a second marked slot.
-     - The RTL has the fault, because the ring stop clears both slot bits in reset and tile 0 marks a slot
-       after every reset. The fix, not yet in the RTL, passes bit 47 through a stop in reset, clears bit 15 on
-       every slot for a stop's first circuit after its reset, sets bit 15 again on an own reserved slot that
-       comes back occupied, and lets tile 0 clear every other mark for a circuit after it marks a slot. With
-       the fix and the same rules in the reference model, the four cases and all runs of the bench pass.
+     - Fixed in the RTL and the specification (section Injection, reservations and the park path): a stop
+       passes bit 47 through in reset, clears bit 15 on every slot for its first circuit after its reset apart
+       from its own new reservation, and sets bit 15 again on its reserved slot when that comes back occupied,
+       and tile 0 clears every other mark for 191 cycles after it marks a slot. The reference model follows
+       the same rules. Cases that no test reaches: a reset of tile 0 within its mark window, a reservation
+       decision on a slot whose bit 15 or 47 the window clears, and a request in such a slot, which is not
+       parked although its slot leaves with bit 15 clear.
      - ``+test=reset_mark_pass``, ``+test=reset_reserve_orphan``, ``+test=reset_reserve_lost`` and
-       ``+test=reset_mark_twice +tile=0``, listed misses that fail on the RTL
+       ``+test=reset_mark_twice +tile=0``, which fail on the RTL without the fix and pass with it
    * - DR-37
      - serious
      - Both rings full of requests for this tile, every store full and the clockwise park register full. The

@@ -310,6 +310,7 @@ it (finding DR-17 of *Kratie-NI design review*).
 A stop in reset passes bit 47 on, so a reset of one stop does not take the mark off its ring. After the stop
 of tile 0 marks a slot, it clears bit 47 on every other slot that reaches it in the next 191 cycles, until
 its own marked slot is back, so a reset of tile 0 alone leaves one marked slot on each ring (finding DR-36).
+A reset of tile 0 ends that window, and tile 0 marks again after the reset.
 
 *Reservation.* A stream of flits for a tile further on can fill every slot that reaches this stop, and
 neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
@@ -1149,6 +1150,21 @@ run passes only when every one of them passes.
        ``withdraw_offer``: both rings full of requests for this tile, every store and a park register full,
        and requests of the slice's own waiting on the port. The slice withdraws them for its beats, and both
        lines leave.
+   * - ``+test=park_reserved``
+     - a request that has waited 32 cycles, with the buffer and the clockwise retry bank full. A request for
+       this tile in a slot with bit 15 set is passed on with bits 14 and 15 set and not parked, and one in a
+       slot with bit 15 clear is parked and the waiting request leaves in its slot.
+   * - ``+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost``
+     - ``reset_mark_pass``: ``rst_n`` alone while marked slots pass the stops. They leave with bit 47 set.
+
+       ``reset_reserve_orphan``: ``rst_n`` alone while a reservation of the tile is outstanding. The slot
+       leaves the stop without bit 15 when it comes back.
+
+       ``reset_reserve_lost``: the stop's reserved slot comes back occupied without bit 15, and the stop sends
+       it on with bit 15 set.
+   * - ``+test=reset_mark_twice`` at tile 0
+     - ``rst_n`` of tile 0 alone while its marked slot is elsewhere on the ring. Each ring keeps one marked
+       slot.
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in
