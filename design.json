@@ -65,17 +65,13 @@
       "+test=workload",
       "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
       "+test=starve",
-      "+test=clk_reset",
-      "+test=aclk_reset",
+      "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost",
       "+test=backpressure",
       "+test=csr",
       "+test=random +seed=1",
-      "+test=random +seed=2 +tile=0",
+      "+test=random,reset_mark_twice +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle",
-      "+test=park_reserved",
-      "+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost",
-      "+test=reset_mark_twice +seed=1 +tile=0"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved"
     ]
   },
   "spec": "doc/specification.rst",
