@@ -114,13 +114,17 @@ own: the last term of each grant is the kept module ``retry_grant``, and the slo
 heads, the one-hot count of grants and the flags ``F >= k`` for each count are kept wires (run 14 is the reason).
 In the revision's guide (``eco/guide.py``) each grant is the choice between the base module's grant, where the
 head is exempt, and a second instance of the module on the paced flags, and the select and the paced grant are
-kept wires. The choice equals the revised expression in every state.
+kept wires. The choice equals the revised expression in every state. The admission unit's own readers take
+each grant back from the kept top wire through an input port, as the base's readers take it from the kept
+module. Without that, synthesis built the choice from its terms into 58 of the unit's endpoints on run 18's
+base, and the patch copied their cones (498 cells against 131).
 
 Every register output, port and macro output takes 65,536 values drawn from its name, so that all netlists see
 the same values, and every net gets the signature of its values. Random draws almost never make two 16-bit
 stamps equal or hold a grant back, so a quarter of the draws give every bus bit the value of its index modulo
 16, half of them hold ``T`` at 2 or 3 with no bank the oldest, and the counterexamples in ``eco/patterns`` are
-drawn too. The patch is made in these steps:
+drawn too. The patch is made in these steps, with the counts of run 17's base (on run 18's base there are
+36 grant nets, 41 cells for the grants and 131 cells in all):
 
 1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (64).
    The two that are not driven by a buffer or inverter of another, the kept module's outputs, get an AO22
@@ -171,8 +175,13 @@ gate above the tree's buffers and inverters) whose nearest register stands close
 a tie. Run 16 left each on its scan sibling's leaf, and the ``clk`` copy of ``T``, 94 um from every other
 register of that leaf, broke the clock slew limit at TT (62.6 ps against 60).
 
-Only the nets whose pins changed lose their wires (279), and the global router routes them again incrementally
-and the detailed router after it, with no overflow and no violation. A report in ``build/eco/layout/changes.txt``
+Only the nets whose pins changed lose their wires, and the global router routes them again incrementally and
+the detailed router after it, in up to three calls. On run 17's base that closed with 279 nets and no
+violation. On run 18's base the grant drivers stand beside the east pin edge of ``u_retry_cw.u_sram_hi``, where
+M6, the only horizontal layer over the columns, is full, and three calls on the 287 changed nets left 114,
+114 and 92 violations. When three calls leave violations, every signal net loses its wires and is routed
+again from new guides with the placement unchanged, as in the base's route stage. On run 18's base that
+closed in one call. A report in ``build/eco/layout/changes.txt``
 compares every base cell's place and orientation with the routed base after each step: none moves. Filler cells
 come back, and the flow variant ``eco`` writes the final database, netlist, parasitics and GDS
 (``build/eco/final``).
