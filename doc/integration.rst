@@ -28,9 +28,16 @@ admission rule for retry heads, adds eight flops and gives a spare field of ``AD
    * - retry pacing revision
      - SIGNOFF PASS with the release bars, release 1.0 (commit d18bf39)
      - run 17
+   * - base stepping with the park and reset fixes
+     - SIGNOFF PASS without the release bars (commit 6971967), no release
+     - run 18
+   * - retry pacing revision on that base
+     - SIGNOFF PASS, 29 checks without the release bars (commit 6971967), no release
+     - run 18
 
-Both were built from a clean checkout of that commit with an empty build folder. The revision adds 140 cells
-to the base's routed layout and moves none of its cells.
+Release 1.0 was built from a clean checkout of its commit with an empty build folder. Run 18 was built in the
+project's build folder from its commit's files. The revision adds 140 cells to release 1.0's routed base and
+146 to run 18's, and moves none of the base's cells. The figures below are run 18's.
 
 .. list-table:: Register changes between the revisions
    :header-rows: 1
@@ -66,8 +73,8 @@ directly to the skew of those paths, so the chip must bring the rising edges of 
 pins within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty
 of every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps
 and 8 ps within one clock), and it is signed off with them. With the 20 ps included, the paths between the
-clocks kept +272.8 ps of set-up slack at SS and +37.7 ps of hold slack at FF in the base, and 153.9 ps and
-33.2 ps in the revision, in the flow's report of run 17.
+clocks kept +197.5 ps of set-up slack at SS and +45.6 ps of hold slack at FF in the base, and 113.4 ps and
+3.9 ps in the revision, in the flow's report of run 18.
 
 In mode ``shift`` both clocks run at 100 MHz (10 ns) from the tester. The constraints keep the 20 ps between
 the clocks in this mode too, so the tester's two clocks must also reach the pins with their rising edges
@@ -184,8 +191,8 @@ The ring budget covers the wire from the next tile's stop, a tile away. A longer
 8 fF, needs a repeater outside the block. The slice ports assume an abutted slice, whose pins meet the
 block's pins across the north edge. With a least outside delay of 0 ps, an input may change as early as the
 mean clock arrival at the block's registers, and an output changes no earlier than that arrival. Port
-registers stayed within 12.4 ps of their clock's mean arrival at SS and 8.2 ps at FF in the base in run 17,
-and within 12.4 ps at SS and 9.0 ps at FF in the revision, against the 30 ps that the budgets allow.
+registers stayed within 20.5 ps of their clock's mean arrival at SS and 14.2 ps at FF in the base in run 18,
+against the 30 ps that the budgets allow. The revision's skew check of run 18 did not finish.
 
 Pins
 ----
@@ -273,9 +280,9 @@ the block's power, so the chip routes no signals over the block.
 
 The block is signed off for a static drop of at most 3% of the supply on each rail, measured from ideal
 sources at its M9 straps, at the power of its workload run and with 1.5 mW for each 64x64 macro and 2.5 mW
-for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 17
-measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.4 mW in the base, and the same at 129.45 mW in the
-retry pacing revision. Within a chip budget of 3% from the chip's sources to the cells, the chip's grid must
+for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 18
+measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.47 mW in the base, and 1.24% on VSS, 1.14% on VDD, at 129.52 mW in the retry pacing
+revision. Within a chip budget of 3% from the chip's sources to the cells, the chip's grid must
 therefore keep its own drop down to the block's straps within 1.76% of the supply on ``VSS`` and 1.86% on
 ``VDD``, about 12 mV and 13 mV at 0.7 V.
 
@@ -306,9 +313,9 @@ flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
      - ``scan_in[11]``, ``scan_out[11]``
      - east end of the south edge
 
-In run 17 the base's ``clk`` chains held 1,175 or 1,176 flops each and chain 11 held 69. The retry pacing
-revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1 and 4, each
-just ahead of a register of the admission unit, and its 12 chains held 13,010 flops. The scan flops have only
+In run 18 the base's ``clk`` chains held 1,179 flops each and chain 11 held 69. The retry pacing
+revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1, 3 and 4, each
+just ahead of a register of the admission unit, and its 12 chains hold 13,046 flops by the patch's report (the scan check of run 18 did not finish). The scan flops have only
 an inverted output, so a chain can invert between its input and its output. The chain order, lengths and
 inversion follow from the netlist, and ``make check-scan`` lists them for a build and shifts a pattern through
 every chain.
@@ -447,10 +454,11 @@ Open points
 
 These points stand open in the README or in *Kratie-NI design review*, and each can matter to the chip.
 
-- Hold slack at FF is +10.9 ps at sign-off in both revisions, after a repair on the routed database that aims
-  at 10 ps. A chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
+- Hold slack at FF is +11.0 ps at sign-off in the base, after a repair on the routed database that aims at
+  10 ps, and +1.3 ps in the revision, on the path from the ``aclk`` register of ``T`` to its ``clk`` copy. A
+  chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
 - The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
-  Supply follows from run 17's measured drop, and a later layout may take more of that limit.
+  Supply follows from run 18's measured drop, and a later layout may take more of that limit.
 - With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
   be deflected on every circuit, and a retry head that has become the oldest pending transaction is never
   granted (DR-34, DR-35). The RTL has both faults, which two directed tests of the bench show, and the fixes

@@ -165,3 +165,21 @@ file give the causes and the fixes.
      - 0 (279 nets routed again)
      - 0 (router); deck: none beyond stock
      - 9,208, 65%
+   * - `18 <18-park-and-reset.rst>`_
+     - 3905ea2, bit-15 park rule and DR-36 reset rules (commit 6971967)
+     - GDS, routed repair, whole sign-off with ``--record``: SIGNOFF PASS
+     - +39.7 (sign-off +51.1)
+     - 0
+     - +11.1 (sign-off +11.0)
+     - 1 / 1 (first route / after repairs)
+     - 0 (router); deck: none beyond stock
+     - 9,091, 64%
+   * - `18 <18-park-and-reset.rst>`_
+     - 3905ea2 with eco/rtl.patch (commit 6971967)
+     - ECO on run 18's base, every net routed again, whole sign-off with ``--record``: SIGNOFF PASS, 29 checks
+     - +42.7 (sign-off +50.5 ps)
+     - 0
+     - +3.9 (sign-off +1.3 ps)
+     - 1 (full route, one track, free tracks)
+     - 0 (router); deck: none beyond stock
+     - 9,104, 64%

@@ -9,99 +9,105 @@ heads by a netlist patch on the base's routed layout.
 
 ![layout](doc/layout.png)
 
-The picture is the base stepping's final routed and filled layout (power grid left out), from run 17 on commit
-d18bf39, drawn by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
+The picture is the base stepping's final routed and filled layout (power grid left out), from run 18 on commit
+6971967, drawn by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
 the slice ports along the north edge and the ring ports on the west and east edges.
 
-## Release 1.0
+## Releases and the current state
 
-Release 1.0 is tag `v1.0`. Both revisions were built and signed off from a clean checkout of commit d18bf39
-with an empty build folder, by `make signoff SIGNOFF_FLAGS=--release`, which ran the sign-off command whole
-with the release bars on `kratie_ni` and then on `kratie_ni_eco`, each followed by the project's own checks
-(run 17, [runs/17-release.rst](runs/17-release.rst)). The tagged commit adds to d18bf39 only the records and
-documents of that run. `runs/signoff.csv` was renewed ahead of it from the same layouts, since the command
-takes no `--record` in a release run.
+Release 1.0 is tag `v1.0` (commit 250e60a). Both revisions were built and signed off from a clean checkout of
+commit d18bf39 with an empty build folder, with the release bars, and their hand-off views were built and read
+back (run 17, [runs/17-release.rst](runs/17-release.rst)).
 
-The commits after `v1.0` add tests and documents only: the directed cases of DR-34 and DR-35 as listed misses,
-a message-model variant, the directed test `age_low_bits` in the sign-off's run list, and the revision's bench
-patch kept applying. They change no RTL, constraint or layout script, but they change the testbench and run
-list that the sign-off's bench, coverage and mutants checks use, and no whole sign-off has run on them; the
-figures below are those of `v1.0`. With `age_low_bits`, `signoff run --only mutants` catches 30 of 30 and 20 of
-20 control mutants on each revision, mutant 109 included.
+Since then the RTL has two fixes from the review: a request is parked only from a slot with bit 15 clear
+(finding 8 of the protocol model results), and the slot bits survive a reset of one tile (DR-36). The revision
+was found again on the rebuilt base. Both revisions of commit 6971967 were signed off in run 18
+([runs/18-park-and-reset.rst](runs/18-park-and-reset.rst)) by `make signoff SIGNOFF_FLAGS=--record`, a whole
+run of the sign-off command on each revision that also renewed `runs/signoff.csv`, followed by the project's
+own checks. That run used the build folder in which every stage had been made from the commit's files, not a
+clean checkout, and it did not apply the release bars, since the command takes no `--record` in a release
+run. No release has been made from it. The commits after 6971967 change records and documents only.
 
-| revision | sign-off | own checks |
+| revision | sign-off, run 18 | own checks |
 |---|---|---|
-| base stepping, `kratie_ni` | SIGNOFF PASS, 29 checks, release bars | scan, xprop, SLVT, utilization and skew pass |
-| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 30 checks, release bars | scan, xprop, SLVT, utilization and skew pass; equivalence with the revised RTL proved |
+| base stepping, `kratie_ni` | SIGNOFF PASS, 28 checks (record not applicable in a recording run) | scan, xprop, SLVT, utilization and skew pass |
+| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 29 checks (record not applicable in a recording run) | started after the sign-off and not finished in this session; the equivalence proof with the revised RTL likewise |
 
 ## Targets and results
 
-Every figure comes from run 17 unless named otherwise. A figure that rests on the register files'
+Every figure comes from run 18 unless named otherwise. A figure that rests on the register files'
 typical-only timing views is an estimate.
 
 | target | required | base stepping | retry pacing revision | by |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | SIGNOFF PASS, 30 checks, release bars | `signoff` |
-| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +71.2 ps (flow after routing +59.8 ps) | +66.5 ps (flow +46.7 ps) | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +10.9 ps (flow +11.0 ps) | +10.9 ps (flow +11.0 ps) | `signoff` slack |
-| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +272.8 ps, hold +37.7 ps (flow report) | setup +153.9 ps, hold +33.2 ps (flow report) | flow, `signoff` slack |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `signoff` |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +51.1 ps (flow after routing +39.7 ps) | +50.5 ps (flow +42.7 ps) | `signoff` slack |
+| hold at FF with 8 ps uncertainty | slack >= 0 | +11.0 ps (flow +11.1 ps) | +1.3 ps (flow +3.9 ps) | `signoff` slack |
+| paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +197.5 ps, hold +45.6 ps (flow report) | setup +113.4 ps, hold +3.9 ps (flow report) | flow, `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | the same RTL outside admission | testbench cycle model |
-| size | about 48,000 cells (see Status) | 41,876 synthesized cells, 13,006 flops, `AS_ENTRIES` 48 | 125 cells added by the patch, 15 by its repair and slew buffers | synthesis, `signoff` goals |
-| revision's bounds | at most 150 cells added, 300 moved | | 140 cells added, 0 moved, 0 resized, 22 dead cells removed | `signoff` goals |
-| outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.85% | the base's | `signoff` goals, `check-utilization` |
-| SLVT share | at most 28% | 6.04% of 63,433 cells | 6.06% of 63,551 cells | `check-slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | as set; global route ends with no overflow, router violations 0 | only the 279 changed nets routed again, no overflow, router violations 0 | flow, `signoff` routing |
+| size | about 48,000 cells (see Status) | 41,830 synthesized cells in the sign-off's count, 13,042 registers, `AS_ENTRIES` 48 | 131 cells added by the patch, 20 by its repair and slew buffers | synthesis, `signoff` goals |
+| revision's bounds | at most 150 cells added, 300 moved | | 146 cells added, 0 moved, 0 resized, 23 dead cells removed | `signoff` goals |
+| outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.94% at the start | the base's | `signoff` goals, `check-utilization` |
+| SLVT share | at most 28% | 6.38% of 61,255 cells | not finished in this session | `check-slvt` |
+| signal layers | M1 to M7, M8 and M9 for power | as set; global route ends with one gcell edge one track over the adjusted capacity, with free tracks (run 17: none), router violations 0 | every net routed again with the placement unchanged, after the changed nets alone left 92 violations; router violations 0 | flow, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
-| static IR drop per rail | at most 3% | 1.24% on VSS, 1.14% on VDD, at the workload's power of 129.43 mW | 1.24% on VSS, 1.14% on VDD, at 129.45 mW | `signoff` ir, power |
-| clock slew | at most 60 ps at TT | 28.6 ps | 28.6 ps | `signoff` clocks |
-| port registers to clock mean | within 30 ps | 12.4 ps at SS, 8.2 ps at FF, of 4,147 registers | 12.4 ps at SS, 9.0 ps at FF, of 4,151 registers | `check-skew` |
-| DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 180.3 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
-| scan | 12 chains | 11 `clk` chains of 1,175 to 1,176 flops and one `aclk` chain of 69 | the same chains with 8 flops more: 13,010 flops, `clk` chains within 4 flops | `check-scan` |
-| no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | none, on the revised RTL and its netlist, with a retry head waiting | `check-xprop` |
-| RTL coverage | 90% lines and branches | 100%, 99.6% | 100%, 99.7% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 30 of 30, 19 of 20 in control (one survivor open) | `signoff` mutants |
+| static IR drop per rail | at most 3% | 1.24% on VSS, 1.14% on VDD, at the workload's power of 129.47 mW | 1.24% on VSS, 1.14% on VDD, at 129.52 mW | `signoff` ir, power |
+| clock slew | at most 60 ps at TT | 33.5 ps | 33.7 ps | `signoff` clocks |
+| port registers to clock mean | within 30 ps | 20.5 ps at SS, 14.2 ps at FF, of 4,147 registers | not finished in this session | `check-skew` |
+| DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 152.4 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
+| scan | 12 chains | 11 `clk` chains of 1,179 flops and one `aclk` chain of 69, 13,038 flops | not finished in this session (8 flops more than the base, on chains 1, 3, 4 and 11) | `check-scan` |
+| no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | not finished in this session | `check-xprop` |
+| RTL coverage | 90% lines and branches | 100%, 99.7% | 100%, 99.7% | `signoff` coverage |
+| mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control | 100% and 100% in control | `signoff` mutants |
 
 ## Status
 
-**Base stepping.** The base stepping is **signed off**: in run 17 it gave SIGNOFF PASS with the release bars, 29 checks passed in both modes (`func` and `shift`), and the project's own checks passed after it. The retry grants, each retry bank's slot flags and the counts ahead of the heads
-are nets that every reader takes and no repair touches, the outline is frozen, three rooms at half density are
-kept for the change, the gap between the macro rows over each column is kept to 30% in global placement, and a
-repair stage runs on the routed database. The block is one level, so the sign-off command's timing is its flat
-timing. The one pending row, `cell_count`, stands because the locked limits plan 96,000 cells where the
-requirements plan about 48,000; the largest accepted `AS_ENTRIES` gives 41,876, so the specification corrects
-the planned size rather than padding the design.
+**Base stepping.** The base stepping of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 28
+checks passed in both modes (`func` and `shift`), and the project's own checks passed after it. The retry
+grants, each retry bank's slot flags and the counts ahead of the heads are nets that every reader takes and no
+repair touches, the outline is frozen, three rooms at half density are kept for the change, the gap between
+the macro rows over each column is kept to 30% in global placement, and a repair stage runs on the routed
+database. The block is one level, so the sign-off command's timing is its flat timing. The one pending row,
+`cell_count`, stands because the locked limits plan 96,000 cells where the requirements plan about 48,000;
+the largest accepted `AS_ENTRIES` gives 41,830 in the sign-off's count, so the specification corrects the
+planned size rather than padding the design.
 
-**RTL freeze.** The RTL is frozen. Commit 497b7f1 changed it after the freeze, with run 14 as the reason: it
-keeps the retry grant nets and adds no logic. An RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+**RTL freeze.** The RTL is frozen. Commit 497b7f1 changed it after the freeze with run 14 as the reason, and
+commits ed14346 to 3905ea2 with finding 8 of the protocol model results and DR-36 as the reasons. An RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
 
 **Retry pacing revision (the ECO).** The revision's RTL and testbench are patches in [eco/](eco/README.rst),
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
-(`make eco-cones`: all 1,182 endpoints that the grants or the new flops reach), placed and repaired with every
-base cell locked, its new registers put on the clock leaf nearest their logic, its changed nets routed again,
-and signed off with its own configuration and a frozen comparison with the base's final layout. The revision is **signed off**: in run 17 it gave SIGNOFF PASS with the release bars, 30 checks passed, with 140 cells added against the bound of 150 and no base cell moved against 300. The project's own checks and the equivalence proof passed after it.
+(`make eco-cones`), placed and repaired with every base cell locked, its new registers put on the clock leaf
+nearest their logic, routed, and signed off with its own configuration and a frozen comparison with the base's
+final layout. The revision of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 29 checks passed, with 146 cells added against the bound of 150 and no base cell moved against 300. Its own checks and the equivalence proof started after the sign-off and had not finished when this session ended; run 17's passed on release 1.0.
 
 Open:
 
 - The review of the slot marks, reservations, holding registers, skid register, park drain rule and
   request-first rule ([doc/design_review.rst](doc/design_review.rst), DR-33 to DR-37) found four faults in the
-  frozen RTL, none of them fixed:
-  - A reset of one tile alone can lose the marked slot, leave a slot reserved for good or, at tile 0, make a
-    second mark (DR-36). A fix is drafted and passes the bench but is not applied; the integration notes make
-    the chip reset tile 0 with any other tile and hold the reset for a full circuit.
-  - A slice that keeps offering a request while a response beat waits deadlocks the injection port, so the
-    slice must withdraw an offered request (DR-37); this needs the customer's decision between a separate
-    response channel and stating the rule in the interface.
+  RTL. DR-36 is fixed. Three stay open:
   - Parked requests can take every freed entry, so the recorded oldest request can be deflected without bound,
-    and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35). Since release
-    1.0 the directed tests `+test=park_takes_held` and `+test=park_starves_retry` show both on the RTL, and the
-    message model's variant `dr34_park_takes_held` shows the first.
-  - The seven failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
+    and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35). The directed
+    tests `+test=park_takes_held` and `+test=park_starves_retry` show both on the RTL. The fixes that were in
+    view deadlock the message model (variants `dr34_rule_deadlock` and `dr35_rule_deadlock`), so the RTL keeps
+    the specified rules.
+  - A slice that keeps offering a request while a response beat waits deadlocks the injection port, so the
+    slice must withdraw an offered request (DR-37). This needs the customer's decision between a separate
+    response channel and stating the rule in the interface.
+  - The three failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
     list.
-- A request parked into a slot that another stop reserved frees nothing, and the ring model shows the held
-  request waiting without end (finding 8 of the protocol model results). Parking only from a slot with bit 15
-  clear passes the model, with exact bounds, but the frozen RTL does not have it.
+- Some cases of the DR-36 rules are reached by no test: a reset of tile 0 within the 191 cycles after it
+  marks, a reservation decision on a slot whose bits the reset windows clear, and a request in such a slot.
+- The revision's hold slack at FF is +1.3 ps, on the path from the `aclk` register of `T` to its `clk` copy.
+  The full route after the patch took the margin that the placement-stage hold repair left, and no routed
+  hold repair runs in the revision, since each delay cell counts against the bound of 150 added cells.
+- The base's global route ends with one gcell edge one track over the adjusted capacity, with free tracks,
+  where run 17 had none. The room for the patch stands where run 15's grant drivers stood, 12 um south of this
+  base's, and the patch did not use it.
+- Run 18 was not a clean-checkout run and did not apply the release bars. No release has been made from the
+  fixes.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
   (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked, and the
   design's figures with refused requests circulating were not derived.
@@ -112,22 +118,13 @@ Open:
   `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
   a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
-- In `v1.0` the revision's mutants check passes with 19 of 20 control mutants caught. The survivor, 109, breaks
-  the age compare of a parked request against the third entry still in the admission unit's write register,
-  for two stamps that agree in bits 14:4 ([runs/17-release.rst](runs/17-release.rst)). The test
-  `age_low_bits`, added after `v1.0`, kills it.
-- The revision's sign-off does not run the bench's `pacing` test: `eco/tb.patch` adds it to the bench's own
-  run list, but the sign-off takes the run list of `design.json`, which no patch of the revision changes. The
-  revision's bench, coverage and mutants figures in `v1.0` therefore leave `pacing` out; `make eco-bench` runs
-  it and passes.
 - The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
-  seed; a rule that prefers the smallest name gives a patch that differs in 20 lines of run 16's and was not
-  signed off.
+  seed. A rule that prefers the smallest name was not adopted.
 - The floorplan check (`make check-floorplan`) counts the three rooms but does not check the 30% gaps over the
   columns.
-- `runs/signoff.csv` was renewed ahead of the release run, by partial runs of the sign-off command on the same
-  layouts, because the command takes no `--record` in a release run; its rows of the constrained and exceptions
-  audits stay from the earlier record.
+- Release 1.0's revision sign-off did not run the bench's `pacing` test, because the sign-off takes the run
+  list of `design.json`, which no patch of the revision changed then. `eco/tb.patch` now changes it, and run
+  18 runs `pacing`.
 
 ## Building and testing
 
