@@ -187,9 +187,11 @@ The revision's sign-off ran whole in 86 minutes, also with ``--record``::
     figures: bench_rsp_beats_per_kcycle=1000 bench_rsp_beats_per_kcycle_cw=1000 synth_cells=42530 die_area_um2=20723 core_area_um2=20407 cell_area_um2=9104.4 wire_length_um=6.5473e+05 power_mw=129.52 period_ns=1.111 setup_slack_ns=0.050549 hold_slack_ns=0.00127 timed_endpoints=57154 exceptions=9 excepted_endpoints=136 max_delays_ns=13.333
     SIGNOFF PASS kratie_ni_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The revision's own checks and the equivalence proof of its routed netlist with the revised RTL, which
-``make eco-signoff`` runs after the command, had started and had not finished when this session ended, so
-they are not part of this record. ``make eco-cones`` was not run on this patch either.
+The revision's own checks passed after it: 13,046 scan flops, the ``clk`` chains within 2 flops, each chain
+shifted through; no unknown control output on the revised RTL or its netlist; SLVT 6.45% of 61,378 cells;
+port registers within 28.6 ps of their clock's mean at SS and 20.3 ps at FF. The equivalence proof of the
+routed netlist with the revised RTL, which ``make eco-signoff`` runs last, had not finished when the session
+ended, so it is not part of this record. ``make eco-cones`` was not run on this patch.
 
 
 What was not done

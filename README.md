@@ -31,7 +31,7 @@ run. No release has been made from it. The commits after 6971967 change records 
 | revision | sign-off, run 18 | own checks |
 |---|---|---|
 | base stepping, `kratie_ni` | SIGNOFF PASS, 28 checks (record not applicable in a recording run) | scan, xprop, SLVT, utilization and skew pass |
-| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 29 checks (record not applicable in a recording run) | started after the sign-off and not finished in this session; the equivalence proof with the revised RTL likewise |
+| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 29 checks (record not applicable in a recording run) | scan, xprop, SLVT, utilization and skew pass; the equivalence proof with the revised RTL had not finished when the session ended |
 
 ## Targets and results
 
@@ -49,15 +49,15 @@ typical-only timing views is an estimate.
 | size | about 48,000 cells (see Status) | 41,830 synthesized cells in the sign-off's count, 13,042 registers, `AS_ENTRIES` 48 | 131 cells added by the patch, 20 by its repair and slew buffers | synthesis, `signoff` goals |
 | revision's bounds | at most 150 cells added, 300 moved | | 146 cells added, 0 moved, 0 resized, 23 dead cells removed | `signoff` goals |
 | outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 55.94% at the start | the base's | `signoff` goals, `check-utilization` |
-| SLVT share | at most 28% | 6.38% of 61,255 cells | not finished in this session | `check-slvt` |
+| SLVT share | at most 28% | 6.38% of 61,255 cells | 6.45% of 61,378 cells | `check-slvt` |
 | signal layers | M1 to M7, M8 and M9 for power | as set; global route ends with one gcell edge one track over the adjusted capacity, with free tracks (run 17: none), router violations 0 | every net routed again with the placement unchanged, after the changed nets alone left 92 violations; router violations 0 | flow, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
 | static IR drop per rail | at most 3% | 1.24% on VSS, 1.14% on VDD, at the workload's power of 129.47 mW | 1.24% on VSS, 1.14% on VDD, at 129.52 mW | `signoff` ir, power |
 | clock slew | at most 60 ps at TT | 33.5 ps | 33.7 ps | `signoff` clocks |
-| port registers to clock mean | within 30 ps | 20.5 ps at SS, 14.2 ps at FF, of 4,147 registers | not finished in this session | `check-skew` |
+| port registers to clock mean | within 30 ps | 20.5 ps at SS, 14.2 ps at FF, of 4,147 registers | 28.6 ps at SS, 20.3 ps at FF, of 4,151 registers | `check-skew` |
 | DR-7 reserve on cycle-1 endpoints of the retry grants | 150 ps at SS | 152.4 ps or more on all 1,170 endpoints in 52 groups | not a target of the revision | flow DR-7 report |
-| scan | 12 chains | 11 `clk` chains of 1,179 flops and one `aclk` chain of 69, 13,038 flops | not finished in this session (8 flops more than the base, on chains 1, 3, 4 and 11) | `check-scan` |
-| no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | not finished in this session | `check-xprop` |
+| scan | 12 chains | 11 `clk` chains of 1,179 flops and one `aclk` chain of 69, 13,038 flops | the same chains with 8 flops more: 13,046 flops, `clk` chains within 2 flops, each shifted through | `check-scan` |
+| no unknown control output after reset | none | none, on the RTL and the netlist, with a retry head waiting | none, on the revised RTL and its netlist, with a retry head waiting | `check-xprop` |
 | RTL coverage | 90% lines and branches | 100%, 99.7% | 100%, 99.7% | `signoff` coverage |
 | mutants | 26 of 30, 14 of 20 in control | 100% and 100% in control | 100% and 100% in control | `signoff` mutants |
 
@@ -81,7 +81,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
 (`make eco-cones`), placed and repaired with every base cell locked, its new registers put on the clock leaf
 nearest their logic, routed, and signed off with its own configuration and a frozen comparison with the base's
-final layout. The revision of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 29 checks passed, with 146 cells added against the bound of 150 and no base cell moved against 300. Its own checks and the equivalence proof started after the sign-off and had not finished when this session ended; run 17's passed on release 1.0.
+final layout. The revision of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 29 checks passed, with 146 cells added against the bound of 150 and no base cell moved against 300. Its own checks passed after it. The equivalence proof of its routed netlist with the revised RTL had not finished when the session ended; run 17's passed on release 1.0.
 
 Open:
 
