@@ -12,6 +12,8 @@ BACK_SPACING = 0.018
 ROW_HALO_X = 0.5
 SHORTEST_ROW = 14.0
 TAP_REACH = 30.0
+PIN_EDGE_STRIP = 1.5
+KEEPOUT_DENSITY = 30.0
 TARGET_UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.5
 CHAINS = 12
@@ -234,6 +236,35 @@ def check_macros(design, sizes, pin_x):
     return macros
 
 
+def check_keepouts(design, macros):
+    # each pin edge and each gap over a column must carry a third-density blockage of exactly its extent
+    keepouts = {tuple(round(v, 3) for v in box[1:]) for box in design["blockages"] if box[0] == KEEPOUT_DENSITY}
+    wanted = {}
+    for name, c in macros:
+        left, bottom, right, top = c["box"]
+        if c["pins_east"]:
+            wanted[(right, bottom, right + PIN_EDGE_STRIP, top)] = f"pin edge of {name}"
+        else:
+            wanted[(left - PIN_EDGE_STRIP, bottom, left, top)] = f"pin edge of {name}"
+    columns = {}
+    for name, c in macros:
+        columns.setdefault(round(c["box"][0], 3), []).append(c["box"])
+    for left, boxes in sorted(columns.items()):
+        if len(boxes) != 2:
+            fail(f"column at x {left} um holds {len(boxes)} macros, not 2")
+            continue
+        south, north = sorted(boxes, key=lambda box: box[1])
+        wanted[(south[0], south[3], south[2], north[1])] = f"gap over the column at x {left} um"
+    wanted = {tuple(round(v, 3) for v in box): what for box, what in wanted.items()}
+    for box, what in sorted(wanted.items()):
+        if box not in keepouts:
+            fail(f"{what} has no {KEEPOUT_DENSITY:.0f}% blockage at " + " ".join(f"{v:.3f}" for v in box))
+    for box in sorted(keepouts - set(wanted)):
+        fail(f"{KEEPOUT_DENSITY:.0f}% blockage at " + " ".join(f"{v:.3f}" for v in box) + " is neither a pin edge nor a gap")
+    print(f"{len(keepouts & set(wanted))} of {len(wanted)} pin edges and gaps over the columns held to "
+          f"{KEEPOUT_DENSITY:.0f}% density")
+
+
 def check_rows_and_taps(design, macros):
     dbu = design["dbu"]
     taps = {}
@@ -410,6 +441,7 @@ def main():
     check_utilization(design, args.synth)
     macros = check_macros(design, sizes, pin_x)
     check_rows_and_taps(design, macros)
+    check_keepouts(design, macros)
     if args.room:
         rooms = [box for box in design["blockages"] if box[0] == 50.0]
         if len(rooms) != 3:

@@ -120,8 +120,6 @@ Open:
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
 - The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
   seed. A rule that prefers the smallest name was not adopted.
-- The floorplan check (`make check-floorplan`) counts the three rooms but does not check the 30% gaps over the
-  columns.
 - Release 1.0's revision sign-off did not run the bench's `pacing` test, because the sign-off takes the run
   list of `design.json`, which no patch of the revision changed then. `eco/tb.patch` now changes it, and run
   18 runs `pacing`.
