@@ -389,7 +389,9 @@ and sign-off until its fix is in the RTL.
      - ``+test=keep_offer``, a listed miss that fails on the RTL (no line leaves in 1,152 cycles), and
        ``+test=withdraw_offer``, the same case with a slice that withdraws its request, which passes
 
-The same reading noted four smaller points that are not yet worked out. A request for this tile in a slot that
-another stop reserved can start the park path, the specification names neither the stage in which a stop finds
-its reserved slot nor which holding register starts the park path, and a park decided in the cycle in which the
-held request leaves may park a second request.
+The same reading noted four smaller points. A request for this tile in a slot that another stop reserved could
+start the park path, which the rule of finding 8 of *Protocol model results* has since settled: such a request
+is passed on, and ``+test=park_reserved`` checks it. The other three are not yet worked out. The specification
+does not name the stage in which a stop finds its reserved slot, it names the request holding register as the
+one that starts the park path but not the stage at which its wait is read, and a park decided in the cycle in
+which the held request leaves may park a second request.
