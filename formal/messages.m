@@ -9,6 +9,7 @@ const
   AS_ENTRIES: 2;
   PARK_WAIT: 2;
   STARVE_BOUND: 1;
+  PASS_BOUND: 1;
   BEATS: 2;
 
 -- a clockwise slot that carries only response beats, and the park path for requests only
@@ -23,6 +24,16 @@ const
 -- proposed rules of DR-34 and DR-35, both false in the checked model because each deadlocks it
   PARK_HELD_RULE: false;
   PARK_AFTER_GRANT: false;
+
+-- park rules under study for DR-34 and DR-35, all off in the checked model
+-- DRAIN_HEADS lets the park drain rule grant, besides the oldest entry, the retry head of a parked ring (1) or both
+-- retry heads (2)
+  PARK_YIELDS_HELD: false;
+  PARK_EXCHANGE: false;
+  EXCHANGE_OWN_RING: false;
+  PARK_TO_RETRY: false;
+  PARK_TO_ANY_RETRY: false;
+  DRAIN_HEADS: 0;
 
 -- deliberately wrong rules, all false in the checked model
   BAD_SOURCE_ORDER: false;
@@ -59,6 +70,7 @@ var
   deflected: array[Req] of boolean;
   freed: array[Req] of boolean;
   missed: array[Req] of 0..STARVE_BOUND+1;
+  passed: array[Req] of 0..PASS_BOUND+1;
   ring: array[Ring] of array[0..RING_SLOTS-1] of Slot;
   retry: array[Ring] of Bank;
   starve: array[0..AS_ENTRIES-1] of Slot;
@@ -169,10 +181,19 @@ begin
          (stamp[c[a].id] = stamp[c[b].id] & a < b);
 end;
 
+-- candidates that may be granted while a park register is full
+function drains_park(s: Source): boolean;
+begin
+  if s = SRC_AS then return true; end;
+  if is_arrival(s) then return false; end;
+  if DRAIN_HEADS = 2 then return true; end;
+  return DRAIN_HEADS = 1 & (s = SRC_RETRY_CW & park[CW].valid | s = SRC_RETRY_CCW & park[CCW].valid);
+end;
+
 function eligible(c: Candidates; s: Source; free: 0..TRK_SLOTS): boolean;
 begin
   if !c[s].valid | port[s].valid | free = 0 then return false; end;
-  if PARK_DRAIN_FIRST & s != SRC_AS & (park[CW].valid | park[CCW].valid) then return false; end;
+  if PARK_DRAIN_FIRST & !drains_park(s) & (park[CW].valid | park[CCW].valid) then return false; end;
   if !is_arrival(s) then return true; end;
   return free > RESERVE | older_than_pending(c[s].id);
 end;
@@ -276,6 +297,7 @@ begin
     deflected[r] := false;
     freed[r] := false;
     missed[r] := 0;
+    passed[r] := 0;
   end;
   for d: Ring do
     for k := 0 to RING_SLOTS-1 do
@@ -326,6 +348,7 @@ ruleset r: Req; d: Ring; k: 0..RING_SLOTS-1; s: Stamp do
     deflected[r] := false;
     freed[r] := false;
     missed[r] := 0;
+    passed[r] := 0;
     ring[d][k].valid := true;
     ring[d][k].id := r;
   end;
@@ -413,6 +436,10 @@ var
   pushed: array[Ring] of boolean;
   walk_granted: boolean;
   park_enters: boolean;
+  was_recorded: boolean;
+  swapped: array[Ring] of boolean;
+  swap_from: array[Ring] of Ring;
+  order: array[0..1] of Ring;
   sent: boolean;
   first: Ring;
   second: Ring;
@@ -469,6 +496,18 @@ begin
     end;
   end;
 
+  -- a pending request that is the oldest live one, refused with a slot free and room in its queue while a
+  -- younger candidate is granted
+  for s: Source do
+    if cand[s].valid & !is_arrival(s) & !grant[s] & !port[s].valid & used < TRK_SLOTS then
+      r := cand[s].id;
+      if oldest_live(r) & passed[r] <= PASS_BOUND &
+         exists g: Source do grant[g] & older(stamp[r], stamp[cand[g].id]) end then
+        passed[r] := passed[r] + 1;
+      end;
+    end;
+  end;
+
   walk_granted := !park[CW].valid & !park[CCW].valid & exists s: Source do grant[s] end;
 
   -- order check against the rule, candidate by candidate
@@ -508,6 +547,7 @@ begin
       port[s].valid := true;
       port[s].id := r;
       status[r] := PORT;
+      passed[r] := 0;
       clear_record(r);
     end;
   end;
@@ -554,6 +594,9 @@ begin
     park_enters := older(stamp[park[first].id], stamp[r]) |
                    as_free > 1 & !exists d: Ring do cand[arrival_source(d)].valid & cand[arrival_source(d)].id = r end;
   end;
+  if park_enters & PARK_YIELDS_HELD & oldest_deflected.valid & as_free = 1 then
+    park_enters := older(stamp[park[first].id], stamp[oldest_deflected.id]);
+  end;
   if park_enters then
     expect(park[first].id, PARKED);
     starve_write(park[first].id);
@@ -567,6 +610,33 @@ begin
   -- an entry freed in this cycle is held at once, ahead of the arrivals
   if !BAD_FIRST_COME_AS & oldest_deflected.valid & as_free > 0 then
     held := true;
+  end;
+
+  -- a parked request that stays may enter its own ring's retry bank, or the other one's, ahead of the arrivals
+  order[0] := first;
+  order[1] := (first = CW ? CCW : CW);
+  if PARK_TO_RETRY then
+    for k := 0 to 1 do
+      alias e: order[k] do
+        if park[e].valid then
+          for j := 0 to 1 do
+            alias b: (j = 0 ? e : (e = CW ? CCW : CW)) do
+              if park[e].valid & (j = 0 | PARK_TO_ANY_RETRY) & retry[b].count < RETRY_DEPTH then
+                expect(park[e].id, PARKED);
+                retry_write(b, park[e].id);
+                park[e].valid := false;
+                undefine park[e].id;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  for d: Ring do
+    swapped[d] := false;
+    undefine swap_from[d];
   end;
 
   first := CW;
@@ -593,10 +663,21 @@ begin
           may_enter := as_free > 0;
         end;
         if may_enter then
+          was_recorded := oldest_deflected.valid & oldest_deflected.id = r;
           starve_write(r);
           as_written := true;
           as_free := as_free - 1;
           sunk[d] := true;
+
+          -- the recorded request took the last entry, so a parked request that stays leaves in its slot
+          if PARK_EXCHANGE & was_recorded & as_free = 0 then
+            for k := 0 to 1 do
+              if !swapped[d] & park[order[k]].valid & (!EXCHANGE_OWN_RING | order[k] = d) then
+                swapped[d] := true;
+                swap_from[d] := order[k];
+              end;
+            end;
+          end;
         end;
       end;
     end;
@@ -652,6 +733,15 @@ begin
         send_beat(d);
         sent := true;
       end;
+    elsif swapped[d] then
+      r := park[swap_from[d]].id;
+      expect(r, PARKED);
+      park[swap_from[d]].valid := false;
+      undefine park[swap_from[d]].id;
+      status[r] := ON_RING;
+      deflected[r] := true;
+      out[d].valid := true;
+      out[d].id := r;
     elsif ring[d][0].valid & !sunk[d] then
       out[d] := ring[d][0];
     elsif parked_for_request[d] then
@@ -738,6 +828,9 @@ invariant "a held entry is free"
 
 invariant "the oldest request is not deflected again after an entry freed"
   forall r: Req do missed[r] <= STARVE_BOUND end;
+
+invariant "the oldest request is not passed over again while it is pending"
+  forall r: Req do passed[r] <= PASS_BOUND end;
 
 -- deadlock, including a ring full of deflected requests
 liveness "every request can drain"

@@ -14,7 +14,11 @@ MODEL_RUNS := \
   messages_park:messages:REQUESTS=7,STAMPS=3 \
   ring:ring: \
   ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16 \
-  ring_park:ring:PARKING=true,INJECT_BOUND=13,RESPONSE_BOUND=21
+  ring_park:ring:PARKING=true,INJECT_BOUND=13,RESPONSE_BOUND=21 \
+  park_rule:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2 \
+  park_rule_park:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,REQUESTS=7,STAMPS=3 \
+  park_rule_dr34:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6 \
+  park_rule_dr34_ties:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3
 
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
@@ -29,6 +33,10 @@ MODEL_CEX := \
   dr34_park_takes_held:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
   dr34_rule_deadlock:messages:PARK_HELD_RULE=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:every.request.can.drain \
   dr35_rule_deadlock:messages:PARK_AFTER_GRANT=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=4,STAMPS=3:every.request.can.drain \
+  dr35_park_starves_retry:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
+  park_drain_own_head:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=1,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
+  park_retry_own_ring:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:every.request.can.drain \
+  park_exchange_own_ring:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,EXCHANGE_OWN_RING=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
   no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
