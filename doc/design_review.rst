@@ -344,7 +344,14 @@ and sign-off until its fix is in the RTL.
        on rate. The fix that was in view, a parked request taking the held entry only when it is older than the
        recorded request, deadlocks the message model: the entry that the park drain rule frees goes to the
        recorded request, the park register stays full, and with ``F`` at 0 a fetch never leaves (variant
-       ``dr34_rule_deadlock``, finding 10 of *Protocol model results*). The RTL keeps the specified rule.
+       ``dr34_rule_deadlock``, finding 10 of *Protocol model results*). A four-part park rule that fixes DR-34
+       and DR-35 together passes the message model at every size tried (finding 13 of *Protocol model
+       results*): a parked request leaves the only free entry to an older recorded request, may enter either
+       ring's retry bank, leaves in the recorded request's slot when that request takes the last entry, and
+       while a park register is full both retry heads may be granted as well as the oldest entry. Its parts 2
+       and 3 need request-word paths from each park register to the other ring's bank and stop, and part 4
+       changes the retry heads' grant terms that the revision patches, so it needs a new base and revision. The
+       RTL keeps the specified rule.
      - ``+test=park_takes_held``, a listed miss that fails on the RTL (the oldest request is deflected twice with
        entries freed since its previous deflection, where the bound is once), and the message model's
        counterexample variant ``dr34_park_takes_held`` at one tracker slot and one entry
@@ -356,11 +363,12 @@ and sign-off until its fix is in the RTL.
      - None yet. The RTL has the fault for the reason given under DR-34. The fix that was in view, a ring parking
        again only after a grant by the walk without the park drain rule, deadlocks the message model, because
        the grant that drains the park register comes under that rule and never lets the ring park again
-       (variant ``dr35_rule_deadlock``, finding 11 of *Protocol model results*). The RTL keeps the specified
-       rule.
+       (variant ``dr35_rule_deadlock``, finding 11 of *Protocol model results*). The rule of finding 13, given
+       under DR-34, fixes it in the model. The RTL keeps the specified rule.
      - ``+test=park_starves_retry``, a listed miss that fails on the RTL (after the retry head has become the
-       oldest pending transaction, the next two releases both grant anti-starvation entries). The message
-       model's starvation property does not cover a retry head's wait, so no model variant shows it.
+       oldest pending transaction, the next two releases both grant anti-starvation entries), and the message
+       model's variant ``dr35_park_starves_retry``, which fails the pending starvation invariant of finding 12
+       of *Protocol model results*
    * - DR-36
      - serious
      - ``rst_n`` alone at a stop other than tile 0 while the marked slot passes it leaves the ring with no marked
