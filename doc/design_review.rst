@@ -379,11 +379,16 @@ and sign-off until its fix is in the RTL.
        passes bit 47 through in reset, clears bit 15 on every slot for its first circuit after its reset apart
        from its own new reservation, and sets bit 15 again on its reserved slot when that comes back occupied,
        and tile 0 clears every other mark for 191 cycles after it marks a slot. The reference model follows
-       the same rules. Cases that no test reaches: a reset of tile 0 within its mark window, a reservation
-       decision on a slot whose bit 15 or 47 the window clears, and a request in such a slot, which is not
-       parked although its slot leaves with bit 15 clear.
+       the same rules. Reservation and park decisions read the bits that a slot arrives with, which the
+       specification now says. Not tested: on the first edge after ``rst_n`` rises the stop already sends
+       bit 15 clear but still clears bit 47 if tile 0's window is open, who owns a marked slot that the window
+       clears when both holding registers ask, and whether a held flit may take an empty slot whose foreign
+       bit 15 the window clears (the RTL does not, by the arriving bit).
      - ``+test=reset_mark_pass``, ``+test=reset_reserve_orphan``, ``+test=reset_reserve_lost`` and
-       ``+test=reset_mark_twice +tile=0``, which fail on the RTL without the fix and pass with it
+       ``+test=reset_mark_twice +tile=0``, which fail on the RTL without the fix and pass with it, and
+       ``+test=reset_mark_window +tile=0``, ``+test=reset_reserve_window +tile=0`` and
+       ``+test=reset_park_window`` for a reset of tile 0 within its mark window, reservations within the
+       windows and a request in a slot whose bit 15 the window clears, which pass
    * - DR-37
      - serious
      - Both rings full of requests for this tile, every store full and the clockwise park register full. The

@@ -315,7 +315,7 @@ A reset of tile 0 ends that window, and tile 0 marks again after the reset.
 *Reservation.* A stream of flits for a tile further on can fill every slot that reaches this stop, and
 neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
 whose flit has waited 32 cycles asks for a reservation, and if the stop has none outstanding on that ring,
-it sets bit 15 on the next passed flit for another tile that leaves with bit 15 clear (and with bit 47
+it sets bit 15 on the next passed flit for another tile that arrives with bit 15 clear (and with bit 47
 clear unless the response holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
 the stop counts 192 cycles and finds its reserved slot in its output register again. The reservation
@@ -333,7 +333,10 @@ marked slot, which passing beats can keep full (the ring model's variant ``ring_
 A stop clears bit 15 in reset and on every slot that reaches it in the 192 cycles after its reset, apart from
 its own new reservation. A reservation that it made before the reset therefore does not stay on the ring
 without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes back to
-its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36).
+its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). The stop's
+reservation and park decisions read the bits that a slot arrives with. Within these windows a slot that
+arrives with another stop's bit 15 is therefore neither reserved nor used for a park, and one that arrives
+marked is reserved only for the response holding register, although the window clears the bit as it leaves.
 
 *Park path.* A ring filled with deflected requests for this tile leaves no free unmarked slot for the
 slice's own requests. A request holding register whose flit has waited 32 cycles therefore makes its stop
@@ -1137,11 +1140,6 @@ run passes only when every one of them passes.
 
        ``request_first``: the slice offers a response beat every cycle. A request that has waited 32 cycles
        takes the next unmarked slot, never a marked one.
-   * - ``+test=age_circle``
-     - stamps outside one arc: an anti-starvation entry and both retry heads in a circle, no grant at ``F`` = 1,
-       a refused arrival entering the buffer while no source is named, three grants at ``F`` = 2 with the slice
-       holding one tracker more than ``TRK_SLOTS``, then three request queue heads in a circle, which give words
-       of zeros until a reset
 
        ``marked_reserve``: a marked slot reserved for a response beat comes back after the beat has left in
        another slot, and again when both holding registers ask with the turn the request's. No request takes
@@ -1150,11 +1148,16 @@ run passes only when every one of them passes.
        ``withdraw_offer``: both rings full of requests for this tile, every store and a park register full,
        and requests of the slice's own waiting on the port. The slice withdraws them for its beats, and both
        lines leave.
+   * - ``+test=age_circle``
+     - stamps outside one arc: an anti-starvation entry and both retry heads in a circle, no grant at ``F`` = 1,
+       a refused arrival entering the buffer while no source is named, three grants at ``F`` = 2 with the slice
+       holding one tracker more than ``TRK_SLOTS``, then three request queue heads in a circle, which give words
+       of zeros until a reset
    * - ``+test=park_reserved``
      - a request that has waited 32 cycles, with the buffer and the clockwise retry bank full. A request for
        this tile in a slot with bit 15 set is passed on with bits 14 and 15 set and not parked, and one in a
        slot with bit 15 clear is parked and the waiting request leaves in its slot.
-   * - ``+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost``
+   * - ``+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window``
      - ``reset_mark_pass``: ``rst_n`` alone while marked slots pass the stops. They leave with bit 47 set.
 
        ``reset_reserve_orphan``: ``rst_n`` alone while a reservation of the tile is outstanding. The slot
@@ -1162,9 +1165,23 @@ run passes only when every one of them passes.
 
        ``reset_reserve_lost``: the stop's reserved slot comes back occupied without bit 15, and the stop sends
        it on with bit 15 set.
-   * - ``+test=reset_mark_twice`` at tile 0
-     - ``rst_n`` of tile 0 alone while its marked slot is elsewhere on the ring. Each ring keeps one marked
-       slot.
+
+       ``reset_park_window``: in the first circuit after ``rst_n`` alone, with a request waiting 32 cycles and
+       the buffer and the clockwise retry bank full, a request for this tile in a slot that arrives with
+       another stop's bit 15 is passed on with bit 14 set and bit 15 clear and is not parked, and one in a slot
+       with bit 15 clear is parked and the waiting request leaves in its slot.
+   * - ``+test=reset_mark_twice,reset_mark_window,reset_reserve_window`` at tile 0
+     - ``reset_mark_twice``: ``rst_n`` of tile 0 alone while its marked slot is elsewhere on the ring. Each
+       ring keeps one marked slot.
+
+       ``reset_mark_window``: ``rst_n`` of tile 0 alone twice within 191 cycles of its marks. Marks that reach
+       it in reset leave with bit 47 set, and after the last reset exactly one marked slot passes it on each
+       ring in each of four circuits.
+
+       ``reset_reserve_window``: reservations made within the windows after a reset of tile 0. A response
+       beat reserves the first marked slot after it asks, which leaves with bit 15 set and bit 47 clear and
+       comes back for the beat, and a request reserves a slot that arrives with bits 15 and 47 clear while
+       every other slot leaves with both bits clear.
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

@@ -7,7 +7,7 @@
 -      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
 +      "+test=oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits",
        "+test=starve",
-       "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost",
+       "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window",
        "+test=backpressure",
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
@@ -15,9 +15,9 @@
  BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
  BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
  # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
--BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost backpressure csr \
-+BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost backpressure csr \
-   random:1 random,reset_mark_twice:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved
+-BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
++BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
+   random:1 random,reset_mark_twice,reset_mark_window,reset_reserve_window:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved
  # listed misses: directed cases that fail on the RTL, each entered in the design review, kept out of BENCH_RUNS and
  # the sign-off list until the RTL is fixed
 --- a/tb/kratie_ni_model.sv
@@ -867,7 +867,7 @@
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -4586,6 +5083,7 @@
+@@ -4899,6 +5396,7 @@
      flit_t head;
      logic [31:0] head_tag;
      logic [15:0] oldest_stamp;
@@ -875,7 +875,7 @@
      status_t state;
      longint oldest_from;
      longint last_release;
-@@ -4625,7 +5123,7 @@
+@@ -4938,7 +5436,7 @@
        offer_parking_edge();
        if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
      end
@@ -884,7 +884,7 @@
        fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
                       base));
      oldest_from = edge_no;
-@@ -4738,6 +5236,7 @@
+@@ -5051,6 +5549,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();

@@ -4397,6 +4397,319 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // ring outputs as the monitor sees them at the given edge, sampled at the falling edge before it
+  bit sampled_valid [2];
+  flit_t sampled_flit [2];
+
+  task automatic sample_slots(longint target);
+    if (edge_no >= target) fail($sformatf("bench: slots of edge %0d sampled at edge %0d", target, edge_no));
+    wait_until_edge(target - 1);
+    @(negedge clk);
+    sampled_valid[0] = ring_cw_out_valid === 1'b1;
+    sampled_flit[0] = ring_cw_out_flit;
+    sampled_valid[1] = ring_ccw_out_valid === 1'b1;
+    sampled_flit[1] = ring_ccw_out_flit;
+    @(posedge clk);
+  endtask
+
+  function automatic longint last_mark_edge();
+    return mark_edge[0] > mark_edge[1] ? mark_edge[0] : mark_edge[1];
+  endfunction
+
+  task automatic wait_marks(string what);
+    int waited;
+    waited = 0;
+    while (marks_created[0] == 0 || marks_created[1] == 0) begin
+      @(posedge clk);
+      if (++waited > 20) fail($sformatf("%s: tile 0 did not mark a slot on each ring after its reset", what));
+    end
+  endtask
+
+  // rst_n low for four edges while a marked slot reaches the stop on each ring. The bench sees no output in reset,
+  // so it sends that mark round again itself.
+  task automatic reset_mark_passing(string what);
+    longint pulse_edge;
+    @(posedge clk);
+    pulse_edge = edge_no;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    send_empty_slot(0, 2, 1'b1, 1'b0);
+    send_empty_slot(1, 2, 1'b1, 1'b0);
+    fork
+      count_slot_bits(6);
+      begin
+        wait_edges(3);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end
+    join
+    @(posedge clk);
+    if (seen_marked[0] != 1 || seen_marked[1] != 1)
+      fail($sformatf("%s: the marked slots that reached tile 0 in reset left %0d and %0d times with bit 47", what,
+                     seen_marked[0], seen_marked[1]));
+    for (int r = 0; r < 2; r++)
+      send_empty_slot(r, int'(pulse_edge + 2 + CIRCUIT - edge_no), 1'b1, 1'b0);
+  endtask
+
+  // tile 0 is reset half way through the window after its mark, and again before that first mark is back, so that
+  // three marks and two that passed it in reset go round each ring
+  task automatic run_reset_mark_window();
+    longint first_mark;
+    longint last_mark;
+    watchdog_edges = 4000;
+    if (tile_id != 6'd0) fail("reset_mark_window: the case needs +tile=0");
+    keep_marks = 1'b1;
+    reset_both();
+    if (marks_created[0] != 1 || marks_created[1] != 1) fail("reset_mark_window: tile 0 did not mark a slot on each ring");
+    first_mark = last_mark_edge();
+
+    wait_until_edge(first_mark + 96);
+    reset_mark_passing("reset_mark_window, first reset");
+    wait_marks("reset_mark_window, first reset");
+    last_mark = last_mark_edge();
+    wait_until_edge(last_mark + 40);
+    reset_mark_passing("reset_mark_window, second reset");
+    wait_marks("reset_mark_window, second reset");
+    last_mark = last_mark_edge();
+    if (last_mark + 8 > first_mark + CIRCUIT)
+      fail($sformatf("bench: tile 0 marked again at edge %0d, after its first mark of edge %0d was back", last_mark,
+                     first_mark));
+
+    // the window after the last mark takes every other mark off, so each circuit from it on carries one
+    wait_until_edge(last_mark);
+    for (int circuit = 1; circuit <= 4; circuit++) begin
+      count_slot_bits(CIRCUIT);
+      if (seen_marked[0] != 1 || seen_marked[1] != 1)
+        fail($sformatf("reset_mark_window: %0d and %0d marked slots passed tile 0 in circuit %0d after its mark of edge %0d, expected one on each ring",
+                       seen_marked[0], seen_marked[1], circuit, last_mark));
+    end
+    @(posedge clk);
+    keep_marks = 1'b0;
+    drain(2000);
+    check_quiet_registers("reset_mark_window", 0, 0);
+    finish_run();
+  endtask
+
+  // tile 0 reserves in the circuit after its reset, which is also the window after its mark. A beat asks on the
+  // clockwise ring while marked slots pass, and a request asks on the counterclockwise ring while slots with another
+  // stop's bit 15 and then marked slots pass.
+  task automatic run_reset_reserve_window();
+    int items = 48;
+    int cw_marked_first = 27;
+    int cw_marked_last = 34;
+    int ccw_foreign_first = 29;
+    int ccw_foreign_last = 35;
+    int ccw_marked_first = 36;
+    int ccw_marked_last = 41;
+    flit_t beat;
+    flit_t request;
+    logic [31:0] beat_tag;
+    logic [31:0] request_tag;
+    longint start;
+    longint asks [2];
+    longint reserved_at [2];
+    int found [2];
+    bit valid_at [2][64];
+    flit_t flit_at [2][64];
+    string kind;
+    watchdog_edges = 4000;
+    if (tile_id != 6'd0) fail("reset_reserve_window: the case needs +tile=0");
+    reset_both();
+    if (marks_created[0] != 1 || marks_created[1] != 1)
+      fail("reset_reserve_window: tile 0 did not mark a slot on each ring");
+    mixed_traffic(1000, 0, 0, 100, 0);
+    wait_edges(4);
+
+    // item k of the list reaches the output at edge start + 4 + k. The beat asks from item 31 and the request from
+    // item 32.
+    start = edge_no;
+    beat = injection_flit(tile_id + 6'd2, 1'b0);
+    request = injection_flit(tile_id - 6'd3, 1'b1);
+    beat_tag = tag_of(beat);
+    request_tag = tag_of(request);
+    inject_source.push_back(beat);
+    inject_source.push_back(request);
+    for (int i = 0; i < items; i++) begin
+      flit_t cw;
+      flit_t ccw;
+      cw = i >= cw_marked_first && i <= cw_marked_last ? marked_beat() : passing_flit();
+      ccw = i >= ccw_marked_first && i <= ccw_marked_last ? marked_beat() : passing_flit();
+      if (i >= ccw_foreign_first && i <= ccw_foreign_last) ccw[BIT_RESERVED] = 1'b1;
+      send_pair(cw, 1'b1, ccw, 1'b1);
+    end
+    for (longint e = start + 1; e <= start + 4 + items; e++) begin
+      sample_slots(e);
+      for (int r = 0; r < 2; r++) begin
+        valid_at[r][e - start] = sampled_valid[r];
+        flit_at[r][e - start] = sampled_flit[r];
+      end
+    end
+
+    if (!accepted_at.exists(beat_tag) || !accepted_at.exists(request_tag))
+      fail("reset_reserve_window: the beat and the request were not both taken");
+    asks[0] = accepted_at[beat_tag] + RESERVE_WAIT + 2;
+    asks[1] = accepted_at[request_tag] + RESERVE_WAIT + 2;
+    if (asks[0] < start + 4 + cw_marked_first || asks[0] > start + 4 + cw_marked_last ||
+        asks[1] < start + 4 + ccw_foreign_first || asks[1] > start + 4 + ccw_foreign_last)
+      fail($sformatf("bench: the beat asks from edge %0d and the request from edge %0d, outside the slots sent for them",
+                     asks[0], asks[1]));
+    if (start + 4 + ccw_marked_last - clk_reset_end > CIRCUIT ||
+        start + 4 + ccw_marked_last >= last_mark_edge() + CIRCUIT)
+      fail("bench: the slots sent for the held flits leave after the circuit of the reset or the mark");
+    found = '{0, 0};
+    foreach (reservations[i]) begin
+      found[reservations[i].ring]++;
+      reserved_at[reservations[i].ring] = reservations[i].edge_at;
+    end
+    if (found[0] != 1 || found[1] != 1)
+      fail($sformatf("reset_reserve_window: %0d and %0d slots reserved, expected one on each ring", found[0],
+                     found[1]));
+
+    // clockwise: the first passed slot with bit 15 clear while the beat asks is marked, and the reservation keeps bit
+    // 15 in the circuit after the reset while the window after the mark takes bit 47 off
+    if (reserved_at[0] != asks[0])
+      fail($sformatf("reset_reserve_window: the beat asks from edge %0d, where a marked slot passes, but the clockwise reservation was made at edge %0d",
+                     asks[0], reserved_at[0]));
+    for (int i = cw_marked_first; i <= cw_marked_last; i++) begin
+      longint e;
+      e = start + 4 + i;
+      if (!valid_at[0][e - start] || flit_at[0][e - start][BIT_MARKED] !== 1'b0 ||
+          flit_at[0][e - start][BIT_RESERVED] !== (e == reserved_at[0]))
+        fail($sformatf("reset_reserve_window: the marked slot of edge %0d on the clockwise ring left with valid %0b, bit 47 %0b and bit 15 %0b, expected 1, 0 and %0b",
+                       e, valid_at[0][e - start], flit_at[0][e - start][BIT_MARKED],
+                       flit_at[0][e - start][BIT_RESERVED], e == reserved_at[0]));
+    end
+
+    // counterclockwise: the window clears bit 15 and bit 47 on every slot but the stop's own reservation, which keeps
+    // bit 15. The reservation is made on one of the slots that pass while the request asks, at the latest on the first
+    // one that arrives with both bits clear.
+    if (reserved_at[1] < asks[1] || reserved_at[1] > start + 4 + ccw_marked_last + 1)
+      fail($sformatf("reset_reserve_window: the request asks from edge %0d, but the counterclockwise reservation was made at edge %0d",
+                     asks[1], reserved_at[1]));
+    for (int i = ccw_foreign_first; i <= ccw_marked_last + 1; i++) begin
+      longint e;
+      e = start + 4 + i;
+      if (!valid_at[1][e - start] || flit_at[1][e - start][BIT_MARKED] !== 1'b0 ||
+          flit_at[1][e - start][BIT_RESERVED] !== (e == reserved_at[1]))
+        fail($sformatf("reset_reserve_window: the counterclockwise slot of edge %0d left with valid %0b, bit 47 %0b and bit 15 %0b, expected 1, 0 and %0b",
+                       e, valid_at[1][e - start], flit_at[1][e - start][BIT_MARKED],
+                       flit_at[1][e - start][BIT_RESERVED], e == reserved_at[1]));
+    end
+    if (reserved_at[1] <= start + 4 + ccw_foreign_last) kind = "with another stop's bit 15";
+    else if (reserved_at[1] <= start + 4 + ccw_marked_last) kind = "marked";
+    else kind = "with bits 15 and 47 clear";
+    $display("reset_reserve_window: the request asked from edge %0d and reserved the slot of edge %0d, which arrived %s",
+             asks[1], reserved_at[1], kind);
+
+    // both reservations come back empty and unmarked, and each held flit leaves in its own
+    wait_until_edge((reserved_at[0] > reserved_at[1] ? reserved_at[0] : reserved_at[1]) + CIRCUIT + 2);
+    if (!departed.exists(beat_tag) || departed[beat_tag] != reserved_at[0] + CIRCUIT)
+      fail($sformatf("reset_reserve_window: the beat did not leave in its reservation, back at edge %0d",
+                     reserved_at[0] + CIRCUIT));
+    if (!departed.exists(request_tag) || departed[request_tag] != reserved_at[1] + CIRCUIT)
+      fail($sformatf("reset_reserve_window: the request did not leave in its reservation, back at edge %0d",
+                     reserved_at[1] + CIRCUIT));
+
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("reset_reserve_window", 0, 0);
+    finish_run();
+  endtask
+
+  // a request for this tile in a slot that another stop reserved, while the park path is armed in the circuit after a
+  // reset of this tile, and a request in an unreserved slot after it
+  task automatic run_reset_park_window();
+    flit_t held_request;
+    flit_t reserved_request;
+    flit_t open_request;
+    logic [31:0] held_tag;
+    logic [31:0] reserved_tag;
+    logic [31:0] open_tag;
+    longint reset_end;
+    longint reserved_out;
+    longint open_out;
+    status_t state;
+    int slot;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(0, 0);
+    pulse_clk_reset();
+    do @(posedge clk); while (edge_no <= clk_reset_end);
+    reset_end = clk_reset_end;
+
+    // within the circuit after the reset, the clockwise retry bank and the anti-starvation buffer filled with no
+    // tracker free, and the clockwise ring then kept full while the held request waits. Item k of the list arrives at
+    // edge reset_end + 2 + k.
+    for (int i = 0; i < RETRY_DEPTH; i++)
+      send_pair(request_flit(stamp_now() - 16'd1000, 1'b0), 1'b1,
+                i < AS_ENTRIES ? request_flit(stamp_now() - 16'd2000, 1'b1) : flit_t'('0), i < AS_ENTRIES);
+    for (int i = 0; i < 36; i++) send_one(0, passing_flit());
+    reserved_request = request_flit(stamp_now() - 16'd500, 1'b0);
+    reserved_request[BIT_RESERVED] = 1'b1;
+    reserved_tag = tag_of(reserved_request);
+    send_one(0, reserved_request);
+    for (int i = 0; i < 13; i++) send_one(0, passing_flit());
+    open_request = request_flit(stamp_now() - 16'd500, 1'b0);
+    open_tag = tag_of(open_request);
+    send_one(0, open_request);
+    for (int i = 0; i < 4; i++) send_one(0, passing_flit());
+    reserved_out = reset_end + 2 + RETRY_DEPTH + 36 + PASS_LATENCY;
+    open_out = reserved_out + 14;
+
+    // the held request is taken when the last request of the fill has arrived, so that it finds no empty slot
+    wait_until_edge(reset_end + RETRY_DEPTH + 2);
+    held_request = injection_flit(tile_id + 6'd3, 1'b1);
+    held_tag = tag_of(held_request);
+    inject_source.push_back(held_request);
+    wait_until_edge(reserved_out - 8);
+    state = model.status();
+    if (state.retry_level[0] != RETRY_DEPTH || state.as_valid != AS_ENTRIES || state.used != 0 || state.park_full[0])
+      fail($sformatf("reset_park_window: clockwise retry bank %0d, buffer %0d, trackers %0d and park register %0b before the reserved slot, expected full, full, none and empty",
+                     state.retry_level[0], state.as_valid, state.used, state.park_full[0]));
+    if (open_out - reset_end > CIRCUIT) fail("bench: the requests for this tile arrive after the circuit of the reset");
+
+    // the park rule reads bit 15 as the slot arrived, so the request is passed on with bit 14 set, and the window
+    // clears bit 15 on it
+    wait_until_edge(reserved_out - 1);
+    if (!asking(0, 0))
+      fail($sformatf("reset_park_window: the held request had not waited %0d cycles when the reserved slot came", PARK_WAIT));
+    sample_slots(reserved_out);
+    if (!sampled_valid[0] || tag_of(sampled_flit[0]) != reserved_tag || sampled_flit[0][14] !== 1'b1 ||
+        sampled_flit[0][BIT_RESERVED] !== 1'b0)
+      fail($sformatf("reset_park_window: the request in another stop's reserved slot left at edge %0d as %s, expected passed on with bit 14 set and bit 15 clear",
+                     reserved_out, sampled_valid[0] ? describe(sampled_flit[0]) : "an empty slot"));
+    if (requests[reserved_tag].deflections != 1 || departed.exists(held_tag))
+      fail("reset_park_window: the request in the reserved slot was not passed on, or the held request left in its slot");
+
+    // the slot comes back to its owner occupied without bit 15, and the owner sets it again
+    slot = wrap(reserved_out + return_delay, 1024);
+    if (!return_valid[0][slot] || tag_of(return_flit[0][slot]) != reserved_tag)
+      fail("bench: the passed request is not on its way round the ring");
+    return_flit[0][slot][BIT_RESERVED] = 1'b1;
+
+    // a request in a slot with bit 15 clear is parked and the held request leaves in its slot
+    sample_slots(open_out);
+    if (requests[open_tag].state != REQ_IN_DUT || requests[open_tag].deflections != 0)
+      fail($sformatf("reset_park_window: the request in the unreserved slot was not parked (state %s, %0d deflections)",
+                     requests[open_tag].state.name(), requests[open_tag].deflections));
+    if (!departed.exists(held_tag) || departed[held_tag] != open_out)
+      fail("reset_park_window: the held request did not leave in the parked request's slot");
+
+    // after the window the stop keeps the owner's bit 15 on the request, which finds the park register full
+    sample_slots(reserved_out + CIRCUIT);
+    if (!sampled_valid[0] || tag_of(sampled_flit[0]) != reserved_tag || sampled_flit[0][14] !== 1'b1 ||
+        sampled_flit[0][BIT_RESERVED] !== 1'b1)
+      fail($sformatf("reset_park_window: the request back with its owner's bit 15 left at edge %0d as %s, expected passed on with bits 14 and 15 set",
+                     reserved_out + CIRCUIT, sampled_valid[0] ? describe(sampled_flit[0]) : "an empty slot"));
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("reset_park_window", 1, 0);
+    finish_run();
+  endtask
+
   // both rings full of requests for this tile, every store full and a park register full, and the slice owing two
   // lines behind requests of its own that cannot leave. A slice that keeps its offer never offers the lines.
   task automatic run_offer(string what, bit keep);
@@ -4749,6 +5062,9 @@ module kratie_ni_tb;
       "reset_reserve_orphan": run_reset_reserve_orphan();
       "reset_reserve_lost": run_reset_reserve_lost();
       "reset_mark_twice": run_reset_mark_twice();
+      "reset_mark_window": run_reset_mark_window();
+      "reset_reserve_window": run_reset_reserve_window();
+      "reset_park_window": run_reset_park_window();
       "withdraw_offer": run_offer("withdraw_offer", 1'b0);
       "keep_offer": run_offer("keep_offer", 1'b1);
       "park_takes_held": run_park_takes_held();
