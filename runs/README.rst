@@ -183,3 +183,23 @@ file give the causes and the fixes.
      - 1 (full route, one track, free tracks)
      - 0 (router); deck: none beyond stock
      - 9,104, 64%
+   * - `19 <19-release.rst>`_
+     - 3905ea2 (release commit 64c5292)
+     - clean checkout to GDS, routed repair, whole sign-off with the release bars: SIGNOFF PASS, the same
+       layout as run 18 byte for byte
+     - +39.7 (sign-off +51.1)
+     - 0
+     - +11.1 (sign-off +11.0)
+     - 1 / 1 (first route / after repairs)
+     - 0 (router); deck: none beyond stock
+     - 9,091, 64%
+   * - `19 <19-release.rst>`_
+     - 3905ea2 with eco/rtl.patch (release commit 64c5292)
+     - ECO on run 19's base from the clean checkout, whole sign-off with the release bars: SIGNOFF PASS, 30
+       checks, 146 cells added, 0 moved, the same layout as run 18 byte for byte
+     - +42.7 (sign-off +50.5)
+     - 0
+     - +3.9 (sign-off +1.3)
+     - 1 (full route, one track, free tracks)
+     - 0 (router); deck: none beyond stock
+     - 9,104, 64%

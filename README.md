@@ -15,32 +15,32 @@ the slice ports along the north edge and the ring ports on the west and east edg
 
 ## Releases and the current state
 
-Release 1.0 is tag `v1.0` (commit 250e60a). Both revisions were built and signed off from a clean checkout of
-commit d18bf39 with an empty build folder, with the release bars, and their hand-off views were built and read
-back (run 17, [runs/17-release.rst](runs/17-release.rst)).
+Release 1.1 is tag `v1.1` (commit 64c5292). Both revisions were built from a clean checkout of that commit with
+an empty build folder and signed off whole with the release bars, and their hand-off views were built and read
+back (run 19, [runs/19-release.rst](runs/19-release.rst)). Its RTL has two fixes since release 1.0 (tag `v1.0`,
+commit 250e60a, run 17): a request is parked only from a slot with bit 15 clear (finding 8 of the protocol
+model results), and the slot bits survive a reset of one tile (DR-36). Its layouts equal those of run 18 byte
+for byte, which renewed `runs/signoff.csv`.
 
-Since then the RTL has two fixes from the review: a request is parked only from a slot with bit 15 clear
-(finding 8 of the protocol model results), and the slot bits survive a reset of one tile (DR-36). The revision
-was found again on the rebuilt base. Both revisions of commit 6971967 were signed off in run 18
-([runs/18-park-and-reset.rst](runs/18-park-and-reset.rst)) by `make signoff SIGNOFF_FLAGS=--record`, a whole
-run of the sign-off command on each revision that also renewed `runs/signoff.csv`, followed by the project's
-own checks. That run used the build folder in which every stage had been made from the commit's files, not a
-clean checkout, and it did not apply the release bars, since the command takes no `--record` in a release
-run. No release has been made from it. The commits after 6971967 change records and documents only.
-
-| revision | sign-off, run 18 | own checks |
+| revision | sign-off, run 19 (release bars) | own checks |
 |---|---|---|
-| base stepping, `kratie_ni` | SIGNOFF PASS, 28 checks (record not applicable in a recording run) | scan, xprop, SLVT, utilization and skew pass |
-| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 29 checks (record not applicable in a recording run) | scan, xprop, SLVT, utilization and skew pass; the equivalence proof with the revised RTL had not finished when the session ended |
+| base stepping, `kratie_ni` | SIGNOFF PASS, 28 checks; the lock check, not applicable in that run, passed in a run of its own | scan, xprop, SLVT, utilization and skew pass |
+| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 30 checks, with 146 cells added and 0 moved | scan, xprop, SLVT, utilization and skew pass; the cone proof and the equivalence proof of the routed netlist with the revised RTL pass |
+
+The commits after 64c5292 change no RTL and no layout input. They add a park rule for DR-34 and DR-35 to the
+message model (not in the RTL), three bench cases of the DR-36 reset windows, which also join the sign-off's
+run list, and a check of the third-density keep-outs in the floorplan check. With the new cases, the sign-off
+command's lock, design and bench checks pass on the base (`signoff run --only lock,design,bench`), and
+`make bench` and `make eco-bench` pass on both revisions; no whole sign-off has run them yet.
 
 ## Targets and results
 
-Every figure comes from run 18 unless named otherwise. A figure that rests on the register files'
-typical-only timing views is an estimate.
+Every figure comes from run 19 (commit 64c5292), whose layouts and figures equal run 18's, unless named
+otherwise. A figure that rests on the register files' typical-only timing views is an estimate.
 
 | target | required | base stepping | retry pacing revision | by |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | `signoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars (lock in a run of its own) | SIGNOFF PASS, 30 checks, release bars | `signoff` |
 | core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +51.1 ps (flow after routing +39.7 ps) | +50.5 ps (flow +42.7 ps) | `signoff` slack |
 | hold at FF with 8 ps uncertainty | slack >= 0 | +11.0 ps (flow +11.1 ps) | +1.3 ps (flow +3.9 ps) | `signoff` slack |
 | paths between `clk` and `aclk`, 20 ps of pin skew added | slack >= 0 with 53 ps setup and 28 ps hold uncertainty | setup +197.5 ps, hold +45.6 ps (flow report) | setup +113.4 ps, hold +3.9 ps (flow report) | flow, `signoff` slack |
@@ -63,8 +63,9 @@ typical-only timing views is an estimate.
 
 ## Status
 
-**Base stepping.** The base stepping of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 28
-checks passed in both modes (`func` and `shift`), and the project's own checks passed after it. The retry
+**Base stepping.** The base stepping of release 1.1 (commit 64c5292) is **signed off**: in run 19, from a clean
+checkout with the release bars, it gave SIGNOFF PASS, 28 checks passed in both modes (`func` and `shift`), the
+lock check passed in a run of its own, and the project's own checks passed after it. The retry
 grants, each retry bank's slot flags and the counts ahead of the heads are nets that every reader takes and no
 repair touches, the outline is frozen, three rooms at half density are kept for the change, the gap between
 the macro rows over each column is kept to 30% in global placement, and a repair stage runs on the routed
@@ -81,7 +82,10 @@ change needs a reason from a report, a review or a failing test, named in its co
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
 (`make eco-cones`), placed and repaired with every base cell locked, its new registers put on the clock leaf
 nearest their logic, routed, and signed off with its own configuration and a frozen comparison with the base's
-final layout. The revision of commit 6971967 is **signed off**: in run 18 it gave SIGNOFF PASS, 29 checks passed, with 146 cells added against the bound of 150 and no base cell moved against 300. Its own checks passed after it. The equivalence proof of its routed netlist with the revised RTL had not finished when the session ended; run 17's passed on release 1.0.
+final layout. The revision of release 1.1 is **signed off**: in run 19, from a clean checkout with the release
+bars, it gave SIGNOFF PASS, 30 checks passed, with 146 cells added against the bound of 150 and no base cell
+moved against 300. Its own checks, the cone proof and the equivalence proof of its routed netlist with the
+revised RTL passed after it. The clean build gave the same patch and layout as run 18's build, byte for byte.
 
 Open:
 
@@ -90,24 +94,28 @@ Open:
   RTL. DR-36 is fixed. Three stay open:
   - Parked requests can take every freed entry, so the recorded oldest request can be deflected without bound,
     and the park drain rule can starve the retry banks while parking continues (DR-34, DR-35). The directed
-    tests `+test=park_takes_held` and `+test=park_starves_retry` show both on the RTL. The fixes that were in
-    view deadlock the message model (variants `dr34_rule_deadlock` and `dr35_rule_deadlock`), so the RTL keeps
-    the specified rules.
+    tests `+test=park_takes_held` and `+test=park_starves_retry` show both on the RTL, and the message model's
+    variants `dr34_park_takes_held` and `dr35_park_starves_retry` show both in the model. A four-part park rule
+    passes the message model at every size tried (finding 13 of the protocol model results), where the two
+    fixes tried first deadlock it. It needs request-word paths from each park register to the other ring's
+    retry bank and stop, and it changes the retry heads' grant terms that the revision patches, so it needs a
+    new base and revision. The RTL keeps the specified rules.
   - A slice that keeps offering a request while a response beat waits deadlocks the injection port, so the
     slice must withdraw an offered request (DR-37). This needs the customer's decision between a separate
     response channel and stating the rule in the interface.
   - The three failing cases stay in the bench as listed misses (`make bench-misses`), out of the sign-off's run
     list.
-- Some cases of the DR-36 rules are reached by no test: a reset of tile 0 within the 191 cycles after it
-  marks, a reservation decision on a slot whose bits the reset windows clear, and a request in such a slot.
+- Three details of the DR-36 windows are not tested: the first edge after `rst_n` rises, when a stop already
+  sends bit 15 clear but still clears bit 47 in tile 0's window; the owner of a marked slot that the window
+  clears when both holding registers ask; and whether a held flit may take an empty slot whose foreign bit 15
+  the window clears. The windows' main cases are tested since release 1.1, and release 1.1's sign-off did not
+  run those three new cases, which the later commits add to its run list.
 - The revision's hold slack at FF is +1.3 ps, on the path from the `aclk` register of `T` to its `clk` copy.
   The full route after the patch took the margin that the placement-stage hold repair left, and no routed
   hold repair runs in the revision, since each delay cell counts against the bound of 150 added cells.
 - The base's global route ends with one gcell edge one track over the adjusted capacity, with free tracks,
   where run 17 had none. The room for the patch stands where run 15's grant drivers stood, 12 um south of this
   base's, and the patch did not use it.
-- Run 18 was not a clean-checkout run and did not apply the release bars. No release has been made from the
-  fixes.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
   (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked, and the
   design's figures with refused requests circulating were not derived.
@@ -139,7 +147,7 @@ DEF, and the floorplan and scan check. Other targets:
 |---|---|
 | `make bench` | every testbench run on the RTL, with its verdict and figures |
 | `make bench-misses` | the directed cases of the review's open faults, which fail on the RTL and are kept out of the sign-off's run list |
-| `make model` | the three protocol models and their deliberately wrong variants (outside CI, about 20 minutes) |
+| `make model` | the three protocol models, the proposed park rule and the deliberately wrong variants (outside CI, about 27 minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `route-repair`, `final` | the flow stage by stage, each redone only when its inputs' content changes |
 | `make handoff` | the views of the final layout for the top level in `build/handoff/`: GDS, the netlist without and with supply pins, DEF, abstract LEF, the constraints of modes `func` and `shift`, and a Liberty model and SPEF at the slow, typical and fast corners, each corner in a session of its own, then read back by `make check-handoff`, which fails on a missing or unreadable view |
 | `make signoff` | every stage from a clean checkout to GDS, then the sign-off command whole and the project's own checks, for both revisions; `SIGNOFF_FLAGS=--release` applies the release bars, and `SIGNOFF_FLAGS=--record`, in a run of its own, renews `runs/signoff.csv` |
