@@ -108,8 +108,8 @@ Open:
 - Three details of the DR-36 windows are not tested: the first edge after `rst_n` rises, when a stop already
   sends bit 15 clear but still clears bit 47 in tile 0's window; the owner of a marked slot that the window
   clears when both holding registers ask; and whether a held flit may take an empty slot whose foreign bit 15
-  the window clears. The windows' main cases are tested since release 1.1, and release 1.1's sign-off did not
-  run those three new cases, which the later commits add to its run list.
+  the window clears. The windows' main cases are tested by three cases added after release 1.1, whose
+  sign-off did not run them.
 - The revision's hold slack at FF is +1.3 ps, on the path from the `aclk` register of `T` to its `clk` copy.
   The full route after the patch took the margin that the placement-stage hold repair left, and no routed
   hold repair runs in the revision, since each delay cell counts against the bound of 150 added cells.
@@ -126,6 +126,10 @@ Open:
   `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
   a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
+- The message model lets a ring park again in the cycle in which its park register drains, where the
+  specification counts the register as full in that cycle. At 8 requests with 3 stamp values its starvation
+  invariant fails on two requests with equal stamps, under the specified rules and the proposed park rule
+  alike, so the message model's runs stay at 7 requests.
 - The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
   seed. A rule that prefers the smallest name was not adopted.
 - Release 1.0's revision sign-off did not run the bench's `pacing` test, because the sign-off takes the run
