@@ -132,6 +132,9 @@ What was not done
 -----------------
 
 - The base's whole run did not apply the lock check, for the reason above. It passed in a run of its own.
+- The three bench cases of the DR-36 windows that the commits after 64c5292 add to the sign-off's run list
+  were not part of this run. With them, ``signoff run --only lock,design,bench`` passed on each revision
+  (15 of 15 bench items, 152 s on the base and 134 s on the revision).
 - DR-34, DR-35 and DR-37 stay in the RTL. The park rule that the message model accepts for DR-34 and DR-35
   (finding 13 of *Protocol model results*) is not in the RTL.
 - The revision's hold slack stays thin, the base's global route still ends with one overflowing edge, and the

@@ -30,8 +30,8 @@ for byte, which renewed `runs/signoff.csv`.
 The commits after 64c5292 change no RTL and no layout input. They add a park rule for DR-34 and DR-35 to the
 message model (not in the RTL), three bench cases of the DR-36 reset windows, which also join the sign-off's
 run list, and a check of the third-density keep-outs in the floorplan check. With the new cases, the sign-off
-command's lock, design and bench checks pass on the base (`signoff run --only lock,design,bench`), and
-`make bench` and `make eco-bench` pass on both revisions; no whole sign-off has run them yet.
+command's lock, design and bench checks pass on both revisions (`signoff run --only lock,design,bench` with
+each configuration), and so do `make bench` and `make eco-bench`; no whole sign-off has run them yet.
 
 ## Targets and results
 
