@@ -388,7 +388,9 @@ and sign-off until its fix is in the RTL.
        ``+test=reset_mark_twice +tile=0``, which fail on the RTL without the fix and pass with it, and
        ``+test=reset_mark_window +tile=0``, ``+test=reset_reserve_window +tile=0`` and
        ``+test=reset_park_window`` for a reset of tile 0 within its mark window, reservations within the
-       windows and a request in a slot whose bit 15 the window clears, which pass
+       windows and a request in a slot whose bit 15 the window clears, which pass. Each of these three was seen
+       to fail on a bad input, but the per-slot bit checks of ``reset_reserve_window`` and the check of bit 15
+       after the window in ``reset_park_window`` were not.
    * - DR-37
      - serious
      - Both rings full of requests for this tile, every store full and the clockwise park register full. The
