@@ -18,22 +18,24 @@ const
 -- a transaction in the slice may need a request of the slice's own before it answers
   FETCHES: true;
 
--- while a park register is full, only the oldest anti-starvation entry is granted
+-- while a park register is full, only the oldest anti-starvation entry is granted, and with DRAIN_HEADS also the
+-- retry head of a parked ring (1) or both retry heads (2)
   PARK_DRAIN_FIRST: true;
+  DRAIN_HEADS: 2;
 
--- proposed rules of DR-34 and DR-35, both false in the checked model because each deadlocks it
+-- park rule of DR-34 and DR-35
+  PARK_YIELDS_HELD: true;
+  PARK_EXCHANGE: true;
+  EXCHANGE_OWN_RING: false;
+  PARK_TO_RETRY: true;
+  PARK_TO_ANY_RETRY: true;
+
+-- a park register may take a new request in the cycle in which its request leaves, which the RTL does not allow
+  PARK_REFILL: false;
+
+-- first rules proposed for DR-34 and DR-35, both false in the checked model because each deadlocks it
   PARK_HELD_RULE: false;
   PARK_AFTER_GRANT: false;
-
--- park rules under study for DR-34 and DR-35, all off in the checked model
--- DRAIN_HEADS lets the park drain rule grant, besides the oldest entry, the retry head of a parked ring (1) or both
--- retry heads (2)
-  PARK_YIELDS_HELD: false;
-  PARK_EXCHANGE: false;
-  EXCHANGE_OWN_RING: false;
-  PARK_TO_RETRY: false;
-  PARK_TO_ANY_RETRY: false;
-  DRAIN_HEADS: 0;
 
 -- deliberately wrong rules, all false in the checked model
   BAD_SOURCE_ORDER: false;
@@ -446,9 +448,16 @@ var
   as_written: boolean;
   as_free: 0..AS_ENTRIES;
   may_enter: boolean;
+  parked_before: array[Ring] of boolean;
+  banked: array[Ring] of boolean;
   out: array[Ring] of Slot;
   r: Req;
 begin
+  for d: Ring do
+    parked_before[d] := park[d].valid;
+    banked[d] := false;
+  end;
+
   -- candidates
   for s: Source do
     cand[s].valid := false;
@@ -566,7 +575,7 @@ begin
   for d: Ring do
     if grant[retry_source(d)] then
       for i := 0 to RETRY_DEPTH-1 do
-        if i + 1 < RETRY_DEPTH then retry[d].entry[i] := retry[d].entry[i+1]; end;
+        if i + 1 < retry[d].count then retry[d].entry[i] := retry[d].entry[i+1]; end;
       end;
       retry[d].count := retry[d].count - 1;
       undefine retry[d].entry[retry[d].count];
@@ -613,6 +622,7 @@ begin
   end;
 
   -- a parked request that stays may enter its own ring's retry bank, or the other one's, ahead of the arrivals
+  -- A bank has one write register, so a bank that takes a parked request takes no arrival in that cycle.
   order[0] := first;
   order[1] := (first = CW ? CCW : CW);
   if PARK_TO_RETRY then
@@ -621,9 +631,10 @@ begin
         if park[e].valid then
           for j := 0 to 1 do
             alias b: (j = 0 ? e : (e = CW ? CCW : CW)) do
-              if park[e].valid & (j = 0 | PARK_TO_ANY_RETRY) & retry[b].count < RETRY_DEPTH then
+              if park[e].valid & (j = 0 | PARK_TO_ANY_RETRY) & retry[b].count < RETRY_DEPTH & !banked[b] then
                 expect(park[e].id, PARKED);
                 retry_write(b, park[e].id);
+                banked[b] := true;
                 park[e].valid := false;
                 undefine park[e].id;
               end;
@@ -686,10 +697,11 @@ begin
   for d: Ring do
     if cand[arrival_source(d)].valid & !sunk[d] then
       r := cand[arrival_source(d)].id;
-      if retry[d].count < RETRY_DEPTH then
+      if retry[d].count < RETRY_DEPTH & !banked[d] then
         retry_write(d, r);
         sunk[d] := true;
-      elsif !BAD_NO_PARK & !park[d].valid & park_again[d] & (request_may_park(d) | response_may_park(d)) then
+      elsif !BAD_NO_PARK & !park[d].valid & (PARK_REFILL | !parked_before[d]) & park_again[d] &
+            (request_may_park(d) | response_may_park(d)) then
         -- the freed slot goes to the flit that started the park, response first
         parked_for_request[d] := !response_may_park(d);
         park[d].valid := true;

@@ -4,6 +4,9 @@ MODEL_CEX_THREADS := 1
 MODEL_TIMEOUT := 600
 MODEL_CFLAGS := -O2 -mcx16 -pthread
 
+# park rule before DR-34 and DR-35, which the message model's counterexamples of findings 1 to 12 were found with
+MODEL_FORMER_PARK := PARK_YIELDS_HELD=false,PARK_EXCHANGE=false,PARK_TO_RETRY=false,PARK_TO_ANY_RETRY=false,DRAIN_HEADS=0
+
 # variant, source model, constant overrides
 MODEL_RUNS := \
   messages:messages: \
@@ -15,29 +18,32 @@ MODEL_RUNS := \
   ring:ring: \
   ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16 \
   ring_park:ring:PARKING=true,INJECT_BOUND=13,RESPONSE_BOUND=21 \
-  park_rule:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2 \
-  park_rule_park:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,REQUESTS=7,STAMPS=3 \
-  park_rule_dr34:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6 \
-  park_rule_dr34_ties:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3
+  messages_dr34:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6 \
+  messages_dr34_ties:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3 \
+  messages_retry2:messages:RETRY_DEPTH=2
 
 # variant, source model, constant overrides, expected error
 MODEL_CEX := \
-  dr1_source_order:messages:BAD_SOURCE_ORDER=true:grant.differs.from.the.oldest-first.rule \
-  dr3_first_come:messages:BAD_FIRST_COME_AS=true,REQUESTS=7,STAMPS=3:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
-  dr4_no_park:messages:BAD_NO_PARK=true,REQUESTS=6,STAMPS=3:every.request.can.drain \
+  dr1_source_order:messages:$(MODEL_FORMER_PARK),BAD_SOURCE_ORDER=true:grant.differs.from.the.oldest-first.rule \
+  dr3_first_come:messages:$(MODEL_FORMER_PARK),BAD_FIRST_COME_AS=true,REQUESTS=7,STAMPS=3:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  dr4_no_park:messages:$(MODEL_FORMER_PARK),BAD_NO_PARK=true,REQUESTS=6,STAMPS=3:every.request.can.drain \
   dr2_stale_oldest:pipeline:BAD_STALE_OLDEST=true:grant.differs.from.the.oldest-first.rule \
   dr6_no_mask:pipeline:BAD_GIVEN_UP_HEAD=true:grant.differs.from.the.oldest-first.rule \
   masked_bank:pipeline:BAD_MASKED_BANK=true:arrival.granted.within.the.reserve.ahead.of.an.older.request \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
-  park_full:messages:PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
-  dr34_park_takes_held:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
-  dr34_rule_deadlock:messages:PARK_HELD_RULE=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:every.request.can.drain \
-  dr35_rule_deadlock:messages:PARK_AFTER_GRANT=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=4,STAMPS=3:every.request.can.drain \
-  dr35_park_starves_retry:messages:TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
-  park_drain_own_head:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=1,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
-  park_retry_own_ring:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,PARK_TO_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:every.request.can.drain \
-  park_exchange_own_ring:messages:PARK_YIELDS_HELD=true,PARK_EXCHANGE=true,EXCHANGE_OWN_RING=true,PARK_TO_RETRY=true,PARK_TO_ANY_RETRY=true,DRAIN_HEADS=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
-  no_mark:messages:MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
+  park_full:messages:$(MODEL_FORMER_PARK),PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
+  dr34_park_takes_held:messages:$(MODEL_FORMER_PARK),TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  dr34_rule_deadlock:messages:$(MODEL_FORMER_PARK),PARK_HELD_RULE=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:every.request.can.drain \
+  dr35_rule_deadlock:messages:$(MODEL_FORMER_PARK),PARK_AFTER_GRANT=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=4,STAMPS=3:every.request.can.drain \
+  dr35_park_starves_retry:messages:$(MODEL_FORMER_PARK),TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
+  park_drain_own_head:messages:DRAIN_HEADS=1,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
+  park_retry_own_ring:messages:PARK_TO_ANY_RETRY=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:every.request.can.drain \
+  park_exchange_own_ring:messages:EXCHANGE_OWN_RING=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
+  park_no_yield:messages:PARK_YIELDS_HELD=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  park_no_retry:messages:PARK_TO_RETRY=false,PARK_TO_ANY_RETRY=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
+  park_no_exchange:messages:PARK_EXCHANGE=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
+  park_no_drain_rule:messages:PARK_DRAIN_FIRST=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
+  no_mark:messages:$(MODEL_FORMER_PARK),MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
   ring_response_wait:ring:BAD_NO_OWNER=true:the.response.holding.register.waits.within.its.bound \
