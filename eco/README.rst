@@ -20,10 +20,13 @@ and the register change in *Kratie-NI interface*, section Retry pacing revision.
        routed base (below). Each is redone only when its inputs' content changes.
    * - ``make eco-equiv``
      - proves the revision's routed netlist equal to the revised RTL.
+   * - ``make eco-clock-wires``
+     - compares the wiring of every clock net in the base's and the revision's final DEF (section Layout) and
+       writes ``build/eco/checks/clock_wires.txt``.
    * - ``make eco-signoff``
-     - checks that ``signoff/kratie_ni_eco.frozen.toml`` matches the build, runs the sign-off command on
-       ``signoff/kratie_ni_eco.toml``, the project's own checks on the revision's netlists and layout (in
-       ``build/eco/checks``), and ``eco-equiv``. ``make signoff`` runs it after the base.
+     - checks that ``signoff/kratie_ni_eco.frozen.toml`` matches the build, runs ``eco-clock-wires``, the
+       sign-off command on ``signoff/kratie_ni_eco.toml``, the project's own checks on the revision's netlists
+       and layout (in ``build/eco/checks``), and ``eco-equiv``. ``make signoff`` runs it after the base.
    * - ``make eco-frozen``
      - writes ``signoff/kratie_ni_eco.frozen.toml`` from the patch and its layout, for review.
    * - ``make eco-bench``
@@ -175,13 +178,25 @@ gate above the tree's buffers and inverters) whose nearest register stands close
 a tie. Run 16 left each on its scan sibling's leaf, and the ``clk`` copy of ``T``, 94 um from every other
 register of that leaf, broke the clock slew limit at TT (62.6 ps against 60).
 
-Only the nets whose pins changed lose their wires, and the global router routes them again incrementally and
-the detailed router after it, in up to three calls. On run 17's base that closed with 279 nets and no
-violation. On run 18's base the grant drivers stand beside the east pin edge of ``u_retry_cw.u_sram_hi``, where
-M6, the only horizontal layer over the columns, is full, and three calls on the 287 changed nets left 114,
-114 and 92 violations. When three calls leave violations, every signal net loses its wires and is routed
-again from new guides with the placement unchanged, as in the base's route stage. On run 18's base that
-closed in one call. A report in ``build/eco/layout/changes.txt``
-compares every base cell's place and orientation with the routed base after each step: none moves. Filler cells
-come back, and the flow variant ``eco`` writes the final database, netlist, parasitics and GDS
-(``build/eco/final``).
+Only the signal nets whose pins changed lose their wires. The global router routes them again incrementally,
+with M6 over the register files closed to them, because the base's wires take every M6 track there that the
+straps leave while the global router still counts room in each gcell. The detailed router follows in up to
+three calls, and the stage stops with an error if violations remain.
+
+The clock nets keep the base's wiring. They are the nets marked CLOCK, the nets on a clock pin of a register,
+macro or clock gate, and every net above them through buffers, inverters and clock gates. Their wires are
+marked fixed through every router call, so that the router neither moves nor routes them, and restored to
+routed afterwards. The new registers' clock pins join their leaves only after the other nets are routed,
+because an incremental global route of a leaf whose pins changed takes parts of its wires off. Each leaf that
+gains registers is then routed on from its own wires, with every other clock net still fixed.
+
+``make eco-clock-wires`` (``eco/clock_wires.py``) reads both final DEF files and compares every clock net's
+wires, vias and patches, with their layers and coordinates. It fails on any difference, on a clock net that the
+revision lacks or adds, and on a line of the nets or components that it cannot read. A net that gains clock
+pins of new registers passes only if it keeps every element of its base wiring, and the wiring that it gains is
+listed. A base wire that a new branch splits in two counts as kept where the pieces cover it on the same layer
+and track.
+
+A report in ``build/eco/layout/changes.txt`` compares every base cell's place and orientation with the routed
+base after each step: none moves. Filler cells come back, and the flow variant ``eco`` writes the final
+database, netlist, parasitics and GDS (``build/eco/final``).

@@ -39,7 +39,7 @@ eco-design: eco-src
 ECO_LIBS = $(foreach lib,$(EQUIV_LIBS),--lib $(lib))
 ECO_PATTERNS = $(sort $(wildcard eco/patterns/*.txt))
 
-.PHONY: eco-design eco-patch eco-cones eco-frozen eco-signoff
+.PHONY: eco-design eco-patch eco-cones eco-frozen eco-clock-wires eco-signoff
 
 eco-patch: eco-guide eco-synth final
 	$(call eco_stage,patch,$(FLOW_OUT)/final/kratie_ni.v $(ECO_DIR)/guide/base/kratie_ni.v \
@@ -62,7 +62,7 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_LAYOUT=$(ECO_DIR)/final/kratie_ni.def \
 	CHECK_TREE=$(ECO_DIR)/final/kratie_ni.def CHECK_SYNTH=$(ECO_DIR)/synth/kratie_ni.v \
 	SCAN_NETLIST=$(ECO_DIR)/final/kratie_ni.def XPROP_DIR=$(ECO_CHECK_DIR)/xprop \
-	XPROP_NETLIST=$(ECO_DIR)/synth/kratie_ni.v XPROP_RTL='$(ECO_RTL)'
+	XPROP_NETLIST='$(ECO_DIR)/synth/kratie_ni.v $(ECO_DIR)/final/kratie_ni.v' XPROP_RTL='$(ECO_RTL)'
 
 # formal check of the patched netlist against the revised synthesis, on every endpoint that a grant or a new
 # register reaches. a failing group's counterexample lands in build/eco/cones/patterns; copied to
@@ -78,9 +78,19 @@ eco-cones: eco-patch $(CHECK_DIR)/cells/asap7_cells.v
 eco-frozen: eco-layout
 	python3 eco/frozen_except.py
 
+# the wiring of every clock net against the base's, segment by segment
+CLOCK_WIRES_LIBS = $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+eco-clock-wires: eco-layout
+	mkdir -p $(ECO_CHECK_DIR)
+	set -o pipefail; python3 eco/clock_wires.py --base $(FLOW_OUT)/final/kratie_ni.def \
+		--revision $(ECO_DIR)/final/kratie_ni.def $(addprefix --lef ,$(CHECK_LEFS)) \
+		$(addprefix --liberty ,$(CLOCK_WIRES_LIBS)) | tee $(ECO_CHECK_DIR)/clock_wires.txt
+
 eco-signoff: eco-layout eco-synth eco-design
 	status=0; \
 	python3 eco/frozen_except.py --check || status=1; \
+	$(MAKE) --no-print-directory eco-clock-wires || status=1; \
 	$(MAKE) --no-print-directory eco-cones || status=1; \
 	signoff run signoff/kratie_ni_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; done; \

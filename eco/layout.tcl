@@ -5,7 +5,7 @@ set db [ord::get_db]
 set report [open $::env(ECO_REPORT) w]
 
 # patch procedures
-# every net whose pins change loses its wires, so that the router connects it again
+# every signal net whose pins change loses its wires, so that the router connects it again
 set ::eco_nets [dict create]
 set ::eco_cells {}
 
@@ -171,6 +171,66 @@ proc eco_remove_cell {name} {
     odb::dbInst_destroy $inst
 }
 
+# clock nets of the base
+# the nets marked CLOCK, the nets on a clock pin of a register, macro or clock gate, and every net above them
+# through buffers, inverters and clock gates. their wires stay as the base has them (section routing).
+proc clock_nets {} {
+    set sinks [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set sinks [get_full_name $pin] 1
+    }
+    set todo {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set clocked [expr {[$net getSigType] eq "CLOCK"}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK" ||
+                [dict exists $sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])} {
+                set clocked 1
+            }
+        }
+        if {$clocked} {
+            lappend todo $net
+        }
+    }
+    set found [dict create]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo net]
+        if {[dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inputs {}
+            set clock_inputs {}
+            set outputs 0
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                    if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+                        lappend clock_inputs $pin
+                    }
+                } elseif {[$pin isOutputSignal]} {
+                    incr outputs
+                }
+            }
+            foreach pin [expr {[llength $inputs] == 1 && $outputs == 1 ? $inputs : $clock_inputs}] {
+                if {[$pin getNet] ne "NULL"} {
+                    lappend todo [$pin getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+set clock_nets [clock_nets]
+puts $report "clock nets: [dict size $clock_nets]"
+
 # places of the base's cells
 # every base cell's place and orientation is compared with the routed base after each step, and the step and
 # the count of moved cells go into the report
@@ -204,6 +264,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 set_global_routing_layer_adjustment M6 0.0
+
+# the changed nets are kept off M6 over the register files. the base's wires take every M6 track there that the
+# straps leave, while the global router still counts room in each gcell, and on run 18's base the changed nets
+# that crossed u_retry_cw.u_sram_hi on M6 left up to 114 shorts and spacing violations after a router call.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M6 -adjustment 1.0
+    }
+}
 global_route -start_incremental
 
 # the kept nets of the retry grants are dont_touch, which refuses new pins, so their marks are lifted while the
@@ -526,12 +597,12 @@ dict for {name net} $tapped {
 # locked through them.
 fix_base
 repair_design -verbose
-repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 
 # hold delay cells
 # the new paths from aclk to the clk copy of T need about 150 ps of hold delay at FF, because the aclk tree is
 # 200 ps shorter than the clk tree there, and chains of buffers took 24 cells for it. the kit's delay cells,
-# which the flow bars to ease routing, take their place in the patch's hold repair alone.
+# which the flow bars to ease routing, take their place in the patch's hold repair alone. it runs ahead of the
+# set-up repair, which otherwise mends those misses with plain buffers first.
 set_dont_use [get_lib_cells */BUF*]
 unset_dont_use [get_lib_cells */HB*]
 set_clock_uncertainty -hold 48 -from [get_clocks aclk] -to [get_clocks clk]
@@ -540,8 +611,9 @@ set_clock_uncertainty -hold 28 -from [get_clocks aclk] -to [get_clocks clk]
 unset_dont_use [get_lib_cells */BUF*]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# the delay cells sit on some long paths too, whose gates are sized again
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffering -verbose
+# set-up after the delay cells, which sit on some long paths too. the hold repair kept 20 ps more than the
+# uncertainty from aclk to clk, so that this repair finds no hold miss to mend with plain buffers.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 release_base
 foreach inst $held_cells {
     $inst setDoNotTouch 0
@@ -577,7 +649,11 @@ foreach name [dict keys $patch_names] {
 }
 
 # routing
-# the nets whose pins changed lose their wires, and only they are routed again, globally and in detail
+# the signal nets whose pins changed lose their wires, and only they are routed again, globally and in detail.
+# clock nets keep their wires and are fixed through every router call, so that the router neither moves nor
+# routes them. the new registers' clock pins stay off their leaves until the other nets are routed, because an
+# incremental global route of a leaf whose pins changed takes parts of its wires off, and the detailed router
+# then routes the leaf anew.
 foreach blockage [$block getBlockages] {
     if {[lsearch -exact $base_blockages $blockage] < 0} {
         odb::dbBlockage_destroy $blockage
@@ -591,9 +667,12 @@ foreach inst $::eco_cells {
 set rerouted 0
 foreach name [dict keys $::eco_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    if {$net eq "NULL" || [dict exists $clock_nets $name]} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
-    } elseif {$net ne "NULL" && ![$net isSpecial]} {
+    } elseif {![$net isSpecial]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -602,48 +681,57 @@ foreach name [dict keys $::eco_nets] {
     }
 }
 puts $report "nets routed again: $rerouted"
+
+set leaf_pins {}
+foreach inst $::eco_cells {
+    if {[info exists ::eco_sibling([$inst getName])]} {
+        set pin [$inst findITerm CLK]
+        lappend leaf_pins $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+proc set_clock_wires {type} {
+    dict for {name net} $::clock_nets {
+        if {[$net getWire] ne "NULL"} {
+            $net setWireType $type
+        }
+    }
+}
+set_clock_wires FIXED
+
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT)/congestion.rpt
 report_moves global_route
 check_placement -verbose
 
-# the router can stop with a few shorts beside the register files' pin edges, and a second call mends them
-# from the routes that it left
-for {set pass 1} {$pass <= 3} {incr pass} {
-    detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
-    set drc_file [open $::env(ECO_OUT)/route_drc.rpt]
-    set violations [regexp -all {violation type} [read $drc_file]]
-    close $drc_file
-    puts $report "router pass $pass: $violations violations"
-    if {$violations == 0} {
-        break
-    }
-}
-
-# full route with the placement unchanged
-# where the changed nets cross a column whose M6 is full, further calls stall on the same shorts over the
-# register file. every signal net is then routed again from new guides, as in the base's route stage, and no
-# cell moves.
-if {$violations > 0} {
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts $report "incremental routing left $violations violations; all $rerouted routed nets routed again"
-    global_route -congestion_report_file $::env(ECO_OUT)/congestion_full.rpt
-    for {set pass 1} {$pass <= 4} {incr pass} {
+# up to three router calls, each going on from the wires that the last left
+proc route_calls {step} {
+    for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -droute_end_iter 64 -verbose 1
         set drc_file [open $::env(ECO_OUT)/route_drc.rpt]
         set violations [regexp -all {violation type} [read $drc_file]]
         close $drc_file
-        puts $report "full route pass $pass: $violations violations"
+        puts $::report "$step, router call $call: $violations violations"
         if {$violations == 0} {
-            break
+            return
         }
     }
+    utl::error FLW 975 "ECO routing of $step left $violations violations, listed in $::env(ECO_OUT)/route_drc.rpt"
 }
+route_calls "changed nets"
+
+# clock pins of the new registers
+# each leaf that gains a register is routed on from its own wires, with every other clock net still fixed
+set leaves [dict create]
+foreach {pin net} $leaf_pins {
+    $pin connect $net
+    dict set leaves [$net getName] $net
+}
+dict for {name net} $leaves {
+    $net setWireType ROUTED
+    puts $report "clock leaf $name gains [llength [lsearch -all -exact $leaf_pins $net]] registers"
+}
+route_calls "new clock pins"
+set_clock_wires ROUTED
 report_moves detailed_route
 check_antennas -report_file $::env(ECO_OUT)/antenna.rpt
 
