@@ -27,6 +27,7 @@ module xprop_tb;
   wire        slc_req_valid;
   wire        slc_rsp_valid;
   wire        slc_inj_ready;
+  wire        slc_inj_rsp_ready;
   wire        s_axi_awready;
   wire        s_axi_wready;
   wire        s_axi_bvalid;
@@ -60,6 +61,7 @@ module xprop_tb;
     .slc_inj_valid      (1'b0),
     .slc_inj_flit       (352'b0),
     .slc_inj_ready      (slc_inj_ready),
+    .slc_inj_rsp_ready  (slc_inj_rsp_ready),
     .slc_trk_release    (1'b0),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
@@ -117,6 +119,7 @@ module xprop_tb;
       expect_known("slc_req_valid", slc_req_valid);
       expect_known("slc_rsp_valid", slc_rsp_valid);
       expect_known("slc_inj_ready", slc_inj_ready);
+      expect_known("slc_inj_rsp_ready", slc_inj_rsp_ready);
       expect_known("s_axi_awready", s_axi_awready);
       expect_known("s_axi_wready", s_axi_wready);
       expect_known("s_axi_arready", s_axi_arready);
