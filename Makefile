@@ -33,7 +33,7 @@ ci:
 # the whole sign-off from a clean checkout: every stage to GDS, the command, then the project's own checks (make
 # targets), and then the same for the retry pacing revision (eco-signoff). a failure does not stop the later
 # checks, and the target fails if any failed.
-SIGNOFF_SCRIPTS ?= check-scan check-xprop check-slvt check-utilization check-skew
+SIGNOFF_SCRIPTS ?= check-scan check-xprop check-slvt check-utilization check-skew check-reset-paths
 # after a change that moves the main figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 

@@ -11,7 +11,7 @@ CHECK_TREE ?= $(firstword $(wildcard $(foreach stage,final route cts,build/flow/
 CHECK_FLOORPLAN ?= build/flow/floorplan/kratie_ni.def
 CHECK_SYNTH ?= build/flow/synth/kratie_ni.v
 
-.PHONY: check-scan check-slvt check-utilization check-skew check-handoff
+.PHONY: check-scan check-slvt check-utilization check-skew check-handoff check-reset-paths
 
 # cell models for the scan simulation
 # verilator updates the outputs of the kit's flop primitives at once, so a flop in a chain can take its
@@ -50,6 +50,14 @@ check-utilization:
 	set -o pipefail; python3 scripts/check_utilization.py --synth $(CHECK_SYNTH) \
 		--floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_LAYOUT) $(addprefix --lef ,$(CHECK_LEFS)) \
 		| tee $(CHECK_DIR)/utilization/report.txt
+
+# the asynchronously asserted reset of the aclk domain may reach no data input but that of its first re-timing
+# flop. the clk domain's reset is listed for comparison and not judged.
+check-reset-paths:
+	@test -f "$(CHECK_SYNTH)" || { echo "FAIL no netlist $(CHECK_SYNTH)"; exit 1; }
+	mkdir -p $(CHECK_DIR)/reset_paths
+	set -o pipefail; python3 scripts/check_reset_paths.py $(CHECK_SYNTH) --reset aresetn --note rst_n \
+		$(addprefix --lib ,$(call corner_libs,SS)) | tee $(CHECK_DIR)/reset_paths/report.txt
 
 # port registers against their clock's mean arrival, one session a corner
 check-skew:
