@@ -2,6 +2,7 @@
   "top": "kratie_ni",
   "files": [
     "rtl/reset_sync.v",
+    "rtl/reset_retime.v",
     "rtl/clock_gate.v",
     "rtl/sram_64x64_2p.v",
     "rtl/sram_128x64_2p.v",

@@ -98,14 +98,16 @@ set_output_delay {*}$outside_aclk -min 0 $axi_outputs
 # below set their bounds.
 set_input_delay 0 -clock clk [get_ports {rst_n tile_id*}]
 set_input_delay 0 -clock aclk [get_ports aresetn]
-# rst_n only clears the clk reset synchronizer asynchronously; its release is resynchronized there, so the input
-# gets a bound of one clk period in place of a recovery check against an unknown launch.
+# rst_n drives only the asynchronous set of the clk reset synchronizer. its release is resynchronized there, so the
+# input gets a bound of one clk period in place of a recovery check against an unknown launch.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# the assertion of rst_n is asynchronous, so no hold time applies to it
+# the assertion of rst_n is asynchronous, and a control flop that takes its next value at the first edge in reset is
+# reset at the next one, so no hold time applies to it
 set_false_path -hold -from [get_ports rst_n]
-# aresetn only clears the aclk reset synchronizer asynchronously, so it is bounded by one aclk period
+# aresetn drives only the asynchronous set of the aclk reset synchronizer, whose output reaches the domain through
+# two more flops, so the input is bounded by one aclk period
 set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
-# the assertion of aresetn is asynchronous, so no hold time applies to it
+# the assertion of aresetn is sampled by those flops, so no hold time applies to it
 set_false_path -hold -from [get_ports aresetn]
 # tile_id is strapped and static from power-up, so it has no launch clock and is only bounded by one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports tile_id*]

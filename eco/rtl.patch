@@ -8,7 +8,7 @@
    input  wire        slc_trk_release,
    input  wire        cw_request,
    input  wire        cw_deflected,
-@@ -154,7 +155,8 @@
+@@ -164,7 +165,8 @@
  
    reg        release_q;
    reg [5:0]  used_count;
@@ -18,7 +18,7 @@
    reg [5:1]  spare_ge;
    reg [2:0]  oldest_source;
    reg        as_before_cw;
-@@ -248,8 +250,8 @@
+@@ -264,8 +266,8 @@
    wire [2:0] cw_pending_ahead = count_of({eligible_as & ~cw_over_as, eligible_retry_cw & ~cw_over_retry_cw, eligible_retry_ccw & ~cw_over_retry_ccw});
    wire [2:0] ccw_pending_ahead = count_of({eligible_as & ~ccw_over_as, eligible_retry_cw & ~ccw_over_retry_cw, eligible_retry_ccw & ~ccw_over_retry_ccw});
  
@@ -29,7 +29,7 @@
  
    wire cw_first_grant = eligible_cw & flag_at(cw_flags[4:1], cw_pending_ahead);
    wire ccw_first_grant = eligible_ccw & flag_at(ccw_flags[4:1], ccw_pending_ahead);
-@@ -269,6 +271,18 @@
+@@ -285,6 +287,18 @@
    (* keep *) wire [2:0] retry_cw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_cw_pending_ahead), flag_at(free_ge[5:2], retry_cw_pending_ahead), flag_at(free_ge[4:1], retry_cw_pending_ahead)};
    (* keep *) wire [2:0] retry_ccw_slots = {flag_at({1'b0, free_ge[5:3]}, retry_ccw_pending_ahead), flag_at(free_ge[5:2], retry_ccw_pending_ahead), flag_at(free_ge[4:1], retry_ccw_pending_ahead)};
  
@@ -48,7 +48,7 @@
    wire [2:0] as_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_as, grant_ccw & ccw_over_as});
    wire [2:0] retry_cw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_cw, grant_ccw & ccw_over_retry_cw});
    wire [2:0] retry_ccw_arrivals_ahead = count_of({1'b0, grant_cw & cw_over_retry_ccw, grant_ccw & ccw_over_retry_ccw});
-@@ -277,14 +291,14 @@
+@@ -293,14 +307,14 @@
  
    retry_grant u_retry_cw_grant (
      .eligible       (eligible_retry_cw),
@@ -65,7 +65,7 @@
      .arrivals_ahead (retry_ccw_arrivals_ahead),
      .grant          (grant_retry_ccw)
    );
-@@ -467,9 +481,9 @@
+@@ -528,9 +542,9 @@
    wire signed [7:0] free_base = $signed({2'b00, cfg_trk_slots}) - $signed({2'b00, used_count});
    wire signed [7:0] spare_base = $signed({2'b00, cfg_trk_slots}) - $signed({4'b0000, cfg_reserve}) - $signed({2'b00, used_count});
  
@@ -77,7 +77,7 @@
    reg [5:1]  spare_next;
  
    always @(*) begin : flag_select
-@@ -489,11 +503,23 @@
+@@ -550,11 +564,23 @@
          spare_next[k] = spare_next[k] | (grants_count[g] & spare_at[k + g]);
        end
      end
@@ -102,7 +102,7 @@
        spare_ge <= 5'd0;
      end else begin
        free_ge <= free_next;
-@@ -501,4 +527,11 @@
+@@ -562,4 +588,11 @@
      end
    end
  
@@ -196,7 +196,7 @@
 
 --- a/rtl/kratie_ni.v
 +++ b/rtl/kratie_ni.v
-@@ -166,6 +166,7 @@
+@@ -177,6 +177,7 @@
  
    wire [5:0]   cfg_trk_slots;
    wire [3:0]   cfg_reserve;
@@ -204,7 +204,7 @@
    wire [5:0]   used;
    wire [5:0]   free;
    wire [2:0]   grants;
-@@ -252,6 +253,7 @@
+@@ -281,6 +282,7 @@
      .rst                   (rst),
      .cfg_trk_slots         (cfg_trk_slots),
      .cfg_reserve           (cfg_reserve),
@@ -212,7 +212,7 @@
      .slc_trk_release       (slc_trk_release),
      .cw_request            (cw_request),
      .cw_deflected          (cw_deflected),
-@@ -536,6 +538,7 @@
+@@ -580,6 +582,7 @@
      .s_axi_rresp       (s_axi_rresp),
      .cfg_trk_slots     (cfg_trk_slots),
      .cfg_reserve       (cfg_reserve),

@@ -23,6 +23,7 @@ module admission (
   input  wire        as_record_valid,
   input  wire        as_record_cw,
   input  wire        as_record_ccw,
+  input  wire [15:0] as_record_stamp,
   input  wire        cw_reserved,
   input  wire        ccw_reserved,
   input  wire        retry_cw_head_valid,
@@ -61,6 +62,10 @@ module admission (
   output wire        grant_ccw,
   output wire        retry_cw_write,
   output wire        retry_ccw_write,
+  output wire        retry_cw_from_cw_park,
+  output wire        retry_cw_from_ccw_park,
+  output wire        retry_ccw_from_cw_park,
+  output wire        retry_ccw_from_ccw_park,
   output wire        as_write,
   output wire [3:0]  as_write_select,
   output wire [2:0]  as_oldest_next,
@@ -69,6 +74,9 @@ module admission (
   output wire        park_ccw_push,
   output wire        park_cw_pop,
   output wire        park_ccw_pop,
+  output wire        cw_exchange,
+  output wire        ccw_exchange,
+  output wire        exchange_from_ccw_park,
   output wire        cw_sunk,
   output wire        ccw_sunk,
   output wire [5:0]  used,
@@ -166,17 +174,18 @@ module admission (
 
   // stamps of everything that can be pending after this cycle
   // as side: oldest entry, next oldest, cw arrival, ccw arrival, parked request
-  // cw side: retry head, next request, cw arrival, row being read, and the mirror on the ccw side
+  // cw side: retry head, next request, cw arrival, row being read, cw parked request, ccw parked request, and
+  // the mirror on the ccw side
   wire        park_ccw_first;
   wire [15:0] park_stamp;
   wire [15:0] as_side [0:4];
-  wire [15:0] cw_side [0:3];
-  wire [15:0] ccw_side [0:3];
-  wire [3:0]  cw_older_as [0:4];
-  wire [3:0]  as_older_cw [0:4];
-  wire [3:0]  ccw_older_as [0:4];
-  wire [3:0]  as_older_ccw [0:4];
-  wire [3:0]  ccw_older_cw [0:3];
+  wire [15:0] cw_side [0:5];
+  wire [15:0] ccw_side [0:5];
+  wire [5:0]  cw_older_as [0:4];
+  wire [5:0]  as_older_cw [0:4];
+  wire [5:0]  ccw_older_as [0:4];
+  wire [5:0]  as_older_ccw [0:4];
+  wire [5:0]  ccw_older_cw [0:5];
   wire        park_over_oldest;
   wire        park_over_second;
 
@@ -192,17 +201,21 @@ module admission (
   assign cw_side[1] = retry_cw_next_stamp;
   assign cw_side[2] = cw_stamp;
   assign cw_side[3] = retry_cw_read_stamp;
+  assign cw_side[4] = park_cw_stamp;
+  assign cw_side[5] = park_ccw_stamp;
   assign ccw_side[0] = retry_ccw_head_stamp;
   assign ccw_side[1] = retry_ccw_next_stamp;
   assign ccw_side[2] = ccw_stamp;
   assign ccw_side[3] = retry_ccw_read_stamp;
+  assign ccw_side[4] = park_cw_stamp;
+  assign ccw_side[5] = park_ccw_stamp;
 
   genvar i;
   genvar j;
 
   generate
     for (i = 0; i < 5; i = i + 1) begin : g_as_side
-      for (j = 0; j < 4; j = j + 1) begin : g_retry_side
+      for (j = 0; j < 6; j = j + 1) begin : g_retry_side
         wire [1:0] cw_pair = order(as_side[i], cw_side[j]);
         wire [1:0] ccw_pair = order(as_side[i], ccw_side[j]);
         assign as_older_cw[i][j] = cw_pair[0];
@@ -211,8 +224,8 @@ module admission (
         assign ccw_older_as[i][j] = ccw_pair[1];
       end
     end
-    for (i = 0; i < 4; i = i + 1) begin : g_cw_side
-      for (j = 0; j < 4; j = j + 1) begin : g_ccw_side
+    for (i = 0; i < 6; i = i + 1) begin : g_cw_side
+      for (j = 0; j < 6; j = j + 1) begin : g_ccw_side
         assign ccw_older_cw[i][j] = older(ccw_side[j], cw_side[i]);
       end
     end
@@ -235,12 +248,13 @@ module admission (
   wire ccw_oldest = ~oldest_valid | (oldest_source[0] & ccw_over_as) | (oldest_source[1] & ccw_over_retry_cw) | (oldest_source[2] & ccw_over_retry_ccw);
 
   // eligible candidates, before the slot count
-  // while a park register is full only the oldest anti-starvation entry may take a slot, so that an entry
-  // frees for the parked request. without this the full ring deadlocks once the park register is full.
+  // while a park register is full arrivals wait, so that the released slots go to the stored requests and free
+  // an entry or a retry row for the parked request. without this the full ring deadlocks once the park register
+  // is full.
   wire park_full = park_cw_valid | park_ccw_valid;
   wire eligible_as = as_oldest_valid & room_as;
-  wire eligible_retry_cw = retry_cw_head_valid & room_retry_cw & ~park_full;
-  wire eligible_retry_ccw = retry_ccw_head_valid & room_retry_ccw & ~park_full;
+  wire eligible_retry_cw = retry_cw_head_valid & room_retry_cw;
+  wire eligible_retry_ccw = retry_ccw_head_valid & room_retry_ccw;
   wire eligible_cw = cw_request & room_cw & ~park_full;
   wire eligible_ccw = ccw_request & room_ccw & ~park_full;
 
@@ -310,7 +324,10 @@ module admission (
   wire cw_may_enter = as_room_one & (~as_record_valid | as_record_cw | record_granted | (~cw_overflow_only & as_room_two));
   wire ccw_may_enter = as_room_one & (~as_record_valid | as_record_ccw | record_granted | (~ccw_overflow_only & as_room_two));
 
-  wire park_write = (park_cw_valid | park_ccw_valid) & as_room_one;
+  // a parked request leaves the only free entry to an older recorded request, which is back within a circuit
+  wire record_live = as_record_valid & ~record_granted;
+  wire park_over_record = older(park_stamp, as_record_stamp);
+  wire park_write = park_full & as_room_one & (~record_live | as_room_two | park_over_record);
   wire cw_as_candidate = cw_refused & cw_wants_as & cw_may_enter;
   wire ccw_as_candidate = ccw_refused & ccw_wants_as & ccw_may_enter;
   wire cw_to_as = cw_as_candidate & ~park_write & (cw_before_ccw_arrival | ~ccw_as_candidate);
@@ -318,22 +335,58 @@ module admission (
 
   assign as_write = park_write | cw_to_as | ccw_to_as;
   assign as_write_select = {park_write & park_ccw_first, park_write & ~park_ccw_first, ccw_to_as, cw_to_as};
-  assign park_cw_pop = park_write & ~park_ccw_first;
-  assign park_ccw_pop = park_write & park_ccw_first;
 
   // retry banks count a head granted in this cycle as gone
   wire retry_cw_room = ~retry_cw_full | grant_retry_cw;
   wire retry_ccw_room = ~retry_ccw_full | grant_retry_ccw;
 
-  assign retry_cw_write = cw_refused & ~cw_to_as & retry_cw_room;
-  assign retry_ccw_write = ccw_refused & ~ccw_to_as & retry_ccw_room;
+  // parked requests that stay go to their own ring's retry bank, else to the other one, ahead of the arrivals.
+  // the older parked request chooses first, and a bank takes one request per cycle.
+  wire cw_park_left = park_cw_valid & ~(park_write & ~park_ccw_first);
+  wire ccw_park_left = park_ccw_valid & ~(park_write & park_ccw_first);
+  wire first_left = park_ccw_first ? ccw_park_left : cw_park_left;
+  wire second_left = park_ccw_first ? cw_park_left : ccw_park_left;
+  wire first_own_room = park_ccw_first ? retry_ccw_room : retry_cw_room;
+  wire first_other_room = park_ccw_first ? retry_cw_room : retry_ccw_room;
+  wire first_to_own = first_left & first_own_room;
+  wire first_to_other = first_left & ~first_own_room & first_other_room;
+  wire second_to_own = second_left & first_other_room & ~first_to_other;
+  wire second_to_other = second_left & ~second_to_own & first_own_room & ~first_to_own;
+
+  assign retry_cw_from_cw_park = park_ccw_first ? second_to_own : first_to_own;
+  assign retry_ccw_from_cw_park = park_ccw_first ? second_to_other : first_to_other;
+  assign retry_ccw_from_ccw_park = park_ccw_first ? first_to_own : second_to_own;
+  assign retry_cw_from_ccw_park = park_ccw_first ? first_to_other : second_to_other;
+
+  wire retry_cw_from_park = retry_cw_from_cw_park | retry_cw_from_ccw_park;
+  wire retry_ccw_from_park = retry_ccw_from_cw_park | retry_ccw_from_ccw_park;
+  wire cw_to_retry = cw_refused & ~cw_to_as & retry_cw_room & ~retry_cw_from_park;
+  wire ccw_to_retry = ccw_refused & ~ccw_to_as & retry_ccw_room & ~retry_ccw_from_park;
+
+  assign retry_cw_write = cw_to_retry | retry_cw_from_park;
+  assign retry_ccw_write = ccw_to_retry | retry_ccw_from_park;
+
+  // when the recorded request takes the last free entry while a parked request stays, the parked request
+  // leaves in that slot, deflected, so that the park register drains even when no entry or row frees for it
+  wire first_stays = first_left & ~first_to_own & ~first_to_other;
+  wire second_stays = second_left & ~second_to_own & ~second_to_other;
+  wire last_entry = ~as_room_two & (first_stays | second_stays);
+
+  assign cw_exchange = cw_to_as & as_record_cw & last_entry;
+  assign ccw_exchange = ccw_to_as & as_record_ccw & last_entry;
+  assign exchange_from_ccw_park = first_stays ? park_ccw_first : ~park_ccw_first;
+
+  wire exchange = cw_exchange | ccw_exchange;
+
+  assign park_cw_pop = (park_write & ~park_ccw_first) | retry_cw_from_cw_park | retry_ccw_from_cw_park | (exchange & ~exchange_from_ccw_park);
+  assign park_ccw_pop = (park_write & park_ccw_first) | retry_cw_from_ccw_park | retry_ccw_from_ccw_park | (exchange & exchange_from_ccw_park);
 
   // park registers take only what would be deflected
   // a register whose request enters the buffer in this cycle is still full, so one held flit parks one request.
   // a request whose slot is reserved for another stop is not parked, since its slot would leave reserved and
   // the held flit could not take it.
-  assign park_cw_push = cw_refused & ~cw_to_as & ~retry_cw_room & hold_cw_starved & ~park_cw_valid & ~cw_reserved;
-  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~retry_ccw_room & hold_ccw_starved & ~park_ccw_valid & ~ccw_reserved;
+  assign park_cw_push = cw_refused & ~cw_to_as & ~cw_to_retry & hold_cw_starved & ~park_cw_valid & ~cw_reserved;
+  assign park_ccw_push = ccw_refused & ~ccw_to_as & ~ccw_to_retry & hold_ccw_starved & ~park_ccw_valid & ~ccw_reserved;
 
   // order of the two park registers for the next cycle, kept in a flop so the parked stamp is picked early
   wire park_ccw_older_next = park_ccw_push ? (park_cw_push ? ~cw_before_ccw_arrival : older(ccw_stamp, park_cw_stamp)) : (park_cw_push ? older(park_ccw_stamp, cw_stamp) : older(park_ccw_stamp, park_cw_stamp));
@@ -346,8 +399,8 @@ module admission (
     end
   end
 
-  assign cw_sunk = grant_cw | cw_to_as | retry_cw_write | park_cw_push;
-  assign ccw_sunk = grant_ccw | ccw_to_as | retry_ccw_write | park_ccw_push;
+  assign cw_sunk = grant_cw | cw_to_as | cw_to_retry | park_cw_push;
+  assign ccw_sunk = grant_ccw | ccw_to_as | ccw_to_retry | park_ccw_push;
 
   // oldest and second oldest anti-starvation entries after this cycle
   // a new entry is younger than a stored one of equal stamp
@@ -373,8 +426,8 @@ module admission (
   wire ccw_straight = retry_ccw_empty | (grant_retry_ccw & retry_ccw_alone);
 
   wire [4:0] as_next;
-  wire [3:0] cw_next;
-  wire [3:0] ccw_next;
+  wire [5:0] cw_next;
+  wire [5:0] ccw_next;
 
   assign as_next[0] = as_oldest_next[0] & as_oldest_valid;
   assign as_next[1] = as_oldest_next[1] & as_second_valid;
@@ -383,12 +436,16 @@ module admission (
   assign as_next[4] = take_new & park_write;
   assign cw_next[0] = retry_cw_head_valid & ~grant_retry_cw;
   assign cw_next[1] = grant_retry_cw & retry_cw_next_valid;
-  assign cw_next[2] = retry_cw_write & cw_straight;
+  assign cw_next[2] = cw_to_retry & cw_straight;
   assign cw_next[3] = grant_retry_cw & retry_cw_reading;
+  assign cw_next[4] = retry_cw_from_cw_park & cw_straight;
+  assign cw_next[5] = retry_cw_from_ccw_park & cw_straight;
   assign ccw_next[0] = retry_ccw_head_valid & ~grant_retry_ccw;
   assign ccw_next[1] = grant_retry_ccw & retry_ccw_next_valid;
-  assign ccw_next[2] = retry_ccw_write & ccw_straight;
+  assign ccw_next[2] = ccw_to_retry & ccw_straight;
   assign ccw_next[3] = grant_retry_ccw & retry_ccw_reading;
+  assign ccw_next[4] = retry_ccw_from_cw_park & ccw_straight;
+  assign ccw_next[5] = retry_ccw_from_ccw_park & ccw_straight;
 
   reg cw_over_as_next;
   reg ccw_over_as_next;
@@ -401,13 +458,13 @@ module admission (
     ccw_over_as_next = 1'b0;
     ccw_over_cw_next = 1'b0;
     for (a = 0; a < 5; a = a + 1) begin
-      for (r = 0; r < 4; r = r + 1) begin
+      for (r = 0; r < 6; r = r + 1) begin
         cw_over_as_next = cw_over_as_next | (as_next[a] & cw_next[r] & cw_older_as[a][r]);
         ccw_over_as_next = ccw_over_as_next | (as_next[a] & ccw_next[r] & ccw_older_as[a][r]);
       end
     end
-    for (a = 0; a < 4; a = a + 1) begin
-      for (r = 0; r < 4; r = r + 1) begin
+    for (a = 0; a < 6; a = a + 1) begin
+      for (r = 0; r < 6; r = r + 1) begin
         ccw_over_cw_next = ccw_over_cw_next | (cw_next[a] & ccw_next[r] & ccw_older_cw[a][r]);
       end
     end

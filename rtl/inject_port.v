@@ -8,7 +8,7 @@ module inject_port (
   output wire         slc_inj_ready,
   output wire         slc_inj_rsp_ready,
   output reg          cw_hold_valid,
-  output reg  [351:0] cw_hold_flit,
+  output wire [351:0] cw_hold_send,
   input  wire         cw_hold_take,
   output reg          cw_hold_starved,
   output reg          cw_rsp_hold_valid,
@@ -21,7 +21,7 @@ module inject_port (
   output reg  [127:0] cw_park_data,
   input  wire         cw_park_pop,
   output reg          ccw_hold_valid,
-  output reg  [351:0] ccw_hold_flit,
+  output wire [351:0] ccw_hold_send,
   input  wire         ccw_hold_take,
   output reg          ccw_hold_starved,
   output reg          ccw_rsp_hold_valid,
@@ -32,9 +32,17 @@ module inject_port (
   input  wire [127:0] ccw_park_word,
   output reg          ccw_park_valid,
   output reg  [127:0] ccw_park_data,
-  input  wire         ccw_park_pop
+  input  wire         ccw_park_pop,
+  input  wire         cw_exchange,
+  input  wire         ccw_exchange,
+  input  wire         exchange_from_ccw
 );
 
+  reg [351:0] cw_hold_flit;
+  reg [351:0] ccw_hold_flit;
+  reg         cw_exchange_q;
+  reg         ccw_exchange_q;
+  reg         exchange_ccw_q;
   reg         skid_valid;
   reg         skid_cw;
   reg [351:0] skid_flit;
@@ -268,5 +276,29 @@ module inject_port (
   always @(posedge ccw_park_clk) begin
     ccw_park_data <= ccw_park_word;
   end
+
+  // exchange
+  // a parked request that leaves in the recorded request's slot goes to its stop on the holding register's wires
+  // in the cycle after the exchange, when the stop sends no held flit. the park register loads only when a
+  // request parks, so it still holds the word in that cycle.
+  always @(posedge clk) begin
+    if (rst) begin
+      cw_exchange_q <= 1'b0;
+      ccw_exchange_q <= 1'b0;
+    end else begin
+      cw_exchange_q <= cw_exchange;
+      ccw_exchange_q <= ccw_exchange;
+    end
+  end
+
+  always @(posedge clk) begin
+    exchange_ccw_q <= exchange_from_ccw;
+  end
+
+  wire [127:0] exchange_word = exchange_ccw_q ? ccw_park_data : cw_park_data;
+  wire [127:0] exchange_request = {exchange_word[127:15], 1'b1, exchange_word[13:0]};
+
+  assign cw_hold_send = cw_exchange_q ? {cw_hold_flit[351:128], exchange_request} : cw_hold_flit;
+  assign ccw_hold_send = ccw_exchange_q ? {ccw_hold_flit[351:128], exchange_request} : ccw_hold_flit;
 
 endmodule

@@ -49,6 +49,7 @@ module kratie_ni #(
 );
 
   wire         rst;
+  wire         arst_async;
   wire         arst;
 
   wire         cw_request;
@@ -164,6 +165,14 @@ module kratie_ni #(
   wire         as_record_valid;
   wire         as_record_cw;
   wire         as_record_ccw;
+  wire [15:0]  as_record_stamp;
+  wire         retry_cw_from_cw_park;
+  wire         retry_cw_from_ccw_park;
+  wire         retry_ccw_from_cw_park;
+  wire         retry_ccw_from_ccw_park;
+  wire         cw_exchange;
+  wire         ccw_exchange;
+  wire         exchange_from_ccw_park;
   wire         as_held;
 
   wire [5:0]   cfg_trk_slots;
@@ -186,7 +195,15 @@ module kratie_ni #(
   reset_sync u_reset_aclk (
     .clk    (aclk),
     .arst_n (aresetn),
-    .rst    (arst)
+    .rst    (arst_async)
+  );
+
+  // the aclk domain takes its reset two edges late, so that no register of the domain, and none of the core that
+  // reads ADMIT, samples a reset that was asserted between edges
+  reset_retime u_reset_aclk_retime (
+    .clk       (aclk),
+    .rst_async (arst_async),
+    .rst       (arst)
   );
 
   // ring stops
@@ -204,6 +221,7 @@ module kratie_ni #(
     .arrival_stamp     (cw_stamp),
     .arrival_word      (cw_word),
     .arrival_sunk      (cw_sunk),
+    .exchange          (cw_exchange),
     .rsp_offer         (cw_rsp_offer),
     .rsp_push          (cw_rsp_push),
     .rsp_beat          (cw_rsp_beat),
@@ -234,6 +252,7 @@ module kratie_ni #(
     .arrival_stamp     (ccw_stamp),
     .arrival_word      (ccw_word),
     .arrival_sunk      (ccw_sunk),
+    .exchange          (ccw_exchange),
     .rsp_offer         (ccw_rsp_offer),
     .rsp_push          (ccw_rsp_push),
     .rsp_beat          (ccw_rsp_beat),
@@ -276,6 +295,7 @@ module kratie_ni #(
     .as_record_valid       (as_record_valid),
     .as_record_cw          (as_record_cw),
     .as_record_ccw         (as_record_ccw),
+    .as_record_stamp       (as_record_stamp),
     .cw_reserved           (cw_reserved),
     .ccw_reserved          (ccw_reserved),
     .retry_cw_head_valid   (retry_cw_head_valid),
@@ -314,6 +334,10 @@ module kratie_ni #(
     .grant_ccw             (grant_ccw),
     .retry_cw_write        (retry_cw_write),
     .retry_ccw_write       (retry_ccw_write),
+    .retry_cw_from_cw_park (retry_cw_from_cw_park),
+    .retry_cw_from_ccw_park (retry_cw_from_ccw_park),
+    .retry_ccw_from_cw_park (retry_ccw_from_cw_park),
+    .retry_ccw_from_ccw_park (retry_ccw_from_ccw_park),
     .as_write              (as_write),
     .as_write_select       (as_write_select),
     .as_oldest_next        (as_oldest_next),
@@ -322,6 +346,9 @@ module kratie_ni #(
     .park_ccw_push         (ccw_park_push),
     .park_cw_pop           (cw_park_pop),
     .park_ccw_pop          (ccw_park_pop),
+    .cw_exchange           (cw_exchange),
+    .ccw_exchange          (ccw_exchange),
+    .exchange_from_ccw_park (exchange_from_ccw_park),
     .cw_sunk               (cw_sunk),
     .ccw_sunk              (ccw_sunk),
     .used                  (used),
@@ -366,16 +393,21 @@ module kratie_ni #(
     .record_valid   (as_record_valid),
     .record_cw      (as_record_cw),
     .record_ccw     (as_record_ccw),
+    .record_stamp   (as_record_stamp),
     .held           (as_held)
   );
 
   // retry banks
+  // a bank takes a parked request of either ring ahead of its own arrival
+  wire [127:0] retry_cw_word = retry_cw_from_ccw_park ? ccw_park_data : retry_cw_from_cw_park ? cw_park_data : cw_word;
+  wire [127:0] retry_ccw_word = retry_ccw_from_cw_park ? cw_park_data : retry_ccw_from_ccw_park ? ccw_park_data : ccw_word;
+
   retry_bank u_retry_cw (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .write       (retry_cw_write),
-    .write_word  (cw_word),
+    .write_word  (retry_cw_word),
     .grant       (grant_retry_cw),
     .head_valid  (retry_cw_head_valid),
     .head_word   (retry_cw_head_word),
@@ -394,7 +426,7 @@ module kratie_ni #(
     .rst         (rst),
     .scan_en     (scan_en),
     .write       (retry_ccw_write),
-    .write_word  (ccw_word),
+    .write_word  (retry_ccw_word),
     .grant       (grant_retry_ccw),
     .head_valid  (retry_ccw_head_valid),
     .head_word   (retry_ccw_head_word),
@@ -490,7 +522,7 @@ module kratie_ni #(
     .slc_inj_ready        (slc_inj_ready),
     .slc_inj_rsp_ready    (slc_inj_rsp_ready),
     .cw_hold_valid        (cw_hold_valid),
-    .cw_hold_flit         (cw_hold_flit),
+    .cw_hold_send         (cw_hold_flit),
     .cw_hold_take         (cw_hold_take),
     .cw_hold_starved      (cw_hold_starved),
     .cw_rsp_hold_valid    (cw_rsp_hold_valid),
@@ -503,7 +535,7 @@ module kratie_ni #(
     .cw_park_data         (cw_park_data),
     .cw_park_pop          (cw_park_pop),
     .ccw_hold_valid       (ccw_hold_valid),
-    .ccw_hold_flit        (ccw_hold_flit),
+    .ccw_hold_send        (ccw_hold_flit),
     .ccw_hold_take        (ccw_hold_take),
     .ccw_hold_starved     (ccw_hold_starved),
     .ccw_rsp_hold_valid   (ccw_rsp_hold_valid),
@@ -514,7 +546,10 @@ module kratie_ni #(
     .ccw_park_word        (ccw_word),
     .ccw_park_valid       (ccw_park_valid),
     .ccw_park_data        (ccw_park_data),
-    .ccw_park_pop         (ccw_park_pop)
+    .ccw_park_pop         (ccw_park_pop),
+    .cw_exchange          (cw_exchange),
+    .ccw_exchange         (ccw_exchange),
+    .exchange_from_ccw    (exchange_from_ccw_park)
   );
 
   // control registers

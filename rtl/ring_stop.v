@@ -12,6 +12,7 @@ module ring_stop (
   output wire [15:0]  arrival_stamp,
   output wire [127:0] arrival_word,
   input  wire         arrival_sunk,
+  input  wire         exchange,
   output wire         rsp_offer,
   output wire         rsp_push,
   output wire [319:0] rsp_beat,
@@ -36,6 +37,7 @@ module ring_stop (
   reg [351:0] in_flit_q;
   reg         middle_valid;
   reg         middle_for_tile;
+  reg         middle_exchange;
   reg [351:0] middle_flit;
   reg         reserve_pending;
   reg [7:0]   reserve_count;
@@ -90,8 +92,14 @@ module ring_stop (
     if (rst) begin
       middle_valid <= 1'b0;
     end else begin
-      middle_valid <= pass_valid | deflect;
+      middle_valid <= pass_valid | deflect | exchange;
     end
+  end
+
+  // a parked request that leaves in the slot of the sunk request comes from the injection port on the holding
+  // register's wires in cycle 2, when no held flit can take the slot
+  always @(posedge clk) begin
+    middle_exchange <= exchange;
   end
 
   always @(posedge clk) begin
@@ -119,7 +127,8 @@ module ring_stop (
   assign hold_take = hold_valid & slot_free & ~slot_marked & (~rsp_hold_valid | request_first);
   assign rsp_hold_take = rsp_hold_valid & slot_free & ~request_first;
   wire slot_empty = ~middle_valid & ~rsp_hold_take & ~hold_take;
-  wire [351:0] slot_flit = middle_valid ? middle_flit : hold_take ? hold_flit : rsp_hold_flit;
+  wire hold_to_slot = middle_valid ? middle_exchange : hold_take;
+  wire [351:0] slot_flit = hold_to_slot ? hold_flit : middle_valid ? middle_flit : rsp_hold_flit;
 
   // reservation and mark
   wire reserve_set = ~reserve_pending & (hold_starved | rsp_hold_starved) & middle_valid & ~middle_for_tile & ~slot_reserved & (rsp_hold_starved | ~slot_marked);
@@ -209,6 +218,6 @@ module ring_stop (
 
   // events
   assign evt_drop = reserved_valid;
-  assign evt_deflect = deflect;
+  assign evt_deflect = deflect | exchange;
 
 endmodule

@@ -33,6 +33,7 @@ module starve_buffer #(
   output reg          record_valid,
   output wire         record_cw,
   output wire         record_ccw,
+  output reg  [15:0]  record_stamp,
   output reg          held
 );
 
@@ -85,7 +86,6 @@ module starve_buffer #(
   reg                  second_in_write;
   reg                  read_from_write;
   reg [127:0]          bypass_word;
-  reg [15:0]           record_stamp;
   reg [5:0]            record_source;
   wire                 bypass_clk;
   wire [127:0]         read_data;

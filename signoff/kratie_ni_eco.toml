@@ -83,13 +83,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by place af
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_clk.reset_hold", "u_reset_clk.reset_meta"]
-reason = "rst_n is asynchronous and active low, and only clears the clk reset synchronizer"
+reason = "rst_n is asynchronous and active low, and drives only the asynchronous set of the clk reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["aresetn"]
 to = ["u_reset_aclk.reset_hold", "u_reset_aclk.reset_meta"]
-reason = "aresetn is asynchronous and active low, and only clears the aclk reset synchronizer"
+reason = "aresetn is asynchronous and active low, and drives only the asynchronous set of the aclk reset synchronizer, whose output resets the domain through two more flops"
 
 [[crossing]]
 scheme = "static"
