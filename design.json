@@ -65,14 +65,14 @@
       "+test=smoke",
       "+test=workload",
       "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
-      "+test=starve",
+      "+test=starve,park_takes_held,park_starves_retry",
       "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window",
       "+test=backpressure",
       "+test=csr",
       "+test=random +seed=1",
       "+test=random,reset_mark_twice,reset_mark_window,reset_reserve_window +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,7 @@
        "+test=workload",
 -      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
 +      "+test=oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits",
-       "+test=starve",
+       "+test=starve,park_takes_held,park_starves_retry",
        "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window",
        "+test=backpressure",
 --- a/tb/bench.mk
@@ -15,9 +15,9 @@
  BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
  BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
  # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
--BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
-+BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits starve clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
-   random:1 random,reset_mark_twice,reset_mark_window,reset_reserve_window:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved
+-BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits starve,park_takes_held,park_starves_retry clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
++BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,pacing,age_low_bits starve,park_takes_held,park_starves_retry clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
+   random:1 random,reset_mark_twice,reset_mark_window,reset_reserve_window:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange
  # listed misses: directed cases that fail on the RTL, each entered in the design review, kept out of BENCH_RUNS and
  # the sign-off list until the RTL is fixed
 --- a/tb/kratie_ni_model.sv
@@ -123,7 +123,7 @@
            end
          end
        end
-@@ -456,6 +487,7 @@
+@@ -460,6 +491,7 @@
      int used;
      int trk_before;
      int reserve_before;
@@ -131,7 +131,7 @@
      stored_t starve [$];
      longint starve_count;
      longint starve_grants;
-@@ -478,6 +510,11 @@
+@@ -482,6 +514,11 @@
  
      events_t events;
      longint cycle;
@@ -143,7 +143,7 @@
      int release_latency;
      bit release_registered;
  
-@@ -494,6 +531,7 @@
+@@ -498,6 +535,7 @@
        end
        trk_before = 16;
        reserve_before = 2;
@@ -151,7 +151,7 @@
        for (int r = 0; r < 2; r++) begin
          in_flit[r] = '0;
          middle_flit[r] = '0;
-@@ -545,7 +583,7 @@
+@@ -551,7 +589,7 @@
  
      // one edge of a clk reset, which clears the state and keeps ADMIT. The stops drop the flits that reach them,
      // but their slots go on with bit 47 and without bit 15.
@@ -160,7 +160,7 @@
        for (int r = 0; r < 2; r++) begin
          out_flit[r] = middle_flit[r];
          out_flit[r][BIT_RESERVED] = 1'b0;
-@@ -559,6 +597,7 @@
+@@ -566,6 +604,7 @@
        clear();
        trk_before = trk;
        reserve_before = reserve;
@@ -168,7 +168,7 @@
      endfunction
  
      // tile 0 clears bit 47 on every slot that reaches it in the 191 cycles after its own mark
-@@ -599,13 +638,14 @@
+@@ -606,13 +645,14 @@
        return best;
      endfunction
  
@@ -185,7 +185,7 @@
        best = starve_oldest();
        present[SOURCE_AS] = best >= 0;
        head[SOURCE_AS] = best >= 0 ? stamp_of(starve[best].flit) : '0;
-@@ -620,6 +660,7 @@
+@@ -627,6 +667,7 @@
            if (t != s && present[t] && !ranks_ahead(head[s], s, head[t], t)) first = 1'b0;
          if (first) begin
            stamp = head[s];
@@ -193,7 +193,7 @@
            return 1'b1;
          end
        end
-@@ -647,7 +688,8 @@
+@@ -654,7 +695,8 @@
      // the block's ring outputs at the end of this cycle settle the response beats whose sink or deflection
      // depends on the response buffers, which the scoreboard checks against the beat counts
      function void step(bit ring_valid [2], flit_t ring_flit [2], bit req_ready, bit inj_valid, flit_t inj_flit,
@@ -203,7 +203,7 @@
        flit_t candidate [5];
        bit valid [5];
        bit grant [5];
-@@ -662,6 +704,7 @@
+@@ -669,6 +711,7 @@
        int oldest_entry;
        bit pending_found;
        logic [15:0] pending_stamp;
@@ -211,7 +211,7 @@
        bit is_request [2];
        bit wants [2];
        bit sunk [2];
-@@ -686,7 +729,9 @@
+@@ -698,7 +741,9 @@
  
        // candidates and the free count
        free = trk_before > used ? trk_before - used : 0;
@@ -222,17 +222,17 @@
        for (int s = 0; s < 5; s++) begin
          valid[s] = 1'b0;
          grant[s] = 1'b0;
-@@ -710,6 +755,9 @@
+@@ -722,6 +767,9 @@
          end
        end
  
 +      walk_candidates = 0;
 +      for (int s = 0; s < 5; s++) walk_candidates += valid[s];
 +
-       // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
-       // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
+       // grants, oldest first, each lowering the free count for the later ones. While a park register is full arrivals
+       // are not granted, and the pending candidates compete as usual.
        // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
-@@ -740,6 +788,13 @@
+@@ -752,6 +800,13 @@
              if (ranks_ahead(stamp_of(candidate[t]), t, stamp_of(candidate[s]), s)) ahead[s]++;
          end
          grant[s] = able[s] && free >= 1 + ahead[s];
@@ -246,7 +246,7 @@
        end
  
        // refused arrivals decide what they want from the state at the start of the cycle
-@@ -1044,6 +1099,7 @@
+@@ -1104,6 +1159,7 @@
        end
        trk_before = trk_now;
        reserve_before = reserve_now;
@@ -289,7 +289,7 @@
    // response lines under way, one per ring
    bit line_active [2];
    logic [11:0] line_txn [2];
-@@ -427,7 +437,10 @@
+@@ -433,7 +443,10 @@
      clk_reset_end = 0;
      cfg_trk = 16;
      cfg_reserve = 2;
@@ -300,7 +300,7 @@
      weight_request = 0;
      weight_response = 0;
      weight_other = 0;
-@@ -1159,6 +1172,12 @@
+@@ -1220,6 +1233,12 @@
            if (requests[guard_first[k]].state != REQ_DELIVERED) fail($sformatf("%s (%0h)", guard_reason, tag));
        end
      end
@@ -313,7 +313,7 @@
      if (slc_req_data !== request_word(requests[tag].flit))
        fail($sformatf("slc_req: word of request %0h corrupted", tag));
      requests[tag].state = REQ_DELIVERED;
-@@ -1418,15 +1437,17 @@
+@@ -1501,15 +1520,17 @@
      events_t happened;
      model.cycle = edge_no - 1;
      if (last_reset) begin
@@ -333,7 +333,7 @@
      for (int r = 0; r < 2; r++) begin
        event_total.drop[r] += happened.drop[r];
        event_total.deflect[r] += happened.deflect[r] + model.late_deflect[r];
-@@ -1459,6 +1480,7 @@
+@@ -1542,6 +1563,7 @@
      if (axi_edge && !started) observe_axi(reset_now, axi_reset);
      cfg_trk = int'(admit_now[5:0]);
      cfg_reserve = int'(admit_now[11:8]);
@@ -341,7 +341,7 @@
      trk_history[wrap(edge_no, 512)] = cfg_trk;
      released_history[wrap(edge_no, 32)] = 1'b0;
      for (int r = 0; r < 2; r++) rsp_delivered_history[r][wrap(edge_no, 32)] = rsp_delivered[r];
-@@ -1785,15 +1807,21 @@
+@@ -1868,15 +1890,21 @@
      if (resp !== RESP_OKAY) fail($sformatf("write of register %03h returned response %0d", address, resp));
    endtask
  
@@ -366,7 +366,7 @@
    endfunction
  
    // every register against the model with the block empty, a park count below 0 being only bounded
-@@ -3014,8 +3042,8 @@
+@@ -3240,8 +3268,8 @@
      read_expect(REG_ADMIT, admit, "csr, after unmapped writes");
  
      // address and data in either order, responses held back
@@ -377,7 +377,7 @@
      axi_read(REG_ADMIT, data, resp, 3);
      if (data !== admit || resp !== RESP_OKAY) fail("csr: write with address after data read back wrong");
      axi_write(REG_ADMIT, 32'h0000_0210, 4'hF, resp, 0, 4, 10);
-@@ -3341,6 +3369,451 @@
+@@ -3567,6 +3595,451 @@
      finish_run();
    endtask
  
@@ -829,7 +829,7 @@
    task automatic run_overtake();
      logic [15:0] base;
      flit_t write;
-@@ -3980,6 +4453,8 @@
+@@ -4206,6 +4679,8 @@
      guard_first.delete();
      guard_later.delete();
      guard_reason = "";
@@ -838,7 +838,7 @@
      for (int r = 0; r < 2; r++) begin
        scripted[r].delete();
        rsp_fifo[r].delete();
-@@ -4131,6 +4606,28 @@
+@@ -4357,6 +4832,28 @@
      held_excess = 0;
      if (requests[tag_of(late)].state != REQ_DELIVERED) fail("age_circle: the late arrival was not granted");
  
@@ -867,7 +867,7 @@
      // three queue heads that rank in a circle. A filler word waits in the output register while x and y are
      // granted on arrival and z through the buffer, and the heads then leave no pick.
      reset_both();
-@@ -4899,6 +5396,7 @@
+@@ -5125,6 +5622,7 @@
      flit_t head;
      logic [31:0] head_tag;
      logic [15:0] oldest_stamp;
@@ -875,7 +875,7 @@
      status_t state;
      longint oldest_from;
      longint last_release;
-@@ -4938,7 +5436,7 @@
+@@ -5164,7 +5662,7 @@
        offer_parking_edge();
        if (edge_no - oldest_from > 2 * PARK_RELEASE_EVERY) fail("park_starves_retry: the older buffer entry not granted");
      end
@@ -884,7 +884,7 @@
        fail($sformatf("park_starves_retry: the oldest pending stamp is %04h, not the retry head's %04h", oldest_stamp,
                       base));
      oldest_from = edge_no;
-@@ -5051,6 +5549,7 @@
+@@ -5477,6 +5975,7 @@
        "rsp_hold": run_rsp_hold();
        "retry_mask": run_retry_mask();
        "overtake": run_overtake();

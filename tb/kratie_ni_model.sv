@@ -428,6 +428,10 @@ package kratie_ni_model_pkg;
     bit out_valid [2];
     flit_t out_flit [2];
 
+    // a parked request sent on in a recorded request's slot carries only its 128-bit word
+    bit middle_word [2];
+    bit out_word [2];
+
     // slot bits are compared only for slots that entered after the last reset
     bit in_known [2];
     bit middle_known [2];
@@ -511,7 +515,9 @@ package kratie_ni_model_pkg;
         in_valid[r] = 1'b0;
         middle_valid[r] = 1'b0;
         middle_beat[r] = 1'b0;
+        middle_word[r] = 1'b0;
         out_valid[r] = 1'b0;
+        out_word[r] = 1'b0;
         for (int c = 0; c < 2; c++) begin
           hold_valid[c][r] = 1'b0;
           hold_wait[c][r] = 0;
@@ -551,6 +557,7 @@ package kratie_ni_model_pkg;
         out_flit[r][BIT_RESERVED] = 1'b0;
         if (mark_clears(r)) out_flit[r][BIT_MARKED] = 1'b0;
         out_known[r] = middle_known[r];
+        out_word[r] = 1'b0;
         middle_flit[r] = in_flit[r];
         middle_known[r] = in_known[r];
         in_flit[r] = ring_flit[r];
@@ -668,10 +675,15 @@ package kratie_ni_model_pkg;
       bit deflected_now [2];
       bit next_middle_valid [2];
       bit next_middle_beat [2];
+      bit next_middle_word [2];
       flit_t next_middle_flit [2];
       bit starve_written;
       bit draining;
       bit park_full [2];
+      bit bank_taken [2];
+      bit exchange [2];
+      flit_t exchange_flit [2];
+      int park_first;
       bit release_applied;
       bit landing_next;
       flit_t landing_next_flit;
@@ -710,13 +722,13 @@ package kratie_ni_model_pkg;
         end
       end
 
-      // grants, oldest first, each lowering the free count for the later ones. While a park register is full only the
-      // oldest anti-starvation entry is granted, so that an entry frees for the parked request.
+      // grants, oldest first, each lowering the free count for the later ones. While a park register is full arrivals
+      // are not granted, and the pending candidates compete as usual.
       // a candidate's place in the walk counts the candidates ranked ahead of it pair by pair, pending ones while
       // eligible and arrivals when granted, as the hardware does. Only stamps that rank in a circle tell the two apart.
       park_full = park_valid;
       draining = park_valid[0] || park_valid[1];
-      for (int s = 0; s < 5; s++) able[s] = valid[s] && room[s] && !(draining && s != SOURCE_AS);
+      for (int s = 0; s < 5; s++) able[s] = valid[s] && room[s] && !(draining && s >= SOURCE_ARRIVAL);
       for (int r = 0; r < 2; r++) begin
         int s;
         s = SOURCE_ARRIVAL + r;
@@ -779,19 +791,41 @@ package kratie_ni_model_pkg;
       // an entry freed by this cycle's grant is held at once for the recorded request
       if (record_valid && starve.size() < as_capacity) held = 1'b1;
 
-      // the buffer's one write port, a parked request first and then the older arrival that wants it
+      // the buffer's one write port, the older parked request first. With a request recorded and one entry free, the
+      // parked request takes that entry only when it is strictly older than the recorded one.
       starve_written = 1'b0;
-      if (park_valid[0] || park_valid[1]) begin
-        int first;
-        first = 0;
-        if (!park_valid[0] || (park_valid[1] && older(stamp_of(park_flit[1]), stamp_of(park_flit[0])))) first = 1;
-        if (starve.size() < as_capacity) begin
-          starve_insert(park_flit[first]);
-          park_valid[first] = 1'b0;
+      park_first = park_valid[1] && (!park_valid[0] || older(stamp_of(park_flit[1]), stamp_of(park_flit[0]))) ? 1 : 0;
+      if (park_valid[park_first]) begin
+        int free_entries;
+        free_entries = as_capacity - starve.size();
+        if (free_entries > 0 &&
+            !(record_valid && free_entries == 1 && !older(stamp_of(park_flit[park_first]), record_stamp))) begin
+          starve_insert(park_flit[park_first]);
+          park_valid[park_first] = 1'b0;
           starve_written = 1'b1;
           held = 1'b0;
         end
       end
+
+      // parked requests that stay go to their own retry bank, else the other one, the older choosing first. A bank
+      // takes one request a cycle.
+      bank_taken = '{1'b0, 1'b0};
+      for (int pass = 0; pass < 2; pass++) begin
+        int p;
+        p = pass == 0 ? park_first : 1 - park_first;
+        for (int k = 0; k < 2 && park_valid[p]; k++) begin
+          int b;
+          b = k == 0 ? p : 1 - p;
+          if (!bank_taken[b] && retry[b].size() < RETRY_DEPTH) begin
+            retry_push(b, park_flit[p]);
+            bank_taken[b] = 1'b1;
+            park_valid[p] = 1'b0;
+          end
+        end
+      end
+
+      // then the older arrival that wants the buffer
+      exchange = '{1'b0, 1'b0};
       begin
         int first;
         first = 0;
@@ -813,6 +847,7 @@ package kratie_ni_model_pkg;
               may_enter = free_entries > 0;
             end
             if (may_enter) begin
+              exchange[r] = recorded(in_flit[r]) && free_entries == 1;
               starve_insert(in_flit[r]);
               note_record_end(in_flit[r]);
               starve_written = 1'b1;
@@ -822,11 +857,28 @@ package kratie_ni_model_pkg;
         end
       end
 
+      // the recorded request took the last entry while a park register stays full, so the parked request leaves in
+      // its slot, the older one when both stay
+      for (int r = 0; r < 2; r++) begin
+        if (exchange[r] && (park_valid[0] || park_valid[1])) begin
+          int p;
+          p = park_valid[1] && (!park_valid[0] || older(stamp_of(park_flit[1]), stamp_of(park_flit[0]))) ? 1 : 0;
+          exchange_flit[r] = park_flit[p];
+          exchange_flit[r][14] = 1'b1;
+          exchange_flit[r][BIT_RESERVED] = in_flit[r][BIT_RESERVED];
+          exchange_flit[r][BIT_MARKED] = in_flit[r][BIT_MARKED];
+          park_valid[p] = 1'b0;
+        end else begin
+          exchange[r] = 1'b0;
+        end
+      end
+
       // retry bank, park register or deflection
       for (int r = 0; r < 2; r++) begin
         deflected_now[r] = 1'b0;
         next_middle_valid[r] = 1'b0;
         next_middle_beat[r] = 1'b0;
+        next_middle_word[r] = 1'b0;
         next_middle_flit[r] = in_flit[r];
         if (!in_valid[r]) continue;
         if (dest_of(in_flit[r]) != tile) begin
@@ -841,14 +893,20 @@ package kratie_ni_model_pkg;
           next_middle_beat[r] = 1'b1;
           continue;
         end
+        if (exchange[r]) begin
+          next_middle_valid[r] = 1'b1;
+          next_middle_word[r] = 1'b1;
+          next_middle_flit[r] = exchange_flit[r];
+          events.deflect[r] = 1;
+          continue;
+        end
         if (sunk[r]) continue;
 
-        // a park register stays full for the whole cycle in which its request enters the buffer, so one held flit
-        // parks one request. A request in a slot that another stop reserved is passed on, because the held flit
-        // could not take that slot.
-        if (retry[r].size() < RETRY_DEPTH) begin
-          if (retry[r].size() == 0) retry_head_from[r] = cycle + 1;
-          retry[r].push(in_flit[r]);
+        // a park register stays full for the whole cycle in which its request leaves, so one held flit parks one
+        // request. A request in a slot that another stop reserved is passed on, because the held flit could not take
+        // that slot.
+        if (retry[r].size() < RETRY_DEPTH && !bank_taken[r]) begin
+          retry_push(r, in_flit[r]);
           note_record_end(in_flit[r]);
         end else if (hold_valid[0][r] && hold_wait[0][r] >= PARK_WAIT && !park_full[r] &&
                      !in_flit[r][BIT_RESERVED]) begin
@@ -937,6 +995,7 @@ package kratie_ni_model_pkg;
           for (int c = 0; c < 2; c++) hold_free[c][r] = !hold_valid[c][r];
           out_flit[r] = middle_flit[r];
           out_known[r] = middle_known[r];
+          out_word[r] = middle_word[r] && middle_valid[r];
 
           // for one circuit after its reset the stop clears bit 15 on every slot but its own new reservation, so
           // that a reservation made before the reset is not left without an owner
@@ -999,6 +1058,7 @@ package kratie_ni_model_pkg;
           for (int c = 0; c < 2; c++) if (hold_valid[c][r]) hold_wait[c][r]++;
           middle_valid[r] = next_middle_valid[r];
           middle_beat[r] = next_middle_beat[r];
+          middle_word[r] = next_middle_word[r];
           middle_flit[r] = next_middle_flit[r];
           middle_known[r] = in_known[r];
         end
@@ -1046,6 +1106,11 @@ package kratie_ni_model_pkg;
       reserve_before = reserve_now;
       if (steps_after_reset < CIRCUIT) steps_after_reset++;
       cycle++;
+    endfunction
+
+    function void retry_push(int r, flit_t f);
+      if (retry[r].size() == 0) retry_head_from[r] = cycle + 1;
+      retry[r].push(f);
     endfunction
 
     function void starve_insert(flit_t f);

@@ -301,6 +301,10 @@ module kratie_ni_tb;
   int deflect_count [2];
   int grant_count;
 
+  // parked requests sent on in a recorded request's slot, by ring
+  int exchanges [2];
+  logic [31:0] last_exchange;
+
   // the slice ports at the previous edge
   bit req_stalled;
   logic [127:0] req_stalled_data;
@@ -335,8 +339,8 @@ module kratie_ni_tb;
   longint level_edge;
 
   // AXI4-Lite as the monitor sees it at each aclk edge
-  bit aresetn_at [3];
   bit axi_reset_prev;
+  int axi_responses_taken;
   bit observed_aw;
   logic [11:0] observed_aw_address;
   bit observed_w;
@@ -410,7 +414,9 @@ module kratie_ni_tb;
       park_possible[r] = 0;
       drop_count[r] = 0;
       deflect_count[r] = 0;
+      exchanges[r] = 0;
     end
+    last_exchange = '0;
     for (int q = 0; q < 4; q++) begin
       inject_since[q] = 0;
       hold_entry[q] = 0;
@@ -480,13 +486,13 @@ module kratie_ni_tb;
       sunk_by_arrival[0][i] = 0;
       sunk_by_arrival[1][i] = 0;
     end
-    for (int i = 0; i < 3; i++) aresetn_at[i] = 1'b0;
     axi_reset_prev = 1'b1;
     observed_aw = 1'b0;
     observed_w = 1'b0;
     b_pending = 1'b0;
     r_pending = 1'b0;
     axi_reads_checked = 0;
+    axi_responses_taken = 0;
     gen = new(tile_id);
     directed = new();
   endtask
@@ -509,6 +515,24 @@ module kratie_ni_tb;
       clk = 1'b0;
     end
   end
+
+  // aclk edges since time 0, and the aclk edges in reset for each pulse of aresetn. A fall just before edge E puts the
+  // domain in reset from E + 2, and a rise just before edge A ends it after A + 3. aresetn is low from time 0.
+  localparam longint EDGE_NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint aclk_edges = 0;
+  longint areset_from [$] = '{0};
+  longint areset_to [$] = '{EDGE_NEVER};
+
+  always @(posedge aclk) aclk_edges++;
+
+  always @(negedge aresetn) begin
+    if ($realtime > 0.0 && areset_to[$] != EDGE_NEVER) begin
+      areset_from.push_back(aclk_edges + 3);
+      areset_to.push_back(EDGE_NEVER);
+    end
+  end
+
+  always @(posedge aresetn) areset_to[$] = aclk_edges + 4;
 
   // flit makers
 
@@ -947,9 +971,9 @@ module kratie_ni_tb;
         end else begin
           logic [31:0] tag;
           tag = tag_of(expected);
-          if (in_dut_ring[r] < RETRY_DEPTH)
-            fail($sformatf("ring %0d: request deflected with %0d requests of this ring in the block (%s)", r,
-                           in_dut_ring[r], describe(expected)));
+          if (in_dut_ring[r] + event_total.park[1 - r] < RETRY_DEPTH)
+            fail($sformatf("ring %0d: request deflected with %0d requests of this ring and %0d parked from the other in the block (%s)",
+                           r, in_dut_ring[r], event_total.park[1 - r], describe(expected)));
           requests[tag].deflections++;
           if (requests[tag].deflections > max_deflections) max_deflections = requests[tag].deflections;
         end
@@ -966,6 +990,11 @@ module kratie_ni_tb;
         in_dut_total++;
         in_dut_ring[r]++;
         sunk_tag = tag;
+        if (out_valid === 1'b1 && dest_of(out_flit) == tile_id && class_of(out_flit) == CLASS_REQ && out_flit[14] &&
+            requests.exists(tag_of(out_flit)) && requests[tag_of(out_flit)].state == REQ_IN_DUT) begin
+          check_exchange(r, out_flit, leaving, tag, own);
+          free = 1'b0;
+        end
       end else begin
         beat_t beat;
         if (response_count(r) - 1 >= beat_limit(r, expected))
@@ -1060,6 +1089,38 @@ module kratie_ni_tb;
       end
       if (keep_marks && leave_marked) return_slot(r, 1'b1, 1'b0);
     end
+  endtask
+
+  // a slot whose request took the buffer's last entry goes on with a parked request word, bit 14 set and the slot's
+  // own bits, as a deflected flit would. Bits 351:128 of such a flit are not specified.
+  task automatic check_exchange(int r, flit_t out_flit, flit_t leaving, logic [31:0] sunk_tag, bit own);
+    logic [31:0] tag;
+    flit_t word;
+    tag = tag_of(out_flit);
+    if (tag == sunk_tag)
+      fail($sformatf("ring %0d: request %0h both taken and passed on (%s)", r, tag, describe(out_flit)));
+    word = requests[tag].flit;
+    word[14] = 1'b1;
+    word[BIT_RESERVED] = leaving[BIT_RESERVED];
+    word[BIT_MARKED] = leaving[BIT_MARKED];
+    if (out_flit[127:0] !== word[127:0])
+      fail($sformatf("ring %0d: parked request %0h leaves in the slot of request %0h as %s, expected %s", r, tag,
+                     sunk_tag, describe(out_flit), describe(word)));
+    requests[tag].state = REQ_ON_RING;
+    requests[tag].deflections++;
+    if (requests[tag].deflections > max_deflections) max_deflections = requests[tag].deflections;
+    in_dut_total--;
+    in_dut_ring[requests[tag].ring]--;
+    deflect_count[r]++;
+    exchanges[r]++;
+    last_exchange = tag;
+    if (own) begin
+      own_reserve[r] = 1'b1;
+      own_reserve_edge[r] = edge_no;
+    end
+    return_valid[r][wrap(edge_no + return_delay, 1024)] = 1'b1;
+    return_flit[r][wrap(edge_no + return_delay, 1024)] = out_flit;
+    returns_pending++;
   endtask
 
   task automatic record_ring_input(int r);
@@ -1283,46 +1344,21 @@ module kratie_ni_tb;
     endcase
   endfunction
 
-  function automatic bit aclk_domain_in_reset();
-    aresetn_at[2] = aresetn_at[1];
-    aresetn_at[1] = aresetn_at[0];
-    aresetn_at[0] = aresetn;
-    return !aresetn_at[0] || !aresetn_at[1] || !aresetn_at[2];
+  // the aclk domain is in reset at edge X when an edge E + 2 <= X follows a fall of aresetn just before E, and until
+  // the edge A + 3 after a rise of aresetn just before A
+  function automatic bit aclk_domain_in_reset(longint edge_at);
+    while (areset_to.size() > 1 && areset_to[0] < edge_at - 16) begin
+      void'(areset_from.pop_front());
+      void'(areset_to.pop_front());
+    end
+    foreach (areset_from[i]) if (areset_from[i] <= edge_at && edge_at <= areset_to[i]) return 1'b1;
+    return 1'b0;
   endfunction
 
-  task automatic observe_axi(bit clk_in_reset, bit in_reset);
-    bit aw_taken;
-    bit w_taken;
-    if (!started) begin
-      axi_reset_prev = in_reset;
-      return;
-    end
-    if (in_reset) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
-        fail("AXI: a ready is high at an aclk edge where the aclk domain is in reset");
-      if (axi_reset_prev && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-        fail("AXI: a response is still offered while the aclk domain is in reset");
-      if (!axi_reset_prev) admit_next = ADMIT_RESET;
-      observed_aw = 1'b0;
-      observed_w = 1'b0;
-      b_pending = 1'b0;
-      r_pending = 1'b0;
-      level_pending = 1'b0;
-      axi_reset_prev = 1'b1;
-      return;
-    end
-    axi_reset_prev = 1'b0;
-
-    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
-      fail("AXI: unknown value on a valid or ready output");
-    if (s_axi_awready !== !(observed_aw || b_pending) || s_axi_wready !== !(observed_w || b_pending))
-      fail($sformatf("AXI: awready %0b and wready %0b, expected %0b and %0b", s_axi_awready, s_axi_wready,
-                     !(observed_aw || b_pending), !(observed_w || b_pending)));
-    if (s_axi_arready !== !r_pending) fail($sformatf("AXI: arready %0b, expected %0b", s_axi_arready, !r_pending));
+  // responses, with the handshake at this edge
+  task automatic check_axi_responses();
     if (s_axi_bvalid !== b_pending) fail($sformatf("AXI: bvalid %0b, expected %0b", s_axi_bvalid, b_pending));
     if (s_axi_rvalid !== r_pending) fail($sformatf("AXI: rvalid %0b, expected %0b", s_axi_rvalid, r_pending));
-
-    // responses
     if (b_pending && s_axi_bresp !== b_expected)
       fail($sformatf("AXI: bresp %0d, expected %0d", s_axi_bresp, b_expected));
     if (r_pending && level_pending) begin
@@ -1340,12 +1376,54 @@ module kratie_ni_tb;
     if (r_pending && (s_axi_rdata !== r_expected || s_axi_rresp !== r_expected_resp))
       fail($sformatf("AXI: read of %03h returns %08h response %0d, expected %08h response %0d", r_address,
                      s_axi_rdata, s_axi_rresp, r_expected, r_expected_resp));
-    if (b_pending && s_axi_bready) b_pending = 1'b0;
+    if (b_pending && s_axi_bready) begin
+      b_pending = 1'b0;
+      axi_responses_taken++;
+    end
     if (r_pending && s_axi_rready) begin
       r_pending = 1'b0;
       level_pending = 1'b0;
       axi_reads_checked++;
+      axi_responses_taken++;
     end
+  endtask
+
+  task automatic observe_axi(bit clk_in_reset, bit in_reset);
+    bit aw_taken;
+    bit w_taken;
+    if (!started) begin
+      axi_reset_prev = in_reset;
+      return;
+    end
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      fail("AXI: unknown value on a valid or ready output");
+    if (in_reset) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("AXI: a ready is high at an aclk edge where the aclk domain is in reset");
+
+      // the first edge in reset clears the responses, which the cycle before it still shows, and one taken at that
+      // edge counts
+      if (!axi_reset_prev) begin
+        check_axi_responses();
+        admit_next = ADMIT_RESET;
+      end else if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail("AXI: a response is still offered after the first aclk edge in reset");
+      end
+      observed_aw = 1'b0;
+      observed_w = 1'b0;
+      b_pending = 1'b0;
+      r_pending = 1'b0;
+      level_pending = 1'b0;
+      axi_reset_prev = 1'b1;
+      return;
+    end
+    axi_reset_prev = 1'b0;
+
+    if (s_axi_awready !== !(observed_aw || b_pending) || s_axi_wready !== !(observed_w || b_pending))
+      fail($sformatf("AXI: awready %0b and wready %0b, expected %0b and %0b", s_axi_awready, s_axi_wready,
+                     !(observed_aw || b_pending), !(observed_w || b_pending)));
+    if (s_axi_arready !== !r_pending) fail($sformatf("AXI: arready %0b, expected %0b", s_axi_arready, !r_pending));
+    check_axi_responses();
 
     // a read samples its register at the edge that takes its address, before a write at that edge
     if (s_axi_arvalid && s_axi_arready) begin
@@ -1389,7 +1467,12 @@ module kratie_ni_tb;
 
   task automatic check_model_outputs(bit out_valid [2], flit_t out_flit [2], bit reset_now);
     for (int r = 0; r < 2; r++) begin
-      if (out_valid[r] !== model.out_valid[r] || (out_valid[r] && out_flit[r] !== model.out_flit[r]))
+      // the rest of a flit that carries a parked request word is not specified
+      bit word_only;
+      word_only = model.out_word[r];
+      if (out_valid[r] !== model.out_valid[r] ||
+          (out_valid[r] && !word_only && out_flit[r] !== model.out_flit[r]) ||
+          (out_valid[r] && word_only && out_flit[r][127:0] !== model.out_flit[r][127:0]))
         fail($sformatf("model: ring %0d output %s, the model has %s", r,
                        out_valid[r] ? describe(out_flit[r]) : "empty",
                        model.out_valid[r] ? describe(model.out_flit[r]) : "empty"));
@@ -1455,7 +1538,7 @@ module kratie_ni_tb;
     reset_first = reset_now && !clk_reset_prev;
     clk_reset_prev = reset_now;
     axi_edge = aclk === 1'b0;
-    if (axi_edge) axi_reset = aclk_domain_in_reset();
+    if (axi_edge) axi_reset = aclk_domain_in_reset(aclk_edges + 1);
     if (axi_edge && !started) observe_axi(reset_now, axi_reset);
     cfg_trk = int'(admit_now[5:0]);
     cfg_reserve = int'(admit_now[11:8]);
@@ -2828,14 +2911,30 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  function automatic string edge_after(longint at, longint from, string name);
+    return at < 0 ? "no edge" : $sformatf("%s + %0d", name, at - from);
+  endfunction
+
+  // inputs of the AXI4-Lite port change just after an aclk edge, for the next one
+  task automatic aclk_drive_point();
+    @(posedge aclk);
+    #(period_ns * 0.2);
+  endtask
+
   task automatic run_aclk_reset();
-    bit arst_at [3];
-    bit in_reset;
-    bit aw_taken;
-    bit w_taken;
-    int accepted;
-    int first_free;
-    bit data_seen;
+    logic [31:0] admit_held;
+    longint fall;
+    longint rise;
+    longint clear_clk_edge;
+    longint read_at [2];
+    longint data_at [2];
+    logic [31:0] data [2];
+    longint b_last;
+    longint aw_at;
+    longint w_at;
+    longint b_at;
+    int reads;
+    int first;
     int edges;
     watchdog_edges = 8000;
     reset_both();
@@ -2848,72 +2947,199 @@ module kratie_ni_tb;
     mixed_traffic(600, 30, 30, 30, 10);
     wait_edges(300);
 
-    // a write whose response is still outstanding when the reset comes
-    aclk_point();
+    // TRK_SLOTS 0, so that requests wait, written with its response held back
+    admit_held = 32'h0000_0100;
+    aclk_drive_point();
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = REG_ADMIT;
     s_axi_wvalid = 1'b1;
-    s_axi_wdata = 32'h0000_0107;
+    s_axi_wdata = admit_held;
     s_axi_wstrb = 4'hF;
     s_axi_bready = 1'b0;
     edges = 0;
     while (s_axi_awvalid || s_axi_wvalid) begin
+      bit aw_taken;
+      bit w_taken;
       aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
       w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
-      aclk_point();
+      aclk_drive_point();
       if (aw_taken) s_axi_awvalid = 1'b0;
       if (w_taken) s_axi_wvalid = 1'b0;
       edges++;
       if (edges > 20) fail("aclk_reset: write not taken");
     end
-    edges = 0;
-    while (s_axi_bvalid !== 1'b1) begin
-      aclk_point();
-      edges++;
-      if (edges > 20) fail("aclk_reset: no write response");
-    end
+    wait_edges(40);
+    if (s_axi_bvalid !== 1'b1) fail("aclk_reset: no write response");
 
-    // reset alone in mid-traffic, with a read address held valid across its edge
-    @(posedge aclk);
-    #(period_ns * 0.2);
+    // aresetn alone in mid-traffic. A read offered before the first edge after the fall (E) is taken there and
+    // answered at E + 1, the held write response is offered until E + 2, and a second read held valid from E + 1 is
+    // taken in the first cycle after the reset.
+    aclk_drive_point();
     aresetn = 1'b0;
-    for (int i = 0; i < 3; i++) arst_at[i] = 1'b1;
-    accepted = -1;
-    first_free = -1;
-    data_seen = 1'b0;
-    for (int cycle = 0; cycle < 14; cycle++) begin
-      aclk_point();
-      arst_at[2] = arst_at[1];
-      arst_at[1] = arst_at[0];
-      arst_at[0] = aresetn;
-      in_reset = !arst_at[0] || !arst_at[1] || !arst_at[2];
-      if (!in_reset && first_free < 0) first_free = cycle;
-      s_axi_arvalid = accepted < 0;
-      s_axi_araddr = REG_ADMIT;
-      s_axi_rready = 1'b1;
-      if (in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-        fail("aclk_reset: an AXI ready is high at an edge where the aclk domain is in reset");
-      if (cycle >= 1 && in_reset && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-        fail("aclk_reset: the transfer in progress did not end with the reset");
-      if (accepted >= 0 && !data_seen && s_axi_rvalid === 1'b1) begin
-        if (s_axi_rdata !== ADMIT_RESET || s_axi_rresp !== RESP_OKAY)
-          fail($sformatf("aclk_reset: ADMIT reads %08h after the reset, expected %08h", s_axi_rdata, ADMIT_RESET));
-        data_seen = 1'b1;
+    fall = aclk_edges + 1;
+    first = delivered_order.size();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ADMIT;
+    s_axi_rready = 1'b1;
+    reads = 0;
+    read_at = '{-1, -1};
+    data_at = '{-1, -1};
+    b_last = -1;
+    rise = -1;
+    clear_clk_edge = -1;
+    for (int k = 0; k < 16; k++) begin
+      longint x;
+      bit taken;
+      x = aclk_edges + 1;
+      if (s_axi_bvalid === 1'b1) b_last = x;
+      if (reads > 0 && data_at[reads - 1] < 0 && s_axi_rvalid === 1'b1) begin
+        data_at[reads - 1] = x;
+        data[reads - 1] = s_axi_rdata;
       end
-      if (!in_reset && accepted < 0 && s_axi_arready === 1'b1) accepted = cycle;
+      taken = s_axi_arvalid && s_axi_arready === 1'b1 && reads < 2;
+      if (taken) read_at[reads++] = x;
       @(posedge aclk);
+      if (x == fall + 2) clear_clk_edge = edge_no;
       #(period_ns * 0.2);
-      if (cycle == 4) aresetn = 1'b1;
+      if (taken && reads == 2) s_axi_arvalid = 1'b0;
+      if (x == fall + 3) begin
+        aresetn = 1'b1;
+        rise = aclk_edges + 1;
+      end
     end
-    aclk_point();
-    s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-    if (accepted != first_free)
-      fail($sformatf("aclk_reset: a read held valid across the reset was taken at aclk cycle %0d, the first cycle after the reset is %0d",
-                     accepted, first_free));
-    if (!data_seen) fail("aclk_reset: no read data after the reset");
+    if (read_at[0] != fall || data_at[0] != fall + 1 || data[0] !== admit_held)
+      fail($sformatf("aclk_reset: a read offered before the first edge E after the fall was taken at %s and answered at %s with %08h, expected E and E + 1 with %08h",
+                     edge_after(read_at[0], fall, "E"), edge_after(data_at[0], fall, "E"), data[0], admit_held));
+    if (b_last != fall + 2)
+      fail($sformatf("aclk_reset: the held write response was last offered at %s, expected E + 2",
+                     edge_after(b_last, fall, "E")));
+    if (read_at[1] != rise + 4)
+      fail($sformatf("aclk_reset: a read held valid across the reset was taken at aclk edge %s after the rise, the first cycle after the reset ends at A + 4",
+                     edge_after(read_at[1], rise, "A")));
+    if (data_at[1] != rise + 5 || data[1] !== ADMIT_RESET)
+      fail($sformatf("aclk_reset: ADMIT reads %08h at %s after the reset, expected %08h at A + 5", data[1],
+                     edge_after(data_at[1], rise, "A"), ADMIT_RESET));
 
-    // a write straight after, and the counters untouched by the reset
+    // the reset value of TRK_SLOTS grants from the second clk cycle after E + 2, and the word is on slc_req two
+    // cycles later
+    if (delivered_order.size() == first) fail("aclk_reset: no request granted after the reset");
+    else if (requests[delivered_order[first]].deliver_edge != clear_clk_edge + 4)
+      fail($sformatf("aclk_reset: the first word after the reset was on slc_req at clk edge %0d, expected %0d",
+                     requests[delivered_order[first]].deliver_edge, clear_clk_edge + 4));
+
+    // a short pulse between two edges, with a read taken at E and a write offered for E + 1, whose response is taken
+    // at E + 2. The write is lost to the reset, which lasts until A + 3 = E + 3.
+    set_admit(10, 3);
+    admit_held = admit_value();
+    aclk_drive_point();
+    aresetn = 1'b0;
+    fall = aclk_edges + 1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_ADMIT;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    #(period_ns * 0.5);
+    aresetn = 1'b1;
+    rise = aclk_edges + 1;
+    reads = 0;
+    read_at = '{-1, -1};
+    data_at = '{-1, -1};
+    aw_at = -1;
+    w_at = -1;
+    b_at = -1;
+    for (int k = 0; k < 10; k++) begin
+      longint x;
+      bit ar_taken;
+      bit aw_taken;
+      bit w_taken;
+      x = aclk_edges + 1;
+      if (reads > 0 && data_at[reads - 1] < 0 && s_axi_rvalid === 1'b1) begin
+        data_at[reads - 1] = x;
+        data[reads - 1] = s_axi_rdata;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (b_at >= 0 || s_axi_bresp !== RESP_OKAY)
+          fail("aclk_reset: a second or failed write response in the short pulse");
+        b_at = x;
+      end
+      ar_taken = s_axi_arvalid && s_axi_arready === 1'b1 && reads < 2;
+      aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (ar_taken) read_at[reads++] = x;
+      if (aw_taken) aw_at = x;
+      if (w_taken) w_at = x;
+      aclk_drive_point();
+      if (x == fall) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = REG_ADMIT;
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = 32'h0000_0105;
+        s_axi_wstrb = 4'hF;
+      end
+      if (aw_taken) s_axi_awvalid = 1'b0;
+      if (w_taken) s_axi_wvalid = 1'b0;
+      if (ar_taken && reads == 2) s_axi_arvalid = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    if (read_at[0] != fall || data_at[0] != fall + 1 || data[0] !== admit_held)
+      fail($sformatf("aclk_reset, short pulse: a read offered for E was taken at %s and answered at %s with %08h, expected E and E + 1 with %08h",
+                     edge_after(read_at[0], fall, "E"), edge_after(data_at[0], fall, "E"), data[0], admit_held));
+    if (aw_at != fall + 1 || w_at != fall + 1 || b_at != fall + 2)
+      fail($sformatf("aclk_reset, short pulse: a write offered for E + 1 was taken at %s and %s and answered at %s, expected E + 1 and E + 2",
+                     edge_after(aw_at, fall, "E"), edge_after(w_at, fall, "E"), edge_after(b_at, fall, "E")));
+    if (read_at[1] != rise + 4 || data[1] !== ADMIT_RESET)
+      fail($sformatf("aclk_reset, short pulse: the second read was taken at %s and read %08h, expected A + 4 and %08h",
+                     edge_after(read_at[1], rise, "A"), data[1], ADMIT_RESET));
+
+    // a write whose address is taken at E + 1 and whose data comes later ends without a response, and the master
+    // gives its data up with the reset
+    set_admit(9, 2);
+    aclk_drive_point();
+    aresetn = 1'b0;
+    fall = aclk_edges + 1;
+    s_axi_bready = 1'b1;
+    aw_at = -1;
+    w_at = -1;
+    b_at = -1;
+    rise = -1;
+    for (int k = 0; k < 12; k++) begin
+      longint x;
+      bit aw_taken;
+      bit w_taken;
+      x = aclk_edges + 1;
+      if (s_axi_bvalid === 1'b1) b_at = x;
+      aw_taken = s_axi_awvalid && s_axi_awready === 1'b1;
+      w_taken = s_axi_wvalid && s_axi_wready === 1'b1;
+      if (aw_taken) aw_at = x;
+      if (w_taken) w_at = x;
+      aclk_drive_point();
+      if (x == fall) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = REG_ADMIT;
+      end
+      if (aw_taken) s_axi_awvalid = 1'b0;
+      if (x == fall + 1) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = 32'h0000_0104;
+        s_axi_wstrb = 4'hF;
+      end
+      if (x == fall + 4) begin
+        s_axi_wvalid = 1'b0;
+        aresetn = 1'b1;
+        rise = aclk_edges + 1;
+      end
+    end
+    s_axi_bready = 1'b0;
+    if (aw_at != fall + 1 || w_at >= 0 || b_at >= 0)
+      fail($sformatf("aclk_reset: a write with its address taken at %s, data taken at %s and response at %s, expected the address at E + 1 and neither data nor response",
+                     edge_after(aw_at, fall, "E"), edge_after(w_at, fall, "E"), edge_after(b_at, fall, "E")));
+    read_expect(REG_ADMIT, ADMIT_RESET, "aclk_reset, write lost to the reset");
+
+    // a write straight after, and the counters untouched by the resets
     set_admit(9, 2);
     read_expect(REG_ADMIT, admit_value(), "aclk_reset, write after the reset");
     wait_edges(300);
@@ -5025,13 +5251,213 @@ module kratie_ni_tb;
       fail("park_reserved: the held request did not leave in the parked request's slot");
     read_register(REG_PARK_CW, value);
     if (value != 1) fail($sformatf("park_reserved: park counter %0d after the request in the unreserved slot", value));
+
+    // the counterclockwise bank is empty, so the parked request goes there in the next cycle
     read_register(REG_STATUS, value);
-    if (value[25] !== 1'b1)
-      fail("park_reserved: the clockwise park register empty after the request in the unreserved slot");
+    if (value[25] !== 1'b0)
+      fail("park_reserved: the parked request stays in the clockwise park register while the other bank has room");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'd1, 8'd0, 8'(RETRY_DEPTH)}, "park_reserved, parked request in the other bank");
 
     set_admit(16, 2);
     drain(9000);
     check_quiet_registers("park_reserved", 1, 0);
+    finish_run();
+  endtask
+
+  // no free slot, the buffer full of deflected counterclockwise requests and each bank filled with its own count
+  task automatic load_stores(string what, logic [15:0] buffer_stamp, int cw_count, logic [15:0] cw_stamp, int ccw_count,
+                             logic [15:0] ccw_stamp, output logic [31:0] cw_head, output logic [31:0] ccw_head);
+    status_t state;
+    int start [2];
+    state = model.status();
+    start = '{state.retry_level[0], state.retry_level[1]};
+    for (int i = state.as_valid; i < AS_ENTRIES; i++) send_one(1, request_flit(buffer_stamp, 1'b1));
+    send_idle(4);
+    for (int i = 0; i < cw_count || i < ccw_count; i++) begin
+      first_flit = request_flit(cw_stamp, 1'b0);
+      second_flit = request_flit(ccw_stamp, 1'b0);
+      if (i == 0) begin
+        cw_head = tag_of(first_flit);
+        ccw_head = tag_of(second_flit);
+      end
+      send_pair(first_flit, i < cw_count, second_flit, i < ccw_count);
+    end
+    wait_directed();
+    wait_edges(8);
+    state = model.status();
+    if (state.as_valid != AS_ENTRIES || state.retry_level[0] != start[0] + cw_count ||
+        state.retry_level[1] != start[1] + ccw_count)
+      fail($sformatf("%s: buffer %0d and banks %0d and %0d after loading", what, state.as_valid, state.retry_level[0],
+                     state.retry_level[1]));
+  endtask
+
+  // a request of the slice waits 32 cycles behind a full ring, and the request for this tile that comes next there is
+  // parked and leaves its slot to it
+  task automatic park_request(string what, int r, flit_t request);
+    flit_t held_request;
+    for (int i = 0; i < PARK_WAIT + 16; i++) send_one(r, passing_flit());
+    send_one(r, request);
+    for (int i = 0; i < 8; i++) send_one(r, passing_flit());
+    wait_edges(4);
+    held_request = injection_flit(r == 0 ? tile_id + 6'd3 : tile_id - 6'd3, 1'b1);
+    inject_source.push_back(held_request);
+    wait_directed();
+    wait_edges(PASS_LATENCY + 2);
+    if (!departed.exists(tag_of(held_request)) ||
+        departed[tag_of(held_request)] != requests[tag_of(request)].arrive_edge + PASS_LATENCY)
+      fail($sformatf("%s: the held request did not leave in the slot of the request for this tile", what));
+  endtask
+
+  // the slot reservation of a held request has come back, so that its slot cannot delay a directed flit
+  task automatic wait_own_reservation(string what, int r);
+    int waited;
+    waited = 0;
+    while (own_reserve[r]) begin
+      @(posedge clk);
+      waited++;
+      if (waited > CIRCUIT + 8) fail($sformatf("%s: the reservation on ring %0d did not come back", what, r));
+    end
+  endtask
+
+  // a parked request enters the other ring's retry bank at once when only that one has room, its own bank when that
+  // bank's head is granted, and the other ring's bank when only that bank's head is granted, which then refuses its
+  // own arrival of that cycle
+  task automatic run_park_to_retry();
+    logic [15:0] base;
+    logic [31:0] cw_head;
+    logic [31:0] ccw_head;
+    logic [31:0] status;
+    flit_t parked;
+    flit_t arrival;
+    int delivered;
+    longint arrive_at;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+
+    // the counterclockwise bank has one row free, which the parked request takes in the next cycle
+    base = stamp_now();
+    load_stores("park_to_retry", base - 16'd1000, RETRY_DEPTH, base - 16'd3000, RETRY_DEPTH - 1, base - 16'd2000,
+                cw_head, ccw_head);
+    parked = request_flit(base - 16'd500, 1'b0);
+    park_request("park_to_retry, other bank at once", 0, parked);
+    read_expect(REG_PARK_CW, 1, "park_to_retry, other bank at once");
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0), "park_to_retry, other bank at once");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)},
+                "park_to_retry, parked request in the other bank at once");
+
+    // both banks full, and the clockwise head, older than every other request, takes the slot freed
+    wait_own_reservation("park_to_retry", 0);
+    parked = request_flit(base - 16'd400, 1'b0);
+    park_request("park_to_retry, own bank", 0, parked);
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, 1'b1, 1'b0), "park_to_retry, both banks full");
+    delivered = delivered_order.size();
+    plan_releases(1);
+    wait_edges(12);
+    if (delivered_order.size() != delivered + 1 || delivered_order[delivered] != cw_head)
+      fail($sformatf("park_to_retry, own bank: %0d requests granted, expected the clockwise head %0h alone",
+                     delivered_order.size() - delivered, cw_head));
+    read_register(REG_STATUS, status);
+    if (status !== status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0))
+      fail($sformatf("park_to_retry, own bank: STATUS %08h, expected the park register empty and the buffer full", status));
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)},
+                "park_to_retry, parked request in its own bank");
+
+    // a counterclockwise request parked with both banks full goes to the clockwise bank when its head is granted,
+    // and the clockwise arrival of that cycle is deflected
+    parked = request_flit(base - 16'd300, 1'b0);
+    park_request("park_to_retry, other bank", 1, parked);
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b1), "park_to_retry, both banks full again");
+    wait_own_reservation("park_to_retry", 0);
+    arrival = request_flit(base - 16'd200, 1'b0);
+    delivered = delivered_order.size();
+    plan_releases(1);
+    arrive_at = edge_no + 2;
+    send_idle(1);
+    send_one(0, arrival);
+    wait_directed();
+    wait_edges(12);
+    if (!requests.exists(tag_of(arrival)) || requests[tag_of(arrival)].first_edge != arrive_at)
+      fail("bench: park_to_retry, the clockwise arrival missed the cycle of the grant");
+    if (requests[tag_of(arrival)].deflections != 1)
+      fail($sformatf("park_to_retry: the clockwise arrival of the cycle in which its bank took the parked request was deflected %0d times, expected once",
+                     requests[tag_of(arrival)].deflections));
+    if (delivered_order.size() != delivered + 1 || stamp_of(requests[delivered_order[delivered]].flit) != base - 16'd3000)
+      fail($sformatf("park_to_retry, other bank: %0d requests granted, expected the clockwise head alone",
+                     delivered_order.size() - delivered));
+    read_register(REG_STATUS, status);
+    if (status !== status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0))
+      fail($sformatf("park_to_retry, other bank: STATUS %08h, expected the park register empty and the buffer full",
+                     status));
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)},
+                "park_to_retry, parked request in the other bank");
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_to_retry", 2, 1);
+    finish_run();
+  endtask
+
+  // the recorded request takes the buffer's last entry while a younger parked request finds both banks full, and the
+  // parked request leaves in its slot
+  task automatic run_park_exchange();
+    logic [15:0] base;
+    logic [31:0] unused [2];
+    logic [31:0] value;
+    flit_t parked;
+    flit_t oldest;
+    flit_t word;
+    longint back_at;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    base = stamp_now();
+    load_stores("park_exchange", base - 16'd2000, RETRY_DEPTH, base - 16'd1000, RETRY_DEPTH, base - 16'd1000,
+                unused[0], unused[1]);
+    parked = request_flit(base - 16'd500, 1'b0);
+    park_request("park_exchange", 0, parked);
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, 1'b1, 1'b0), "park_exchange, parked");
+
+    // the oldest request is deflected and recorded, and the release frees an entry that the parked request leaves
+    oldest = request_flit(base - 16'd9000, 1'b0);
+    send_one(1, oldest);
+    wait_directed();
+    wait_edges(PASS_LATENCY + 2);
+    if (requests[tag_of(oldest)].deflections != 1) fail("park_exchange: the oldest request was not deflected");
+    plan_releases(1);
+    wait_edges(12);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES - 1, 1'b1, 1'b1, 1'b0))
+      fail($sformatf("park_exchange: STATUS %08h after the release, expected one entry free and held and the clockwise park register full",
+                     value));
+
+    // the oldest request comes back and takes the entry, and the parked word leaves in its slot with bit 14 set
+    back_at = requests[tag_of(oldest)].arrive_edge + CIRCUIT;
+    sample_slots(back_at + PASS_LATENCY);
+    if (requests[tag_of(oldest)].state != REQ_IN_DUT || requests[tag_of(oldest)].arrive_edge != back_at)
+      fail($sformatf("park_exchange: the oldest request did not enter the block at edge %0d", back_at));
+    word = parked;
+    word[14] = 1'b1;
+    if (!sampled_valid[1] || sampled_flit[1][127:0] !== word[127:0])
+      fail($sformatf("park_exchange: the slot of the oldest request left as %s, expected the parked request %s",
+                     sampled_valid[1] ? describe(sampled_flit[1]) : "an empty slot", describe(word)));
+    if (exchanges[1] != 1 || last_exchange != tag_of(parked))
+      fail($sformatf("park_exchange: %0d parked requests sent on the counterclockwise ring", exchanges[1]));
+    wait_edges(4);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0))
+      fail($sformatf("park_exchange: STATUS %08h after the exchange, expected the buffer full and no park register full",
+                     value));
+    read_expect(REG_DEFLECT_CCW, 2, "park_exchange, the oldest request and the parked one deflected");
+    read_expect(REG_PARK_CW, 1, "park_exchange");
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_exchange", 1, 0);
     finish_run();
   endtask
 
@@ -5070,6 +5496,8 @@ module kratie_ni_tb;
       "park_takes_held": run_park_takes_held();
       "park_starves_retry": run_park_starves_retry();
       "park_reserved": run_park_reserved();
+      "park_to_retry": run_park_to_retry();
+      "park_exchange": run_park_exchange();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
