@@ -255,7 +255,7 @@ DR-27 wait for the revision's layout, and the sign-off command's mutants have no
      - The plan's list of cycle-1 endpoints that the retry grant reaches names the arrival grants, which the
        base RTL's retry grants do not reach, and leaves out the registered oldest source, the age-order flags
        between sources, the park path's flags and the counters' event flags, which they do reach (synthesis
-       lists 1,170 endpoints in 52 groups).
+       lists 1,431 endpoints in 59 groups in the present base).
      - The list follows the fanout of the retry grants, which synthesis lists and the flow holds. A paced
        head keeps its slot (DR-23), so the arrival grants stay off the new path.
      - the flow's reserve report of the revision, timing of the arrival grant endpoints
@@ -340,35 +340,31 @@ and sign-off until its fix is in the RTL.
        held one included. With releases once every 64 cycles, the entry that each release frees goes to the
        parked request in the cycle it frees, and the recorded oldest request, which returns in a phase where
        ``F`` is 0, is deflected on every circuit.
-     - None yet. The RTL has the fault, since its park write takes any free entry and its park push has no limit
-       on rate. The fix that was in view, a parked request taking the held entry only when it is older than the
-       recorded request, deadlocks the message model: the entry that the park drain rule frees goes to the
-       recorded request, the park register stays full, and with ``F`` at 0 a fetch never leaves (variant
-       ``dr34_rule_deadlock``, finding 10 of *Protocol model results*). A four-part park rule that fixes DR-34
-       and DR-35 together passes the message model at every size tried (finding 13 of *Protocol model
-       results*): a parked request leaves the only free entry to an older recorded request, may enter either
-       ring's retry bank, leaves in the recorded request's slot when that request takes the last entry, and
-       while a park register is full both retry heads may be granted as well as the oldest entry. Its parts 2
-       and 3 need request-word paths from each park register to the other ring's bank and stop, and part 4
-       changes the retry heads' grant terms that the revision patches, so it needs a new base and revision. The
-       RTL keeps the specified rule.
-     - ``+test=park_takes_held``, a listed miss that fails on the RTL (the oldest request is deflected twice with
-       entries freed since its previous deflection, where the bound is once), and the message model's
-       counterexample variant ``dr34_park_takes_held`` at one tracker slot and one entry
+     - Fixed in the RTL and the specification (sections Admission and Escalation and the held entry) by the
+       park rule of finding 13 of *Protocol model results*, which fixes DR-34 and DR-35 together. A parked
+       request leaves the only free entry to a recorded request unless it is strictly older, and otherwise
+       enters its own or the other ring's retry bank when one has room. When the recorded request takes the
+       last free entry while a park register stays full, the parked request leaves in its slot with bit 14
+       set. The rule proposed first, a parked request taking the held entry only when older than the recorded
+       request, deadlocks the message model (variant ``dr34_rule_deadlock``, finding 10).
+     - ``+test=park_takes_held``, which fails on the RTL without the fix (the oldest request is deflected twice
+       with entries freed since its previous deflection, where the bound is once) and passes with it, the
+       message model at its default rule, and its counterexample variant ``dr34_park_takes_held`` for the old
+       rule
    * - DR-35
      - serious
      - In the load of DR-34 the park register is full in every cycle in which ``F`` is 1, so the park drain rule
        gives every release to the anti-starvation buffer, and a retry head that has become the oldest pending
        transaction is never granted.
-     - None yet. The RTL has the fault for the reason given under DR-34. The fix that was in view, a ring parking
-       again only after a grant by the walk without the park drain rule, deadlocks the message model, because
-       the grant that drains the park register comes under that rule and never lets the ring park again
-       (variant ``dr35_rule_deadlock``, finding 11 of *Protocol model results*). The rule of finding 13, given
-       under DR-34, fixes it in the model. The RTL keeps the specified rule.
-     - ``+test=park_starves_retry``, a listed miss that fails on the RTL (after the retry head has become the
-       oldest pending transaction, the next two releases both grant anti-starvation entries), and the message
-       model's variant ``dr35_park_starves_retry``, which fails the pending starvation invariant of finding 12
-       of *Protocol model results*
+     - Fixed in the RTL and the specification by the rule given under DR-34. While a park register is full,
+       arrivals wait and the oldest entry and both retry heads are granted oldest first. A ring parking again
+       only after a grant by the walk without the park drain rule deadlocks the message model (variant
+       ``dr35_rule_deadlock``, finding 11), and so does the rule with only the parked ring's head granted
+       (variant ``park_drain_own_head``).
+     - ``+test=park_starves_retry``, which fails on the RTL without the fix (after the retry head has become the
+       oldest pending transaction, the next two releases both grant anti-starvation entries) and passes with
+       it, and the message model's pending starvation invariant (finding 12), which the old rule fails in
+       variant ``dr35_park_starves_retry``
    * - DR-36
      - serious
      - ``rst_n`` alone at a stop other than tile 0 while the marked slot passes it leaves the ring with no marked
@@ -380,8 +376,8 @@ and sign-off until its fix is in the RTL.
        from its own new reservation, and sets bit 15 again on its reserved slot when that comes back occupied,
        and tile 0 clears every other mark for 191 cycles after it marks a slot. The reference model follows
        the same rules. Reservation and park decisions read the bits that a slot arrives with, which the
-       specification now says. Not tested: on the first edge after ``rst_n`` rises the stop already sends
-       bit 15 clear but still clears bit 47 if tile 0's window is open, who owns a marked slot that the window
+       specification now says. Not tested: on its first edge in reset the stop already sends bit 15 clear,
+       but tile 0 still clears bit 47 there while its window is open, who owns a marked slot that the window
        clears when both holding registers ask, and whether a held flit may take an empty slot whose foreign
        bit 15 the window clears (the RTL does not, by the arriving bit).
      - ``+test=reset_mark_pass``, ``+test=reset_reserve_orphan``, ``+test=reset_reserve_lost`` and
@@ -396,13 +392,49 @@ and sign-off until its fix is in the RTL.
      - Both rings full of requests for this tile, every store full and the clockwise park register full. The
        slice owes two lines, and four requests of its own for the clockwise ring fill the holding and skid
        registers and wait on the port. A slice that keeps valid and its request until the transfer, as
-       valid/ready usually asks, never offers the beats, no tracker is released and no line leaves.
-     - None yet. The RTL has the fault, since both classes share one valid and one data bus. The fix needs the
-       customer's decision, either a response injection channel of its own or the withdrawal of an offered
-       request stated in *Kratie-NI interface* as an exception to valid/ready, with a check of it in the
-       bench's slice.
+       valid/ready allows, never offers the beats, no tracker is released and no line leaves.
+     - Open. No change within the present ports mends it. While ``F`` is 0 and no tracker is released, every
+       slot that reaches the stop carries a request for this tile, and the block frees one for the slice's
+       flits only by storing that request, in an entry, a row or a park register. Its stores are finite, so a
+       slice that offers more requests ahead of its beats than the block can store meets a port that no
+       longer takes them. A fix needs a response injection channel of its own or a bound on the requests that
+       the slice offers while it owes beats, which is the customer's decision.
      - ``+test=keep_offer``, a listed miss that fails on the RTL (no line leaves in 1,152 cycles), and
        ``+test=withdraw_offer``, the same case with a slice that withdraws its request, which passes
+   * - DR-38
+     - serious
+     - ``aresetn`` alone, falling a few picoseconds before an ``aclk`` edge, with ``TRK_SLOTS`` 12 and 12 slots
+       in use. The reset synchronizer asserts at once and its output was the synchronous reset of ``ADMIT``,
+       so each bit resolved on its own at that edge and ``TRK_SLOTS`` could read 28 for a cycle. Admission
+       takes ``ADMIT`` into its flags at every ``clk`` edge, so it granted up to five slots a cycle, beyond
+       the slice's trackers.
+     - Fixed in the RTL: the synchronizer's output passes two more ``aclk`` flops (``reset_retime``) before it
+       resets the ``aclk`` domain, so no register of that domain samples a reset asserted between edges, and
+       ``ADMIT`` changes at one edge from its old value to its reset value. The ``aclk`` domain now enters
+       reset at the second edge after ``aresetn`` falls and leaves it at the fourth after it rises
+       (*Kratie-NI interface*, section Resets at the ports). In the ``clk`` domain a control flop that takes
+       its next value at the first edge in reset is reset at the next one, and its readers are in reset with
+       it, except a flit on the ring outputs and an AXI4-Lite read in the following cycle, which the
+       interface lists.
+     - ``make check-reset-paths``, which traces the synthesized netlist from the asynchronously asserted
+       ``aclk`` reset and fails on any flop input that it reaches other than the first re-timing flop: it
+       fails on the netlist without the fix (``ADMIT`` and every other ``aclk`` control flop) and passes with
+       it. ``+test=aclk_reset`` checks the new timing.
+   * - DR-39
+     - serious
+     - The revision's route destroyed and rerouted the wires of every net that is not special, clock nets
+       included, when three router calls on the changed nets left violations. The frozen comparison counts the
+       clock tree's cells and connections, not its wires, so it passed, while the port registers moved from
+       20.5 to 28.6 ps from the clock mean and hold at FF fell from +11.0 to +1.3 ps.
+     - Fixed in the revision's layout script: every routing step keeps the base's clock wiring, and a check of
+       the project compares each clock net's wires with the base's.
+     - ``make eco-clock-wires``, which fails on the revision of run 19 and passes on the new one
+   * - DR-40
+     - minor
+     - The four-state check left ``slc_inj_rsp_ready`` unconnected and unjudged, and the revision's check
+       simulated a fresh synthesis of the revised RTL instead of the routed, patched netlist that ships.
+     - The check judges ``slc_inj_rsp_ready`` and runs on each revision's final netlist.
+     - ``make check-xprop``, seen to fail with ``slc_inj_rsp_ready`` unknown
 
 The same reading noted four smaller points. A request for this tile in a slot that another stop reserved could
 start the park path, which the rule of finding 8 of *Protocol model results* has since settled: such a request

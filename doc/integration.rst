@@ -85,9 +85,12 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Both are asynchronous and active low,
-and each is synchronized inside the block. Assertion takes effect at once, and the domain leaves reset at the
-second rising edge of its clock after its reset input rises. Any pulse length is enough while the clock
-runs. The release is bounded by one period of its clock from the pin, and the assertion needs no timing.
+and each is synchronized inside the block. ``rst_n`` takes effect at once and ``aresetn`` at the second
+``aclk`` edge after it falls. The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
+``rst_n`` rises, and the ``aclk`` domain at the fourth rising edge of ``aclk`` after ``aresetn`` rises. Any
+pulse length is enough while the clocks run. The release is bounded by one period of its clock from the pin. The assertion is not timed, because
+the ``aclk`` domain samples it through two more flops, and a ``clk`` control flop that takes its next value
+at the first edge in reset is reset at the next one.
 
 At power-up both resets are asserted together with the clocks running, ``tile_id`` is set before ``rst_n``
 rises, and the two resets of a tile can be released in either order. The tiles' ``rst_n`` can rise in any
@@ -105,8 +108,9 @@ marks, so each ring ends with one marked slot (section Rings).
 #. Restart ring traffic from the first cycle after the reset ends.
 
 The reset can be of any length, and tile 0 can be reset alone in the same way. A mark passes a stop in reset,
-a reservation that the tile made before the reset is cleared in its first circuit after it, and a reservation
-of another stop that loses bit 15 there is set again by its owner (*Kratie-NI design review*, finding DR-36).
+except a stray one that tile 0 clears at its first edge in reset. A reservation that the tile made before the
+reset is cleared in its first circuit after it, and a reservation of another stop that loses bit 15 there is
+set again by its owner (*Kratie-NI design review*, finding DR-36).
 
 ``aresetn`` alone ends any AXI4-Lite transfer in progress without a response, so the AXI4-Lite master must
 be reset with it or must give up the transfer. ``ADMIT`` returns to its reset value, ``TRK_SLOTS`` 16 and
@@ -123,19 +127,20 @@ cycles. The stop of tile 0 marks one slot on each ring as a response slot after 
 interface*, section Ring ports), so the chip must have a tile 0, and every stop must pass bits 15 and 47 of
 empty slots on unchanged.
 
-A stop in reset sends bit 15 of every slot as 0 and passes bit 47 on, and in the 192 cycles after its reset
-it clears bit 15 on every slot but its own new reservation. A stop whose reserved slot comes back occupied
+A stop in reset sends bit 15 of every slot as 0 and passes bit 47 on, except that tile 0 still clears bit 47
+at its first edge in reset while its window after a mark (below) is open. A stop also clears bit 15 on every
+slot that arrives while it is in reset and in the first 190 cycles after it, counting the first cycle after
+reset as 1, but its own new reservation. A stop whose reserved slot comes back occupied
 without bit 15 sets it again. After tile 0 marks a slot, it clears bit 47 on every other slot for 191 cycles,
 until its own marked slot is back. A ring without a marked slot would still pass traffic, but a ring full of
 requests could then hold back the slices' responses (*Kratie-NI design review*, finding DR-17). A marked slot is reserved only for a response beat, and when the beat leaves in another slot first, the
 marked slot comes back empty with bit 47 set and bit 15 clear (DR-33).
 
-The slice must take response beats without waiting for its own injections, and it must present a response
-beat on ``slc_inj_*`` whenever it has one and ``slc_inj_rsp_ready`` is high, even while a request of its own
-waits for ``slc_inj_ready``. It therefore withdraws an offered request for a response beat, which valid/ready
-usually forbids. A slice that holds a request on the port until it is taken can block its own responses, and
-with them the tracker releases that the ring needs. With both rings full of requests for the tile, every
-store full and four requests of its own waiting, no line leaves (DR-37).
+The slice must take response beats without waiting for its own injections. Both classes share
+``slc_inj_valid`` and ``slc_inj_flit``, so a request that waits for ``slc_inj_ready`` holds back the beats
+that the slice offers after it, and with them the tracker releases that the ring needs. With both rings full
+of requests for the tile, every store full and ``F`` at 0, a slice that keeps its request on the port until
+it is taken, as valid/ready allows, releases no tracker and no line leaves (DR-37, open).
 
 The tile strap
 --------------
@@ -459,14 +464,11 @@ These points stand open in the README or in *Kratie-NI design review*, and each 
   chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
 - The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
   Supply follows from run 18's measured drop, and a later layout may take more of that limit.
-- With releases once every 64 cycles and the ring parking after each drain, the recorded oldest request can
-  be deflected on every circuit, and a retry head that has become the oldest pending transaction is never
-  granted (DR-34, DR-35). The RTL has both faults, which two directed tests of the bench show, and the fixes
-  that were in view deadlock the protocol model. A slice that releases its trackers slowly while the rings
-  are full of requests for its tile can meet them.
-- The slice's withdrawal of an offered request (section Rings) awaits the customer's decision between a
-  response injection channel of its own and an exception to valid/ready stated in *Kratie-NI interface*
-  (DR-37).
+- A slice that keeps an offered request on ``slc_inj_*`` until it is taken can stop the loop of beats and
+  releases (section Rings, DR-37). While ``F`` is 0 the block frees a slot for the slice's flits only by
+  storing a request for this tile, and its stores are finite, so no change within the present ports mends
+  it. A fix needs a response injection channel of its own or a bound on the requests that the slice offers
+  while it owes beats, which is the customer's decision.
 - The protocol models bound the injection waits on rings of three stops. The bounds for the 64-stop ring,
   about 991 cycles for a request and 735 for a response beat, are argued from the models' traces and not
   checked.

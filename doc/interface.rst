@@ -219,7 +219,7 @@ nothing.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x0000_1000
+     - 0x0000_1000 with ``TRK_SLOTS`` 16
      - ``clk``
      - 5:0 ``used``, 13:8 free slots ``F``, 21:16 valid anti-starvation entries, 24 an anti-starvation
        entry is held for a deflected request, 25 clockwise park register full, 26 counterclockwise park
@@ -292,7 +292,7 @@ nothing.
      - response beats delivered on the slice response port
 
 The counters at 0x020 to 0x03C are 32 bits, wrap at 2^32 and are cleared only by ``rst_n``. ``STATUS``,
-``ERROR`` and the levels are also cleared by ``rst_n``. Registers marked ``aclk`` are cleared by
+``ERROR`` and the levels are also reset by ``rst_n``. Registers marked ``aclk`` are cleared by
 ``aresetn`` alone.
 
 Cycles
@@ -367,8 +367,10 @@ other flit bits of an empty slot are ignored at the inputs and undefined at the 
        when the slot comes back occupied.
 
 Every stop keeps both bits on each slot that it passes on, sinks from or drops from, with two exceptions
-after a ``clk`` reset. A stop in reset sends bit 15 as 0 and passes bit 47 on, and in the 192 cycles after
-its reset it clears bit 15 on every slot but one that it reserves itself in that time. A reset of any tile
+after a ``clk`` reset. A stop in reset sends bit 15 as 0 and passes bit 47 on, except that tile 0 still
+clears bit 47 at its first edge in reset while its 191-cycle window after a mark is open. A stop also clears
+bit 15 on every slot that arrives at its input while it is in reset and in the first 190 cycles after it,
+counting the first cycle after reset as 1, but one that it reserves itself in that time. A reset of any tile
 alone, tile 0 included, therefore leaves one marked slot on each ring and no reservation without its
 stop.
 
@@ -453,7 +455,8 @@ Injection port
 reset, so neither depends on ``slc_inj_valid`` in the same cycle. A flit is taken at the end of a cycle in
 which ``slc_inj_valid`` is high and the ready of its class is high: ``slc_inj_rsp_ready`` for a response
 beat (``slc_inj_flit[13:12]`` = 1) and ``slc_inj_ready`` for any other class. A flit that is not taken may
-be replaced or withdrawn in the next cycle, so the slice can send a response beat while its requests wait.
+be replaced or withdrawn in the next cycle. A request that waits on the port holds back the beats that the
+slice offers after it (*Kratie-NI integration notes*, section Rings).
 The block sends the flit as it was taken, except bits 15 and 47, which come from the slot. The slice fills
 in all other header fields and sends bit 14 as 0.
 
@@ -470,7 +473,8 @@ one. Neither may use an empty slot that another stop has reserved. When both hol
 use the slot, the response beat goes first, unless the request has waited 32 cycles and the slot is unmarked,
 so that a steady stream of response beats cannot hold the slice's requests back for good. A flit that enters
 its holding register at the end of cycle 0 leaves in cycle 2 if it can use the slot of cycle 2, and otherwise
-in the first later slot that it can use.
+in the first later slot that it can use. A flit that enters its holding register at the end of cycle *e* has
+waited 32 cycles from cycle *e* + 33 on.
 
 A flit that has waited 32 cycles in its holding register asks for a reservation, unless its stop already has
 one outstanding on that ring. The stop sets bit 15 on the next passed flit for another tile that leaves on
@@ -486,8 +490,12 @@ A request that has waited 32 cycles in its holding register also starts the park
 on, the first request for this tile that arrives on that ring in a slot with bit 15 clear and would be
 passed on is taken into the ring's park register instead, and the held request leaves in its slot. ``PARK_CW`` and ``PARK_CCW`` count
 parked requests, and ``STATUS`` bits 25 and 26 show a full park register. A parked request enters the
-anti-starvation buffer ahead of all other requests. Response beats do not start the park path, since the
-marked slot carries them when the ring is full of requests.
+anti-starvation buffer ahead of all other requests, but leaves the only free entry to an older recorded
+request, or else enters either ring's retry bank ahead of that ring's arrival. When the recorded request
+takes the last free entry while a park register stays full, the parked request leaves on that ring in the
+recorded request's slot in cycle 3, with bit 14 set, and counts in ``DEFLECT_CW`` or ``DEFLECT_CCW``
+(*Kratie-NI specification*, section Escalation and the held entry). Response beats do not start the park
+path, since the marked slot carries them when the ring is full of requests.
 
 Tracker slots
 -------------
@@ -504,8 +512,8 @@ begins with ``used`` at 0 is ignored and sets ``ERROR`` bit 0, even when the sam
 the error counts as an event of that cycle. ``used`` therefore never goes below 0, and it stays below 64
 because a grant needs ``F`` of at least 1.
 
-While a park register is full, the only grants go to the oldest anti-starvation entry, and arrivals and
-retry heads are not granted.
+While a park register is full, arrivals are not granted, and the oldest anti-starvation entry and the retry
+heads are granted oldest first.
 
 The grant rules (oldest first, the reserve, tie orders and room in the request port) are given in
 *Kratie-NI specification*, section Admission.
@@ -546,15 +554,23 @@ earlier errors are cleared.
 Resets at the ports
 -------------------
 
-``rst_n`` and ``aresetn`` are asynchronous and active low. A domain enters reset as soon as its reset input
-falls, and it leaves reset at the second rising edge of its clock after the input rises. The first cycle
-after reset is the cycle that begins at that edge. The clocks must run while a reset is asserted.
+``rst_n`` and ``aresetn`` are asynchronous and active low, and any pulse is enough while the clocks run.
+The ``clk`` domain enters reset as soon as ``rst_n`` falls and leaves it at the second rising edge of
+``clk`` after ``rst_n`` rises. The ``aclk`` domain enters reset at the second rising edge of ``aclk`` after
+``aresetn`` falls, or at the third when ``aresetn`` falls within the set-up time of the first, and leaves it
+at the fourth rising edge after ``aresetn`` rises. The first cycle after reset is the cycle that begins at
+that edge. The clocks must run while a reset is asserted.
 
-The ready outputs of a domain are low from the moment its reset input falls until the reset ends, so no
-port accepts a transfer in the cycle in which the reset input falls or while the reset lasts. The valid
-outputs of the domain are cleared at its first rising edge in reset. A word or beat whose handshake
-completes at that edge counts as transferred. In the first cycle after reset all ports of the domain
-works normally, and a flit, word or access in that cycle is taken.
+The ready outputs of a domain are low while it is in reset, so no port accepts a transfer while the logic
+behind it is in reset. The ``clk`` ports accept none in the cycle in which ``rst_n`` falls. The valid outputs
+of the domain are cleared at its first rising edge in reset. A word or beat whose handshake completes at that
+edge counts as transferred. In the first cycle after reset all ports of the domain work normally, and a
+flit, word or access in that cycle is taken.
+
+When ``rst_n`` falls within the set-up time of a ``clk`` edge, each register of the ``clk`` domain takes its
+reset or its next value at that edge, and all take their reset values at the next one. A flit on
+``ring_*_out_*`` and a read of a ``clk`` register in the cycle after that edge can therefore show a mix of
+the two.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -563,11 +579,12 @@ works normally, and a flit, word or access in that cycle is taken.
      - effect
    * - ``rst_n``
      - Every buffer, queue, retry bank, anti-starvation entry, holding, skid and park register is emptied,
-       ``used`` returns to 0, and ``STATUS``, ``ERROR``, the levels and the counters are cleared. The flits
+       ``used`` returns to 0, and ``STATUS``, ``ERROR``, the levels and the counters are reset. The flits
        in the ring stops are dropped, except those already on ``ring_*_out_*`` in the cycle in which
        ``rst_n`` falls, and so are the flits that arrive from that cycle until the reset ends.
        ``slc_trk_release`` is ignored while the reset lasts. ``ADMIT`` keeps its value, and the AXI4-Lite
-       port goes on serving reads and writes, with the ``clk`` registers at their reset values.
+       port goes on serving reads and writes, with the ``clk`` registers at their reset values. ``STATUS``
+       bits 13:8 then read ``TRK_SLOTS``, since ``used`` is 0.
    * - ``aresetn``
      - ``ADMIT`` returns to its reset value and admission uses that value from the second ``clk`` cycle
        after the first ``aclk`` edge in reset. An AXI4-Lite transfer in progress ends without a response,
@@ -651,8 +668,8 @@ Where requests meet
      - Passed on with bit 14 set and bit 15 kept. A park would leave the slot empty and reserved for another
        stop, where the waiting request could not go.
    * - a request for this tile while either park register is full
-     - Not granted on arrival, whatever ``F``, and placed as a refused request. Only the oldest
-       anti-starvation entry is granted until the parked request has entered the buffer.
+     - Not granted on arrival, whatever ``F``, and placed as a refused request. The oldest anti-starvation
+       entry and the retry heads are granted, oldest first, until the parked request has left.
    * - ``rst_n`` alone during traffic
      - As in the table above. The chip must stop ring traffic through the tile first, and the slice's
        trackers must be reset with the same ``rst_n``. The slot bits follow the rules under *Slot bits*.

@@ -4,8 +4,8 @@ Kratie-NI specification
 Kratie-NI is the ring network interface of one L2 home slice. The chip has 64 tiles on two counter-rotating
 rings, and each tile has one Kratie-NI between its two ring stops and its slice. The block sinks the flits
 addressed to its tile, passes the others on, injects the slice's own flits, and hands requests and response
-beats to the slice oldest first. Ordering by age keeps each core from starving while the buffers stay
-bounded.
+beats to the slice, the oldest first among those that it holds. Ordering by age keeps each core from starving
+while the buffers stay bounded.
 
 The block is built in ASAP7 for a core clock of 900 MHz (1.111 ns). It holds about 42,000 standard cells and
 16 two-port register-file macros, and it is signed off flat as the level ``kratie_ni`` with the top module
@@ -158,12 +158,16 @@ A request that admission refuses is placed by these rules, in this order:
    buffer when the buffer's write port and a free entry are available to it (section Escalation and the
    held entry).
 #. Otherwise, or when the buffer does not take it, it enters its ring's retry bank if the bank has room
-   after the cycle's grants, whatever its bit 14.
+   after the cycle's grants and takes no parked request in the cycle, whatever its bit 14.
 #. Otherwise, when its ring's holding register holds a flit that has waited 32 cycles, the ring's park
    register was empty at the start of the cycle, and the request arrived in a slot with bit 15 clear, it
    enters the park register (section Injection, reservations and the park path).
 #. Otherwise it is passed on with bit 14 set. When it is older than the recorded oldest deflected request,
    or none is recorded, it becomes the recorded one.
+
+Only the recorded request has an entry held for it. Any other deflected request takes a retry row or an
+entry only if one is free for it when it comes back, so such requests re-enter in the order in which they
+come back, and under sustained overload younger requests can pass them.
 
 Admission
 ---------
@@ -199,10 +203,12 @@ arrival, counterclockwise arrival. Walking down the ranking with ``f`` starting 
 - each grant also needs room in the request queue of its source, and lowers ``f`` by one for the candidates
   after it.
 
-While a park register is full, slots are granted only to the oldest anti-starvation entry. This is the one
-exception to oldest-first order. It frees an entry for the parked request, which would otherwise wait while
-the released slots went to retry heads or arrivals, and the ring could lock up again (section Protocol
-models, finding 1).
+While a park register is full, arriving requests are not granted, and the released slots go to the oldest
+anti-starvation entry and the retry heads, oldest first. This is the one exception to oldest-first order.
+Each such grant frees an entry or a retry row that the parked request can take. If arrivals took the
+released slots, the parked request would wait and the ring could lock up again (section Protocol models,
+finding 1), and if only the oldest entry were granted, a retry head that is the oldest pending transaction
+would wait for as long as the ring keeps parking (DR-35).
 
 The walk is a chain of five stages, each selecting among the registered flags by the number of grants above
 it, and it is the longest path of cycle 1. A granted anti-starvation entry starts a macro read in the cycle
@@ -261,12 +267,13 @@ Escalation and the held entry
 The buffer's write port serves, in each cycle, the first of these that can use it:
 
 #. A parked request, the older of the two when both park registers are full (clockwise on equal stamps). It
-   takes any free entry, the held one included.
+   takes any free entry, except that while a request is recorded and only one entry is free, it takes that
+   entry only when it is strictly older than the recorded request.
 #. The older of the refused arrivals that want the buffer and that the buffer may accept (clockwise on equal
    stamps). While an entry is held, a younger deflected request can therefore enter ahead of an older one
    that is only retry overflow.
 
-The stamp and source of the oldest deflected request are recorded, and an older deflected request replaces
+The stamp and source tile (bits 11:6) of the oldest deflected request are recorded, and an older one replaces
 the record. While a request is recorded, one free entry is held for it as soon as one is free, including an
 entry that is already free when the record is made and an entry that the cycle's grant frees. An entry freed
 by a grant is held before the cycle's arrivals are placed, so retry overflow arriving in the same cycle
@@ -274,12 +281,22 @@ cannot take it. ``STATUS`` bit 24 shows the held entry. While an entry is held, 
 take any free entry, a request that arrived deflected or is older than every pending transaction may take a
 free entry only if a second one is free, and a request that wants the buffer only because its retry bank is
 full may not enter. The record ends, and with it the hold, when the recorded request is granted or enters
-the buffer, a retry bank or a park register. A parked request that takes the held entry ends only the hold,
-and another free entry is held as soon as there is one.
+the buffer, a retry bank or a park register. A recorded request that is granted on arrival ends both within
+that cycle, so the other ring's arrival of the same cycle may take the free entry. A parked request that
+takes the held entry ends only the hold, and another free entry is held as soon as there is one.
+
+A parked request that the write port does not take enters its own ring's retry bank when that has room
+after the cycle's grants, or else the other ring's, ahead of that bank's arrival. The older parked request
+chooses first, and a bank takes one request per cycle. When the recorded request takes the last free entry
+while a park register stays full, the parked request, the older one when both stay, leaves in the recorded
+request's slot with bit 14 set and is not recorded in that cycle. It goes on in the output register at the
+end of cycle 2, as a deflected request would, and counts in ``DEFLECT_CW`` or ``DEFLECT_CCW`` of that ring.
 
 The recorded request comes back within one circuit of 192 cycles and finds its entry. Without the hold, a
 deflected oldest request that returned on a cycle with ``F`` at 0 found the buffer refilled by younger
-retry overflow, and after 2^15 ticks its stamp compared as young.
+retry overflow, and after 2^15 ticks its stamp compared as young. A parked request that took every freed
+entry kept it out in the same way (DR-34), and the exchange of its slot lets the park register drain when no
+entry or row frees for it (finding 13 of *Protocol model results*).
 
 Injection, reservations and the park path
 -----------------------------------------
@@ -310,7 +327,10 @@ it (finding DR-17 of *Kratie-NI design review*).
 A stop in reset passes bit 47 on, so a reset of one stop does not take the mark off its ring. After the stop
 of tile 0 marks a slot, it clears bit 47 on every other slot that reaches it in the next 191 cycles, until
 its own marked slot is back, so a reset of tile 0 alone leaves one marked slot on each ring (finding DR-36).
-A reset of tile 0 ends that window, and tile 0 marks again after the reset.
+A reset of tile 0 ends that window after its first edge in reset, at which tile 0 still clears bit 47 on the
+slot in its middle register, and tile 0 marks again after the reset. A mark that reaches tile 0 inside its
+window is always a stray one, which the window after the reset would clear anyway, so each ring still ends
+with one mark.
 
 *Reservation.* A stream of flits for a tile further on can fill every slot that reaches this stop, and
 neither the mark nor the park path helps, because none of those flits is for this tile. A holding register
@@ -319,9 +339,10 @@ it sets bit 15 on the next passed flit for another tile that arrives with bit 15
 clear unless the response holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
 the stop counts 192 cycles and finds its reserved slot in its output register again. The reservation
-belongs to the holding register that asked for it, and when both asked, to each in turn. A marked slot is
-always reserved for the response holding register, also when both ask, and the turn then stays with the
-request. An empty slot then takes that register's flit, or the other register's when it holds none, and
+belongs to the holding register that asked for it, and when both asked, to each in turn, the request's first
+after a reset. A marked slot is always reserved for the response holding register, also when both ask, and
+leaves the turn as it was. An empty slot then takes that register's flit, or the other register's when it
+holds none, and
 leaves with bit 15 clear. A request never takes a marked slot, so a marked slot whose response holding
 register has emptied in the meantime leaves empty, with bit 47 set and bit 15 clear. With no waiting flit,
 bit 15 is cleared and the slot leaves empty. An occupied slot keeps bit 15 for another
@@ -330,8 +351,9 @@ without it. Without the owner, a request that has waited 32 cycles, which it alw
 ends, would take every reservation that a response beat asked for, and the beat would be left with the
 marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
 
-A stop clears bit 15 in reset and on every slot that reaches it in the 192 cycles after its reset, apart from
-its own new reservation. A reservation that it made before the reset therefore does not stay on the ring
+A stop clears bit 15 in reset and on every slot that reaches it in reset or in the first 190 cycles after its
+reset, counting the first cycle after reset as 1, apart from its own new reservation. A reservation that it
+made before the reset therefore does not stay on the ring
 without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes back to
 its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). The stop's
 reservation and park decisions read the bits that a slot arrives with. Within these windows a slot that
@@ -345,12 +367,16 @@ at the start of the cycle, and the held request leaves in that slot. A park regi
 cycle in which its request enters the anti-starvation buffer, so one held request parks one request. The park
 register holds one request word. A request that arrived in a slot with bit 15 set is not parked: that slot
 would leave empty with bit 15 set, reserved for another stop, and the held request could not take it, so the
-request is passed on with bit 14 set (finding 8 below). A parked request has first claim on the next free
-anti-starvation entry, and while a park register is full only the oldest anti-starvation entry is granted, so
-that an entry frees for it. Response beats do not start the park path, since the marked slot carries them.
+request is passed on with bit 14 set (finding 8 below). A parked request has first claim on the
+anti-starvation buffer's write port and then on a retry bank with room, and while a park register is full no
+arrival is granted, so that an entry or a row frees for it (section Escalation and the held entry). Response
+beats do not start the park path, since the marked slot carries them.
 
-The slice must take response beats without waiting for its own injections, and must offer a response beat
-whenever it has one and ``slc_inj_rsp_ready`` is high, even while one of its requests waits.
+The slice must take response beats without waiting for its own injections. Both classes share
+``slc_inj_valid`` and ``slc_inj_flit``, so a request that waits on the port holds back the beats behind it.
+While ``F`` is 0 the block frees a slot for the slice's flits only by storing a request for this tile, and
+its stores are finite, so a slice that keeps a request on the port until it is taken can stop the loop of
+beats and releases (DR-37, open).
 
 Response buffers and the response port
 --------------------------------------
@@ -361,8 +387,10 @@ at the end of cycle 1 and to its row at the end of cycle 2. A beat that finds no
 flight and a free prefetch slot also goes straight from the write register to that slot, and its row is
 marked read. The macro's write pins thus stay registered, and no row is read at the edge that writes it.
 
-The macros' read enable is registered, so a beat reaches the prefetch flops two cycles after its read is
-issued. Three prefetched beats cover that delay and let one buffer alone deliver a beat every cycle. With two
+The macros' read enable is registered, so a beat whose read is issued in cycle *t* is in the prefetch flops at
+the end of cycle *t* + 2. Both a read and the straight path from the write register may use a prefetch slot
+that the port's take of the same cycle frees. Three prefetched beats cover that delay and let one buffer
+alone deliver a beat every cycle. With two
 a buffer delivered only two beats in three cycles. The beat count covers the write register, the read
 pipeline and the prefetch slots, so a buffer holds at most 64 beats, and a beat in cycle 1 is deflected when
 the count at the start of the cycle is 64.
@@ -500,8 +528,9 @@ several minutes. Each rule of the review findings was also undone on its own in 
 variant gives its expected error. *Protocol model results* lists the sizes, the runs with their state counts
 and times, every variant, and what each model leaves out. The counterexamples of DR-1 to DR-6 and of findings
 1 to 3 below are kept in ``tests/cases/`` and replayed by ``+test=model_cex``. Those of the masked retry bank,
-the marked slot, the reservation and DR-34 have no replay, and the directed tests ``retry_mask``,
-``line_escape``, ``reserve`` and ``park_takes_held`` cover the same cases in the testbench.
+the marked slot, the reservation, DR-34 and DR-35 have no replay, and the directed tests ``retry_mask``,
+``line_escape``, ``reserve``, ``park_takes_held`` and ``park_starves_retry`` cover the same cases in the
+testbench.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -544,7 +573,9 @@ the marked slot, the reservation and DR-34 have no replay, and the directed test
        bit 14 set (section Injection, reservations and the park path; variant ``ring_park``)
 
 Findings 4 and 5 of *Protocol model results* (a parked request costing the oldest deflected request one
-circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above. Apart
+circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above, and
+so are findings 9 to 13 (DR-34 and DR-35) by the park rule of finding 13, which sections Admission and
+Escalation and the held entry give. Apart
 from these, the models had to decide points that were open, and this specification states them where
 they apply: the stamp arc, one grant per source, insertion order for equal stamps in the
 buffer, strict age for an arrival, when a retry bank is full and where an overflow goes, which refused
@@ -584,11 +615,17 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each is asynchronous and active low
-and enters a two-flop ``reset_sync`` in its own domain. The synchronizer asserts its output at once and
-releases it at the second rising edge after the input rises, and that output is a synchronous reset of the
-domain's control flops. Data flops are not reset. Each ready output is its register ANDed with the inverse
-of the synchronized reset, so no port accepts a transfer at the edge where a reset takes effect or while the
-logic behind it is in reset.
+and enters a two-flop ``reset_sync`` in its own domain, which asserts its output at once and releases it at
+the second rising edge after the input rises. In the ``clk`` domain that output is the synchronous reset of
+the control flops. When ``rst_n`` falls within the set-up time of an edge, each of them takes its reset or
+its next value at that edge, and all take their reset values at the next one, so nothing of the mix is left
+behind. In the ``aclk`` domain the output passes two more flops (``reset_retime``) before it resets the
+domain's control flops. ``ADMIT``, which admission reads at every ``clk`` edge, therefore changes at one
+edge from its old value to its reset value, and never shows a mix of the two. The ``aclk`` domain enters
+reset at the second ``aclk`` edge after ``aresetn`` falls and leaves it at the fourth after ``aresetn``
+rises. Data flops are not reset. Each ready output is its register ANDed with the inverse of its domain's
+reset, so no port accepts a transfer at the edge where a reset takes effect or while the logic behind it is
+in reset.
 
 A reset of ``clk`` alone empties all buffers, queues and registers of the data path, drops the flits held in
 the ring stops and those that arrive while it lasts, and returns ``used`` to 0. ``ADMIT`` keeps its value.
@@ -606,7 +643,7 @@ Modes and scan
 
 Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds ``scan_en`` at 1, holds both resets inactive, and
 shifts 12 chains at 100 MHz on both clocks. Every flop except the four reset synchronizer flops is a scan
-flop. Chains 0 to 10 share the ``clk`` flops evenly, about 850 each. Chain 11 holds the ``aclk`` flops, so
+flop. Chains 0 to 10 share the ``clk`` flops evenly, 1,179 or 1,180 each. Chain 11 holds the 71 ``aclk`` flops, so
 its scan ports are timed on ``aclk``. A chain holds flops of one clock, or changes clock once through a
 lockup latch. Clock gates take ``scan_en`` on their test enable, so all flops shift.
 
@@ -842,7 +879,7 @@ Pins of a group are spread evenly over the tracks of their stretch of edge.
      - 0.22
    * - north
      - ``slc_inj_*`` from 37 um east of the middle to 2 um short of the corner
-     - 354
+     - 355
      - 0.14
    * - south
      - ``clk`` and ``aclk`` at the middle, the AXI4-Lite write channels west and the read channels east of
@@ -937,8 +974,9 @@ Clock structure
 Each clock has one tree, from its pin at the south centre. The ``clk`` tree reaches all ``clk`` flops, the
 clock gates and the 32 clock pins of the macros, which hang on the register tree so that a macro and the
 registers it talks to share their clock. The ``aclk`` tree is small and reaches the AXI4-Lite slave and
-``ADMIT`` in the south band. Because paths between the clocks are synchronous, the ``aclk`` insertion delay
-is matched to the ``clk`` insertion delay at the control registers.
+``ADMIT`` in the south band. The two trees are not matched, and the ``aclk`` tree is about 200 ps shorter at
+the control registers. The paths between the clocks are timed with the delays of both trees, and the hold
+repair after the tree adds the delay that the paths from ``aclk`` to ``clk`` then need.
 
 The register files leave the clock nets before the tree is built, because the tree builder would otherwise
 give them a tree of their own, clocked well before their flops. After the tree is built, each register file
@@ -947,9 +985,10 @@ is clocked one buffer stage ahead of the flops around it. The register files nee
 corner, and the early clock saves about a quarter of the hold buffers in the channels, at some set-up slack
 on the short paths from the write registers.
 
-Every input and output that switches keeps a buffer at its pin. Timing repair removes a port buffer where it
-does not pay for itself, so the clock tree step puts back any that is missing beside its pin and keeps all of
-them from later repairs.
+Every input that switches keeps a buffer at its pin. Timing repair removes a port buffer where it does not pay
+for itself, so the clock tree step puts back any input buffer that is missing beside its pin, and keeps the
+port buffers that remain on inputs and outputs from later repairs. An output whose buffer a repair removed
+before that step stays without one.
 
 Port registers stay within 30 ps of their clock's mean arrival. The tree builder roots each gated branch at
 its gate, so each clock gate is moved to the centroid of its registers before the tree is built, and after the
@@ -1009,8 +1048,8 @@ its request queue (DR-29).
 Software written for the base that writes ``ADMIT`` whole sets ``T`` to 0 and turns pacing off. Drivers for
 the revision read, modify and write ``ADMIT``, or write 2 into bits 13:12.
 
-The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,170 endpoints
-in 52 groups in the base's layout). The revision's term sits ahead of all of them, so the base design keeps 150 ps of
+The retry grants reach a set of cycle-1 endpoints, which synthesis lists from their fanout (1,431 endpoints
+in 59 groups in the base's layout). The revision's term sits ahead of all of them, so the base design keeps 150 ps of
 set-up slack at SS on each (DR-27). They are:
 
 - the retry banks' head, next and read state, their read enables and clock gates,
@@ -1103,14 +1142,22 @@ run passes only when every one of them passes.
        entry is granted in the cycle in which a new entry arrives, one cycle after the third entry was written,
        and the new and third entries, which differ only in the low four bits, leave oldest first. The new entry
        is an arrival, and then a clockwise request parked while the third entry took the buffer's last free entry.
-   * - ``+test=starve``
-     - saturated requests to this tile with slow releases, a bound on the deflections of the oldest request,
-       simultaneous deflected arrivals
+   * - ``+test=starve,park_takes_held,park_starves_retry``
+     - ``starve``: saturated requests to this tile with slow releases, a bound on the deflections of the oldest
+       request, simultaneous deflected arrivals
+
+       ``park_takes_held``: both rings full of requests for this tile, every store full, one release every 64
+       cycles and a clockwise ring that parks after each drain. The oldest request is deflected at most once
+       after an entry has freed since its previous deflection (DR-34).
+
+       ``park_starves_retry``: the same load with a counterclockwise retry head that becomes the oldest pending
+       transaction while the clockwise ring parks. It is granted within two releases (DR-35).
    * - ``+test=clk_reset``
      - ``rst_n`` alone in mid-traffic, exactly the specified drops, no grant beyond ``TRK_SLOTS`` after the
        reset, valid held across the reset edge, an access in the first cycle after the reset
    * - ``+test=aclk_reset``
-     - ``aresetn`` alone with an AXI4-Lite transfer in progress, core traffic going on, an access in the first
+     - ``aresetn`` alone with an AXI4-Lite transfer in progress, core traffic going on, the ready outputs low
+       from the second ``aclk`` edge after the fall to the fourth after the rise, an access in the first
        ``aclk`` cycle after the reset
    * - ``+test=backpressure``
      - random ready on both slice output ports, injection bursts, stalls on every slice port
@@ -1157,6 +1204,13 @@ run passes only when every one of them passes.
      - a request that has waited 32 cycles, with the buffer and the clockwise retry bank full. A request for
        this tile in a slot with bit 15 set is passed on with bits 14 and 15 set and not parked, and one in a
        slot with bit 15 clear is parked and the waiting request leaves in its slot.
+   * - ``+test=park_to_retry,park_exchange``
+     - ``park_to_retry``: a parked request enters the other ring's retry bank at once when only that bank has
+       room, its own bank when that bank's head is granted, and the other ring's bank when only that bank's
+       head is granted, whose own arrival of that cycle is then deflected.
+
+       ``park_exchange``: the recorded request takes the last free entry while the clockwise park register
+       stays full, and the parked request leaves in its slot with bit 14 set.
    * - ``+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window``
      - ``reset_mark_pass``: ``rst_n`` alone while marked slots pass the stops. They leave with bit 47 set.
 
