@@ -46,8 +46,8 @@ fixed as stated. A later change to the architecture is checked the same way.
      - A ring full of deflected requests for the tile left no free slot, so the slice could not inject the
        responses that release its trackers. ``F`` stayed 0 and all cores stopped.
      - A holding register that has waited 32 cycles makes its stop park the next request for the tile that
-       would be passed on, and inject into that slot. A parked request has first claim on the next free
-       anti-starvation entry.
+       would be passed on, and inject into that slot. A parked request has first claim on the
+       anti-starvation buffer's write port and then on a retry bank with room (DR-34).
      - message model (deadlock freedom with the full ring), ``+test=fullring``, ``+test=model_cex``
        (including a full park register)
    * - DR-5
