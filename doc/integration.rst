@@ -318,9 +318,9 @@ flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
      - ``scan_in[11]``, ``scan_out[11]``
      - east end of the south edge
 
-In run 18 the base's ``clk`` chains held 1,179 flops each and chain 11 held 69. The retry pacing
-revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1, 3 and 4, each
-just ahead of a register of the admission unit, and its 12 chains held 13,046 flops. The scan flops have only
+In run 20 the base's ``clk`` chains held 1,179 or 1,180 flops each and chain 11 held 71. The retry pacing
+revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1 (two), 2 and 3,
+each just ahead of a register of the admission unit, and its 12 chains held 13,053 flops. The scan flops have only
 an inverted output, so a chain can invert between its input and its output. The chain order, lengths and
 inversion follow from the netlist, and ``make check-scan`` lists them for a build and shifts a pattern through
 every chain.

@@ -203,3 +203,31 @@ file give the causes and the fixes.
      - 1 (full route, one track, free tracks)
      - 0 (router); deck: none beyond stock
      - 9,104, 64%
+   * - `20 <20-park-rule-layout.rst>`_
+     - 32655a0, first RTL of the park rule (park words to both stops)
+     - detailed route, stopped: 9 violations on M6 over the counterclockwise retry macros, extraction refused
+     - +2.6 at global route
+     - 0
+     - +10.4 at global route
+     - 26 (one column at the west strip's east edge)
+     - 9 (router)
+     - 9,297, 65%
+   * - `20 <20-park-rule-layout.rst>`_
+     - 32655a0 (commit 6569615)
+     - routed repair and whole sign-off with ``--record``: SIGNOFF PASS, 28 checks, own checks pass
+     - +29.5 (sign-off +40.7)
+     - 0
+     - +5.9 (sign-off +5.9)
+     - 6
+     - 0 (router); deck: none beyond stock
+     - 9,387, 66%
+   * - `20 <20-park-rule-layout.rst>`_
+     - 32655a0 with eco/rtl.patch (commit 6569615)
+     - ECO on run 20's base with the base's clock wiring kept, whole sign-off with ``--record``: SIGNOFF PASS,
+       29 checks, 147 cells added, 0 moved; ``check-utilization`` fails (57.32% at the start)
+     - +29.5 (sign-off +40.2)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 6 (base)
+     - 0 (router); deck: none beyond stock
+     - 9,400, 66%
