@@ -64,7 +64,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits",
+      "+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits,retry_order",
       "+test=starve,park_takes_held,park_starves_retry",
       "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window",
       "+test=backpressure",

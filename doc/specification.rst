@@ -1120,7 +1120,7 @@ run passes only when every one of them passes.
    * - ``+test=workload``
      - sustained response beats on both rings and on one ring alone, printing ``FIGURE rsp_beats_per_kcycle``
        from a window after fill, and the activity for power
-   * - ``+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits``
+   * - ``+test=oldest,rsp_hold,retry_mask,overtake,age_low_bits,retry_order``
      - ``oldest``: oldest-first grants with one slot released every four cycles and mixed stamps in the
        anti-starvation buffer and the retry banks, two arrivals with one free slot and then a release, equal
        stamps on both rings, and a counterclockwise retry bank's next request against a younger clockwise
@@ -1142,6 +1142,13 @@ run passes only when every one of them passes.
        entry is granted in the cycle in which a new entry arrives, one cycle after the third entry was written,
        and the new and third entries, which differ only in the low four bits, leave oldest first. The new entry
        is an arrival, and then a clockwise request parked while the third entry took the buffer's last free entry.
+
+       ``retry_order``: a counterclockwise retry head stays pending while the clockwise bank takes a younger head.
+       The new head is the granted head's next request, the row returning for a second grant in a row, or a
+       refused arrival or a parked request written straight into the bank. The parked request is either a
+       counterclockwise one, parked while the buffer and its own bank were full, or a clockwise one, parked
+       because an older counterclockwise parked request took the empty bank in its cycle. The stamps differ only
+       in the low four bits, and the one slot of the next cycle goes to the counterclockwise head.
    * - ``+test=starve,park_takes_held,park_starves_retry``
      - ``starve``: saturated requests to this tile with slow releases, a bound on the deflections of the oldest
        request, simultaneous deflected arrivals

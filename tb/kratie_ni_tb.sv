@@ -2693,6 +2693,211 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // the banks and the buffer after loading, from the cycle model
+  task automatic expect_loaded(string what, int as_valid, int cw_level, int ccw_level);
+    status_t state;
+    state = model.status();
+    if (state.as_valid != as_valid || state.retry_level[0] != cw_level || state.retry_level[1] != ccw_level)
+      fail($sformatf("%s: buffer %0d and banks %0d and %0d after loading, expected %0d, %0d and %0d", what,
+                     state.as_valid, state.retry_level[0], state.retry_level[1], as_valid, cw_level, ccw_level));
+  endtask
+
+  // the slot after the cw side's change must go to the older ccw head
+  task automatic expect_ccw_head_first(string what, flit_t ccw_head, flit_t cw_young);
+    if (requests[tag_of(ccw_head)].state != REQ_DELIVERED || requests[tag_of(cw_young)].state == REQ_DELIVERED)
+      fail($sformatf("%s: the slot went to the cw request (stamp %04h) %s", what, stamp_of(cw_young),
+                     $sformatf("ahead of the older ccw retry head (stamp %04h)", stamp_of(ccw_head))));
+  endtask
+
+  // the buffer full of younger deflected requests and the ccw bank full behind an older head
+  task automatic fill_behind_ccw_head(string what, logic [15:0] low, flit_t ccw_head);
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 0);
+    take_trackers(2);
+    for (int i = 0; i < AS_ENTRIES; i++) send_one(1, request_flit(low + 16'd100, 1'b1));
+    send_idle(4);
+    send_one(1, ccw_head);
+    for (int i = 1; i < RETRY_DEPTH; i++) send_one(1, request_flit(low + 16'd200, 1'b0));
+    wait_directed();
+    wait_edges(8);
+    expect_loaded(what, AS_ENTRIES, 0, RETRY_DEPTH);
+  endtask
+
+  // releases at consecutive edges from a given number of edges after a request arrives
+  task automatic release_after_arrival(logic [31:0] tag, longint delay, int count);
+    fork
+      begin
+        automatic logic [31:0] watched = tag;
+        automatic longint first = delay;
+        automatic int releases = count;
+        while (!requests.exists(watched)) @(posedge clk);
+        for (int i = 0; i < releases; i++) release_plan.push_back(requests[watched].arrive_edge + first + longint'(i));
+      end
+    join_none
+  endtask
+
+  // a ccw retry head stays pending while the cw bank takes a younger head, and the slot of the next cycle goes to
+  // the ccw head. The stamps of the two differ only in the low four bits.
+  task automatic run_retry_order();
+    flit_t entry;
+    flit_t ccw_head;
+    flit_t cw_young;
+    flit_t cw_older [$];
+    flit_t parked;
+    logic [15:0] low;
+    string what;
+    watchdog_edges = 20000;
+    reset_both();
+
+    // cw head granted and replaced by the next request, or granted twice and replaced by the returning row
+    for (int older = 1; older <= 2; older++) begin
+      what = "retry_order, cw head replaced by the returning row";
+      if (older == 1) what = "retry_order, cw head replaced by the next request";
+      release_mode = RELEASE_HOLD;
+      set_admit(3, 0);
+      take_trackers(3);
+      low = (stamp_now() + 16'd64) & 16'hFFF0;
+      entry = request_flit(low - 16'd40, 1'b0);
+      cw_older = '{request_flit(low - 16'd30, 1'b0)};
+      if (older == 2) cw_older.push_back(request_flit(low - 16'd20, 1'b0));
+      ccw_head = request_flit(low | 16'h0003, 1'b0);
+      cw_young = request_flit(low | 16'h0009, 1'b0);
+      send_one(0, entry);
+      send_idle(2);
+      foreach (cw_older[i]) send_one(0, cw_older[i]);
+      send_one(1, ccw_head);
+      send_one(0, cw_young);
+      wait_directed();
+      wait_edges(8);
+      expect_loaded(what, 1, older + 1, 1);
+
+      // the entry first, then one slot per cycle for the cw heads and one more
+      plan_releases(1);
+      wait_edges(12);
+      if (requests[tag_of(entry)].state != REQ_DELIVERED) fail($sformatf("%s: the buffer entry was not granted", what));
+      guard_first = '{tag_of(ccw_head)};
+      guard_later = '{tag_of(cw_young)};
+      guard_reason = $sformatf("%s: the cw request (stamp %04h) reached the slice ahead of the ccw head", what,
+                               stamp_of(cw_young));
+      plan_releases(older + 1);
+      wait_edges(16);
+      foreach (cw_older[i])
+        if (requests[tag_of(cw_older[i])].state != REQ_DELIVERED)
+          fail($sformatf("%s: the older cw request (stamp %04h) was not granted", what, stamp_of(cw_older[i])));
+      expect_ccw_head_first(what, ccw_head, cw_young);
+      guard_first.delete();
+      guard_later.delete();
+      set_admit(63, 0);
+      drain(2000);
+    end
+
+    // cw arrival refused into the empty cw bank, straight into its head, one cycle before a slot frees
+    // the release is swept across the arrival
+    for (int offset = 0; offset < 6; offset++) begin
+      what = $sformatf("retry_order, cw arrival written straight at offset %0d", offset);
+      release_mode = RELEASE_HOLD;
+      set_admit(2, 0);
+      take_trackers(2);
+      low = (stamp_now() + 16'd64) & 16'hFFF0;
+      entry = request_flit(low - 16'd40, 1'b0);
+      ccw_head = request_flit(low | 16'h0003, 1'b0);
+      cw_young = request_flit(low | 16'h0009, 1'b0);
+      send_one(0, entry);
+      send_idle(2);
+      send_one(1, ccw_head);
+      wait_directed();
+      wait_edges(8);
+      expect_loaded(what, 1, 0, 1);
+      plan_releases(1);
+      wait_edges(12);
+      if (requests[tag_of(entry)].state != REQ_DELIVERED) fail($sformatf("%s: the buffer entry was not granted", what));
+
+      guard_first = '{tag_of(ccw_head)};
+      guard_later = '{tag_of(cw_young)};
+      guard_reason = $sformatf("%s: the cw request (stamp %04h) reached the slice ahead of the ccw head", what,
+                               stamp_of(cw_young));
+      plan_releases(1);
+      send_idle(offset);
+      send_one(0, cw_young);
+      wait_directed();
+      wait_edges(16);
+      expect_ccw_head_first(what, ccw_head, cw_young);
+      guard_first.delete();
+      guard_later.delete();
+      set_admit(63, 0);
+      drain(2000);
+    end
+
+    // ccw request parked with the buffer and the ccw bank full, which goes straight into the empty cw bank
+    // the release follows the parked request's arrival, at three offsets
+    for (int offset = 0; offset < 3; offset++) begin
+      what = $sformatf("retry_order, parked ccw request written straight into the cw bank at offset %0d", offset);
+      reset_both();
+      low = (stamp_now() + 16'h0400) & 16'hFFF0;
+      ccw_head = request_flit(low | 16'h0003, 1'b0);
+      parked = request_flit(low | 16'h0009, 1'b0);
+      fill_behind_ccw_head(what, low, ccw_head);
+      guard_first = '{tag_of(ccw_head)};
+      guard_later = '{tag_of(parked)};
+      guard_reason = $sformatf("%s: the parked request (stamp %04h) reached the slice ahead of the ccw head", what,
+                               stamp_of(parked));
+      release_after_arrival(tag_of(parked), longint'(offset) + 1, 1);
+      park_request(what, 1, parked);
+      wait_edges(16);
+      expect_ccw_head_first(what, ccw_head, parked);
+      guard_first.delete();
+      guard_later.delete();
+      set_admit(63, 0);
+      drain(9000);
+    end
+
+    // both rings park in consecutive cycles. A ccw request older than the ccw head goes straight into the empty cw
+    // bank, which refuses the cw arrival of that cycle, so that request is parked too. It follows straight into
+    // the bank when the older one is granted.
+    for (int offset = 0; offset < 3; offset++) begin
+      flit_t parked_ccw;
+      flit_t held_request [2];
+      what = $sformatf("retry_order, parked cw request written straight into the cw bank at offset %0d", offset);
+      reset_both();
+      low = (stamp_now() + 16'h0400) & 16'hFFF0;
+      ccw_head = request_flit(low | 16'h0003, 1'b0);
+      parked_ccw = request_flit(low - 16'd16, 1'b0);
+      parked = request_flit(low | 16'h0009, 1'b0);
+      fill_behind_ccw_head(what, low, ccw_head);
+      guard_first = '{tag_of(ccw_head)};
+      guard_later = '{tag_of(parked)};
+      guard_reason = $sformatf("%s: the parked cw request (stamp %04h) reached the slice ahead of the ccw head", what,
+                               stamp_of(parked));
+      release_after_arrival(tag_of(parked_ccw), longint'(offset) + 1, 2);
+      for (int i = 0; i < PARK_WAIT + 16; i++) send_pair(passing_flit(), 1'b1, passing_flit(), 1'b1);
+      send_pair(passing_flit(), 1'b1, parked_ccw, 1'b1);
+      send_pair(parked, 1'b1, passing_flit(), 1'b1);
+      for (int i = 0; i < 8; i++) send_pair(passing_flit(), 1'b1, passing_flit(), 1'b1);
+      wait_edges(4);
+      held_request[0] = injection_flit(tile_id + 6'd3, 1'b1);
+      held_request[1] = injection_flit(tile_id - 6'd3, 1'b1);
+      inject_source.push_back(held_request[0]);
+      inject_source.push_back(held_request[1]);
+      wait_directed();
+      wait_edges(16);
+      if (!departed.exists(tag_of(held_request[0])) || !departed.exists(tag_of(held_request[1])) ||
+          departed[tag_of(held_request[0])] != requests[tag_of(parked)].arrive_edge + PASS_LATENCY ||
+          departed[tag_of(held_request[1])] != requests[tag_of(parked_ccw)].arrive_edge + PASS_LATENCY)
+        fail($sformatf("%s: the held requests did not leave in the slots of the parked requests", what));
+      if (requests[tag_of(parked_ccw)].state != REQ_DELIVERED)
+        fail($sformatf("%s: the parked ccw request (stamp %04h) was not granted", what, stamp_of(parked_ccw)));
+      expect_ccw_head_first(what, ccw_head, parked);
+      guard_first.delete();
+      guard_later.delete();
+      set_admit(63, 0);
+      drain(9000);
+    end
+
+    set_admit(16, 2);
+    check_quiet_registers("retry_order", 1, 1);
+    finish_run();
+  endtask
+
   task automatic run_starve();
     logic [31:0] order [$];
     logic [31:0] status;
@@ -5498,6 +5703,7 @@ module kratie_ni_tb;
       "park_reserved": run_park_reserved();
       "park_to_retry": run_park_to_retry();
       "park_exchange": run_park_exchange();
+      "retry_order": run_retry_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
