@@ -103,8 +103,11 @@ clock mean, of 4,147 port registers) and the new ``check-reset-paths``.
      - 29 of 30
 
 Mutant 22 survived the bench. It drops the staying counterclockwise retry head from the registered order
-against the clockwise side, and no run of the bench puts a counterclockwise head older than a changing
-clockwise one in front of a decision that the order settles.
+against the clockwise side, and no run of the bench put a counterclockwise head older than a changing
+clockwise one in front of a decision that the order settles. ``+test=retry_order``, added to the oldest run
+after this run, does so and fails on a copy of the RTL with the mutation. With it,
+``signoff run --only lock,design,bench,coverage,mutants`` passed on both revisions with 30 of 30 mutants
+caught, and ``--only gatesim`` passed on both (22 of 22 items); the whole sign-off has not run with it.
 
 Hold at FF ends at +5.9 ps, positive but short of the 10 ps that the flow's hold repair aims at.
 

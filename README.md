@@ -58,7 +58,7 @@ files' typical-only timing views is an estimate.
 | no unknown control output after reset | none | none, on the RTL and the synthesized and final netlists, with a retry head waiting | none, on the revised RTL, its synthesized netlist and its final netlist | `check-xprop` |
 | no `aclk` data input samples the asynchronously asserted `aclk` reset | none | none | none | `check-reset-paths` |
 | RTL coverage | 90% lines and branches | 100%, 100% | 100%, 100% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 20 of 20 in control; one survivor, see Status | 29 of 30, 20 of 20 in control; the same survivor | `signoff` mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (whole run: 29 of 30, see Status) | 30 of 30, 20 of 20 in control (whole run: 29 of 30) | `signoff` mutants |
 
 ## Status
 
@@ -96,8 +96,10 @@ Open:
   channel of its own or a bound on the requests that the slice offers while it owes beats, which is the
   customer's decision. `+test=keep_offer` fails on the RTL and stays a listed miss (`make bench-misses`), out
   of the sign-off's run list.
-- Mutant 22 of the base's draw (the staying counterclockwise retry head left out of the registered order against
-  the clockwise side) survives the bench; a directed test that kills it is not yet in the bench.
+- In run 20's whole sign-off mutant 22 (the staying counterclockwise retry head left out of the registered
+  order against the clockwise side) survived the bench on both revisions. `+test=retry_order`, added after the
+  run, kills it: `signoff run --only lock,design,bench,coverage,mutants` then caught 30 of 30 on both, and
+  `--only gatesim` passed on both (22 of 22 items). The whole sign-off has not run with that test.
 - These fixes have no release: run 20 ran in the project's build folder, not from a clean checkout with the
   release bars.
 - The revision's `check-utilization` fails: a fresh synthesis of the revised RTL (44,635 cells) reads 57.32% at
