@@ -1266,7 +1266,11 @@ The project's own scripts cover what the command does not measure:
 - port-register skew and clock insertion,
 - the SLVT share against 28%,
 - a shift simulation through each scan chain,
-- a short four-state simulation in which no control output is unknown after reset,
+- a short four-state simulation in which no control output is unknown after reset, on the RTL and the
+  synthesized and final netlists,
+- a trace of the netlist from the asynchronously asserted ``aclk`` reset, which may reach no data input but
+  that of the first re-timing flop,
+- the revision's clock wiring against the base's, wire by wire,
 - the ECO's added and moved cells against 150 and 300,
 - in continuous integration, the placed design and the flow's settings against this floorplan and the scan
   plan (utilization, halos, pin edges, macro orientation, chains and routing layers).
