@@ -182,3 +182,11 @@ logic took the base from 55.94% to 56.79% and the revision from 56.15% to 57.32%
    * - starting utilization, ``check-utilization``
      - 56.15%
      - 57.32% (fails)
+
+Hand-off views
+--------------
+
+``make handoff check-handoff`` and ``make eco-handoff`` with ``check-handoff`` on the revision's views, after
+the sign-off, built every view of both revisions (GDS, netlists, DEF, abstract LEF, the constraints of both
+modes, and a Liberty model and SPEF at each corner, each corner in a session of its own) and read each back:
+``check-handoff: PASS`` for both.

@@ -25,7 +25,7 @@ results fixes DR-34 and DR-35, the `aclk` reset now reaches its domain through t
 never shows a mix of old and reset bits (DR-38), and the revision's layout keeps every clock wire of the base
 (DR-39). Run 20 ran `make signoff` with `--record` in the project's build folder, not from a clean checkout
 with the release bars, so no release carries these fixes yet. Both revisions gave SIGNOFF PASS; the revision's
-starting utilization check failed.
+starting utilization check failed. The hand-off views of both were built and read back (`check-handoff`).
 
 | revision | sign-off, run 20 | own checks |
 |---|---|---|
