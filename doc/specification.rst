@@ -1262,7 +1262,9 @@ Until then, each miss stands in ``signoff/pending`` with its figure.
 
 The project's own scripts cover what the command does not measure:
 
-- utilization of the placed design against 56%,
+- starting utilization against 56%, for the revision counting the base's synthesized cells with the cells that
+  its patch and repair add and remove, since the revision is placed as a patch on the base's layout (a fresh
+  synthesis of the revised RTL is reported and not judged),
 - port-register skew and clock insertion,
 - the SLVT share against 28%,
 - a shift simulation through each scan chain,

@@ -62,7 +62,9 @@ ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) CHECK_LAYOUT=$(ECO_DIR)/final/kratie_ni.def \
 	CHECK_TREE=$(ECO_DIR)/final/kratie_ni.def CHECK_SYNTH=$(ECO_DIR)/synth/kratie_ni.v \
 	SCAN_NETLIST=$(ECO_DIR)/final/kratie_ni.def XPROP_DIR=$(ECO_CHECK_DIR)/xprop \
-	XPROP_NETLIST='$(ECO_DIR)/synth/kratie_ni.v $(ECO_DIR)/final/kratie_ni.v' XPROP_RTL='$(ECO_RTL)'
+	XPROP_NETLIST='$(ECO_DIR)/synth/kratie_ni.v $(ECO_DIR)/final/kratie_ni.v' XPROP_RTL='$(ECO_RTL)' \
+	UTILIZATION_SYNTH=$(FLOW_OUT)/synth/kratie_ni.v \
+	UTILIZATION_ARGS='--eco-base $(FLOW_OUT)/final/kratie_ni.def --revised-synth $(ECO_DIR)/synth/kratie_ni.v'
 
 # formal check of the patched netlist against the revised synthesis, on every endpoint that a grant or a new
 # register reaches. a failing group's counterexample lands in build/eco/cones/patterns; copied to

@@ -56,6 +56,21 @@ def netlist_masters(path):
     return masters
 
 
+def read_instances(path):
+    instances = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                instances[words[1]] = words[2]
+    return instances
+
+
 def area(masters, sizes, leave_out=None):
     missing = sorted({m for m in masters if m not in sizes})
     if missing:
@@ -70,6 +85,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
     parser.add_argument("--placed", required=True, help="DEF of the latest placed stage")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--eco-base", help="final DEF of the base, when the placed DEF is a revision patched onto it")
+    parser.add_argument("--revised-synth", help="fresh synthesis of the revised RTL, reported and not judged")
     args = parser.parse_args()
     sizes = cell_sizes(args.lef)
 
@@ -80,6 +97,29 @@ def main():
     start = 100.0 * cells / core
     print(f"floorplan {args.floorplan}: core {core:.1f} um2, synthesized cells with scan flops and macros "
           f"{cells:.1f} um2, starting utilization {start:.2f}%")
+
+    # a revision starts from the base's cells and adds what its patch and repair add, since its layout is the
+    # base's with those cells placed in it. fill and decaps are layout, not logic.
+    if args.eco_base:
+        base = read_instances(args.eco_base)
+        revision = read_instances(args.placed)
+        logic = re.compile(r"(FILLER|DECAP)")
+        added = [m for name, m in revision.items() if name not in base and not logic.match(m)]
+        removed = [m for name, m in base.items() if name not in revision and not logic.match(m)]
+        resized = [(base[name], m) for name, m in revision.items() if name in base and base[name] != m]
+        delta = area(added, sizes) - area(removed, sizes)
+        delta += area([new for _, new in resized], sizes) - area([old for old, _ in resized], sizes)
+        print(f"revision against {args.eco_base}: {len(added)} cells added, {len(removed)} removed, "
+              f"{len(resized)} resized, {delta:+.1f} um2")
+        cells += delta
+        start = 100.0 * cells / core
+        print(f"revision: synthesized cells of the base with the revision's cells {cells:.1f} um2, "
+              f"starting utilization {start:.2f}%")
+    if args.revised_synth:
+        fresh = [re.sub(r"^DFF([HL])QNx", r"SDF\1x", m) for m in netlist_masters(args.revised_synth)]
+        fresh_area = area(fresh, sizes)
+        print(f"note: a fresh synthesis of the revised RTL ({args.revised_synth}, {len(fresh)} cells) would start at "
+              f"{100.0 * fresh_area / core:.2f}%; it guides the patch and is not placed, so it is not judged")
 
     # the placed figure counts every placed cell with taps, buffers and the clock tree, but no fill
     core, masters = read_layout(args.placed)

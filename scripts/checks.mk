@@ -44,10 +44,13 @@ check-slvt:
 	mkdir -p $(CHECK_DIR)/slvt
 	set -o pipefail; python3 scripts/check_slvt.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/slvt/report.txt
 
+UTILIZATION_SYNTH ?= $(CHECK_SYNTH)
+UTILIZATION_ARGS ?=
+
 check-utilization:
 	@test -f "$(CHECK_LAYOUT)" || { echo "FAIL no layout"; exit 1; }
 	mkdir -p $(CHECK_DIR)/utilization
-	set -o pipefail; python3 scripts/check_utilization.py --synth $(CHECK_SYNTH) \
+	set -o pipefail; python3 scripts/check_utilization.py --synth $(UTILIZATION_SYNTH) $(UTILIZATION_ARGS) \
 		--floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_LAYOUT) $(addprefix --lef ,$(CHECK_LEFS)) \
 		| tee $(CHECK_DIR)/utilization/report.txt
 
