@@ -72,7 +72,7 @@
       "+test=random +seed=1",
       "+test=random,reset_mark_twice,reset_mark_window,reset_reserve_window +seed=2 +tile=0",
       "+test=model_cex",
-      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange"
+      "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange,park_bank_choice,park_exchange_own,park_exchange_own_ccw,park_exchange_older"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1211,13 +1211,24 @@ run passes only when every one of them passes.
      - a request that has waited 32 cycles, with the buffer and the clockwise retry bank full. A request for
        this tile in a slot with bit 15 set is passed on with bits 14 and 15 set and not parked, and one in a
        slot with bit 15 clear is parked and the waiting request leaves in its slot.
-   * - ``+test=park_to_retry,park_exchange``
+   * - ``+test=park_to_retry,park_exchange,park_bank_choice,park_exchange_own,park_exchange_own_ccw,park_exchange_older``
      - ``park_to_retry``: a parked request enters the other ring's retry bank at once when only that bank has
        room, its own bank when that bank's head is granted, and the other ring's bank when only that bank's
        head is granted, whose own arrival of that cycle is then deflected.
 
        ``park_exchange``: the recorded request takes the last free entry while the clockwise park register
        stays full, and the parked request leaves in its slot with bit 14 set.
+
+       ``park_bank_choice``: both park registers full, the buffer and both banks full, and one bank freeing a
+       row per release. When both parked requests want the one bank with room, the older takes it, also when
+       it is the other ring's bank, the clockwise one on equal stamps, and the other takes the next row freed in
+       the other bank. When both banks free a row in one cycle, each parked request enters its own bank.
+
+       ``park_exchange_own``, ``park_exchange_own_ccw``: the recorded request arrives on the ring of the parked
+       request, clockwise and counterclockwise, and the parked request leaves on that ring in its slot.
+
+       ``park_exchange_older``: both park registers stay full when the recorded request takes the last entry on
+       the clockwise ring, and the older, counterclockwise parked request leaves in its slot.
    * - ``+test=reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window``
      - ``reset_mark_pass``: ``rst_n`` alone while marked slots pass the stops. They leave with bit 47 set.
 

@@ -5666,6 +5666,233 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // a park register filled on each ring, the clockwise one first, with the buffer and both banks full
+  task automatic park_both(string what, flit_t cw_request, flit_t ccw_request, int used);
+    wait_own_reservation(what, 0);
+    wait_own_reservation(what, 1);
+    park_request({what, ", clockwise"}, 0, cw_request);
+    park_request({what, ", counterclockwise"}, 1, ccw_request);
+    read_expect(REG_STATUS, status_value(used, 0, AS_ENTRIES, 1'b0, 1'b1, 1'b1), {what, ", both parked"});
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, {what, ", both parked"});
+  endtask
+
+  // one release grants the given retry head, and the park registers left full are those given
+  task automatic release_to_bank(string what, logic [31:0] head, bit park_cw, bit park_ccw);
+    int delivered;
+    logic [31:0] status;
+    delivered = delivered_order.size();
+    plan_releases(1);
+    wait_edges(12);
+    if (delivered_order.size() != delivered + 1 || delivered_order[delivered] != head)
+      fail($sformatf("%s: %0d requests granted, expected the retry head %0h alone", what,
+                     delivered_order.size() - delivered, head));
+    read_register(REG_STATUS, status);
+    if (status !== status_value(2, 0, AS_ENTRIES, 1'b0, park_cw, park_ccw))
+      fail($sformatf("%s: STATUS %08h, expected the clockwise park register %s and the counterclockwise one %s", what,
+                     status, park_cw ? "full" : "empty", park_ccw ? "full" : "empty"));
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, what);
+  endtask
+
+  // both park registers full, and the retry banks free one row at a time or both in one cycle. The older parked
+  // request chooses first, clockwise on equal stamps, its own bank before the other one, and a bank takes one.
+  task automatic run_park_bank_choice();
+    logic [15:0] base;
+    logic [31:0] unused [2];
+    logic [31:0] cw_heads [4];
+    logic [31:0] ccw_heads [4];
+    logic [15:0] cw_stamps [4];
+    logic [15:0] ccw_stamps [4];
+    int delivered;
+    watchdog_edges = 16000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+
+    // the first four heads of each bank set the order in which the banks free a row: counterclockwise,
+    // clockwise, clockwise, counterclockwise, counterclockwise, clockwise, then both at once
+    base = stamp_now();
+    cw_stamps = '{base - 16'd2900, base - 16'd2800, base - 16'd2500, base - 16'd2400};
+    ccw_stamps = '{base - 16'd3000, base - 16'd2700, base - 16'd2600, base - 16'd2400};
+    load_stores("park_bank_choice", base - 16'd1000, 0, base, 0, base, unused[0], unused[1]);
+    for (int i = 0; i < 4; i++) begin
+      first_flit = request_flit(cw_stamps[i], 1'b0);
+      second_flit = request_flit(ccw_stamps[i], 1'b0);
+      cw_heads[i] = tag_of(first_flit);
+      ccw_heads[i] = tag_of(second_flit);
+      send_pair(first_flit, 1'b1, second_flit, 1'b1);
+    end
+    wait_directed();
+    wait_edges(8);
+    load_stores("park_bank_choice", base - 16'd1000, RETRY_DEPTH - 4, base - 16'd2000, RETRY_DEPTH - 4,
+                base - 16'd2000, unused[0], unused[1]);
+
+    // older clockwise request, and only the counterclockwise bank frees. It takes that bank ahead of the
+    // counterclockwise request, whose own bank it is, and the counterclockwise request then takes the clockwise bank.
+    park_both("park_bank_choice, clockwise older", request_flit(base - 16'd600, 1'b0),
+              request_flit(base - 16'd500, 1'b0), 2);
+    release_to_bank("park_bank_choice, clockwise older, counterclockwise bank frees", ccw_heads[0], 1'b0, 1'b1);
+    release_to_bank("park_bank_choice, clockwise older, clockwise bank frees", cw_heads[0], 1'b0, 1'b0);
+
+    // older counterclockwise request, and only the clockwise bank frees
+    park_both("park_bank_choice, counterclockwise older", request_flit(base - 16'd400, 1'b0),
+              request_flit(base - 16'd450, 1'b0), 2);
+    release_to_bank("park_bank_choice, counterclockwise older, clockwise bank frees", cw_heads[1], 1'b1, 1'b0);
+    release_to_bank("park_bank_choice, counterclockwise older, counterclockwise bank frees", ccw_heads[1], 1'b0,
+                    1'b0);
+
+    // equal stamps, and only the counterclockwise bank frees. The clockwise request chooses first.
+    park_both("park_bank_choice, equal stamps", request_flit(base - 16'd300, 1'b0), request_flit(base - 16'd300, 1'b0),
+              2);
+    release_to_bank("park_bank_choice, equal stamps, counterclockwise bank frees", ccw_heads[2], 1'b0, 1'b1);
+    release_to_bank("park_bank_choice, equal stamps, clockwise bank frees", cw_heads[2], 1'b0, 1'b0);
+
+    // two more slots, so both heads are granted in one cycle and each parked request takes its own bank
+    park_both("park_bank_choice, both banks", request_flit(base - 16'd200, 1'b0),
+              request_flit(base - 16'd250, 1'b0), 2);
+    delivered = delivered_order.size();
+    set_admit(4, 1);
+    wait_edges(12);
+    if (delivered_order.size() != delivered + 2 || requests[cw_heads[3]].state != REQ_DELIVERED ||
+        requests[ccw_heads[3]].state != REQ_DELIVERED)
+      fail($sformatf("park_bank_choice, both banks: %0d requests granted, expected both retry heads",
+                     delivered_order.size() - delivered));
+    read_expect(REG_STATUS, status_value(4, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0), "park_bank_choice, both banks");
+    read_expect(REG_RETRY_LEVEL, {8'd0, 8'(RETRY_DEPTH), 8'd0, 8'(RETRY_DEPTH)}, "park_bank_choice, both banks");
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_bank_choice", 4, 4);
+    finish_run();
+  endtask
+
+  // the recorded request arrives on the ring of the parked request, takes the buffer's last entry with both banks
+  // full, and the parked request leaves in its slot on that ring
+  task automatic run_park_exchange_own(string what, int r);
+    logic [15:0] base;
+    logic [31:0] unused [2];
+    logic [31:0] value;
+    flit_t parked;
+    flit_t oldest;
+    flit_t word;
+    longint back_at;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    base = stamp_now();
+    load_stores(what, base - 16'd2000, RETRY_DEPTH, base - 16'd1000, RETRY_DEPTH, base - 16'd1000, unused[0],
+                unused[1]);
+    parked = request_flit(base - 16'd500, 1'b0);
+    park_request(what, r, parked);
+    read_expect(REG_STATUS, status_value(2, 0, AS_ENTRIES, 1'b0, r == 0, r == 1), {what, ", parked"});
+
+    // the oldest request, deflected on the same ring while the park register is full, is recorded
+    wait_own_reservation(what, r);
+    oldest = request_flit(base - 16'd9000, 1'b0);
+    send_one(r, oldest);
+    wait_directed();
+    wait_edges(PASS_LATENCY + 2);
+    if (requests[tag_of(oldest)].deflections != 1) fail($sformatf("%s: the oldest request was not deflected", what));
+    plan_releases(1);
+    wait_edges(12);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES - 1, 1'b1, r == 0, r == 1))
+      fail($sformatf("%s: STATUS %08h after the release, expected one entry free and held and the park register full",
+                     what, value));
+
+    // it comes back and takes the entry, and the parked word leaves in its slot on the same ring
+    back_at = requests[tag_of(oldest)].arrive_edge + CIRCUIT;
+    sample_slots(back_at + PASS_LATENCY);
+    if (requests[tag_of(oldest)].state != REQ_IN_DUT || requests[tag_of(oldest)].arrive_edge != back_at)
+      fail($sformatf("%s: the oldest request did not enter the block at edge %0d", what, back_at));
+    word = parked;
+    word[14] = 1'b1;
+    if (!sampled_valid[r] || sampled_flit[r][127:0] !== word[127:0])
+      fail($sformatf("%s: the slot of the oldest request left as %s, expected the parked request %s", what,
+                     sampled_valid[r] ? describe(sampled_flit[r]) : "an empty slot", describe(word)));
+    if (exchanges[r] != 1 || exchanges[1 - r] != 0 || last_exchange != tag_of(parked))
+      fail($sformatf("%s: %0d parked requests sent on the ring of the oldest request and %0d on the other", what,
+                     exchanges[r], exchanges[1 - r]));
+    wait_edges(4);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES, 1'b0, 1'b0, 1'b0))
+      fail($sformatf("%s: STATUS %08h after the exchange, expected the buffer full and no park register full", what,
+                     value));
+    read_expect(r == 0 ? REG_DEFLECT_CW : REG_DEFLECT_CCW, 2,
+                {what, ", the oldest request and the parked one deflected"});
+    read_expect(r == 0 ? REG_DEFLECT_CCW : REG_DEFLECT_CW, 0, {what, ", nothing deflected on the other ring"});
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers(what, 1 - r, r);
+    finish_run();
+  endtask
+
+  // both park registers stay full when the recorded request takes the last entry, and the older parked request,
+  // the counterclockwise one, leaves in its slot on the clockwise ring
+  task automatic run_park_exchange_older();
+    logic [15:0] base;
+    logic [31:0] unused [2];
+    logic [31:0] value;
+    flit_t parked [2];
+    flit_t oldest;
+    flit_t word;
+    longint back_at;
+    watchdog_edges = 12000;
+    reset_both();
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    base = stamp_now();
+    load_stores("park_exchange_older", base - 16'd2000, RETRY_DEPTH, base - 16'd1000, RETRY_DEPTH, base - 16'd1000,
+                unused[0], unused[1]);
+    parked[0] = request_flit(base - 16'd500, 1'b0);
+    parked[1] = request_flit(base - 16'd600, 1'b0);
+    park_both("park_exchange_older", parked[0], parked[1], 2);
+
+    // the oldest request is recorded, and the release frees an entry that neither parked request may take
+    wait_own_reservation("park_exchange_older", 0);
+    oldest = request_flit(base - 16'd9000, 1'b0);
+    send_one(0, oldest);
+    wait_directed();
+    wait_edges(PASS_LATENCY + 2);
+    if (requests[tag_of(oldest)].deflections != 1) fail("park_exchange_older: the oldest request was not deflected");
+    plan_releases(1);
+    wait_edges(12);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES - 1, 1'b1, 1'b1, 1'b1))
+      fail($sformatf("park_exchange_older: STATUS %08h after the release, expected one entry free and held and both park registers full",
+                     value));
+
+    // exchange
+    back_at = requests[tag_of(oldest)].arrive_edge + CIRCUIT;
+    sample_slots(back_at + PASS_LATENCY);
+    if (requests[tag_of(oldest)].state != REQ_IN_DUT || requests[tag_of(oldest)].arrive_edge != back_at)
+      fail($sformatf("park_exchange_older: the oldest request did not enter the block at edge %0d", back_at));
+    word = parked[1];
+    word[14] = 1'b1;
+    if (!sampled_valid[0] || sampled_flit[0][127:0] !== word[127:0])
+      fail($sformatf("park_exchange_older: the slot of the oldest request left as %s, expected the older parked request %s",
+                     sampled_valid[0] ? describe(sampled_flit[0]) : "an empty slot", describe(word)));
+    if (exchanges[0] != 1 || exchanges[1] != 0 || last_exchange != tag_of(parked[1]))
+      fail($sformatf("park_exchange_older: %0d parked requests sent on the clockwise ring and %0d on the other",
+                     exchanges[0], exchanges[1]));
+    wait_edges(4);
+    read_register(REG_STATUS, value);
+    if (value !== status_value(2, 0, AS_ENTRIES, 1'b0, 1'b1, 1'b0))
+      fail($sformatf("park_exchange_older: STATUS %08h after the exchange, expected the buffer full and the clockwise park register alone full",
+                     value));
+    read_expect(REG_DEFLECT_CW, 2, "park_exchange_older, the oldest request and the parked one deflected");
+    read_expect(REG_DEFLECT_CCW, 0, "park_exchange_older, nothing deflected on the counterclockwise ring");
+
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_exchange_older", 1, 1);
+    finish_run();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "smoke": run_smoke();
@@ -5703,6 +5930,10 @@ module kratie_ni_tb;
       "park_reserved": run_park_reserved();
       "park_to_retry": run_park_to_retry();
       "park_exchange": run_park_exchange();
+      "park_bank_choice": run_park_bank_choice();
+      "park_exchange_own": run_park_exchange_own("park_exchange_own", 0);
+      "park_exchange_own_ccw": run_park_exchange_own("park_exchange_own_ccw", 1);
+      "park_exchange_older": run_park_exchange_older();
       "retry_order": run_retry_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
