@@ -23,21 +23,15 @@ admission rule for retry heads, adds eight flops and gives a spare field of ``AD
      - result
      - record
    * - base stepping
-     - SIGNOFF PASS with the release bars, release 1.0 (commit d18bf39)
-     - run 17
+     - SIGNOFF PASS with the release bars, 29 checks, release 1.2 (commit c9d89b5)
+     - run 21
    * - retry pacing revision
-     - SIGNOFF PASS with the release bars, release 1.0 (commit d18bf39)
-     - run 17
-   * - base stepping with the park and reset fixes
-     - SIGNOFF PASS without the release bars (commit 6971967), no release
-     - run 18
-   * - retry pacing revision on that base
-     - SIGNOFF PASS, 29 checks without the release bars (commit 6971967), no release
-     - run 18
+     - SIGNOFF PASS with the release bars, 30 checks, release 1.2 (commit c9d89b5)
+     - run 21
 
-Release 1.0 was built from a clean checkout of its commit with an empty build folder. Run 18 was built in the
-project's build folder from its commit's files. The revision adds 140 cells to release 1.0's routed base and
-146 to run 18's, and moves none of the base's cells. The figures below are run 18's.
+Release 1.2 was built from a clean checkout of its commit with an empty build folder. The revision adds 147
+cells to the routed base, removes 23 that the patch leaves without a reader, and moves none of the base's
+cells. The figures below are run 21's.
 
 .. list-table:: Register changes between the revisions
    :header-rows: 1
@@ -73,8 +67,8 @@ directly to the skew of those paths, so the chip must bring the rising edges of 
 pins within 20 ps of each other, in either order. The block's constraints add those 20 ps to the uncertainty
 of every path between the two clocks, in both directions (53 ps for set-up and 28 ps for hold, against 33 ps
 and 8 ps within one clock), and it is signed off with them. With the 20 ps included, the paths between the
-clocks kept +197.5 ps of set-up slack at SS and +45.6 ps of hold slack at FF in the base, and 113.4 ps and
-3.9 ps in the revision, in the flow's report of run 18.
+clocks kept +193.8 ps of set-up slack at SS and +47.0 ps of hold slack at FF in the base, and +105.6 ps and
++15.1 ps in the revision, in the flow's report of run 21.
 
 In mode ``shift`` both clocks run at 100 MHz (10 ns) from the tester. The constraints keep the 20 ps between
 the clocks in this mode too, so the tester's two clocks must also reach the pins with their rising edges
@@ -196,8 +190,8 @@ The ring budget covers the wire from the next tile's stop, a tile away. A longer
 8 fF, needs a repeater outside the block. The slice ports assume an abutted slice, whose pins meet the
 block's pins across the north edge. With a least outside delay of 0 ps, an input may change as early as the
 mean clock arrival at the block's registers, and an output changes no earlier than that arrival. Port
-registers stayed within 20.5 ps of their clock's mean arrival at SS and 14.2 ps at FF in the base in run 18,
-and within 28.6 ps at SS and 20.3 ps at FF in the revision, against the 30 ps that the budgets allow.
+registers stayed within 17.5 ps of their clock's mean arrival at SS and 9.8 ps at FF in the base in run 21,
+and within 17.3 ps at SS and 9.7 ps at FF in the revision, against the 30 ps that the budgets allow.
 
 Pins
 ----
@@ -285,9 +279,9 @@ the block's power, so the chip routes no signals over the block.
 
 The block is signed off for a static drop of at most 3% of the supply on each rail, measured from ideal
 sources at its M9 straps, at the power of its workload run and with 1.5 mW for each 64x64 macro and 2.5 mW
-for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 18
-measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.47 mW in the base, and 1.24% on VSS, 1.14% on VDD, at 129.52 mW in the retry pacing
-revision. Within a chip budget of 3% from the chip's sources to the cells, the chip's grid must
+for each 128x64 macro. The drop in the chip's grid down to those straps adds to the block's drop. Run 21
+measured 1.24% on ``VSS`` and 1.14% on ``VDD`` at 129.64 mW in the base, and the same at 129.66 mW in the
+retry pacing revision. Within a chip budget of 3% from the chip's sources to the cells, the chip's grid must
 therefore keep its own drop down to the block's straps within 1.76% of the supply on ``VSS`` and 1.86% on
 ``VDD``, about 12 mV and 13 mV at 0.7 V.
 
@@ -318,7 +312,7 @@ flops is on a chain, and the clock gates are open while ``scan_en`` is 1.
      - ``scan_in[11]``, ``scan_out[11]``
      - east end of the south edge
 
-In run 20 the base's ``clk`` chains held 1,179 or 1,180 flops each and chain 11 held 71. The retry pacing
+In run 21 the base's ``clk`` chains held 1,179 or 1,180 flops each and chain 11 held 71. The retry pacing
 revision puts its four new ``aclk`` flops on chain 11 and its four new ``clk`` flops on chains 1 (two), 2 and 3,
 each just ahead of a register of the admission unit, and its 12 chains held 13,053 flops. The scan flops have only
 an inverted output, so a chain can invert between its input and its output. The chain order, lengths and
@@ -459,11 +453,12 @@ Open points
 
 These points stand open in the README or in *Kratie-NI design review*, and each can matter to the chip.
 
-- Hold slack at FF is +11.0 ps at sign-off in the base, after a repair on the routed database that aims at
-  10 ps, and +1.3 ps in the revision, on the path from the ``aclk`` register of ``T`` to its ``clk`` copy. A
-  chip timing run that reads the block flat, with the chip's own clock arrivals, may find less.
+- The least hold slack at sign-off is +5.9 ps in the base and +6.0 ps in the revision, at SS, on the path
+  from ``u_admit.oldest_source[1]`` to the scan input of ``u_inject.ccw_park_data[23]`` (+7.3 and +7.6 ps at
+  FF), although the repair on the routed database aims at 10 ps. A chip timing run that reads the block flat,
+  with the chip's own clock arrivals, may find less.
 - The block's limit is the whole 3% of static drop at its straps. The share left to the chip in section
-  Supply follows from run 18's measured drop, and a later layout may take more of that limit.
+  Supply follows from run 21's measured drop, and a later layout may take more of that limit.
 - A slice that keeps an offered request on ``slc_inj_*`` until it is taken can stop the loop of beats and
   releases (section Rings, DR-37). While ``F`` is 0 the block frees a slot for the slice's flits only by
   storing a request for this tile, and its stores are finite, so no change within the present ports mends

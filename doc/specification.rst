@@ -247,8 +247,9 @@ and high halves of the request word in ``AS_ENTRIES`` rows. ``AS_ENTRIES`` is 48
 synthesis, within 24 to 48, to bring the block nearest the planned 48,000 cells: trial synthesis gave about
 31,900 cells at 24 entries, 34,300 at 32 and 38,000 at 48. Even 48 entries leave the block short of
 48,000, so the planned size is corrected rather than padded, to the count that synthesis gives at 48
-entries: 42,119 cells in run 13, 41,876 once the retry grant nets are kept, and 41,846 with the park and reset
-rules of run 18. The stamps and sources of the entries stay in flops.
+entries: 42,119 cells in run 13, 41,876 once the retry grant nets are kept, 41,846 with the bit-15 park rule
+and the reset rules of run 18, and 43,329 with the park rule of finding 13 and the ``aclk`` reset re-timing
+of run 20. The stamps and sources of the entries stay in flops.
 
 The age matrix holds ``older[i][j]`` for each pair of entries. A new entry compares its stamp with each
 stored stamp when it is written, and an equal stamp counts the earlier entry as older. The oldest entry is

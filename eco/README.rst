@@ -126,29 +126,28 @@ Every register output, port and macro output takes 65,536 values drawn from its 
 the same values, and every net gets the signature of its values. Random draws almost never make two 16-bit
 stamps equal or hold a grant back, so a quarter of the draws give every bus bit the value of its index modulo
 16, half of them hold ``T`` at 2 or 3 with no bank the oldest, and the counterexamples in ``eco/patterns`` are
-drawn too. The patch is made in these steps, with the counts of run 17's base (on run 18's base there are
-36 grant nets, 41 cells for the grants and 131 cells in all):
+drawn too. The patch is made in these steps, with the counts of release 1.2's base (run 21):
 
-1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (64).
+1. The nets of the routed netlist whose signature equals a base grant or its inverse are the grant nets (49).
    The two that are not driven by a buffer or inverter of another, the kept module's outputs, get an AO22
    between their driver and their loads, which chooses the driver where the head is exempt and the copied
-   paced grant elsewhere. The paced grant's copy reads the kept terms by their signatures (39 cells for both).
+   paced grant elsewhere. The paced grant's copy reads the kept terms by their signatures (46 cells for both).
 2. With every grant net of both netlists set to the same free value, no endpoint reads the grants through
    terms of its own logic. Four endpoints still differ from the revised guide, the control registers' read
-   data for the ``ID`` version and ``ADMIT`` bits 13:12, and take a copy of their revised cone (43 cells).
-3. The eight new registers become scan flops of the same drive, with the gates of their revised cones (43
-   cells, 33 of them for ``F >= 6`` and ``F >= 7``). Each takes the scan enable of a register of its unit and
+   data for the ``ID`` version and ``ADMIT`` bits 13:12, and take a copy of their revised cone (38 cells).
+3. The eight new registers become scan flops of the same drive, with the gates of their revised cones (50
+   cells with the two input buffers below). Each takes the scan enable of a register of its unit and
    clock, and enters that register's scan chain just ahead of it. Its clock leaf is chosen once it is placed
    (section Layout). The two write data bits that
    the base left unread get input buffers.
-4. Cells that drive nothing once the patch is in place are removed (22).
+4. Cells that drive nothing once the patch is in place are removed (23).
 
 The finder then compares the patched netlist with the revised guide and with the revised RTL's own synthesis
-at all 16,517 endpoints, and writes the patch as OpenROAD Tcl (``build/eco/patch/patch.tcl``), the patched
+at all 16,560 endpoints, and writes the patch as OpenROAD Tcl (``build/eco/patch/patch.tcl``), the patched
 netlist and the list of endpoints that a grant or a new register reaches. ``make eco-cones`` proves each of
-those endpoints' cones (1,182) equal to the revised synthesis's with Yosys's SAT solver, in eight groups. A
+those endpoints' cones (1,443) equal to the revised synthesis's with Yosys's SAT solver, in eight groups. A
 group that fails leaves its counterexample in ``build/eco/cones/patterns``; copied to ``eco/patterns``, it
-becomes a draw of the next patch. The patch adds 125 cells, 8 of them flops.
+becomes a draw of the next patch. The patch adds 134 cells, 8 of them flops.
 
 Layout
 ------

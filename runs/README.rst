@@ -231,3 +231,23 @@ file give the causes and the fixes.
      - 6 (base)
      - 0 (router); deck: none beyond stock
      - 9,400, 66%
+   * - `21 <21-release.rst>`_
+     - 32655a0 (commit c9d89b5)
+     - release 1.2 from a clean checkout, whole sign-off with the release bars: SIGNOFF PASS, 29 checks, own
+       checks pass; layout equal to run 20's
+     - +29.5 (sign-off +40.7)
+     - 0
+     - +5.9 (sign-off +5.9)
+     - 6
+     - 0 (router); deck: none beyond stock
+     - 9,387, 66%
+   * - `21 <21-release.rst>`_
+     - 32655a0 with eco/rtl.patch (commit c9d89b5)
+     - release 1.2, ECO on run 21's base, whole sign-off with the release bars: SIGNOFF PASS, 30 checks, 147
+       cells added, 0 moved, own checks pass (utilization 56.83% counting the patch)
+     - +29.5 (sign-off +40.2)
+     - 0
+     - +6.0 (sign-off +6.0)
+     - 6 (base)
+     - 0 (router); deck: none beyond stock
+     - 9,400, 66%

@@ -9,45 +9,45 @@ heads by a netlist patch on the base's routed layout.
 
 ![layout](doc/layout.png)
 
-The picture is the base stepping's final routed and filled layout (power grid left out), from run 20 on commit
-6569615, drawn by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
+The picture is the base stepping's final routed and filled layout (power grid left out), of release 1.2 (run 21,
+commit c9d89b5), drawn by `make layout-image`: the 16 register files stand in two rows of facing column pairs, with
 the slice ports along the north edge and the ring ports on the west and east edges.
 
 ## Releases and the current state
 
-Release 1.1 is tag `v1.1` (commit 64c5292, run 19, [runs/19-release.rst](runs/19-release.rst)), and release
-1.0 is tag `v1.0` (commit 250e60a, run 17). Both were built from a clean checkout and signed off whole with the
-release bars.
+Release 1.2 is tag `v1.2` (commit c9d89b5, run 21, [runs/21-release.rst](runs/21-release.rst)). It was built
+from a clean checkout with an empty build folder and signed off whole with the release bars, and the hand-off
+views of both revisions were built and read back (`check-handoff`). It carries the park rule of finding 13 of
+the protocol model results, which fixes DR-34 and DR-35, the `aclk` reset that reaches its domain through two
+more flops so that `ADMIT` never shows a mix of old and reset bits (DR-38), and the revision's layout that keeps
+every clock wire of the base (DR-39). Release 1.1 is tag `v1.1` (commit 64c5292, run 19) and release 1.0 tag
+`v1.0` (commit 250e60a, run 17).
 
-The present commit changes the RTL after release 1.1 and lays both revisions out again (run 20,
-[runs/20-park-rule-layout.rst](runs/20-park-rule-layout.rst)): the park rule of finding 13 of the protocol model
-results fixes DR-34 and DR-35, the `aclk` reset now reaches its domain through two more flops so that `ADMIT`
-never shows a mix of old and reset bits (DR-38), and the revision's layout keeps every clock wire of the base
-(DR-39). Run 20 ran `make signoff` with `--record` in the project's build folder, not from a clean checkout
-with the release bars, so no release carries these fixes yet. Both revisions gave SIGNOFF PASS; the revision's
-starting utilization check failed. The hand-off views of both were built and read back (`check-handoff`).
-
-| revision | sign-off, run 20 | own checks |
+| revision | sign-off, run 21 (release 1.2) | own checks |
 |---|---|---|
-| base stepping, `kratie_ni` | SIGNOFF PASS, 28 checks | scan, xprop (RTL, synthesized and final netlist), SLVT, utilization, skew and reset paths pass |
-| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS, 29 checks, with 147 cells added and 0 moved | scan, xprop (RTL, synthesized and final netlist), SLVT, skew and reset paths pass; the clock wiring comparison, the cone proof and the equivalence proof of the routed netlist with the revised RTL pass; utilization fails (57.32% at the start, see Status) |
+| base stepping, `kratie_ni` | SIGNOFF PASS with the release bars, 29 checks | scan, xprop (RTL, synthesized and final netlist), SLVT, utilization, skew and reset paths pass |
+| retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS with the release bars, 30 checks, with 147 cells added and 0 moved | scan, xprop (RTL, synthesized and final netlist), SLVT, utilization, skew and reset paths pass; the clock wiring comparison, the cone proof and the equivalence proof of the routed netlist with the revised RTL pass |
+
+The commits after c9d89b5 add four directed cases to the bench and renew documents; they change no RTL or
+layout input. With the new cases, `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on
+both revisions, but no whole sign-off has run with them.
 
 ## Targets and results
 
-Every figure comes from run 20 (commit 6569615) unless named otherwise. A figure that rests on the register
-files' typical-only timing views is an estimate.
+Every figure comes from run 21 (release 1.2, commit c9d89b5) unless named otherwise, and each equals run 20's.
+A figure that rests on the register files' typical-only timing views is an estimate.
 
 | target | required | base stepping | retry pacing revision | by |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks, with 147 cells added and 0 moved | `signoff` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks | SIGNOFF PASS with the release bars, 30 checks, with 147 cells added and 0 moved | `signoff` |
 | core clock, setup at SS 0.63 V 100 C with 5% OCV and 33 ps uncertainty | slack >= 0 at 1.111 ns | +40.7 ps (flow after routing +29.5 ps) | +40.2 ps | `signoff` slack |
-| hold at FF with 8 ps uncertainty | slack >= 0 | +5.9 ps (flow +5.9 ps) | +6.0 ps (run 19: +1.3 ps) | `signoff` slack |
+| hold at every corner with 8 ps uncertainty | slack >= 0 | +5.9 ps at SS, +7.3 ps at FF (flow +5.9 ps) | +6.0 ps at SS, +7.6 ps at FF (run 19: +1.3 ps) | `signoff` slack |
 | throughput to the slice | 1000 beats per 1000 cycles | 1000 from both rings, 1000 from the clockwise ring alone | 1000, 1000 | `+test=workload` |
 | pass latency, request latency | 3 cycles, at most 4 cycles | 3, 3 | the same RTL outside admission | testbench cycle model |
-| size | about 48,000 cells (see Status) | 43,329 synthesized cells in the sign-off's count, 13,049 registers, `AS_ENTRIES` 48 | 134 cells added by the patch, 15 by its repair (the sign-off counts 147 added), 44,635 cells in a fresh synthesis of the revised RTL | synthesis, `signoff` goals |
+| size | about 48,000 cells (see Status) | 43,329 synthesized cells in the sign-off's count, 13,049 registers, `AS_ENTRIES` 48 | 134 cells added by the patch, 15 by its repair (the sign-off counts 147 added), 44,635 cells in a fresh synthesis of the revised RTL, which guides the patch | synthesis, `signoff` goals |
 | revision's bounds | at most 150 cells added, 300 moved | | 147 cells added, 0 moved, 23 dead cells removed | `signoff` goals |
 | clock tree of the revision | frozen | | every wire and via of the 816 clock nets kept; 4 leaves gain 71 elements to the new flops' clock pins alone | `eco-clock-wires`, `signoff` frozen |
-| outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 56.79% at the start | the base's | `signoff` goals, `check-utilization` |
+| outline | die at most 20,724 um2, near 3:2, 56% at the start | 176.04 x 117.72 um die (20,723 um2), core 174.96 x 116.64 um, 56.79% at the start | the base's; 56.83% at the start counting the cells that the patch adds and removes (a fresh synthesis of the revised RTL would read 57.32%) | `signoff` goals, `check-utilization` |
 | SLVT share | at most 28% | 7.49% of 64,563 cells | 7.51% of 64,687 cells | `check-slvt` |
 | signal layers | M1 to M7, M8 and M9 for power | as set; global route ends with 6 gcell edges one track over the adjusted capacity, router violations 0 | only the changed nets routed again, router violations 0 | flow, `signoff` routing |
 | DRC, no class of error beyond a stock block's | none | none | none | `signoff` drc |
@@ -58,13 +58,13 @@ files' typical-only timing views is an estimate.
 | no unknown control output after reset | none | none, on the RTL and the synthesized and final netlists, with a retry head waiting | none, on the revised RTL, its synthesized netlist and its final netlist | `check-xprop` |
 | no `aclk` data input samples the asynchronously asserted `aclk` reset | none | none | none | `check-reset-paths` |
 | RTL coverage | 90% lines and branches | 100%, 100% | 100%, 100% | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (whole run: 29 of 30, see Status) | 30 of 30, 20 of 20 in control (whole run: 29 of 30) | `signoff` mutants |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | 30 of 30, 20 of 20 in control | `signoff` mutants |
 
 ## Status
 
-**Base stepping.** The base stepping of run 20 is **signed off**: SIGNOFF PASS, 28 checks passed in both modes
-(`func` and `shift`), and the project's own checks passed after it. It was not run from a clean checkout with
-the release bars. The retry grants, each retry bank's slot flags and the counts ahead of the heads are nets
+**Base stepping.** The base stepping of release 1.2 is **signed off**: SIGNOFF PASS with the release bars, 29
+checks passed in both modes (`func` and `shift`), from a clean checkout, and the project's own checks passed
+after it. The retry grants, each retry bank's slot flags and the counts ahead of the heads are nets
 that every reader takes and no repair touches, the outline is frozen, three rooms at half density are kept for
 the change, the gap between the macro rows over each column is kept to 30% in global placement, and a repair
 stage runs on the routed database. The block is one level, so the sign-off command's timing is its flat timing.
@@ -80,12 +80,12 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 and `make eco-signoff` builds it on the routed base: a netlist patch found by simulation and proved cone by cone
 (`make eco-cones`), placed and repaired with every base cell locked, its new registers put on the clock leaf
 nearest their logic, its changed nets routed with every clock wire of the base kept (`make eco-clock-wires`),
-and signed off with its own configuration and a frozen comparison with the base's final layout. In run 20 the revision gave SIGNOFF PASS, 29 checks passed, with
-147 cells added against the bound of 150 and no base cell moved against 300, every clock wire of the base kept,
-and its cone proof and the equivalence proof of its routed netlist with the revised RTL passed. Of its own
-checks all passed but `check-utilization`, which reads 57.32% starting utilization for a fresh synthesis of the
-revised RTL in the frozen outline, more than one point from 56% (listed in `signoff/pending`). The revision is
-therefore **not signed off** in run 20, since that needs the project's scripts to pass too.
+and signed off with its own configuration and a frozen comparison with the base's final layout. In release 1.2
+the revision is **signed off**: SIGNOFF PASS with the release bars, 30 checks passed, with 147 cells added
+against the bound of 150 and no base cell moved against 300, every clock wire of the base kept, its cone proof
+and the equivalence proof of its routed netlist with the revised RTL passed, and all of its own checks passed.
+Its starting utilization counts the base's synthesized cells with the cells that the patch and its repair add
+and remove (56.83%), because that is the netlist that is placed.
 
 Open:
 
@@ -96,15 +96,14 @@ Open:
   channel of its own or a bound on the requests that the slice offers while it owes beats, which is the
   customer's decision. `+test=keep_offer` fails on the RTL and stays a listed miss (`make bench-misses`), out
   of the sign-off's run list.
-- In run 20's whole sign-off mutant 22 (the staying counterclockwise retry head left out of the registered
-  order against the clockwise side) survived the bench on both revisions. `+test=retry_order`, added after the
-  run, kills it: `signoff run --only lock,design,bench,coverage,mutants` then caught 30 of 30 on both, and
-  `--only gatesim` passed on both (22 of 22 items). The whole sign-off has not run with that test.
-- These fixes have no release: run 20 ran in the project's build folder, not from a clean checkout with the
-  release bars.
-- The revision's `check-utilization` fails: a fresh synthesis of the revised RTL (44,635 cells) reads 57.32% at
-  the start in the frozen outline, where the base reads 56.79%; the patch placed on the base adds 147 cells.
-  The park rule's logic raised both figures by about 0.8 points (run 19: 55.94% and 56.15%).
+- The four directed park cases added after release 1.2 (`park_bank_choice`, `park_exchange_own`,
+  `park_exchange_own_ccw`, `park_exchange_older`) ran in the sign-off's function and gate-level checks on both
+  revisions, not in a whole sign-off. Bits 351:128 of an exchanged flit are not specified and not tested.
+- A fresh synthesis of the revised RTL (44,635 cells) would read 57.32% at the start in the frozen outline, more
+  than one point from 56%. The revision is placed as a patch on the base and is judged as placed (56.83%); a
+  revision built as a new layout from its RTL would need the outline checked again.
+- The least hold slack is +5.9 ps in the base and +6.0 ps in the revision, on one scan path at SS, although the
+  routed repair aims at 10 ps.
 - The revision adds 147 cells in the sign-off's count against the bound of 150 (the patch 134, its repair 15),
   and the room for the patch stands 12 um from this base's grant drivers.
 - When `rst_n` falls within the set-up time of a `clk` edge, each `clk` register takes its reset or its next
@@ -115,10 +114,6 @@ Open:
 - Three details of the DR-36 windows are not tested: the first edge in reset of tile 0 while its mark window is
   open; the owner of a marked slot that the window clears when both holding registers ask; and whether a held
   flit may take an empty slot whose foreign bit 15 the window clears.
-- The bench has no directed case for two full park registers choosing retry banks in age order, for an exchange
-  on the parked request's own ring, or for bits 351:128 of an exchanged flit (the holding register's old
-  payload); the per-cycle model comparison of the random and full-ring runs covers them where they occur,
-  which was not measured.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
   (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked, and the
   design's figures with refused requests circulating were not derived.
