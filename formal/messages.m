@@ -9,6 +9,7 @@ const
   AS_ENTRIES: 2;
   PARK_WAIT: 2;
   STARVE_BOUND: 1;
+  TIE_BOUND: 1;
   PASS_BOUND: 1;
   BEATS: 2;
 
@@ -37,10 +38,14 @@ const
   PARK_HELD_RULE: false;
   PARK_AFTER_GRANT: false;
 
+-- former reading of the starvation invariant, which counts a tie lost to the recorded request as a miss
+  TIE_IS_MISS: false;
+
 -- deliberately wrong rules, all false in the checked model
   BAD_SOURCE_ORDER: false;
   BAD_FIRST_COME_AS: false;
   BAD_NO_PARK: false;
+  BAD_TIE_REPLACES: false;
 
 -- candidate sources, numbered in the tie order
   SRC_AS: 0;
@@ -72,6 +77,7 @@ var
   deflected: array[Req] of boolean;
   freed: array[Req] of boolean;
   missed: array[Req] of 0..STARVE_BOUND+1;
+  lost: array[Req] of 0..TIE_BOUND+1;
   passed: array[Req] of 0..PASS_BOUND+1;
   ring: array[Ring] of array[0..RING_SLOTS-1] of Slot;
   retry: array[Ring] of Bank;
@@ -200,19 +206,35 @@ begin
   return free > RESERVE | older_than_pending(c[s].id);
 end;
 
+-- a request with an equal stamp that held the record at the start of the cycle, and still holds it or has taken
+-- its entry in the cycle
+function lost_to_record(r: Req; record_before: Slot): boolean;
+var q: Req;
+begin
+  if !record_before.valid then return false; end;
+  q := record_before.id;
+  if q = r | stamp[q] != stamp[r] then return false; end;
+  return status[q] = STARVE | oldest_deflected.valid & oldest_deflected.id = q;
+end;
+
 -- bookkeeping on a deflection
-procedure note_deflection(r: Req);
+procedure note_deflection(r: Req; record_before: Slot);
 begin
   deflected[r] := true;
-  if freed[r] & oldest_live(r) & missed[r] <= STARVE_BOUND then
-    missed[r] := missed[r] + 1;
+  if freed[r] & oldest_live(r) then
+    if !TIE_IS_MISS & lost_to_record(r, record_before) then
+      if lost[r] <= TIE_BOUND then lost[r] := lost[r] + 1; end;
+    elsif missed[r] <= STARVE_BOUND then
+      missed[r] := missed[r] + 1;
+    end;
   end;
   freed[r] := false;
   if !BAD_FIRST_COME_AS then
     if !oldest_deflected.valid then
       oldest_deflected.valid := true;
       oldest_deflected.id := r;
-    elsif older(stamp[r], stamp[oldest_deflected.id]) then
+    elsif older(stamp[r], stamp[oldest_deflected.id]) |
+          BAD_TIE_REPLACES & stamp[r] = stamp[oldest_deflected.id] then
       oldest_deflected.id := r;
     end;
   end;
@@ -223,6 +245,7 @@ begin
   deflected[r] := false;
   freed[r] := false;
   missed[r] := 0;
+  lost[r] := 0;
 end;
 
 procedure clear_record(r: Req);
@@ -299,6 +322,7 @@ begin
     deflected[r] := false;
     freed[r] := false;
     missed[r] := 0;
+    lost[r] := 0;
     passed[r] := 0;
   end;
   for d: Ring do
@@ -350,6 +374,7 @@ ruleset r: Req; d: Ring; k: 0..RING_SLOTS-1; s: Stamp do
     deflected[r] := false;
     freed[r] := false;
     missed[r] := 0;
+    lost[r] := 0;
     passed[r] := 0;
     ring[d][k].valid := true;
     ring[d][k].id := r;
@@ -451,8 +476,10 @@ var
   parked_before: array[Ring] of boolean;
   banked: array[Ring] of boolean;
   out: array[Ring] of Slot;
+  record_before: Slot;
   r: Req;
 begin
+  record_before := oldest_deflected;
   for d: Ring do
     parked_before[d] := park[d].valid;
     banked[d] := false;
@@ -711,7 +738,7 @@ begin
         sunk[d] := true;
         pushed[d] := true;
       else
-        note_deflection(r);
+        note_deflection(r, record_before);
       end;
     end;
   end;
@@ -840,6 +867,9 @@ invariant "a held entry is free"
 
 invariant "the oldest request is not deflected again after an entry freed"
   forall r: Req do missed[r] <= STARVE_BOUND end;
+
+invariant "the oldest request loses a bounded number of ties to the recorded request"
+  forall r: Req do lost[r] <= TIE_BOUND end;
 
 invariant "the oldest request is not passed over again while it is pending"
   forall r: Req do passed[r] <= PASS_BOUND end;

@@ -14,7 +14,7 @@ MODEL_RUNS := \
   pipeline_base:pipeline:ECO_T=0 \
   pipeline_reserve0:pipeline:RESERVE=0 \
   pipeline_t3:pipeline:ECO_T=3,TRK_SLOTS=3,RESERVE=0 \
-  messages_park:messages:REQUESTS=7,STAMPS=3 \
+  messages_park:messages:REQUESTS=8,STAMPS=3,TIE_BOUND=2 \
   ring:ring: \
   ring_short_ask:ring:ASK_WAIT=1,INJECT_BOUND=9,REQUEST_BOUND=22,RESPONSE_BOUND=16 \
   ring_park:ring:PARKING=true,INJECT_BOUND=13,RESPONSE_BOUND=21 \
@@ -32,7 +32,8 @@ MODEL_CEX := \
   masked_bank:pipeline:BAD_MASKED_BANK=true:arrival.granted.within.the.reserve.ahead.of.an.older.request \
   write_bypass:pipeline:WRITE_BYPASS=false:macro.row.read.in.the.cycle.it.is.written \
   park_full:messages:$(MODEL_FORMER_PARK),PARK_DRAIN_FIRST=false,REQUESTS=7,STAMPS=3:every.request.can.drain \
-  dr34_park_takes_held:messages:$(MODEL_FORMER_PARK),TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  dr34_park_takes_held:messages:$(MODEL_FORMER_PARK),TIE_IS_MISS=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  dr34_park_takes_held_no_tie:messages:$(MODEL_FORMER_PARK),PASS_BOUND=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
   dr34_rule_deadlock:messages:$(MODEL_FORMER_PARK),PARK_HELD_RULE=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:every.request.can.drain \
   dr35_rule_deadlock:messages:$(MODEL_FORMER_PARK),PARK_AFTER_GRANT=true,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=4,STAMPS=3:every.request.can.drain \
   dr35_park_starves_retry:messages:$(MODEL_FORMER_PARK),TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5:the.oldest.request.is.not.passed.over.again.while.it.is.pending \
@@ -43,6 +44,8 @@ MODEL_CEX := \
   park_no_retry:messages:PARK_TO_RETRY=false,PARK_TO_ANY_RETRY=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
   park_no_exchange:messages:PARK_EXCHANGE=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
   park_no_drain_rule:messages:PARK_DRAIN_FIRST=false,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=6:every.request.can.drain \
+  tie_is_miss:messages:TIE_IS_MISS=true,REQUESTS=8,STAMPS=3:the.oldest.request.is.not.deflected.again.after.an.entry.freed \
+  tie_replaces_record:messages:BAD_TIE_REPLACES=true,TIE_BOUND=2,TRK_SLOTS=1,AS_ENTRIES=1,REQUESTS=5,STAMPS=3:the.oldest.request.loses.a.bounded.number.of.ties.to.the.recorded.request \
   no_mark:messages:$(MODEL_FORMER_PARK),MARKED_SLOT=false,FETCHES=false,REQUESTS=7,STAMPS=3:deadlock \
   ring_no_reservation:ring:RESERVATION=false:a.stop.with.a.waiting.flit.injects.within.its.bound \
   ring_request_wait:ring:BAD_RESPONSE_FIRST=true,BAD_NO_OWNER=true:the.request.holding.register.waits.within.its.bound \
