@@ -124,8 +124,12 @@ Open:
   `+test=age_circle` checks them; removing them needs an RTL change. The order among anti-starvation entries in
   a circle is neither specified nor tested.
 - No counterexample variant of the pipeline model shows what a paced head's kept slot changes.
-- At 8 requests with 3 stamp values the message model's starvation invariant fails on two requests with equal
-  stamps, so its runs stay at 7 requests.
+- A request that loses a tie for the record (an equal stamp deflected in the same cycle) can miss the entry
+  held for the recorded request and then the write port when that request enters. The message model counts
+  these lost ties apart from misses and bounds them at 2, so `messages_park` runs at 8 requests with 3 stamp
+  values (finding 14 of the protocol model results). That bound belongs to the model's one-slot rings: on the
+  design's rings a request can lose the record to every request with its stamp that is deflected ahead of it,
+  and neither the specification nor a model bounds that number.
 - The patch finder's choice among nets of one value follows Python's set order, so it runs with a fixed hash
   seed. A rule that prefers the smallest name was not adopted.
 
