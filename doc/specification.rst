@@ -576,7 +576,10 @@ testbench.
 Findings 4 and 5 of *Protocol model results* (a parked request costing the oldest deflected request one
 circuit, and two-beat lines defeating the park path, which is DR-17) are settled in the sections above, and
 so are findings 9 to 13 (DR-34 and DR-35) by the park rule of finding 13, which sections Admission and
-Escalation and the held entry give. Apart
+Escalation and the held entry give. Finding 14 follows from the record rule: a request with the recorded
+request's stamp, deflected in the same cycle, is not recorded, so it can miss the held entry and then the write
+port when the recorded request enters, and it is recorded after that. The number of such lost ties is not
+bounded on the 64-stop rings. Apart
 from these, the models had to decide points that were open, and this specification states them where
 they apply: the stamp arc, one grant per source, insertion order for equal stamps in the
 buffer, strict age for an arrival, when a retry bank is full and where an overflow goes, which refused
