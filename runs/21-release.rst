@@ -108,6 +108,10 @@ younger parked request when both stay. With them, ``signoff run --only lock,desi
 passed on each revision in the project's build folder (30 of 30 mutants on each). They were not part of the
 release's whole run.
 
+The bench binary of that commit also ran ``+test=random`` with seeds 3 to 402, each at tile seed mod 64, four at
+a time: all 400 runs ended in BENCH PASS (50 s in all). Only seed 2 of the random test changes ``ADMIT``, so
+these runs vary the traffic and the tile, not ``TRK_SLOTS`` or ``RESERVE``.
+
 What was not done
 -----------------
 
