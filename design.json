@@ -69,8 +69,8 @@
       "+test=clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window",
       "+test=backpressure",
       "+test=csr",
-      "+test=random +seed=1",
-      "+test=random,reset_mark_twice,reset_mark_window,reset_reserve_window +seed=2 +tile=0",
+      "+test=random,reserve_stage,reset_foreign_empty,park_wait_stage,park_on_leave +seed=1",
+      "+test=random,reset_mark_twice,reset_mark_window,reset_reserve_window,reset_mark_edge,reset_reserve_both +seed=2 +tile=0",
       "+test=model_cex",
       "+test=fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange,park_bank_choice,park_exchange_own,park_exchange_own_ccw,park_exchange_older"
     ]

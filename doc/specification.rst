@@ -339,7 +339,10 @@ whose flit has waited 32 cycles asks for a reservation, and if the stop has none
 it sets bit 15 on the next passed flit for another tile that arrives with bit 15 clear (and with bit 47
 clear unless the response holding register asks). The slot's flit is sunk further on, and every stop
 passes the empty slot on with bit 15 set and fills it with nothing. The ring has 64 stops of three cycles, so
-the stop counts 192 cycles and finds its reserved slot in its output register again. The reservation
+the stop counts 192 cycles from the cycle in which it set bit 15 and finds its reserved slot in its middle
+register again, in cycle 2. It knows the slot by that count and not by bit 15, and only after the decision of
+cycle 1 on the flit that the slot brings back, so a flit for this tile in it that is sunk leaves the slot free
+for the owner on that circuit. The reservation
 belongs to the holding register that asked for it, and when both asked, to each in turn, the request's first
 after a reset. A marked slot is always reserved for the response holding register, also when both ask, and
 leaves the turn as it was. An empty slot then takes that register's flit, or the other register's when it
@@ -352,21 +355,30 @@ without it. Without the owner, a request that has waited 32 cycles, which it alw
 ends, would take every reservation that a response beat asked for, and the beat would be left with the
 marked slot, which passing beats can keep full (the ring model's variant ``ring_response_wait``).
 
-A stop clears bit 15 in reset and on every slot that reaches it in reset or in the first 190 cycles after its
-reset, counting the first cycle after reset as 1, apart from its own new reservation. A reservation that it
-made before the reset therefore does not stay on the ring
-without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes back to
-its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). The stop's
-reservation and park decisions read the bits that a slot arrives with. Within these windows a slot that
-arrives with another stop's bit 15 is therefore neither reserved nor used for a park, and one that arrives
-marked is reserved only for the response holding register, although the window clears the bit as it leaves.
+A stop clears bit 15 from its first edge in reset, on the slot then in its middle register, and on every slot
+that reaches it in reset or in the first 190 cycles after its reset, counting the first cycle after reset as
+1, apart from its own new reservation. A reservation that it made before the reset therefore does not stay on
+the ring without an owner. Another stop's reservation that loses bit 15 there and is filled further on comes
+back to its owner occupied, and the owner sets bit 15 again and waits one more circuit (finding DR-36). The stop's
+reservation, injection and park decisions read the bits that a slot arrives with. Within these windows a slot
+that arrives with another stop's bit 15 is therefore neither reserved nor used for a park, and when it arrives
+empty no held flit takes it, so it leaves empty with bit 15 clear. A slot that arrives marked is reserved only
+for the response holding register, also when both holding registers ask, and leaves the turn as it was,
+although the window clears the bit as it leaves. It comes back unmarked, and its owner's flit takes it.
 
 *Park path.* A ring filled with deflected requests for this tile leaves no free unmarked slot for the
 slice's own requests. A request holding register whose flit has waited 32 cycles therefore makes its stop
 take the next request for this tile that would be passed on into the ring's park register, if that was empty
-at the start of the cycle, and the held request leaves in that slot. A park register counts as full in the
-cycle in which its request enters the anti-starvation buffer, so one held request parks one request. The park
-register holds one request word. A request that arrived in a slot with bit 15 set is not parked: that slot
+at the start of the cycle, and the held request leaves in that slot. The stop reads the wait in cycle 1 of the
+arriving request, and the held request takes the slot in cycle 2. A flit taken at the end of cycle *t* has
+waited 32 cycles in cycle *t* + 33, so the first request that it can park is at the input pins in cycle
+*t* + 32. A park register counts as full in the cycle in which its request enters the anti-starvation buffer,
+so a held request that leaves in its parked request's slot parks no second one. The wait still reads 32
+cycles in the cycle in which the held request leaves, however, so when it leaves in a free slot that no park
+made, the request for this tile in cycle 1 behind it is parked although the held request no longer needs its
+slot. That slot goes to the ring's next held request, such as one that moves up from the skid register in
+that cycle, or else leaves empty, and the parked request is placed like any other. The park register holds
+one request word. A request that arrived in a slot with bit 15 set is not parked: that slot
 would leave empty with bit 15 set, reserved for another stop, and the held request could not take it, so the
 request is passed on with bit 14 set (finding 8 below). A parked request has first claim on the
 anti-starvation buffer's write port and then on a retry bank with room, and while a park register is full no
@@ -1243,7 +1255,24 @@ run passes only when every one of them passes.
        the buffer and the clockwise retry bank full, a request for this tile in a slot that arrives with
        another stop's bit 15 is passed on with bit 14 set and bit 15 clear and is not parked, and one in a slot
        with bit 15 clear is parked and the waiting request leaves in its slot.
-   * - ``+test=reset_mark_twice,reset_mark_window,reset_reserve_window`` at tile 0
+   * - ``+test=reserve_stage,reset_foreign_empty,park_wait_stage,park_on_leave``
+     - ``reserve_stage``: the stop's reserved slot comes back with bit 15 set and a request for this tile, as
+       after a stop in reset cleared the bit and the owner set it again. The request is granted in cycle 1,
+       and the held request leaves in the slot on that circuit, which is not reserved again.
+
+       ``reset_foreign_empty``: in the first circuit after ``rst_n`` alone, a held request and a held beat
+       pass over an empty slot that arrives with another stop's bit 15, which leaves empty with bit 15 clear,
+       and take the empty slot after it.
+
+       ``park_wait_stage``: the buffer and the clockwise retry bank full, no tracker free, and requests for
+       this tile at the input pins 30 to 33 cycles after the held request was taken. The one of cycle 32 is
+       parked and the held request leaves in its slot, and the others are passed on.
+
+       ``park_on_leave``: the same stores, and the held request leaves in an empty slot in the first cycle in
+       which it has waited 32 cycles. The request for this tile behind it is parked and enters the
+       counterclockwise retry bank. Its slot leaves empty, and in a second case goes to a request that waited in
+       the skid register.
+   * - ``+test=reset_mark_twice,reset_mark_window,reset_reserve_window,reset_mark_edge,reset_reserve_both`` at tile 0
      - ``reset_mark_twice``: ``rst_n`` of tile 0 alone while its marked slot is elsewhere on the ring. Each
        ring keeps one marked slot.
 
@@ -1255,6 +1284,14 @@ run passes only when every one of them passes.
        beat reserves the first marked slot after it asks, which leaves with bit 15 set and bit 47 clear and
        comes back for the beat, and a request reserves a slot that arrives with bits 15 and 47 clear while
        every other slot leaves with both bits clear.
+
+       ``reset_mark_edge``: ``rst_n`` of tile 0 alone inside the window after its mark and again after it. The
+       slot in the middle register at the first edge in reset leaves with bit 15 clear, and with bit 47 clear
+       only inside the window, and a mark at the second edge leaves with bit 47 set.
+
+       ``reset_reserve_both``: both holding registers ask inside the window after the mark, and a stray marked
+       slot is the first that they can reserve. It is the beat's and comes back unmarked for it, and the next
+       reservation with both asking is the request's.
 
 Sign-off is the installed ``signoff`` command, configured by ``signoff/kratie_ni.toml`` for the base stepping
 and ``signoff/kratie_ni_eco.toml`` for the retry pacing revision. Both include the locked limits in

@@ -5,7 +5,7 @@ BENCH_SOURCES := $(BENCH_TOP) tb/kratie_ni_model.sv
 BENCH_DESIGN := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v))
 # a run is a test or a comma-separated list of tests, with :seed or :seed:tile after it
 BENCH_RUNS := smoke workload oldest,rsp_hold,retry_mask,overtake,age_low_bits,retry_order starve,park_takes_held,park_starves_retry clk_reset,aclk_reset,reset_mark_pass,reset_reserve_orphan,reset_reserve_lost,reset_park_window backpressure csr \
-  random:1 random,reset_mark_twice,reset_mark_window,reset_reserve_window:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange,park_bank_choice,park_exchange_own,park_exchange_own_ccw,park_exchange_older
+  random,reserve_stage,reset_foreign_empty,park_wait_stage,park_on_leave:1 random,reset_mark_twice,reset_mark_window,reset_reserve_window,reset_mark_edge,reset_reserve_both:2:0 model_cex fullring,line_escape,reserve,reserve_owner,request_first,marked_reserve,withdraw_offer,age_circle,park_reserved,park_to_retry,park_exchange,park_bank_choice,park_exchange_own,park_exchange_own_ccw,park_exchange_older
 # listed misses: directed cases that fail on the RTL, each entered in the design review, kept out of BENCH_RUNS and
 # the sign-off list until the RTL is fixed
 BENCH_MISSES := keep_offer

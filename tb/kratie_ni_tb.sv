@@ -5141,6 +5141,189 @@ module kratie_ni_tb;
     finish_run();
   endtask
 
+  // a slot at the ring input at the given edge, as the rest of the ring brings it
+  function automatic void schedule_slot(int r, longint at, bit valid, flit_t f);
+    int slot;
+    slot = wrap(at, 1024);
+    if (at <= edge_no || return_valid[r][slot] || return_empty[r][slot])
+      fail($sformatf("bench: slot of edge %0d on ring %0d cannot be scheduled at edge %0d", at, r, edge_no));
+    if (valid) begin
+      return_valid[r][slot] = 1'b1;
+      return_flit[r][slot] = f;
+    end else begin
+      return_empty[r][slot] = 1'b1;
+      return_bits[r][slot] = {f[BIT_MARKED], f[BIT_RESERVED]};
+    end
+    returns_pending++;
+  endfunction
+
+  // rst_n of tile 0 alone, after edge pulse_edge, while the slots of the three edges up to it bring a mark on the
+  // clockwise ring and another stop's bit 15 on the counterclockwise one. Bits 47 and 15 of the slots that leave at
+  // the edge before the reset and at the first two edges in it are compared with the expected ones.
+  task automatic reset_at_slots(string what, longint pulse_edge, bit expect_marked [3], bit expect_reserved [3]);
+    flit_t marked;
+    flit_t foreign;
+    marked = '0;
+    marked[BIT_MARKED] = 1'b1;
+    foreign = '0;
+    foreign[BIT_RESERVED] = 1'b1;
+    wait_until_edge(pulse_edge - 8);
+    for (int k = 0; k < 3; k++) begin
+      schedule_slot(0, pulse_edge - 2 + k, 1'b0, marked);
+      schedule_slot(1, pulse_edge - 2 + k, 1'b0, foreign);
+    end
+    wait_until_edge(pulse_edge - 1);
+    fork
+      pulse_clk_reset();
+      for (int k = 0; k < 3; k++) begin
+        sample_slots(pulse_edge + 1 + k);
+        if (k > 0 && (sampled_valid[0] || sampled_valid[1])) fail($sformatf("%s: a ring output valid in reset", what));
+        if (sampled_flit[0][BIT_MARKED] !== expect_marked[k])
+          fail($sformatf("%s: the mark that reached tile 0 %0d edges before the reset left with bit 47 %0b, expected %0b",
+                         what, 2 - k, sampled_flit[0][BIT_MARKED], expect_marked[k]));
+        if (sampled_flit[1][BIT_RESERVED] !== expect_reserved[k])
+          fail($sformatf("%s: the slot with another stop's bit 15 that reached tile 0 %0d edges before the reset left with bit 15 %0b, expected %0b",
+                         what, 2 - k, sampled_flit[1][BIT_RESERVED], expect_reserved[k]));
+      end
+    join
+    wait_marks(what);
+  endtask
+
+  // tile 0 is reset inside the window after its mark, which is also the circuit after its previous reset, and again
+  // after both. On its first edge in reset it sends bit 15 clear and, only while the window is open, bit 47 clear.
+  // From the second edge it passes bit 47 on.
+  task automatic run_reset_mark_edge();
+    longint pulse_edge;
+    watchdog_edges = 4000;
+    if (tile_id != 6'd0) fail("reset_mark_edge: the case needs +tile=0");
+    reset_both();
+    wait_marks("reset_mark_edge");
+
+    pulse_edge = last_mark_edge() + 100;
+    reset_at_slots("reset_mark_edge, inside the window", pulse_edge, '{1'b0, 1'b0, 1'b1}, '{1'b0, 1'b0, 1'b0});
+    pulse_edge = last_mark_edge() + CIRCUIT + 40;
+    reset_at_slots("reset_mark_edge, after the window", pulse_edge, '{1'b1, 1'b1, 1'b1}, '{1'b1, 1'b0, 1'b0});
+    $display("reset_mark_edge: tile 0 cleared bit 15 on its first edge in reset, and bit 47 there only inside the window after its mark");
+
+    drain(2000);
+    check_quiet_registers("reset_mark_edge", 0, 0);
+    finish_run();
+  endtask
+
+  // both holding registers of tile 0 ask inside the window after its mark, and the first slot that they can reserve is
+  // a stray marked one. It is reserved for the response holding register, leaves unmarked and does not pass the turn
+  // on, so the next reservation with both asking is the request's.
+  task automatic run_reset_reserve_both();
+    flit_t beat [2];
+    flit_t request;
+    logic [31:0] beat_tag [2];
+    logic [31:0] request_tag;
+    longint asks;
+    longint back;
+    int index;
+    watchdog_edges = 5000;
+    if (tile_id != 6'd0) fail("reset_reserve_both: the case needs +tile=0");
+    special_share = 1000;
+    special_reserved_only = 1'b1;
+    generator_on = 1'b1;
+    reset_both();
+    wait_marks("reset_reserve_both");
+
+    beat[0] = injection_flit(tile_id + 6'd2, 1'b0);
+    beat[1] = injection_flit(tile_id + 6'd2, 1'b0);
+    request = injection_flit(tile_id + 6'd3, 1'b1);
+    for (int i = 0; i < 2; i++) beat_tag[i] = tag_of(beat[i]);
+    request_tag = tag_of(request);
+    inject_source.push_back(beat[0]);
+    inject_source.push_back(request);
+    inject_source.push_back(beat[1]);
+    wait_edges(RESERVE_WAIT + 8);
+    if (!asking(0, 0) || !asking(1, 0)) fail("reset_reserve_both: the two holding registers do not both ask");
+    if (reservations.size() != 0) fail("reset_reserve_both: a slot reserved by another stop was reserved again");
+
+    // the stray mark, inside the window after the mark
+    index = reservations.size();
+    asks = edge_no;
+    send_one(0, marked_beat());
+    wait_reservation("reset_reserve_both, marked slot", index);
+    if (!reservations[index].marked || reservations[index].edge_at >= last_mark_edge() + CIRCUIT)
+      fail("bench: the slot reserved was not the marked one, or was reserved after the window of the mark");
+    back = reservations[index].edge_at + CIRCUIT;
+    wait_until_edge(back + 2);
+    if (!departed.exists(beat_tag[0]) || departed[beat_tag[0]] != back)
+      fail($sformatf("reset_reserve_both: the beat did not leave in the slot reserved for it, back unmarked at edge %0d", back));
+    if (departed.exists(request_tag)) fail("reset_reserve_both: the request left in the slot reserved for the beat");
+
+    // the second beat asks, and the next slot that both can reserve is unmarked
+    wait_edges(RESERVE_WAIT + 8);
+    if (!asking(0, 0) || !asking(1, 0)) fail("reset_reserve_both: the two holding registers do not both ask again");
+    index = reservations.size();
+    send_one(0, passing_flit());
+    wait_reservation("reset_reserve_both, unmarked slot", index);
+    back = reservations[index].edge_at + CIRCUIT;
+    wait_until_edge(back + 2);
+    if (!departed.exists(request_tag) || departed[request_tag] != back)
+      fail($sformatf("reset_reserve_both: the request did not leave in the next reservation made with both asking, back at edge %0d, so the marked slot passed the turn on",
+                     back));
+    $display("reset_reserve_both: the stray marked slot went to the beat, and the turn stayed with the request");
+
+    special_share = 0;
+    special_reserved_only = 1'b0;
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("reset_reserve_both", 0, 0);
+    finish_run();
+  endtask
+
+  // in the circuit after rst_n alone, a held request and a held beat meet an empty slot that arrives with another
+  // stop's bit 15, which the window clears. Neither takes it, and both take the empty slot after it.
+  task automatic run_reset_foreign_empty();
+    flit_t request;
+    flit_t beat;
+    flit_t foreign;
+    flit_t open;
+    longint from;
+    watchdog_edges = 4000;
+    reset_both();
+    pulse_clk_reset();
+    do @(posedge clk); while (edge_no <= clk_reset_end);
+    from = edge_no + 4;
+    for (int k = 0; k < 24; k++) begin
+      schedule_slot(0, from + k, 1'b1, passing_flit());
+      schedule_slot(1, from + k, 1'b1, passing_flit());
+    end
+    foreign = '0;
+    foreign[BIT_RESERVED] = 1'b1;
+    open = '0;
+    for (int r = 0; r < 2; r++) begin
+      schedule_slot(r, from + 24, 1'b0, foreign);
+      schedule_slot(r, from + 25, 1'b0, open);
+    end
+    request = injection_flit(tile_id + 6'd3, 1'b1);
+    beat = injection_flit(tile_id - 6'd3, 1'b0);
+    wait_until_edge(from);
+    inject_source.push_back(request);
+    inject_source.push_back(beat);
+
+    sample_slots(from + 24 + PASS_LATENCY);
+    if (!accepted_at.exists(tag_of(request)) || !accepted_at.exists(tag_of(beat)) ||
+        from + 24 - accepted_at[tag_of(request)] >= RESERVE_WAIT || from + 24 - clk_reset_end >= CIRCUIT)
+      fail("bench: the held flits were not taken in time, or waited long enough to reserve");
+    for (int r = 0; r < 2; r++)
+      if (sampled_valid[r] || sampled_flit[r][BIT_RESERVED] !== 1'b0)
+        fail($sformatf("reset_foreign_empty: the empty slot with another stop's bit 15 left ring %0d %s with bit 15 %0b, expected empty with bit 15 clear",
+                       r, sampled_valid[r] ? "occupied" : "empty", sampled_flit[r][BIT_RESERVED]));
+    sample_slots(from + 25 + PASS_LATENCY);
+    if (!departed.exists(tag_of(request)) || departed[tag_of(request)] != from + 25 + PASS_LATENCY ||
+        !departed.exists(tag_of(beat)) || departed[tag_of(beat)] != from + 25 + PASS_LATENCY)
+      fail("reset_foreign_empty: the held request and beat did not take the first empty slot with bit 15 clear");
+    $display("reset_foreign_empty: the held flits passed over an empty slot whose foreign bit 15 the window cleared");
+
+    drain(2000);
+    check_quiet_registers("reset_foreign_empty", 0, 0);
+    finish_run();
+  endtask
+
   // both rings full of requests for this tile, every store full and a park register full, and the slice owing two
   // lines behind requests of its own that cannot leave. A slice that keeps its offer never offers the lines.
   task automatic run_offer(string what, bit keep);
@@ -5466,6 +5649,165 @@ module kratie_ni_tb;
     set_admit(16, 2);
     drain(9000);
     check_quiet_registers("park_reserved", 1, 0);
+    finish_run();
+  endtask
+
+  // the stop's reserved slot comes back with bit 15 and a request for this tile, as after a stop in reset cleared
+  // bit 15, another stop filled the slot and the owner set bit 15 again on it. The stop finds the slot in cycle 2,
+  // after the request was granted in cycle 1, and the held request leaves in it on this circuit.
+  task automatic run_reserve_stage();
+    flit_t held_request;
+    flit_t returning;
+    logic [31:0] held_tag;
+    longint back;
+    int slot;
+    watchdog_edges = 3000;
+    reset_both();
+    mixed_traffic(1000, 0, 0, 100, 0);
+    wait_edges(8);
+    held_request = injection_flit(tile_id + 6'd2, 1'b1);
+    held_tag = tag_of(held_request);
+    inject_source.push_back(held_request);
+    wait_reservation("reserve_stage", 0);
+    back = reservations[0].edge_at + CIRCUIT;
+    slot = wrap(back - PASS_LATENCY, 1024);
+    returning = request_flit(stamp_now(), 1'b0);
+    returning[BIT_RESERVED] = 1'b1;
+    return_empty[0][slot] = 1'b0;
+    return_valid[0][slot] = 1'b1;
+    return_flit[0][slot] = returning;
+    wait_until_edge(back + 4);
+    if (!requests.exists(tag_of(returning)) || requests[tag_of(returning)].state == REQ_ON_RING ||
+        requests[tag_of(returning)].deflections != 0)
+      fail("reserve_stage: the request for this tile in the returning slot was not taken");
+    if (!departed.exists(held_tag) || departed[held_tag] != back)
+      fail($sformatf("reserve_stage: the held request did not leave in its reserved slot at edge %0d, after the request in it was taken",
+                     back));
+    if (reservations.size() != 1) fail("reserve_stage: the stop reserved its returning slot again");
+    $display("reserve_stage: the reserved slot came back with a request for this tile, which was taken, and the held request left in it at edge %0d",
+             back);
+
+    quiet_traffic();
+    drain(2000);
+    check_quiet_registers("reserve_stage", 0, 0);
+    finish_run();
+  endtask
+
+  // no tracker free, the buffer and the clockwise retry bank full, and passing flits on both rings
+  task automatic fill_for_park(string what);
+    status_t state;
+    release_mode = RELEASE_HOLD;
+    set_admit(2, 1);
+    take_trackers(2);
+    for (int i = 0; i < AS_ENTRIES; i++) send_one(1, request_flit(stamp_now() - 16'd2000, 1'b1));
+    for (int i = 0; i < RETRY_DEPTH; i++) send_one(0, request_flit(stamp_now() - 16'd1000, 1'b0));
+    wait_directed();
+    wait_edges(8);
+    state = model.status();
+    if (state.as_valid != AS_ENTRIES || state.retry_level[0] != RETRY_DEPTH || state.used != 2)
+      fail($sformatf("%s: buffer %0d, clockwise retry bank %0d and trackers %0d after loading", what, state.as_valid,
+                     state.retry_level[0], state.used));
+    mixed_traffic(1000, 0, 0, 100, 0);
+    wait_edges(8);
+  endtask
+
+  // a request of the slice, taken at edge A, on a clockwise ring full of passing flits
+  task automatic hold_request(string what, output flit_t held_request, output longint taken);
+    held_request = injection_flit(tile_id + 6'd3, 1'b1);
+    inject_source.push_back(held_request);
+    wait_edges(3);
+    if (!accepted_at.exists(tag_of(held_request))) fail($sformatf("%s: the held request was not taken", what));
+    taken = accepted_at[tag_of(held_request)];
+  endtask
+
+  // the park path reads the wait of the request holding register in cycle 1 of the arriving request. With the held
+  // request taken at edge A, the request for this tile that arrives at edge A + 32 is the first that is parked.
+  task automatic run_park_wait_stage();
+    flit_t held_request;
+    flit_t arriving [4];
+    longint taken;
+    logic [31:0] value;
+    watchdog_edges = 12000;
+    reset_both();
+    fill_for_park("park_wait_stage");
+    hold_request("park_wait_stage", held_request, taken);
+    for (int k = 0; k < 4; k++) begin
+      arriving[k] = request_flit(stamp_now() - 16'd500, 1'b0);
+      schedule_slot(0, taken + PARK_WAIT - 2 + k, 1'b1, arriving[k]);
+    end
+    wait_until_edge(taken + PARK_WAIT + 8);
+    for (int k = 0; k < 4; k++) begin
+      bit parked;
+      parked = requests[tag_of(arriving[k])].state == REQ_IN_DUT;
+      if (parked != (k == 2) || requests[tag_of(arriving[k])].deflections != (k == 2 ? 0 : 1))
+        fail($sformatf("park_wait_stage: the request that arrived %0d edges after the held request was taken was %s, expected %s",
+                       PARK_WAIT - 2 + k, parked ? "parked" : "passed on", k == 2 ? "parked" : "passed on"));
+    end
+    if (!departed.exists(tag_of(held_request)) || departed[tag_of(held_request)] != taken + PARK_WAIT + PASS_LATENCY)
+      fail($sformatf("park_wait_stage: the held request did not leave at edge %0d in the parked request's slot",
+                     taken + PARK_WAIT + PASS_LATENCY));
+    read_register(REG_PARK_CW, value);
+    if (value != 1) fail($sformatf("park_wait_stage: park counter %0d, expected 1", value));
+    $display("park_wait_stage: taken at edge %0d, the held request parked the request that arrived at edge %0d and left in its slot",
+             taken, taken + PARK_WAIT);
+
+    quiet_traffic();
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_wait_stage", 1, 0);
+    finish_run();
+  endtask
+
+  // the held request leaves in an empty slot in the first cycle of its park path, and the request for this tile in
+  // the slot behind is parked in that cycle. With no other request waiting its slot leaves empty, and with one in the
+  // skid register that one takes it. Each parked request enters the other ring's retry bank in the next cycle.
+  task automatic run_park_on_leave();
+    flit_t held_request [2];
+    flit_t arriving [2];
+    flit_t behind [2];
+    flit_t empty_slot;
+    longint taken;
+    logic [31:0] value;
+    watchdog_edges = 12000;
+    reset_both();
+    fill_for_park("park_on_leave");
+    empty_slot = '0;
+    for (int phase = 0; phase < 2; phase++) begin
+      hold_request("park_on_leave", held_request[0], taken);
+      if (phase == 1) begin
+        held_request[1] = injection_flit(tile_id + 6'd4, 1'b1);
+        inject_source.push_back(held_request[1]);
+      end
+      arriving[phase] = request_flit(stamp_now() - 16'd500, 1'b0);
+      behind[phase] = request_flit(stamp_now() - 16'd500, 1'b0);
+      schedule_slot(0, taken + PARK_WAIT - 1, 1'b0, empty_slot);
+      schedule_slot(0, taken + PARK_WAIT, 1'b1, arriving[phase]);
+      schedule_slot(0, taken + PARK_WAIT + 1, 1'b1, behind[phase]);
+      sample_slots(taken + PARK_WAIT - 1 + PASS_LATENCY);
+      if (!departed.exists(tag_of(held_request[0])) || departed[tag_of(held_request[0])] != edge_no)
+        fail($sformatf("park_on_leave: the held request did not leave in the empty slot at edge %0d", edge_no));
+      sample_slots(taken + PARK_WAIT + PASS_LATENCY);
+      if (requests[tag_of(arriving[phase])].state != REQ_IN_DUT || requests[tag_of(arriving[phase])].deflections != 0)
+        fail("park_on_leave: the request for this tile behind the empty slot was not parked");
+      if (phase == 0 && sampled_valid[0])
+        fail($sformatf("park_on_leave: the parked request's slot left with %s, expected empty", describe(sampled_flit[0])));
+      if (phase == 1 && (!departed.exists(tag_of(held_request[1])) || departed[tag_of(held_request[1])] != edge_no))
+        fail("park_on_leave: the request from the skid register did not take the parked request's slot");
+      wait_edges(PASS_LATENCY + 2);
+      if (requests[tag_of(behind[phase])].deflections != 1)
+        fail("park_on_leave: the request after the parked one was not passed on");
+      read_register(REG_STATUS, value);
+      if (value[25] !== 1'b0) fail("park_on_leave: the parked request stays in the clockwise park register");
+      read_expect(REG_RETRY_LEVEL, {8'd0, 8'(phase + 1), 8'd0, 8'(RETRY_DEPTH)}, "park_on_leave, parked request in the other bank");
+      read_expect(REG_PARK_CW, phase + 1, "park_on_leave, park counter");
+      wait_edges(20);
+    end
+    $display("park_on_leave: a held request that left in an empty slot parked the request behind it, whose slot left empty and then went to the next request");
+
+    quiet_traffic();
+    set_admit(16, 2);
+    drain(9000);
+    check_quiet_registers("park_on_leave", 2, 0);
     finish_run();
   endtask
 
@@ -5923,6 +6265,12 @@ module kratie_ni_tb;
       "reset_mark_window": run_reset_mark_window();
       "reset_reserve_window": run_reset_reserve_window();
       "reset_park_window": run_reset_park_window();
+      "reset_mark_edge": run_reset_mark_edge();
+      "reset_reserve_both": run_reset_reserve_both();
+      "reset_foreign_empty": run_reset_foreign_empty();
+      "reserve_stage": run_reserve_stage();
+      "park_wait_stage": run_park_wait_stage();
+      "park_on_leave": run_park_on_leave();
       "withdraw_offer": run_offer("withdraw_offer", 1'b0);
       "keep_offer": run_offer("keep_offer", 1'b1);
       "park_takes_held": run_park_takes_held();
