@@ -376,17 +376,21 @@ and sign-off until its fix is in the RTL.
        from its own new reservation, and sets bit 15 again on its reserved slot when that comes back occupied,
        and tile 0 clears every other mark for 191 cycles after it marks a slot. The reference model follows
        the same rules. Reservation and park decisions read the bits that a slot arrives with, which the
-       specification now says. Not tested: on its first edge in reset the stop already sends bit 15 clear,
-       but tile 0 still clears bit 47 there while its window is open, who owns a marked slot that the window
-       clears when both holding registers ask, and whether a held flit may take an empty slot whose foreign
-       bit 15 the window clears (the RTL does not, by the arriving bit).
+       specification now says. On its first edge in reset a stop sends bit 15 clear, and tile 0 still
+       clears bit 47 there while its window is open. A marked slot that the window clears is reserved for the
+       response holding register by the bit that it arrives with, also when both holding registers ask, and
+       leaves the turn as it was. A held flit does not take an empty slot that arrives with another stop's
+       bit 15, which leaves empty with bit 15 clear. The specification states all three.
      - ``+test=reset_mark_pass``, ``+test=reset_reserve_orphan``, ``+test=reset_reserve_lost`` and
        ``+test=reset_mark_twice +tile=0``, which fail on the RTL without the fix and pass with it, and
        ``+test=reset_mark_window +tile=0``, ``+test=reset_reserve_window +tile=0`` and
        ``+test=reset_park_window`` for a reset of tile 0 within its mark window, reservations within the
        windows and a request in a slot whose bit 15 the window clears, which pass. Each of these three was seen
-       to fail on a bad input, but the per-slot bit checks of ``reset_reserve_window`` and the check of bit 15
-       after the window in ``reset_park_window`` were not.
+       to fail on a bad input. ``+test=reset_mark_edge +tile=0``, ``+test=reset_reserve_both +tile=0`` and
+       ``+test=reset_foreign_empty`` cover the three details above and pass; the main check of each was seen
+       to fail on a faulty copy of the RTL, as was the check of bit 15 after the window in
+       ``reset_park_window``. Not seen to fail: the per-slot bit checks of ``reset_reserve_window`` and the
+       check of ``reset_mark_edge`` that the ring outputs stay invalid in reset.
    * - DR-37
      - serious
      - Both rings full of requests for this tile, every store full and the clockwise park register full. The
@@ -438,7 +442,16 @@ and sign-off until its fix is in the RTL.
 
 The same reading noted four smaller points. A request for this tile in a slot that another stop reserved could
 start the park path, which the rule of finding 8 of *Protocol model results* has since settled: such a request
-is passed on, and ``+test=park_reserved`` checks it. The other three are not yet worked out. The specification
-does not name the stage in which a stop finds its reserved slot, it names the request holding register as the
-one that starts the park path but not the stage at which its wait is read, and a park decided in the cycle in
-which the held request leaves may park a second request.
+is passed on, and ``+test=park_reserved`` checks it. The other three are now settled in the specification and
+pinned by directed tests that pass. A stop finds its reserved slot in its middle register in cycle 2, by its
+count and after the decision of cycle 1 (``+test=reserve_stage``). The park path reads the request holding
+register's wait in cycle 1, so the first request that a flit taken at the end of cycle *t* can park reaches the
+pins in cycle *t* + 32 (``+test=park_wait_stage``). A park decided in the cycle in which the held request leaves
+in a free slot that no park made parks a request that is not needed. Its slot goes to the next held request or
+leaves empty, the parked request is placed like any other, and no request is lost or parked twice
+(``+test=park_on_leave``). Each test's main check was seen to fail on a faulty copy of the RTL, except that of
+``reserve_stage``, whose committed form was not run on one. Neither were the departure and park-counter checks
+of ``park_wait_stage`` or the register reads and the empty-slot check of ``park_on_leave``. One more case was
+found by reading the RTL and is not tested: a request for this tile can come back in the stop's own reserved
+slot after that slot lost bit 15 while the reservation belongs to the response holding register. The request is
+parked and stored, the beat takes the slot, and the held request waits on with the park register full.

@@ -104,9 +104,13 @@ After the release
 Four directed cases joined the bench after this run: ``park_bank_choice``, ``park_exchange_own``,
 ``park_exchange_own_ccw`` and ``park_exchange_older``. Two faulty copies of the admission unit passed every
 earlier run and fail them: one that ranks equal park stamps counterclockwise first, and one that exchanges the
-younger parked request when both stay. With them, ``signoff run --only lock,design,bench,coverage,mutants,gatesim``
-passed on each revision in the project's build folder (30 of 30 mutants on each). They were not part of the
-release's whole run.
+younger parked request when both stay. Six more followed for the untested details of DR-36 and the three points that the design review had left
+open: ``reset_mark_edge``, ``reset_reserve_both``, ``reset_foreign_empty``, ``reserve_stage``,
+``park_wait_stage`` and ``park_on_leave``, which pin outcomes that the specification now states. With all ten,
+``signoff run --only lock,design,bench,coverage,mutants,gatesim`` passed on each revision in the project's build
+folder (bench 15 of 15 items, 30 of 30 mutants, 100% of lines and branches, 22 of 22 gate-level items). They
+were not part of the release's whole run, and the message model's tie invariant (finding 14 of *Protocol model
+results*) changed after it too; ``make model`` passed with it (12 runs, 27 counterexample variants, 21 min).
 
 The bench binary of that commit also ran ``+test=random`` with seeds 3 to 402, each at tile seed mod 64, four at
 a time: all 400 runs ended in BENCH PASS (50 s in all). Only seed 2 of the random test changes ``ADMIT``, so

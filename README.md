@@ -28,9 +28,10 @@ every clock wire of the base (DR-39). Release 1.1 is tag `v1.1` (commit 64c5292,
 | base stepping, `kratie_ni` | SIGNOFF PASS with the release bars, 29 checks | scan, xprop (RTL, synthesized and final netlist), SLVT, utilization, skew and reset paths pass |
 | retry pacing revision, `kratie_ni_eco` | SIGNOFF PASS with the release bars, 30 checks, with 147 cells added and 0 moved | scan, xprop (RTL, synthesized and final netlist), SLVT, utilization, skew and reset paths pass; the clock wiring comparison, the cone proof and the equivalence proof of the routed netlist with the revised RTL pass |
 
-The commits after c9d89b5 add four directed cases to the bench and renew documents; they change no RTL or
-layout input. With the new cases, `signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on
-both revisions, but no whole sign-off has run with them.
+The commits after c9d89b5 add ten directed cases to the bench, change the message model's starvation invariant
+on ties and renew documents. They change no RTL or layout input. With the new cases,
+`signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on both revisions, but no whole sign-off
+has run with them.
 
 ## Targets and results
 
@@ -96,9 +97,15 @@ Open:
   channel of its own or a bound on the requests that the slice offers while it owes beats, which is the
   customer's decision. `+test=keep_offer` fails on the RTL and stays a listed miss (`make bench-misses`), out
   of the sign-off's run list.
-- The four directed park cases added after release 1.2 (`park_bank_choice`, `park_exchange_own`,
-  `park_exchange_own_ccw`, `park_exchange_older`) ran in the sign-off's function and gate-level checks on both
-  revisions, not in a whole sign-off. Bits 351:128 of an exchanged flit are not specified and not tested.
+- The ten directed cases added after release 1.2 (`park_bank_choice`, `park_exchange_own`,
+  `park_exchange_own_ccw`, `park_exchange_older`, `reset_mark_edge`, `reset_reserve_both`,
+  `reset_foreign_empty`, `reserve_stage`, `park_wait_stage`, `park_on_leave`) ran in the sign-off's function and
+  gate-level checks on both revisions, not in a whole sign-off. Some of their checks were not seen to fail on a
+  faulty RTL, and one case found by reading is not tested (*Kratie-NI design review*, DR-36 and the points
+  after the table). Bits 351:128 of an exchanged flit are not specified and not tested.
+- A request for this tile that comes in the cycle in which a held request leaves in a free slot is parked
+  although that slot no longer needs it. The parked request is stored and placed like any other, and arrivals
+  wait under the park drain rule until it leaves the park register.
 - A fresh synthesis of the revised RTL (44,635 cells) would read 57.32% at the start in the frozen outline, more
   than one point from 56%. The revision is placed as a patch on the base and is judged as placed (56.83%); a
   revision built as a new layout from its RTL would need the outline checked again.
@@ -111,9 +118,6 @@ Open:
   register in the cycle after can show the mix ([doc/interface.rst](doc/interface.rst), Resets at the ports);
   `check-reset-paths` lists the 605 `clk` flops and six clock-gate enables that the asserted `rst_n` reaches,
   and judges only the `aclk` domain.
-- Three details of the DR-36 windows are not tested: the first edge in reset of tile 0 while its mark window is
-  open; the owner of a marked slot that the window clears when both holding registers ask; and whether a held
-  flit may take an empty slot whose foreign bit 15 the window clears.
 - The protocol models bound the injection waits on rings of three stops; the bounds for the 64-stop ring
   (about 991 cycles for a request and 735 for a response beat) are argued from the traces, not checked, and the
   design's figures with refused requests circulating were not derived.
