@@ -112,6 +112,11 @@ folder (bench 15 of 15 items, 30 of 30 mutants, 100% of lines and branches, 22 o
 were not part of the release's whole run, and the message model's tie invariant (finding 14 of *Protocol model
 results*) changed after it too; ``make model`` passed with it (12 runs, 27 counterexample variants, 21 min).
 
+Run 22 then ran ``make signoff NUM_CORES=8`` on commit b1c5d55, with all ten cases, in the project's build folder
+(no release bars): kratie_ni SIGNOFF PASS, 29 checks, and kratie_ni_eco SIGNOFF PASS, 30 checks, with every
+project check, the cone proof and the equivalence proof passing, exit status 0 after 69 minutes. Its figures
+equal this run's.
+
 The bench binary of that commit also ran ``+test=random`` with seeds 3 to 402, each at tile seed mod 64, four at
 a time: all 400 runs ended in BENCH PASS (50 s in all). Only seed 2 of the random test changes ``ADMIT``, so
 these runs vary the traffic and the tile, not ``TRK_SLOTS`` or ``RESERVE``.

@@ -251,3 +251,13 @@ file give the causes and the fixes.
      - 6 (base)
      - 0 (router); deck: none beyond stock
      - 9,400, 66%
+   * - `22 <21-release.rst>`_
+     - 32655a0 (commit b1c5d55), ten more bench cases
+     - whole sign-off of both revisions in the project's build folder, no release bars: SIGNOFF PASS, 29 and
+       30 checks, own checks pass; layout equal to run 21's
+     - +29.5 (sign-off +40.7 and +40.2)
+     - 0
+     - +5.9 (sign-off +5.9 and +6.0)
+     - 6
+     - 0 (router); deck: none beyond stock
+     - 9,387 and 9,400, 66%

@@ -30,8 +30,9 @@ every clock wire of the base (DR-39). Release 1.1 is tag `v1.1` (commit 64c5292,
 
 The commits after c9d89b5 add ten directed cases to the bench, change the message model's starvation invariant
 on ties and renew documents. They change no RTL or layout input. With the new cases,
-`signoff run --only lock,design,bench,coverage,mutants,gatesim` passed on both revisions, but no whole sign-off
-has run with them.
+`make signoff NUM_CORES=8` on commit b1c5d55 in the project's build folder (run 22) gave SIGNOFF PASS on both
+revisions (29 and 30 checks), every project check, the cone proof and the equivalence proof passing, with the
+same figures as release 1.2; it did not run from a clean checkout or with the release bars.
 
 ## Targets and results
 
@@ -100,7 +101,7 @@ Open:
 - The ten directed cases added after release 1.2 (`park_bank_choice`, `park_exchange_own`,
   `park_exchange_own_ccw`, `park_exchange_older`, `reset_mark_edge`, `reset_reserve_both`,
   `reset_foreign_empty`, `reserve_stage`, `park_wait_stage`, `park_on_leave`) ran in the sign-off's function and
-  gate-level checks on both revisions, not in a whole sign-off. Some of their checks were not seen to fail on a
+  gate-level checks on both revisions and in run 22's whole sign-off, not in a release. Some of their checks were not seen to fail on a
   faulty RTL, and one case found by reading is not tested (*Kratie-NI design review*, DR-36 and the points
   after the table). Bits 351:128 of an exchanged flit are not specified and not tested.
 - A request for this tile that comes in the cycle in which a held request leaves in a free slot is parked
