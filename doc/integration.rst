@@ -82,9 +82,11 @@ Resets
 and each is synchronized inside the block. ``rst_n`` takes effect at once and ``aresetn`` at the second
 ``aclk`` edge after it falls. The ``clk`` domain leaves reset at the second rising edge of ``clk`` after
 ``rst_n`` rises, and the ``aclk`` domain at the fourth rising edge of ``aclk`` after ``aresetn`` rises. Any
-pulse length is enough while the clocks run. The release is bounded by one period of its clock from the pin. The assertion is not timed, because
-the ``aclk`` domain samples it through two more flops, and a ``clk`` control flop that takes its next value
-at the first edge in reset is reset at the next one.
+pulse of ``rst_n`` is enough while the clocks run. ``aresetn`` must stay low across at least four rising
+edges of ``aclk``; a shorter pulse can leave a response from before the reset valid after ``aresetn`` rises, or
+drop an access taken in the cycles after the rise. The release is bounded by one period of its clock from the
+pin. The assertion is not timed, because the ``aclk`` domain samples it through two more flops, and a ``clk``
+control flop that takes its next value at the first edge in reset is reset at the next one.
 
 At power-up both resets are asserted together with the clocks running, ``tile_id`` is set before ``rst_n``
 rises, and the two resets of a tile can be released in either order. The tiles' ``rst_n`` can rise in any

@@ -554,7 +554,10 @@ earlier errors are cleared.
 Resets at the ports
 -------------------
 
-``rst_n`` and ``aresetn`` are asynchronous and active low, and any pulse is enough while the clocks run.
+``rst_n`` and ``aresetn`` are asynchronous and active low. Any pulse of ``rst_n`` is enough while the clocks
+run. ``aresetn`` must stay low across at least four rising edges of ``aclk``; a shorter pulse can leave a
+response from before the reset valid after ``aresetn`` rises, or drop an access taken in the cycles after the
+rise.
 The ``clk`` domain enters reset as soon as ``rst_n`` falls and leaves it at the second rising edge of
 ``clk`` after ``rst_n`` rises. The ``aclk`` domain enters reset at the second rising edge of ``aclk`` after
 ``aresetn`` falls, or at the third when ``aresetn`` falls within the set-up time of the first, and leaves it
